@@ -1,0 +1,50 @@
+# ==============================================================
+# dmttx_lane.toml   Sign-off configuration of the lane
+# ==============================================================
+
+include  = "signoff/dmttx_lane.limits.toml"
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/dmttx_lane.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# --------------------------------------------------------------
+# Macros (kit macros with the project's behavioural models)
+# --------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# --------------------------------------------------------------
+# Scan, inserted after synthesis
+# --------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched after placement"
