@@ -1,0 +1,337 @@
+#!/usr/bin/env python3
+# ==================================================================
+# gen_cases.py   Test case generator for the lane testbench
+# ==================================================================
+
+import argparse
+import hashlib
+import os
+import sys
+from math import gcd
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from dmttx import (Bank, bits_per_triple, k_rule, make_entry, run_lane, sign_bit_offset,
+                   stage_peaks, symbol_samples, TONE_LIMIT)
+
+CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+# ------------------------------------------------------------------
+# Compositions and register map
+# ------------------------------------------------------------------
+
+UNIFORM = [8, 8, 8, 8, 8, 8, 8, 8]
+BELL = ([3, 7, 11, 14, 13, 9, 5, 2], [2, 5, 9, 13, 14, 11, 7, 3])
+SKEWED = ([20, 14, 10, 8, 6, 4, 2, 0], [0, 24, 20, 11, 6, 3, 0, 0])
+LOUD = ([0, 0, 0, 0, 0, 0, 32, 32], [0, 0, 0, 0, 0, 0, 29, 35])
+
+FULLSCALE_TONES = [1, 15, 17, 31, 33, 47, 49, 63]
+SATURATING_GAIN = 3546
+
+SWAP = 0x008
+SHADOW_LENGTH = 0x018
+SHADOW_CLIP = 0x01C
+COMPOSITION = (0x040, 0x050)
+LIST = 0x100
+
+TRIPLE_AMPLITUDES = 192
+CYCLES = 36
+
+
+def composition_writes(matcher, counts, k):
+    base = COMPOSITION[matcher]
+    low = sum(counts[letter] << (8 * letter) for letter in range(4))
+    high = sum(counts[4 + letter] << (8 * letter) for letter in range(4))
+    return [(base, low), (base + 4, high), (base + 8, k)]
+
+
+def bank_writes(bank):
+    writes = [(LIST + 4 * index, entry) for index, entry in enumerate(bank.entries)]
+    writes.append((SHADOW_LENGTH, len(bank.entries)))
+    writes.append((SHADOW_CLIP, bank.clip))
+    return writes
+
+
+def lcm(a, b):
+    return a * b // gcd(a, b)
+
+
+def period(ks, length):
+    """Triples, rows and symbols of the shortest payload file with a periodic output."""
+    bits = bits_per_triple(*ks)
+    triples = lcm(64 // gcd(bits, 64), length // gcd(TRIPLE_AMPLITUDES, length))
+    return triples, triples * bits // 64, triples * TRIPLE_AMPLITUDES // length
+
+
+# ------------------------------------------------------------------
+# Random inputs
+# ------------------------------------------------------------------
+
+def random_rows(rng, count):
+    words = rng.integers(0, 1 << 16, size=(count, 4))
+    return [(int(w[0]) << 48) | (int(w[1]) << 32) | (int(w[2]) << 16) | int(w[3]) for w in words]
+
+
+def random_tones(rng, count, include=()):
+    pool = [tone for tone in range(1, 64) if tone not in include]
+    chosen = list(include) + [int(tone) for tone in rng.choice(pool, size=count - len(include), replace=False)]
+    return [int(tone) for tone in rng.permutation(chosen)]
+
+
+def random_bank(rng, tones, low_gain=256, high_gain=4096, spare=False):
+    entries = []
+    for tone in tones:
+        gain = int(rng.integers(low_gain, high_gain))
+        extra = int(rng.integers(0, 1024)) if spare else 0
+        entries.append(make_entry(tone, gain, extra))
+    return entries
+
+
+def clip_for(samples, clipped):
+    """Clip level that cuts about this many samples of the given symbols."""
+    magnitudes = np.sort(np.abs(symbol_samples(samples)).ravel())
+    return int(min(2047, magnitudes[-clipped - 1]))
+
+
+# ------------------------------------------------------------------
+# Cases
+# ------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, counts, rows, banks, config, period_flag, notes=()):
+        self.name = name
+        self.counts = counts
+        self.ks = tuple(k_rule(c) for c in counts)
+        self.rows = rows
+        self.banks = banks
+        self.config = config
+        self.period_flag = period_flag
+        self.notes = list(notes)
+        self.keys = {}
+
+
+def single_bank_case(name, seed, counts, length, include=(), clipped=0, tones=None,
+                     spare=False, silent_entry=None):
+    rng = np.random.default_rng(seed)
+    ks = tuple(k_rule(c) for c in counts)
+    triples, rows, symbols = period(ks, length)
+    if tones is None:
+        tones = random_tones(rng, length, include)
+    if silent_entry is not None:
+        tones = list(tones)
+        tones[silent_entry] = 0
+    entries = random_bank(rng, tones, spare=spare)
+    payload = random_rows(rng, rows)
+
+    clip = 2047
+    if clipped:
+        trial = run_lane(payload, counts, ks, [Bank(entries, 2047)] * symbols)
+        clip = clip_for(trial.samples, clipped)
+    bank = Bank(entries, clip)
+
+    config = composition_writes(0, counts[0], ks[0]) + composition_writes(1, counts[1], ks[1])
+    config += bank_writes(bank) + [(SWAP, 1)]
+    return Case(name, counts, payload, [bank] * symbols, config, 1)
+
+
+def fullscale_case(seed):
+    rng = np.random.default_rng(seed)
+    counts = LOUD
+    ks = tuple(k_rule(c) for c in counts)
+    triples, rows, symbols = period(ks, len(FULLSCALE_TONES))
+    entries = random_bank(rng, FULLSCALE_TONES, low_gain=SATURATING_GAIN)
+    payload = random_rows(rng, rows)
+
+    # worst sign pattern on every eighth symbol, written straight into the sign bits
+    pattern, peak = worst_sign_pattern(FULLSCALE_TONES)
+    bits = np.unpackbits(np.array(payload, dtype=np.uint64).astype(">u8").view(np.uint8))
+    length = len(FULLSCALE_TONES)
+    for symbol in range(3, symbols, 8):
+        for entry in range(length):
+            for matcher in range(2):
+                amplitude = length * symbol + entry
+                triple, index = divmod(amplitude, TRIPLE_AMPLITUDES)
+                position = triple * bits_per_triple(*ks) + sign_bit_offset(*ks, matcher, index % 3, index // 3)
+                bits[position] = (pattern >> (2 * entry + matcher)) & 1
+    payload = [int(word) for word in np.packbits(bits).view(">u8")]
+
+    bank = Bank(entries, 2047)
+    config = composition_writes(0, counts[0], ks[0]) + composition_writes(1, counts[1], ks[1])
+    config += bank_writes(bank) + [(SWAP, 1)]
+    case = Case("fullscale", counts, payload, [bank] * symbols, config, 1)
+    case.keys["worst_pattern"] = "%04x" % pattern
+    case.keys["worst_first"] = 3
+    case.keys["worst_step"] = 8
+    case.keys["worst_peak"] = peak
+    return case
+
+
+def worst_sign_pattern(tones):
+    """Sign pattern of full-scale tones with the largest IFFT stage value.
+
+    Bit 2e of the pattern is the sign of I of tone e, bit 2e+1 the sign of Q
+    (1 = negative).
+    """
+    patterns = np.arange(1 << (2 * len(tones)))
+    best_peak = -1
+    best_pattern = 0
+    for start in range(0, len(patterns), 8192):
+        chunk = patterns[start:start + 8192]
+        real = np.zeros((len(chunk), 128), dtype=np.int64)
+        imaginary = np.zeros((len(chunk), 128), dtype=np.int64)
+        for entry, tone in enumerate(tones):
+            real[:, tone] = np.where((chunk >> (2 * entry)) & 1, -TONE_LIMIT, TONE_LIMIT)
+            imaginary[:, tone] = np.where((chunk >> (2 * entry + 1)) & 1, -TONE_LIMIT, TONE_LIMIT)
+            real[:, 128 - tone] = real[:, tone]
+            imaginary[:, 128 - tone] = -imaginary[:, tone]
+        peaks = stage_peaks(real, imaginary)
+        index = int(np.argmax(peaks))
+        if peaks[index] > best_peak:
+            best_peak = int(peaks[index])
+            best_pattern = int(chunk[index])
+    return best_pattern, best_peak
+
+
+def swap_case(seed, swap_symbol, symbols=192):
+    rng = np.random.default_rng(seed)
+    counts = (UNIFORM, UNIFORM)
+    ks = tuple(k_rule(c) for c in counts)
+    first = random_bank(rng, random_tones(rng, 30))
+    tones = random_tones(rng, 24)
+    tones[9] = 0
+    second = random_bank(rng, tones, low_gain=1024)
+
+    amplitudes = 30 * swap_symbol + 24 * (symbols - swap_symbol)
+    triples = -(-amplitudes // TRIPLE_AMPLITUDES)
+    rows = -(-triples * bits_per_triple(*ks) // 64)
+    payload = random_rows(rng, rows)
+
+    # clip levels from a trial run of each list
+    trial = run_lane(payload, counts, ks, [Bank(first, 2047)] * swap_symbol + [Bank(second, 2047)] * (symbols - swap_symbol))
+    bank_a = Bank(first, clip_for(trial.samples[:swap_symbol], 6))
+    bank_b = Bank(second, clip_for(trial.samples[swap_symbol:], 20))
+
+    config = composition_writes(0, counts[0], ks[0]) + composition_writes(1, counts[1], ks[1])
+    config += bank_writes(bank_a) + [(SWAP, 1)] + bank_writes(bank_b)
+    banks = [bank_a] * swap_symbol + [bank_b] * (symbols - swap_symbol)
+    case = Case("swap", counts, payload, banks, config, 0)
+    case.keys["n_b"] = len(second)
+    case.keys["clip_a"] = bank_a.clip
+    case.keys["clip_b"] = bank_b.clip
+    case.keys["swap_symbol"] = swap_symbol
+    case.notes = [
+        "The second swap is not in config.txt. The testbench writes SWAP = 1 during the run so",
+        "that it lands on the mapper window boundary that starts symbol swap_symbol.",
+        "Symbol 0 leaves the DAC port in cycle t0 (the first cycle that matches line 0 of",
+        "expected.hex), so the mapper window of symbol j starts in cycle",
+        "t0 + 36 j - OUTPUT_LATENCY. The SWAP write is issued so that it reaches the core",
+        "early in the window of symbol swap_symbol - 1, that is with AW and W valid from",
+        "cycle t0 + 36 (swap_symbol - 1) + 4 - OUTPUT_LATENCY. Symbols before swap_symbol use",
+        "list A (n, clip_a) and later symbols list B (n_b, clip_b).",
+        "gen_cases.py --only swap --swap-symbol S writes this case for another S.",
+    ]
+    return case
+
+
+def build_cases(swap_symbol, only=None):
+    builders = {
+        "full": lambda: single_bank_case("full", 1001, (UNIFORM, UNIFORM), 36, include=(32,), clipped=24),
+        "partial20": lambda: single_bank_case("partial20", 1002, SKEWED, 20, clipped=10, spare=True, silent_entry=7),
+        "n1": lambda: single_bank_case("n1", 1003, BELL, 1),
+        "n35": lambda: single_bank_case("n35", 1004, BELL, 35, clipped=10),
+        "tone32": lambda: single_bank_case("tone32", 1005, BELL, 1, tones=[32]),
+        "tone1_32": lambda: single_bank_case("tone1_32", 1006, BELL, 2, tones=[1, 32]),
+        "fullscale": lambda: fullscale_case(1007),
+        "swap": lambda: swap_case(1008, swap_symbol),
+    }
+    for name, builder in builders.items():
+        if only is None or name in only:
+            yield builder()
+
+
+# ------------------------------------------------------------------
+# Output files
+# ------------------------------------------------------------------
+
+def write_case(case, directory, dump=None):
+    result = run_lane(case.rows, case.counts, case.ks, case.banks)
+    folder = os.path.join(directory, case.name)
+    os.makedirs(folder, exist_ok=True)
+
+    with open(os.path.join(folder, "config.txt"), "w") as handle:
+        for address, data in case.config:
+            handle.write("%03x %08x\n" % (address, data))
+
+    with open(os.path.join(folder, "payload.hex"), "w") as handle:
+        for row in case.rows:
+            handle.write("%016x\n" % row)
+
+    with open(os.path.join(folder, "expected.hex"), "w") as handle:
+        for word in result.words:
+            handle.write("%010x\n" % word)
+
+    symbols = len(case.banks)
+    assert len(result.words) == CYCLES * symbols
+    keys = {
+        "symbols": symbols,
+        "rows": len(case.rows),
+        "n": len(case.banks[0].entries),
+        "k0": case.ks[0],
+        "k1": case.ks[1],
+        "period": case.period_flag,
+        "triples": result.triples,
+        "bits_per_triple": bits_per_triple(*case.ks),
+        "clip": case.banks[0].clip,
+        "clipped_samples": result.clipped,
+    }
+    keys.update(case.keys)
+    with open(os.path.join(folder, "case.txt"), "w") as handle:
+        for key, value in keys.items():
+            handle.write("%s %s\n" % (key, value))
+        for line in case.notes:
+            handle.write("# %s\n" % line)
+
+    if dump:
+        write_dump(case, result, os.path.join(dump, case.name))
+    return result, keys
+
+
+def write_dump(case, result, folder):
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "amplitudes.txt"), "w") as handle:
+        for amplitude_i, amplitude_q in zip(*result.amplitudes):
+            handle.write("%d %d\n" % (amplitude_i, amplitude_q))
+    real, imaginary = result.spectra
+    with open(os.path.join(folder, "tones.txt"), "w") as handle:
+        for symbol in range(len(real)):
+            handle.write(" ".join("%d,%d" % (real[symbol][t], imaginary[symbol][t]) for t in range(64)) + "\n")
+    with open(os.path.join(folder, "samples.txt"), "w") as handle:
+        for symbol in range(len(result.samples)):
+            handle.write(" ".join(str(int(value)) for value in result.samples[symbol]) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the lane test cases.")
+    parser.add_argument("--out", default=CASES_DIRECTORY, help="case folder (default tests/cases)")
+    parser.add_argument("--only", nargs="+", help="case names to write")
+    parser.add_argument("--swap-symbol", type=int, default=64, help="symbol at which the second list starts")
+    parser.add_argument("--dump", help="folder for amplitudes, tones and samples of each case")
+    arguments = parser.parse_args()
+
+    for case in build_cases(arguments.swap_symbol, arguments.only):
+        result, keys = write_case(case, arguments.out, arguments.dump)
+        folder = os.path.join(arguments.out, case.name)
+        sizes = {name: os.path.getsize(os.path.join(folder, name))
+                 for name in ("config.txt", "payload.hex", "expected.hex", "case.txt")}
+        digest = hashlib.sha256(open(os.path.join(folder, "expected.hex"), "rb").read()).hexdigest()[:12]
+        print("%-10s symbols %4d rows %4d n %2d k0 %3d k1 %3d period %d clip %4d clipped %3d "
+              "ifft peak %4d expected %6d B payload %6d B sha %s"
+              % (case.name, keys["symbols"], keys["rows"], keys["n"], keys["k0"], keys["k1"],
+                 keys["period"], keys["clip"], keys["clipped_samples"], result.peaks["data"],
+                 sizes["expected.hex"], sizes["payload.hex"], digest))
+
+
+if __name__ == "__main__":
+    main()
