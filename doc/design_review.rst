@@ -1,0 +1,216 @@
+=====================================
+dmttx_lane design review
+=====================================
+
+The plan of dmttx_lane was reviewed before any design work, from the
+requirements and the plan alone. Every finding below is a case that was
+worked through the plan and shown to fail. The plan was then changed, and
+the revised plan was reviewed a second time in the same way. Each row gives
+the failing case, its severity, the fix now in the specification
+(doc/plan.rst) and the run that covers it. The testbench runs are named by
+their ``test=`` argument. This table names the covering runs and does not
+record their results, which stand in the run table.
+
+1 Findings of the first review
+==============================
+
+The findings of the first review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR1
+     - high
+     - A list of 20 tones mapped from the start of the window writes its last
+       tone in cycle 21, while the IFFT slot is placed for 36 tones, which
+       gives 104 cycles to the pins against 88. A list longer than 36
+       overruns into the reads of the next symbol.
+     - The list length n (at most 36) is a register that swaps with the
+       list. The mapper starts at window cycle 36 - n, so the last tone is
+       written in the same cycle for every n. A swap with n above 36 is
+       refused.
+     - test=lengths (n = 1, 20, 35 and 36, each checked against 88 cycles
+       from the last tone written to the first prefix sample at the pins,
+       and a refused swap with n = 37), and the latency script.
+   * - DR2
+     - high
+     - A stop after 12 amplitudes of each block, then a composition with
+       another k, then a restart: the running blocks decode their loaded
+       bits with the new counts, and the 1,422 staged bits were cut for the
+       old k.
+     - A stop ends staging and drains the running and staged triples. The
+       lane then sends zero samples from a symbol boundary and shows
+       stopped_empty. Compositions are written only in that state, and a
+       write at any other time gets SLVERR.
+     - test=stop_restart: stop in mid-triple, composition write refused
+       while draining and accepted once empty, restart, and every payload
+       word before the stop and after the restart at the pins in order.
+   * - DR3
+     - medium
+     - The clip level and the tone list were to swap together, but about
+       3.4 symbols lie between the mapper and the clip stage. Either one
+       symbol is mapped from two lists, or the new clip level cuts a symbol
+       mapped with the old list.
+     - The list swaps on the mapper's window boundary. A bank bit travels
+       with each symbol, and the clip stage uses the clip level of that
+       bank.
+     - test=swap: a swap that changes gains and clip level, compared sample
+       by sample with the model on both sides of the boundary.
+   * - DR4
+     - medium
+     - A shadow-list write accepted one cycle before a swap reaches the
+       single-port macro in the cycle in which it becomes active: two
+       accesses in one cycle, or a write lost to the retired table. After a
+       swap the shadow holds the list of two swaps ago.
+     - From the swap request until the swap has landed, accesses to the
+       shadow list, shadow length and shadow clip wait with AXI ready low.
+       The access stage of the list macros is empty when their roles
+       change. The interface states that software rewrites the shadow after
+       each swap.
+     - test=swap: shadow writes and reads issued in every cycle from the
+       swap request to its landing, each checked against the table it must
+       reach.
+   * - DR5
+     - medium
+     - A read accepted just before core enters reset is never answered, and
+       the master hangs. An axi reset alone while an answer is pending lets
+       rvalid rise after the release with no request outstanding.
+     - The axi side answers every accepted request, with SLVERR and zero
+       data when a core reset intervenes. The request and answer registers
+       between axi and core clear on either reset.
+     - test=resets: core reset in each cycle of a read and of a write, axi
+       reset with an answer pending, and an access in the first cycle after
+       each reset ends. test=axi for the ordering and response rules.
+   * - DR6
+     - medium
+     - A dac_frame_sync pulse at timer count 20 re-phases the timer: the
+       mapper switches halves while the IFFT still reads the previous
+       symbol, and every symbol in flight is cut to 80 samples.
+     - The phase is taken from the first pulse after run is set. An
+       off-grid pulse while running sets event sync_off_grid (and irq when
+       enabled) and does not move the phase.
+     - test=sync: off-grid pulses at several counts while running, with the
+       output compared sample by sample and the event read back.
+   * - DR7
+     - medium
+     - In IFFT input cycle 0 (m = 0) copy 0 reads word 0, which does not
+       exist. With the half addressed by m mod 32 it reads word 32, so tone
+       32 leaks into X[0] and X[64] and every even sample is wrong.
+     - The word map is stated (offset m mod 32, word 32 holds tone 32
+       alone). In cycle 0 copy 0 is not read, and X[0] = X[64] = 0.
+     - test=tone32 (tone 32 alone) and the model-against-RTL comparison of
+       every case that loads tone 32.
+   * - DR8
+     - medium
+     - The outline was sized from synthesized area. Scan flip-flops, taps
+       and repair buffers take the placed design to about 59% of a 160 um by
+       100 um core, and routing to 61 to 68%.
+     - Utilization is defined on the placed, scan-inserted and repaired
+       design before the clock tree. The first estimate is about 170 um by
+       106 um, fixed by the trial placement.
+     - The placement check in CI (utilization against 52%) on every
+       landing, and the outline locked at RTL freeze.
+   * - DR9
+     - medium
+     - With the core clock entering at the middle of the south edge, the
+       farthest registers lie 155 to 170 um away. A stock tree gives 400 to
+       500 ps against the 350 ps cap, and SRAM clock pins on a tree of their
+       own arrive about 150 ps early against the 80 ps skew cap.
+     - A trunk on M6 and M7 with double width and spacing to the die
+       centre, LVT tree buffers, a clock-wire estimate on M5, and the SRAM
+       clock pins on the register tree. About 320 ps is planned.
+     - The clock-tree script on the first routed layout: insertion and skew
+       per clock at every corner.
+   * - DR10
+     - low
+     - The tree builder builds each clock alone. axi at about 120 ps against
+       core at about 320 ps gives about 200 ps of skew on every AXI-to-core
+       bit.
+     - Delay buffers at the axi root bring its latency at the crossing
+       registers within 30 ps of the core latency.
+     - The clock-tree script's axi-to-core skew figure on the first routed
+       layout.
+   * - DR11
+     - low
+     - With one lane at +100 ppm and another at -100 ppm, markers placed by
+       word slots drift apart by 0.41 words per marker period, so an
+       alignment made once exceeds 16 words of skew within about 40 markers.
+     - Deskew realigns at every marker, and its window covers 16 words of
+       skew plus the drift.
+     - test=offset_skew (four distinct offsets up to 100 ppm, 16 words of
+       skew, at least 40 marker periods, no payload lost or repeated) and
+       the lane protocol model check.
+
+2 Findings of the second review
+===============================
+
+The second review of the revised plan found the five cases in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 34 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - high
+     - Markers were counted in word slots. About 47% of the slots carry
+       idle words, and the host places payload in core time, so a lane at
+       +100 ppm reaches its 2048th slot before a lane at -100 ppm. After a
+       few marker periods marker j precedes row r on one lane and row r + 1
+       on another, and deskew joins words of different rows.
+     - Markers count payload words. Each lane sends marker j immediately
+       before its payload word 2048 j, so the marker precedes the same row
+       on every lane at any clock offset.
+     - test=offset_skew and the lane protocol model check.
+   * - R2-2
+     - high
+     - Software writes the shadow list and then SWAP before it sets run. The
+       swap waits for a mapper window boundary that never comes, SWAP stays
+       pending, and the next shadow access holds AXI ready low for good, so
+       the bus hangs before the transmitter can be started.
+     - A swap requested while no symbol is being mapped lands at once. It
+       stays pending only while symbols of the old bank are still ahead of
+       the clip stage.
+     - Every test case, whose configuration writes SWAP before CTRL.run,
+       and test=swap.
+   * - R2-3
+     - medium
+     - The transmitter started as soon as the first triple was staged. The
+       next triple needs 22.2 rows (at k = 173) within the 192 cycles of
+       the running one, which is exactly what the host delivers at the line
+       rate, so one row of host wander underruns the first triple boundary.
+     - The start also requires 8 rows in the reassembly queue (the start
+       reserve), which is then held at every triple boundary.
+     - test=workload (no underrun over the sustained run) and
+       test=offset_skew.
+   * - R2-4
+     - medium
+     - A stop arrives after the gearbox has cut 3 of the 6 block inputs of
+       a triple. A partial triple cannot load, so the drain does not end
+       and stopped_empty stays low, or its bits are mixed with a new cut
+       after the restart.
+     - A stop completes the triple being staged, from payload or, after 512
+       cycles without a row, with zero bits. Payload is discarded while
+       stopped, and a restart begins at the first row after a marker.
+     - test=stop_restart.
+   * - R2-5
+     - high
+     - Tones 1, 15, 17, 31, 33, 47, 49 and 63 at amplitude 15 with gain
+       4095 map to 1920 in I and Q. With the worst sign pattern a middle
+       stage of the 12-bit IFFT reaches about 2318 and wraps.
+     - The mapper saturates I and Q to +-1440. The complex magnitude of
+       every tone is then at most 2036.5, and through seven scaled radix-2
+       stages with their rounding it stays below 2047. The same pattern now
+       peaks at 1738.
+     - test=fullscale and the model's full-scale self-check.

@@ -1,0 +1,518 @@
+=====================================
+dmttx_lane interface
+=====================================
+
+1 Ports
+=======
+
+dmttx_lane has four host lanes on the west edge, an AXI4-Lite slave on the
+north edge, the DAC interface on the east edge, and the core clock, reset and
+test ports on the south edge. Every port is listed in the following table.
+The formats behind the host and DAC ports are specified in doc/plan.rst
+(sections 3 and 6.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 12 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - hrx<i>_clk (i = 0 to 3)
+     - in
+     - 1
+     -
+     - host lane clock, 175 MHz +-100 ppm
+   * - hrx<i>_rst_n
+     - in
+     - 1
+     - async
+     - reset of the hrx<i> domain, active low
+   * - hrx<i>_data
+     - in
+     - 16
+     - hrx<i>
+     - host word
+   * - hrx<i>_valid
+     - in
+     - 1
+     - hrx<i>
+     - 1: payload word, 0: marker or idle word
+   * - axi_clk
+     - in
+     - 1
+     -
+     - AXI clock, core_clk divided by 2
+   * - axi_rst_n
+     - in
+     - 1
+     - async
+     - reset of the axi domain, active low
+   * - axi_awaddr, axi_awvalid, axi_awready
+     - in, in, out
+     - 12, 1, 1
+     - axi
+     - write address channel
+   * - axi_wdata, axi_wstrb, axi_wvalid, axi_wready
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - axi
+     - write data channel
+   * - axi_bresp, axi_bvalid, axi_bready
+     - out, out, in
+     - 2, 1, 1
+     - axi
+     - write response channel
+   * - axi_araddr, axi_arvalid, axi_arready
+     - in, in, out
+     - 12, 1, 1
+     - axi
+     - read address channel
+   * - axi_rdata, axi_rresp, axi_rvalid, axi_rready
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - axi
+     - read data channel
+   * - irq
+     - out
+     - 1
+     - axi
+     - interrupt, active high, from a register
+   * - dac_data
+     - out
+     - 40
+     - core
+     - four 10-bit samples per cycle, [9:0] the earliest, from the DAC port
+       registers
+   * - dac_frame_sync
+     - in
+     - 1
+     - core
+     - frame sync pulse from the DAC, sampled by a port register
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 800 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - reset of the core domain, active low
+   * - scan_en, scan_mode
+     - in
+     - 1, 1
+     -
+     - test controls, 0 in mission mode
+   * - scan_in, scan_out
+     - in, out
+     - 8, 8
+     - per chain
+     - scan chain data; chains 0 to 2 core, 3 axi, 4 to 7 hrx0 to hrx3
+
+The AXI4-Lite channels carry no AxPROT. The port budgets in mission mode are
+given in the following table. Each budget counts from the mean clock arrival
+at the port registers of its clock. In shift every port has 5.0 ns in and
+out. Every input is driven by BUFx4_ASAP7_75t_R and every output drives 5 fF.
+
+=====================================  ======  ========  ======================
+Ports                                  Edge    Clock     Budget
+=====================================  ======  ========  ======================
+hrx<i>_data, hrx<i>_valid              west    hrx<i>    input 2.57 ns
+AXI inputs                             north   axi       input 1.25 ns
+AXI outputs and irq                    north   axi       output 1.25 ns
+dac_data                               east    core      output 0.81 ns
+dac_frame_sync                         east    core      input 0.81 ns
+=====================================  ======  ========  ======================
+
+The reset ports are asserted asynchronously, must stay low for at least
+100 ns, and are released through a two-stage synchronizer in their own
+domain. Every clock must run while its reset is low.
+
+2 AXI4-Lite slave
+=================
+
+2.1 Transactions
+----------------
+
+The slave handles one transaction at a time. Its ready outputs are
+registered. While it is idle, awready, wready and arready are high together,
+whether or not a valid is present. A channel's ready falls in the cycle after
+its handshake and stays low until the transaction has been answered and the
+slave is idle again. Another channel whose ready is still high may be
+accepted in the cycle in which a transaction starts, and its request then
+waits until that transaction has been answered. The address and data of a write may be accepted in the
+same cycle or in either order. A transaction starts at the axi edge after its
+last channel was accepted (AW and W for a write, AR for a read) and is carried
+out in core. Its response stays valid until the master takes it.
+
+The cycles of a transaction with the master's ready and valid signals always
+high are given in the following table, counted in axi edges from the
+handshake A0. List figures depend on the list control and are planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Event
+     - Register
+     - LIST[e]
+   * - request passed to core
+     - A1
+     - A1
+   * - register written, or read value taken, at the core edge that
+       coincides with
+     - A2
+     - A4
+   * - bvalid or rvalid high from
+     - A3
+     - A5
+   * - response taken (bready or rready high)
+     - A4
+     - A6
+   * - ready outputs high again from
+     - A5
+     - A7
+   * - next handshake
+     - A6
+     - A8
+
+A read returns the value at the core edge that carries it out, so STATUS and
+EVENTS give live values. When the response is taken later than the first
+edge it is valid, every later row moves by as much.
+
+2.2 Responses
+-------------
+
+The response of every transaction is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Transaction
+     - Response
+     - Data and effect
+   * - read of a register or of LIST[e]
+     - OKAY
+     - value
+   * - read of an unmapped address
+     - OKAY
+     - 0
+   * - write of a RW register
+     - OKAY
+     - bytes under wstrb written
+   * - write of EVENTS
+     - OKAY
+     - bits written as 1 cleared, if wstrb[0] = 1
+   * - write of SWAP
+     - OKAY
+     - a swap requested, if wstrb[0] = 1 and wdata[0] = 1
+   * - write of a RO register or an unmapped address
+     - OKAY
+     - ignored
+   * - write of COMP0_* or COMP1_* while CTRL.run is 1 or
+       STATUS.stopped_empty is 0
+     - SLVERR
+     - ignored
+   * - write of LIST[e] with wstrb other than 4'b1111
+     - SLVERR
+     - ignored
+   * - any transaction not yet answered when core enters reset
+     - SLVERR
+     - read data 0
+
+The write response travels on B and the read response on R, also when the
+answer is SLVERR because of a core reset. axi_rdata and axi_rresp are
+meaningful only while axi_rvalid is high, and after an axi reset they are 0
+and OKAY. The slave decodes all 12 address bits for the registers. The tone
+list occupies 0x100 to 0x1FF, where bits [7:2] give the entry and bits [1:0]
+are ignored.
+
+3 Registers
+===========
+
+The registers are listed in the following table. Reset values are those after
+a core reset. The axi reset changes no register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 14 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ID
+     - RO
+     - 0x444D5401
+     - [31:0] identification
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [0] run
+   * - 0x008
+     - SWAP
+     - W, R
+     - 0
+     - write: [0] = 1 requests a swap; read: [0] pending
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0x08
+     - [0] locked, [1] phased, [2] transmitting, [3] stopped_empty,
+       [4] swap_pending, [5] active_bank
+   * - 0x010
+     - EVENTS
+     - RW1C
+     - 0
+     - [0] overrun, [1] underrun, [2] sync_off_grid, [3] lock_lost,
+       [4] elastic, [5] swap_refused
+   * - 0x014
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [5:0] one enable per EVENTS bit
+   * - 0x018
+     - SHADOW_LENGTH
+     - RW
+     - 0
+     - [5:0] list length n of the shadow bank
+   * - 0x01C
+     - SHADOW_CLIP
+     - RW
+     - 0x7FF
+     - [11:0] clip level of the shadow bank
+   * - 0x020
+     - ACTIVE_LENGTH
+     - RO
+     - 0
+     - [5:0] list length of the active bank
+   * - 0x024
+     - ACTIVE_CLIP
+     - RO
+     - 0x7FF
+     - [11:0] clip level of the active bank
+   * - 0x040
+     - COMP0_LO
+     - RW*
+     - 0x08080808
+     - [6:0] c0, [14:8] c1, [22:16] c2, [30:24] c3 of matcher 0
+   * - 0x044
+     - COMP0_HI
+     - RW*
+     - 0x08080808
+     - [6:0] c4, [14:8] c5, [22:16] c6, [30:24] c7 of matcher 0
+   * - 0x048
+     - COMP0_K
+     - RW*
+     - 0xAD
+     - [7:0] k of matcher 0
+   * - 0x050, 0x054, 0x058
+     - COMP1_LO, _HI, _K
+     - RW*
+     - as COMP0
+     - matcher 1, same layout
+   * - 0x100 + 4e
+     - LIST[e]
+     - RW
+     - kept
+     - [27:0] entry e (0 to 63) of the shadow tone list, [31:28] read 0
+
+RW* registers are written only while CTRL.run is 0 and STATUS.stopped_empty
+is 1, and a write at any other time is refused with SLVERR. Bits not listed
+read 0 and ignore writes. Every register write merges the
+bytes under wstrb with the current value, so a byte whose strobe is 0 keeps
+its value. The rules of the individual registers follow.
+
+* CTRL.run starts the lane when set and stops it when cleared (doc/plan.rst,
+  section 7.2). It may be written at any time.
+* SWAP requests a swap when a write has wstrb[0] = 1 and wdata[0] = 1 and no
+  swap is pending. A request while a swap is pending is ignored, with OKAY
+  and no event. A request with a shadow length above 36 is refused and sets
+  EVENTS.swap_refused. SWAP and STATUS.swap_pending read 1 from the request
+  until the last symbol of the old bank has left the DAC port register.
+* STATUS.locked follows deskew, phased the symbol timer, and transmitting is
+  1 while transmitting or draining. stopped_empty is 1 while the lane is
+  stopped with nothing in flight. active_bank names the bank that the
+  ACTIVE registers show.
+* EVENTS bits are set by their sources and cleared by writing 1 with
+  wstrb[0] = 1. A source pulse in the cycle of the clear keeps its bit set.
+* irq is the OR of EVENTS and IRQ_ENABLE, registered in core and again on
+  axi_clk. It rises at the third or fourth core edge after the event's
+  pulse, and it falls at the axi edge at which the response to the clearing
+  write becomes valid, unless another enabled event is set.
+* SHADOW_LENGTH and SHADOW_CLIP address the bank that is not active, and
+  ACTIVE_LENGTH and ACTIVE_CLIP the active one. SHADOW_LENGTH stores any
+  value from 0 to 63, and a swap refuses one above 36. A clip level from
+  2047 to 4095 clips nothing.
+* COMP registers hold the counts (summing to 64) and k of each matcher
+  (doc/plan.rst, section 5.3). The hardware does not check them, and counts
+  that do not sum to 64 give undefined amplitudes.
+* LIST[e] reads and writes entry e of the shadow list: [5:0] tone number,
+  [15:6] stored but unused, [27:16] gain. The list is held in SRAM, has no
+  reset value and is kept through every reset.
+
+After a swap the shadow bank holds the list, length and clip level that were
+active before it. Software rewrites the whole shadow list before the next
+swap.
+
+4 Requests that meet
+====================
+
+4.1 Register accesses
+---------------------
+
+Accesses that can meet on one register or resource are listed in the
+following table with their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - reads and writes of the same register
+     - Carried out one at a time in the order in which they start. A read
+       returns every write that started before it.
+   * - a read and a write pending together
+     - At each axi edge at which the slave is idle, it starts the write if
+       both AW and W have been accepted by then, and otherwise the read if
+       AR has been accepted. A read that starts while the write still lacks
+       AW or W goes first, and the write waits for it.
+   * - AW, W and AR accepted at the same edge
+     - The write goes first, then the read, which returns the written
+       value.
+   * - a write to EVENTS and an event of the same bit
+     - The bit stays set.
+   * - a composition write while starting or transmitting (run = 1)
+     - SLVERR, nothing changes. This holds from the write of run on, even
+       while stopped_empty still reads 1.
+   * - a composition write while draining (run = 0, stopped_empty = 0)
+     - SLVERR, nothing changes. The drain takes several symbols after run
+       is cleared.
+   * - a composition write while stopped (run = 0, stopped_empty = 1)
+     - Carried out. Once stopped_empty reads 1 it stays 1 until run is set
+       again, so a write that follows that read is carried out.
+   * - CTRL.run set while draining
+     - The drain completes, stopped_empty is 1 for one core cycle, and the
+       lane starts again.
+   * - a list access and the mapper's reads of the list macros
+     - They cannot meet: the mapper reads the active bank, the access goes to
+       the shadow bank, and accesses wait while a swap is pending.
+
+4.2 Shadow bank and swaps
+-------------------------
+
+Accesses around a swap are listed in the following table with their outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - LIST[e], SHADOW_LENGTH or SHADOW_CLIP written before the SWAP write
+       starts
+     - Lands in the shadow bank and becomes active with the swap.
+   * - access to LIST[e], SHADOW_LENGTH or SHADOW_CLIP while SWAP is pending
+     - AXI accepts it, then it waits in core, with every ready output low,
+       until the swap is no longer pending. It is then carried out on the
+       new shadow bank, which holds the previously active values, and its
+       response follows.
+   * - SWAP while nothing is being mapped (stopped, or starting before the
+       first payload window)
+     - The swap lands at once, by the time the response to the SWAP write
+       is valid. If no symbol of the old bank is still in flight, SWAP then
+       reads 0.
+   * - SWAP while the mapper runs
+     - The swap lands at the next decision point of the symbol timer, and
+       the next window is the first one mapped from the new bank. SWAP reads
+       1 until the last symbol of the old bank has left the DAC port
+       register.
+   * - SWAP with SHADOW_LENGTH above 36
+     - Refused: EVENTS.swap_refused is set, SWAP reads 0, and later shadow
+       accesses go to the same shadow bank.
+   * - SWAP while a swap is pending
+     - Ignored, with OKAY.
+   * - ACTIVE_LENGTH, ACTIVE_CLIP or STATUS.active_bank read while a swap is
+       pending
+     - Not held back. They show the old bank until the swap lands and the
+       new one after it. They are settled once SWAP reads 0.
+   * - LIST[e] written with wstrb other than 4'b1111 while a swap is pending
+     - Waits like any shadow access, then gets SLVERR and changes nothing.
+
+4.3 Resets
+----------
+
+The behaviour of the ports while a domain is in reset, and in the first
+cycles after its reset ends, is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - axi in reset
+     - Ready outputs, bvalid, rvalid and irq are low. Nothing is accepted,
+       and a pending response is dropped. The configuration, the events and
+       the transmitter are not affected.
+   * - axi reset during a transaction
+     - The transaction is abandoned and never answered. A write that core
+       had already carried out stays in effect, one that had not is lost.
+       Software reads back what it needs.
+   * - axi reset ends
+     - The ready outputs rise at the third axi_clk edge after axi_rst_n
+       rises, if core is out of reset. A request presented in the first
+       cycle after the release waits for them and is carried out normally.
+   * - core in reset
+     - Ready outputs are low from the first axi edge that sees the
+       synchronized core reset, and irq is low. dac_data is 0. The registers
+       take their reset values.
+   * - core reset during a transaction
+     - A transaction accepted at or before the first axi edge that sees the
+       reset, and not yet answered, is answered within two axi edges after
+       it with SLVERR and zero read data, on its own channel. A response
+       already valid keeps its value and waits for the master. A write of
+       which only AW or only W was accepted keeps that half and completes
+       after the reset, against the reset values.
+   * - core reset ends
+     - The ready outputs rise at the first axi edge after the second core
+       edge that follows the rise of core_rst_n. A request presented in the
+       first cycle after the release waits for them and is carried out
+       normally: compositions are writable (run = 0, stopped_empty = 1), a
+       SWAP lands at once, and STATUS reads 0x08.
+   * - hrx<i> in reset
+     - Lane i's words are discarded. If deskew was locked, STATUS.locked
+       falls and EVENTS.lock_lost is set. AXI is not affected.
+   * - hrx<i> reset ends
+     - Words are discarded until the elastic handshake completes, at most 8
+       hrx cycles after hrx<i>_rst_n rises (planned). The lane rejoins at
+       the next common marker after its elastic buffer has reached 32
+       words.
+   * - resets together
+     - Each domain leaves reset on its own synchronizer. AXI ready outputs
+       rise only when both axi and core are out of reset, and each elastic
+       buffer writes only when both of its sides are.
+
+5 DAC interface
+===============
+
+dac_data changes only at core edges and comes straight from flip-flops.
+Output cycle j (0 to 35) of a payload symbol carries samples 4j to 4j + 3 of
+its 144 samples, the earliest in [9:0]. Every other cycle carries 0,
+including the whole time before the first payload symbol and after a drain.
+
+dac_frame_sync is sampled on every core edge. If it is high at core edge E
+and is the first pulse after CTRL.run was set, the first samples of every
+later payload symbol appear on dac_data right after edge E + 36 j. A pulse
+on that grid changes nothing. A pulse off the grid while the phase is held
+sets EVENTS.sync_off_grid. Pulses while the lane is stopped are ignored. If
+win_start of a mapping window is high in core cycle t, that symbol's first
+samples are on dac_data in cycle t + OUTPUT_LATENCY, planned at 125.
