@@ -1,0 +1,27 @@
+# ==================================================================
+# tools.mk   Tool commands of the synthesis and layout flow
+# ==================================================================
+# Everything below names the team's tools; the Makefile and the flow
+# scripts only see these variables. Versions are in tools/README.rst.
+
+# ------------------------------------------------------------------
+# Commands
+# ------------------------------------------------------------------
+SYNTHESIS        := gatesyn tools/synth.tcl
+LAYOUT           := laypnr -exit
+
+# The layout's pictures come from OpenROAD itself, which reads DEF.
+VIEWER           := openroad -no_splash -exit
+
+# ------------------------------------------------------------------
+# Messages that fail a run
+# ------------------------------------------------------------------
+# A constraint that names nothing: gatesyn reports it as SDC-002, laypnr
+# with OpenSTA's codes for a missing object or an empty list.
+SYNTHESIS_UNMATCHED := SDC-002
+LAYOUT_UNMATCHED    := STA-03(49|51|54|61|63|66)|STA-047[0-9]
+
+# ------------------------------------------------------------------
+# Synthesis settings
+# ------------------------------------------------------------------
+SYNTH_EFFORT     := medium
