@@ -1,0 +1,124 @@
+# ==================================================================
+# settings.tcl   Layout settings of the lane by stage
+# ==================================================================
+# Plain Tcl, so that the floorplan check reads the same values.
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+set site_name            asap7sc7p5t
+set site_width           0.054
+set row_height           0.270
+# Sized by the trial placement: cells after scan and repair, with the
+# macros, take 52% of it.
+set core_width           184.140
+set core_height          115.020
+set core_margin          1.620
+set target_utilization   52.0
+set utilization_window   4.0
+set tap_cell             TAPCELL_ASAP7_75t_R
+set tap_distance         25
+set macro_halo           2.160
+set macro_grid_y         2.160
+
+# ------------------------------------------------------------------
+# Regions
+# ------------------------------------------------------------------
+# The DAC port registers lie in a strip this wide at the east core edge,
+# over the band between the prefix buffers.
+set dac_strip            10.0
+set dac_band             24.0
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+# The kit's SRAM pins sit on the west edge in R0, so MY turns them east.
+set macro_orientation {
+    elastic  MY
+    loading  MY
+    reorder  MY
+    prefix   R0
+}
+set reorder_x            82.0
+set reorder_gap          4.32
+set loading_x            82.0
+set loading_gap          2.16
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set pin_sides {
+    west   {hrx*}
+    north  {axi_* irq}
+    east   {dac_*}
+    south  {core_clk core_rst_n scan_*}
+}
+set axi_span             100.0
+set test_span            40.0
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+set rail_width           0.018
+set m5_width             0.120
+set m5_spacing           0.072
+set m5_pitch             5.400
+set m5_offset            0.300
+set m6_width             0.288
+set m6_spacing           0.096
+set m6_pitch             5.400
+set m6_offset            0.513
+# Each M8 strap lies in a gap between M6 pairs, so that the stacked vias
+# from M5 never meet an M6 strap of the other net.
+set m8_width             1.600
+set m8_spacing           3.800
+set m8_pitch             21.600
+set m8_offset            3.789
+set m9_width             1.600
+set m9_spacing           1.000
+set m9_pitch             21.600
+set m9_offset            4.000
+set m5_m8_cut_pitch      0.078
+set m8_m9_cut_pitch      0.114
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+set place_density        0.62
+set layout_dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set setup_margin         0
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+# M1 carries the cells' own pins; signals use M2 to M7, and M8 and M9
+# belong to the grid.
+set signal_layers        {M2 M7}
+set clock_layers         {M4 M7}
+set top_signal_layer     M7
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+# Chain number and the clock port of its domain.
+set scan_chains {
+    0  core_clk
+    1  core_clk
+    2  core_clk
+    3  axi_clk
+    4  hrx0_clk
+    5  hrx1_clk
+    6  hrx2_clk
+    7  hrx3_clk
+}
+set scan_flop_map {
+    DFFHQNx1  SDFHx1
+    DFFHQNx2  SDFHx2
+    DFFHQNx3  SDFHx3
+}
+set scan_strip           5.4
+set scan_enable_fanout   24
+set scan_enable_buffer   BUFx4_ASAP7_75t_R
+set scan_port_buffer     BUFx2_ASAP7_75t_R

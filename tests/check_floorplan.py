@@ -1,0 +1,528 @@
+#!/usr/bin/env python3
+# ==================================================================
+# check_floorplan.py   Placed design against floorplan and scan targets
+# ==================================================================
+"""Placed design and layout settings against the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import re
+import subprocess
+import sys
+from collections import defaultdict, deque
+
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+ORIENT_DEF = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
+LAYER_LEVEL = {f"M{i}": i for i in range(1, 10)}
+
+
+# ------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------
+def tcl_list(text):
+    """Split a Tcl list, keeping braced words whole."""
+    words, depth, word, quoted = [], 0, "", False
+    for char in text:
+        if char == "{":
+            if depth:
+                word += char
+            depth += 1
+            quoted = True
+        elif char == "}":
+            depth -= 1
+            if depth:
+                word += char
+        elif char.isspace() and not depth:
+            if word or quoted:
+                words.append(word)
+            word, quoted = "", False
+        else:
+            word += char
+    if word or quoted:
+        words.append(word)
+    return words
+
+
+def read_settings(path):
+    script = f"source {{{path}}}\nforeach name [lsort [info globals]] {{\n" \
+             "  if {[array exists $name] || $name in {env argv argv0 argc tcl_interactive " \
+             "tcl_library tcl_patchLevel tcl_version tcl_platform auto_path errorCode errorInfo}} continue\n" \
+             "  puts \"$name\\t[string map {\\n { }} [set $name]]\"\n}\n"
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
+    if result.returncode:
+        raise RuntimeError(f"tclsh could not read {path}: {result.stderr.strip()}")
+    settings = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("\t")
+        settings[name] = value
+    return settings
+
+
+def read_lefs(paths):
+    """Size, class and pin directions of every macro."""
+    masters = {}
+    for path in paths:
+        name, pin = None, None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+                elif name and words[0] == "CLASS" and not pin:
+                    masters[name]["class"] = words[1]
+                elif name and words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                    masters[name]["pins"][pin] = "INOUT"
+                elif name and pin and words[0] == "DIRECTION":
+                    masters[name]["pins"][pin] = words[1]
+                elif name and pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return masters
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def def_statements(lines, section):
+    """The statements of one DEF section, each as a list of words."""
+    inside, statement = False, []
+    for line in lines:
+        words = line.split()
+        if not words:
+            continue
+        if not inside:
+            inside = words[0] == section
+            continue
+        if words[0] == "END" and len(words) > 1 and words[1] == section:
+            break
+        statement += words
+        if words[-1] == ";":
+            yield statement
+            statement = []
+
+
+def read_def(path):
+    with open(path) as handle:
+        lines = handle.readlines()
+    design = {"units": 1000, "die": None, "components": {}, "pins": {}, "nets": {}, "regions": {}}
+    for line in lines:
+        words = line.split()
+        if words[:2] == ["UNITS", "DISTANCE"]:
+            design["units"] = int(words[3])
+        elif words[:1] == ["DIEAREA"]:
+            numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+            design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+        elif words[:1] == ["COMPONENTS"]:
+            break
+    scale = 1.0 / design["units"]
+
+    for words in def_statements(lines, "COMPONENTS"):
+        name, master = unescape(words[1]), words[2]
+        place = None
+        for status in ("PLACED", "FIXED", "FIRM", "COVER"):
+            if status in words:
+                at = words.index(status)
+                place = (int(words[at + 2]) * scale, int(words[at + 3]) * scale, words[at + 5], status)
+        design["components"][name] = {"master": master, "place": place}
+
+    for words in def_statements(lines, "PINS"):
+        name = unescape(words[1])
+        layers = [words[at + 1] for at, word in enumerate(words) if word == "LAYER"]
+        where = None
+        for status in ("PLACED", "FIXED", "COVER"):
+            if status in words:
+                at = words.index(status)
+                where = (int(words[at + 2]) * scale, int(words[at + 3]) * scale)
+        special = "SPECIAL" in words
+        design["pins"][name] = {"layers": layers, "at": where, "special": special}
+
+    for words in def_statements(lines, "NETS"):
+        name, connections, at = unescape(words[1]), [], 2
+        routed_layers = []
+        while at < len(words):
+            if words[at] == "(":
+                connections.append((unescape(words[at + 1]), words[at + 2]))
+                at += 4
+                continue
+            if words[at] in ("ROUTED", "NEW", "FIXED", "COVER") and at + 1 < len(words):
+                routed_layers.append(words[at + 1])
+            at += 1
+        design["nets"][name] = {"connections": connections, "layers": routed_layers}
+
+    for words in def_statements(lines, "REGIONS"):
+        numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+        design["regions"][unescape(words[1])] = tuple(number * scale for number in numbers[:4])
+    return design
+
+
+# ------------------------------------------------------------------
+# Connectivity
+# ------------------------------------------------------------------
+class Netlist:
+    def __init__(self, design, masters):
+        self.design, self.masters = design, masters
+        self.pin_net = {}
+        self.loads = defaultdict(list)
+        self.driver = {}
+        self.port_net = {}
+        for net, facts in design["nets"].items():
+            for inst, pin in facts["connections"]:
+                if inst == "PIN":
+                    self.port_net[pin] = net
+                    continue
+                self.pin_net[(inst, pin)] = net
+                master = masters.get(design["components"].get(inst, {}).get("master"), {"pins": {}})
+                if master["pins"].get(pin) == "OUTPUT":
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+
+    def master(self, inst):
+        return self.design["components"][inst]["master"]
+
+    def is_flop(self, inst):
+        return "CLK" in self.masters.get(self.master(inst), {"pins": {}})["pins"] \
+            and not self.master(inst).startswith("ICG")
+
+    def input_pins(self, inst):
+        pins = self.masters.get(self.master(inst), {"pins": {}})["pins"]
+        return [pin for pin, direction in pins.items() if direction == "INPUT"]
+
+    def output_nets(self, inst):
+        pins = self.masters.get(self.master(inst), {"pins": {}})["pins"]
+        return [self.pin_net[(inst, pin)] for pin, direction in pins.items()
+                if direction == "OUTPUT" and (inst, pin) in self.pin_net]
+
+    def clock_port(self, inst, pin="CLK"):
+        """The clock port behind a clock pin, through buffers, inverters and clock gates."""
+        net = self.pin_net.get((inst, pin))
+        for _ in range(32):
+            if net is None:
+                return None
+            ports = [pin for pin, port_net in self.port_net.items() if port_net == net]
+            if ports:
+                return ports[0]
+            if net not in self.driver:
+                return None
+            cell = self.driver[net][0]
+            pin = "CLK" if (cell, "CLK") in self.pin_net else "A"
+            net = self.pin_net.get((cell, pin))
+        return None
+
+    def follow_to(self, net, wanted, depth=6):
+        """The first load that is wanted, through buffers and inverters that repairs put on the net."""
+        front = deque([(net, 0)])
+        while front:
+            net, level = front.popleft()
+            for inst, pin in self.loads.get(net, []):
+                if wanted(inst, pin):
+                    return inst, pin
+                if level < depth and re.match(r"^(BUF|INV)", self.master(inst)) and pin == "A":
+                    front.append((self.pin_net.get((inst, "Y")), level + 1))
+        return None
+
+    def registers_after(self, net, depth=3):
+        """The registers that an input net reaches through at most so many gates."""
+        found, front = set(), [net]
+        for _ in range(depth):
+            following = []
+            for current in front:
+                for inst, pin in self.loads.get(current, []):
+                    if self.is_flop(inst):
+                        found.add(inst)
+                    elif self.masters.get(self.master(inst), {}).get("class") != "BLOCK":
+                        following += self.output_nets(inst)
+            front = following
+        return found
+
+    def registers_behind(self, port, depth=4):
+        """Registers that drive an output port through at most so many single-input cells."""
+        net = self.port_net.get(port)
+        for _ in range(depth):
+            if net not in self.driver:
+                return []
+            cell = self.driver[net][0]
+            if self.is_flop(cell):
+                return [cell]
+            inputs = self.input_pins(cell)
+            if len(inputs) != 1:
+                return []
+            net = self.pin_net.get((cell, inputs[0]))
+        return []
+
+    def reaches_port(self, inst, pattern, stages):
+        """Whether a macro's outputs reach a matching output port within so many register stages."""
+        front = deque((net, 0) for net in self.output_nets(inst))
+        seen = set()
+        while front:
+            net, stage = front.popleft()
+            if net in seen:
+                continue
+            seen.add(net)
+            if any(port_net == net and fnmatch.fnmatchcase(port, pattern)
+                   for port, port_net in self.port_net.items()):
+                return True
+            for cell, _ in self.loads[net]:
+                if self.masters.get(self.master(cell), {}).get("class") == "BLOCK":
+                    continue
+                step = stage + 1 if self.is_flop(cell) else stage
+                if step <= stages:
+                    front.extend((out, step) for out in self.output_nets(cell))
+        return False
+
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def result(self, name, passed, text):
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
+        self.failed += 0 if passed else 1
+
+
+def box_of(design, masters, inst):
+    x, y, orientation, _ = design["components"][inst]["place"]
+    width, height = masters[design["components"][inst]["master"]]["size"]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    masters = read_lefs(args.lef)
+    design = read_def(args.def_file)
+    netlist = Netlist(design, masters)
+    report = Report()
+    number = lambda name: float(settings[name])
+
+    # Outline
+    margin, width, height = number("core_margin"), number("core_width"), number("core_height")
+    core = (margin, margin, margin + width, margin + height)
+    scale = 1.0 / design["units"]
+    die = tuple(value * scale for value in design["die"])
+    expected_die = (0.0, 0.0, width + 2 * margin, height + 2 * margin)
+    report.result("outline", all(abs(a - b) < 0.01 for a, b in zip(die, expected_die)),
+                  f"die {die[2]:.2f} x {die[3]:.2f} um, settings give {expected_die[2]:.2f} x {expected_die[3]:.2f}")
+    aspect = width / height
+    report.result("aspect", 1.5 <= aspect <= 1.7, f"core {width:.2f} x {height:.2f} um, {aspect:.2f}:1 (1.6:1 planned)")
+
+    components = design["components"]
+    unplaced = [name for name, facts in components.items() if facts["place"] is None]
+    report.result("placed", not unplaced, f"{len(unplaced)} unplaced instances" +
+                  (f", first {unplaced[0]}" if unplaced else ""))
+    if unplaced:
+        return 1
+
+    # Utilization: standard cells without taps and fill, plus macros, over the core
+    cell_area = macro_area = 0.0
+    for name, facts in components.items():
+        master = masters.get(facts["master"])
+        if master is None:
+            report.result("library", False, f"{name} uses {facts['master']}, which no LEF defines")
+            return 1
+        area = master["size"][0] * master["size"][1]
+        if master["class"] == "BLOCK":
+            macro_area += area
+        elif not PHYSICAL_ONLY.match(facts["master"]):
+            cell_area += area
+    utilization = 100.0 * (cell_area + macro_area) / (width * height)
+    target, window = number("target_utilization"), number("utilization_window")
+    report.result("utilization", abs(utilization - target) <= window,
+                  f"{utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+                  f"core {width * height:.0f} um2), target {target:.0f}% +- {window:.0f}")
+
+    # Macros: inside the core, apart, in their orientation and place
+    macros = sorted(name for name, facts in components.items()
+                    if masters[facts["master"]]["class"] == "BLOCK")
+    boxes = {name: box_of(design, masters, name) for name in macros}
+    outside = [name for name in macros if not (core[0] - 1e-6 <= boxes[name][0] and boxes[name][2] <= core[2] + 1e-6
+                                               and core[1] - 1e-6 <= boxes[name][1] and boxes[name][3] <= core[3] + 1e-6)]
+    clashing = [(a, b) for i, a in enumerate(macros) for b in macros[i + 1:] if overlaps(boxes[a], boxes[b])]
+    report.result("macros_legal", not outside and not clashing,
+                  f"{len(macros)} macros, {len(outside)} outside the core, {len(clashing)} overlapping pairs")
+
+    roles = {}
+    for name in macros:
+        master = components[name]["master"]
+        if master == "fakeregfile_32x46":
+            roles[name] = "elastic"
+        elif master == "fakeram7_64x28":
+            roles[name] = "loading"
+        elif master == "fakeregfile_64x64":
+            roles[name] = "prefix" if netlist.reaches_port(name, "dac_data*", 3) else "reorder"
+    wanted = dict(zip(tcl_list(settings["macro_orientation"])[0::2], tcl_list(settings["macro_orientation"])[1::2]))
+    wrong = [f"{name} {components[name]['place'][2]} for {roles[name]}" for name in macros
+             if name in roles and components[name]["place"][2] != ORIENT_DEF[wanted[roles[name]]]]
+    counts = {role: sum(1 for value in roles.values() if value == role) for role in wanted}
+    report.result("macro_orientation", not wrong and counts == {"elastic": 4, "loading": 2, "reorder": 2, "prefix": 2},
+                  f"{counts}; wrong: {', '.join(wrong) or 'none'}")
+
+    dac_strip = number("dac_strip")
+    east = [name for name, role in roles.items() if role == "prefix" and core[2] - boxes[name][2] > dac_strip]
+    west = [name for name, role in roles.items() if role == "elastic" and boxes[name][0] - core[0] > number("macro_halo")]
+    report.result("macro_edges", not east and not west,
+                  f"prefix buffers away from the east edge: {east or 'none'}; "
+                  f"elastic buffers away from the west edge: {west or 'none'}")
+
+    # Keep-outs: no standard cell in a macro's halo
+    halo = number("macro_halo") - 0.01
+    intruders = []
+    for name, facts in components.items():
+        master = masters[facts["master"]]
+        if master["class"] == "BLOCK":
+            continue
+        box = box_of(design, masters, name)
+        for macro in macros:
+            outer = boxes[macro]
+            if overlaps(box, (outer[0] - halo, outer[1] - halo, outer[2] + halo, outer[3] + halo)):
+                intruders.append(f"{name} at {macro}")
+    report.result("keep_out", not intruders, f"{len(intruders)} cells inside a macro halo of "
+                  f"{number('macro_halo'):.2f} um" + (f", first {intruders[0]}" if intruders else ""))
+
+    dac_ports = sorted(port for port in netlist.port_net if port.startswith("dac_data"))
+    registers = {register for port in dac_ports for register in netlist.registers_behind(port)}
+    sync_register = netlist.registers_after(netlist.port_net.get("dac_frame_sync"))
+    far = [name for name in registers | sync_register if core[0] + width - box_of(design, masters, name)[0] > dac_strip]
+    report.result("dac_registers", len(registers) == len(dac_ports) and len(sync_register) == 1 and not far,
+                  f"{len(registers)} port registers for {len(dac_ports)} DAC outputs, "
+                  f"{len(sync_register)} for dac_frame_sync, {len(far)} not wholly within "
+                  f"{dac_strip:.0f} um of the east edge" + (f", first {sorted(far)[0]}" if far else ""))
+
+    # Pins: sides, layers, core clock in the middle of the south edge
+    sides = dict(zip(tcl_list(settings["pin_sides"])[0::2], tcl_list(settings["pin_sides"])[1::2]))
+    misplaced = []
+    for port, facts in design["pins"].items():
+        if facts["special"]:
+            continue
+        side_of = [side for side, patterns in sides.items()
+                   if any(fnmatch.fnmatchcase(port, pattern) for pattern in tcl_list(patterns))]
+        x, y = facts["at"] if facts["at"] else (None, None)
+        if x is None:
+            misplaced.append(f"{port} unplaced")
+            continue
+        actual = "west" if x <= die[0] + 0.5 else "east" if x >= die[2] - 0.5 else \
+                 "south" if y <= die[1] + 0.5 else "north" if y >= die[3] - 0.5 else "inside"
+        if not side_of or actual != side_of[0]:
+            misplaced.append(f"{port} {actual}")
+    report.result("pin_sides", not misplaced, f"{len(misplaced)} ports off their edge" +
+                  (f": {', '.join(misplaced[:6])}" if misplaced else ""))
+
+    lane_pins_apart = []
+    for name, role in roles.items():
+        if role != "elastic":
+            continue
+        lane = (netlist.clock_port(name, "wclk") or "?").replace("_clk", "")
+        ys = [facts["at"][1] for port, facts in design["pins"].items()
+              if port.startswith(lane + "_") and facts["at"]]
+        if not ys or min(abs(y - boxes[name][1]) for y in ys) > 20.0 and \
+                min(abs(y - boxes[name][3]) for y in ys) > 20.0:
+            lane_pins_apart.append(f"{name} ({lane})")
+    report.result("lane_pins", not lane_pins_apart,
+                  f"elastic buffers more than 20 um from their lane's pins: {lane_pins_apart or 'none'}")
+
+    clock_pin = design["pins"].get("core_clk", {}).get("at")
+    middle = die[2] / 2
+    report.result("core_clock_pin", bool(clock_pin) and abs(clock_pin[0] - middle) <= 5.0 and clock_pin[1] <= die[1] + 0.5,
+                  f"core_clk at {clock_pin}, middle of the south edge at x = {middle:.2f}")
+
+    # Routing layers
+    top = LAYER_LEVEL[settings["top_signal_layer"]]
+    signal = [LAYER_LEVEL[layer] for layer in tcl_list(settings["signal_layers"])]
+    clock = [LAYER_LEVEL[layer] for layer in tcl_list(settings["clock_layers"])]
+    pin_layers = {layer for facts in design["pins"].values() if not facts["special"] for layer in facts["layers"]}
+    wire_layers = {layer for facts in design["nets"].values() for layer in facts["layers"] if layer in LAYER_LEVEL}
+    supply_layers = {layer for facts in design["pins"].values() if facts["special"] for layer in facts["layers"]}
+    layers_ok = top <= 7 and max(signal) <= top and max(clock) <= top and min(signal) >= 1 \
+        and all(LAYER_LEVEL[layer] <= top for layer in pin_layers | wire_layers) and supply_layers <= {"M8", "M9"}
+    report.result("routing_layers", layers_ok,
+                  f"signals {'-'.join(tcl_list(settings['signal_layers']))}, clocks "
+                  f"{'-'.join(tcl_list(settings['clock_layers']))}, pins on {sorted(pin_layers)}, "
+                  f"signal wires on {sorted(wire_layers) or 'none yet'}, supply pins on {sorted(supply_layers)}")
+
+    # Scan chains
+    chains = dict(zip(tcl_list(settings["scan_chains"])[0::2], tcl_list(settings["scan_chains"])[1::2]))
+    scan_flops = {name for name, facts in components.items() if facts["master"].startswith("SDFH")}
+    stitched, problems, lengths = set(), [], {}
+    for chain, clock_name in sorted(chains.items(), key=lambda item: int(item[0])):
+        net = netlist.port_net.get(f"scan_in[{chain}]")
+        out_net = netlist.port_net.get(f"scan_out[{chain}]")
+        members = []
+        while net is not None and net != out_net and len(members) <= len(scan_flops):
+            found = netlist.follow_to(net, lambda inst, pin: pin == "SI" or netlist.port_net.get(f"scan_out[{chain}]") in
+                                      [netlist.pin_net.get((inst, "Y"))])
+            if found is None:
+                break
+            inst, pin = found
+            if pin == "SI":
+                members.append(inst)
+                net = netlist.pin_net.get((inst, "QN"))
+            else:
+                net = out_net
+        ends_at_port = net is not None and net == out_net
+        domains = {netlist.clock_port(flop) for flop in members}
+        lengths[chain] = len(members)
+        if not members:
+            problems.append(f"chain {chain} is empty")
+        if not ends_at_port:
+            problems.append(f"chain {chain} does not reach scan_out[{chain}]")
+        if domains - {clock_name}:
+            problems.append(f"chain {chain} crosses into {sorted(domain or '?' for domain in domains - {clock_name})}")
+        if members and "stage1_q" in members[-1]:
+            problems.append(f"chain {chain} ends on a synchronizer first stage")
+        stitched |= set(members)
+    loose = scan_flops - stitched
+    report.result("scan_chains", not problems and not loose,
+                  f"lengths {lengths}; {len(loose)} scan flops in no chain; " + ("; ".join(problems) or "no faults"))
+
+    first_stages = [name for name in components if "stage1_q" in name and components[name]["master"].startswith("SDFH")]
+    report.result("sync_first_stages", not first_stages,
+                  f"{len(first_stages)} synchronizer first stages made scan flops")
+
+    # scan_en: every scan flop through a tree of bounded fanout
+    fanout = int(number("scan_enable_fanout"))
+    reached, widest, front = set(), 0, deque([netlist.port_net.get("scan_en")])
+    while front:
+        net = front.popleft()
+        loads = netlist.loads.get(net, [])
+        widest = max(widest, len(loads))
+        for inst, pin in loads:
+            if re.match(r"^(BUF|INV)", components[inst]["master"]) and pin == "A":
+                front.append(netlist.pin_net.get((inst, "Y")))
+            else:
+                reached.add((inst, pin))
+    missing = [flop for flop in scan_flops if (flop, "SE") not in reached]
+    report.result("scan_enable_tree", not missing and widest <= fanout + 1,
+                  f"{len(missing)} scan flops not on scan_en, widest net drives {widest} pins (at most {fanout + 1})")
+
+    print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} checks failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"FAIL check_floorplan: {error}")
+        sys.exit(2)
