@@ -70,12 +70,16 @@ module gearbox (
     logic [6:0] bits_after;
     logic       block_end;
     logic       triple_end;
+    logic [3:0] free0_padded;
+    logic [3:0] free1_padded;
 
     assign target_matcher = block_index_q[0];
     assign target_block   = block_index_q[2:1];
     assign block_size     = {1'b0, target_matcher ? comp1_k : comp0_k} + 9'd64;
     assign left           = block_open_q ? block_left_q : block_size;
-    assign target_free    = target_matcher ? stage_free1[target_block] : stage_free0[target_block];
+    assign free0_padded   = {1'b0, stage_free0};
+    assign free1_padded   = {1'b0, stage_free1};
+    assign target_free    = target_matcher ? free1_padded[target_block] : free0_padded[target_block];
 
     // A stop lets the open triple finish and then drops everything queued.
     assign feeding    = synced_q && (take || triple_open_q);

@@ -7,9 +7,9 @@ design   = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/dmttx_lane.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "build/flow/synth/dmttx_lane.v"
+def   = "build/flow/final/final.def"
+gds   = "build/flow/final/final.gds"
 
 # --------------------------------------------------------------
 # Modes
