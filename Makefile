@@ -135,3 +135,6 @@ picture: place
 
 clean:
 	rm -rf $(BUILD)
+
+# Tests, CI and sign-off targets
+include ci.mk
