@@ -7,9 +7,10 @@ requirements and the plan alone. Every finding below is a case that was
 worked through the plan and shown to fail. The plan was then changed, and
 the revised plan was reviewed a second time in the same way. Each row gives
 the failing case, its severity, the fix now in the specification
-(doc/plan.rst) and the run that covers it. The testbench runs are named by
-their ``test=`` argument. This table names the covering runs and does not
-record their results, which stand in the run table.
+(doc/plan.rst), the runs that cover it and their result. The testbench runs
+of tb/ are named by their ``test=`` argument, and the unit benches, scripts
+and model checks by their path. A result is given only for what has been
+run.
 
 1 Findings of the first review
 ==============================
@@ -18,13 +19,14 @@ The findings of the first review are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 7 34 30 24
+   :widths: 5 7 26 24 24 14
 
    * - Id
      - Severity
      - Failing case
      - Fix
      - Covered by
+     - Result
    * - DR1
      - high
      - A list of 20 tones mapped from the start of the window writes its last
@@ -35,9 +37,14 @@ The findings of the first review are listed in the following table.
        list. The mapper starts at window cycle 36 - n, so the last tone is
        written in the same cycle for every n. A swap with n above 36 is
        refused.
-     - test=lengths (n = 1, 20, 35 and 36, each checked against 88 cycles
-       from the last tone written to the first prefix sample at the pins,
-       and a refused swap with n = 37), and the latency script.
+     - test=lengths (n = 20, 35 and 1) and test=workload (n = 36), each
+       compared with the model, test=axi (a refused swap with n = 37),
+       tests/latency/run.sh (last tone to first sample at the pins at n = 1,
+       20, 35 and 36 against 88 cycles), and tests/unit/shaping/Makefile
+       (last tone in window cycle 37 at n = 20, 1, 35 and 36, and a refused
+       swap with n = 37)
+     - Shaping unit bench passed. Testbench runs and latency script not yet
+       run.
    * - DR2
      - high
      - A stop after 12 amplitudes of each block, then a composition with
@@ -48,9 +55,12 @@ The findings of the first review are listed in the following table.
        lane then sends zero samples from a symbol boundary and shows
        stopped_empty. Compositions are written only in that state, and a
        write at any other time gets SLVERR.
-     - test=stop_restart: stop in mid-triple, composition write refused
-       while draining and accepted once empty, restart, and every payload
-       word before the stop and after the restart at the pins in order.
+     - test=stop_restart (stop in mid-triple, composition write refused
+       while draining and accepted once empty, restart, every payload word
+       before the stop and after the restart at the pins in order) and
+       tests/unit/shaping/Makefile (stop, drain and restart, stop while
+       staging)
+     - Shaping unit bench passed. test=stop_restart not yet run.
    * - DR3
      - medium
      - The clip level and the tone list were to swap together, but about
@@ -60,8 +70,11 @@ The findings of the first review are listed in the following table.
      - The list swaps on the mapper's window boundary. A bank bit travels
        with each symbol, and the clip stage uses the clip level of that
        bank.
-     - test=swap: a swap that changes gains and clip level, compared sample
-       by sample with the model on both sides of the boundary.
+     - test=swap (a swap that changes gains and clip level, compared
+       sample by sample with the model on both sides of the boundary) and
+       tests/unit/transform/run.sh (clip level taken per symbol from its
+       bank)
+     - Transform unit bench passed. test=swap not yet run.
    * - DR4
      - medium
      - A shadow-list write accepted one cycle before a swap reaches the
@@ -73,9 +86,10 @@ The findings of the first review are listed in the following table.
        The access stage of the list macros is empty when their roles
        change. The interface states that software rewrites the shadow after
        each swap.
-     - test=swap: shadow writes and reads issued in every cycle from the
-       swap request to its landing, each checked against the table it must
-       reach.
+     - test=swap (shadow accesses in every axi cycle from the swap
+       request to its landing, each checked against the table it must
+       reach)
+     - Not yet run.
    * - DR5
      - medium
      - A read accepted just before core enters reset is never answered, and
@@ -84,9 +98,10 @@ The findings of the first review are listed in the following table.
      - The axi side answers every accepted request, with SLVERR and zero
        data when a core reset intervenes. The request and answer registers
        between axi and core clear on either reset.
-     - test=resets: core reset in each cycle of a read and of a write, axi
-       reset with an answer pending, and an access in the first cycle after
-       each reset ends. test=axi for the ordering and response rules.
+     - test=resets (core reset in each cycle of a read and of a write,
+       axi reset with a read in flight, an access in the first cycle after
+       each reset ends) and test=axi (ordering and response rules)
+     - Not yet run.
    * - DR6
      - medium
      - A dac_frame_sync pulse at timer count 20 re-phases the timer: the
@@ -95,8 +110,11 @@ The findings of the first review are listed in the following table.
      - The phase is taken from the first pulse after run is set. An
        off-grid pulse while running sets event sync_off_grid (and irq when
        enabled) and does not move the phase.
-     - test=sync: off-grid pulses at several counts while running, with the
-       output compared sample by sample and the event read back.
+     - test=sync (off-grid pulses while running, output compared sample
+       by sample, event read back) and tests/unit/shaping/Makefile
+       (off-grid pulses flagged with the phase held, an on-grid pulse
+       silent)
+     - Shaping unit bench passed. test=sync not yet run.
    * - DR7
      - medium
      - In IFFT input cycle 0 (m = 0) copy 0 reads word 0, which does not
@@ -104,8 +122,9 @@ The findings of the first review are listed in the following table.
        32 leaks into X[0] and X[64] and every even sample is wrong.
      - The word map is stated (offset m mod 32, word 32 holds tone 32
        alone). In cycle 0 copy 0 is not read, and X[0] = X[64] = 0.
-     - test=tone32 (tone 32 alone) and the model-against-RTL comparison of
-       every case that loads tone 32.
+     - test=tone32 (cases tone32 and tone1_32 compared with the model)
+       and tests/unit/transform/run.sh (random cases that load tone 32)
+     - Transform unit bench passed. test=tone32 not yet run.
    * - DR8
      - medium
      - The outline was sized from synthesized area. Scan flip-flops, taps
@@ -114,8 +133,9 @@ The findings of the first review are listed in the following table.
      - Utilization is defined on the placed, scan-inserted and repaired
        design before the clock tree. The first estimate is about 170 um by
        106 um, fixed by the trial placement.
-     - The placement check in CI (utilization against 52%) on every
-       landing, and the outline locked at RTL freeze.
+     - the floorplan check in CI (tests/check_floorplan.py, utilization
+       against 52%) on every landing, and the outline locked at RTL freeze
+     - No result recorded.
    * - DR9
      - medium
      - With the core clock entering at the middle of the south edge, the
@@ -125,8 +145,9 @@ The findings of the first review are listed in the following table.
      - A trunk on M6 and M7 with double width and spacing to the die
        centre, LVT tree buffers, a clock-wire estimate on M5, and the SRAM
        clock pins on the register tree. About 320 ps is planned.
-     - The clock-tree script on the first routed layout: insertion and skew
-       per clock at every corner.
+     - tests/clock_tree/run.sh on the routed layout (insertion and skew
+       per clock at both corners)
+     - Not yet run, no routed layout yet.
    * - DR10
      - low
      - The tree builder builds each clock alone. axi at about 120 ps against
@@ -134,8 +155,9 @@ The findings of the first review are listed in the following table.
        bit.
      - Delay buffers at the axi root bring its latency at the crossing
        registers within 30 ps of the core latency.
-     - The clock-tree script's axi-to-core skew figure on the first routed
-       layout.
+     - tests/clock_tree/run.sh on the routed layout (axi-to-core skew at
+       the crossing registers)
+     - Not yet run, no routed layout yet.
    * - DR11
      - low
      - With one lane at +100 ppm and another at -100 ppm, markers placed by
@@ -143,9 +165,12 @@ The findings of the first review are listed in the following table.
        alignment made once exceeds 16 words of skew within about 40 markers.
      - Deskew realigns at every marker, and its window covers 16 words of
        skew plus the drift.
-     - test=offset_skew (four distinct offsets up to 100 ppm, 16 words of
-       skew, at least 40 marker periods, no payload lost or repeated) and
-       the lane protocol model check.
+     - test=offset_skew (+100, -100, +40 and -70 ppm, 16 words of skew,
+       at least 40 marker periods, no payload lost or repeated),
+       tests/unit/frontend/run.sh (+100, -100, +37 and -60 ppm, 16 words of
+       skew) and the lane protocol model (model/run_murphi.sh)
+     - Front-end unit bench passed, model check without error in 6,036,136
+       states. test=offset_skew not yet run.
 
 2 Findings of the second review
 ===============================
@@ -155,13 +180,14 @@ table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 7 34 30 24
+   :widths: 5 7 26 24 24 14
 
    * - Id
      - Severity
      - Failing case
      - Fix
      - Covered by
+     - Result
    * - R2-1
      - high
      - Markers were counted in word slots. About 47% of the slots carry
@@ -172,7 +198,11 @@ table.
      - Markers count payload words. Each lane sends marker j immediately
        before its payload word 2048 j, so the marker precedes the same row
        on every lane at any clock offset.
-     - test=offset_skew and the lane protocol model check.
+     - test=offset_skew, tests/unit/frontend/run.sh (payload word of
+       every lane and row_first checked in every row) and the lane protocol
+       model (model/run_murphi.sh)
+     - Front-end unit bench passed, model check without error. test=offset_skew
+       not yet run.
    * - R2-2
      - high
      - Software writes the shadow list and then SWAP before it sets run. The
@@ -182,8 +212,10 @@ table.
      - A swap requested while no symbol is being mapped lands at once. It
        stays pending only while symbols of the old bank are still ahead of
        the clip stage.
-     - Every test case, whose configuration writes SWAP before CTRL.run,
-       and test=swap.
+     - Every testbench run, since each configuration writes SWAP before
+       CTRL.run, test=swap, and tests/unit/shaping/Makefile (a swap while
+       idle lands at once)
+     - Shaping unit bench passed. Testbench runs not yet run.
    * - R2-3
      - medium
      - The transmitter started as soon as the first triple was staged. The
@@ -192,8 +224,10 @@ table.
        rate, so one row of host wander underruns the first triple boundary.
      - The start also requires 8 rows in the reassembly queue (the start
        reserve), which is then held at every triple boundary.
-     - test=workload (no underrun over the sustained run) and
-       test=offset_skew.
+     - test=workload (no underrun over the sustained run),
+       test=offset_skew, and tests/unit/shaping/Makefile (start decided by
+       the reserve with slow rows, no underrun in steady state)
+     - Shaping unit bench passed. Testbench runs not yet run.
    * - R2-4
      - medium
      - A stop arrives after the gearbox has cut 3 of the 6 block inputs of
@@ -203,7 +237,10 @@ table.
      - A stop completes the triple being staged, from payload or, after 512
        cycles without a row, with zero bits. Payload is discarded while
        stopped, and a restart begins at the first row after a marker.
-     - test=stop_restart.
+     - test=stop_restart and tests/unit/shaping/Makefile (a stop while
+       staging completes the open triple, zero padding after 512 cycles
+       without rows)
+     - Shaping unit bench passed. test=stop_restart not yet run.
    * - R2-5
      - high
      - Tones 1, 15, 17, 31, 33, 47, 49 and 63 at amplitude 15 with gain
@@ -213,4 +250,8 @@ table.
        every tone is then at most 2036.5, and through seven scaled radix-2
        stages with their rounding it stays below 2047. The same pattern now
        peaks at 1738.
-     - test=fullscale and the model's full-scale self-check.
+     - test=fullscale, python3 model/test_model.py (every sign pattern of
+       eight full-scale tones against the 12-bit range) and
+       tests/unit/transform/run.sh (a bound of 1840 at every IFFT stage)
+     - Model self-checks passed (18 of 18, stage peak 1738), transform unit
+       bench passed. test=fullscale not yet run.

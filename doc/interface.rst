@@ -143,14 +143,16 @@ whether or not a valid is present. A channel's ready falls in the cycle after
 its handshake and stays low until the transaction has been answered and the
 slave is idle again. Another channel whose ready is still high may be
 accepted in the cycle in which a transaction starts, and its request then
-waits until that transaction has been answered. The address and data of a write may be accepted in the
-same cycle or in either order. A transaction starts at the axi edge after its
-last channel was accepted (AW and W for a write, AR for a read) and is carried
-out in core. Its response stays valid until the master takes it.
+waits until that transaction has been answered. The address and data of a
+write may be accepted in the same cycle or in either order. A transaction
+starts at the axi edge after its last channel was accepted (AW and W for a
+write, AR for a read) and is carried out in core. Its response stays valid
+until the master takes it.
 
 The cycles of a transaction with the master's ready and valid signals always
 high are given in the following table, counted in axi edges from the
-handshake A0. List figures depend on the list control and are planned.
+handshake A0. An access to LIST[e] takes two axi cycles more, because the
+list macro answers 3 core cycles after the register block issues the access.
 
 .. list-table::
    :header-rows: 1
@@ -162,10 +164,10 @@ handshake A0. List figures depend on the list control and are planned.
    * - request passed to core
      - A1
      - A1
-   * - register written, or read value taken, at the core edge that
-       coincides with
+   * - register or entry written, or read value taken from the register or
+       the macro, at the core edge that coincides with
      - A2
-     - A4
+     - A3
    * - bvalid or rvalid high from
      - A3
      - A5
@@ -351,9 +353,9 @@ its value. The rules of the individual registers follow.
   ACTIVE_LENGTH and ACTIVE_CLIP the active one. SHADOW_LENGTH stores any
   value from 0 to 63, and a swap refuses one above 36. A clip level from
   2047 to 4095 clips nothing.
-* COMP registers hold the counts (summing to 64) and k of each matcher
-  (doc/plan.rst, section 5.3). The hardware does not check them, and counts
-  that do not sum to 64 give undefined amplitudes.
+* COMP registers hold the counts (summing to 64) and k (at most 173) of each
+  matcher (doc/plan.rst, section 5.3). The hardware does not check them, and
+  counts that do not sum to 64 or a k above 173 give undefined amplitudes.
 * LIST[e] reads and writes entry e of the shadow list: [5:0] tone number,
   [15:6] stored but unused, [27:16] gain. The list is held in SRAM, has no
   reset value and is kept through every reset.
@@ -460,9 +462,10 @@ cycles after its reset ends, is given in the following table.
    * - Case
      - Outcome
    * - axi in reset
-     - Ready outputs, bvalid, rvalid and irq are low. Nothing is accepted,
-       and a pending response is dropped. The configuration, the events and
-       the transmitter are not affected.
+     - The ready outputs fall as soon as axi_rst_n falls, and bvalid, rvalid
+       and irq are low from the next axi edge. Nothing is accepted, and a
+       pending response is dropped. The configuration, the events and the
+       transmitter are not affected.
    * - axi reset during a transaction
      - The transaction is abandoned and never answered. A write that core
        had already carried out stays in effect, one that had not is lost.
@@ -472,30 +475,36 @@ cycles after its reset ends, is given in the following table.
        rises, if core is out of reset. A request presented in the first
        cycle after the release waits for them and is carried out normally.
    * - core in reset
-     - Ready outputs are low from the first axi edge that sees the
-       synchronized core reset, and irq is low. dac_data is 0. The registers
-       take their reset values.
+     - The ready outputs fall as soon as core_rst_n falls, since they are
+       gated by the reset synchronizers, whose outputs fall at once. irq is
+       low from the next axi edge. dac_data is 0 from the fourth core edge
+       in reset. The registers take their reset values.
    * - core reset during a transaction
-     - A transaction accepted at or before the first axi edge that sees the
-       reset, and not yet answered, is answered within two axi edges after
-       it with SLVERR and zero read data, on its own channel. A response
-       already valid keeps its value and waits for the master. A write of
-       which only AW or only W was accepted keeps that half and completes
-       after the reset, against the reset values.
+     - A transaction accepted before core_rst_n falls, and not yet answered,
+       is answered with SLVERR and zero read data on its own channel (B for
+       a write), at the first axi edge after the fall, or at the second if
+       it had not yet started. A response already valid keeps its value and
+       waits for the master. A write of which only AW or only W was accepted
+       keeps that half and completes after the reset, against the reset
+       values.
    * - core reset ends
-     - The ready outputs rise at the first axi edge after the second core
-       edge that follows the rise of core_rst_n. A request presented in the
-       first cycle after the release waits for them and is carried out
-       normally: compositions are writable (run = 0, stopped_empty = 1), a
-       SWAP lands at once, and STATUS reads 0x08.
+     - The core registers leave reset at the second core edge after
+       core_rst_n rises, and the ready outputs rise at the third axi_clk
+       edge after it, as after an axi reset, because core_rst_n is also
+       synchronized on axi_clk. A request presented in the first cycle after
+       the release waits for them and is carried out normally. Compositions
+       are writable (run = 0, stopped_empty = 1), a SWAP lands at once, and
+       STATUS reads 0x08.
    * - hrx<i> in reset
      - Lane i's words are discarded. If deskew was locked, STATUS.locked
-       falls and EVENTS.lock_lost is set. AXI is not affected.
+       falls and EVENTS.lock_lost is set once. AXI is not affected.
    * - hrx<i> reset ends
-     - Words are discarded until the elastic handshake completes, at most 8
-       hrx cycles after hrx<i>_rst_n rises (planned). The lane rejoins at
-       the next common marker after its elastic buffer has reached 32
-       words.
+     - The write side leaves reset at the second hrx<i>_clk edge after
+       hrx<i>_rst_n rises and raises its handshake level at the next edge,
+       since a reset of 100 ns leaves the read side waiting for it. The
+       first word stored is the one sampled at that second edge, and earlier
+       words are discarded. The lane starts reading at a fill of 30 words
+       and rejoins at the next common marker.
    * - resets together
      - Each domain leaves reset on its own synchronizer. AXI ready outputs
        rise only when both axi and core are out of reset, and each elastic
@@ -515,4 +524,5 @@ later payload symbol appear on dac_data right after edge E + 36 j. A pulse
 on that grid changes nothing. A pulse off the grid while the phase is held
 sets EVENTS.sync_off_grid. Pulses while the lane is stopped are ignored. If
 win_start of a mapping window is high in core cycle t, that symbol's first
-samples are on dac_data in cycle t + OUTPUT_LATENCY, planned at 125.
+samples are on dac_data in cycle t + OUTPUT_LATENCY, with
+OUTPUT_LATENCY = 120.

@@ -71,9 +71,21 @@ only. Every clock runs while its reset is asserted.
 
 Signals cross between core and the host clocks only through the Gray-coded
 elastic pointers and the reset handshake levels (section 4.1), each through
-rtl/lib/sync_cell.sv. Each pointer bit reaches its first synchronizer stage
-within 1,000 ps, with at most 150 ps between the bits of one pointer. Paths
-between axi and core are timed as synchronous paths.
+rtl/lib/sync_cell.sv. The crossings of lane i are given in the following
+table.
+
+==============  ===========  ===================  ============================
+Signal          Source       Synchronizer         Destination
+==============  ===========  ===================  ============================
+write pointer   wr_gray_q    u_wr_gray_sync       lane_read (core)
+read pointer    rd_gray_q    u_rd_gray_sync       lane_rx (hrx i)
+W (wr_ready)    lane_rx      u_wr_ready_sync      lane_read (core)
+R (rd_ready)    lane_read    u_rd_ready_sync      lane_rx (hrx i)
+==============  ===========  ===================  ============================
+
+Each pointer bit reaches its first synchronizer stage within 1,000 ps, with
+at most 150 ps between the bits of one pointer. Paths between axi and core
+are timed as synchronous paths.
 
 2.2 Modes
 ---------
@@ -103,8 +115,11 @@ hrx0_rst_n to hrx3_rst_n. A port reset is asserted asynchronously and
 released through rtl/lib/reset_sync.sv, two flip-flops with asynchronous
 reset that are the only such flip-flops in the design. The synchronized reset
 falls as soon as the port falls and rises on the second clock edge after the
-port rises. Every other flip-flop has a synchronous reset or none, and a
-flip-flop without reset is always written before its content is used.
+port rises. core_rst_n is also synchronized on axi_clk (u_rst_core_in_axi)
+and axi_rst_n on core_clk (u_rst_axi_in_core), so that each side of the
+register port sees both resets. Every other flip-flop has a synchronous reset
+or none, and a flip-flop without reset is always written before its content
+is used.
 
 What a reset of one domain alone does is given in the following table.
 
@@ -116,25 +131,33 @@ What a reset of one domain alone does is given in the following table.
      - Inside the domain
      - Effect on the other domains
    * - hrx i
-     - Write side of lane i stops and discards host words, and its write
-       pointer returns to 0.
-     - The handshake clears the read side of lane i (section 4.1). If deskew
-       is locked, lock is lost (event lock_lost), and the rows up to the
-       next common marker after lane i restarts are lost. The other lanes,
-       the registers and AXI are not affected. A running transmitter keeps
-       its symbol timing and reports underrun while rows are missing.
+     - The write side of lane i discards host words, drops W and holds its
+       write pointer at 0. After the release W rises as soon as the write
+       side sees R high.
+     - The read side of lane i sees W low and flushes within about 4 core
+       cycles, and lane i stops running. If deskew is locked, lock is lost
+       with one event lock_lost, and deskew discards the non-idle heads of
+       the other lanes until lane i runs again. Lane i starts reading at a
+       fill of 30 words, and lock returns at the next common marker. The
+       elastic buffers of the other lanes, the registers and AXI are not
+       affected. A running transmitter keeps its symbol timing and reports
+       underrun while rows are missing.
    * - core
      - Every core register returns to its reset value: run = 0, the
        compositions uniform with k = 173, the clip levels 2047, the list
        lengths 0, active bank 0, events and irq enables 0, and the phase of
-       the symbol timer dropped. The elastic read sides, deskew, the
-       reassembly queue, the matchers and all pipelines are emptied. dac_data
-       is 0 from the first core edge in reset until the first payload
-       symbol. The SRAM contents are kept, but the reorder masks are cleared,
-       so no old tone is transmitted.
-     - The handshake stops and clears the write sides of all four lanes.
-       AXI ready outputs are low, a request that AXI has accepted is
-       answered with SLVERR and zero data, and irq is low.
+       the symbol timer dropped. Every read side flushes, deskew unlocks
+       without an event lock_lost, and the reassembly queue, the gearbox
+       and the matchers are emptied. The transform pipeline has no reset.
+       dac_data is 0 from the fourth core edge in reset, and every window
+       that began before the release is sent as zeros. The SRAM contents
+       and the reorder masks are kept, and each mask is cleared when its
+       half is next used (section 5.5), so no old tone is transmitted.
+     - The write side of every lane sees R low, drops W and clears its
+       write pointer. Each lane restarts once its read side has seen W low,
+       whatever the length of the reset. AXI ready outputs are low, a
+       request that AXI has accepted is answered with SLVERR and zero data,
+       and irq is low.
    * - axi
      - The AXI slave returns to idle with no response pending and irq low.
        A response that was pending is dropped.
@@ -146,7 +169,7 @@ What a reset of one domain alone does is given in the following table.
 
 Every reset must last at least 100 ns (17 hrx cycles, 80 core cycles or 40
 axi cycles). The following table lists what each reset must clear and how
-long that takes, the longest being the elastic handshake at 21 ns.
+long that takes, the longest being the hrx handshake at about 20 ns.
 
 .. list-table::
    :header-rows: 1
@@ -159,20 +182,17 @@ long that takes, the longest being the elastic handshake at 21 ns.
      - every synchronous-reset flip-flop sees at least one edge
      - one hrx cycle, 5.7 ns
    * - hrx i
-     - the read side sees the request level fall (2 core synchronizer
-       stages and a register), and the fall of its acknowledge reaches the
-       write side (2 hrx synchronizer stages and a register), before the
-       write side may start again
-     - 3 x 1.25 + 3 x 5.714 = 20.9 ns
+     - W falls, the read side sees it low through two synchronizer stages
+       and flushes, and its cleared read pointer reaches the write side
+       (two hrx synchronizer stages and a register) before the write side
+       writes again
+     - about 20 ns
    * - core
-     - the write sides see the acknowledge fall and clear their pointers
-       (3 hrx cycles), and the core pointer synchronizers settle on the
-       cleared value (2 core cycles)
-     - 17.1 + 2.5 = 19.6 ns
-   * - core
-     - the AXI slave sees the reset on an axi edge and answers a waiting
-       request
-     - one axi cycle, 2.5 ns
+     - the DAC port registers are zero (4 core cycles), and the AXI slave
+       answers a waiting request at an axi edge (one axi cycle). The
+       elastic handshake restarts correctly after a core reset of any
+       length.
+     - 5 ns
    * - axi
      - a list access already issued to the list macro completes before
        lane_regs can issue another (3 core cycles)
@@ -230,7 +250,7 @@ each host lane runs on its own offset clock.
 The lane absorbs short-term wander of the delivery in the reassembly queue.
 Counted from the first triple that the matchers load, the rows delivered may
 run up to 8 rows behind the line-rate schedule (the start reserve) and up to
-12 rows ahead of it (section 4.3). Beyond those limits the lane reports the
+13 rows ahead of it (section 4.3). Beyond those limits the lane reports the
 events below and goes on.
 
 * Overrun: a row that finds the reassembly queue full is discarded, and
@@ -250,128 +270,223 @@ overrun or a loss of lock.
 ------------------
 
 Each lane has an elastic buffer u_elastic<i> (fakeregfile_32x46), written on
-hrx<i>_clk and read on core_clk. It holds 64 word slots in 32 entries of two
-slots. The entry format is given in the following table.
+hrx<i>_clk by lane_rx and read on core_clk by lane_read. It holds 64 word
+slots in 32 entries of two slots. The write side registers each host word,
+classifies it and stores it in 17 bits, so markers are detected on the write
+side. The stored forms are given in the following table.
 
-========  =================================  ==============================
+==========  =================================
+Kind        Stored word [16:0]
+==========  =================================
+payload     {1, data[15:0]}
+marker      {0, 14'h1E5A, lane number}
+idle        all zero
+==========  =================================
+
+The entry format is given in the following table.
+
+========  =================================  ==================================
 Bits      Content                            Written
-========  =================================  ==============================
-[16:0]    slot 0, {valid, data[15:0]}        when wptr[0] = 0
-[33:17]   slot 1, {valid, data[15:0]}        when wptr[0] = 1
-[45:34]   unused                             not written (masked)
-========  =================================  ==============================
+========  =================================  ==================================
+[16:0]    slot 0, stored word                when wptr[0] = 0
+[33:17]   slot 1, stored word                when wptr[0] = 1
+[45:34]   spare                              never (write mask 0), never read
+========  =================================  ==================================
 
 The write pointer wptr and the read pointer rptr are 7-bit binary word
 counters, an entry address in bits [5:1], the slot in bit 0 and a wrap bit in
-bit 6. The write side writes every host word into slot wptr[0] of entry
-wptr[5:1] under the write mask of that slot and then increments wptr. Each
-pointer crosses to the other clock as a registered Gray code
-(g = p xor (p >> 1)) through sync_cell, so that exactly one bit changes per
-word. The core sees the fill as the synchronized write pointer minus rptr
-(0 to 64 words), which lags the true fill by at most 2 words. When its own
-view of the fill shows the buffer full, the write side discards the word
-rather than overwrite an unread slot.
+bit 6. Each pointer crosses to the other clock as a registered Gray code
+(g = p xor (p >> 1)), wr_gray_q in lane_rx and rd_gray_q in lane_read, so
+that exactly one bit changes per word. The write side writes one word per
+hrx cycle into slot wptr[0] of entry wptr[5:1], under the write mask of that
+slot, while it sees both handshake levels high (section 4.1.3). When its own
+view of the fill, wptr against the synchronized rptr, reaches 64 words it
+drops the word rather than overwrite an unread slot.
+
+4.1.1 Read side
+~~~~~~~~~~~~~~~
 
 The read side works in read slots, 7 in every 32 core cycles, which is
 exactly 175 MHz. A 5-bit accumulator adds 7 in every cycle, and a cycle is a
 slot when the sum wraps past 31. The slot pattern is common to the four
 lanes. The read side holds the current word of its lane in a head register,
-which deskew consumes. The fill window keeps about 32 words in the buffer.
+which deskew consumes. A read takes 2 cycles (macro read, then head
+register), so a read is issued at most every other cycle and completes well
+within the 4 or 5 cycles between two slots.
+
+The fill is the synchronized write pointer, decoded from Gray code, minus
+rptr. It runs through three pipeline stages after the synchronizer (decode,
+difference, compare), and the compare flags lag rptr by two cycles, in which
+at most one read is issued. The read side's view of the fill therefore lags
+the true fill by the synchronizer and may overstate it by one word. Every
+level below is in that view, except the write side's own limit. The levels
+are given in the following table.
+
+==================  ==========================================================
+Fill (words)        Rule
+==================  ==========================================================
+30 or more          after the handshake the read side starts reading (start
+                    threshold)
+below 29            an idle head is repeated in its slot, unless another lane
+                    holds a marker
+above 31            an extra read is issued in a cycle without a pending slot
+                    when the head is idle or empty
+2 or more           needed for every read
+62 or more          elastic overflow
+64 (write view)     the write side drops the word
+==================  ==========================================================
+
 The head rules are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 35 65
 
    * - Head
      - Action
    * - empty
-     - In a slot the next word is read into the head.
-   * - idle, fill 30 or more
+     - In a slot the next word is read into the head. Above 31 it is also
+       read in a cycle without a pending slot.
+   * - idle, fill 29 or more, or another lane holds a marker
      - In a slot the next word is read and replaces the idle word.
-   * - idle, fill below 30
-     - The idle word is repeated: the slot passes without a read.
-   * - idle, fill above 34
-     - In a cycle that is not a slot the next word is read and the idle word
-       is dropped, at most once between two slots.
+   * - idle, fill below 29 and no marker held
+     - The slot passes without a read, so the idle word is repeated.
+   * - idle, fill above 31
+     - In a cycle without a pending slot the next word is read and the idle
+       word is dropped.
    * - payload or marker
      - Held until deskew consumes it. Payload and markers are never dropped
        or repeated.
 
-After the reset handshake the read side waits until the fill reaches 32 (the
-start threshold) and then takes its first word at the next slot. Between two
-slots every read and every deskew action is complete.
+A slot that comes while the head is held stays pending, and its word is read
+as soon as the head is free or idle. One slot is kept pending, so a further
+slot in that time is lost, and the fill window makes up the word. Extra reads
+are issued only in cycles without a pending slot.
 
 Host clock offsets of up to 100 ppm against the 175 MHz slot rate gain or
 lose one word in about 10,000, and 47% of the words are idle, so the window
-keeps the fill between 29 and 35 outside the deskew holds. A lane whose head
-is held fills at one word per slot for at most the deskew hold limit of 24.5
-slots (section 4.2), so a legal fill stays at or below 35 + 25 = 60 words. The
-buffer is full at 64.
+keeps the fill of the trailing lane between 29 and 32 outside the deskew
+holds. A lane that leads by s words holds its head for the trailing lane, so
+its fill sits about s words higher, about 48 words at 16 words of skew and
+about 52 while a marker is held for the skew and the window spread. Every
+legal fill therefore stays below the overflow level of 62.
 
-An elastic overflow is a core view of the fill of 62 or more. An underflow
-is a slot in which a word must be read and the fill is 0. On either, event
-elastic is set, deskew loses lock, and the read side starts again: rptr is
-set to the synchronized write pointer, the head is emptied, and the read
-side waits for the start threshold.
+4.1.2 Elastic errors
+~~~~~~~~~~~~~~~~~~~~
 
-A reset of either side resets both sides through a handshake of two levels,
-each through sync_cell. The write side drives a request level, high while
-its domain is out of reset. The read side drives an acknowledge level, high
-while core is out of reset and it sees the request high. While the
-acknowledge is low the read side holds rptr at 0, keeps its head empty and
-does not read. While the write side does not see both its own request and
-the acknowledge high, it holds wptr at 0 and discards host words. Both
-pointers therefore restart at 0 together, and the synchronized pointers have
-settled on 0 before either side uses them (section 2.3).
+An overflow is a fill of 62 or more. An underflow is a pending slot served
+with the head empty and fewer than 2 words in the buffer. On either, the read
+side leaves RUN and flushes, event elastic is set 2 cycles after the
+detection, and deskew loses lock because the lane stops running. The lane
+then restarts through the handshake and starts reading again at a fill
+of 30.
+
+4.1.3 Reset handshake
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane restarts both sides of its buffer through a handshake of two
+levels, W (wr_ready) from the write side and R (rd_ready) from the read
+side, each seen through a two-stage synchronizer. The write side raises W
+when it sees R high. It drops W and holds wptr at 0 on an hrx reset or when
+it sees R low, and it writes only while it sees both levels high. The states
+of the read side are given in the following table.
+
+=======  ======  ==============================  ================================
+State    R       Read side                       Leaves
+=======  ======  ==============================  ================================
+FLUSH    low     rptr 0, head empty, no reads    to WAIT once W has been seen low
+WAIT     high    rptr 0, head empty, no reads    to RUN when W is seen high
+RUN      high    reads as in section 4.1.1       to FLUSH when W is seen low or on
+                                                 an elastic error
+=======  ======  ==============================  ================================
+
+R rises only after W has been seen low, so the write side has cleared its
+pointer by the time both levels are high, and both pointers restart at 0
+together. A core reset puts every read side in FLUSH, and the write sides
+follow when they see R low. An hrx reset drops W, which moves its read side
+from RUN through FLUSH to WAIT within about 4 core cycles, and the write side
+raises W again after its release.
 
 4.2 Deskew
 ----------
 
-Deskew looks at the four head registers. Until it is locked it discards
-every payload head and holds every marker head, and it locks the first time
-all four heads are markers. Locked, it pops one row when all four heads hold
-payload. A lane that is ahead holds
-its head until the others catch up, and its elastic fill absorbs the wait.
+Deskew looks at the four head registers in every core cycle and applies the
+first of the rules in the following table that matches. A marker head that
+no rule consumes is held, and an idle head is left to its read side.
 
-Deskew realigns at every marker. A marker head is held until all four heads
-are markers, and then the four markers are consumed together and the next
-row is marked row_first. A marker held for 112 core cycles (24.5 slots)
-without the other three is dropped, and lock is lost if it was held. The
-hold limit covers the skew budget of the following table.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
 
-==========================================================  =========
+   * - Rule
+     - Condition
+     - Action
+   * - 1
+     - not every lane is running
+     - Every non-idle head is discarded, and lock is lost.
+   * - 2
+     - all four heads hold markers
+     - The four markers are popped, deskew locks, and the next row is
+       flagged row_first.
+   * - 3
+     - locked, a marker at one head and payload at another
+     - The markers are dropped, and lock is lost.
+   * - 4
+     - a marker has been held for 120 cycles
+     - The markers are dropped, and lock is lost if it was held.
+   * - 5
+     - locked, payload at all four heads
+     - The row is taken and the four heads are popped.
+   * - 6
+     - not locked
+     - Payload heads are discarded.
+
+The hold counter runs while every lane is running and some but not all heads
+hold markers. Rule 2 comes before rule 4, so a common marker in the cycle in
+which the hold expires is taken. While a marker is held (marker_wait), no
+lane repeats an idle word, because a repeat would lengthen the wait. A lane
+that is ahead holds its payload head until the others catch up, and its
+elastic fill absorbs the wait.
+
+The hold limit of 120 core cycles, 26.25 words at the slot rate, covers the
+skew budget of the following table, and it is far shorter than a marker
+period (about 3,870 slots at full loading).
+
+==========================================================  ============
 Part                                                        Words
-==========================================================  =========
+==========================================================  ============
 lane skew at the host                                       16
-fill window (30 to 34) of two lanes                         4
-window overshoot, one word on each lane                     2
-host word slot and read slot quantization                   1
-pointer synchronizer lag between lanes                      1
-total                                                       24
-hold limit                                                  24.5
-==========================================================  =========
+fill window spread and pointer lag between lanes            about 6
+total                                                       about 22
+hold limit (120 core cycles)                                26.25
+==========================================================  ============
 
 Because markers count payload words, clock offsets do not move the markers
 against the rows. A lane drifts against the slot rate by up to one word in
 10,000 slots, 0.77 words between lanes at +100 and -100 ppm over a marker
-period at full loading (about 3,870 slots). The drift moves only the fill,
-which the fill window corrects, and deskew realigns at every marker.
+period at full loading. The drift moves only the fill, which the fill window
+corrects, and deskew realigns at every marker.
 
-Lock is lost, and event lock_lost is set, when a marker reaches one head
-while another head holds payload, when the hold limit expires, on an elastic
-overflow or underflow, and on a reset of any hrx domain. Deskew then searches
-again and relocks at the next common marker. STATUS.locked shows the lock.
+Lock is lost by rules 1, 3 and 4, and event lock_lost is set one cycle
+later. An elastic error and an hrx reset stop the lane's running flag and
+so lose lock by rule 1. A core reset clears the lock without the event.
+Deskew then searches again and relocks at the next common marker.
+STATUS.locked shows the lock. A row taken from the four heads in cycle t is
+in deskew's row register in cycle t + 1 and, when the queue is empty, on
+row_valid in cycle t + 2.
 
 4.3 Reassembly queue
 --------------------
 
-Rows wait for the gearbox in the reassembly queue of 32 rows, each with its
-row_first bit, in flip-flops. A row enters only while the shaping side holds
-accept high. A row popped while accept is low is discarded without an event.
-A row that finds 32 rows in the queue is discarded and sets event overrun.
-The queue hands out one row per cycle to the gearbox (valid and ready) and
-shows its level (0 to 32) to the symbol timer.
+Rows wait for the gearbox in the reassembly queue of 32 rows of 64 bits with
+their row_first bit, in flip-flops, and an output register holds a copy of
+the oldest row. A row is accepted when accept is high in the cycle in which
+it reaches the queue, and a row that arrives while accept is low is
+discarded without an event. A row that arrives while 32 rows are held is
+discarded, even in a cycle in which a row leaves, and event overrun is set
+one cycle later. The queue hands out one row per cycle to the gearbox
+(row_valid and row_ready), and queue_level counts every row held (0 to 32),
+the one in the output register included.
 
 The gearbox takes rows only while the matchers' staging registers have room.
 Just before each triple load the staging registers are full and the queue
@@ -399,13 +514,13 @@ part.
        another point of the window when 192 is not a multiple of n, by up to
        the rows of the idle part of one window (1.04 rows at n = 18)
      - 2
-   * - wander of the elastic fill (29 to 35 words, 27 core cycles) and of
+   * - wander of the elastic fill (29 to 32 words, 14 core cycles) and of
        the host's word slots (one word, 4.6 core cycles)
-     - 4
+     - 3
    * - highest level in steady state
-     - 20
+     - 19
    * - margin for a host ahead of the line-rate schedule
-     - 12
+     - 13
    * - depth
      - 32
 
@@ -415,6 +530,94 @@ to 8 rows behind causes no underrun. The budget assumes that the first
 dac_frame_sync pulse after run arrives before the reserve is reached. Each
 8.64 cycles of later arrival raise the steady level by one row at full
 loading and take that row from the margin.
+
+4.4 Lane protocol model
+-----------------------
+
+The rules of sections 4.1 and 4.2 were model-checked in Murphi before the
+RTL was written (model/lane_protocol.m, run by model/run_murphi.sh). The
+model keeps the design's rules and the relations between its sizes at a
+smaller scale, given in the following table. The hold limit is longer than
+the skew plus the window spread, and a marker period is longer than the hold
+limit, the skew and that spread together.
+
+==================================  ===========  ============================
+Quantity                            Model        Design
+==================================  ===========  ============================
+lanes                               2            4
+elastic depth (words)               8            64
+start threshold (fill)              3            30
+idle repeated below (fill)          2            29
+extra read above (fill)             3            31
+payload words per marker            6            2048
+marker hold limit (slots)           4            26.25 (120 core cycles)
+lane skew (words)                   1            16
+==================================  ===========  ============================
+
+Time is counted in read slots. Every host lane writes one word per slot, and
+the core's actions between two slots (reads, pops, lock decisions) complete
+before the next slot. A host or core reset restarts a lane empty on both
+sides at once. The model checks that no elastic buffer overflows or
+underflows, that every row taken holds the same payload word of every lane,
+that row_first marks exactly the rows after a marker, that no row is lost or
+repeated while locked, that lock is lost only after a reset, that no state is
+stuck, and that lock is reached and rows keep flowing. It explores 6,036,136
+states in 105 s and finds no error.
+
+The model leaves out the pointer synchronizer lag and the macro read latency
+(the window and the overflow level carry margin for both), the reset
+handshake itself, the reassembly queue, which takes rows in order without
+back pressure, and clock drift. With one idle word per marker period, the
+most that fits in five minutes, a drifting host at model scale defeats an
+eight-word buffer, which the design's hosts, with close to half of their
+words idle, do not.
+
+The counterexamples that the model found, the rules they set and the runs
+that cover them are given in the following table. The front-end unit bench
+is tests/unit/frontend/run.sh, with host clocks at +100, -100, +37 and
+-60 ppm and 16 words of skew on lane 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Counterexample
+     - Rule set
+     - Covered by
+   * - A lane that never starts makes the other lanes hold their markers,
+       and they overflow.
+     - Markers are held only while all four lanes run (rule 1).
+     - front-end unit bench (lane 3 held in reset while the others run,
+       with no elastic event allowed), test=resets
+   * - At start-up lock is taken one marker period off.
+     - The hold limit is shorter than a marker period less the skew and
+       the window spread.
+     - front-end unit bench (row_first and lane order checked from
+       start-up), test=offset_skew
+   * - A false hold timeout while locked.
+     - The hold limit is 120 cycles (26.25 words), above 16 words of skew
+       plus about 6 words of window spread and lag, and a common marker
+       wins over the hold expiry in the same cycle.
+     - front-end unit bench (no lock loss outside the resets),
+       test=offset_skew
+   * - After a hold timeout a lane does not come back to the window.
+     - Above the window an extra read also refills an empty head.
+     - none yet, since no run forces a hold timeout (the longest hold in
+       the front-end unit bench is 73 cycles)
+   * - An idle repeat lengthens a marker hold until it times out.
+     - No idle is repeated while another lane holds a marker.
+     - front-end unit bench (every hold ends in a common marker),
+       test=offset_skew
+   * - Underflow at model scale.
+     - At least 3 words plus the pointer lag are left below the window, and
+       the design leaves 29.
+     - front-end unit bench (no elastic event allowed), test=offset_skew
+   * - Drift defeats the window at model scale, because the host is too
+       dense.
+     - Drift is left out of the model and checked in simulation at
+       +-100 ppm.
+     - front-end unit bench, test=offset_skew (+100, -100, +40 and
+       -70 ppm)
 
 5 Shaping
 =========
@@ -432,12 +635,26 @@ bit of 1 makes the amplitude negative. Within a triple, block b of matcher 0
 starts at bit b (k0 + k1 + 128) and block b of matcher 1 at bit
 b (k0 + k1 + 128) + k0 + 64, and a triple takes 3 (k0 + k1 + 128) bits.
 
-The gearbox fills the staging registers of both matchers in chunks of up to
-16 bits per cycle, and it holds the row being cut and one row ahead of it. A
-staged triple loads into the decoders when the running triple has finished
-(or none runs), which frees the staging registers for the next triple. The
-cut does not depend on timing, so the output for a given payload and
-configuration is deterministic.
+The gearbox holds the row being cut and one row register ahead of it. In
+each cycle with bits left in the row it sends one chunk, the smallest of 16
+bits, the bits left in the row and the bits left in the block. It refills
+the cut row only once the row is used up, which costs one cycle per row, so a
+triple takes about 117 cycles at k = 173 against the 192 cycles in which
+n = 36 uses it. The two matchers share one stage bus (stage_block,
+stage_data, stage_bits and stage_last) with a valid each, and a chunk is on
+the bus in the cycle after it is cut. A block starts only when the stage_free
+bit of its staging register is set. A triple is open from its first chunk to
+the last chunk of matcher 1 block 2. A staged triple loads into the decoders
+as the running one ends (section 5.2), which frees the staging registers for
+the next triple. The cut does not depend on timing, so the output for a given
+payload and configuration is deterministic.
+
+Rows are dropped while the lane is stopped, while the gearbox waits for a
+row flagged row_first, and after a stop once the open triple is complete.
+After a stop the gearbox completes the open triple from payload rows. Once it
+has had no bits and no row for 512 consecutive cycles after the stop, it
+fills the rest of the triple with zero bits, and rows that arrive after the
+padding has begun are dropped.
 
 5.2 CCDM decoder
 ----------------
@@ -465,9 +682,14 @@ Each step decodes one amplitude:
    R     = width << s
    V     = (V << s) | next s bits of I
 
-The output of the step is amplitude 2a + 1 with the sign bit of the step. The
-widths of the decoder are given in the following table. They hold for every
-composition that sums to 64, with R at least 2^23 after every step.
+The output of the step is amplitude 2a + 1 with the sign bit of the step.
+The hardware stores RECIP[1] as 0, so q = 0 when r = 1. With one amplitude
+left only one letter has a count, and that step gives the same letter and
+width R either way. A letter j with C_j = r has no count at or above it when
+the counts sum to r, and the hardware sets its boundary to R instead of
+testing c_j > 0, which selects the same letter. The widths of the decoder
+are given in the following table. They hold for every composition that sums
+to 64, with R at least 2^23 after every step.
 
 ==============  =====================  ======
 Value           Range                  Bits
@@ -475,8 +697,8 @@ Value           Range                  Bits
 R               2^23 to 2^24           25
 V               0 to R - 1             24
 RECIP[r]        2^18 to 2^23           24
-R * RECIP[r]    up to 2^47             48
-q               2^17 to 2^24           25
+R * RECIP[r]    below 2^47             48
+q               2^17 to 2^23, or 0     24
 C_j             0 to 64                7
 b_j             0 to R                 25
 width           2^17 to 2^24           25
@@ -484,20 +706,50 @@ s               0 to 6                 3
 index pointer   24 to 198              8
 ==============  =====================  ======
 
-Since q is at least 2^17, so is every width, and a step shifts in at most 6
-bits. The pointer into I stays at or below 198 because the shifts of a block
-add up to at most log2 M plus a small fraction, and M is largest at the
-uniform composition (log2 M = 173.60).
+For r of 2 or more q is at least 2^17, and so is every width, so a step
+shifts in at most 6 bits. The pointer into I stays at or below 198 because
+the shifts of a block add up to at most log2 M plus a small fraction, and M
+is largest at the uniform composition (log2 M = 173.60).
 
-Each decode step is pipelined over three stages: the boundary multiply (q and
-every b_j), the compare that selects a, and the renormalization. Where the
-multiply does not fit one stage, q is computed in stage 1 and b_j in stage 2
-with the compare, and the loop stays three stages long. The three blocks of a
-triple are interleaved, so each block steps every third cycle and the matcher
-emits one amplitude per cycle. Within a triple the amplitudes of a matcher
-come in the order block 0 step 0, block 1 step 0, block 2 step 0, block 0
-step 1 and so on (index 3 step + block). Both matchers and the mapper advance
-together, and the loop holds when no tone is due.
+Each decode step is pipelined over the three stages given in the following
+table.
+
+=======  =====================================================================
+Stage    Work
+=======  =====================================================================
+1        q = (R x RECIP[r]) >> 24 with a 24 x 24 multiply, and q = RECIP[r]
+         when R = 2^24. RECIP[r] is held in the block's slot.
+2        D_j = V - q C_j for j = 1 to 7, the compares, the letter a, and the
+         selection of D_a and D_(a+1)
+3        width = D_a - D_(a+1), the shift (at most 6), the new R and V, the
+         prefix sums C_j of the next step and the next RECIP
+=======  =====================================================================
+
+The stages form a ring of three slots, one block of the triple in each, so
+each block steps every third cycle and the matcher emits one amplitude per
+cycle. All slots move together, on advance or while the output slot is
+empty. Within a triple the amplitudes of a matcher come in the order block 0
+step 0, block 1 step 0, block 2 step 0, block 0 step 1 and so on (index
+3 step + block). Both matchers and the mapper advance together, and the loop
+holds when no tone is due. amp comes from a register that resets to 0 and
+changes only when the slots move, and running is the OR of the three slot
+valid bits.
+
+A staged triple loads on the move in which step 63 of block 0 (amplitude 189
+of 0 to 191) leaves stage 3, or on any later move with a free slot, if staged and
+go are high. go is looked at only when block 0 would enter, and blocks 1 and
+2 follow on the next two moves. All three staging registers are copied into
+the running block inputs and freed at once. With staged and go high in cycle
+t while the matcher is idle, amp_valid is high from cycle t + 3. The matcher
+registers the counts, their prefix sums and k one cycle behind the register
+block. This is safe because they change only while the lane is stopped and
+empty.
+
+stage_free[b] is high while staging register b is empty. A register takes
+chunks of any size from 1 to 16 bits until the chunk flagged stage_last, and
+the chunks of the three blocks may interleave. A chunk for a full register or
+with stage_block = 3 is ignored. staged is high when all three registers are
+full.
 
 5.3 Rule for k
 --------------
@@ -532,9 +784,10 @@ Two indices 2^-k apart cannot share an interval when that width is at most
 The product is 2^0.0231. For the uniform composition (8 of each letter)
 log2 M = 173.60, so k = 173. Software computes k with the counts and writes
 both. A composition with a single letter has M = 1 and no k that meets the
-rule, and it gets k = 0, so its blocks carry only sign bits. Any k from 0 to
-255 decodes as defined, but only a k at or below the rule keeps the map
-one-to-one.
+rule, and it gets k = 0, so its blocks carry only sign bits. k must be at
+most 173, the largest that the rule gives for any composition, because each
+staging register holds 173 shaped bits, and the counts must sum to 64. The
+hardware checks neither.
 
 5.4 Tone mapper
 ---------------
@@ -553,10 +806,25 @@ Bits       Content
 
 The list length n (0 to 36) belongs to the bank and swaps with it. Every
 mapper window is 36 cycles long, and entry e is used in window cycle
-36 - n + e, so the last entry is always used in cycle 35. The entry is read
-from the macro three cycles earlier (request register, macro access and
-entry register). In its cycle the entry takes one amplitude from each
-matcher, A_I from matcher 0 and A_Q from matcher 1, and the tone values are
+T = 36 - n + e, so the last entry is always used in cycle 35. The pipeline of
+one entry is given in the following table. Reads for cycles T of 0 to 2 are
+requested in cycles 33 to 35 of the window before, from the parameters that
+the symbol timer copied for the next window (section 7.1).
+
+=========  ===================================================================
+Cycle      Step
+=========  ===================================================================
+T - 3      read request registered
+T - 2      list macro read
+T - 1      entry registered with the gain multiples g, 3g, 5g and 7g
+T          amplitude pair taken (advance), product registered at the end
+T + 1      rounding and saturation, registered at the end
+T + 2      tone_we high, tone written into both reorder copies
+=========  ===================================================================
+
+The amplitude comes late from the matchers, so it only selects among the
+gain multiples. In cycle T the entry takes one amplitude from each matcher,
+A_I from matcher 0 and A_Q from matcher 1, and the tone values are
 
 .. code-block:: text
 
@@ -566,13 +834,20 @@ matcher, A_I from matcher 0 and A_Q from matcher 1, and the tone values are
 with A odd from -15 to 15, a 17-bit signed product and a 12-bit
 two's-complement result. One gain step is 1/32 of an amplitude unit, and
 gains up to 3073 do not saturate. The tone is written as tone t into the
-reorder half of its window, into both copies, in window cycle
-36 - n + e + L_map with L_map = 2 (product register, then rounding and the
-write register). The last tone of every symbol is therefore written in
-window cycle 37, which is cycle 1 of the next window, whatever n is. A tone
-write belongs to the half of the window in which its entry was used. When a
-list names a tone twice, the later entry's value stands. A list of length 0
-maps no tone, takes no amplitude and gives a symbol of zero samples.
+reorder half of its window, into both copies, in window cycle T + 2. The last
+tone of every symbol is therefore written in window cycle 37, which is cycle
+1 of the next window, whatever n is. Tone writes in cycles 0 and 1 of a
+window belong to the half of the window before, so the reorder side runs its
+windows 2 cycles late (the write offset, TONE_DELAY = 2). When a list names a
+tone twice, the later entry's value stands. A list of length 0 maps no tone,
+takes no amplitude and gives a symbol of zero samples.
+
+Tones are written and amplitudes taken only in active windows, except that
+a flush (section 7.2) takes amplitudes outside them and writes nothing. When
+either matcher has no amplitude in cycle T, the tone is written as zero (an
+entry with tone number 0 writes nothing), no amplitude is taken, and event
+underrun pulses in cycle T + 1, once per missing tone, while the lane
+transmits or work remains (section 7.2).
 
 The limit of +-1440 keeps the 12-bit IFFT free of overflow for any loading.
 A scaled radix-2 stage computes (a + W b) / 2 and (a - W b) / 2, whose
@@ -584,9 +859,11 @@ magnitude 2036.5. Stages 1 and 2 use only the exact twiddles (1024, 0) and
 m (1 + 1.00057) / 2 + 1.06 each, which ends at 2046.1. Every component of
 every stage therefore stays within -2047 to 2047. With a limit of 1442 the
 bound reaches 2048.9, 1441 is the largest limit that keeps it below 2048, and
-1440 keeps a margin of about 2 LSB. The
-gains of the full-scale test case saturate every amplitude, and its worst
-sign pattern peaks at 1738.
+1440 keeps a margin of about 2 LSB. A tighter bound, summed per component
+over the tones stage by stage with the rounding, gives at most 1840, and the
+transform unit bench checks it, so the rounding to 10 bits never reaches its
+saturation. The gains of the full-scale test case saturate every amplitude,
+and its worst sign pattern peaks at 1738.
 
 5.5 Reorder buffer
 ------------------
@@ -609,10 +886,11 @@ bits [63:48]        unused, not written
 
 Word m therefore holds tones m and 64 - m, and word 32 holds tone 32 alone
 in field 0. Each write changes one field of one word under the write mask.
-Each half has a 64-bit mask of the tones written in its window. A field
-whose tone is not in the mask reads as zero. The mask of a half is cleared
-in cycle 0 of the window that maps into that half, and both masks are
-cleared by a core reset.
+Each half has a mask of the tones written in its window, in flip-flops
+without reset. A field whose tone is not in the mask reads as zero. The mask
+of a half is cleared at the edge before the half's delayed window begins,
+the end of cycle 1 of the window that maps into it, and a write with tone
+number 0 is ignored. When a tone is written twice, the last write stands.
 
 6 Transform
 ===========
@@ -693,12 +971,27 @@ ar + pr and so on    14
 stage result         12
 ===================  =========
 
-The IFFT takes four inputs per cycle in the order of section 6.1 and gives
-its outputs in natural order. Its feed-forward commutators take 31 cycles,
-and 17 pipeline registers are planned for the seven stages of butterflies and
-twiddle multipliers (stages 1 and 2 need no multiplier, since their twiddles
-are (1024, 0) and (0, 1024)). The IFFT latency D, from its last input to its
-last output, is planned at 48 cycles.
+The IFFT takes four inputs per cycle in the order of section 6.1. Stages 1
+and 2 work within the four points of a cycle and need no multiplier, since
+their twiddles are (1024, 0) and (0, 1024). Stages 3 to 7 pair points across
+cycles through feed-forward commutators of 1, 2, 4, 8 and 16 cycles, 31 in
+all. Each twiddle multiply stands alone between registers, and the
+butterfly's addition and halving follow in the next cycle. The pipeline
+registers are given in the following table.
+
+===========================================================  =========
+Register                                                     Count
+===========================================================  =========
+after stage 1                                                1
+stages 3 to 7, switch register and product register each     10
+output register                                              1
+total                                                        12
+===========================================================  =========
+
+The IFFT latency D, from its last input to its last output, is therefore
+12 + 31 = 43 cycles. Lane l of output cycle t (0 to 31) holds x[n] with
+n = {l[0], t[4:1], l[1], t[0]}, and the output commutator of section 6.3
+puts the samples in natural order.
 
 6.3 Cyclic prefix, clipping and DAC word
 ----------------------------------------
@@ -709,7 +1002,10 @@ x[4w] to x[4w + 3], x[4w] in bits [11:0] and x[4w + 3] in bits [47:36]. Bits
 (fakeregfile_64x64) in turn, at addresses 0 to 31. A symbol is read as words
 28 to 31 and then 0 to 31, one word per output cycle, which gives the 144
 samples of the symbol, d[i] for i = 0 to 143, with the prefix x[112] to
-x[127] first.
+x[127] first. The output commutator completes words 0 and 16, 1 and 17 and
+so on, one word per cycle from the third output cycle on, so word 31 is
+written two cycles after the IFFT's last output, and reading starts in the
+next cycle. Only words 0 to 31 of each prefix macro are used.
 
 Each sample is clipped to the clip level L of the symbol's bank and rounded
 to 10 bits:
@@ -720,11 +1016,21 @@ to 10 bits:
    d = sat((y + 2) >>> 2, -512, +511)
 
 L is a 12-bit unsigned level. Levels from 2047 to 4095 clip nothing, since
-no sample lies beyond +-2047. Output cycle j (0 to 35) of a symbol carries
+no sample lies beyond +-2047. L is sampled once per symbol, from the
+symbol's bank, in its first prefix read (window cycle OUTPUT_LATENCY - 3),
+and it is held for the symbol. Output cycle j (0 to 35) of a symbol carries
 dac_data[9:0] = d[4j], [19:10] = d[4j + 1], [29:20] = d[4j + 2] and
 [39:30] = d[4j + 3]. dac_data is driven straight from the DAC port
 registers, with no logic after them. Every cycle of a symbol that carries no
 payload is zero.
+
+The reorder reads run on a free schedule. They launch 36 cycles after the
+last window start even if no window has started since, and such a slot gives
+a symbol of zeros. The IFFT needs its symbols at least 32 cycles apart, which
+the 36-cycle windows ensure. The DAC port registers and the register before
+them are plain flip-flops without reset. dac_data is zero from the fourth
+core cycle after core reset is asserted, and windows that started before the
+release are sent as zeros.
 
 7 Control
 =========
@@ -732,106 +1038,142 @@ payload is zero.
 7.1 Symbol timer and frame sync
 -------------------------------
 
-The symbol timer counts 36-cycle mapper windows from core reset on and
-pulses win_start in cycle 0 of every window. The reorder half alternates from
-one window to the next. If win_start is high in cycle t, the first four
-samples of the symbol mapped in that window are on dac_data in cycle
-t + OUTPUT_LATENCY, which is planned at 125 (section 8).
+The symbol timer counts 36-cycle mapper windows from core reset on, and the
+first window starts in the second core cycle after the synchronized reset is
+released. win_start is high in cycle 0 of every window, and win_half (which
+toggles), win_bank and win_active change in that cycle. If win_start is high
+in cycle t, the first four samples of the symbol mapped in that window are on
+dac_data in cycle t + OUTPUT_LATENCY, with OUTPUT_LATENCY = 120 (section 8).
 
-dac_frame_sync is sampled by a port register on every core edge. After run
-is set, the first pulse sets the phase: if dac_frame_sync is high at core
-edge E, the first samples of every later payload symbol leave the DAC port
-register right after edge E + 36 j. To take the phase, the window in progress
-holds its last cycle until the windows fall on that grid, which takes up to
-35 cycles and does not shorten a window. STATUS.phased rises when the windows
-are aligned. Later pulses on the grid are ignored. A pulse off the grid while
-the phase is held sets event sync_off_grid and does not move the phase.
-Pulses while the lane is stopped are ignored. The phase is dropped when the
-lane is stopped and empty, and a restart takes it again from the first pulse
-after run.
+Everything about window W is decided in cycle 24 of the window before it:
+whether a transmission starts, whether a pending swap lands at its boundary,
+and W's active flag, bank and list length n. The decision is copied to the
+list-read stage at the end of cycle 32, and the reads of W's first entries
+are requested from cycle 33 on. At the boundary W becomes active if it was
+decided active and the lane is transmitting or work remains, that is, a
+triple is staged or running or the gearbox is part way through one.
+
+dac_frame_sync is sampled by a port register on every core edge. Let E be a
+cycle in which the port register holds 1. The phase is taken from the first
+such pulse in the starting state (section 7.2), once per run. Windows then
+start in the cycles E - OUTPUT_LATENCY (mod 36), so the first samples of
+every later payload symbol are on dac_data in the cycles E + 36 j. To take
+the phase, the window in progress is stretched by holding its cycle 35 for
+up to 35 cycles, while nothing is transmitted, and no window is ever
+shortened. STATUS.phased is high from the alignment until the lane is
+stopped and empty, where the phase is dropped. From the phase being taken
+until it is dropped, a pulse off that grid sets event sync_off_grid one
+cycle after the port register and does not move the phase. Pulses on the
+grid, and pulses outside the starting state while no phase is held, change
+nothing.
 
 7.2 Start, stop and drain
 -------------------------
 
-The transmitter states are given in the following table.
+The transmitter states are given in the following table. go lets the
+matchers load and decode, and new triples are cut only in START and
+TRANSMIT.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 30 30
+   :widths: 12 30 8 26 24
 
    * - State
      - Entered
-     - Payload rows
-     - Symbols
-   * - stopped
-     - after reset, and when a drain or flush is complete
-     - discarded
+     - go
+     - accept
+     - Windows and status
+   * - IDLE
+     - after reset, and from EMPTYING
+     - 0
+     - 0
+     - zero, stopped_empty
+   * - START
+     - run set in IDLE
+     - 0
+     - high from lock on, then held
      - zero
-   * - starting
-     - run set while stopped
-     - accepted from lock, taken from the first row_first on
-     - zero
-   * - transmitting
-     - the start decision
-     - accepted
-     - payload
-   * - draining
-     - run cleared while transmitting
-     - accepted until the triple being staged is complete, then discarded
-     - payload until the running and staged triples are used
-   * - flushing
-     - run cleared while starting, or a drain with list length 0
-     - as in draining
-     - zero, while the staged amplitudes are decoded and dropped
+   * - TRANSMIT
+     - a start decision
+     - 1
+     - 1
+     - payload, transmitting
+   * - DRAIN
+     - run cleared in TRANSMIT
+     - 1
+     - high until the open triple is complete
+     - payload while work remains, transmitting
+   * - FLUSH
+     - run cleared in START, or a decision in DRAIN with n = 0 and work left
+     - 1
+     - high until the open triple is complete
+     - zero, staged triples decoded and dropped
+   * - EMPTYING
+     - end of a drain or a flush
+     - 0
+     - 0
+     - zero, waits for the last symbol
 
-While starting, the start is decided in window cycle 24 of every window. If
-run is still set, the timer is phased, both matchers hold a staged triple and
-the reassembly queue holds at least 8 rows (the start reserve), the next
-window is the first payload window, and the first triple loads at once.
+START goes to TRANSMIT at a decision when run is set, the timer is phased,
+both matchers hold a staged triple and the reassembly queue holds at least 8
+rows (the start reserve). The first payload window starts 12 cycles later,
+and the first triple loads as soon as go rises, in the cycle after the
+decision. The gearbox takes rows from the first row flagged row_first.
 
-When run is cleared, the gearbox completes the triple that it is staging,
-from payload rows. If no row arrives for 512 cycles, the rest of that triple
-is filled with zero bits. Rows are then discarded. While draining, the
-matchers finish the running triple and the staged one, and the windows stay
-payload windows until both are used. The tones after the last amplitude of
-the last triple are written as zero, without an underrun event. Samples are
-zero from the next window boundary, and STATUS.stopped_empty rises once the
-last payload symbol has left the DAC port register. A restart begins at the
-first row after a marker. A run set again while draining takes effect after
-the drain, with stopped_empty high for one cycle in between. Compositions
-are written only while stopped with run = 0, because the block inputs in
-flight are cut for the current k.
+When run is cleared in TRANSMIT, the gearbox completes the open triple
+(section 5.1) and then drops rows. The windows stay payload windows while
+work remains, and DRAIN goes to EMPTYING at the first window boundary with no
+work left. The tones after the last amplitude of the last triple are written
+as zero, without an underrun event. In FLUSH the staged and running triples
+run through the matchers outside active windows, with no output, and FLUSH
+goes to EMPTYING once no work remains and no window is decided, copied or
+active. EMPTYING goes to IDLE once OUTPUT_LATENCY + 36 cycles have passed
+since the last payload window began and both matchers show neither running
+nor staged. The phase is dropped there, and STATUS.stopped_empty rises, so
+the last payload symbol has left the DAC port register by then.
 
-While transmitting, an entry that is due when either matcher has no
-amplitude writes its tone as zero (a tone 0 entry writes nothing), sets
-event underrun and takes no amplitude. The matchers resume when the next
-triple is staged.
+run is looked at only in IDLE and START, so a run set again during a stop
+acts from IDLE, with stopped_empty high for one cycle. A restart begins at
+the first row after a marker. Compositions are written only while stopped
+with run = 0, because the block inputs in flight are cut for the current k.
+
+Event underrun pulses once per missing tone (section 5.4) in TRANSMIT and
+while work remains. The matchers resume when the next triple is staged.
 
 7.3 Table and clip swap
 -----------------------
 
 Each bank holds a tone list, its length and a clip level. The active bank is
-used for new windows, and AXI reaches the other one, the shadow. A SWAP
-request is refused when the shadow length is above 36: event swap_refused is
-set and nothing changes. A SWAP request while a swap is pending is ignored.
+used for new windows, and AXI reaches the other one, the shadow. The
+register block passes a SWAP request to the symbol timer one core cycle
+after it carries out the write. A request with a shadow length above 36 is
+refused. Event swap_refused then pulses in the next cycle, and nothing
+becomes pending. A SWAP write while a swap is pending is ignored without an
+event.
 
-A swap lands at the next decision point (window cycle 24) while the mapper
-runs, that is while a payload window is being mapped or has been decided,
-and the next window is then the first one mapped from the new bank.
-Otherwise it lands at once, in the cycle after the request. When it lands,
-STATUS.active_bank toggles, and the list, its length and its clip level
-change roles together. Every symbol carries its bank bit down the pipeline,
-and the clip stage uses the clip level of that bank.
+swap_pending rises in the cycle after the request. When no window is
+decided, being read or active, the swap lands at once, and active_bank
+changes 2 cycles after the request. Otherwise it lands at the next decision
+(window cycle 24), active_bank changes in cycle 25, and the window that
+starts 12 cycles later is the first one mapped from the new bank. When it
+lands, the list, its length and its clip level change roles together. Every
+symbol carries its bank bit down the pipeline, and the clip stage uses the
+clip level of that bank.
 
-SWAP reads 1 (pending) from the request until the last symbol mapped from
-the old bank has passed the clip stage and left the DAC port register
-(OUTPUT_LATENCY + 36 cycles after the start of its window), or until the
-swap has landed when no such symbol is in flight. While the swap is pending,
-AXI accesses to the shadow list, SHADOW_LENGTH and SHADOW_CLIP wait, so the
-clip level of the old bank cannot change under its last symbols, and the
-list macro that becomes the shadow is no longer read by the mapper when AXI
-reaches it. After a swap the shadow holds the list that was active before,
-and software rewrites it in full.
+swap_pending stays high until OUTPUT_LATENCY + 36 cycles after the last
+payload window of the old bank began, when its last sample has left the DAC
+port register, or until the swap lands when no such window is in flight.
+While it is high, AXI accesses to the shadow list, SHADOW_LENGTH and
+SHADOW_CLIP wait, so the clip level of the old bank cannot change under its
+last symbols, and the list macro that becomes the shadow is no longer read
+by the mapper when AXI reaches it. After a swap the shadow holds the list
+that was active before, and software rewrites it in full.
+
+A shadow list access issued by the register block in core cycle t reaches
+the list macro in cycle t + 1, and its answer (list_done and list_rdata) is
+there in cycle t + 3, for writes too. It goes to the bank that is shadow in
+cycle t. The mapper's reads would win a collision on one macro, which the
+swap rules exclude.
 
 7.4 Status, events and interrupt
 --------------------------------
@@ -849,61 +1191,36 @@ doc/interface.rst.
 =========
 
 The latency from the last tone written into a reorder half to the first
-prefix sample at the pins must be at most 88 cycles. The planned schedule is
-given in the following table, in cycles of the mapping window (win_start in
-cycle 0) and in cycles from the last tone write.
+prefix sample at the pins must be at most 88 cycles. The schedule of one
+symbol is given in the following table, in cycles from its win_start.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 52 12 18 18
+=====================================================  ======================
+Step                                                   Cycles after win_start
+=====================================================  ======================
+tone writes (entry e in cycle 38 - n + e)              38 - n to 37
+reorder reads, input cycle c in cycle 38 + c           38 to 69
+IFFT inputs                                            40 to 71
+IFFT outputs                                           83 to 114
+prefix writes                                          85 to 116
+prefix reads, words 28 to 31 and then 0 to 31          117 to 152
+samples on dac_data                                    120 to 155
+=====================================================  ======================
 
-   * - Step
-     - Cycles
-     - Window cycle
-     - From last tone
-   * - last entry used, gain product registered
-     -
-     - 35
-     -
-   * - rounding, saturation and tone write register
-     -
-     - 36
-     -
-   * - last tone written into both reorder copies
-     -
-     - 37
-     - 0
-   * - reorder read and IFFT input register (input cycle 0)
-     - 2
-     - 39
-     - 2
-   * - IFFT input cycles 1 to 31
-     - 31
-     - 70
-     - 33
-   * - IFFT latency D to the last output
-     - 48
-     - 118
-     - 81
-   * - output commutator and prefix write
-     - 4
-     - 122
-     - 85
-   * - prefix read, clip and round, DAC port register
-     - 3
-     - 125
-     - 88
-
-The total is 40 + D, so D must be at most 48. The plan uses the whole
-budget, D = 48, and OUTPUT_LATENCY = 77 + D = 125. The schedule is the same
-for every list length, because the last tone is always written in window
-cycle 37. Every register that the IFFT saves lowers both figures by one.
+The latency from the last tone written (cycle 37) to the first sample at the
+pins (cycle 120) is 83 cycles, 5 below the limit. It is made up of 2 cycles
+of reorder read and IFFT input register, 31 more input cycles, the IFFT
+latency D = 43, 4 cycles of output commutator and prefix write, and 3 cycles
+of prefix read, clipping and rounding, and the DAC port register. The
+schedule is the same for every list length, because the last tone is always
+written in window cycle 37. OUTPUT_LATENCY = 120 is the last entry's cycle
+35, plus the write offset TONE_DELAY = 2, plus the 83 cycles. Every register
+that the IFFT saves lowers both figures by one.
 
 The buffers are reused with margin under this schedule. The half written in
-a window is read in its window cycles 38 to 69, while the window two later
-clears its mask in cycle 72 and writes from cycle 74 on. A symbol is read
-from its prefix macro in window cycles 123 to 158, and the symbol two later
-writes the same macro from cycle 163 on.
+a window is read in its cycles 38 to 69, while the window two later clears
+its mask at the end of cycle 73 and writes from cycle 74 on. A symbol is read
+from its prefix macro in cycles 117 to 152, and the symbol two later writes
+the same macro from cycle 157 on.
 
 9 Floorplan
 ===========
@@ -1000,8 +1317,22 @@ edge and y from the south core edge.
 
 Every macro has its pins on one edge, the west edge in orientation R0, and
 keeps a halo of 2 um. Macros are placed in R0 or MY only, so that their M4
-pins keep their direction. The macro placement is given in the following
-table.
+pins keep their direction. The macro instances are given in the following
+table with their paths from the top level.
+
+==========================================  ==================
+Path                                        Macro
+==========================================  ==================
+u_elastic0/u_ram to u_elastic3/u_ram        fakeregfile_32x46
+u_loading0/u_ram, u_loading1/u_ram          fakeram7_64x28
+u_ifft_input/u_reorder0/u_ram               fakeregfile_64x64
+u_ifft_input/u_reorder1/u_ram               fakeregfile_64x64
+u_cyclic_prefix/u_prefix0/u_ram             fakeregfile_64x64
+u_cyclic_prefix/u_prefix1/u_ram             fakeregfile_64x64
+==========================================  ==================
+
+Bits [63:48] of every fakeregfile_64x64 are unused, and the prefix buffers
+use words 0 to 31 only. The macro placement is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1185,7 +1516,7 @@ in the following table.
      - pointer script (the pointer-skew report)
    * - last tone to first prefix sample at the pins
      - 88 cycles
-     - latency script on test=lengths
+     - latency script (tests/latency/run.sh) at n = 1, 20, 35 and 36
    * - SLVT share of cells
      - at most 25%
      - project script on the netlist
