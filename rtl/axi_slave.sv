@@ -36,7 +36,8 @@ module axi_slave (
     input  wire logic        ans_toggle,
     input  wire logic [31:0] ans_rdata,
     input  wire logic        ans_err,
-    input  wire logic        irq_core
+    input  wire logic        irq_core,
+    input  wire logic        swap_pending
 );
 
     localparam logic [1:0] RESP_OKAY   = 2'b00;
@@ -69,6 +70,10 @@ module axi_slave (
     logic   awready_q;
     logic   wready_q;
     logic   arready_q;
+    logic   aw_shadow;
+    logic   ar_shadow;
+    logic   aw_allowed;
+    logic   ar_allowed;
 
     assign clear = !rst_n || !core_rst_n;
 
@@ -115,7 +120,15 @@ module axi_slave (
         end
     end
 
-    // Ready outputs are registered, since the port budgets leave no time for a path from valid.
+    // The shadow list, length and clip level are not accepted while a swap is pending. A read
+    // waits behind any part of a write, which may be the swap request itself.
+    assign aw_shadow  = (axi_awaddr[11:8] == 4'h1) || (axi_awaddr == 12'h018) || (axi_awaddr == 12'h01C);
+    assign ar_shadow  = (axi_araddr[11:8] == 4'h1) || (axi_araddr == 12'h018) || (axi_araddr == 12'h01C);
+    assign aw_allowed = axi_awvalid && !(aw_shadow && swap_pending);
+    assign ar_allowed = axi_arvalid && !(ar_shadow && swap_pending);
+
+    // Ready outputs are registered, since the port budgets leave no time for a path from valid,
+    // so ready follows a valid address by one cycle.
     // Both reset synchronizers assert at once, so gating with them drops ready in the first
     // cycle of either reset rather than one edge later.
     always_ff @(posedge clk) begin
@@ -124,9 +137,10 @@ module axi_slave (
             wready_q  <= 1'b0;
             arready_q <= 1'b0;
         end else begin
-            awready_q <= (state_q == IDLE) && !start_write && !start_read && !aw_held_q && !take_aw;
+            awready_q <= (state_q == IDLE) && !start_write && !start_read && !aw_held_q && !take_aw && aw_allowed;
             wready_q  <= (state_q == IDLE) && !start_write && !start_read && !w_held_q && !take_w;
-            arready_q <= (state_q == IDLE) && !start_write && !start_read && !ar_held_q && !take_ar;
+            arready_q <= (state_q == IDLE) && !start_write && !start_read && !ar_held_q && !take_ar && ar_allowed
+                         && !aw_held_q && !take_aw && !w_held_q && !take_w;
         end
     end
 

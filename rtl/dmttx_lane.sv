@@ -201,7 +201,8 @@ module dmttx_lane (
         .ans_toggle  (ans_toggle),
         .ans_rdata   (ans_rdata),
         .ans_err     (ans_err),
-        .irq_core    (irq_core)
+        .irq_core     (irq_core),
+        .swap_pending (swap_pending)
     );
 
     lane_regs u_lane_regs (
