@@ -25,3 +25,9 @@ LAYOUT_UNMATCHED    := STA-03(49|51|54|61|63|66)|STA-047[0-9]
 # Synthesis settings
 # ------------------------------------------------------------------
 SYNTH_EFFORT     := medium
+
+# ------------------------------------------------------------------
+# Four-state simulation
+# ------------------------------------------------------------------
+FOUR_STATE_SIM   := $(abspath tools/four_state_sim.sh)
+export FOUR_STATE_SIM
