@@ -1,0 +1,336 @@
+# ==================================================================
+# clock_tree.tcl   Clock insertion, skew and slew, one corner
+# ==================================================================
+# Run in openroad from the repository root, once per corner. Environment:
+# LAYOUT, CORNER, LIB_FILES, SPEF, SDC_FILES, TECH_LEF, SC_LEFS,
+# MACRO_LEFS, REPORT, TARGETS, CROSSING_SKEW_PS, SLEW_LIMIT_PS.
+# TARGETS holds "clock insertion_ps skew_ps" triples, with "-" for none.
+
+proc fail {message} {
+    puts "FAIL clock_tree: $message"
+    exit 1
+}
+
+foreach name {LAYOUT CORNER LIB_FILES SPEF SDC_FILES TECH_LEF SC_LEFS MACRO_LEFS REPORT
+              TARGETS CROSSING_SKEW_PS SLEW_LIMIT_PS} {
+    if {![info exists ::env($name)]} {
+        fail "$name is not set"
+    }
+}
+set corner        $::env(CORNER)
+set crossing_skew $::env(CROSSING_SKEW_PS)
+
+# ------------------------------------------------------------------
+# Design, libraries, constraints and parasitics
+# ------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+}
+if {[string match *.def $::env(LAYOUT)]} {
+    read_def $::env(LAYOUT)
+} else {
+    read_db $::env(LAYOUT)
+}
+
+# Cells of a module kept whole in synthesis carry a "/" in their flat names,
+# which the parasitics reader takes for a level of hierarchy and so leaves
+# their nets bare. Such names get a "." here, and the wrapper does the same
+# to the SPEF's name map.
+foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+    set name [$object getName]
+    if {[string first / $name] >= 0} {
+        $object rename [string map {/ .} $name]
+    }
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    fail "no design in $::env(LAYOUT)"
+}
+set_cmd_units -time ps -capacitance fF
+
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set unannotated [dict create]
+foreach line [split [sta::redirect_string_end] "\n"] {
+    dict set unannotated [string trim $line] 1
+}
+
+# The clock-path slew limit comes from the constraints where they set one.
+set slew_limit $::env(SLEW_LIMIT_PS)
+if {$slew_limit eq "-"} {
+    foreach sdc $::env(SDC_FILES) {
+        set channel [open $sdc r]
+        set text [read $channel]
+        close $channel
+        foreach {-> value} [regexp -all -inline {set_max_transition\s+([0-9.]+)\s+[^\n]*-clock_path} $text] {
+            if {$slew_limit eq "-" || $value < $slew_limit} {
+                set slew_limit $value
+            }
+        }
+    }
+}
+
+# ------------------------------------------------------------------
+# Tree walk
+# ------------------------------------------------------------------
+# From the clock port through buffers, inverters and clock gates to the
+# clock pins of registers and macros. Every pin passed is a tree pin.
+
+proc role {inst pin} {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)[^_]*_ASAP7} $name] && $pin eq "A"} {
+        return [list pass Y]
+    }
+    if {[regexp {^ICG[^_]*_ASAP7} $name] && $pin eq "CLK"} {
+        return [list pass GCLK]
+    }
+    return [list sink {}]
+}
+
+proc walk_tree {port_name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port_name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return {}
+    }
+    set tree_pins {}
+    set sinks {}
+    set others {}
+    set pending [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin  [[$iterm getMTerm] getName]
+            # The database keeps DEF escapes, the timer's names have none.
+            set name [string map {\\ ""} [$inst getName]]
+            set full "$name/$pin"
+            lassign [role $inst $pin] kind output
+            if {$kind eq "pass"} {
+                lappend tree_pins $full
+                # The tree builder's dummy loads drive nothing.
+                set next [[$inst findITerm $output] getNet]
+                if {$next ne "NULL"} {
+                    lappend tree_pins "$name/$output"
+                    lappend pending $next
+                }
+            } elseif {[get_property [get_pins $full] is_clock]} {
+                lappend tree_pins $full
+                lappend sinks $full
+            } else {
+                lappend others $full
+            }
+        }
+    }
+    list $tree_pins $sinks $others
+}
+
+proc arrival {pin_name} {
+    get_property [get_pins $pin_name] arrival_max_rise
+}
+
+proc pin_slew {pin_name} {
+    set pin [get_pins $pin_name]
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+# ------------------------------------------------------------------
+# Crossings between axi and core
+# ------------------------------------------------------------------
+# Register pairs of every timed path between the two clocks, both ways.
+# The path ends are read out first, since later timing queries free them.
+
+set crossings {}
+foreach {from to} {axi core core axi} {
+    if {![llength [get_clocks -quiet $from]] || ![llength [get_clocks -quiet $to]]} {
+        fail "clock $from or $to is not defined"
+    }
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                  -group_path_count 1000000 -endpoint_path_count 16 -unique_paths_to_endpoint]
+    foreach end $ends {
+        set start_pin [get_property $end startpoint]
+        set capture   [get_property $end endpoint_clock_pin]
+        if {$capture eq "NULL" || $capture eq "" || [get_cells -quiet -of_objects $start_pin] eq ""} {
+            continue
+        }
+        set launch_cell [get_cells -of_objects $start_pin]
+        set launch [lindex [get_pins -of_objects $launch_cell -filter "is_clock==1"] 0]
+        if {$launch eq ""} {
+            continue
+        }
+        lappend crossings [list $from $to [get_full_name $launch] [get_full_name $capture]]
+    }
+}
+set crossings [lsort -unique $crossings]
+if {![llength $crossings]} {
+    fail "no register-to-register path between axi and core"
+}
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+set report [open $::env(REPORT) w]
+puts $report "Corner $corner"
+puts $report "  Parasitics: $::env(SPEF)"
+puts $report "  Libraries:  [llength $::env(LIB_FILES)] files, [file tail [lindex $::env(LIB_FILES) 0]] first"
+puts $report ""
+puts $report [format "  %-6s %6s %10s %10s %10s %10s %10s %10s  %s" \
+    clock sinks "min ps" "max ps" "skew ps" "max limit" "skew limit" "slew ps" result]
+
+set failures 0
+set figures {}
+set details {}
+set measured [dict create]
+foreach {clock insertion_limit skew_limit} $::env(TARGETS) {
+    set clock_object [get_clocks -quiet $clock]
+    if {![llength $clock_object]} {
+        fail "clock $clock is not defined"
+    }
+    set port [get_full_name [lindex [get_property $clock_object sources] 0]]
+    lassign [walk_tree $port] tree_pins sinks others
+    if {![llength $sinks]} {
+        fail "no clock pin found below port $port of clock $clock"
+    }
+
+    # Every register of the clock must be among the sinks found.
+    set found [dict create]
+    foreach sink $sinks {
+        dict set found $sink 1
+    }
+    set missed 0
+    foreach pin [all_registers -clock $clock_object -clock_pins] {
+        if {![dict exists $found [get_full_name $pin]]} {
+            incr missed
+        }
+    }
+    if {$missed} {
+        fail "$missed register clock pins of $clock lie outside the tree walked from $port"
+    }
+
+    set latencies {}
+    foreach sink $sinks {
+        set value [arrival $sink]
+        lappend latencies [list $sink $value]
+        dict set measured $sink $value
+    }
+    set latencies [lsort -real -index 1 $latencies]
+    lassign [lindex $latencies 0] earliest_pin earliest
+    lassign [lindex $latencies end] latest_pin latest
+    set skew [expr {$latest - $earliest}]
+
+    set slews {}
+    set bare {}
+    foreach pin [lsort -unique $tree_pins] {
+        lappend slews [list $pin [pin_slew $pin]]
+        if {[dict exists $unannotated $pin]} {
+            lappend bare $pin
+        }
+    }
+    if {[llength $bare]} {
+        fail "[llength $bare] drivers of the $clock tree have no parasitics, first [lindex $bare 0]"
+    }
+    set slews [lsort -real -index 1 $slews]
+    lassign [lindex $slews end] slowest_pin slowest
+
+    set verdict PASS
+    if {$insertion_limit ne "-" && $latest > $insertion_limit} {
+        set verdict FAIL
+    }
+    if {$skew_limit ne "-" && $skew > $skew_limit} {
+        set verdict FAIL
+    }
+    set over_slew {}
+    if {$slew_limit ne "-"} {
+        foreach item $slews {
+            if {[lindex $item 1] > $slew_limit} {
+                lappend over_slew $item
+            }
+        }
+        if {[llength $over_slew]} {
+            set verdict FAIL
+        }
+    }
+    if {$verdict eq "FAIL"} {
+        incr failures
+    }
+    puts $report [format "  %-6s %6d %10.1f %10.1f %10.1f %10s %10s %10.1f  %s" \
+        $clock [llength $sinks] $earliest $latest $skew $insertion_limit $skew_limit $slowest $verdict]
+    lappend details "  $clock: latest $latest_pin, earliest $earliest_pin, largest slew at $slowest_pin"
+    if {[llength $others]} {
+        lappend details "  $clock: [llength $others] pins that are not clock pins take the clock, first [lindex $others 0]"
+    }
+    foreach item [lrange $over_slew 0 19] {
+        lappend details [format "  %s: slew %.1f ps at %s, over %s ps" $clock [lindex $item 1] [lindex $item 0] $slew_limit]
+    }
+    lappend figures [format "%s_insertion=%.1f %s_skew=%.1f %s_slew=%.1f" $clock $latest $clock $skew $clock $slowest]
+}
+puts $report ""
+foreach line $details {
+    puts $report $line
+}
+puts $report ""
+if {$slew_limit eq "-"} {
+    puts $report "  The constraints set no clock-path slew limit: slews are reported only."
+} else {
+    puts $report "  Clock-path slew limit: $slew_limit ps at every tree pin."
+}
+puts $report ""
+
+# ------------------------------------------------------------------
+# axi against core at the crossing registers
+# ------------------------------------------------------------------
+
+set worst_crossing 0.0
+set worst_pair {}
+set over 0
+foreach crossing $crossings {
+    lassign $crossing from to launch capture
+    foreach pin [list $launch $capture] {
+        if {![dict exists $measured $pin]} {
+            dict set measured $pin [arrival $pin]
+        }
+    }
+    set difference [expr {[dict get $measured $capture] - [dict get $measured $launch]}]
+    if {abs($difference) > $crossing_skew} {
+        incr over
+    }
+    if {abs($difference) > abs($worst_crossing)} {
+        set worst_crossing $difference
+        set worst_pair [list $launch $capture]
+    }
+}
+set crossing_verdict [expr {$over ? "FAIL" : "PASS"}]
+if {$over} {
+    incr failures
+}
+puts $report [format "  axi and core at %d crossing register pairs: worst %.1f ps (capture minus launch), limit %s ps, %d over: %s" \
+    [llength $crossings] $worst_crossing $crossing_skew $over $crossing_verdict]
+puts $report "    worst pair: [lindex $worst_pair 0] -> [lindex $worst_pair 1]"
+puts $report ""
+
+set status [expr {$failures ? "FAIL" : "PASS"}]
+puts $report "  Corner $corner: $status"
+close $report
+puts [format "RESULT corner=%s %s axi_core_skew=%.1f status=%s" $corner [join $figures " "] $worst_crossing $status]

@@ -1,0 +1,106 @@
+#!/bin/sh
+# ==================================================================
+# run.sh   Four-state reset simulation of the lane
+# ==================================================================
+# The four-state simulator is reached through FOUR_STATE_SIM, a command
+# that the make include in tools/ provides. It is called as
+#   $FOUR_STATE_SIM FILE_LIST TOP SEED
+# and must exit non-zero on an error or a failed assertion.
+
+set -eu
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+build=${BUILD_DIR:-$root/build/tests/reset_x}
+seeds=${SEEDS:-"1 2"}
+case_dir=${CASE_DIR:-$root/tests/cases/full}
+traffic_ns=${TRAFFIC_NS:-4000}
+simulator=${FOUR_STATE_SIM:-}
+kit_verilog=${KIT_VERILOG:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell}
+
+self_test=0
+if [ "${1:-}" = "--self-test" ]; then
+    self_test=1
+fi
+
+if [ -z "$simulator" ]; then
+    echo "FAIL reset_x: FOUR_STATE_SIM is not set (the make include in tools/ sets it)"
+    exit 1
+fi
+if [ ! -f "$root/rtl/dmttx_lane.sv" ]; then
+    echo "FAIL reset_x: rtl/dmttx_lane.sv is missing"
+    exit 1
+fi
+for name in config.txt payload.hex; do
+    if [ ! -f "$case_dir/$name" ]; then
+        echo "FAIL reset_x: $case_dir/$name is missing"
+        exit 1
+    fi
+done
+
+# ------------------------------------------------------------------
+# File list
+# ------------------------------------------------------------------
+
+mkdir -p "$build"
+
+# Write the list for one run: $1 list file, $2 extra lines.
+write_list() {
+    {
+        ls "$root"/rtl/lib/*.sv "$root"/rtl/macros/*.sv "$root"/rtl/*.sv
+        # Kit cells that the source instantiates (clock gates) come from the kit's own models.
+        if grep -lq "_ASAP7_75t_" "$root"/rtl/*.sv "$root"/rtl/lib/*.sv; then
+            for model in "$kit_verilog"/asap7sc7p5t_INVBUF_RVT_TT_*.v "$kit_verilog"/asap7sc7p5t_SEQ_RVT_TT_*.v; do
+                echo "-v $model"
+            done
+        fi
+        echo "$here/tb_reset_x.sv"
+        echo "+case=$case_dir"
+        echo "+traffic_ns=$traffic_ns"
+        printf '%s\n' "$2"
+    } > "$1"
+}
+
+# ------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------
+
+run_seed() {
+    list=$1
+    seed=$2
+    log=$3
+    status=0
+    timeout 3600 $simulator "$list" tb_reset_x "$seed" > "$log" 2>&1 || status=$?
+    grep -q "^PASS reset_x" "$log" || status=1
+    return $status
+}
+
+if [ $self_test -eq 1 ]; then
+    write_list "$build/fault.f" "+define+FAULT_IRQ_X"
+    if run_seed "$build/fault.f" 1 "$build/fault.log"; then
+        echo "FAIL reset_x: an unknown irq was not reported"
+        exit 1
+    fi
+    grep -m 3 "ERROR" "$build/fault.log" || { echo "FAIL reset_x: the fault run ended without a report"; tail -n 20 "$build/fault.log"; exit 1; }
+    echo "PASS reset_x self-test: the injected unknown irq was reported"
+    exit 0
+fi
+
+write_list "$build/files.f" ""
+passed=0
+failed=0
+for seed in $seeds; do
+    log="$build/seed$seed.log"
+    if run_seed "$build/files.f" "$seed" "$log"; then
+        passed=$((passed + 1))
+        echo "seed $seed: $(grep "^reset_x:" "$log")"
+        echo "        $(grep "^activity:" "$log")"
+    else
+        failed=$((failed + 1))
+        echo "seed $seed: FAIL"
+        grep -m 20 "ERROR\|Error\|error" "$log" || tail -n 20 "$log"
+    fi
+done
+
+echo "reset_x: $passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,306 @@
+# ==================================================================
+# trace_chains.tcl   Scan chains of a stitched netlist and their bench
+# ==================================================================
+# Run in openroad. Environment: SCAN_INPUT (netlist .v or layout .def),
+# SCAN_TOP, TECH_LEF, SC_LEFS, MACRO_LEFS, SCAN_CHAINS, SCAN_OUT_DIR.
+
+proc fail {message} {
+    puts "FAIL scan_shift: $message"
+    exit 1
+}
+
+foreach name {SCAN_INPUT SCAN_TOP TECH_LEF SC_LEFS MACRO_LEFS SCAN_CHAINS SCAN_OUT_DIR} {
+    if {![info exists ::env($name)]} {
+        fail "$name is not set"
+    }
+}
+set input     $::env(SCAN_INPUT)
+set top       $::env(SCAN_TOP)
+set chains    $::env(SCAN_CHAINS)
+set out_dir   $::env(SCAN_OUT_DIR)
+
+# ------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+if {[string match *.def $input]} {
+    read_def $input
+    write_verilog $out_dir/netlist.v
+} else {
+    read_verilog $input
+    link_design $top
+    file copy -force $input $out_dir/netlist.v
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    fail "no design read from $input"
+}
+
+# ------------------------------------------------------------------
+# Cell roles
+# ------------------------------------------------------------------
+# A scan flip-flop has SI and SE pins and captures on the rising edge of
+# CLK; the kit's SDFH has only QN, so every stage inverts. Buffers and
+# inverters pass the chain on, and a low-transparent latch can sit in it
+# as a lockup latch without adding a shift cycle.
+
+proc cell_role {master} {
+    set name [$master getName]
+    if {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"} {
+        return scan
+    }
+    if {[regexp {^(BUF|HB)[^_]*_ASAP7} $name]} {
+        return buffer
+    }
+    if {[regexp {^INV[^_]*_ASAP7} $name]} {
+        return inverter
+    }
+    if {[regexp {^DLL[^_]*_ASAP7} $name]} {
+        return lockup
+    }
+    return other
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        return NULL
+    }
+    return [$iterm getNet]
+}
+
+# Every scan data input or scan output port reached from a net through
+# buffers, inverters and lockup latches: a list of {kind object parity}.
+proc reach {net parity depth} {
+    set found {}
+    if {$net eq "NULL" || $depth > 24} {
+        return $found
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend found [list port [$bterm getName] $parity]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        switch -- [cell_role [$inst getMaster]] {
+            scan {
+                if {$pin eq "SI"} {
+                    lappend found [list flop $inst $parity]
+                }
+            }
+            buffer {
+                lappend found {*}[reach [output_net $inst Y] $parity [expr {$depth + 1}]]
+            }
+            inverter {
+                lappend found {*}[reach [output_net $inst Y] [expr {!$parity}] [expr {$depth + 1}]]
+            }
+            lockup {
+                if {$pin eq "D"} {
+                    lappend found {*}[reach [output_net $inst Q] $parity [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# ------------------------------------------------------------------
+# Chains
+# ------------------------------------------------------------------
+
+set lengths  {}
+set parities {}
+set errors   0
+set chained  [dict create]
+set chain_file [open $out_dir/chains.txt w]
+puts $chain_file [format "%-6s %8s %7s  %s" chain length parity "first and last flip-flop"]
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set in_port  "scan_in\[$chain\]"
+    set out_port "scan_out\[$chain\]"
+    set bterm [$block findBTerm $in_port]
+    if {$bterm eq "NULL"} {
+        puts "ERROR chain $chain: no port $in_port"
+        incr errors
+        lappend lengths 0
+        lappend parities 0
+        continue
+    }
+    set net    [$bterm getNet]
+    set parity 0
+    set flops  {}
+    set ended  0
+    while {1} {
+        set found [reach $net $parity 0]
+        set next_flops {}
+        set ports {}
+        foreach item $found {
+            lassign $item kind object item_parity
+            if {$kind eq "flop" && ![dict exists $chained [$object getName]]} {
+                lappend next_flops [list $object $item_parity]
+            } elseif {$kind eq "port" && $object eq $out_port} {
+                lappend ports $item_parity
+            }
+        }
+        if {[llength $next_flops] == 1 && [llength $ports] == 0} {
+            lassign [lindex $next_flops 0] flop parity
+            dict set chained [$flop getName] $chain
+            lappend flops $flop
+            # the stage inverts through QN
+            set parity [expr {!$parity}]
+            set net [output_net $flop QN]
+            continue
+        }
+        if {[llength $next_flops] == 0 && [llength $ports] == 1} {
+            set parity [lindex $ports 0]
+            set ended 1
+            break
+        }
+        set where [expr {[llength $flops] ? "after [[lindex $flops end] getName]" : "at $in_port"}]
+        puts "ERROR chain $chain: [llength $next_flops] scan inputs and [llength $ports] chain outputs reached $where"
+        incr errors
+        break
+    }
+    set length [llength $flops]
+    lappend lengths $length
+    lappend parities $parity
+    if {$ended && $length > 0} {
+        puts $chain_file [format "%-6d %8d %7d  %s ... %s" $chain $length $parity \
+            [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+        puts [format "chain %d: %d flip-flops, parity %d" $chain $length $parity]
+    } elseif {$ended} {
+        puts "ERROR chain $chain: no flip-flop between $in_port and $out_port"
+        incr errors
+    }
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[cell_role [$inst getMaster]] eq "scan"} {
+        incr scan_flops
+    }
+}
+set unchained [expr {$scan_flops - [dict size $chained]}]
+puts $chain_file "scan flip-flops $scan_flops, in chains [dict size $chained], outside chains $unchained"
+close $chain_file
+puts "scan flip-flops: $scan_flops, in chains [dict size $chained], outside chains $unchained"
+if {$unchained != 0} {
+    puts "ERROR $unchained scan flip-flops are in no chain"
+    incr errors
+}
+if {$errors != 0} {
+    fail "$errors chain faults in $input"
+}
+
+# ------------------------------------------------------------------
+# Bench
+# ------------------------------------------------------------------
+# Clock ports all get the shift clock and reset ports stay released; in
+# scan mode every reset synchronizer follows its port.
+
+set ports [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set index ""
+    if {![regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
+        set base $name
+    }
+    if {![dict exists $ports $base]} {
+        dict set ports $base [list [$bterm getIoType] {}]
+    }
+    if {$index ne ""} {
+        dict set ports $base [list [$bterm getIoType] [concat [lindex [dict get $ports $base] 1] $index]]
+    }
+}
+
+set longest [tcl::mathfunc::max {*}$lengths]
+set cycles  [expr {$longest + 256}]
+set tb [open $out_dir/tb_scan_shift.sv w]
+puts $tb "`timescale 1ns/1ps"
+puts $tb "module tb_scan_shift;"
+puts $tb "  localparam int CHAINS = $chains;"
+puts $tb "  localparam int CYCLES = $cycles;"
+puts $tb "  localparam int LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
+puts $tb "  localparam bit PARITY \[CHAINS\] = '{[join $parities {, }]};"
+puts $tb "  logic shift_clk = 1'b0;"
+puts $tb "  always #5 shift_clk = ~shift_clk;"
+set connections {}
+dict for {base info} $ports {
+    lassign $info direction indices
+    set range ""
+    if {[llength $indices]} {
+        set range "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] "
+    }
+    if {$direction eq "INPUT"} {
+        if {[string match *clk* $base]} {
+            puts $tb "  wire $range$base = shift_clk;"
+        } elseif {$base in {scan_en scan_mode} || [string match *rst_n* $base]} {
+            puts $tb "  wire $range$base = '1;"
+        } elseif {$base eq "scan_in"} {
+            puts $tb "  logic $range$base = '0;"
+        } else {
+            puts $tb "  wire $range$base = '0;"
+        }
+    } else {
+        puts $tb "  wire $range$base;"
+    }
+    lappend connections "    .$base\($base\)"
+}
+puts $tb "  $top dut (\n[join $connections ",\n"]\n  );"
+puts $tb {
+  bit pattern[CHAINS][0:CYCLES-1];
+  int compared[CHAINS];
+  int mismatches[CHAINS];
+  int failed = 0;
+
+  // Pseudo-random bits behind a fixed opening of both transitions.
+  initial begin
+    logic [31:0] state;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      state = 32'hACE1_0000 + 32'(chain) * 32'h9E37;
+      for (int k = 0; k < CYCLES; k++) begin
+        state = {state[30:0], state[31] ^ state[21] ^ state[1] ^ state[0]};
+        pattern[chain][k] = (k < 8) ? 1'((8'b0011_0101 >> k) & 1) : state[0];
+      end
+      compared[chain] = 0;
+      mismatches[chain] = 0;
+    end
+  end
+
+  // Bit k enters at the rising edge after it is driven and leaves the
+  // chain LENGTH edges later.
+  initial begin
+    for (int k = 0; k < CYCLES; k++) begin
+      @(negedge shift_clk);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (k >= LENGTH[chain]) begin
+          compared[chain]++;
+          if (scan_out[chain] !== (pattern[chain][k - LENGTH[chain]] ^ PARITY[chain])) mismatches[chain]++;
+        end
+        scan_in[chain] = pattern[chain][k];
+      end
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("CHAIN %0d length %0d parity %0d compared %0d mismatches %0d", chain, LENGTH[chain],
+               PARITY[chain], compared[chain], mismatches[chain]);
+      if (compared[chain] == 0 || mismatches[chain] != 0) failed++;
+    end
+    if (failed != 0) $display("FAIL scan_shift: %0d chains do not shift", failed);
+    else $display("PASS scan_shift: %0d chains shift", CHAINS);
+    $finish;
+  end
+endmodule}
+close $tb
+puts "bench written for $chains chains, $cycles shift cycles"
