@@ -2,6 +2,59 @@
 # ci.mk   Test, CI and sign-off targets of dmttx_lane
 # ==================================================================
 
-.PHONY: ci
+include tools/eqcheck.mk
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CI_DIR         := build/ci
+CI_THREADS     := 4
+comma          := ,
+
+# ------------------------------------------------------------------
+# Steps
+# ------------------------------------------------------------------
+# A step after a colon needs that step to have passed.
+CI_STEPS := ci-function ci-model ci-flow check-floorplan-bad \
+            equivalence:ci-flow ci-early:ci-flow
+
+# Mutant analysis with CI_MUTANTS=on
+CI_MUTANTS         ?= off
+CI_FUNCTION_CHECKS := lock,design,bench$(if $(filter on,$(CI_MUTANTS)),$(comma)mutants)
+
+.PHONY: ci ci-function ci-model ci-early
+
 ci:
-	@echo "ci: not yet assembled"; exit 1
+	@MAKE="$(MAKE) THREADS=$(CI_THREADS)" tests/ci_steps.sh $(CI_DIR) $(CI_STEPS)
+
+# ------------------------------------------------------------------
+# Partial sign-off runs
+# ------------------------------------------------------------------
+# A partial run passes with exit 0, an allowed verdict on its last line
+# and no failed check. Arguments: output, allowed verdicts.
+define signoff_verdict
+	@tail -n 1 $(1) | grep -Eq '^SIGNOFF ($(2)) ' \
+	    || { echo "$(1): the verdict is not $(2)"; exit 1; }
+	@if grep -E '^FAIL' $(1); then echo "$(1): a check failed"; exit 1; fi
+endef
+
+ci-function:
+	@mkdir -p $(CI_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff-ci \
+	    > $(CI_DIR)/function.txt 2>&1; status=$$?; cat $(CI_DIR)/function.txt; exit $$status
+	$(call signoff_verdict,$(CI_DIR)/function.txt,PASS|OPEN|PARTIAL)
+
+ci-early: place
+	@mkdir -p $(CI_DIR)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early \
+	    > $(CI_DIR)/early.txt 2>&1; status=$$?; cat $(CI_DIR)/early.txt; exit $$status
+	$(call signoff_verdict,$(CI_DIR)/early.txt,PARTIAL)
+
+# ------------------------------------------------------------------
+# Reference model
+# ------------------------------------------------------------------
+# The committed cases must be what the generator writes today. The bad
+# placement among them is written by hand.
+ci-model:
+	python3 model/test_model.py
+	rm -rf $(CI_DIR)/cases
+	python3 model/gen_cases.py --out $(CI_DIR)/cases
+	diff -r -x floorplan_bad $(CI_DIR)/cases tests/cases
