@@ -29,16 +29,27 @@ SLOW_LIB_FILES := $(foreach vt,$(THRESHOLDS), \
                     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
                     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
                     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FAST_LIB_FILES := $(foreach vt,$(THRESHOLDS), \
+                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
 MACRO_LIB_FILES := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 TECH_LEF        := $(LEF_DIR)/asap7_tech_1x_201209.lef
 SC_LEFS         := $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS      := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+CELL_GDS        := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_TECH     := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# The kit ships no layout of its SRAM macros: they stay black boxes.
+GDS_ALLOW_EMPTY := fake(ram|regfile).*
 
 # Scan flops come from the layout, DFFHQx4 has no scan twin, clock gates
 # are only those the RTL instantiates, and the thinnest cells crowd M1.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
-export DESIGN THREADS PLATFORM_DIR RTL_FILES SLOW_LIB_FILES MACRO_LIB_FILES
+export DESIGN THREADS PLATFORM_DIR RTL_FILES SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES
 export TECH_LEF SC_LEFS MACRO_LEFS SYNTH_DONT_USE SYNTH_EFFORT
 
 # ------------------------------------------------------------------
@@ -73,7 +84,15 @@ NETLIST      := $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN_DB := $(BUILD)/floorplan/floorplan.odb
 PLACED_DEF   := $(BUILD)/place/placed.def
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-bad picture clean
+CTS_DB       := $(BUILD)/cts/cts.odb
+GROUTE_DB    := $(BUILD)/groute/groute.odb
+ROUTE_DB     := $(BUILD)/route/route.odb
+FINAL_DEF    := $(BUILD)/final/final.def
+FINAL_GDS    := $(BUILD)/final/final.gds
+AFTER_PLACE  := flow/settings.tcl flow/scenes.tcl flow/reports.tcl constraints/func.sdc constraints/shift.sdc
+CORNER_LIBS  := $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES)
+
+.PHONY: synth floorplan place cts groute route final ci-flow check-floorplan check-floorplan-bad picture clean
 
 synth:
 	$(call stage,synth,$(RTL_FILES) tools/synth.tcl constraints/func.sdc, \
@@ -94,6 +113,34 @@ place: floorplan
 	    $(SLOW_LIB_FILES) $(MACRO_LIB_FILES), \
 	    FLOORPLAN_DB=$(FLOORPLAN_DB) OUT_DIR=$(BUILD)/place $(LAYOUT) flow/place.tcl, \
 	    $(LAYOUT_UNMATCHED),$(PLACED_DEF))
+
+cts: place
+	$(call stage,cts,$(BUILD)/place/4_detail.odb $(AFTER_PLACE) flow/cts.tcl, \
+	    $(CORNER_LIBS), \
+	    INPUT_DB=$(BUILD)/place/4_detail.odb OUT_DIR=$(BUILD)/cts $(LAYOUT) flow/cts.tcl, \
+	    $(LAYOUT_UNMATCHED),$(CTS_DB))
+
+groute: cts
+	$(call stage,groute,$(CTS_DB) $(AFTER_PLACE) flow/global_route.tcl, \
+	    $(CORNER_LIBS), \
+	    INPUT_DB=$(CTS_DB) OUT_DIR=$(BUILD)/groute $(LAYOUT) flow/global_route.tcl, \
+	    $(LAYOUT_UNMATCHED),$(GROUTE_DB))
+
+route: groute
+	$(call stage,route,$(GROUTE_DB) $(AFTER_PLACE) flow/route.tcl, \
+	    $(CORNER_LIBS), \
+	    INPUT_DB=$(GROUTE_DB) OUT_DIR=$(BUILD)/route $(LAYOUT) flow/route.tcl, \
+	    $(LAYOUT_UNMATCHED),$(ROUTE_DB))
+
+GDS_MERGE = klayout -zz -rd def_file=$(FINAL_DEF) -rd gds_file=$(FINAL_GDS) -rd top=$(DESIGN) \
+            -rd tech_file=$(LAYOUT_TECH) -rd 'lef_files=$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' \
+            -rd 'cell_gds=$(CELL_GDS)' -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' -r flow/merge_gds.py
+
+final: route
+	$(call stage,final,$(ROUTE_DB) $(AFTER_PLACE) flow/finish.tcl flow/merge_gds.py, \
+	    $(CORNER_LIBS) $(CELL_GDS) $(GDS_ALLOW_EMPTY), \
+	    INPUT_DB=$(ROUTE_DB) OUT_DIR=$(BUILD)/final $(LAYOUT) flow/finish.tcl && $(GDS_MERGE), \
+	    $(LAYOUT_UNMATCHED),$(FINAL_GDS))
 
 # ------------------------------------------------------------------
 # Continuous integration and checks

@@ -33,7 +33,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default via arrays between these layers break the kit's cut spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $m5_m8_cut_pitch -max_rows $m5_m8_max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # ------------------------------------------------------------------

@@ -201,8 +201,12 @@ foreach iterm $sinks {
 }
 puts "scan_stitch: scan_en reaches [llength $sinks] pins"
 
+# The levels near the root span the die, so the last level splits its
+# sinks into no more groups than the root may drive.
 set level 0
-while {[llength $sinks] > $scan_enable_fanout} {
+while {[llength $sinks] > $scan_enable_root_fanout} {
+    set group_size [expr {min($scan_enable_fanout,
+        ([llength $sinks] + $scan_enable_root_fanout - 1) / $scan_enable_root_fanout)}]
     set sink_insts [dict create]
     foreach iterm $sinks {
         dict set sink_insts [$iterm getInst] $iterm
@@ -210,8 +214,8 @@ while {[llength $sinks] > $scan_enable_fanout} {
     set ordered [u_order [dict keys $sink_insts] $strip]
     set next    {}
     set group   0
-    for {set start 0} {$start < [llength $ordered]} {incr start $scan_enable_fanout} {
-        set members [lrange $ordered $start [expr {$start + $scan_enable_fanout - 1}]]
+    for {set start 0} {$start < [llength $ordered]} {incr start $group_size} {
+        set members [lrange $ordered $start [expr {$start + $group_size - 1}]]
         set net [odb::dbNet_create $block "scan_en_${level}_$group"]
         set sum_x 0
         set sum_y 0

@@ -81,6 +81,9 @@ set m9_spacing           1.000
 set m9_pitch             21.600
 set m9_offset            4.000
 set m5_m8_cut_pitch      0.078
+# The stacks from M5 to M8 leave an M6 and an M7 pad as tall as their cut
+# array, and M6 runs horizontally, so no pad of it may be over 0.64 um tall.
+set m5_m8_max_rows       7
 set m8_m9_cut_pitch      0.114
 
 # ------------------------------------------------------------------
@@ -91,6 +94,30 @@ set layout_dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DH
 set setup_margin         0
 
 # ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+# LVT buffers throughout, clock wires estimated on M5. Skew and slew are
+# the builder's aims at the slow corner; the tree's sign-off slew limit
+# holds at the typical one.
+set clock_buffers        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer    BUFx16f_ASAP7_75t_L
+set trunk_buffer         BUFx16f_ASAP7_75t_L
+set trunk_layers         {M6 M7}
+# The width table of M6 and M7 goes from 0.032 straight to 0.160 um, and
+# wires over 0.033 um need 0.072 um of spacing.
+set trunk_width          0.160
+set trunk_spacing        0.072
+set clock_wire_layer     M5
+set clock_max_skew       40
+set clock_max_slew       60
+set axi_delay_buffer     BUFx2_ASAP7_75t_L
+set axi_delay_step       10
+set axi_delay_limit      24
+# The SRAMs ask 50 ps of hold at every pin, and the fast corner must meet
+# it after extraction, which took about 4 ps of it.
+set hold_margin          15
+
+# ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
 # M1 carries the cells' own pins; signals use M2 to M7, and M8 and M9
@@ -98,6 +125,18 @@ set setup_margin         0
 set signal_layers        {M2 M7}
 set clock_layers         {M4 M7}
 set top_signal_layer     M7
+# Share of each signal layer's tracks that global routing holds back for
+# the detailed router's pin access and vias.
+set routing_adjustment   0.25
+
+# ------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------
+# A gap takes the filler of its neighbours' threshold implant.
+set fill_cells           {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+                          FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+# Cells with no logic, left out of the final netlist.
+set physical_cells       [concat $fill_cells TAPCELL_ASAP7_75t_R]
 
 # ------------------------------------------------------------------
 # Scan
@@ -120,5 +159,6 @@ set scan_flop_map {
 }
 set scan_strip           5.4
 set scan_enable_fanout   24
+set scan_enable_root_fanout 4
 set scan_enable_buffer   BUFx4_ASAP7_75t_R
 set scan_port_buffer     BUFx2_ASAP7_75t_R
