@@ -103,8 +103,8 @@ set_false_path -hold -to $scan_outputs
 # ------------------------------------------------------------------
 # Each reset port is asserted asynchronously and released through its
 # synchronizers, so it keeps a bound of one core period to their reset pins
-# instead of a clock edge, and no hold check. The scan-mode bypass beyond
-# them is shut by case analysis on scan_mode.
+# instead of a clock edge, and no hold check. Beyond them every reset runs
+# from a synchronizer's output.
 set reset_ports [get_ports {core_rst_n axi_rst_n hrx*_rst_n}]
 set reset_pins  [all_registers -async_pins]
 set_max_delay 1250 -ignore_clock_latency -from $reset_ports -to $reset_pins

@@ -104,8 +104,9 @@ stitched after placement. A chain does not cross a clock domain: chains 0 to 2
 are core, chain 3 is axi and chains 4 to 7 are hrx0 to hrx3. The first stage
 of every synchronizer is kept out of the chains. Every clock gate is an
 instance of rtl/lib/clock_gate.sv with its test enable on scan_en. In
-scan_mode each reset synchronizer passes its reset port straight through. In
-shift every port has a budget of 5.0 ns in and out.
+scan_mode every reset synchronizer holds its reset released, so the chains
+shift whatever the reset ports do. In shift every port has a budget of
+5.0 ns in and out.
 
 2.3 Resets
 ----------

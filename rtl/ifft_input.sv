@@ -115,7 +115,7 @@ module ifft_input #(
     // Written-tone masks
     // ------------------------------------------------------------------
 
-    logic [63:1] tone_mask_q [2];
+    logic [63:0] tone_mask_q [2];
     logic [63:0] tone_bit;
 
     assign tone_bit = 64'd1 << tone_number;
@@ -128,7 +128,7 @@ module ifft_input #(
         assign set   = tone_valid && write_half_q == 1'(h);
 
         always_ff @(posedge clk) begin
-            tone_mask_q[h] <= (clear ? 63'd0 : tone_mask_q[h]) | (set ? tone_bit[63:1] : 63'd0);
+            tone_mask_q[h] <= (clear ? 64'd0 : tone_mask_q[h]) | (set ? tone_bit : 64'd0);
         end
     end
 
@@ -175,7 +175,7 @@ module ifft_input #(
     assign mirror = 5'd0 - word;
 
     // Tone 0 is never written
-    assign read_mask = {read_half_q ? tone_mask_q[1] : tone_mask_q[0], 1'b0};
+    assign read_mask = {read_half_q ? tone_mask_q[1][63:1] : tone_mask_q[0][63:1], 1'b0};
 
     // Tones m, 64 - m, 32 + m and 32 - m, with tone 32 in both copy 1 lanes for m = 0
     assign tone_index[0] = {1'b0, word};

@@ -48,3 +48,23 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"
+
+# --------------------------------------------------------------
+# Structure and crossings
+# --------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_wdata[31]"]
+reason = "no register of the map holds bit 31; the port keeps the AXI4-Lite data width"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane_read*.rd_gray_q", "u_lane_read*.rd_ready_q", "u_lane_rx*.wr_gray_q", "u_lane_rx*.wr_ready_q"]
+reason = "Gray-coded elastic pointers and the elastic reset handshake levels, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "axi_rst_n", "hrx*_rst_n"]
+modes  = ["func"]
+reason = "reset ports, asserted asynchronously and released through two-stage synchronizers in every domain that they clear"

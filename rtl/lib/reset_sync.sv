@@ -24,8 +24,9 @@ module reset_sync (
         end
     end
 
-    // Scan mode hands the reset straight from the port, so that test controls it.
-    assign rst_n_out = scan_mode ? rst_n_in : stage2_q;
+    // Scan mode holds the reset released, so that the raw port reaches only the two
+    // flip-flops above and the chains shift whatever the reset ports do.
+    assign rst_n_out = stage2_q || scan_mode;
 
 endmodule
 
