@@ -46,10 +46,6 @@ foreach macro {fakeregfile_32x46 fakeregfile_64x64 fakeram7_64x28} {
 }
 read_rtl -top $top {*}$rtl_files
 
-# The reset synchronizer stays a module of its own, so that its scan-mode
-# bypass remains one multiplexer that case analysis can cut.
-set_keep_hierarchy -ports reset_sync
-
 # Registers keep their source names and polarity for the equivalence proof
 # and the register check of sign-off.
 set_register_policy keep
