@@ -2,7 +2,11 @@
 # ==================================================================
 # four_state_sim.sh   Four-state simulation of a file list
 # ==================================================================
-# Arguments: file list, top module, seed.
+# Arguments: file list, top module, seed, then options passed on.
 set -euo pipefail
 command -v poppy > /dev/null || { echo "four_state_sim: poppy not found" >&2; exit 2; }
-exec poppy sim -f "$1" --top "$2" --seed "$3"
+files=$1
+top=$2
+seed=$3
+shift 3
+exec poppy sim -f "$files" --top "$top" --seed "$seed" "$@"
