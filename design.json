@@ -117,7 +117,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=offset_skew",
+      "+test=resets",
+      "+test=axi",
+      "+test=swap",
+      "+test=sync",
+      "+test=stop_restart",
+      "+test=lengths",
+      "+test=tone32",
+      "+test=fullscale",
+      "+test=events"
     ]
   },
   "spec": "doc/plan.rst",

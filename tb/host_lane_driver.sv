@@ -1,0 +1,98 @@
+// ==================================================================
+// host_lane_driver.sv   Host lane word source with clock offset
+// ==================================================================
+`timescale 1ns/1ps
+
+module host_lane_driver #(
+  parameter int LANE = 0
+) (
+  output logic        clk,
+  output logic [15:0] data,
+  output logic        valid
+);
+
+  localparam real         NOMINAL_PERIOD_NS = 5.714;
+  localparam int          MARKER_SPACING    = 2048;
+  localparam logic [13:0] MARKER_CODE       = 14'h1E5A;
+
+  // clock settings, applied when running is set
+  real offset_ppm = 0.0;
+  real phase_ns   = 0.0;
+  bit  running    = 1'b0;
+  real period_ns  = NOMINAL_PERIOD_NS;
+
+  // word source
+  logic [15:0] queue[$];
+  logic [16:0] skew_line[$];
+  int          skew_words   = 0;
+  longint      payload_sent = 0;
+  longint      markers_sent = 0;
+  bit          marker_done  = 1'b0;
+  int          marker_count = 0;
+  int          drop_marker  = -1;
+  int          queue_peak   = 0;
+
+  function automatic void push(input logic [15:0] word);
+    queue.push_back(word);
+    if (queue.size() > queue_peak) queue_peak = queue.size();
+  endfunction
+
+  // Unsent words are dropped and the marker count starts again, so the
+  // next payload word is word 0 and gets a marker.
+  function automatic void restart();
+    queue.delete();
+    payload_sent = 0;
+    marker_done  = 1'b0;
+    marker_count = 0;
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Clock
+  // ----------------------------------------------------------------
+  // Each edge is placed at its exact time rounded to the time step, so
+  // the frequency offset does not drift with rounding.
+  initial begin
+    real half_ns;
+    real edge_ns;
+    clk   = 1'b0;
+    data  = '0;
+    valid = 1'b0;
+    wait (running);
+    period_ns = NOMINAL_PERIOD_NS / (1.0 + offset_ppm * 1.0e-6);
+    half_ns   = period_ns / 2.0;
+    edge_ns   = $realtime + phase_ns;
+    forever begin
+      edge_ns = edge_ns + half_ns;
+      #(edge_ns - $realtime) clk = ~clk;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Word selection
+  // ----------------------------------------------------------------
+  always @(negedge clk) begin
+    logic [16:0] word;
+    logic [16:0] sent;
+    if (queue.size() != 0 && !marker_done && (payload_sent % longint'(MARKER_SPACING)) == 0) begin
+      // a dropped marker leaves an idle word in its slot
+      word = marker_count == drop_marker ? 17'h0 : {1'b0, MARKER_CODE, 2'(LANE)};
+      marker_done = 1'b1;
+      marker_count++;
+      markers_sent++;
+    end else if (queue.size() != 0) begin
+      word = {1'b1, queue.pop_front()};
+      payload_sent++;
+      marker_done = 1'b0;
+    end else begin
+      word = '0;
+    end
+
+    // lane skew
+    skew_line.push_back(word);
+    if (skew_line.size() > skew_words) sent = skew_line.pop_front();
+    else sent = '0;
+    valid = sent[16];
+    data  = sent[15:0];
+  end
+
+endmodule
