@@ -58,3 +58,52 @@ ci-model:
 	rm -rf $(CI_DIR)/cases
 	python3 model/gen_cases.py --out $(CI_DIR)/cases
 	diff -r -x floorplan_bad $(CI_DIR)/cases tests/cases
+
+# ------------------------------------------------------------------
+# Protocol model (outside CI; needs rumur)
+# ------------------------------------------------------------------
+.PHONY: model
+model:
+	bash model/run_murphi.sh
+
+# ------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------
+# The sign-off command judges the final layout; the project's own checks
+# then measure the targets that it does not. Every step runs, and the
+# target fails if any of them fails.
+SIGNOFF_DIR   := build/signoff
+SIGNOFF_STEPS := signoff-command signoff-pointers signoff-trees signoff-slvt \
+                 check-floorplan signoff-latency signoff-reset-x signoff-scan
+FINAL_DEF     := build/flow/final/final.def
+FINAL_NETLIST := build/flow/final/final.v
+SIGNOFF_SPEF  := slow=$(SIGNOFF_DIR)/parasitics/SS.spef fast=$(SIGNOFF_DIR)/parasitics/FF.spef
+
+.PHONY: signoff signoff-command signoff-pointers signoff-trees signoff-slvt
+.PHONY: signoff-latency signoff-reset-x signoff-scan
+
+signoff: final
+	@MAKE="$(MAKE)" tests/ci_steps.sh build/signoff-steps $(SIGNOFF_STEPS)
+
+signoff-command:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) > build/signoff.txt 2>&1; \
+	    status=$$?; cat build/signoff.txt; exit $$status
+	$(call signoff_verdict,build/signoff.txt,PASS)
+
+signoff-pointers:
+	tests/pointer_skew/run.sh $(FINAL_DEF) $(SIGNOFF_SPEF)
+
+signoff-trees:
+	tests/clock_tree/run.sh $(FINAL_DEF) $(SIGNOFF_SPEF)
+
+signoff-slvt:
+	tests/slvt/run.sh $(FINAL_DEF)
+
+signoff-latency:
+	tests/latency/run.sh
+
+signoff-reset-x:
+	tests/reset_x/run.sh
+
+signoff-scan:
+	tests/scan_shift/run.sh $(FINAL_NETLIST)
