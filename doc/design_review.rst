@@ -43,8 +43,8 @@ The findings of the first review are listed in the following table.
        20, 35 and 36 against 88 cycles), and tests/unit/shaping/Makefile
        (last tone in window cycle 37 at n = 20, 1, 35 and 36, and a refused
        swap with n = 37)
-     - Shaping unit bench passed. Testbench runs and latency script not yet
-       run.
+     - Shaping unit bench passed. Testbench runs passed, and the latency
+       script measured 83 cycles at n = 1, 20, 35 and 36.
    * - DR2
      - high
      - A stop after 12 amplitudes of each block, then a composition with
@@ -60,7 +60,7 @@ The findings of the first review are listed in the following table.
        before the stop and after the restart at the pins in order) and
        tests/unit/shaping/Makefile (stop, drain and restart, stop while
        staging)
-     - Shaping unit bench passed. test=stop_restart not yet run.
+     - Shaping unit bench passed. test=stop_restart passed.
    * - DR3
      - medium
      - The clip level and the tone list were to swap together, but about
@@ -74,7 +74,7 @@ The findings of the first review are listed in the following table.
        sample by sample with the model on both sides of the boundary) and
        tests/unit/transform/run.sh (clip level taken per symbol from its
        bank)
-     - Transform unit bench passed. test=swap not yet run.
+     - Transform unit bench passed. test=swap passed.
    * - DR4
      - medium
      - A shadow-list write accepted one cycle before a swap reaches the
@@ -114,7 +114,7 @@ The findings of the first review are listed in the following table.
        by sample, event read back) and tests/unit/shaping/Makefile
        (off-grid pulses flagged with the phase held, an on-grid pulse
        silent)
-     - Shaping unit bench passed. test=sync not yet run.
+     - Shaping unit bench passed. test=sync passed.
    * - DR7
      - medium
      - In IFFT input cycle 0 (m = 0) copy 0 reads word 0, which does not
@@ -124,7 +124,7 @@ The findings of the first review are listed in the following table.
        alone). In cycle 0 copy 0 is not read, and X[0] = X[64] = 0.
      - test=tone32 (cases tone32 and tone1_32 compared with the model)
        and tests/unit/transform/run.sh (random cases that load tone 32)
-     - Transform unit bench passed. test=tone32 not yet run.
+     - Transform unit bench passed. test=tone32 passed.
    * - DR8
      - medium
      - The outline was sized from synthesized area. Scan flip-flops, taps
@@ -170,7 +170,7 @@ The findings of the first review are listed in the following table.
        tests/unit/frontend/run.sh (+100, -100, +37 and -60 ppm, 16 words of
        skew) and the lane protocol model (model/run_murphi.sh)
      - Front-end unit bench passed, model check without error in 6,036,136
-       states. test=offset_skew not yet run.
+       states. test=offset_skew passed over 41 marker periods.
 
 2 Findings of the second review
 ===============================
@@ -202,7 +202,7 @@ table.
        every lane and row_first checked in every row) and the lane protocol
        model (model/run_murphi.sh)
      - Front-end unit bench passed, model check without error. test=offset_skew
-       not yet run.
+       passed over 41 marker periods.
    * - R2-2
      - high
      - Software writes the shadow list and then SWAP before it sets run. The
@@ -215,7 +215,7 @@ table.
      - Every testbench run, since each configuration writes SWAP before
        CTRL.run, test=swap, and tests/unit/shaping/Makefile (a swap while
        idle lands at once)
-     - Shaping unit bench passed. Testbench runs not yet run.
+     - Shaping unit bench passed. Testbench runs passed.
    * - R2-3
      - medium
      - The transmitter started as soon as the first triple was staged. The
@@ -227,7 +227,7 @@ table.
      - test=workload (no underrun over the sustained run),
        test=offset_skew, and tests/unit/shaping/Makefile (start decided by
        the reserve with slow rows, no underrun in steady state)
-     - Shaping unit bench passed. Testbench runs not yet run.
+     - Shaping unit bench passed. Testbench runs passed.
    * - R2-4
      - medium
      - A stop arrives after the gearbox has cut 3 of the 6 block inputs of
@@ -240,7 +240,7 @@ table.
      - test=stop_restart and tests/unit/shaping/Makefile (a stop while
        staging completes the open triple, zero padding after 512 cycles
        without rows)
-     - Shaping unit bench passed. test=stop_restart not yet run.
+     - Shaping unit bench passed. test=stop_restart passed.
    * - R2-5
      - high
      - Tones 1, 15, 17, 31, 33, 47, 49 and 63 at amplitude 15 with gain
@@ -254,4 +254,4 @@ table.
        eight full-scale tones against the 12-bit range) and
        tests/unit/transform/run.sh (a bound of 1840 at every IFFT stage)
      - Model self-checks passed (18 of 18, stage peak 1738), transform unit
-       bench passed. test=fullscale not yet run.
+       bench passed. test=fullscale passed.

@@ -1,0 +1,119 @@
+..
+   ==================================================================
+   README.rst   Table of layout runs of dmttx_lane
+   ==================================================================
+
+====
+Runs
+====
+
+Each run that decided something is listed below, with a record of its own
+where the table points to one. Slack is in ps at SS 0.63 V 100 C (setup) and
+FF (hold), func mode, from the flow's own timer unless the row says sign-off.
+Area is standard cells, taps and macros. A dash means the stage did not
+produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - r01
+     - synthesis
+     - -19 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 9,788
+     - r01_synthesis.rst
+   * - r02
+     - detailed placement
+     - +33.5
+     - 0
+     - -
+     - 0 (trial)
+     - -
+     - 11,151
+     - r02_placement.rst
+   * - r03
+     - clock tree, SRAM pins on leaf nets
+     - +24.9
+     - 0
+     - +10.0
+     - -
+     - -
+     - 11,239
+     - r03_clock_tree.rst
+   * - r04
+     - clock tree, SRAM pins on leaf-buffer copies
+     - +31.1
+     - 0
+     - +10.1
+     - -
+     - -
+     - 11,196
+     - r03_clock_tree.rst
+   * - r05
+     - global route
+     - +25.6
+     - 0
+     - +10.0
+     - 0
+     - -
+     - -
+     - r03_clock_tree.rst
+   * - r06
+     - GDS, sign-off timing
+     - +39.6 (sign-off)
+     - 0
+     - +9.5
+     - 0
+     - 0 router
+     - -
+     - r06_scan_enable_slew.rst
+   * - r07
+     - GDS, sign-off timing
+     - +43.6 (sign-off)
+     - 0
+     - +12.6
+     - 0
+     - 0 router
+     - 11,331
+     - r06_scan_enable_slew.rst
+   * - r08
+     - GDS, sign-off layout checks
+     - +43.6 (sign-off)
+     - 0
+     - +12.6
+     - 0
+     - 87 deck
+     - 11,331
+     - r08_grid_vias.rst
+   * - r09
+     - GDS, sign-off layout checks
+     - +43.6 (sign-off)
+     - 0
+     - +12.6
+     - 0
+     - 0 deck
+     - 11,331
+     - r08_grid_vias.rst
+   * - r10
+     - GDS, first sign-off run
+     - +43.6 (sign-off)
+     - 0
+     - +12.6
+     - 0
+     - 0 deck
+     - 11,331
+     - r10_first_signoff.rst
+
+Runs r01 and r02 were made at 4 threads, r03 to r09 at 8.
