@@ -127,7 +127,8 @@
       "+test=lengths",
       "+test=tone32",
       "+test=fullscale",
-      "+test=events"
+      "+test=events",
+      "+test=pause"
     ]
   },
   "spec": "doc/plan.rst",

@@ -55,6 +55,8 @@ module dmttx_lane_tb;
   localparam int  MAX_ROWS      = 32768;
   localparam int  ERROR_LIMIT   = 40;
   localparam int  LIST_ENTRIES  = 64;
+  localparam int  OUTPUT_CYCLES = 120;
+  localparam int  DECIDE_CYCLE  = 24;
 
   // ================================================================
   // Clocks, resets and cycle count
@@ -247,6 +249,7 @@ module dmttx_lane_tb;
   int          pacer_step   = 0;
   int          pacer_sum    = 0;
   longint      rows_dealt   = 0;
+  longint      rows_limit   = -1;
 
   function automatic void deal_row();
     logic [63:0] row;
@@ -259,7 +262,7 @@ module dmttx_lane_tb;
   endfunction
 
   always @(negedge core_clk) begin
-    if (pacer_on && payload_rows > 0) begin
+    if (pacer_on && payload_rows > 0 && (rows_limit < 0 || rows_dealt < rows_limit)) begin
       pacer_sum += pacer_step;
       if (pacer_sum >= PACER_FULL) begin
         pacer_sum -= PACER_FULL;
@@ -276,6 +279,7 @@ module dmttx_lane_tb;
     pacer_on   = 1'b0;
     pacer_sum  = 0;
     rows_dealt = 0;
+    rows_limit = -1;
     u_host0.restart();
     u_host1.restart();
     u_host2.restart();
@@ -358,6 +362,7 @@ module dmttx_lane_tb;
       "lengths":      limit_us = 150.0;
       "tone32":       limit_us = 120.0;
       "events":       limit_us = 150.0;
+      "pause":        limit_us = 150.0;
       default:        limit_us = 100.0;
     endcase
     #(limit_us * 1000.0);
@@ -1934,6 +1939,93 @@ module dmttx_lane_tb;
   endtask
 
   // ================================================================
+  // Test: host pauses at a triple boundary
+  // ================================================================
+  // The host sends exactly one period of the case, which ends with a whole
+  // block triple in the last cycle of a symbol, and then only idle words.
+  task automatic deal_one_period(input string when_text);
+    rows_limit = case_rows;
+    wait_symbols(case_symbols - 8, when_text);
+    if (rows_dealt != case_rows)
+      fail($sformatf("%0d rows dealt %s, expected %0d", rows_dealt, when_text, case_rows));
+  endtask
+
+  // window cycle 24 of payload symbol s decides window s + 1
+  function automatic int unsigned decision_cycle(input int symbol);
+    return u_check.first_cycle + SYMBOL_CYCLES * symbol - OUTPUT_CYCLES + DECIDE_CYCLE;
+  endfunction
+
+  task automatic test_pause(input string name);
+    bit          ok;
+    logic [31:0] events;
+    int unsigned start;
+    int          last_symbol;
+
+    load_case(name, ok);
+    if (!ok) return;
+    if ((case_symbols * case_n) % 192 != 0 || case_rows * 4096 != case_symbols * line_rate(case_n, case_k0, case_k1)) begin
+      fail($sformatf("case %s does not end a whole block triple at the end of a symbol and a row", name));
+      return;
+    end
+    apply_config();
+    write_reg(ADDR_IRQ_ENABLE, EVENT_ALL);
+    set_sync(7);
+
+    // transmitting with no work: every window stays active and reports underrun
+    start_traffic();
+    deal_one_period("before the host pause");
+    u_check.drain();
+    start = cycle;
+    while (u_check.mode != u_check.STOPPED && cycle - start < 40 * SYMBOL_CYCLES) @(negedge core_clk);
+    if (u_check.mode != u_check.STOPPED)
+      fail("output not zero after the last symbol of the period");
+    if (u_check.compared != case_symbols)
+      fail($sformatf("%0d payload symbols before the output went to zero, expected %0d", u_check.compared, case_symbols));
+    wait_cycles(2 * SYMBOL_CYCLES);
+    clear_events();
+    wait_cycles(4 * SYMBOL_CYCLES);
+    read_reg(ADDR_EVENTS, events);
+    if (events[1] !== 1'b1)
+      fail($sformatf("EVENTS %s while transmitting with no payload left, expected underrun", events_text(events)));
+    check_running("with no payload left");
+
+    // nothing is left to drain, so the lane stops within a window and the latency
+    start = cycle;
+    write_reg(ADDR_CTRL, 32'h0);
+    wait_status(STATUS_STOPPED_EMPTY, 1'b1, 4 * SYMBOL_CYCLES + OUTPUT_CYCLES, "stopped_empty after a stop with nothing left", ok);
+    note($sformatf("stopped and empty %0d cycles after the stop request", cycle - start));
+    wait_cycles(1200);
+    pacer_on = 1'b0;
+    host_restart();
+
+    // a stop that becomes a flush: the swap to an empty list lands in the
+    // window that maps the last symbols of the period
+    u_check.release_check();
+    clear_events();
+    write_reg(ADDR_SHADOW_LENGTH, 32'h0);
+    start_traffic();
+    deal_one_period("before the flush");
+    last_symbol = case_symbols - 2;
+    wait_until_cycle(decision_cycle(last_symbol) - 44);
+    u_check.drain();
+    write_reg(ADDR_CTRL, 32'h0);
+    write_reg(ADDR_SWAP, 32'h1);
+    note($sformatf("stop and swap written by cycle %0d, decision in cycle %0d", cycle, decision_cycle(last_symbol)));
+    wait_status(STATUS_STOPPED_EMPTY, 1'b1, 2000, "stopped_empty after a flush", ok);
+    // the last payload symbol has left the DAC port once stopped_empty reads 1
+    u_check.zero_check = 1'b1;
+    note($sformatf("stopped and empty in cycle %0d", cycle));
+    wait_cycles(3 * SYMBOL_CYCLES);
+    if (u_check.segment_symbols != last_symbol + 1)
+      fail($sformatf("%0d payload symbols reached the pins before the flush, expected %0d",
+                     u_check.segment_symbols, last_symbol + 1));
+    read_reg(ADDR_EVENTS, events);
+    if (events[1] !== 1'b0)
+      fail($sformatf("EVENTS %s after a flush, expected no underrun", events_text(events)));
+    pacer_on = 1'b0;
+  endtask
+
+  // ================================================================
   // Test: several cases in turn
   // ================================================================
   task automatic run_cases(input string names[], input int counts[], input bit reset_between);
@@ -2000,6 +2092,7 @@ module dmttx_lane_tb;
       "lengths":      run_cases('{"partial20", "n35", "n1"}, '{384, 192, 192}, 1'b0);
       "tone32":       run_cases('{"tone32", "tone1_32"}, '{192, 96}, 1'b1);
       "events":       test_events(name);
+      "pause":        test_pause(name);
       "fullscale":    run_cases('{name}, '{192}, 1'b0);
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
