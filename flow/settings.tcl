@@ -70,21 +70,41 @@ set m6_width             0.288
 set m6_spacing           0.096
 set m6_pitch             5.400
 set m6_offset            0.513
+# One M7 strap in each half of the 5.4 um gap between M5 pairs, so that
+# M6 current never runs more than 2.7 um to a strap of its net. They take
+# about a quarter of the M7 tracks.
+set m7_width             0.544
+set m7_spacing           2.156
+set m7_pitch             5.400
+set m7_offset            1.750
 # Each M8 strap lies in a gap between M6 pairs, so that the stacked vias
-# from M5 never meet an M6 strap of the other net.
+# from M5 never meet an M6 strap of the other net. A strap of each net
+# every 10.8 um keeps the M5 runs to M8 short.
 set m8_width             1.600
 set m8_spacing           3.800
-set m8_pitch             21.600
+set m8_pitch             10.800
 set m8_offset            3.789
 set m9_width             1.600
 set m9_spacing           1.000
 set m9_pitch             21.600
 set m9_offset            4.000
+set m6_m7_cut_pitch      0.078
+set m7_m8_cut_pitch      0.078
 set m5_m8_cut_pitch      0.078
 # The stacks from M5 to M8 leave an M6 and an M7 pad as tall as their cut
 # array, and M6 runs horizontally, so no pad of it may be over 0.64 um tall.
 set m5_m8_max_rows       7
 set m8_m9_cut_pitch      0.114
+# M5 straps over the SRAMs, and the room they leave at the pin edge.
+set sram_m5_width        0.120
+set sram_m5_spacing      0.420
+set sram_m5_pitch        1.080
+set sram_m5_offset       0.600
+set sram_pin_clearance   0.400
+# The SRAM grids cut the core's M5 straps around each macro. One row less
+# than the rows' own halo, so that the rail at the edge of the cut rows
+# keeps its vias up.
+set sram_grid_halo       1.890
 
 # ------------------------------------------------------------------
 # Placement
