@@ -72,7 +72,7 @@ model:
 # The sign-off command judges the final layout; the project's own checks
 # then measure the targets that it does not. Every step runs, and the
 # target fails if any of them fails.
-SIGNOFF_DIR   := build/signoff
+SIGNOFF_DIR   := build/signoff-run
 SIGNOFF_STEPS := signoff-command signoff-pointers signoff-trees signoff-slvt \
                  check-floorplan signoff-latency signoff-reset-x signoff-scan
 FINAL_DEF     := build/flow/final/final.def
@@ -107,3 +107,16 @@ signoff-reset-x:
 
 signoff-scan:
 	tests/scan_shift/run.sh $(FINAL_NETLIST)
+
+# ------------------------------------------------------------------
+# Picture of the routed layout for the README
+# ------------------------------------------------------------------
+.PHONY: layout-picture
+layout-picture: final
+	@mkdir -p $(BUILD)/final
+	@printf '%s\n' "foreach lef {$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)} { read_lef \$$lef }" \
+	    "read_def $(FINAL_DEF)" \
+	    "save_image -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+	        -width 800 $(abspath doc)/layout.png" > $(BUILD)/final/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(VIEWER) $(BUILD)/final/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	@echo "layout-picture: doc/layout.png"
