@@ -115,5 +115,33 @@ produce the figure.
      - 0 deck
      - 11,331
      - r10_first_signoff.rst
+   * - r11
+     - GDS, sign-off power and IR
+     - +41.5 (sign-off)
+     - 0
+     - +9.1
+     - 0
+     - 0 deck
+     - -
+     - r11_ir_drop.rst
+   * - r12
+     - bench, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r12_mutants.rst
+   * - r13
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +41.5 (sign-off)
+     - 0
+     - +9.1
+     - 0
+     - 0 deck
+     - 11,293
+     - r13_signoff_pass.rst
 
-Runs r01 and r02 were made at 4 threads, r03 to r09 at 8.
+Runs r01 and r02 were made at 4 threads, r03 to r13 at 8. Figures of
+runs/signoff.csv come from r13.
