@@ -16,9 +16,10 @@ comma          := ,
 CI_STEPS := ci-function ci-model ci-flow check-floorplan-bad \
             equivalence:ci-flow ci-early:ci-flow
 
-# Mutant analysis with CI_MUTANTS=on
-CI_MUTANTS         ?= off
-CI_FUNCTION_CHECKS := lock,design,bench$(if $(filter on,$(CI_MUTANTS)),$(comma)mutants)
+# Coverage and mutants run on every landing; CI_MUTANTS=off leaves mutants out
+# of a quick local run.
+CI_MUTANTS         ?= on
+CI_FUNCTION_CHECKS := lock,design,bench,coverage$(if $(filter on,$(CI_MUTANTS)),$(comma)mutants)
 
 .PHONY: ci ci-function ci-model ci-early
 
