@@ -121,3 +121,62 @@ layout-picture: final
 	        -width 800 $(abspath doc)/layout.png" > $(BUILD)/final/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(VIEWER) $(BUILD)/final/picture.tcl > $(BUILD)/final/picture.log 2>&1
 	@echo "layout-picture: doc/layout.png"
+
+# ------------------------------------------------------------------
+# Hand-off views for chip integration
+# ------------------------------------------------------------------
+# Abstract LEF, a Liberty model for each corner, and the final layout,
+# netlist, parasitics and constraints. The folder is written afresh, so
+# that a view left from an earlier run can't pass the check.
+HANDOFF_DIR    := build/handoff
+HANDOFF_WORK   := $(HANDOFF_DIR)/work
+HANDOFF_VIEWS  := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_FF.lib \
+                  final.gds final.v final.spef func.sdc shift.sdc
+MODEL_SDC      := $(HANDOFF_WORK)/func_model.sdc
+POINTER_REPORT := build/tests/pointer_skew/pointer_skew.rpt
+
+.PHONY: handoff
+
+# The models are timed without the driving cell, whose delay would
+# otherwise be counted into every arc from an input. ASAP7 has one set of
+# extraction rules, so SS (max RC) and FF (min RC) read the same SPEF.
+handoff: final
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_WORK)
+	grep -v '^[[:space:]]*set_driving_cell' constraints/func.sdc > $(MODEL_SDC)
+	@if grep -n set_driving_cell $(MODEL_SDC); then \
+	    echo "handoff: a driving cell is left in $(MODEL_SDC)"; exit 1; \
+	fi
+	@for view in lef SS FF; do \
+	    echo "handoff: writing $$view"; \
+	    if ! VIEW=$$view INPUT_DB=$(BUILD)/final/final.odb SPEF_FILE=$(BUILD)/final/final.spef \
+	            MODEL_SDC=$(MODEL_SDC) OUT_DIR=$(HANDOFF_DIR) \
+	            $(LAYOUT) flow/abstract.tcl > $(HANDOFF_WORK)/$$view.log 2>&1; then \
+	        tail -n 20 $(HANDOFF_WORK)/$$view.log; \
+	        echo "handoff: $$view failed, log in $(HANDOFF_WORK)/$$view.log"; exit 1; \
+	    fi; \
+	    if grep -E '$(LAYOUT_UNMATCHED)' $(HANDOFF_WORK)/$$view.log; then \
+	        echo "handoff: a constraint names nothing"; exit 1; \
+	    fi; \
+	done
+	cp $(BUILD)/final/final.gds $(BUILD)/final/final.v $(BUILD)/final/final.spef \
+	    constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	@if [ -f $(POINTER_REPORT) ]; then \
+	    cp $(POINTER_REPORT) $(HANDOFF_DIR)/; \
+	else \
+	    echo "handoff: no pointer-skew report, left out"; \
+	fi
+
+# Every view present and not empty, and the models naming the block
+	@missing=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	    [ -s $(HANDOFF_DIR)/$$view ] || { echo "handoff: $$view is missing or empty"; missing=1; }; \
+	done; \
+	[ $$missing = 0 ] || exit 1
+	@grep -q '^MACRO $(DESIGN)$$' $(HANDOFF_DIR)/$(DESIGN).lef \
+	    || { echo "handoff: $(DESIGN).lef has no macro $(DESIGN)"; exit 1; }
+	@for corner in SS FF; do \
+	    grep -q 'cell ("$(DESIGN)")' $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib \
+	        || { echo "handoff: $(DESIGN)_$$corner.lib has no cell $(DESIGN)"; exit 1; }; \
+	done
+	@echo "handoff: views in $(HANDOFF_DIR)"
