@@ -96,3 +96,12 @@ macro_mw.fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "bench_symbol_cycles"
 max    = 36.0
+
+# --------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------
+# 184.14 x 115.02 um core (1.6:1) at 52% utilization, 1.62 um margin
+
+[[goal]]
+figure = "die_area_um2"
+max    = 22160
