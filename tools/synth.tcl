@@ -35,7 +35,7 @@ foreach lef $::env(MACRO_LEFS) {
 }
 
 # Scan flip-flops come from the layout step, DFFHQx4 has no scan twin, and
-# the clock gates are only the ones the source instantiates.
+# the lane has no clock gates.
 set_dont_use $dont_use
 
 # ------------------------------------------------------------------

@@ -10,8 +10,11 @@
 SYNTHESIS        := gatesyn tools/synth.tcl
 LAYOUT           := laypnr -exit
 
-# The layout's pictures come from OpenROAD itself, which reads DEF.
+# The layout's pictures come from OpenROAD itself, which reads DEF. Its
+# extraction gives the parasitics of sign-off, where the layout tool's own
+# differs by a few fF on a net.
 VIEWER           := openroad -no_splash -exit
+EXTRACTION       := openroad -no_splash -no_init -threads $(THREADS) -exit
 
 # ------------------------------------------------------------------
 # Messages that fail a run
