@@ -97,6 +97,16 @@ set_input_delay  {*}$dac_clock -min 0   [get_ports dac_frame_sync]
 set scan_outputs [get_ports scan_out*]
 set_max_delay 1250 -ignore_clock_latency -to $scan_outputs
 set_false_path -hold -to $scan_outputs
+# The lock-up latches between the domains of a chain feed only scan data
+# pins, which capture nothing while scan_en is low. Where a chain passes
+# into a host clock they cross unrelated clocks, so every latch keeps the
+# bound of one core period and no hold check. The latches are stitched in
+# after the first placement, so synthesis sees none.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+    set_max_delay 1250 -ignore_clock_latency -from $lockup_latches
+    set_false_path -hold -from $lockup_latches
+}
 
 # ------------------------------------------------------------------
 # Resets

@@ -7,8 +7,8 @@ set_units -time ps -capacitance fF
 # ------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------
-# The tester drives every clock port at 100 MHz in phase. Chains stay in
-# their own domain, so the clocks keep their mission names.
+# The tester drives every clock port at 100 MHz in phase, and the clocks
+# keep their mission names.
 create_clock -name core -period 10000 [get_ports core_clk]
 create_clock -name axi  -period 10000 [get_ports axi_clk]
 foreach lane {0 1 2 3} {
@@ -50,8 +50,9 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 # Ports
 # ------------------------------------------------------------------
 # Every port has half the shift period, counted from the mean clock
-# arrival at the registers of its own domain. Scan ports take the clock of
-# their chain: 0 to 2 core, 3 axi, 4 to 7 hrx0 to hrx3.
+# arrival at the registers of its own domain. A scan port takes the clock
+# of the flop at its end of the chain, which is core for every scan_in and
+# for scan_out 0 to 6, and hrx3 for scan_out 7.
 source /opt/signoff/sdc.tcl
 
 proc shift_port_delays {clock inputs outputs} {
@@ -67,19 +68,17 @@ proc shift_port_delays {clock inputs outputs} {
 }
 
 shift_port_delays core \
-    [get_ports {dac_frame_sync scan_in[0] scan_in[1] scan_in[2]}] \
-    [get_ports {dac_data* scan_out[0] scan_out[1] scan_out[2]}]
+    [get_ports {dac_frame_sync scan_in*}] \
+    [get_ports {dac_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 shift_port_delays axi \
-    [get_ports {axi_awaddr* axi_awvalid axi_wdata* axi_wstrb* axi_wvalid axi_bready axi_araddr* axi_arvalid axi_rready scan_in[3]}] \
-    [get_ports {axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rvalid irq scan_out[3]}]
+    [get_ports {axi_awaddr* axi_awvalid axi_wdata* axi_wstrb* axi_wvalid axi_bready axi_araddr* axi_arvalid axi_rready}] \
+    [get_ports {axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rvalid irq}]
 
-foreach lane {0 1 2 3} {
-    set chain [expr {4 + $lane}]
-    shift_port_delays hrx$lane \
-        [get_ports [list hrx${lane}_data* hrx${lane}_valid scan_in\[$chain\]]] \
-        [get_ports [list scan_out\[$chain\]]]
+foreach lane {0 1 2} {
+    shift_port_delays hrx$lane [get_ports [list hrx${lane}_data* hrx${lane}_valid]] {}
 }
+shift_port_delays hrx3 [get_ports {hrx3_data* hrx3_valid}] [get_ports {scan_out[7]}]
 
 # ------------------------------------------------------------------
 # Crossings between core and the host clocks

@@ -110,7 +110,8 @@ The formats behind the host and DAC ports are specified in doc/plan.rst
      - in, out
      - 8, 8
      - per chain
-     - scan chain data; chains 0 to 2 core, 3 axi, 4 to 7 hrx0 to hrx3
+     - scan chain data; chains 0 to 6 core, chain 7 core, axi and hrx0 to
+       hrx3 with a lock-up latch at each passage
 
 The AXI4-Lite channels carry no AxPROT. The port budgets in mission mode are
 given in the following table. Each budget counts from the mean clock arrival

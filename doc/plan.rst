@@ -100,10 +100,19 @@ shift    scan_en = 1, scan_mode = 1      scan shift at 100 MHz (10 ns) on every 
 =======  ==============================  =======================================================
 
 scan_in[7:0] and scan_out[7:0] are tied low in the RTL, and the chains are
-stitched after placement. A chain does not cross a clock domain: chains 0 to 2
-are core, chain 3 is axi and chains 4 to 7 are hrx0 to hrx3. The first stage
-of every synchronizer is kept out of the chains. Every clock gate is an
-instance of rtl/lib/clock_gate.sv with its test enable on scan_en. In
+stitched after placement. The scan flip-flops of each domain are ordered by
+location, the domains follow one another in the order core, axi, hrx0 to
+hrx3, and this order is cut into eight chains whose lengths differ by one
+flip-flop at most, about 1,520 each. Chains 0 to 6 hold core flip-flops only.
+Chain 7 starts in core and runs on through axi and hrx0 to hrx3. Every clock
+runs in phase at 100 MHz in shift, but the trees differ by about 180 ps of
+insertion, so at each passage from one domain to the next a lock-up latch
+(DLLx1, open while its clock is low) on the launching clock holds the last
+bit for half a shift cycle. Each scan port is timed against the clock of the
+flip-flop at its end of the chain: every scan_in and scan_out[6:0] against
+core, and scan_out[7] against hrx3. The first stage of every synchronizer is
+kept out of the chains, so no chain ends on one. The lane has no clock gates
+in this release, and register enables are multiplexers. In
 scan_mode every reset synchronizer holds its reset released, so the chains
 shift whatever the reset ports do. In shift every port has a budget of
 5.0 ns in and out.
@@ -1468,8 +1477,8 @@ The plan for each clock is given in the following table.
      - insertion <= 350 ps, about 100 ps planned
 
 The tree builder builds each clock alone, which is why the axi root carries
-its own delay buffers. Clock gates are instances of clock_gate only, with
-their test enable on scan_en, so every tree is complete in shift. No slew
+its own delay buffers. The lane has no clock gates, so every tree is
+complete in shift. No slew
 limit on clock paths is set beyond the library's.
 
 12 Sign-off and measurement

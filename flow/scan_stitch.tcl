@@ -1,11 +1,11 @@
 # ==================================================================
 # scan_stitch.tcl   Scan chains by location and the scan_en tree
 # ==================================================================
-# Runs on a first global placement. Each chain keeps to one clock domain:
-# the scan flops of a domain are ordered in a U through the placement,
-# north in the west half and back south in the east half, so that both
-# ends lie near the test ports on the south edge, and the order is cut
-# into as many chains as the domain has.
+# Runs on a first global placement. The scan flops of each domain are
+# ordered in a U through the placement, north in the west half and back
+# south in the east half, so that both ends lie near the test ports on the
+# south edge. The domains' orders are joined and cut into chains of equal
+# length.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -98,73 +98,113 @@ foreach inst [$block getInsts] {
     dict lappend domain_flops [clock_root [$inst findITerm CLK]] $inst
 }
 foreach clock [dict keys $domain_flops] {
-    if {$clock ni [dict values $scan_chains]} {
-        error "scan_stitch: [llength [dict get $domain_flops $clock]] scan flops on '$clock', which has no chain"
+    if {$clock ni $scan_domain_order} {
+        error "scan_stitch: [llength [dict get $domain_flops $clock]] scan flops on '$clock', which is not in scan_domain_order"
     }
 }
 
 # ------------------------------------------------------------------
 # Chains
 # ------------------------------------------------------------------
+# The domains follow one another in a single order, each in its own U, and
+# the order is cut into chains whose lengths differ by one flop at most.
+# Where a chain passes from one domain to the next, a latch that is open
+# while the launching clock is low holds the last flop's value for half a
+# shift cycle, so that the difference in tree insertion between the two
+# domains cannot break hold.
 set strip [expr {int($scan_strip * $dbu)}]
-foreach clock [lsort -unique [dict values $scan_chains]] {
-    set chains [lsort -integer [dict keys [dict filter $scan_chains value $clock]]]
-    set flops  [u_order [dict get $domain_flops $clock] $strip]
-    set length [expr {([llength $flops] + [llength $chains] - 1) / [llength $chains]}]
-
-    foreach chain $chains {
-        set members [lrange $flops 0 [expr {$length - 1}]]
-        set flops   [lrange $flops $length end]
-
-        # scan_in port, its buffer, first flop
-        set in_port  [$block findBTerm "scan_in\[$chain\]"]
-        set port_net [$in_port getNet]
-        if {$port_net eq "NULL"} {
-            set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-            $in_port connect $port_net
-        }
-        set first_net [odb::dbNet_create $block "scan_in_$chain"]
-        new_buffer $scan_port_buffer "scan_in_buffer_$chain" $port_net $first_net \
-            {*}[port_location "scan_in\[$chain\]"]
-        set previous $first_net
-
-        foreach flop $members {
-            [$flop findITerm SI] disconnect
-            [$flop findITerm SI] connect $previous
-            set previous [[$flop findITerm QN] getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "scan_q_[$flop getId]"]
-                [$flop findITerm QN] connect $previous
-            }
-        }
-
-        # The port buffer of scan_out now takes the last flop. What fed it
-        # before (buffers from a tie cell in the RTL) goes once it drives nothing.
-        set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-        set out_driver ""
-        foreach iterm [$out_net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set out_driver [$iterm getInst]
-            }
-        }
-        if {$out_driver eq "" || [$out_driver findITerm A] eq "NULL"} {
-            error "scan_stitch: scan_out\[$chain\] has no port buffer"
-        }
-        set feed [[$out_driver findITerm A] getNet]
-        [$out_driver findITerm A] disconnect
-        [$out_driver findITerm A] connect $previous
-        while {$feed ne "NULL" && [llength [$feed getITerms]] == 1 && [llength [$feed getBTerms]] == 0} {
-            set cell [[lindex [$feed getITerms] 0] getInst]
-            set input [$cell findITerm A]
-            set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-            odb::dbInst_destroy $cell
-            odb::dbNet_destroy $feed
-            set feed $next
-        }
-        puts [format "scan_stitch: chain %d on %-9s %5d flops, first %s, last %s" $chain $clock \
-            [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
+set order {}
+foreach clock $scan_domain_order {
+    if {[dict exists $domain_flops $clock]} {
+        lappend order {*}[u_order [dict get $domain_flops $clock] $strip]
     }
 }
+set chain_count [dict size $scan_chain_ends]
+set base        [expr {[llength $order] / $chain_count}]
+set longer      [expr {[llength $order] % $chain_count}]
+set latch_count 0
+
+foreach chain [lsort -integer [dict keys $scan_chain_ends]] {
+    set length  [expr {$base + ($chain < $longer)}]
+    set members [lrange $order 0 [expr {$length - 1}]]
+    set order   [lrange $order $length end]
+
+    set first_clock [clock_root [[lindex $members 0] findITerm CLK]]
+    set last_clock  [clock_root [[lindex $members end] findITerm CLK]]
+    if {[list $first_clock $last_clock] ne [dict get $scan_chain_ends $chain]} {
+        error "scan_stitch: chain $chain runs from $first_clock to $last_clock,\
+            but scan_chain_ends and the shift constraints expect [dict get $scan_chain_ends $chain]"
+    }
+
+    # scan_in port, its buffer, first flop
+    set in_port  [$block findBTerm "scan_in\[$chain\]"]
+    set port_net [$in_port getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $in_port connect $port_net
+    }
+    set first_net [odb::dbNet_create $block "scan_in_$chain"]
+    new_buffer $scan_port_buffer "scan_in_buffer_$chain" $port_net $first_net \
+        {*}[port_location "scan_in\[$chain\]"]
+    set previous $first_net
+    set previous_clock $first_clock
+    set previous_flop ""
+    set domains [list $first_clock]
+
+    foreach flop $members {
+        set clock [clock_root [$flop findITerm CLK]]
+        if {$clock ne $previous_clock} {
+            set latch [odb::dbInst_create $block [$db findMaster $scan_lockup_latch] \
+                "scan_lockup_${chain}_$latch_count"]
+            set held [odb::dbNet_create $block "scan_lockup_${chain}_${latch_count}_q"]
+            [$latch findITerm D] connect $previous
+            [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+            [$latch findITerm Q] connect $held
+            lassign [location $previous_flop] x y
+            $latch setLocation [expr {int($x)}] [expr {int($y)}]
+            $latch setPlacementStatus PLACED
+            set previous $held
+            set previous_clock $clock
+            lappend domains $clock
+            incr latch_count
+        }
+        [$flop findITerm SI] disconnect
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_q_[$flop getId]"]
+            [$flop findITerm QN] connect $previous
+        }
+        set previous_flop $flop
+    }
+
+    # The port buffer of scan_out now takes the last flop. What fed it
+    # before (buffers from a tie cell in the RTL) goes once it drives nothing.
+    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set out_driver ""
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set out_driver [$iterm getInst]
+        }
+    }
+    if {$out_driver eq "" || [$out_driver findITerm A] eq "NULL"} {
+        error "scan_stitch: scan_out\[$chain\] has no port buffer"
+    }
+    set feed [[$out_driver findITerm A] getNet]
+    [$out_driver findITerm A] disconnect
+    [$out_driver findITerm A] connect $previous
+    while {$feed ne "NULL" && [llength [$feed getITerms]] == 1 && [llength [$feed getBTerms]] == 0} {
+        set cell [[lindex [$feed getITerms] 0] getInst]
+        set input [$cell findITerm A]
+        set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $feed
+        set feed $next
+    }
+    puts [format "scan_stitch: chain %d %5d flops through %s, first %s, last %s" $chain \
+        [llength $members] [join $domains " "] [[lindex $members 0] getName] [[lindex $members end] getName]]
+}
+puts "scan_stitch: $latch_count lock-up latches"
 
 # ------------------------------------------------------------------
 # scan_en buffer tree

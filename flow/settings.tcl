@@ -161,17 +161,21 @@ set physical_cells       [concat $fill_cells TAPCELL_ASAP7_75t_R]
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
-# Chain number and the clock port of its domain.
-set scan_chains {
-    0  core_clk
-    1  core_clk
-    2  core_clk
-    3  axi_clk
-    4  hrx0_clk
-    5  hrx1_clk
-    6  hrx2_clk
-    7  hrx3_clk
+# Domains in the order that the chains run through them, and the clock
+# ports of each chain's first and last flop, which the shift constraints
+# give to its scan_in and scan_out.
+set scan_domain_order {core_clk axi_clk hrx0_clk hrx1_clk hrx2_clk hrx3_clk}
+set scan_chain_ends {
+    0  {core_clk core_clk}
+    1  {core_clk core_clk}
+    2  {core_clk core_clk}
+    3  {core_clk core_clk}
+    4  {core_clk core_clk}
+    5  {core_clk core_clk}
+    6  {core_clk core_clk}
+    7  {core_clk hrx3_clk}
 }
+set scan_lockup_latch    DLLx1_ASAP7_75t_R
 set scan_flop_map {
     DFFHQNx1  SDFHx1
     DFFHQNx2  SDFHx2

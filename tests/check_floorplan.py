@@ -461,40 +461,64 @@ def main():
                   f"{'-'.join(tcl_list(settings['clock_layers']))}, pins on {sorted(pin_layers)}, "
                   f"signal wires on {sorted(wire_layers) or 'none yet'}, supply pins on {sorted(supply_layers)}")
 
-    # Scan chains
-    chains = dict(zip(tcl_list(settings["scan_chains"])[0::2], tcl_list(settings["scan_chains"])[1::2]))
+    # Scan chains: ends, balance, lock-up latches
+    ends_list = tcl_list(settings["scan_chain_ends"])
+    chain_ends = {int(chain): tcl_list(ends) for chain, ends in zip(ends_list[0::2], ends_list[1::2])}
     scan_flops = {name for name, facts in components.items() if facts["master"].startswith("SDFH")}
-    stitched, problems, lengths = set(), [], {}
-    for chain, clock_name in sorted(chains.items(), key=lambda item: int(item[0])):
+    stitched, problems, lengths, latch_count = set(), [], {}, 0
+    for chain in sorted(chain_ends):
         net = netlist.port_net.get(f"scan_in[{chain}]")
         out_net = netlist.port_net.get(f"scan_out[{chain}]")
-        members = []
+        members, links = [], []
+        latch = None
         while net is not None and net != out_net and len(members) <= len(scan_flops):
-            found = netlist.follow_to(net, lambda inst, pin: pin == "SI" or netlist.port_net.get(f"scan_out[{chain}]") in
-                                      [netlist.pin_net.get((inst, "Y"))])
+            found = netlist.follow_to(net, lambda inst, pin: pin == "SI"
+                                      or (pin == "D" and components[inst]["master"].startswith("DLL"))
+                                      or out_net in [netlist.pin_net.get((inst, "Y"))])
             if found is None:
                 break
             inst, pin = found
             if pin == "SI":
                 members.append(inst)
+                links.append(latch)
+                latch = None
                 net = netlist.pin_net.get((inst, "QN"))
+            elif pin == "D":
+                latch = inst
+                latch_count += 1
+                net = netlist.pin_net.get((inst, "Q"))
             else:
                 net = out_net
         ends_at_port = net is not None and net == out_net
-        domains = {netlist.clock_port(flop) for flop in members}
+        domains = [netlist.clock_port(flop) for flop in members]
         lengths[chain] = len(members)
         if not members:
             problems.append(f"chain {chain} is empty")
+            continue
         if not ends_at_port:
             problems.append(f"chain {chain} does not reach scan_out[{chain}]")
-        if domains - {clock_name}:
-            problems.append(f"chain {chain} crosses into {sorted(domain or '?' for domain in domains - {clock_name})}")
-        if members and "stage1_q" in members[-1]:
+        if [domains[0], domains[-1]] != chain_ends[chain]:
+            problems.append(f"chain {chain} runs from {domains[0]} to {domains[-1]}, "
+                            f"not {chain_ends[chain][0]} to {chain_ends[chain][1]}")
+        for position in range(1, len(members)):
+            previous, current, held_by = domains[position - 1], domains[position], links[position]
+            if current != previous and held_by is None:
+                problems.append(f"chain {chain} passes from {previous} to {current} without a lock-up latch "
+                                f"at {members[position]}")
+            elif held_by is not None and netlist.clock_port(held_by) != previous:
+                problems.append(f"chain {chain} has lock-up latch {held_by} on "
+                                f"{netlist.clock_port(held_by)}, not on the launching {previous}")
+        if "stage1_q" in members[-1]:
             problems.append(f"chain {chain} ends on a synchronizer first stage")
         stitched |= set(members)
     loose = scan_flops - stitched
+    filled = [length for length in lengths.values()]
+    spread = (max(filled) - min(filled)) / (sum(filled) / len(filled)) if filled and sum(filled) else 1.0
+    if spread > 0.05:
+        problems.append(f"chain lengths differ by {100 * spread:.1f}% of their mean (at most 5%)")
     report.result("scan_chains", not problems and not loose,
-                  f"lengths {lengths}; {len(loose)} scan flops in no chain; " + ("; ".join(problems) or "no faults"))
+                  f"lengths {lengths}; {latch_count} lock-up latches; {len(loose)} scan flops in no chain; "
+                  + ("; ".join(problems) or "no faults"))
 
     first_stages = [name for name in components if "stage1_q" in name and components[name]["master"].startswith("SDFH")]
     report.result("sync_first_stages", not first_stages,
