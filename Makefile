@@ -45,8 +45,8 @@ LAYOUT_TECH     := $(PLATFORM_DIR)/KLayout/asap7.lyt
 # The kit ships no layout of its SRAM macros: they stay black boxes.
 GDS_ALLOW_EMPTY := fake(ram|regfile).*
 
-# Scan flops come from the layout, DFFHQx4 has no scan twin, clock gates
-# are only those the RTL instantiates, and the thinnest cells crowd M1.
+# Scan flops come from the layout, DFFHQx4 has no scan twin, the lane has
+# no clock gates, and the thinnest cells crowd M1.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 export DESIGN THREADS PLATFORM_DIR RTL_FILES SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES
@@ -87,12 +87,13 @@ PLACED_DEF   := $(BUILD)/place/placed.def
 CTS_DB       := $(BUILD)/cts/cts.odb
 GROUTE_DB    := $(BUILD)/groute/groute.odb
 ROUTE_DB     := $(BUILD)/route/route.odb
+ECO_DB       := $(BUILD)/eco/eco.odb
 FINAL_DEF    := $(BUILD)/final/final.def
 FINAL_GDS    := $(BUILD)/final/final.gds
 AFTER_PLACE  := flow/settings.tcl flow/scenes.tcl flow/reports.tcl constraints/func.sdc constraints/shift.sdc
 CORNER_LIBS  := $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES)
 
-.PHONY: synth floorplan place cts groute route final ci-flow check-floorplan check-floorplan-bad picture clean
+.PHONY: synth floorplan place cts groute route eco final ci-flow check-floorplan check-floorplan-bad picture clean
 
 synth:
 	$(call stage,synth,$(RTL_FILES) tools/synth.tcl constraints/func.sdc, \
@@ -132,14 +133,28 @@ route: groute
 	    INPUT_DB=$(GROUTE_DB) OUT_DIR=$(BUILD)/route $(LAYOUT) flow/route.tcl, \
 	    $(LAYOUT_UNMATCHED),$(ROUTE_DB))
 
+# The ECO stage and the final report time the layout on parasitics that
+# are extracted as the sign-off run extracts them.
+eco: route
+	$(call stage,eco,$(ROUTE_DB) $(BUILD)/route/route.def $(AFTER_PLACE) flow/eco.tcl flow/extract.tcl, \
+	    $(CORNER_LIBS), \
+	    DEF_FILE=$(BUILD)/route/route.def SPEF_FILE=$(BUILD)/eco/routed.spef $(EXTRACTION) flow/extract.tcl && \
+	    INPUT_DB=$(ROUTE_DB) SPEF_FILE=$(BUILD)/eco/routed.spef OUT_DIR=$(BUILD)/eco $(LAYOUT) flow/eco.tcl, \
+	    $(LAYOUT_UNMATCHED),$(ECO_DB))
+
 GDS_MERGE = klayout -zz -rd def_file=$(FINAL_DEF) -rd gds_file=$(FINAL_GDS) -rd top=$(DESIGN) \
             -rd tech_file=$(LAYOUT_TECH) -rd 'lef_files=$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)' \
             -rd 'cell_gds=$(CELL_GDS)' -rd 'allow_empty=$(GDS_ALLOW_EMPTY)' -r flow/merge_gds.py
 
-final: route
-	$(call stage,final,$(ROUTE_DB) $(AFTER_PLACE) flow/finish.tcl flow/merge_gds.py, \
+final: eco
+	$(call stage,final,$(ECO_DB) $(AFTER_PLACE) flow/finish.tcl flow/extract.tcl flow/final_report.tcl \
+	    flow/merge_gds.py, \
 	    $(CORNER_LIBS) $(CELL_GDS) $(GDS_ALLOW_EMPTY), \
-	    INPUT_DB=$(ROUTE_DB) OUT_DIR=$(BUILD)/final $(LAYOUT) flow/finish.tcl && $(GDS_MERGE), \
+	    INPUT_DB=$(ECO_DB) OUT_DIR=$(BUILD)/final $(LAYOUT) flow/finish.tcl && \
+	    DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(BUILD)/final/final.spef $(EXTRACTION) flow/extract.tcl && \
+	    INPUT_DB=$(BUILD)/final/final.odb SPEF_FILE=$(BUILD)/final/final.spef OUT_DIR=$(BUILD)/final \
+	        $(LAYOUT) flow/final_report.tcl && \
+	    $(GDS_MERGE), \
 	    $(LAYOUT_UNMATCHED),$(FINAL_GDS))
 
 # ------------------------------------------------------------------

@@ -47,6 +47,15 @@ proc read_constraints {} {
     read_sdc -mode func  constraints/func.sdc
     read_sdc -mode shift constraints/shift.sdc
 }
+
+# Extracted parasitics go in ahead of the constraints. The port budgets
+# take their reference from the clock arrivals at the time the constraints
+# are read, and on unannotated wires these differ by a few ps.
+if {[info exists ::env(SPEF_FILE)]} {
+    foreach scene $scenes {
+        read_spef -corner $scene $::env(SPEF_FILE)
+    }
+}
 read_constraints
 
 # ------------------------------------------------------------------
