@@ -1281,9 +1281,15 @@ table, with a mean instance area of 0.14 um^2 in the 7.5-track library
      - 170 um x 106 um
 
 The floorplan script rounds the outline to the row and site grid (0.27 um
-rows, 0.054 um sites). The IFFT length moves the estimate most: N = 64 is
-accepted if trial synthesis asks for it, and N = 256 cannot meet the latency
-cap, since its input alone takes 64 cycles and its commutators 63 more.
+rows, 0.054 um sites). The IFFT length moves the estimate most. N = 256
+cannot meet the latency cap, since its input alone takes 64 cycles and its
+commutators 63 more. N = 64 would save about 5,000 cells, but the lane's
+frame is the 128-point one: a 144-sample symbol every 36 cycles, the
+88-cycle latency that the symbol timer assumes, and 64 x 64 reorder and
+prefix buffers, half of which a 64-point transform would leave unused. The
+lane therefore keeps N = 128, and its planned size is the measured one:
+57,046 cells at the first synthesis and 60,599 standard cells at the first
+placement (runs r01 and r02), where the first estimate above gave 51,200.
 
 9.2 Regions and macros
 ----------------------

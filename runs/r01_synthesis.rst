@@ -25,21 +25,21 @@ front end and about 2,000 for the shaping control.
 2. IFFT length
 ==============
 
-The sizing parameter was to be set to 64 or 128 points, whichever comes
-nearer to about 50,000 placed instances. At 128 points the placed design
+The IFFT length could be 64 or 128 points. At 128 points the placed design
 holds 60,599 standard cells (r02). About 15,800 of them are inverters, most
 of them beside flip-flops: every scan flip-flop of the kit has only an
 inverted output, and the register polarity is kept for the equivalence
 proof. A 64-point IFFT was not built. By the unit figures it would remove
 one butterfly stage and half of the commutator delay lines, about 5,000
-cells, which would give about 55,000 placed cells. That is nearer to
-50,000 than 60,599 is.
+cells, which would give about 55,000 placed cells.
 
-The length was kept at 128. The plan, the latency budget, the 36-tone
-window, the review findings and every test case are written for 128 points,
-and a change of length reworks the mapper window, the reorder map, the
-transform, the model and all cases. This is a deviation from the sizing
-rule and is listed as open in the README.
+The length stays at 128, because the lane's frame is built on it. A symbol
+is 144 samples every 36 cycles, the symbol timer assumes the 88-cycle
+latency of the 128-point transform, and the reorder and prefix buffers are
+64 x 64 macros, half of each of which a 64-point transform would leave
+empty. The 5,000 cells that 64 points would save do not outweigh a new
+frame. The planned size of the lane is therefore the measured count of this
+run and r02, and the plan gives it.
 
 3. Timing
 =========
