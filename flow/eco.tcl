@@ -30,9 +30,11 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
+# Hold repair pads only the ends under the margin, and aims 1 ps past it
+# for the wires of its own buffers, which it times before they are routed.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only -hold_beyond 1
 
 set inserted {}
 set resized  {}
