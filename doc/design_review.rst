@@ -258,3 +258,109 @@ table.
        tests/unit/transform/run.sh (a bound of 1840 at every IFFT stage)
      - Model self-checks passed (18 of 18, stage peak 1738), transform unit
        bench passed. test=fullscale passed.
+
+3 Review of the balanced scan chains
+====================================
+
+The test structure changed from one chain per domain to eight chains of
+equal length through lock-up latches (plan section 2.2), so the changed
+section was reviewed again from the requirements and the plan alone. The
+findings are listed in the following table. Results are those of the run
+named in each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 24 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - R3-1
+     - high
+     - scan_out is tied low in the RTL, but after stitching it shows the
+       last flip-flop of its chain, which toggles in func. A comparison
+       with the RTL or a netlist bench that expects 0 fails, and the port
+       is an unconstrained endpoint.
+     - The plan states that scan_out shows its chain in func and must not
+       be used there. The constraints give it a bound of one core period,
+       and the comparison with the RTL runs with scan_en and scan_mode at
+       0 and leaves the scan ports out.
+     - signoff configuration ([[inserted]] scan ports), constraints/func.sdc,
+       the sign-off checks rtl, equiv and constrained
+     - Passed in the closure run (runs/README.rst).
+   * - R3-2
+     - medium
+     - In shift all clocks are timed together, so the Gray pointers and the
+       handshake levels into the first synchronizer stages would get a hold
+       check of about -190 ps between hrx and core trees.
+     - Already in the shift constraints: the crossings keep their func
+       bound of 1,000 ps and have no hold check, because the first stages
+       are not scan flip-flops. The plan now says so.
+     - constraints/shift.sdc, sign-off slack in shift, tests/pointer_skew
+     - Passed in the closure run.
+   * - R3-3
+     - medium
+     - The plan gave 180 ps as the difference of the trees at a passage.
+       By its own targets core and axi differ by about 0 ps and axi and
+       hrx0 by about 220 ps, and the limits allow up to 420 ps.
+     - The plan gives the measured difference at the axi to hrx0 passage
+       (about 170 ps), the limit case, and the latch margins of about
+       4.3 ns of setup and more than 4.5 ns of hold at 100 MHz.
+     - sign-off slack in shift, tests/clock_tree
+     - Passed in the closure run.
+   * - R3-4
+     - medium
+     - If scan_mode only forced the reset synchronizer outputs while their
+       flip-flops sat in a chain, a reset port held low during shift would
+       clear a stitched flip-flop and break the chain.
+     - The reset synchronizers' flip-flops have an asynchronous clear and
+       no scan twin, so they stay out of the chains, and the plan says so.
+       The scan shift test now holds every reset port asserted.
+     - tests/scan_shift/run.sh
+     - Passed in the closure run.
+   * - R3-5
+     - medium
+     - Chain 7 adds four paths between asynchronous clocks (axi to hrx0 and
+       between the host clocks), which a crossing check would report if it
+       did not hold scan_en at 0.
+     - Section 2.1 lists them. In func they keep a bound of one core period
+       and no hold check, and the crossing check holds scan_en at 0.
+     - constraints/func.sdc, sign-off crossings and constrained
+     - Passed in the closure run.
+   * - R3-6
+     - low
+     - The chain length of about 1,520 could not be recomputed, since the
+       plan gave no count of scan flip-flops per domain.
+     - The plan gives the counts of each domain and the chain lengths.
+     - floorplan check (tests/check_floorplan.py), tests/scan_shift/run.sh
+     - Passed in the closure run.
+   * - R3-7
+     - low
+     - The chains were said to be stitched after placement, while CI runs
+       the flow through placement only, so it was unclear whether CI sees
+       the chains.
+     - The plan names the placement stage, after the first global
+       placement. The floorplan check in CI reads the stitched chains.
+     - make ci (check-floorplan, check-floorplan-bad)
+     - Passed in the closure run.
+   * - R3-8
+     - low
+     - The sign-off table listed no check of the lock-up latches, and the
+       hand-off did not say that every clock port needs the same test
+       clock in shift.
+     - The floorplan check row names chain ends, lengths and lock-up
+       latches. The integration notes give the test clocks.
+     - tests/check_floorplan.py, doc/integration.rst
+     - Passed in the closure run.
+   * - R3-9
+     - none
+     - The plan says the host inputs arrive within the 3.1 ns that the
+       2.57 ns input budget leaves, which was read as a contradiction.
+     - No change. A budget is the external share, set as the input or
+       output delay, so a host input has 5.713 - 2.57 ns inside the block,
+       less the uncertainty.
+     - constraints/func.sdc
+     - Not a fault.

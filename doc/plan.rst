@@ -84,8 +84,15 @@ R (rd_ready)    lane_read    u_rd_ready_sync      lane_rx (hrx i)
 ==============  ===========  ===================  ============================
 
 Each pointer bit reaches its first synchronizer stage within 1,000 ps, with
-at most 150 ps between the bits of one pointer. Paths between axi and core
-are timed as synchronous paths.
+at most 150 ps between the bits of one pointer, in both modes. The first
+synchronizer stages are not scan flip-flops, so these crossings have no
+hold check in shift either. Paths between axi and core are timed as
+synchronous paths.
+
+The scan chains add paths between domains of their own (section 2.2). They
+run from a lock-up latch to a scan data pin, which captures nothing while
+scan_en is 0, so in func they keep a bound of one core period and no hold
+check, and the crossing check runs with scan_en held at 0.
 
 2.2 Modes
 ---------
@@ -99,23 +106,34 @@ func     scan_en = 0, scan_mode = 0      mission mode at the periods of section 
 shift    scan_en = 1, scan_mode = 1      scan shift at 100 MHz (10 ns) on every clock port
 =======  ==============================  =======================================================
 
-scan_in[7:0] and scan_out[7:0] are tied low in the RTL, and the chains are
-stitched after placement. The scan flip-flops of each domain are ordered by
-location, the domains follow one another in the order core, axi, hrx0 to
-hrx3, and this order is cut into eight chains whose lengths differ by one
-flip-flop at most, about 1,520 each. Chains 0 to 6 hold core flip-flops only.
-Chain 7 starts in core and runs on through axi and hrx0 to hrx3. Every clock
-runs in phase at 100 MHz in shift, but the trees differ by about 180 ps of
-insertion, so at each passage from one domain to the next a lock-up latch
-(DLLx1, open while its clock is low) on the launching clock holds the last
-bit for half a shift cycle. Each scan port is timed against the clock of the
-flip-flop at its end of the chain: every scan_in and scan_out[6:0] against
-core, and scan_out[7] against hrx3. The first stage of every synchronizer is
-kept out of the chains, so no chain ends on one. The lane has no clock gates
-in this release, and register enables are multiplexers. In
-scan_mode every reset synchronizer holds its reset released, so the chains
-shift whatever the reset ports do. In shift every port has a budget of
-5.0 ns in and out.
+scan_in[7:0] is unused and scan_out[7:0] is tied low in the RTL. The chains
+are stitched in the placement stage, after the first global placement. The
+scan flip-flops of each domain are ordered by location, the domains follow
+one another in the order core, axi, hrx0 to hrx3, and this order is cut into
+eight chains whose lengths differ by one flip-flop at most. The lane has
+12,147 scan flip-flops (11,735 in core, 156 in axi and 64 in each host
+domain), so chains 0 to 2 hold 1,519 and chains 3 to 7 hold 1,518. Chains 0
+to 6 hold core flip-flops only. Chain 7 starts in core and runs on through
+axi and hrx0 to hrx3, with a lock-up latch (DLLx1, open while its clock is
+low) on the launching clock at each of its five passages. In shift every
+clock runs in phase at 100 MHz, and the latch holds the last bit of a domain
+for half a cycle. At the passage from axi to hrx0 the trees differ most,
+about 170 ps at SS (axi about 240 ps, hrx0 about 73 ps), and the limits of
+section 11 allow up to 420 ps. Either way the latch leaves about 4.3 ns of
+setup and more than 4.5 ns of hold at that passage.
+
+Each scan port is timed against the clock of the flip-flop at its end of
+the chain: every scan_in and scan_out[6:0] against core, and scan_out[7]
+against hrx3. In func each scan_out shows the last flip-flop of its chain.
+Nothing outside may use it in that mode, so it keeps a bound of one core
+period, and the comparison with the RTL leaves it out. The first stage of
+every synchronizer stays a plain flip-flop, so no chain ends on one. The
+reset synchronizers' flip-flops have an asynchronous clear, which no scan
+flip-flop of the kit has, so they stay out of the chains too. In scan_mode
+every reset synchronizer output reads released, so the chains shift
+whatever the reset ports do. The lane has no clock gates in this release,
+and register enables are multiplexers. In shift every port has a budget
+of 5.0 ns in and out.
 
 2.3 Resets
 ----------
@@ -1537,10 +1555,10 @@ in the following table.
      - at most 25%
      - project script on the netlist
    * - utilization, outline, keep-outs, pin sides, macro orientation,
-       chains, routing layers
+       chain ends, lengths and lock-up latches, routing layers
      - 52%, 1.6:1, section 9
      - floorplan check in CI
-   * - scan shift through every chain
+   * - scan shift through every chain, every reset port asserted
      - every bit shifts
      - scan shift simulation
    * - no control output unknown after reset

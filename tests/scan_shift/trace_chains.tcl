@@ -204,8 +204,9 @@ if {$errors != 0} {
 # ------------------------------------------------------------------
 # Bench
 # ------------------------------------------------------------------
-# Clock ports all get the shift clock and reset ports stay released; in
-# scan mode every reset synchronizer follows its port.
+# Clock ports all get the shift clock, and every reset port is held
+# asserted, since in scan mode the reset synchronizers read released
+# whatever their ports do.
 
 set ports [dict create]
 foreach bterm [$block getBTerms] {
@@ -246,8 +247,10 @@ dict for {base info} $ports {
     if {$direction eq "INPUT"} {
         if {[string match *clk* $base]} {
             puts $tb "  wire $range$base = shift_clk;"
-        } elseif {$base in {scan_en scan_mode} || [string match *rst_n* $base]} {
+        } elseif {$base in {scan_en scan_mode}} {
             puts $tb "  wire $range$base = '1;"
+        } elseif {[string match *rst_n* $base]} {
+            puts $tb "  wire $range$base = '0;"
         } elseif {$base eq "scan_in"} {
             puts $tb "  logic $range$base = '0;"
         } else {
