@@ -58,6 +58,11 @@ what   = "unread_input"
 names  = ["axi_wdata[31]"]
 reason = "no register of the map holds bit 31; the port keeps the AXI4-Lite data width"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches of the scan chain at each passage from one clock domain to the next, open while the launching clock is low"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_lane_read*.rd_gray_q", "u_lane_read*.rd_ready_q", "u_lane_rx*.wr_gray_q", "u_lane_rx*.wr_ready_q"]
