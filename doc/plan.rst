@@ -1414,7 +1414,7 @@ The pins are grouped by interface, as given in the following table.
 Edge     Ports                                                    Count  Layer
 =======  =======================================================  =====  =====
 west     hrx0 to hrx3: clk, rst_n, data[15:0], valid              76     M4
-north    axi_clk, axi_rst_n, the AXI4-Lite channels, irq          110    M5
+north    axi_clk, axi_rst_n, the AXI4-Lite channels, irq          109    M5
 east     dac_data[39:0], dac_frame_sync                           41     M4
 south    core_clk, core_rst_n, scan_en, scan_mode, scan_in[7:0],  20     M5
          scan_out[7:0]
@@ -1441,7 +1441,9 @@ M1, M2     follow-pin rails on every row                  0.018        0.54
 M4         SRAM power pins, stripes across each macro     0.096        1.536
 M5         vertical straps, also across the macros        0.12         5.4
 M6         horizontal straps                              0.288        5.4
-M8, M9     block supply pins for the chip, both nets      1.0          21.6
+M7         vertical straps, one of each net per M5 gap    0.544        5.4
+M8         horizontal supply pins for the chip            1.6          10.8
+M9         vertical supply pins for the chip              1.6          21.6
 =========  =============================================  ===========  ===========
 
 The M5 straps connect to every M4 stripe of a macro they cross, and each
