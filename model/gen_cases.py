@@ -13,7 +13,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from dmttx import (Bank, bits_per_triple, k_rule, make_entry, run_lane, sign_bit_offset,
+from dmttx import (Bank, bits_per_triple, k_rule, make_entry, run_lane, run_stop, sign_bit_offset,
                    stage_peaks, symbol_samples, TONE_LIMIT)
 
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -38,6 +38,12 @@ LIST = 0x100
 
 TRIPLE_AMPLITUDES = 192
 CYCLES = 36
+
+# The pad case sends 98 rows, four triples and 584 bits of the fifth, which
+# end 110 bits into its block m0b1. The stop reaches the gearbox in cycle 17
+# of the window of symbol 27.
+PAD_ROWS = 98
+PAD_IDLE_CYCLE = 27 * CYCLES + 17
 
 
 def composition_writes(matcher, counts, k):
@@ -110,6 +116,12 @@ class Case:
         self.period_flag = period_flag
         self.notes = list(notes)
         self.keys = {}
+        self.idle_cycle = None
+
+    def run(self):
+        if self.idle_cycle is None:
+            return run_lane(self.rows, self.counts, self.ks, self.banks)
+        return run_stop(self.rows, self.counts, self.ks, self.banks[0], self.idle_cycle)
 
 
 def single_bank_case(name, seed, counts, length, include=(), clipped=0, tones=None,
@@ -235,6 +247,35 @@ def swap_case(seed, swap_symbol, symbols=192):
     return case
 
 
+def pad_case(seed):
+    rng = np.random.default_rng(seed)
+    counts = (UNIFORM, UNIFORM)
+    ks = tuple(k_rule(c) for c in counts)
+    bank = Bank(random_bank(rng, random_tones(rng, 36, include=(32,))), 2047)
+    payload = random_rows(rng, PAD_ROWS)
+
+    config = composition_writes(0, counts[0], ks[0]) + composition_writes(1, counts[1], ks[1])
+    config += bank_writes(bank) + [(SWAP, 1)]
+    case = Case("pad", counts, payload, [bank], config, 0)
+    case.idle_cycle = PAD_IDLE_CYCLE
+    result = case.run()
+    case.banks = [bank] * (len(result.words) // CYCLES)
+    complete, cut = divmod(64 * PAD_ROWS, bits_per_triple(*ks))
+    case.keys["cut_bits"] = cut
+    case.keys["idle_cycle"] = PAD_IDLE_CYCLE
+    case.keys["pad_cycle"] = result.pad.pad_cycle
+    case.keys["ready_cycle"] = result.pad.ready_cycle
+    case.notes = [
+        "The host sends the rows once and then no payload, so the last triple stays open.",
+        "Cycles count from the start of the mapper window of symbol 0, which is",
+        "OUTPUT_LATENCY cycles before symbol 0 leaves the DAC port. The stop reaches the",
+        "gearbox so that idle_cycle is its first cycle in the drain, 512 idle cycles later it",
+        "pads the open triple from pad_cycle, and the matchers have its amplitudes from",
+        "ready_cycle. Entries due before that, after the last complete triple, write zero tones.",
+    ]
+    return case
+
+
 def build_cases(swap_symbol, only=None):
     builders = {
         "full": lambda: single_bank_case("full", 1001, (UNIFORM, UNIFORM), 36, include=(32,), clipped=24),
@@ -245,6 +286,7 @@ def build_cases(swap_symbol, only=None):
         "tone1_32": lambda: single_bank_case("tone1_32", 1006, BELL, 2, tones=[1, 32]),
         "fullscale": lambda: fullscale_case(1007),
         "swap": lambda: swap_case(1008, swap_symbol),
+        "pad": lambda: pad_case(1009),
     }
     for name, builder in builders.items():
         if only is None or name in only:
@@ -256,7 +298,7 @@ def build_cases(swap_symbol, only=None):
 # ------------------------------------------------------------------
 
 def write_case(case, directory, dump=None):
-    result = run_lane(case.rows, case.counts, case.ks, case.banks)
+    result = case.run()
     folder = os.path.join(directory, case.name)
     os.makedirs(folder, exist_ok=True)
 

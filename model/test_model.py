@@ -16,8 +16,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases
 from dmttx import (Bank, PayloadStream, bits_per_triple, clip_and_round, decode_block, decode_letters,
-                   dematch_block, ifft128, interleave, k_rule, make_entry, map_symbol, pack_cycles,
-                   run_lane, sign_bit_offset, symbol_samples, tone_value, twiddle_table, TONE_LIMIT)
+                   dematch_block, entry_cycle, gearbox_after_stop, ifft128, interleave, k_rule, make_entry,
+                   map_symbol, pack_cycles, run_lane, run_stop, sign_bit_offset, symbol_samples, tone_value,
+                   twiddle_table, TONE_LIMIT)
 from dmttx.ifft import STAGE_INDICES, TWIDDLES, bit_reverse
 
 COMPOSITIONS = [
@@ -170,6 +171,88 @@ def test_tone_zero_consumes_amplitudes():
             assert imaginary[symbol][tone] == tone_value(result.amplitudes[1][amplitude], 2000)
 
 
+def test_missing_amplitude_writes_zero():
+    entries = [make_entry(7, 2000), make_entry(9, 2000), make_entry(7, 2000)]
+    real, imaginary = map_symbol(entries, [5, 3, None], [-5, 1, None])
+    assert (real[7], imaginary[7]) == (0, 0) and (real[121], imaginary[121]) == (0, 0)
+    assert (real[9], imaginary[9]) == (tone_value(3, 2000), tone_value(1, 2000))
+
+
+# ------------------------------------------------------------------
+# Zero pad after a stop
+# ------------------------------------------------------------------
+
+# At k0 = k1 = 173 a cut of 584 bits ends 110 bits into m0b1, which leaves
+# 8 chunks of m0b1 and 15 of each later block for the pad.
+PAD_KS = (173, 173)
+PAD_CUT = 584
+PAD_CHUNKS = 8 + 3 * 15
+
+
+def test_pad_after_512_idle_cycles():
+    timing = gearbox_after_stop(*PAD_KS, PAD_CUT, 1000)
+    assert timing.rows_used == 0
+    assert timing.pad_cycle == 1512
+    assert timing.last_chunk_cycle == 1512 + PAD_CHUNKS - 1
+    assert timing.ready_cycle == timing.last_chunk_cycle + 5
+
+
+def test_pad_row_in_last_idle_cycle():
+    # taken in idle cycle 512: refill, four chunks, and a new wait of 512
+    timing = gearbox_after_stop(*PAD_KS, PAD_CUT, 1000, [1511])
+    assert timing.rows_used == 1
+    assert timing.pad_cycle == 1511 + 6 + 512
+    assert timing.last_chunk_cycle == timing.pad_cycle + PAD_CHUNKS - 4 - 1
+    # one cycle later the pad has begun and the row is dropped
+    timing = gearbox_after_stop(*PAD_KS, PAD_CUT, 1000, [1512])
+    assert timing.rows_used == 0 and timing.pad_cycle == 1512
+
+
+def test_pad_rows_complete_triple():
+    # 23 rows, one every 40 cycles, finish the triple without a pad
+    rows = [1000 + 40 * index for index in range(23)]
+    timing = gearbox_after_stop(*PAD_KS, PAD_CUT, 1000, rows)
+    assert timing.pad_cycle is None
+    assert timing.rows_used == -(-(bits_per_triple(*PAD_KS) - PAD_CUT) // 64)
+
+
+def test_stop_output():
+    rng = np.random.default_rng(13)
+    counts = ([8] * 8, [8] * 8)
+    per_triple = bits_per_triple(*PAD_KS)
+    rows = [int(row) for row in rng.integers(0, 1 << 62, size=(per_triple + PAD_CUT) // 64)]
+    late = [(2000, int(rng.integers(0, 1 << 62))), (2700, int(rng.integers(0, 1 << 62)))]
+    entries = [make_entry(tone, 1500) for tone in range(1, 37)]
+    result = run_stop(rows, counts, PAD_KS, Bank(entries, 2047), 1800, late)
+
+    # the first late row is cut, the second comes after the pad has begun
+    assert result.pad.rows_used == 1
+    assert result.pad.pad_cycle == 2000 + 6 + 512
+    assert result.bits == 64 * (len(rows) + 1)
+
+    # the open triple holds the payload bits, one late row and then zeros
+    stream = PayloadStream(rows + [late[0][1]])
+    bits = stream.take(64 * (len(rows) + 1))[per_triple:]
+    expected = bits + [0] * (per_triple - len(bits))
+    recovered = []
+    for block in range(3):
+        for matcher in range(2):
+            amplitudes = result.amplitudes[matcher][192 + block:384:3]
+            recovered += dematch_block(counts[matcher], PAD_KS[matcher], amplitudes)
+    assert recovered == expected
+
+    # entries before ready_cycle write zero tones, later ones take the triple
+    flat = [(symbol, entry, index) for symbol, window in enumerate(result.schedule)
+            for entry, index in enumerate(window)]
+    resumed = [item for item in flat if item[2] is not None and item[2] >= 192]
+    first_symbol, first_entry, first_index = resumed[0]
+    assert first_index == 192 and len(resumed) == 192
+    assert entry_cycle(first_symbol, first_entry, 36) == result.pad.ready_cycle
+    assert all(index is None for symbol, entry, index in flat
+               if 192 <= 36 * symbol + entry < 36 * first_symbol + first_entry)
+    assert len(result.words) == 36 * len(result.schedule)
+
+
 # ------------------------------------------------------------------
 # IFFT
 # ------------------------------------------------------------------
@@ -300,7 +383,7 @@ def test_prefix_and_packing():
 
 def test_cases_consistent():
     directory = gen_cases.CASES_DIRECTORY
-    names = ("full", "partial20", "n1", "n35", "tone32", "tone1_32", "fullscale", "swap")
+    names = ("full", "partial20", "n1", "n35", "tone32", "tone1_32", "fullscale", "swap", "pad")
     for name in names:
         folder = os.path.join(directory, name)
         keys = {}
@@ -319,11 +402,15 @@ def test_cases_consistent():
             bits = int(keys["triples"]) * int(keys["bits_per_triple"])
             assert bits == 64 * int(keys["rows"])
             assert 3 * 64 * int(keys["triples"]) == int(keys["n"]) * int(keys["symbols"])
+        if "idle_cycle" in keys:
+            complete = int(keys["triples"]) - 1
+            assert 64 * int(keys["rows"]) - complete * int(keys["bits_per_triple"]) == int(keys["cut_bits"]) > 0
+            assert int(keys["pad_cycle"]) == int(keys["idle_cycle"]) + 512
 
 
 def test_cases_reproducible():
     with tempfile.TemporaryDirectory() as scratch:
-        for case in gen_cases.build_cases(64, ["tone1_32", "fullscale"]):
+        for case in gen_cases.build_cases(64, ["tone1_32", "fullscale", "pad"]):
             gen_cases.write_case(case, scratch)
             for name in ("config.txt", "payload.hex", "expected.hex", "case.txt"):
                 assert filecmp.cmp(os.path.join(scratch, case.name, name),

@@ -384,6 +384,7 @@ module dmttx_lane_tb;
   int          case_n_b;
   int          case_clip_b;
   int          case_swap_symbol;
+  int          case_idle_cycle;
   logic [11:0] config_addr[$];
   logic [31:0] config_data[$];
 
@@ -416,6 +417,7 @@ module dmttx_lane_tb;
     case_n_b         = -1;
     case_clip_b      = -1;
     case_swap_symbol = -1;
+    case_idle_cycle  = -1;
 
     // case.txt
     path = {folder, "case.txt"};
@@ -440,6 +442,7 @@ module dmttx_lane_tb;
         "n_b":         case_n_b         = value;
         "clip_b":      case_clip_b      = value;
         "swap_symbol": case_swap_symbol = value;
+        "idle_cycle":  case_idle_cycle  = value;
         default: ;
       endcase
     end
@@ -1955,6 +1958,74 @@ module dmttx_lane_tb;
     return u_check.first_cycle + SYMBOL_CYCLES * symbol - OUTPUT_CYCLES + DECIDE_CYCLE;
   endfunction
 
+  // The slave raises awready one axi cycle after it sees AW valid, so AW
+  // and W driven in cycle d are taken at the axi edge of cycle d + 4 (A0).
+  // CTRL is written at A2, four cycles later, and the transmitter is in
+  // DRAIN from the cycle after that, which is the gearbox's first idle one.
+  localparam int DRIVE_TO_HANDSHAKE = 4;
+  localparam int STOP_TO_IDLE       = 5;
+
+  // The host sends the rows of the pad case once, which leaves a triple
+  // open, and the stop is placed so that the gearbox idles from the case's
+  // idle_cycle. Its zero pad and the symbols that carry it follow the model.
+  task automatic pad_stop(input string name);
+    bit          ok;
+    logic [31:0] events;
+    logic [1:0]  resp;
+    bit          done;
+    int unsigned idle;
+    int unsigned drive;
+    int unsigned aw_cycle;
+    int unsigned b_cycle;
+    int          compared_before;
+    int          unchecked_before;
+
+    load_case(name, ok);
+    if (!ok) return;
+    if (case_idle_cycle < 0 || case_period != 0) begin
+      fail($sformatf("case %s gives no idle_cycle or is periodic", name));
+      return;
+    end
+    u_check.release_check();
+    apply_config();
+    clear_events();
+    compared_before  = u_check.compared;
+    unchecked_before = u_check.unchecked;
+    start_traffic();
+    rows_limit = case_rows;
+    wait_symbols(1, "before the zero pad");
+
+    idle  = u_check.first_cycle - OUTPUT_CYCLES + case_idle_cycle;
+    drive = idle - STOP_TO_IDLE - DRIVE_TO_HANDSHAKE;
+    wait_until_cycle(drive - 1);
+    u_axi.to_drive();
+    if (cycle != drive) begin
+      fail($sformatf("the stop for idle cycle %0d cannot be driven in cycle %0d, the next drive point is %0d",
+                     idle, drive, cycle));
+      return;
+    end
+    u_axi.write(ADDR_CTRL, 32'h0, 4'hF, resp, done, aw_cycle, b_cycle, 0, 1'b1);
+    if (!done || resp !== OKAY || aw_cycle != drive + DRIVE_TO_HANDSHAKE)
+      fail($sformatf("stop write answered %s with its AW handshake in cycle %0d, expected OKAY in cycle %0d",
+                     response_name(resp), aw_cycle, drive + DRIVE_TO_HANDSHAKE));
+    note($sformatf("stop for the zero pad: AW handshake in cycle %0d, gearbox idle from cycle %0d (idle cycle %0d of the case)",
+                   aw_cycle, idle, case_idle_cycle));
+
+    wait_status(STATUS_STOPPED_EMPTY, 1'b1, 2000 + SYMBOL_CYCLES * case_symbols, "stopped_empty after the zero pad", ok);
+    wait_cycles(2 * SYMBOL_CYCLES);
+    if (u_check.compared - compared_before != case_symbols)
+      fail($sformatf("%0d of %0d symbols of case %s matched before the lane stopped", u_check.compared - compared_before,
+                     case_symbols, name));
+    if (u_check.unchecked != unchecked_before)
+      fail($sformatf("%0d non-zero symbols after the padded triple", u_check.unchecked - unchecked_before));
+    read_reg(ADDR_EVENTS, events);
+    if (events[1] !== 1'b1)
+      fail($sformatf("EVENTS %s after the zero pad, expected underrun", events_text(events)));
+    pacer_on = 1'b0;
+    host_restart();
+    u_check.stopped();
+  endtask
+
   task automatic test_pause(input string name);
     bit          ok;
     logic [31:0] events;
@@ -2023,6 +2094,9 @@ module dmttx_lane_tb;
     if (events[1] !== 1'b0)
       fail($sformatf("EVENTS %s after a flush, expected no underrun", events_text(events)));
     pacer_on = 1'b0;
+
+    // a stop with a triple left open by the host
+    pad_stop("pad");
   endtask
 
   // ================================================================

@@ -31,7 +31,8 @@ def map_symbol(entries, amplitudes_i, amplitudes_q):
 
     Entry e takes amplitude e of each matcher. Tone 0 entries use their
     amplitudes and write nothing, and a later entry for the same tone
-    overwrites an earlier one.
+    overwrites an earlier one. An entry whose amplitudes are None found
+    none and writes its tone as zero.
     """
     assert len(entries) == len(amplitudes_i) == len(amplitudes_q)
     real = np.zeros(POINTS, dtype=np.int64)
@@ -41,6 +42,10 @@ def map_symbol(entries, amplitudes_i, amplitudes_q):
         tone = entry_tone(entry)
         gain = entry_gain(entry)
         if tone == 0:
+            continue
+        if amplitude_i is None or amplitude_q is None:
+            real[tone] = 0
+            imaginary[tone] = 0
             continue
         real[tone] = tone_value(amplitude_i, gain)
         imaginary[tone] = tone_value(amplitude_q, gain)
