@@ -139,8 +139,11 @@ domain. Every clock must run while its reset is low.
 ----------------
 
 The slave handles one transaction at a time. Its ready outputs are
-registered. While it is idle, awready, wready and arready are high together,
-whether or not a valid is present. A channel's ready falls in the cycle after
+registered. While it is idle, wready is high whether or not a valid is
+present, while awready and arready rise at the axi edge after their valid is
+seen, so an address is accepted in the second cycle of its valid at the
+earliest. arready stays low while any part of a write has been accepted and
+not yet carried out. A channel's ready falls in the cycle after
 its handshake and stays low until the transaction has been answered and the
 slave is idle again. Another channel whose ready is still high may be
 accepted in the cycle in which a transaction starts, and its request then
@@ -424,8 +427,8 @@ Accesses around a swap are listed in the following table with their outcome.
        starts
      - Lands in the shadow bank and becomes active with the swap.
    * - access to LIST[e], SHADOW_LENGTH or SHADOW_CLIP while SWAP is pending
-     - AXI accepts it, then it waits in core, with every ready output low,
-       until the swap is no longer pending. It is then carried out on the
+     - Its address is not accepted: awready or arready stays low until the
+       swap is no longer pending. It is then accepted and carried out on the
        new shadow bank, which holds the previously active values, and its
        response follows.
    * - SWAP while nothing is being mapped (stopped, or starting before the
