@@ -125,32 +125,68 @@ layout-picture: final
 # ------------------------------------------------------------------
 # Hand-off views for chip integration
 # ------------------------------------------------------------------
-# Abstract LEF, a Liberty model for each corner, and the final layout,
-# netlist, parasitics and constraints. The folder is written afresh, so
-# that a view left from an earlier run can't pass the check.
+# Abstract LEF, a Liberty model for each mode and corner, constraints that
+# stand alone, and the final layout, netlist, parasitics and pointer-skew
+# report. handoff builds the layout first; handoff-views takes whatever
+# layout is in $(BUILD)/final. The folder is written afresh, so that a
+# view left from an earlier run can't pass the check.
 HANDOFF_DIR    := build/handoff
 HANDOFF_WORK   := $(HANDOFF_DIR)/work
-HANDOFF_VIEWS  := $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_FF.lib \
-                  final.gds final.v final.spef func.sdc shift.sdc
-MODEL_SDC      := $(HANDOFF_WORK)/func_model.sdc
-POINTER_REPORT := build/tests/pointer_skew/pointer_skew.rpt
+HANDOFF_LAYOUT := $(BUILD)/final
+HANDOFF_CHECK  := build/tests/handoff_sdc
+HANDOFF_MODES  := func shift
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(mode)_SS $(mode)_FF)
+HANDOFF_VIEWS  := $(DESIGN).lef $(foreach model,$(HANDOFF_MODELS),$(DESIGN)_$(model).lib) \
+                  final.gds final.v final.spef $(addsuffix .sdc,$(HANDOFF_MODES)) pointer_skew.rpt
+POINTER_DIR    := build/tests/pointer_skew
+POINTER_REPORT := $(POINTER_DIR)/pointer_skew.rpt
 
-.PHONY: handoff
+.PHONY: handoff handoff-views
 
-# The models are timed without the driving cell, whose delay would
-# otherwise be counted into every arc from an input. ASAP7 has one set of
-# extraction rules, so SS (max RC) and FF (min RC) read the same SPEF.
 handoff: final
+	@$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
+	@for file in final.odb final.def final.v final.spef final.gds; do \
+	    [ -s $(HANDOFF_LAYOUT)/$$file ] || { echo "handoff: $(HANDOFF_LAYOUT)/$$file is missing"; exit 1; }; \
+	done
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_WORK)
-	grep -v '^[[:space:]]*set_driving_cell' constraints/func.sdc > $(MODEL_SDC)
-	@if grep -n set_driving_cell $(MODEL_SDC); then \
-	    echo "handoff: a driving cell is left in $(MODEL_SDC)"; exit 1; \
-	fi
-	@for view in lef SS FF; do \
+	cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.spef $(HANDOFF_DIR)/
+
+# Constraints that stand alone: each mode's project constraints run on the
+# layout, with the port budgets' reference pins resolved, then timed port
+# by port in a fresh sta session against the project's own.
+	@for mode in $(HANDOFF_MODES); do \
+	    echo "handoff: writing $$mode.sdc"; \
+	    if ! MODE=$$mode PROJECT_SDC=constraints/$$mode.sdc OUT_FILE=$(HANDOFF_DIR)/$$mode.sdc \
+	            WORK_DIR=$(HANDOFF_WORK) INPUT_DB=$(HANDOFF_LAYOUT)/final.odb \
+	            SPEF_FILE=$(HANDOFF_LAYOUT)/final.spef \
+	            $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$$mode.sdc.log 2>&1; then \
+	        tail -n 20 $(HANDOFF_WORK)/$$mode.sdc.log; \
+	        echo "handoff: $$mode.sdc failed, log in $(HANDOFF_WORK)/$$mode.sdc.log"; exit 1; \
+	    fi; \
+	    if grep -E '$(LAYOUT_UNMATCHED)' $(HANDOFF_WORK)/$$mode.sdc.log; then \
+	        echo "handoff: a constraint names nothing"; exit 1; \
+	    fi; \
+	done
+	BUILD_DIR=$(HANDOFF_CHECK) MODES="$(HANDOFF_MODES)" tests/handoff_sdc/run.sh $(HANDOFF_DIR)
+	cp $(HANDOFF_CHECK)/handoff_sdc.rpt $(HANDOFF_WORK)/
+
+# Abstract LEF and the timing models, which are timed without the driving
+# cell, whose delay would otherwise be counted into every arc from an
+# input. ASAP7 has one set of extraction rules, so SS (max RC) and FF (min
+# RC) read the same SPEF.
+	@for mode in $(HANDOFF_MODES); do \
+	    grep -v '^[[:space:]]*set_driving_cell' $(HANDOFF_DIR)/$$mode.sdc > $(HANDOFF_WORK)/$$mode.model.sdc; \
+	    if grep -n set_driving_cell $(HANDOFF_WORK)/$$mode.model.sdc; then \
+	        echo "handoff: a driving cell is left in $(HANDOFF_WORK)/$$mode.model.sdc"; exit 1; \
+	    fi; \
+	done
+	@for view in lef $(HANDOFF_MODELS); do \
 	    echo "handoff: writing $$view"; \
-	    if ! VIEW=$$view INPUT_DB=$(BUILD)/final/final.odb SPEF_FILE=$(BUILD)/final/final.spef \
-	            MODEL_SDC=$(MODEL_SDC) OUT_DIR=$(HANDOFF_DIR) \
+	    if ! VIEW=$$view INPUT_DB=$(HANDOFF_LAYOUT)/final.odb SPEF_FILE=$(HANDOFF_LAYOUT)/final.spef \
+	            MODEL_SDC=$(HANDOFF_WORK)/$${view%_*}.model.sdc OUT_DIR=$(HANDOFF_DIR) \
 	            $(LAYOUT) flow/abstract.tcl > $(HANDOFF_WORK)/$$view.log 2>&1; then \
 	        tail -n 20 $(HANDOFF_WORK)/$$view.log; \
 	        echo "handoff: $$view failed, log in $(HANDOFF_WORK)/$$view.log"; exit 1; \
@@ -159,24 +195,42 @@ handoff: final
 	        echo "handoff: a constraint names nothing"; exit 1; \
 	    fi; \
 	done
-	cp $(BUILD)/final/final.gds $(BUILD)/final/final.v $(BUILD)/final/final.spef \
-	    constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
-	@if [ -f $(POINTER_REPORT) ]; then \
-	    cp $(POINTER_REPORT) $(HANDOFF_DIR)/; \
-	else \
-	    echo "handoff: no pointer-skew report, left out"; \
-	fi
 
-# Every view present and not empty, and the models naming the block
+# Pointer-skew report, measured again unless it passed on this layout
+# after the layout's DEF was written
+	@layout_def=$(HANDOFF_LAYOUT)/final.def; \
+	if [ ! -s $(POINTER_REPORT) ] || [ $(POINTER_REPORT) -ot $$layout_def ] \
+	        || ! grep -q "^Layout: *$$layout_def$$" $(POINTER_REPORT) \
+	        || ! grep -q '^Result: PASS' $(POINTER_REPORT); then \
+	    echo "handoff: measuring the pointer skew of $$layout_def"; \
+	    rm -f $(POINTER_REPORT); \
+	    BUILD_DIR=$(abspath $(POINTER_DIR)) tests/pointer_skew/run.sh $$layout_def \
+	        slow=$(HANDOFF_LAYOUT)/final.spef fast=$(HANDOFF_LAYOUT)/final.spef \
+	        || { echo "handoff: the pointer-skew check failed"; exit 1; }; \
+	fi
+	@grep -q '^Result: PASS' $(POINTER_REPORT) \
+	    || { echo "handoff: $(POINTER_REPORT) does not pass"; exit 1; }
+	cp $(POINTER_REPORT) $(HANDOFF_DIR)/
+
+# Every view present and not empty, the models naming the block and the
+# constraints marked as generated
 	@missing=0; \
 	for view in $(HANDOFF_VIEWS); do \
-	    [ -s $(HANDOFF_DIR)/$$view ] || { echo "handoff: $$view is missing or empty"; missing=1; }; \
+	    if [ -s $(HANDOFF_DIR)/$$view ]; then \
+	        printf 'handoff: %-28s %12s bytes\n' $$view $$(wc -c < $(HANDOFF_DIR)/$$view); \
+	    else \
+	        echo "handoff: $$view is missing or empty"; missing=1; \
+	    fi; \
 	done; \
 	[ $$missing = 0 ] || exit 1
 	@grep -q '^MACRO $(DESIGN)$$' $(HANDOFF_DIR)/$(DESIGN).lef \
 	    || { echo "handoff: $(DESIGN).lef has no macro $(DESIGN)"; exit 1; }
-	@for corner in SS FF; do \
-	    grep -q 'cell ("$(DESIGN)")' $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib \
-	        || { echo "handoff: $(DESIGN)_$$corner.lib has no cell $(DESIGN)"; exit 1; }; \
+	@for model in $(HANDOFF_MODELS); do \
+	    grep -q 'cell ("$(DESIGN)")' $(HANDOFF_DIR)/$(DESIGN)_$$model.lib \
+	        || { echo "handoff: $(DESIGN)_$$model.lib has no cell $(DESIGN)"; exit 1; }; \
+	done
+	@for mode in $(HANDOFF_MODES); do \
+	    head -n 5 $(HANDOFF_DIR)/$$mode.sdc | grep -q '^# Generated by flow/handoff_sdc.tcl' \
+	        || { echo "handoff: $$mode.sdc has no banner of the generator"; exit 1; }; \
 	done
 	@echo "handoff: views in $(HANDOFF_DIR)"

@@ -1,5 +1,5 @@
 # ==================================================================
-# abstract.tcl   Abstract LEF or one corner's timing model
+# abstract.tcl   Abstract LEF or one timing model per mode and corner
 # ==================================================================
 
 set_thread_count $::env(THREADS)
@@ -18,9 +18,11 @@ if {$view eq "lef"} {
 # ------------------------------------------------------------------
 # Libraries of one corner
 # ------------------------------------------------------------------
-# Each corner is written in a session of its own. With both corners
-# loaded, the fast model would take the slow clock-to-output.
-switch $view {
+# A model view is MODE_CORNER, and each is written in a session of its
+# own. With both corners loaded, the fast model would take the slow
+# clock-to-output.
+set corner [lindex [split $view _] end]
+switch $corner {
     SS      { set cell_libraries $::env(SLOW_LIB_FILES) }
     FF      { set cell_libraries $::env(FAST_LIB_FILES) }
     default { error "unknown view $view" }
@@ -34,9 +36,8 @@ read_db $::env(INPUT_DB)
 # ------------------------------------------------------------------
 # Constraints and parasitics
 # ------------------------------------------------------------------
-# The constraints carry no driving cell: the model would otherwise count
-# its delay into every arc from an input.
-set ::clock_tree_built 1
+# The mode's hand-off constraints, without the driving cell: the model
+# would otherwise count its delay into every arc from an input.
 read_sdc $::env(MODEL_SDC)
 read_spef $::env(SPEF_FILE)
 report_parasitic_annotation

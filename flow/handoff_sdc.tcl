@@ -1,0 +1,347 @@
+# ==================================================================
+# handoff_sdc.tcl   Stand-alone constraints of one mode for hand-off
+# ==================================================================
+
+set_thread_count $::env(THREADS)
+
+# The project's constraints run at global level, as read_sdc runs them, so
+# the script keeps its own state in a namespace where they can't reach it.
+namespace eval handoff {
+    variable mode        $::env(MODE)
+    variable project_sdc $::env(PROJECT_SDC)
+    variable out         $::env(OUT_FILE)
+    variable work        $::env(WORK_DIR)
+}
+
+# ------------------------------------------------------------------
+# Libraries, layout and parasitics
+# ------------------------------------------------------------------
+# Both corners are loaded as scenes of the one mode, so that the port
+# budgets' helper picks for each clock the register nearest the mean
+# arrival at SS and FF together. A session with one corner picks a pin
+# that is right at that corner only and can be 2 ps off at the other.
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty $lib
+}
+set slow_libraries [lmap lib [get_libs *] { get_name $lib }]
+foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty $lib
+}
+set fast_libraries [lmap lib $::env(MACRO_LIB_FILES) { file rootname [file tail $lib] }]
+foreach lib [get_libs *] {
+    if {[get_name $lib] ni $slow_libraries} {
+        lappend fast_libraries [get_name $lib]
+    }
+}
+
+read_db $::env(INPUT_DB)
+set_mode $handoff::mode
+define_scene SS -mode $handoff::mode -liberty $slow_libraries
+define_scene FF -mode $handoff::mode -liberty $fast_libraries
+read_spef $::env(SPEF_FILE)
+set ::clock_tree_built 1
+
+# ------------------------------------------------------------------
+# Statements of the project file
+# ------------------------------------------------------------------
+namespace eval handoff {
+    set file [open $project_sdc]
+    variable project_text [read $file]
+    close $file
+
+    variable statements {}
+    set pending ""
+    foreach line [split $project_text "\n"] {
+        if {$pending eq "" && [regexp {^\s*(#.*)?$} $line]} {
+            lappend statements [list text $line]
+            continue
+        }
+        append pending $line "\n"
+        if {[info complete $pending]} {
+            lappend statements [list code $pending]
+            set pending ""
+        }
+    }
+    if {$pending ne ""} {
+        error "handoff_sdc: $project_sdc ends inside a command"
+    }
+}
+
+# ------------------------------------------------------------------
+# Recording
+# ------------------------------------------------------------------
+# Each statement runs as read_sdc would run it, and every constraint it
+# sets is kept with its words as they reached the command, so that loops,
+# procedures, variables and the helper's reference pins are resolved. A
+# command counts only when the file itself or a procedure written in it
+# issues it: the helper sets clocks propagated on its own.
+namespace eval handoff {
+    variable constraint_commands {
+        set_units
+        create_clock create_generated_clock set_clock_groups set_clock_latency set_clock_transition
+        set_clock_uncertainty set_propagated_clock set_clock_sense set_sense set_clock_gating_check
+        set_case_analysis set_logic_zero set_logic_one set_logic_dc
+        set_driving_cell set_drive set_input_transition set_load set_fanout_load set_port_fanout_number
+        set_max_transition set_max_capacitance set_min_capacitance set_max_fanout
+        set_timing_derate set_operating_conditions set_wire_load_model set_wire_load_mode
+        set_input_delay set_output_delay
+        set_false_path set_max_delay set_min_delay set_multicycle_path group_path
+        set_disable_timing set_data_check set_max_time_borrow set_min_pulse_width
+        set_ideal_network set_ideal_latency set_ideal_transition set_resistance
+    }
+    variable query_commands {
+        get_ports get_pins get_cells get_nets get_clocks get_lib_cells
+        all_inputs all_outputs all_clocks all_registers
+    }
+    variable handle_pattern {^_[0-9a-f]+_p_([A-Za-z]+)$}
+    variable recorded [dict create]
+    variable queries  [dict create]
+    variable busy     0
+    variable statement 0
+}
+
+proc handoff::from_constraints {} {
+    set caller_level [expr {[info level] - 2}]
+    if {$caller_level < 1} {
+        return 1
+    }
+    set caller [lindex [info level $caller_level] 0]
+    if {[catch {uplevel #0 [list info body $caller]} body] || $body eq ""} {
+        return 0
+    }
+    expr {[string first $body $handoff::project_text] >= 0}
+}
+
+proc handoff::holds_objects {words} {
+    foreach word $words {
+        foreach item $word {
+            if {[regexp $handoff::handle_pattern $item]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Commands that others run inside themselves (a clock check in
+# create_clock, say) are left out, so only the outermost one counts. A
+# query's result is remembered with its text, so that a constraint names
+# its objects the way the project file does.
+proc handoff::enter_command {command operation} {
+    variable busy
+    if {$busy == 0 && [lindex $command 0] in $handoff::constraint_commands && [from_constraints]} {
+        dict lappend handoff::recorded $handoff::statement $command
+    }
+    incr busy
+}
+
+proc handoff::leave_command {command code result operation} {
+    variable busy
+    incr busy -1
+    if {$busy == 0 && [lindex $command 0] in $handoff::query_commands && $code == 0 && $result ne ""
+            && [from_constraints] && ![holds_objects [lrange $command 1 end]]} {
+        dict set handoff::queries $result [join [lmap word $command { sdc_list $word }]]
+    }
+}
+
+# A word as SDC writes it: a list of plain names in one pair of braces
+proc handoff::sdc_list {word} {
+    if {[catch {llength $word} count] || $count == 0} {
+        return [list $word]
+    }
+    set items [lrange $word 0 end]
+    foreach item $items {
+        if {$item eq "" || [regexp {[\s{}\\"]} $item]} {
+            return [list $word]
+        }
+    }
+    if {$count == 1} {
+        return [list [lindex $items 0]]
+    }
+    return "{[join $items]}"
+}
+
+proc handoff::run_statements {} {
+    variable statements
+    variable statement
+    set traced {}
+    foreach name [concat $handoff::constraint_commands $handoff::query_commands] {
+        if {[info commands ::$name] eq ""} {
+            continue
+        }
+        lappend traced $name
+        trace add execution ::$name enter handoff::enter_command
+        trace add execution ::$name leave handoff::leave_command
+    }
+    set statement 0
+    foreach entry $statements {
+        lassign $entry kind text
+        if {$kind eq "code"} {
+            uplevel #0 $text
+        }
+        incr statement
+    }
+    foreach name $traced {
+        trace remove execution ::$name enter handoff::enter_command
+        trace remove execution ::$name leave handoff::leave_command
+    }
+}
+
+handoff::run_statements
+set_cmd_units -time ps
+
+# ------------------------------------------------------------------
+# Writing
+# ------------------------------------------------------------------
+proc handoff::object_query {objects} {
+    set kinds [lsort -unique [lmap object $objects { regsub $handoff::handle_pattern $object {\1} }]]
+    switch $kinds {
+        Port     { set query get_ports }
+        Pin      { set query get_pins }
+        Instance { set query get_cells }
+        Net      { set query get_nets }
+        Clock    { set query get_clocks }
+        default  { error "handoff_sdc: no query for objects of kind $kinds" }
+    }
+    set names [lmap object $objects {
+        expr {$query eq "get_clocks" ? [get_name $object] : [get_full_name $object]}
+    }]
+    foreach name $names {
+        if {[regexp {[\s{}\\"]} $name]} {
+            error "handoff_sdc: $name can't stand in braces"
+        }
+    }
+    return "\[$query [sdc_list $names]\]"
+}
+
+proc handoff::sdc_word {word} {
+    if {[dict exists $handoff::queries $word]} {
+        return "\[[dict get $handoff::queries $word]\]"
+    }
+    if {[llength $word] > 0 && [holds_objects [list $word]]} {
+        return [object_query $word]
+    }
+    return [sdc_list $word]
+}
+
+# Arrival at a register clock pin, midway between early and late
+proc handoff::pin_arrival {pin clock scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "handoff_sdc: no rising arrival of $clock at [get_full_name $pin] in scene $scene"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+namespace eval handoff {
+    # Reference pins of the port budgets and their clocks
+    variable references [dict create]
+    foreach command [concat {*}[dict values $recorded]] {
+        set reference [lsearch -exact $command -reference_pin]
+        set clock     [lsearch -exact $command -clock]
+        if {$reference >= 0 && $clock >= 0} {
+            dict set references [lindex $command [expr {$clock + 1}]] [lindex $command [expr {$reference + 1}]]
+        }
+    }
+
+    set sdc [open $out w]
+    puts $sdc "# =================================================================="
+    puts $sdc "# [file tail $out]   Stand-alone $mode-mode constraints of $::env(DESIGN)"
+    puts $sdc "# =================================================================="
+    puts $sdc "# Generated by flow/handoff_sdc.tcl from $project_sdc"
+    puts $sdc "# on the layout $::env(INPUT_DB) and its parasitics."
+    puts $sdc "# Change those, not this file."
+    puts $sdc ""
+    if {[dict size $references]} {
+        puts $sdc "# Port budgets count from the clock pin of the register nearest the"
+        puts $sdc "# mean clock arrival at both SS and FF. Arrivals are in ps, midway"
+        puts $sdc "# between early and late."
+        puts $sdc "#"
+        puts $sdc [format "#   %-6s %8s %8s %8s %8s  %s" Clock "SS mean" "SS pin" "FF mean" "FF pin" "Reference pin"]
+        dict for {clock pin} $references {
+            set row [list $clock]
+            foreach scene {SS FF} {
+                lappend row [mean_clock_arrival $clock $scene] [pin_arrival $pin $clock $scene]
+            }
+            puts $sdc [format "#   %-6s %8.2f %8.2f %8.2f %8.2f  %s" {*}$row [get_full_name $pin]]
+        }
+        puts $sdc ""
+    }
+
+    # The project file's own banner gives way to the one above. Its other
+    # comments stay in place, and each statement becomes the constraints
+    # it set on this layout.
+    set lines {}
+    set statement 0
+    set in_banner 1
+    foreach entry $statements {
+        lassign $entry kind text
+        if {$in_banner && $kind eq "text" && [string match "#*" $text]} {
+            incr statement
+            continue
+        }
+        set in_banner 0
+        if {$kind eq "text"} {
+            lappend lines [string trimright $text]
+        } elseif {[dict exists $recorded $statement]} {
+            foreach line [split $text "\n"] {
+                if {[regexp {^\s*#} $line]} {
+                    lappend lines [string trim $line]
+                }
+            }
+            foreach command [dict get $recorded $statement] {
+                lappend lines [join [lmap word $command { sdc_word $word }]]
+            }
+        }
+        incr statement
+    }
+    while {[llength $lines] && [lindex $lines end] eq ""} {
+        set lines [lrange $lines 0 end-1]
+    }
+
+    # Blank lines at most one at a time, and none at the start
+    set previous ""
+    set started 0
+    foreach line $lines {
+        if {$line eq "" && ($previous eq "" || !$started)} {
+            continue
+        }
+        puts $sdc $line
+        set previous $line
+        set started 1
+    }
+    close $sdc
+    puts "handoff_sdc: wrote $out, [llength [concat {*}[dict values $recorded]]] constraints"
+}
+
+# ------------------------------------------------------------------
+# Check against the project's constraints
+# ------------------------------------------------------------------
+# The written file is read back as a mode of its own. Both modes must
+# write back the same constraints, in any order, or something was lost on
+# the way.
+namespace eval handoff {
+    write_sdc -mode $mode $work/$mode.project.sdc
+    read_sdc -mode written $out
+    write_sdc -mode written $work/$mode.written.sdc
+
+    proc constraint_lines {path} {
+        set file [open $path]
+        set lines [lsearch -all -inline -not -regexp [split [read $file] "\n"] {^\s*(#.*)?$}]
+        close $file
+        return $lines
+    }
+    set project_lines [lsort [constraint_lines $work/$mode.project.sdc]]
+    set written_lines [lsort [constraint_lines $work/$mode.written.sdc]]
+    if {$project_lines ne $written_lines} {
+        foreach project $project_lines written $written_lines {
+            if {$project ne $written} {
+                puts "project: $project"
+                puts "written: $written"
+                break
+            }
+        }
+        error "handoff_sdc: $out does not set what $project_sdc sets"
+    }
+    puts "handoff_sdc: $out sets the same [llength $written_lines] constraints as $project_sdc"
+}

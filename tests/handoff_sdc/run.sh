@@ -1,0 +1,209 @@
+#!/usr/bin/env bash
+# ==================================================================
+# run.sh   Hand-off constraints against the project's, port by port
+# ==================================================================
+# Usage: run.sh [--self-test] HANDOFF_DIR
+# HANDOFF_DIR holds final.v, final.spef and one SDC for each mode.
+
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+build=${BUILD_DIR:-$root/build/tests/handoff_sdc}
+platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
+design=${DESIGN:-dmttx_lane}
+constraints=${CONSTRAINTS_DIR:-$root/constraints}
+modes=${MODES:-func shift}
+corners=${CORNERS:-SS FF}
+tolerance=${TOLERANCE_PS:-1.0}
+jobs=${JOBS:-4}
+
+self_test=0
+if [ "${1:-}" = "--self-test" ]; then
+    self_test=1
+    shift
+fi
+if [ $# -ne 1 ]; then
+    echo "FAIL handoff_sdc: usage: run.sh [--self-test] HANDOFF_DIR"
+    exit 1
+fi
+handoff=$(cd "$1" 2> /dev/null && pwd) || { echo "FAIL handoff_sdc: $1 is missing"; exit 1; }
+constraints=$(cd "$constraints" 2> /dev/null && pwd) || { echo "FAIL handoff_sdc: $constraints is missing"; exit 1; }
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
+
+# ------------------------------------------------------------------
+# Self-test: good views pass, a changed port delay and a missing port fail
+# ------------------------------------------------------------------
+# Each variant times func at SS only. The bad SDCs are the good one with the
+# first input delay's -max raised by 10 ps, and with that line's ports
+# renamed to ports the netlist does not have.
+
+if [ $self_test -eq 1 ]; then
+    tests=$build/self_test
+    rm -rf "$tests"
+    mkdir -p "$tests"
+    for variant in good delay port; do
+        mkdir -p "$tests/$variant.views"
+        ln -s "$handoff/final.v" "$handoff/final.spef" "$tests/$variant.views/"
+    done
+    cp "$handoff/func.sdc" "$tests/good.views/func.sdc"
+    python3 - "$handoff/func.sdc" "$tests" <<'EOF'
+import re
+import sys
+
+source, tests = sys.argv[1], sys.argv[2]
+lines = open(source).read().split("\n")
+target = next(i for i, line in enumerate(lines) if line.startswith("set_input_delay") and " -max " in line)
+line = lines[target]
+changed = re.sub(r"-max (\S+)", lambda m: f"-max {float(m.group(1)) + 10:g}", line, count=1)
+renamed = re.sub(r"\[get_ports \{?([^]}]*)\}?\]",
+                 lambda m: "[get_ports {" + " ".join("no_such_" + p for p in m.group(1).split()) + "}]", line)
+for variant, text in (("delay", changed), ("port", renamed)):
+    if text == line:
+        sys.exit(f"self-test: line {target + 1} of {source} could not be changed for {variant}")
+    with open(f"{tests}/{variant}.views/func.sdc", "w") as file:
+        file.write("\n".join(lines[:target] + [text] + lines[target + 1:]))
+    print(f"self-test: {variant}: line {target + 1} becomes: {text[:150]}")
+EOF
+    failures=0
+    for variant in good delay port; do
+        status=0
+        MODES=func CORNERS=SS BUILD_DIR="$tests/$variant" "$0" "$tests/$variant.views" \
+            > "$tests/$variant.log" 2>&1 || status=$?
+        grep "FAIL\|PASS" "$tests/$variant.log" | head -n 6 || true
+        if [ $variant = good ] && [ $status -ne 0 ]; then
+            echo "self-test: the good views failed"
+            failures=$((failures + 1))
+        elif [ $variant != good ] && [ $status -eq 0 ]; then
+            echo "self-test: the $variant variant passed"
+            failures=$((failures + 1))
+        fi
+    done
+    if ! grep -q "setup: project" "$tests/delay.log" || ! grep -q "not found" "$tests/port.log"; then
+        echo "self-test: a bad variant failed for another reason than the one planted"
+        failures=$((failures + 1))
+    fi
+    [ $failures -eq 0 ] || { echo "FAIL handoff_sdc self-test"; exit 1; }
+    echo "PASS handoff_sdc self-test"
+    exit 0
+fi
+
+# ------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------
+
+for file in final.v final.spef; do
+    [ -s "$handoff/$file" ] || { echo "FAIL handoff_sdc: $handoff/$file is missing or empty"; exit 1; }
+done
+for mode in $modes; do
+    [ -s "$handoff/$mode.sdc" ] || { echo "FAIL handoff_sdc: $handoff/$mode.sdc is missing or empty"; exit 1; }
+    [ -s "$constraints/$mode.sdc" ] || { echo "FAIL handoff_sdc: $constraints/$mode.sdc is missing"; exit 1; }
+done
+for tool in sta python3; do
+    command -v $tool > /dev/null || { echo "FAIL handoff_sdc: $tool not found"; exit 1; }
+done
+
+# The flow's libraries of one corner: every threshold of the standard
+# cells, and the macros' only (typical) view.
+corner_libraries() {
+    local directory=$platform/lib/NLDM vt
+    for vt in LVT RVT SLVT; do
+        echo "$directory/asap7sc7p5t_AO_${vt}_$1_nldm_211120.lib.gz" \
+             "$directory/asap7sc7p5t_INVBUF_${vt}_$1_nldm_220122.lib.gz" \
+             "$directory/asap7sc7p5t_OA_${vt}_$1_nldm_211120.lib.gz" \
+             "$directory/asap7sc7p5t_SIMPLE_${vt}_$1_nldm_211120.lib.gz" \
+             "$directory/asap7sc7p5t_SEQ_${vt}_$1_nldm_220123.lib"
+    done
+    echo "$directory/fakeregfile_32x46.lib $directory/fakeregfile_64x64.lib $directory/fakeram7_64x28.lib"
+}
+
+for corner in $corners; do
+    for library in $(corner_libraries "$corner"); do
+        [ -f "$library" ] || { echo "FAIL handoff_sdc: $library is missing"; exit 1; }
+    done
+done
+
+# ------------------------------------------------------------------
+# Sessions
+# ------------------------------------------------------------------
+# One fresh sta session for each mode, corner and side, one thread each,
+# at most JOBS at a time. The hand-off side reads nothing but the views.
+
+rm -rf "$build"
+mkdir -p "$build"
+sessions=()
+for mode in $modes; do
+    for corner in $corners; do
+        sessions+=("$mode $corner project $constraints/$mode.sdc")
+        sessions+=("$mode $corner handoff $handoff/$mode.sdc")
+    done
+done
+
+run_session() {
+    local mode=$1 corner=$2 side=$3 sdc=$4
+    local out=$build/$mode.$corner.$side status=0
+    LIB_FILES="$(corner_libraries "$corner" | tr '\n' ' ')" NETLIST="$handoff/final.v" \
+        DESIGN="$design" SPEF="$handoff/final.spef" SDC="$sdc" OUT="$out" \
+        timeout 1800 sta -no_splash -threads 1 -exit "$here/port_slack.tcl" > "$out.log" 2>&1 || status=$?
+    echo $status > "$out.status"
+}
+
+for session in "${sessions[@]}"; do
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+        wait -n || true
+    done
+    run_session $session &
+done
+wait
+
+failures=0
+for session in "${sessions[@]}"; do
+    read -r mode corner side sdc <<< "$session"
+    out=$build/$mode.$corner.$side
+    if [ "$(cat "$out.status" 2> /dev/null)" != 0 ] || [ ! -s "$out.slack" ]; then
+        grep "FAIL\|Error" "$out.log" | head -n 5 || tail -n 5 "$out.log"
+        echo "FAIL handoff_sdc: the $side session of $mode at $corner did not complete (see $out.log)"
+        failures=$((failures + 1))
+    fi
+done
+[ $failures -eq 0 ] || { echo "FAIL handoff_sdc"; exit 1; }
+
+# ------------------------------------------------------------------
+# Comparison
+# ------------------------------------------------------------------
+
+report=$build/handoff_sdc.rpt
+{
+    echo "Hand-off constraints against the project's"
+    echo ""
+    echo "Views:       $handoff"
+    echo "Project:     $constraints"
+    echo "Tolerance:   $tolerance ps on the worst setup and hold slack of every port"
+    echo "Slack in ps, worst over each group's ports; - means no constrained path."
+    echo ""
+} > "$report"
+
+for mode in $modes; do
+    for corner in $corners; do
+        status=0
+        python3 "$here/compare.py" --title "$mode at $corner" --tolerance "$tolerance" \
+            --project "$build/$mode.$corner.project" --handoff "$build/$mode.$corner.handoff" \
+            >> "$report" 2>&1 || status=$?
+        echo "" >> "$report"
+        if [ -f "$build/$mode.$corner.project.references" ]; then
+            echo "  Reference pins picked by the project's constraints at $corner alone:" >> "$report"
+            sed 's/^/    /' "$build/$mode.$corner.project.references" >> "$report"
+            echo "" >> "$report"
+        fi
+        [ $status -eq 0 ] || failures=$((failures + 1))
+    done
+done
+
+grep "FAIL\|: PASS" "$report" || true
+echo "report: $report"
+if [ $failures -ne 0 ]; then
+    echo "FAIL handoff_sdc: $failures of the mode and corner pairs differ"
+    exit 1
+fi
+echo "PASS handoff_sdc"
