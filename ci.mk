@@ -86,8 +86,11 @@ SIGNOFF_SPEF  := slow=$(SIGNOFF_DIR)/parasitics/SS.spef fast=$(SIGNOFF_DIR)/para
 signoff: final
 	@MAKE="$(MAKE)" tests/ci_steps.sh build/signoff-steps $(SIGNOFF_STEPS)
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
+
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) > build/signoff.txt 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > build/signoff.txt 2>&1; \
 	    status=$$?; cat build/signoff.txt; exit $$status
 	$(call signoff_verdict,build/signoff.txt,PASS)
 
