@@ -48,8 +48,12 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $masters_before] - ([llength [$block getInsts]] - [llength $inserted])}]
 
+# The final stage times the result again on extracted wires.
 set changes [open $out/changes.rpt w]
 puts $changes [format "inserted %d  resized %d  removed %d" [llength $inserted] [llength $resized] $removed]
+puts $changes "\nslack after the repair, new wires estimated\n"
+puts $changes [scene_slacks]
+puts $changes ""
 foreach inst $inserted {
     puts $changes "inserted [$inst getName] [[$inst getMaster] getName]"
 }
