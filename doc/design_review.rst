@@ -290,7 +290,7 @@ named in each row.
        0 and leaves the scan ports out.
      - signoff configuration ([[inserted]] scan ports), constraints/func.sdc,
        the sign-off checks rtl, equiv and constrained
-     - Passed in the closure run (runs/README.rst).
+     - Passed in r17 (runs/r17_closure.rst).
    * - R3-2
      - medium
      - In shift all clocks are timed together, so the Gray pointers and the
@@ -300,17 +300,17 @@ named in each row.
        bound of 1,000 ps and have no hold check, because the first stages
        are not scan flip-flops. The plan now says so.
      - constraints/shift.sdc, sign-off slack in shift, tests/pointer_skew
-     - Passed in the closure run.
+     - Passed in r17.
    * - R3-3
      - medium
      - The plan gave 180 ps as the difference of the trees at a passage.
        By its own targets core and axi differ by about 0 ps and axi and
        hrx0 by about 220 ps, and the limits allow up to 420 ps.
      - The plan gives the measured difference at the axi to hrx0 passage
-       (about 170 ps), the limit case, and the latch margins of about
+       (about 130 ps in r17), the limit case, and the latch margins of about
        4.3 ns of setup and more than 4.5 ns of hold at 100 MHz.
      - sign-off slack in shift, tests/clock_tree
-     - Passed in the closure run.
+     - Passed in r17.
    * - R3-4
      - medium
      - If scan_mode only forced the reset synchronizer outputs while their
@@ -320,7 +320,7 @@ named in each row.
        no scan twin, so they stay out of the chains, and the plan says so.
        The scan shift test now holds every reset port asserted.
      - tests/scan_shift/run.sh
-     - Passed in the closure run.
+     - Passed in r17.
    * - R3-5
      - medium
      - Chain 7 adds four paths between asynchronous clocks (axi to hrx0 and
@@ -329,14 +329,14 @@ named in each row.
      - Section 2.1 lists them. In func they keep a bound of one core period
        and no hold check, and the crossing check holds scan_en at 0.
      - constraints/func.sdc, sign-off crossings and constrained
-     - Passed in the closure run.
+     - Passed in r17.
    * - R3-6
      - low
      - The chain length of about 1,520 could not be recomputed, since the
        plan gave no count of scan flip-flops per domain.
      - The plan gives the counts of each domain and the chain lengths.
      - floorplan check (tests/check_floorplan.py), tests/scan_shift/run.sh
-     - Passed in the closure run.
+     - Passed in r17.
    * - R3-7
      - low
      - The chains were said to be stitched after placement, while CI runs
@@ -345,7 +345,7 @@ named in each row.
      - The plan names the placement stage, after the first global
        placement. The floorplan check in CI reads the stitched chains.
      - make ci (check-floorplan, check-floorplan-bad)
-     - Passed in the closure run.
+     - Passed in r17.
    * - R3-8
      - low
      - The sign-off table listed no check of the lock-up latches, and the
@@ -354,7 +354,7 @@ named in each row.
      - The floorplan check row names chain ends, lengths and lock-up
        latches. The integration notes give the test clocks.
      - tests/check_floorplan.py, doc/integration.rst
-     - Passed in the closure run.
+     - Passed in r17.
    * - R3-9
      - none
      - The plan says the host inputs arrive within the 3.1 ns that the

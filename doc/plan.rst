@@ -118,8 +118,8 @@ axi and hrx0 to hrx3, with a lock-up latch (DLLx1, open while its clock is
 low) on the launching clock at each of its five passages. In shift every
 clock runs in phase at 100 MHz, and the latch holds the last bit of a domain
 for half a cycle. At the passage from axi to hrx0 the trees differ most,
-about 170 ps at SS (axi about 240 ps, hrx0 about 73 ps), and the limits of
-section 11 allow up to 420 ps. Either way the latch leaves about 4.3 ns of
+about 130 ps at SS in run r17 (axi 222 ps, hrx0 91 ps at their latest
+sinks), and the limits of section 11 allow up to 420 ps. Either way the latch leaves about 4.3 ns of
 setup and more than 4.5 ns of hold at that passage.
 
 Each scan port is timed against the clock of the flip-flop at its end of

@@ -142,6 +142,52 @@ produce the figure.
      - 0 deck
      - 11,293
      - r13_signoff_pass.rst
+   * - r14
+     - bench, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r14_mutants.rst
+   * - r15
+     - hand-off constraints on the r13 layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r15_handoff_sdc.rst
+   * - r16
+     - GDS, balanced chains and the ECO stage, sign-off
+     - +164.0 (sign-off)
+     - 0
+     - +15.1
+     - 0
+     - 0 router
+     - 11,361
+     - r16_scan_eco.rst
+   * - r17
+     - clean rebuild, whole sign-off, SIGNOFF PASS
+     - +164.0 (sign-off)
+     - 0
+     - +15.1
+     - 0
+     - 0 deck
+     - 11,361
+     - r17_closure.rst
+   * - r18
+     - release run and hand-off views, SIGNOFF PASS
+     - +164.0 (sign-off)
+     - 0
+     - +15.1
+     - 0
+     - 0 deck
+     - 11,361
+     - r18_release.rst
 
-Runs r01 and r02 were made at 4 threads, r03 to r13 at 8. Figures of
-runs/signoff.csv come from r13.
+Runs r01 and r02 were made at 4 threads, r03 to r16 at 8, and r17 and r18
+at 4 from a clean checkout; the layout of r16 at 4 threads was the same.
+Figures of runs/signoff.csv come from r17.
