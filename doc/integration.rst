@@ -1,0 +1,481 @@
+..
+   ==================================================================
+   integration.rst   Placing, connecting and timing the lane on chip
+   ==================================================================
+
+=====================================
+dmttx_lane integration notes
+=====================================
+
+dmttx_lane is one transmit lane of a shaped DMT optical transmitter,
+hardened flat on ASAP7 as a block of 187.38 um by 118.26 um. It holds ten
+SRAM macros and has one supply pair. It runs on an 800 MHz core clock, a
+400 MHz AXI clock divided from it and four 175 MHz host clocks. The ports
+and registers are specified in doc/interface.rst and the design in
+doc/plan.rst.
+
+Figures come from run r17 unless a sentence names another run. r17 is the
+whole sign-off run, with SIGNOFF PASS, and the project's checks on the
+release layout, which was rebuilt from synthesis to GDS in a clean
+checkout. It is recorded in runs/r17_closure.rst, and its report is
+build/signoff-run/report.json of that checkout. The views of section 1 come
+from r18, ``make handoff`` in the same checkout. Timing corners are SS
+(0.63 V, 100 C) and FF (0.77 V, 0 C), and power and IR drop are taken at
+TT (0.70 V).
+
+1 Views
+=======
+
+``make handoff`` brings the routed layout up to date and writes the views
+below into build/handoff/, all from the database build/flow/final/final.odb
+and its parasitics. The views there are those of r18, which found every
+stage of the flow up to date and so wrote them from the layout that r17
+signed off. Their GDS has the same SHA-256 as the one that the r17
+sign-off read. The views are listed in the following table, with the sizes
+that the r18 log gives.
+
+=========================  ==================================================  ============
+File                       Content                                             Size (bytes)
+=========================  ==================================================  ============
+dmttx_lane.lef             abstract with outline, signal and supply pins,            40,753
+                           and an obstruction on M1 to M9 over the whole
+                           outline
+dmttx_lane_func_SS.lib     timing model, func, SS                                   653,938
+dmttx_lane_func_FF.lib     timing model, func, FF                                   646,302
+dmttx_lane_shift_SS.lib    timing model, shift, SS                                  660,883
+dmttx_lane_shift_FF.lib    timing model, shift, FF                                  654,293
+final.gds                  layout with the standard cells merged in              98,206,296
+final.v                    netlist without fill and tap cells                     8,782,519
+final.spef                 parasitics of the routed layout                      102,107,421
+func.sdc                   stand-alone constraints, func                              9,141
+shift.sdc                  stand-alone constraints, shift                             7,645
+pointer_skew.rpt           Gray pointer delay and bit spread at SS and FF            10,463
+=========================  ==================================================  ============
+
+The models are written without the driving cell of the block's
+constraints, so the chip's drivers time the input arcs. ASAP7 has one set
+of extraction rules, and both corners read the same SPEF. A chip timed flat
+can read final.v and final.spef with the stand-alone func.sdc and
+shift.sdc, which carry the exceptions that the block was signed off with.
+
+In r18 the stand-alone constraints were timed against the project's on the
+hand-off netlist and final.spef, in both modes at SS and FF. The worst
+setup and hold slack of each of the 246 ports agreed within 0.197 ps,
+against a tolerance of 1.0 ps. The largest differences lie at SS on the
+ports timed against core, which are the DAC ports in both modes and the
+scan ports in shift. The comparison is build/handoff/work/handoff_sdc.rpt,
+and the same folder holds the logs of the views.
+
+The kit ships LEF and Liberty for the SRAM masters fakeram7_64x28,
+fakeregfile_32x46 and fakeregfile_64x64, but no layout. final.gds holds
+them as empty cells of the same names, and sign-off took them as black
+boxes through their LEF pins in DRC and LVS. ASAP7 has no LVS deck, so the
+block's LVS traced metal and vias to the cells' pins and extracted no
+device. The chip's DRC will see no geometry inside the ten
+macro outlines, and the chip's LVS must declare the three masters black
+boxes. If real SRAM layouts are merged in later, the block's DRC and LVS
+must be run again with them. Fill and tap cells are in the GDS but not in
+final.v, so the chip's LVS takes them as cells without logic.
+
+2 Outline, pins and supply
+==========================
+
+2.1 Pins
+--------
+
+The core is inset by 1.62 um on each side of the die. The signal pins lie
+on the die edge, as counted in the r18 abstract and given in the following
+table.
+
+=======  ========================================  =====  =====  ====================
+Edge     Ports                                     Count  Layer  Span (um)
+=======  ========================================  =====  =====  ====================
+west     hrx0 to hrx3: clk, rst_n, data, valid     76     M4     y 22.48 to 110.22
+north    axi_clk, axi_rst_n, AXI4-Lite, irq        109    M5     x 43.69 to 117.80
+east     dac_data[39:0], dac_frame_sync            41     M4     y 58.48 to 62.32
+south    core_clk, core_rst_n, scan_en,            20     M5     x 73.74 to 113.68
+         scan_mode, scan_in[7:0], scan_out[7:0]
+=======  ========================================  =====  =====  ====================
+
+The 19 pins of each host lane lie in a quarter of the west edge beside the
+lane's elastic buffer, lane 0 in the north (y 108.49 to 110.22 um) and lane
+3 in the south (y 22.48 to 24.20 um). core_clk is at x = 93.71 um on the
+south edge and axi_clk at x = 109.55 um on the north edge. The DAC pins sit
+at mid-height of the east edge, beside the DAC port registers.
+
+2.2 Supply and layers
+---------------------
+
+The VDD and VSS straps on M8 and M9 are the block's supply pins. They are
+given in the following table, with the lower or left edge of each strap
+(flow/pdn.tcl and the r18 abstract).
+
+=====  ==========  ===  ==========  ==========  ===================  =====
+Layer  Direction   Net  Width (um)  Pitch (um)  Edge (um), k from 0  Count
+=====  ==========  ===  ==========  ==========  ===================  =====
+M8     horizontal  VDD  1.6         10.8        y = 4.609 + 10.8 k   11
+M8     horizontal  VSS  1.6         10.8        y = 10.009 + 10.8 k  10
+M9     vertical    VDD  1.6         21.6        x = 4.82 + 21.6 k    9
+M9     vertical    VSS  1.6         21.6        x = 7.42 + 21.6 k    9
+=====  ==========  ===  ==========  ==========  ===================  =====
+
+The M8 straps run from x = 1.62 um to 185.76 um, or to 185.772 um for five
+of the VDD straps, with gaps of 3.8 um. The M9 straps run from y = 1.61 to
+116.65 um in VDD and VSS pairs 1.0 um apart, with 17.4 um between pairs.
+Below them the block has rails on M1 and M2, straps on M5 and M6 that also
+tie the SRAMs' M4 stripes, and M7 straps of 0.544 um for each net every
+5.4 um. Signals use M2 to M7, and the core clock trunk runs on M6 and M7.
+The routing check of r17 found no net above M7.
+
+The chip's grid must land on every M9 strap of both nets. The r17 IR
+analysis fed the block with ideal supplies on the nine M9 shapes of each
+net, so a chip grid that reaches fewer of them adds drop beyond section 7.
+The M8 straps are pins as well, but no analysis fed the block through M8
+alone.
+
+The abstract obstructs M1 to M9 over the whole outline, and the chip must
+route no signal over the block. The gaps between the M8 and M9 straps are
+not free tracks in this release, because no chip wire there has been
+checked against the block's DRC or for coupling into its M7 signals and
+clock trunk.
+
+3 Clocks
+========
+
+3.1 Mission clocks
+------------------
+
+The clocks are listed in the following table.
+
+=========  =============  ========  ============================================
+Clock      Port           Period    Source
+=========  =============  ========  ============================================
+core       core_clk       1.25 ns   chip PLL
+axi        axi_clk        2.5 ns    same PLL, core divided by 2
+hrx0..3    hrx0..3_clk    5.713 ns  host CDRs, 175 MHz +-100 ppm, asynchronous
+=========  =============  ========  ============================================
+
+Each rising edge of axi_clk must coincide at its port with a rising edge of
+core_clk. The constraints define axi as generated from the core_clk port,
+and the logic does not depend on which core edge the axi edge falls on.
+Inside the block the axi tree is balanced against the core tree at the
+registers where the two domains meet, to +14.1 ps at SS over 1,092 register
+pairs and +9.6 ps at FF over 1,180 (capture minus launch, r17 clock-tree
+test). At SS the worst pair starts at the lock-up latch scan_lockup_7_0 of
+chain 7, which feeds only scan data pins. The target there is 30 ps, so the
+skew between the two ports must stay within the remaining 15.9 ps.
+
+The host clocks are asynchronous to core and axi and to one another, and
+the chip's constraints must declare them so. Inside the block they meet
+core only at the Gray-coded pointers and the reset handshake levels of the
+elastic buffers, which are closed within the block (section 9).
+
+3.2 Insertion delay
+-------------------
+
+The chip's tree balances its sinks against the block's insertion delay,
+given in the following table. Minimum and maximum are the earliest and
+latest arrival at a register, latch or macro clock pin with the late
+derate, from the r17 clock-tree test
+(build/tests/clock_tree/clock_tree.rpt). The mean is the arrival at the
+block's registers midway between early and late, from the r17 sign-off,
+and the port budgets of section 6 count from it.
+
+=======  ========  ========  =========  ========  ========  =========
+Clock    SS min    SS max    SS mean    FF min    FF max    FF mean
+         (ps)      (ps)      (ps)       (ps)      (ps)      (ps)
+=======  ========  ========  =========  ========  ========  =========
+core     206.4     243.9     201.4      119.5     141.0     119.6
+axi      215.7     222.1     205.0      121.6     125.7     116.1
+hrx0     76.7      91.0      74.3       45.7      54.9      44.7
+hrx1     57.6      70.6      56.9       33.8      41.1      33.6
+hrx2     63.4      79.0      61.9       37.4      47.0      37.0
+hrx3     63.5      74.9      58.7       36.9      44.0      34.8
+=======  ========  ========  =========  ========  ========  =========
+
+Core skew is 37.6 ps at SS and 21.5 ps at FF. At SS the earliest core sink
+is the lock-up latch scan_lockup_7_0 and the latest the write clock of the
+reorder macro u_ifft_input/u_reorder1/u_ram. At FF the latest core sink is
+the write clock of the prefix macro u_cyclic_prefix/u_prefix0/u_ram. Each
+host tree ends latest at the write clock of its elastic buffer.
+
+3.3 Test clock
+--------------
+
+In shift the chip drives core_clk, axi_clk and hrx0_clk to hrx3_clk with
+one 100 MHz test clock, rising in phase at all six ports, with the axi
+divider and the host CDR clocks bypassed. The shift constraints take the
+six clocks as ideal and in phase at the ports, with 300 ps of setup and
+10 ps of hold uncertainty. At the passages of chain 7 the latest sinks of
+the trees differ most between axi (222.1 ps) and hrx0 (91.0 ps), by
+131.1 ps at SS (r17), and the lock-up latches of chain 7 absorb that
+difference (section 5.2).
+
+4 Resets
+========
+
+Each domain has an active-low reset port of its own. A reset is asserted
+asynchronously and released through a two-stage synchronizer in its
+domain, and core_rst_n is also synchronized on axi_clk and axi_rst_n on
+core_clk. The other flip-flops reset synchronously or not at all, so a
+reset acts only while its clock runs. What the reset of one domain does
+alone is summarized in the following table, and doc/plan.rst (section 2.3)
+gives it in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Port
+     - Inside the domain
+     - Effect on the other domains
+   * - hrx<i>_rst_n
+     - Lane i discards host words, drops its handshake level and holds its
+       write pointer at 0. After the release it raises the level once it
+       sees the read side's level high.
+     - The read side of lane i flushes within about 4 core cycles. A locked
+       deskew loses lock once (lock_lost), and the lane rejoins at the next
+       common marker. Other lanes, registers and AXI are not affected, and
+       a running transmitter keeps its symbol timing and reports underrun
+       while rows are missing.
+   * - core_rst_n
+     - Core registers take their reset values (run = 0), the read sides,
+       deskew, queue, gearbox and matchers are emptied, and dac_data is 0
+       from the fourth core edge in reset. SRAM contents are kept.
+     - The write sides drop their handshake levels and restart once their
+       read sides have seen them low. The AXI ready outputs fall at once,
+       an accepted request is answered with SLVERR and zero data, and irq
+       is low.
+   * - axi_rst_n
+     - The AXI slave returns to idle, a pending response is dropped and
+       irq is low.
+     - lane_regs clears its request and answer registers. A write that had
+       reached core may or may not take effect. The configuration, events
+       and transmitter are not affected.
+
+A reset must be held low for at least 100 ns with its clock running,
+which is 17 hrx, 80 core or 40 axi cycles. The longest internal need is the
+hrx handshake, at about 20 ns. The chip brings the block up in the
+following order.
+
+1. Hold all reset ports low from the moment the supplies are up.
+2. Start core_clk and axi_clk once the PLL has locked, and each host clock
+   once its CDR delivers one. A lane whose clock is not yet there stays in
+   reset.
+3. Keep each reset low for at least 100 ns after its clock has started.
+4. Release the resets together or in any order. A domain that leaves reset
+   first waits for the handshakes of the others. The AXI ready outputs rise
+   at the third axi_clk edge after the later of axi_rst_n and core_rst_n,
+   and an elastic buffer writes once both of its sides are out of reset.
+5. Configure the lane over AXI, then set CTRL.run.
+
+5 Test
+======
+
+5.1 Modes
+---------
+
+Two modes are signed off. Their settings are given in the following table.
+
+=======  =======  =========  ======================  ==================================
+Mode     scan_en  scan_mode  Reset ports             Clocks
+=======  =======  =========  ======================  ==================================
+func     0        0          as in section 4         as in section 3.1
+shift    1        1          any value, held steady  100 MHz in phase on all six ports
+=======  =======  =========  ======================  ==================================
+
+In scan_mode the reset synchronizer outputs read released, so the chains
+shift whatever value the reset ports hold. The shift timing was closed
+with the reset ports static, so they must not toggle during a shift. No
+capture mode (scan_mode = 1 with scan_en = 0) is timed, and the project
+holds no test patterns.
+
+In func scan_en, scan_mode and scan_in must be held at 0. scan_out[i] then
+shows the last flip-flop of chain i, which toggles with mission data, and
+the chip must not use it. The comparison with the RTL leaves these outputs
+out, and their timing in func is only bounded to one core period.
+
+5.2 Chains
+----------
+
+The 12,147 scan flip-flops (11,735 in core, 156 in axi and 64 in each host
+domain) are stitched in the order core, axi, hrx0 to hrx3 and cut into
+eight chains whose lengths differ by one at most. The scan flip-flop SDFH
+has only an inverted output, so each stage inverts. The parity of a chain
+is the number of its stages plus the inverters on its scan path, modulo 2,
+and a parity of 1 means that scan_out shows the complement of the bit
+shifted in. The chains are given in the following table, with lengths and
+parities from the r17 scan shift test (build/tests/scan_shift/chains.txt).
+That test shifted all eight chains without a mismatch (shift.log in the
+same folder).
+
+=====  ======  ==========================================  =======  ======  =======  ========
+Chain  Length  Domains                                     Latches  Parity  scan_in  scan_out
+=====  ======  ==========================================  =======  ======  =======  ========
+0      1,519   core                                        0        1       core     core
+1      1,519   core                                        0        1       core     core
+2      1,519   core                                        0        1       core     core
+3      1,518   core                                        0        0       core     core
+4      1,518   core                                        0        0       core     core
+5      1,518   core                                        0        0       core     core
+6      1,518   core                                        0        0       core     core
+7      1,518   core 1,106, axi 156, hrx0 to hrx3 64 each   5        0       core     hrx3
+=====  ======  ==========================================  =======  ======  =======  ========
+
+Chain 7 has a DLLx1 lock-up latch on the launching clock at each of its
+five passages, from core to axi, axi to hrx0, hrx0 to hrx1, hrx1 to hrx2
+and hrx2 to hrx3. Each latch is open while its clock is low and holds the
+last bit of a domain for half a test cycle. At the axi to hrx0 passage,
+where the trees differ most, that leaves about 4.3 ns of setup and more
+than 4.5 ns of hold (doc/plan.rst, section 2.2).
+
+6 Port budgets
+==============
+
+The budgets of doc/interface.rst are given in the following table. Each
+counts from the mean clock arrival at the block's registers of its clock
+(section 3.2), not from the clock port. An input budget is the delay that
+the chip may spend from that edge to the port, and an output budget the
+time that the chip keeps from the port to its capturing register. The
+minimum delays are 0 in both directions.
+
+===============================  ======  ========  ==================
+Ports                            Edge    Clock     Budget, func
+===============================  ======  ========  ==================
+hrx<i>_data, hrx<i>_valid        west    hrx<i>    input 2.57 ns
+AXI inputs                       north   axi       input 1.25 ns
+AXI outputs and irq              north   axi       output 1.25 ns
+dac_data                         east    core      output 0.81 ns
+dac_frame_sync                   east    core      input 0.81 ns
+===============================  ======  ========  ==================
+
+Inputs were timed with a BUFx4_ASAP7_75t_R driver and outputs with a load
+of 5 fF. The reset ports have no budget and are asynchronous (section 9).
+In shift every port has 5.0 ns in and 5.0 ns out of the 10 ns period,
+with scan_in and scan_out[0] to [6] timed against core, scan_out[7]
+against hrx3 and the other ports against their mission clocks.
+
+The DAC is modelled as clocked by core at the mean arrival of core at the
+block's registers, 201.4 ps at SS and 119.6 ps at FF after the edge at the
+core_clk port (r17). The chip must clock the DAC with that phase, as if it
+were one more sink of the block's core tree. The 41 port registers of the
+east edge lie within 4.2 ps of that mean at SS and 5.0 ps at FF (r17).
+dac_data comes straight from its port registers, and the DAC takes 0.81 ns
+of the 1.25 ns cycle, which leaves the block about 400 ps from the
+reference edge to its pins. dac_frame_sync must reach its pin within
+0.81 ns of the reference edge.
+
+7 Power
+=======
+
+Power comes from the r17 sign-off at TT with the activity of the
+testbench's sustained workload (test=workload, 28,951 ns in func). The
+SRAM figure is the Liberty figure plus 1.5 mW for each macro, so it and
+the total are estimates. The power is given in the following table.
+
+==================  ==========
+Part                Power (mW)
+==================  ==========
+clock network       4.22
+sequential          14.48
+combinational       10.50
+SRAM macros         48.36
+total               77.56
+of which leakage    1.37
+==================  ==========
+
+At 0.70 V the total is about 111 mA. The static drop from the block's M9
+pins to its cells, with ideal supplies at the pins, is given in the
+following table (r17).
+
+====  =========  ===============  ================================
+Rail  Drop (mV)  Share of 0.70 V  Worst place (um)
+====  =========  ===============  ================================
+VDD   9.34       1.33%            u_loading1/u_ram (90.96, 98.16)
+VSS   9.38       1.34%            u_loading0/u_ram (90.96, 110.74)
+====  =========  ===============  ================================
+
+Sign-off holds the block's drop within 3% on each rail. If the chip holds
+the whole drop from its supply to the block's cells within the same 3%,
+its grid may take the rest, at least 1.66% or 11.6 mV at 0.70 V on either
+rail. Counted against 3% of the slow corner's 0.63 V (18.9 mV), the rest is
+at least 9.5 mV per rail, and the chip should plan with this smaller figure.
+
+8 Timing at the ports
+=====================
+
+The worst slack of each port group in the r17 sign-off is given in the
+following table, with setup at SS and hold at FF
+(build/signoff-run/timing/<mode>/<corner>/sta.tsv). A hold slack at an
+input is the margin by which the chip's shortest path may fall below the
+minimum delay of 0. The reset ports, and scan_out in func, are bounded to
+1,250 ps with no hold check.
+
+================================  ==========  ==========  ==========  ==========
+Ports                             func setup  func hold   shift       shift hold
+                                  SS (ps)     FF (ps)     setup SS    FF (ps)
+                                                          (ps)
+================================  ==========  ==========  ==========  ==========
+hrx<i>_data, hrx<i>_valid         2,834.2     15.2        4,562.6     15.2
+AXI inputs                        790.2       15.2        4,315.2     15.2
+AXI outputs and irq               882.6       53.1        4,499.2     53.1
+dac_data                          264.5       44.8        4,562.0     44.8
+dac_frame_sync                    199.1       25.0        4,496.6     25.0
+reset ports                       1,080.2     none
+scan_in                                                   4,468.5     16.5
+scan_out                          926.7       none        4,370.5     68.3
+================================  ==========  ==========  ==========  ==========
+
+The worst hold of the block in r17, +15.1 ps at FF in both modes, lies
+inside the block on a scan path of the IFFT's stage 7, and the worst at a
+port is +15.2 ps, from axi_wdata[17]. The post-route ECO stage of the flow
+placed 108 hold buffers, which raised the worst hold at FF on the flow's
+timing from 13.0 ps to 15.0 ps (runs/r17_closure.rst). The worst setup,
++164.0 ps in func at SS, lies inside the block.
+
+9 Limits and the chip's constraints
+===================================
+
+The following items stay open.
+
+* The timing models come from the layout tool's model writer, which leaves
+  out path exceptions with -through or -to. They lack the set_max_delay
+  bounds on the reset ports and on scan_out in func, and they show the
+  reset ports as synchronous inputs with setup and hold arcs.
+* The Gray pointer bounds lie inside the block and are closed there, so
+  the models need none. The r17 pointer-skew report, which r18 copied into
+  build/handoff/, gives a worst delay of 127.7 ps and a bit spread of
+  16.2 ps at SS (58.4 ps and 7.7 ps at FF), against 1,000 ps and 150 ps.
+* SRAM timing and power rest on typical-only views, with a 10% timing
+  derate, so the models, the slacks through the SRAMs and their power are
+  estimates.
+* The DRC deck of r17 ran on 46 of the die's 228 windows, and 49,468
+  markers in 17 rules that stock blocks break too were not judged. Four
+  more draws of windows on the same layout (seeds 2 to 5) passed, and
+  their overlap was not counted (runs/r17_closure.rst). The other windows
+  are left to the chip's full DRC.
+* Three mutants survive the r17 sign-off, mutant 9 in the draw of all
+  modules (29 of 30 caught) and mutants 100 and 105 in the draw of control
+  logic (18 of 20 caught). None of them changes anything that a port
+  shows (runs/r14_mutants.rst).
+
+The chip's constraints must carry the items of the following table in
+place of what the models leave out.
+
+==============================  =====  ==================================================
+Item                            Mode   Chip constraint
+==============================  =====  ==================================================
+clocks                          func   core at 1.25 ns, axi generated from it divided by
+                                       2 with edges aligned at the ports, hrx0 to hrx3 at
+                                       5.713 ns and asynchronous to all other clocks
+reset ports                     func   no setup or hold check against the block's
+                                       clocks, and a set_max_delay of 1,250 ps from the
+                                       reset source to the synchronizers, of which the
+                                       block's part took 169.8 ps at SS
+scan_en, scan_mode, scan_in     func   held at 0 by set_case_analysis
+scan_out                        func   no path timed from it, since nothing reads it
+every port                      shift  scan_en and scan_mode at 1, one 10 ns clock on
+                                       all six clock ports, 5.0 ns in and out of each
+                                       port against the clocks of section 6
+Gray pointers                   both   nothing, as they are closed inside the block
+==============================  =====  ==================================================
