@@ -6,7 +6,7 @@ set -eu
 
 model_dir=$(cd "$(dirname "$0")" && pwd)
 model=${MODEL:-$model_dir/lane_protocol.m}
-build_dir=${MODEL_BUILD:-/var/cache/dmttx/fe/murphi}
+build_dir=${MODEL_BUILD:-$model_dir/../build/model}
 threads=${MODEL_THREADS:-2}
 
 for tool in rumur cc timeout; do
