@@ -131,9 +131,9 @@ every synchronizer stays a plain flip-flop, so no chain ends on one. The
 reset synchronizers' flip-flops have an asynchronous clear, which no scan
 flip-flop of the kit has, so they stay out of the chains too. In scan_mode
 every reset synchronizer output reads released, so the chains shift
-whatever the reset ports do. The lane has no clock gates in this release,
-and register enables are multiplexers. In shift every port has a budget
-of 5.0 ns in and out.
+whatever the reset ports do. The flip-flops behind clock gates are on the
+chains like any other, and every gate is open in shift (section 2.4). In
+shift every port has a budget of 5.0 ns in and out.
 
 2.3 Resets
 ----------
@@ -230,6 +230,167 @@ Resets may be asserted together and released in any order. A domain that
 leaves reset first waits for the handshakes of the others. What is seen at
 the ports in the first cycle after each reset ends is given in
 doc/interface.rst.
+
+2.4 Clock gates
+---------------
+
+Clock gates cut the clock power of the SRAM ports and of register banks that
+are loaded in few cycles. Every gate is an instance of
+rtl/lib/clock_gate.sv. A latch, transparent while clk is low, holds
+enable OR test_enable, and gated_clk is clk AND the latch, so the enable is
+sampled at the rising edge like the D input of a register and gated_clk
+carries whole high phases only. Synthesis builds each instance from the
+kit's integrated clock gate (ICG), and no other cell in the lane gates a
+clock. test_enable is scan_en on every gate.
+
+The gated SRAM clock pins are given in the following table. A gate's enable
+is the access enable that its macro samples at the same edge, so the port
+sees exactly the edges at which it is accessed and the macro behaves as it
+did ungated. Each enable is decoded from registers in the cycle before the
+edge. Duty is the share of core cycles with the enable high on the sustained
+workload (test=workload), and the saving is the estimate at TT of section
+10, both from run r20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 34 10 10
+
+   * - Macro
+     - Pin
+     - Enable
+     - Duty
+     - Saving
+   * - u_elastic0 to u_elastic3
+     - rclk
+     - issue of lane_read (read of the next word)
+     - 21.9%
+     - 4 x 1.69 mW
+   * - u_loading0, u_loading1
+     - clk
+     - table_enable (list read by the mapper, or AXI access)
+     - 0% and 100%
+     - 2.16 mW
+   * - u_reorder0, u_reorder1
+     - rclk
+     - read_enable (window read)
+     - 86.1%, 88.9%
+     - 0.30, 0.24 mW
+   * - u_reorder0, u_reorder1
+     - wclk
+     - tone_valid (tone write)
+     - 100%
+     - none
+   * - u_prefix0, u_prefix1
+     - rclk
+     - reading of the buffer's symbol
+     - 50.0%
+     - 2 x 1.08 mW
+   * - u_prefix0, u_prefix1
+     - wclk
+     - write_enable_q of the buffer's symbol
+     - 44.4%
+     - 2 x 1.20 mW
+
+The loading tables take turns as active table, so one of them is idle in
+any run. The reorder write ports gain nothing on the full workload, but
+their gates cost less than a register bank's and save the write power at
+lighter loadings. The write clocks of the elastic buffers stay free,
+because the host writes in nearly every hrx cycle.
+
+The gated register banks are given in the following table. Where a gate
+replaces the load enable of its registers, they lose their enable
+multiplexer. A bank with a synchronous reset has the reset in its gate's
+enable, so that a reset reaches every register of the bank with its load
+enable low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 30 8 10
+
+   * - Registers
+     - Bits
+     - Gates
+     - Enable
+     - Duty
+     - Saving
+   * - u_reassembly_queue rows, one gate a row
+     - 2,080
+     - 32
+     - push to that row
+     - 0.4%
+     - 2.44 mW
+   * - u_block_input shaped and sign registers of both matchers, four
+       gates a block
+     - 1,278
+     - 24
+     - load_triple
+     - 0.5%
+     - 1.52 mW
+   * - u_staging shaped words of both matchers, one gate a 16-bit word
+     - 1,038
+     - 66
+     - a chunk lands in the word
+     - 0.9%
+     - 1.15 mW
+   * - u_staging sign words, one gate a word
+     - 384
+     - 24
+     - a chunk lands in the word
+     - 1.0%
+     - 0.43 mW
+   * - u_lane_regs configuration (control, composition 0, composition 1)
+     - 171
+     - 3
+     - reset or register write
+     - 0.0%
+     - 0.19 mW
+   * - u_loading_control access registers
+     - 36
+     - 1
+     - list_req
+     - 0.0%
+     - 0.04 mW
+   * - u_axi_slave request toward core (axi_clk)
+     - 49
+     - 1
+     - reset or start of a request
+     - 0.0%
+     - 0.03 mW
+   * - u_axi_slave write data and strobes (axi_clk)
+     - 36
+     - 1
+     - take_w
+     - 0.0%
+     - 0.02 mW
+
+The configuration gates open on any register write, and the registers keep
+their address decode. The other banks of more than a few bits are loaded in
+most cycles or save less than 0.03 mW each on the workload, so they stay
+free. These are never gated: the synchronizer stages, the Gray pointer and
+handshake registers that cross between clocks, the reset synchronizers, the
+DAC port registers and the host input registers, the lock-up latches and
+every register of the IFFT.
+
+A gate's enable path ends at the gate's CLK pin, which is a leaf buffer
+level ahead of the registers (section 11), so the enable has about 100 ps
+less than a register's D input. Clock-gating setup and hold are checked at
+every gate in both modes at SS, TT and FF, with the clocks' uncertainty and
+5% OCV. An enable that arrives after the edge would drop an access or a
+load, so these checks must be met like any register's.
+
+In shift every gate is open, so every flip-flop shifts at 100 MHz and every
+SRAM port is clocked. In capture (scan_mode = 1, scan_en = 0) each gate
+follows its enable. scan_en must change only while every clock is low, as
+for the scan flip-flops themselves. A change while clk is high is held off
+by the latch until clk falls, so a gate never cuts a high phase short.
+
+The gates and resets interact as follows. Every clock runs in reset, so each
+latch takes a known enable within a cycle. A core reset in mid-traffic
+opens the configuration gates, closes the staging, block and row gates once
+their enables fall, and leaves the SRAM contents as before. The SRAM gates
+follow the macros' own enables, which are low in reset except where the
+ungated lane also accessed the macro, so every SRAM access happens exactly
+as in the ungated lane.
 
 3 Host interface
 ================
@@ -1471,6 +1632,25 @@ SRAMs, which draw 2.4 mA each through their M4 stripes and M5 straps, about
 5 mV. Both figures are estimates, and the sign-off's static IR analysis with
 the workload activity decides.
 
+The workload power of release 1.0 and the estimate of what the clock gates
+of section 2.4 save are given in the following table, at TT. The measured
+figures come from the sign-off's power check in run r17, and the savings
+from the enable duties of run r20. In the kit's Liberty every SRAM clock
+pin takes 1.345 pJ per transition whether or not the macro is accessed,
+2.15 mW per pin at 800 MHz. The SRAM row also holds the 15 mW that the
+limits assume for the macros' accesses (1.5 mW each), which no gate
+changes. The goal is at most 66.0 mW (power_mw), 15% below release 1.0.
+
+====================  =============  ==============  ==============
+Part                  Release 1.0    Gates save      With gates
+====================  =============  ==============  ==============
+clock network         4.22 mW        none            4.2 mW
+sequential            14.48 mW       5.8 mW          8.7 mW
+combinational         10.50 mW       none            10.5 mW
+SRAM macros           48.36 mW       14.0 mW         34.4 mW
+total (leakage 1.37)  77.56 mW       19.8 mW        57.8 mW
+====================  =============  ==============  ==============
+
 11 Clock-tree plan
 ==================
 
@@ -1487,9 +1667,9 @@ The plan for each clock is given in the following table.
      - Enters at the middle of the south edge. A trunk on M6 and M7 with
        double width and spacing carries it to the die centre, and a tree of
        LVT buffers below it reaches every register, with the clock-wire
-       estimate taken on M5. The SRAM clock pins hang on the register tree.
-       The DAC port registers at the east edge, the farthest from the
-       centre, are balanced with the rest.
+       estimate taken on M5. The clock gates and the SRAM clock pins hang
+       on the register tree. The DAC port registers at the east edge, the
+       farthest from the centre, are balanced with the rest.
      - insertion <= 350 ps and skew <= 80 ps, about 320 ps planned
    * - axi
      - Enters on the north edge and serves the AXI slave. Delay buffers at
@@ -1503,9 +1683,19 @@ The plan for each clock is given in the following table.
      - insertion <= 350 ps, about 100 ps planned
 
 The tree builder builds each clock alone, which is why the axi root carries
-its own delay buffers. The lane has no clock gates, so every tree is
-complete in shift. No slew
-limit on clock paths is set beyond the library's.
+its own delay buffers. It would also give each clock gate and each SRAM a
+tree of its own, clocked well ahead of the registers, so their clock pins
+are taken off before the tree is built and hung on it afterwards. A gate
+takes the place of a leaf buffer. It is driven from the parent net of the
+leaf buffer nearest to its sinks, and placed beside the SRAM clock pin
+that it drives or at the centre of its registers, which it drives without
+buffers. Its size follows the number of registers (clock_gate_sizes in
+flow/settings.tcl, ICGx2 up to 8 registers and ICGx5 up to 80). The gate's
+delay then stands in for the leaf buffer's, and gated and free sinks of
+one clock arrive together. The SRAM write pins on the hrx clocks hang on
+copies of the nearest leaf buffer in the same way. The trees' targets hold
+over all sinks, gated or not. Every gate is open in shift, so every tree is
+complete there. No slew limit on clock paths is set beyond the library's.
 
 12 Sign-off and measurement
 ===========================
