@@ -1,6 +1,7 @@
 {
   "top": "dmttx_lane",
   "files": [
+    "rtl/lib/clock_gate.sv",
     "rtl/lib/reset_sync.sv",
     "rtl/lib/sync_cell.sv",
     "rtl/axi_slave.sv",

@@ -37,7 +37,8 @@ module axi_slave (
     input  wire logic [31:0] ans_rdata,
     input  wire logic        ans_err,
     input  wire logic        irq_core,
-    input  wire logic        swap_pending
+    input  wire logic        swap_pending,
+    input  wire logic        test_enable
 );
 
     localparam logic [1:0] RESP_OKAY   = 2'b00;
@@ -111,13 +112,23 @@ module axi_slave (
         if (take_aw) begin
             aw_addr_q <= axi_awaddr;
         end
-        if (take_w) begin
-            w_data_q <= axi_wdata;
-            w_strb_q <= axi_wstrb;
-        end
         if (take_ar) begin
             ar_addr_q <= axi_araddr;
         end
+    end
+
+    logic data_clk;
+
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (take_w),
+        .test_enable (test_enable),
+        .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+        w_data_q <= axi_wdata;
+        w_strb_q <= axi_wstrb;
     end
 
     // The shadow list, length and clip level are not accepted while a swap is pending. A read
@@ -154,8 +165,17 @@ module axi_slave (
     assign answered    = (state_q == WAIT_CORE) && (ans_toggle == req_toggle);
     assign response_done = (axi_bvalid && axi_bready) || (axi_rvalid && axi_rready);
 
-    // Request toward core
-    always_ff @(posedge clk) begin
+    // Request toward core, clocked only when it changes
+    logic request_clk;
+
+    clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (clear || start_write || start_read),
+        .test_enable (test_enable),
+        .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
         if (clear) begin
             req_toggle <= 1'b0;
             req_we     <= 1'b0;

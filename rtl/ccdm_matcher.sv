@@ -20,7 +20,8 @@ module ccdm_matcher (
     input  wire logic        advance,
     output logic             amp_valid,
     output logic signed [4:0] amp,
-    output logic             running
+    output logic             running,
+    input  wire logic        test_enable
 );
 
     logic              load_triple;
@@ -62,7 +63,8 @@ module ccdm_matcher (
         .full        (full),
         .empty       (empty),
         .shaped      (shaped),
-        .signs       (signs)
+        .signs       (signs),
+        .test_enable (test_enable)
     );
 
     // A register is free until its first chunk; chunks are taken until the
@@ -92,7 +94,8 @@ module ccdm_matcher (
         .sign_block      (sign_block),
         .sign_step       (sign_step),
         .window          (window),
-        .sign            (sign)
+        .sign            (sign),
+        .test_enable     (test_enable)
     );
 
     // ------------------------------------------------------------------

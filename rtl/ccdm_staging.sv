@@ -17,7 +17,8 @@ module ccdm_staging (
     output logic      [2:0]        full,
     output logic      [2:0]        empty,
     output logic      [2:0][172:0] shaped,
-    output logic      [2:0][63:0]  signs
+    output logic      [2:0][63:0]  signs,
+    input  wire logic              test_enable
 );
 
     // Bit i of a field holds block input bit i (shaped) or sign bit i.
@@ -147,25 +148,52 @@ module ccdm_staging (
             end
         end
 
+        // Each word is clocked only when a chunk lands in it
         for (genvar w = 0; w < SHAPED_WORDS; w++) begin : g_shaped_word
-            always_ff @(posedge clk) begin
-                if (take && (shaped_word == 4'(w))) begin
-                    shaped_q[b][w] <= shaped_low;
-                end else if (take && shaped_spill && (shaped_word == 4'(w - 1))) begin
-                    shaped_q[b][w] <= shaped_rotated;
-                end
+            logic        word_low;
+            logic        word_spill;
+            logic        word_clk;
+            logic [15:0] word_q;
+
+            assign word_low   = take && (shaped_word == 4'(w));
+            assign word_spill = take && shaped_spill && (shaped_word == 4'(w - 1));
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (word_low || word_spill),
+                .test_enable (test_enable),
+                .gated_clk   (word_clk)
+            );
+
+            always_ff @(posedge word_clk) begin
+                word_q <= word_low ? shaped_low : shaped_rotated;
             end
+
+            assign shaped_q[b][w] = word_q;
         end
 
         // Sign word w is word w + 1 of the offset count.
         for (genvar w = 0; w < SIGN_WORDS; w++) begin : g_sign_word
-            always_ff @(posedge clk) begin
-                if (take && sign_reached && (sign_word == 4'(w + 1))) begin
-                    signs_q[b][w] <= sign_low;
-                end else if (take && sign_reached && sign_spill && (sign_word == 4'(w))) begin
-                    signs_q[b][w] <= sign_rotated;
-                end
+            logic        word_low;
+            logic        word_spill;
+            logic        word_clk;
+            logic [15:0] word_q;
+
+            assign word_low   = take && sign_reached && (sign_word == 4'(w + 1));
+            assign word_spill = take && sign_reached && sign_spill && (sign_word == 4'(w));
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (word_low || word_spill),
+                .test_enable (test_enable),
+                .gated_clk   (word_clk)
+            );
+
+            always_ff @(posedge word_clk) begin
+                word_q <= word_low ? sign_low : sign_rotated;
             end
+
+            assign signs_q[b][w] = word_q;
         end
 
         // The last word carries three bits past the field, which are never read.

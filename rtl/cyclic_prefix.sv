@@ -12,7 +12,8 @@ module cyclic_prefix (
     input  wire logic [47:0] sample_data,
     input  wire logic [11:0] clip_bank0,
     input  wire logic [11:0] clip_bank1,
-    output logic      [39:0] dac_data
+    output logic      [39:0] dac_data,
+    input  wire logic        test_enable
 );
 
     // ------------------------------------------------------------------
@@ -105,7 +106,8 @@ module cyclic_prefix (
         .write_data    (write_data_q),
         .read_enable   (reading && !read_buffer_q),
         .read_address  (read_address),
-        .read_data     (prefix_data[0])
+        .read_data     (prefix_data[0]),
+        .test_enable   (test_enable)
     );
 
     prefix_buffer u_prefix1 (
@@ -115,7 +117,8 @@ module cyclic_prefix (
         .write_data    (write_data_q),
         .read_enable   (reading && read_buffer_q),
         .read_address  (read_address),
-        .read_data     (prefix_data[1])
+        .read_data     (prefix_data[1]),
+        .test_enable   (test_enable)
     );
 
     // ------------------------------------------------------------------

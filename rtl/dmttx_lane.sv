@@ -202,7 +202,8 @@ module dmttx_lane (
         .ans_rdata   (ans_rdata),
         .ans_err     (ans_err),
         .irq_core     (irq_core),
-        .swap_pending (swap_pending)
+        .swap_pending (swap_pending),
+        .test_enable  (scan_en)
     );
 
     lane_regs u_lane_regs (
@@ -245,7 +246,8 @@ module dmttx_lane (
         .ev_sync_off_grid (ev_sync_off_grid),
         .ev_lock_lost     (ev_lock_lost),
         .ev_elastic       (ev_elastic),
-        .ev_swap_refused  (ev_swap_refused)
+        .ev_swap_refused  (ev_swap_refused),
+        .test_enable      (scan_en)
     );
 
     // ----------------------------------------------------------------
@@ -307,7 +309,8 @@ module dmttx_lane (
         .read_clk     (core_clk),
         .read_addr    (elastic_read_addr[0]),
         .read_enable  (elastic_read_enable[0]),
-        .read_data    (elastic_read_data[0])
+        .read_data    (elastic_read_data[0]),
+        .test_enable  (scan_en)
     );
 
     lane_read u_lane_read0 (
@@ -356,7 +359,8 @@ module dmttx_lane (
         .read_clk     (core_clk),
         .read_addr    (elastic_read_addr[1]),
         .read_enable  (elastic_read_enable[1]),
-        .read_data    (elastic_read_data[1])
+        .read_data    (elastic_read_data[1]),
+        .test_enable  (scan_en)
     );
 
     lane_read u_lane_read1 (
@@ -405,7 +409,8 @@ module dmttx_lane (
         .read_clk     (core_clk),
         .read_addr    (elastic_read_addr[2]),
         .read_enable  (elastic_read_enable[2]),
-        .read_data    (elastic_read_data[2])
+        .read_data    (elastic_read_data[2]),
+        .test_enable  (scan_en)
     );
 
     lane_read u_lane_read2 (
@@ -454,7 +459,8 @@ module dmttx_lane (
         .read_clk     (core_clk),
         .read_addr    (elastic_read_addr[3]),
         .read_enable  (elastic_read_enable[3]),
-        .read_data    (elastic_read_data[3])
+        .read_data    (elastic_read_data[3]),
+        .test_enable  (scan_en)
     );
 
     lane_read u_lane_read3 (
@@ -510,7 +516,8 @@ module dmttx_lane (
         .row_first   (row_first),
         .row_ready   (row_ready),
         .queue_level (queue_level),
-        .ev_overrun  (ev_overrun)
+        .ev_overrun  (ev_overrun),
+        .test_enable (scan_en)
     );
 
     // ----------------------------------------------------------------
@@ -609,7 +616,8 @@ module dmttx_lane (
         .advance     (matcher_advance),
         .amp_valid   (amp_valid0),
         .amp         (amp0),
-        .running     (running0)
+        .running     (running0),
+        .test_enable (scan_en)
     );
 
     ccdm_matcher u_matcher1 (
@@ -628,7 +636,8 @@ module dmttx_lane (
         .advance     (matcher_advance),
         .amp_valid   (amp_valid1),
         .amp         (amp1),
-        .running     (running1)
+        .running     (running1),
+        .test_enable (scan_en)
     );
 
     tone_mapper u_tone_mapper (
@@ -723,7 +732,8 @@ module dmttx_lane (
         .table_write1  (loading_write1),
         .table_addr1   (loading_addr1),
         .table_wdata1  (loading_wdata1),
-        .table_rdata1  (loading_rdata1)
+        .table_rdata1  (loading_rdata1),
+        .test_enable   (scan_en)
     );
 
     loading_table u_loading0 (
@@ -732,7 +742,8 @@ module dmttx_lane (
         .write  (loading_write0),
         .addr   (loading_addr0),
         .wdata  (loading_wdata0),
-        .rdata  (loading_rdata0)
+        .rdata  (loading_rdata0),
+        .test_enable (scan_en)
     );
 
     loading_table u_loading1 (
@@ -741,7 +752,8 @@ module dmttx_lane (
         .write  (loading_write1),
         .addr   (loading_addr1),
         .wdata  (loading_wdata1),
-        .rdata  (loading_rdata1)
+        .rdata  (loading_rdata1),
+        .test_enable (scan_en)
     );
 
     // ----------------------------------------------------------------
@@ -770,7 +782,8 @@ module dmttx_lane (
         .tone_q       (tone_q),
         .symbol_start (symbol_start),
         .symbol_tag   (symbol_tag),
-        .symbol_data  (symbol_data)
+        .symbol_data  (symbol_data),
+        .test_enable  (scan_en)
     );
 
     ifft u_ifft (
@@ -792,7 +805,8 @@ module dmttx_lane (
         .sample_data  (sample_data),
         .clip_bank0   (clip_bank0),
         .clip_bank1   (clip_bank1),
-        .dac_data     (dac_data)
+        .dac_data     (dac_data),
+        .test_enable  (scan_en)
     );
 
 endmodule

@@ -19,7 +19,8 @@ module ifft_input #(
     input  wire logic [11:0] tone_q,
     output logic             symbol_start,
     output logic      [1:0]  symbol_tag,
-    output logic      [95:0] symbol_data
+    output logic      [95:0] symbol_data,
+    input  wire logic        test_enable
 );
 
     // ------------------------------------------------------------------
@@ -211,7 +212,8 @@ module ifft_input #(
         .write_data    ({tone_q, tone_i}),
         .read_enable   (read_run_q && word != 5'd0),
         .read_address  ({read_half_q, word}),
-        .read_data     (copy0_data)
+        .read_data     (copy0_data),
+        .test_enable   (test_enable)
     );
 
     reorder_buffer u_reorder1 (
@@ -222,7 +224,8 @@ module ifft_input #(
         .write_data    ({tone_q, tone_i}),
         .read_enable   (read_run_q),
         .read_address  ({read_half_q, mirror}),
-        .read_data     (copy1_data)
+        .read_data     (copy1_data),
+        .test_enable   (test_enable)
     );
 
     // ------------------------------------------------------------------

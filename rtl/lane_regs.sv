@@ -49,7 +49,8 @@ module lane_regs (
     input  wire logic        ev_sync_off_grid,
     input  wire logic        ev_lock_lost,
     input  wire logic        ev_elastic,
-    input  wire logic        ev_swap_refused
+    input  wire logic        ev_swap_refused,
+    input  wire logic        test_enable
 );
 
     // ----------------------------------------------------------------
@@ -218,7 +219,20 @@ module lane_regs (
 
     assign do_write = (state_q == EXECUTE) && req_we && !must_wait && !is_list;
 
-    always_ff @(posedge clk) begin
+    // Three banks of configuration registers, each clocked only in reset
+    // and in register writes
+    logic [2:0] config_clk;
+
+    for (genvar bank = 0; bank < 3; bank++) begin : g_config_gate
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (!rst_n || do_write),
+            .test_enable (test_enable),
+            .gated_clk   (config_clk[bank])
+        );
+    end
+
+    always_ff @(posedge config_clk[0]) begin
         if (!rst_n) begin
             run          <= 1'b0;
             irq_enable_q <= '0;
@@ -226,10 +240,6 @@ module lane_regs (
             length_bank1 <= '0;
             clip_bank0   <= 12'd2047;
             clip_bank1   <= 12'd2047;
-            comp0_counts <= UNIFORM_COUNTS;
-            comp0_k      <= UNIFORM_K;
-            comp1_counts <= UNIFORM_COUNTS;
-            comp1_k      <= UNIFORM_K;
         end else if (do_write) begin
             case (req_addr)
                 ADDR_CTRL: begin
@@ -252,35 +262,47 @@ module lane_regs (
                         clip_bank1 <= comp_merge[11:0];
                     end
                 end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge config_clk[1]) begin
+        if (!rst_n) begin
+            comp0_counts <= UNIFORM_COUNTS;
+            comp0_k      <= UNIFORM_K;
+        end else if (do_write && !comp_locked) begin
+            case (req_addr)
                 ADDR_COMP0_LO: begin
-                    if (!comp_locked) begin
-                        comp0_counts[27:0] <= {comp_merge[30:24], comp_merge[22:16], comp_merge[14:8], comp_merge[6:0]};
-                    end
+                    comp0_counts[27:0] <= {comp_merge[30:24], comp_merge[22:16], comp_merge[14:8], comp_merge[6:0]};
                 end
                 ADDR_COMP0_HI: begin
-                    if (!comp_locked) begin
-                        comp0_counts[55:28] <= {comp_merge[30:24], comp_merge[22:16], comp_merge[14:8], comp_merge[6:0]};
-                    end
+                    comp0_counts[55:28] <= {comp_merge[30:24], comp_merge[22:16], comp_merge[14:8], comp_merge[6:0]};
                 end
                 ADDR_COMP0_K: begin
-                    if (!comp_locked) begin
-                        comp0_k <= comp_merge[7:0];
-                    end
+                    comp0_k <= comp_merge[7:0];
                 end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge config_clk[2]) begin
+        if (!rst_n) begin
+            comp1_counts <= UNIFORM_COUNTS;
+            comp1_k      <= UNIFORM_K;
+        end else if (do_write && !comp_locked) begin
+            case (req_addr)
                 ADDR_COMP1_LO: begin
-                    if (!comp_locked) begin
-                        comp1_counts[27:0] <= {comp_merge[30:24], comp_merge[22:16], comp_merge[14:8], comp_merge[6:0]};
-                    end
+                    comp1_counts[27:0] <= {comp_merge[30:24], comp_merge[22:16], comp_merge[14:8], comp_merge[6:0]};
                 end
                 ADDR_COMP1_HI: begin
-                    if (!comp_locked) begin
-                        comp1_counts[55:28] <= {comp_merge[30:24], comp_merge[22:16], comp_merge[14:8], comp_merge[6:0]};
-                    end
+                    comp1_counts[55:28] <= {comp_merge[30:24], comp_merge[22:16], comp_merge[14:8], comp_merge[6:0]};
                 end
                 ADDR_COMP1_K: begin
-                    if (!comp_locked) begin
-                        comp1_k <= comp_merge[7:0];
-                    end
+                    comp1_k <= comp_merge[7:0];
                 end
                 default: begin
                 end

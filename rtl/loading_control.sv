@@ -33,7 +33,8 @@ module loading_control (
     output logic             table_write1,
     output logic      [5:0]  table_addr1,
     output logic      [27:0] table_wdata1,
-    input  wire logic [27:0] table_rdata1
+    input  wire logic [27:0] table_rdata1,
+    input  wire logic        test_enable
 );
 
     // ------------------------------------------------------------------
@@ -57,13 +58,20 @@ module loading_control (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (list_req) begin
-            access_we_q    <= list_we;
-            access_bank_q  <= !active_bank;
-            access_addr_q  <= list_addr;
-            access_wdata_q <= list_wdata;
-        end
+    logic access_clk;
+
+    clock_gate u_access_gate (
+        .clk         (clk),
+        .enable      (list_req),
+        .test_enable (test_enable),
+        .gated_clk   (access_clk)
+    );
+
+    always_ff @(posedge access_clk) begin
+        access_we_q    <= list_we;
+        access_bank_q  <= !active_bank;
+        access_addr_q  <= list_addr;
+        access_wdata_q <= list_wdata;
     end
 
     // ------------------------------------------------------------------

@@ -10,11 +10,21 @@ module loading_table (
     input  wire logic        write,
     input  wire logic [5:0]  addr,
     input  wire logic [27:0] wdata,
-    output logic      [27:0] rdata
+    output logic      [27:0] rdata,
+    input  wire logic        test_enable
 );
 
+    logic clk_gated;
+
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (test_enable),
+        .gated_clk   (clk_gated)
+    );
+
     fakeram7_64x28 u_ram (
-        .clk     (clk),
+        .clk     (clk_gated),
         .ce_in   (enable),
         .we_in   (write),
         .addr_in (addr),

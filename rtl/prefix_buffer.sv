@@ -11,8 +11,27 @@ module prefix_buffer (
     input  wire logic [47:0] write_data,
     input  wire logic        read_enable,
     input  wire logic [4:0]  read_address,
-    output logic      [47:0] read_data
+    output logic      [47:0] read_data,
+    input  wire logic        test_enable
 );
+
+    // Each port is clocked only in cycles that use it
+    logic read_clk;
+    logic write_clk;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_enable),
+        .test_enable (test_enable),
+        .gated_clk   (write_clk)
+    );
 
     logic [63:0] ram_read_data;
 
@@ -25,8 +44,8 @@ module prefix_buffer (
         .waddr_in  ({1'b0, write_address}),
         .wen_in    (write_enable),
         .wmask_in  ({16'd0, {48{1'b1}}}),
-        .rclk      (clk),
-        .wclk      (clk)
+        .rclk      (read_clk),
+        .wclk      (write_clk)
     );
 
     assign read_data = ram_read_data[47:0];

@@ -19,7 +19,8 @@ module reassembly_queue (
     input  wire logic        row_ready,
 
     output logic      [5:0]  queue_level,
-    output logic             ev_overrun
+    output logic             ev_overrun,
+    input  wire logic        test_enable
 );
 
     localparam logic [5:0] DEPTH = 6'd32;
@@ -44,10 +45,23 @@ module reassembly_queue (
 
     // A row that arrives while 32 rows are held is dropped, even in a
     // cycle in which a row leaves, to keep row_ready off the push path.
-    always_ff @(posedge clk) begin
-        if (push) begin
-            rows_q[write_ptr_q] <= in_row;
+    // Each row is clocked only when it is written.
+    for (genvar row = 0; row < 32; row++) begin : g_row
+        logic        row_clk;
+        logic [64:0] row_q;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (push && (write_ptr_q == 5'(row))),
+            .test_enable (test_enable),
+            .gated_clk   (row_clk)
+        );
+
+        always_ff @(posedge row_clk) begin
+            row_q <= in_row;
         end
+
+        assign rows_q[row] = row_q;
     end
 
     always_ff @(posedge clk) begin

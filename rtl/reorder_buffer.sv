@@ -12,8 +12,27 @@ module reorder_buffer (
     input  wire logic [23:0] write_data,
     input  wire logic        read_enable,
     input  wire logic [5:0]  read_address,
-    output logic      [47:0] read_data
+    output logic      [47:0] read_data,
+    input  wire logic        test_enable
 );
+
+    // Each port is clocked only in cycles that use it
+    logic read_clk;
+    logic write_clk;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_enable),
+        .test_enable (test_enable),
+        .gated_clk   (write_clk)
+    );
 
     logic [63:0] ram_read_data;
     logic [63:0] ram_write_mask;
@@ -29,8 +48,8 @@ module reorder_buffer (
         .waddr_in  (write_address),
         .wen_in    (write_enable),
         .wmask_in  (ram_write_mask),
-        .rclk      (clk),
-        .wclk      (clk)
+        .rclk      (read_clk),
+        .wclk      (write_clk)
     );
 
     assign read_data = ram_read_data[47:0];

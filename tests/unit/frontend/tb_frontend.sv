@@ -135,7 +135,8 @@ module tb_frontend;
             .read_clk     (core_clk),
             .read_addr    (read_addr[i]),
             .read_enable  (read_enable[i]),
-            .read_data    (read_data[i])
+            .read_data    (read_data[i]),
+            .test_enable  (1'b0)
         );
 
         lane_read u_lane_read (
@@ -190,7 +191,8 @@ module tb_frontend;
         .row_first   (row_first),
         .row_ready   (row_ready),
         .queue_level (queue_level),
-        .ev_overrun  (ev_overrun)
+        .ev_overrun  (ev_overrun),
+        .test_enable (1'b0)
     );
 
     // ------------------------------------------------------------------

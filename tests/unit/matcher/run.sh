@@ -22,7 +22,7 @@ names=$(python3 "$here/ccdm_reference.py" vectors "$build/vectors" --triples 6)
 verilator --binary --timing -j "$jobs" -Wno-fatal --top-module tb_ccdm_matcher \
     --Mdir "$build/obj" -o tb_ccdm_matcher \
     "$here/tb_ccdm_matcher.sv" \
-    "$root/rtl/ccdm_matcher.sv" "$root/rtl/ccdm_staging.sv" "$root/rtl/ccdm_block_input.sv" \
+    "$root/rtl/lib/clock_gate.sv" "$root/rtl/ccdm_matcher.sv" "$root/rtl/ccdm_staging.sv" "$root/rtl/ccdm_block_input.sv" \
     "$root/rtl/ccdm_decode_loop.sv" "$root/rtl/ccdm_reciprocal.sv" > "$build/verilator.log"
 
 passed=0

@@ -46,7 +46,8 @@ module tb_ccdm_matcher;
         .advance     (advance),
         .amp_valid   (amp_valid),
         .amp         (amp),
-        .running     (running)
+        .running     (running),
+        .test_enable (1'b0)
     );
 
     // ------------------------------------------------------------------

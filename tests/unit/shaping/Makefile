@@ -11,6 +11,7 @@ RTL := $(ROOT)/rtl/gearbox.sv \
        $(ROOT)/rtl/symbol_timer.sv \
        $(ROOT)/rtl/loading_control.sv \
        $(ROOT)/rtl/loading_table.sv \
+       $(ROOT)/rtl/lib/clock_gate.sv \
        $(ROOT)/rtl/macros/fakeram7_64x28.sv
 
 BENCH := tb_matcher_stub.sv tb_shaping.sv
@@ -33,9 +34,9 @@ run-%: $(RTL) $(BENCH)
 
 lint: $(RTL)
 	for module in gearbox tone_mapper symbol_timer loading_control; do \
-	    verilator --lint-only -Wall $(ROOT)/rtl/$$module.sv || exit 1; \
+	    verilator --lint-only -Wall --top-module $$module $(ROOT)/rtl/$$module.sv $(ROOT)/rtl/lib/clock_gate.sv || exit 1; \
 	done
-	verilator --lint-only -Wall --top-module loading_table $(ROOT)/rtl/loading_table.sv $(ROOT)/rtl/macros/fakeram7_64x28.sv
+	verilator --lint-only -Wall --top-module loading_table $(ROOT)/rtl/loading_table.sv $(ROOT)/rtl/lib/clock_gate.sv $(ROOT)/rtl/macros/fakeram7_64x28.sv
 	yosys -q -p "read_slang $(RTL); hierarchy -check; proc; check -assert"
 
 clean:

@@ -278,7 +278,8 @@ module tb_shaping;
         .table_write1  (loading_write1),
         .table_addr1   (loading_addr1),
         .table_wdata1  (loading_wdata1),
-        .table_rdata1  (loading_rdata1)
+        .table_rdata1  (loading_rdata1),
+        .test_enable   (1'b0)
     );
 
     loading_table u_loading0 (
@@ -287,7 +288,8 @@ module tb_shaping;
         .write  (loading_write0),
         .addr   (loading_addr0),
         .wdata  (loading_wdata0),
-        .rdata  (loading_rdata0)
+        .rdata  (loading_rdata0),
+        .test_enable (1'b0)
     );
 
     loading_table u_loading1 (
@@ -296,7 +298,8 @@ module tb_shaping;
         .write  (loading_write1),
         .addr   (loading_addr1),
         .wdata  (loading_wdata1),
-        .rdata  (loading_rdata1)
+        .rdata  (loading_rdata1),
+        .test_enable (1'b0)
     );
 
     // ------------------------------------------------------------------

@@ -30,6 +30,7 @@ verilator --binary --timing -j "$jobs" --timescale 1ns/1ps \
     --top-module tb_transform \
     -GOUTPUT_LATENCY=$output_latency -GTONE_DELAY=$tone_delay \
     -Mdir "$build/obj" -o tb_transform \
+    "$root/rtl/lib/clock_gate.sv" \
     "$root/rtl/macros/fakeregfile_64x64.sv" \
     "$root/rtl/reorder_buffer.sv" \
     "$root/rtl/prefix_buffer.sv" \

@@ -64,7 +64,8 @@ module tb_transform;
         .tone_q       (tone_q),
         .symbol_start (symbol_start),
         .symbol_tag   (symbol_tag),
-        .symbol_data  (symbol_data)
+        .symbol_data  (symbol_data),
+        .test_enable  (1'b0)
     );
 
     ifft u_ifft (
@@ -86,7 +87,8 @@ module tb_transform;
         .sample_data  (sample_data),
         .clip_bank0   (clip_bank0),
         .clip_bank1   (clip_bank1),
-        .dac_data     (dac_data)
+        .dac_data     (dac_data),
+        .test_enable  (1'b0)
     );
 
     // ------------------------------------------------------------------
