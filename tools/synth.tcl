@@ -13,6 +13,11 @@ set macro_libs $::env(MACRO_LIB_FILES)
 set dont_use   $::env(SYNTH_DONT_USE)
 set threads    $::env(THREADS)
 
+# The clock gate wrapper is built from the kit's integrated clock gate
+set rtl_files [lmap file $rtl_files {
+    expr {[file tail $file] eq "clock_gate.sv" ? $::env(CLOCK_GATE_CELL) : $file}
+}]
+
 set_thread_count $threads
 
 # ------------------------------------------------------------------
@@ -35,7 +40,7 @@ foreach lef $::env(MACRO_LEFS) {
 }
 
 # Scan flip-flops come from the layout step, DFFHQx4 has no scan twin, and
-# the lane has no clock gates.
+# clock gates are only those that the RTL instantiates.
 set_dont_use $dont_use
 
 # ------------------------------------------------------------------

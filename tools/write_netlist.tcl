@@ -1,21 +1,34 @@
 # ==================================================================
-# write_netlist.tcl   Placed netlist for the equivalence proof
+# write_netlist.tcl   Layout netlist for the equivalence proof
 # ==================================================================
 
-read_db $::env(PLACED_DB)
+# ------------------------------------------------------------------
+# Netlist or placed database
+# ------------------------------------------------------------------
+if {$::env(NETLIST) ne ""} {
+    foreach lef [concat $::env(TECH_LEF) $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    read_verilog $::env(NETLIST)
+    link_design $::env(DESIGN)
+    write_verilog $::env(OUT_DIR)/read_back.v
+} else {
+    read_db $::env(PLACED_DB)
+}
 set block [ord::get_db_block]
 
-# Tap cells have no logic
-set taps {}
+# Taps, fillers and decaps have no logic
+set physical {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_WELLTAP"} {
-        lappend taps [$master getName]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+        lappend physical [$master getName]
     }
 }
-set taps [lsort -unique $taps]
+set physical [lsort -unique $physical]
+puts "write_netlist: [llength [$block getInsts]] instances, left out: [expr {$physical eq {} ? {none} : $physical}]"
 
-write_verilog -remove_cells $taps $::env(OUT_DIR)/placed.v
+write_verilog -remove_cells $physical $::env(OUT_DIR)/netlist.v
 
 # ------------------------------------------------------------------
 # Copy without the scan outputs
@@ -38,4 +51,4 @@ if {$removed == 0} {
 }
 puts "write_netlist: $removed ports removed"
 
-write_verilog -remove_cells $taps $::env(OUT_DIR)/candidate.v
+write_verilog -remove_cells $physical $::env(OUT_DIR)/candidate.v
