@@ -45,12 +45,13 @@ LAYOUT_TECH     := $(PLATFORM_DIR)/KLayout/asap7.lyt
 # The kit ships no layout of its SRAM macros: they stay black boxes.
 GDS_ALLOW_EMPTY := fake(ram|regfile).*
 
-# Scan flops come from the layout, DFFHQx4 has no scan twin, the lane has
-# no clock gates, and the thinnest cells crowd M1.
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+# Scan flops come from the layout, DFFHQx4 has no scan twin, clock gates
+# come only from the RTL's wrapper, and the thinnest cells crowd M1.
+SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*
+CLOCK_GATE_CELL := flow/clock_gate_cell.v
 
 export DESIGN THREADS PLATFORM_DIR RTL_FILES SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES
-export TECH_LEF SC_LEFS MACRO_LEFS SYNTH_DONT_USE SYNTH_EFFORT
+export TECH_LEF SC_LEFS MACRO_LEFS SYNTH_DONT_USE SYNTH_EFFORT CLOCK_GATE_CELL
 
 # ------------------------------------------------------------------
 # Stages
@@ -96,7 +97,7 @@ CORNER_LIBS  := $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES)
 .PHONY: synth floorplan place cts groute route eco final ci-flow check-floorplan check-floorplan-bad picture clean
 
 synth:
-	$(call stage,synth,$(RTL_FILES) tools/synth.tcl constraints/func.sdc, \
+	$(call stage,synth,$(RTL_FILES) $(CLOCK_GATE_CELL) tools/synth.tcl constraints/func.sdc, \
 	    $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_DONT_USE) $(SYNTH_EFFORT), \
 	    SYNTH_DIR=$(BUILD)/synth SYNTH_SDC=constraints/func.sdc $(SYNTHESIS), \
 	    $(SYNTHESIS_UNMATCHED),$(NETLIST))

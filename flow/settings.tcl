@@ -130,6 +130,12 @@ set trunk_spacing        0.072
 set clock_wire_layer     M5
 set clock_max_skew       40
 set clock_max_slew       60
+# A clock gate takes a leaf buffer's place, so its size follows the
+# number of registers that it drives: up to the first figure the first
+# cell, and so on.
+set clock_gate_sizes     {8 ICGx2_ASAP7_75t_L 24 ICGx3_ASAP7_75t_L 48 ICGx4_ASAP7_75t_L 80 ICGx5_ASAP7_75t_L}
+set clock_gate_group     12
+set clock_gate_lift      2
 set axi_delay_buffer     BUFx2_ASAP7_75t_L
 set axi_delay_step       10
 set axi_delay_limit      24
@@ -186,3 +192,4 @@ set scan_enable_fanout   24
 set scan_enable_root_fanout 4
 set scan_enable_buffer   BUFx4_ASAP7_75t_R
 set scan_port_buffer     BUFx2_ASAP7_75t_R
+
