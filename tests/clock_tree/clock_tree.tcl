@@ -86,7 +86,8 @@ if {$slew_limit eq "-"} {
 # Tree walk
 # ------------------------------------------------------------------
 # From the clock port through buffers, inverters and clock gates to the
-# clock pins of registers and macros. Every pin passed is a tree pin.
+# clock pins of registers and macros. Every pin passed is a tree pin, and
+# every sink keeps the list of gates above it.
 
 proc role {inst pin} {
     set name [[$inst getMaster] getName]
@@ -94,7 +95,7 @@ proc role {inst pin} {
         return [list pass Y]
     }
     if {[regexp {^ICG[^_]*_ASAP7} $name] && $pin eq "CLK"} {
-        return [list pass GCLK]
+        return [list gate GCLK]
     }
     return [list sink {}]
 }
@@ -106,12 +107,13 @@ proc walk_tree {port_name} {
         return {}
     }
     set tree_pins {}
-    set sinks {}
+    set sinks [dict create]
+    set gates [dict create]
     set others {}
-    set pending [list [$bterm getNet]]
+    set pending [list [list [$bterm getNet] {}]]
     set seen [dict create]
     while {[llength $pending]} {
-        set net [lindex $pending 0]
+        lassign [lindex $pending 0] net above
         set pending [lrange $pending 1 end]
         if {[dict exists $seen [$net getName]]} {
             continue
@@ -127,23 +129,31 @@ proc walk_tree {port_name} {
             set name [string map {\\ ""} [$inst getName]]
             set full "$name/$pin"
             lassign [role $inst $pin] kind output
-            if {$kind eq "pass"} {
+            if {$kind eq "pass" || $kind eq "gate"} {
                 lappend tree_pins $full
+                set below $above
+                if {$kind eq "gate"} {
+                    lappend below $name
+                    dict set gates $name 0
+                }
                 # The tree builder's dummy loads drive nothing.
                 set next [[$inst findITerm $output] getNet]
                 if {$next ne "NULL"} {
                     lappend tree_pins "$name/$output"
-                    lappend pending $next
+                    lappend pending [list $next $below]
                 }
             } elseif {[get_property [get_pins $full] is_clock]} {
                 lappend tree_pins $full
-                lappend sinks $full
+                dict set sinks $full $above
+                foreach gate $above {
+                    dict incr gates $gate
+                }
             } else {
                 lappend others $full
             }
         }
     }
-    list $tree_pins $sinks $others
+    list $tree_pins $sinks $gates $others
 }
 
 proc arrival {pin_name} {
@@ -190,55 +200,148 @@ if {![llength $crossings]} {
 # ------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------
+# Every clock with a port source is walked, so that each register's clock
+# pin is found on some tree. The targets give the limits and the order.
+
+proc finite {value} {
+    expr {[string is double -strict $value] && $value > -1e20 && $value < 1e20}
+}
+
+# Count, earliest, latest and skew of a list of {pin arrival} pairs.
+proc spread {latencies} {
+    if {![llength $latencies]} {
+        return [list 0 - - - {} {}]
+    }
+    set latencies [lsort -real -index 1 $latencies]
+    lassign [lindex $latencies 0] earliest_pin earliest
+    lassign [lindex $latencies end] latest_pin latest
+    list [llength $latencies] $earliest $latest [expr {$latest - $earliest}] $earliest_pin $latest_pin
+}
+
+proc figure {value} {
+    if {$value eq "-"} {
+        return -
+    }
+    format %.1f $value
+}
+
+set limits [dict create]
+set clock_names {}
+foreach {clock insertion_limit skew_limit} $::env(TARGETS) {
+    if {![llength [get_clocks -quiet $clock]]} {
+        fail "clock $clock is not defined"
+    }
+    dict set limits $clock [list $insertion_limit $skew_limit]
+    lappend clock_names $clock
+}
+set unwalked {}
+foreach clock_object [all_clocks] {
+    set clock [get_name $clock_object]
+    if {$clock in $clock_names} {
+        continue
+    }
+    if {![llength [get_property $clock_object sources]]} {
+        lappend unwalked $clock
+        continue
+    }
+    dict set limits $clock {- -}
+    lappend clock_names $clock
+}
 
 set report [open $::env(REPORT) w]
 puts $report "Corner $corner"
 puts $report "  Parasitics: $::env(SPEF)"
 puts $report "  Libraries:  [llength $::env(LIB_FILES)] files, [file tail [lindex $::env(LIB_FILES) 0]] first"
 puts $report ""
-puts $report [format "  %-6s %6s %10s %10s %10s %10s %10s %10s  %s" \
-    clock sinks "min ps" "max ps" "skew ps" "max limit" "skew limit" "slew ps" result]
+puts $report [format "  %-6s %6s %6s %5s %8s %8s %8s %9s %10s %8s  %s" \
+    clock sinks gated gates "min ps" "max ps" "skew ps" "max limit" "skew limit" "slew ps" result]
 
 set failures 0
 set figures {}
 set details {}
+set splits {}
+set gate_lines {}
+set faults {}
 set measured [dict create]
-foreach {clock insertion_limit skew_limit} $::env(TARGETS) {
-    set clock_object [get_clocks -quiet $clock]
-    if {![llength $clock_object]} {
-        fail "clock $clock is not defined"
+set reached [dict create]
+set gates_found [dict create]
+foreach clock $clock_names {
+    lassign [dict get $limits $clock] insertion_limit skew_limit
+    set clock_object [get_clocks $clock]
+    set source [lindex [get_property $clock_object sources] 0]
+    set port [get_full_name $source]
+    if {[[ord::get_db_block] findBTerm $port] eq "NULL"} {
+        fail "clock $clock starts at $port, which is not a port"
     }
-    set port [get_full_name [lindex [get_property $clock_object sources] 0]]
-    lassign [walk_tree $port] tree_pins sinks others
-    if {![llength $sinks]} {
+    lassign [walk_tree $port] tree_pins sinks gates others
+    if {![dict size $sinks]} {
         fail "no clock pin found below port $port of clock $clock"
     }
+    set verdict PASS
 
     # Every register of the clock must be among the sinks found.
-    set found [dict create]
-    foreach sink $sinks {
-        dict set found $sink 1
-    }
-    set missed 0
+    set missed {}
     foreach pin [all_registers -clock $clock_object -clock_pins] {
-        if {![dict exists $found [get_full_name $pin]]} {
-            incr missed
+        set name [get_full_name $pin]
+        if {![dict exists $sinks $name]} {
+            lappend missed $name
         }
     }
-    if {$missed} {
-        fail "$missed register clock pins of $clock lie outside the tree walked from $port"
+    if {[llength $missed]} {
+        set verdict FAIL
+        lappend faults "$clock: register clock pins of $clock outside the tree from $port: [llength $missed], first [lindex $missed 0]"
     }
 
+    # Arrivals, all sinks and split by gating
     set latencies {}
-    foreach sink $sinks {
+    set ungated {}
+    set gated {}
+    set dark {}
+    set gated_count 0
+    dict for {sink above} $sinks {
+        dict set reached $sink $clock
+        if {[llength $above]} {
+            incr gated_count
+        }
         set value [arrival $sink]
+        if {![finite $value]} {
+            lappend dark $sink
+            continue
+        }
         lappend latencies [list $sink $value]
         dict set measured $sink $value
+        if {[llength $above]} {
+            lappend gated [list $sink $value]
+        } else {
+            lappend ungated [list $sink $value]
+        }
     }
-    set latencies [lsort -real -index 1 $latencies]
-    lassign [lindex $latencies 0] earliest_pin earliest
-    lassign [lindex $latencies end] latest_pin latest
-    set skew [expr {$latest - $earliest}]
+    if {[llength $dark]} {
+        set verdict FAIL
+        lappend faults "$clock: sinks with no clock arrival: [llength $dark], first [lindex $dark 0]"
+    }
+    if {![llength $latencies]} {
+        fail "no clock arrival at any sink of $clock"
+    }
+    lassign [spread $latencies] count earliest latest skew earliest_pin latest_pin
+
+    # Gates, with the sinks below each
+    dict for {gate number} [lsort -stride 2 -index 0 $gates] {
+        dict set gates_found $gate $clock
+        set below {}
+        dict for {sink above} $sinks {
+            if {$gate in $above && [dict exists $measured $sink]} {
+                lappend below [list $sink [dict get $measured $sink]]
+            }
+        }
+        lassign [spread $below] gate_count gate_min gate_max gate_skew
+        lappend gate_lines [format "  %-6s %-44s %6d %8s %8s %8s" \
+            $clock $gate $number [figure $gate_min] [figure $gate_max] [figure $gate_skew]]
+        if {$number == 0} {
+            set verdict FAIL
+            lappend faults "$clock: clock gate $gate drives no register or macro clock pin"
+        }
+    }
 
     set slews {}
     set bare {}
@@ -254,12 +357,14 @@ foreach {clock insertion_limit skew_limit} $::env(TARGETS) {
     set slews [lsort -real -index 1 $slews]
     lassign [lindex $slews end] slowest_pin slowest
 
-    set verdict PASS
     if {$insertion_limit ne "-" && $latest > $insertion_limit} {
         set verdict FAIL
+        lappend faults [format "%s: insertion %.1f ps at %s (%s), over %s ps" $clock $latest $latest_pin \
+            [expr {[llength [dict get $sinks $latest_pin]] ? "gated" : "ungated"}] $insertion_limit]
     }
     if {$skew_limit ne "-" && $skew > $skew_limit} {
         set verdict FAIL
+        lappend faults [format "%s: skew %.1f ps, over %s ps" $clock $skew $skew_limit]
     }
     set over_slew {}
     if {$slew_limit ne "-"} {
@@ -275,8 +380,18 @@ foreach {clock insertion_limit skew_limit} $::env(TARGETS) {
     if {$verdict eq "FAIL"} {
         incr failures
     }
-    puts $report [format "  %-6s %6d %10.1f %10.1f %10.1f %10s %10s %10.1f  %s" \
-        $clock [llength $sinks] $earliest $latest $skew $insertion_limit $skew_limit $slowest $verdict]
+    puts $report [format "  %-6s %6d %6d %5d %8.1f %8.1f %8.1f %9s %10s %8.1f  %s" \
+        $clock [dict size $sinks] $gated_count [dict size $gates] $earliest $latest $skew \
+        $insertion_limit $skew_limit $slowest $verdict]
+
+    set label $clock
+    foreach {group_name group} [list all $latencies ungated $ungated gated $gated] {
+        lassign [spread $group] group_count group_min group_max group_skew
+        lappend splits [format "  %-6s %-8s %6d %8s %8s %8s" $label $group_name $group_count \
+            [figure $group_min] [figure $group_max] [figure $group_skew]]
+        set label ""
+    }
+
     lappend details "  $clock: latest $latest_pin, earliest $earliest_pin, largest slew at $slowest_pin"
     if {[llength $others]} {
         lappend details "  $clock: [llength $others] pins that are not clock pins take the clock, first [lindex $others 0]"
@@ -284,13 +399,76 @@ foreach {clock insertion_limit skew_limit} $::env(TARGETS) {
     foreach item [lrange $over_slew 0 19] {
         lappend details [format "  %s: slew %.1f ps at %s, over %s ps" $clock [lindex $item 1] [lindex $item 0] $slew_limit]
     }
-    lappend figures [format "%s_insertion=%.1f %s_skew=%.1f %s_slew=%.1f" $clock $latest $clock $skew $clock $slowest]
+    lappend figures [format "%s_insertion=%.1f %s_skew=%.1f %s_slew=%.1f %s_sinks=%d %s_gated=%d %s_gates=%d" \
+        $clock $latest $clock $skew $clock $slowest $clock [dict size $sinks] $clock $gated_count \
+        $clock [dict size $gates]]
+}
+puts $report ""
+
+# ------------------------------------------------------------------
+# Registers and gates on no tree
+# ------------------------------------------------------------------
+
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $reached $name]} {
+        lappend unclocked $name
+    }
+}
+if {[llength $unclocked]} {
+    incr failures
+    lappend faults "register clock pins on no clock tree: [llength $unclocked], first [lindex $unclocked 0]"
+}
+set stray_gates {}
+set all_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^ICG[^_]*_ASAP7} [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr all_gates
+    set name [string map {\\ ""} [$inst getName]]
+    if {![dict exists $gates_found $name]} {
+        lappend stray_gates $name
+    }
+}
+if {[llength $stray_gates]} {
+    incr failures
+    lappend faults "clock gates on no clock tree: [llength $stray_gates], first [lindex $stray_gates 0]"
+}
+
+puts $report "  Insertion by gating (sinks behind at least one clock gate are gated):"
+puts $report [format "  %-6s %-8s %6s %8s %8s %8s" clock sinks number "min ps" "max ps" "skew ps"]
+foreach line $splits {
+    puts $report $line
+}
+puts $report ""
+if {[llength $gate_lines]} {
+    puts $report "  Clock gates and the sinks below each:"
+    puts $report [format "  %-6s %-44s %6s %8s %8s %8s" clock gate sinks "min ps" "max ps" "skew ps"]
+    foreach line $gate_lines {
+        puts $report $line
+    }
+} else {
+    puts $report "  No clock gate lies on any tree."
+}
+puts $report ""
+puts $report [format "  Register clock pins: %d, on no clock tree: %d. Clock gates in the design: %d, on no tree: %d." \
+    [llength [all_registers -clock_pins]] [llength $unclocked] $all_gates [llength $stray_gates]]
+if {[llength $unwalked]} {
+    puts $report "  Clocks without a source, not walked: [join $unwalked {, }]"
 }
 puts $report ""
 foreach line $details {
     puts $report $line
 }
 puts $report ""
+foreach line $faults {
+    puts $report "  FAIL $line"
+}
+if {[llength $faults]} {
+    puts $report ""
+}
 if {$slew_limit eq "-"} {
     puts $report "  The constraints set no clock-path slew limit: slews are reported only."
 } else {
@@ -333,4 +511,5 @@ puts $report ""
 set status [expr {$failures ? "FAIL" : "PASS"}]
 puts $report "  Corner $corner: $status"
 close $report
-puts [format "RESULT corner=%s %s axi_core_skew=%.1f status=%s" $corner [join $figures " "] $worst_crossing $status]
+puts [format "RESULT corner=%s %s axi_core_skew=%.1f unclocked=%d stray_gates=%d status=%s" $corner \
+    [join $figures " "] $worst_crossing [llength $unclocked] [llength $stray_gates] $status]

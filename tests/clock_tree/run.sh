@@ -30,8 +30,14 @@ layout=$1
 shift
 
 # ------------------------------------------------------------------
-# Self-test: targets below the measured figures, and a missing layout
+# Self-test
 # ------------------------------------------------------------------
+# Targets below the measured figures and a missing layout, on the given
+# layout. Then the gated fixture: whole, it must pass with every sink
+# counted. With one planted fault it must fail on that fault: a gated flop
+# 600 ps late, a gate that drives nothing, a flop clocked by a tie cell, a
+# gate clocked from a data input, the macro's gate held shut, and a flop
+# behind a plain AND cell.
 
 if [ $self_test -eq 1 ]; then
     failures=0
@@ -50,6 +56,56 @@ if [ $self_test -eq 1 ]; then
     else
         echo "self-test: missing layout rejected"
     fi
+
+    fixture=$build/self_test/fixture
+    mkdir -p "$fixture"
+    for fault in none late dead unclocked stray blocked logic; do
+        if ! FIXTURE_NETLIST="$here/fixture/gated_tree.v" FIXTURE_FAULT=$fault \
+             FIXTURE_DEF="$fixture/$fault.def" FIXTURE_SPEF="$fixture/$fault.spef" \
+             TECH_LEF="$platform/lef/asap7_tech_1x_201209.lef" \
+             SC_LEFS="$(ls "$platform"/lef/asap7sc7p5t_28_*_1x_*.lef | tr '\n' ' ')" \
+             MACRO_LEFS="$platform/lef/fakeregfile_32x46.lef $platform/lef/fakeregfile_64x64.lef $platform/lef/fakeram7_64x28.lef" \
+             openroad -no_init -exit "$here/fixture/make_fixture.tcl" > "$fixture/$fault.log" 2>&1; then
+            echo "self-test: fixture $fault could not be written (see $fixture/$fault.log)"
+            failures=$((failures + 1))
+            continue
+        fi
+        status=0
+        CLOCK_TARGETS="core 350 80 axi 420 -" SDC_FILES="$here/fixture/gated_tree.sdc" \
+            BUILD_DIR="$fixture/run_$fault" "$0" "$fixture/$fault.def" "slow=$fixture/$fault.spef" \
+            > "$fixture/run_$fault.log" 2>&1 || status=$?
+        report_file=$fixture/run_$fault/clock_tree.rpt
+        case $fault in
+            none)
+                # A walk that stopped at the gates would find 6 of the 13
+                # core sinks and 6 of the 8 axi sinks.
+                expected="core_sinks=13 core_gated=7 core_gates=2 .*axi_sinks=8 axi_gated=2 axi_gates=1 "
+                if [ $status -ne 0 ] || ! grep -q "^RESULT corner=slow .*$expected" "$fixture/run_$fault.log"; then
+                    echo "self-test: the whole gated fixture did not pass with 13 and 8 sinks (see $fixture/run_$fault.log)"
+                    failures=$((failures + 1))
+                else
+                    echo "self-test: whole gated fixture passed, 13 core sinks (7 gated, 2 gates), 8 axi sinks (2 gated, 1 gate)"
+                fi
+                continue
+                ;;
+            late)      expected="FAIL core: insertion [0-9.]* ps at u_gated_flop5/CLK (gated), over 350 ps" ;;
+            dead)      expected="FAIL core: clock gate u_gate_dead drives no register or macro clock pin" ;;
+            unclocked) expected="FAIL register clock pins on no clock tree: 1, first u_stray_flop/CLK" ;;
+            stray)     expected="FAIL clock gates on no clock tree: 1, first u_gate_stray" ;;
+            blocked)   expected="FAIL core: sinks with no clock arrival: 1, first u_ram/clk" ;;
+            logic)     expected="FAIL core: register clock pins of core outside the tree from core_clk: 1, first u_and_flop/CLK" ;;
+        esac
+        if [ $status -eq 0 ]; then
+            echo "self-test: fixture $fault passed"
+            failures=$((failures + 1))
+        elif ! grep -q "$expected" "$report_file" 2>/dev/null; then
+            echo "self-test: fixture $fault failed, but not on its fault (see $fixture/run_$fault.log)"
+            failures=$((failures + 1))
+        else
+            echo "self-test: fixture $fault rejected: $(grep -o "$expected" "$report_file" | head -n 1)"
+        fi
+    done
+
     [ $failures -eq 0 ] || { echo "FAIL clock_tree self-test"; exit 1; }
     echo "PASS clock_tree self-test"
     exit 0
@@ -86,7 +142,8 @@ report=$build/clock_tree.rpt
     echo "Layout:      $layout"
     echo "Constraints: $sdc_files"
     echo "Insertion is the latest clock arrival at a register or macro clock pin, skew the"
-    echo "latest less the earliest, both with the late derate. Targets (clock, insertion, skew):"
+    echo "latest less the earliest, both with the late derate. Trees are traced through"
+    echo "buffers, inverters and clock gates. Targets (clock, insertion, skew):"
     echo "  $targets"
     echo "axi against core at the registers where paths between them start and end: $crossing_skew ps"
     echo ""

@@ -16,6 +16,9 @@ chains=${SCAN_CHAINS:-8}
 if [ "${1:-}" = "--self-test" ]; then
     # The fixture's chain 5 has its fourth stage's scan enable tied low, so
     # it must fail there; the same fixture with that enable restored must pass.
+    # Stages 0 and 2 of chain 4 sit behind a clock gate whose functional
+    # enable is tied low, so they shift only while scan_en opens the gate
+    # through SE, and the chain passes between gated and ungated stages.
     mkdir -p "$build/self_test"
     sed 's/\.SE(tie_low)/.SE(scan_en)/' "$here/bad/broken_shift.v" > "$build/self_test/mended_shift.v"
     status=0
@@ -24,6 +27,54 @@ if [ "${1:-}" = "--self-test" ]; then
     grep "^PASS\|^FAIL" "$build/self_test/mended.log" || true
     if [ $status -ne 0 ]; then
         echo "FAIL scan_shift self-test: the mended fixture does not shift"
+        exit 1
+    fi
+    if ! grep -q "^chain 4: 4 flip-flops, parity 0, 2 behind clock gates" "$build/self_test/mended.log"; then
+        echo "FAIL scan_shift self-test: the gated flops of chain 4 were not counted"
+        exit 1
+    fi
+
+    # The clock-gate model against its statetable, and two wrong models
+    # (no latch, SE ignored) that the bench must reject.
+    cells=$build/self_test/mended/cells/cells.v
+    for model in written latchless without_se; do
+        case $model in
+            written)    cp "$cells" "$build/self_test/cells_$model.v" ;;
+            latchless)  sed 's/always @\* if (!CLK) enable_latch = ENA | SE;/always @* enable_latch = ENA | SE;/' \
+                            "$cells" > "$build/self_test/cells_$model.v" ;;
+            without_se) sed 's/enable_latch = ENA | SE;/enable_latch = ENA;/' "$cells" > "$build/self_test/cells_$model.v" ;;
+        esac
+        if cmp -s "$cells" "$build/self_test/cells_$model.v" && [ $model != written ]; then
+            echo "FAIL scan_shift self-test: the $model model could not be made from $cells"
+            exit 1
+        fi
+        if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                --top-module tb_clock_gate -Mdir "$build/self_test/gate_$model" -o tb_clock_gate \
+                "$build/self_test/cells_$model.v" "$here/tb_clock_gate.sv" > "$build/self_test/gate_$model.log" 2>&1; then
+            echo "FAIL scan_shift self-test: the clock-gate bench does not build (see $build/self_test/gate_$model.log)"
+            exit 1
+        fi
+        "$build/self_test/gate_$model/tb_clock_gate" > "$build/self_test/gate_$model.run" 2>&1 || true
+        verdict=$(grep "^PASS clock_gate_model\|^FAIL clock_gate_model" "$build/self_test/gate_$model.run" || echo "no verdict")
+        echo "clock-gate model $model: $verdict"
+        case $model:$verdict in
+            written:PASS*|latchless:FAIL*|without_se:FAIL*) ;;
+            *) echo "FAIL scan_shift self-test: the clock-gate bench misjudged the $model model"; exit 1 ;;
+        esac
+    done
+
+    # The mended fixture with the gate's SE tied low: chain 4 must not shift,
+    # the gate must be named, and every other chain must still pass.
+    sed 's/\(u_gate .*\)\.SE(scan_en)/\1.SE(tie_low)/' "$build/self_test/mended_shift.v" \
+        > "$build/self_test/closed_gate.v"
+    status=0
+    SCAN_TOP=scan_fixture BUILD_DIR="$build/self_test/closed_gate" "$0" "$build/self_test/closed_gate.v" \
+        > "$build/self_test/closed_gate.log" 2>&1 || status=$?
+    grep "^CHAIN 4\|^ERROR gate\|^FAIL\|^PASS" "$build/self_test/closed_gate.log" || true
+    if [ $status -eq 0 ] || ! grep -q "^CHAIN 4 .* mismatches [1-9]" "$build/self_test/closed_gate.log" \
+            || grep -q "^CHAIN [0-35-7] .* mismatches [1-9]" "$build/self_test/closed_gate.log" \
+            || ! grep -q "^ERROR gate u_gate: SE comes from u_tie/L" "$build/self_test/closed_gate.log"; then
+        echo "FAIL scan_shift self-test: the closed clock gate was not reported"
         exit 1
     fi
     status=0
@@ -110,7 +161,7 @@ if ! SCAN_INPUT="$input" SCAN_TOP="$top" SCAN_CHAINS="$chains" SCAN_OUT_DIR="$bu
     echo "FAIL scan_shift: chain trace failed (see $build/trace.log)"
     exit 1
 fi
-grep "^chain\|^scan" "$build/trace.log"
+grep "^chain\|^scan\|^clock gates\|^ERROR gate" "$build/trace.log"
 [ -f "$build/tb_scan_shift.sv" ] || { echo "FAIL scan_shift: no bench written"; exit 1; }
 
 # ------------------------------------------------------------------
@@ -134,6 +185,10 @@ timeout 3600 "$build/obj/tb_scan_shift" > "$build/shift.log" 2>&1 || status=$?
 grep "^CHAIN" "$build/shift.log" || true
 if [ $status -ne 0 ] || ! grep -q "^PASS scan_shift" "$build/shift.log"; then
     grep "^FAIL" "$build/shift.log" || tail -n 10 "$build/shift.log"
+    exit 1
+fi
+if ! grep -q "^clock gates: [0-9]*, with SE not from scan_en 0$" "$build/trace.log"; then
+    echo "FAIL scan_shift: clock gates whose SE is not scan_en (see $build/trace.log)"
     exit 1
 fi
 grep "^PASS" "$build/shift.log"

@@ -62,6 +62,9 @@ proc cell_role {master} {
     if {[regexp {^DLL[^_]*_ASAP7} $name]} {
         return lockup
     }
+    if {[regexp {^ICG[^_]*_ASAP7} $name]} {
+        return gate
+    }
     return other
 }
 
@@ -114,6 +117,85 @@ proc reach {net parity depth} {
 }
 
 # ------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------
+# Every gate must be opened by scan_en through its SE pin, or the flops
+# below it hold in shift. SE is followed back through buffers and
+# inverters to the port, which must drive it with its own polarity.
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc source_of {net} {
+    set parity 0
+    for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list [$bterm getName] $parity]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return [list "undriven net [$net getName]" $parity]
+        }
+        set inst [$driver getInst]
+        switch -- [cell_role [$inst getMaster]] {
+            buffer   { set net [[$inst findITerm A] getNet] }
+            inverter { set net [[$inst findITerm A] getNet]; set parity [expr {!$parity}] }
+            default  { return [list "[$inst getName]/[[$driver getMTerm] getName]" $parity] }
+        }
+    }
+    return [list "no source" $parity]
+}
+
+set gates 0
+set gate_errors 0
+foreach inst [$block getInsts] {
+    if {[cell_role [$inst getMaster]] ne "gate"} {
+        continue
+    }
+    incr gates
+    set net [[$inst findITerm SE] getNet]
+    lassign [source_of $net] source parity
+    if {$source ne "scan_en" || $parity != 0} {
+        set polarity [expr {$parity ? "inverted" : "direct"}]
+        puts "ERROR gate [$inst getName]: SE comes from $source ($polarity), not from scan_en"
+        incr gate_errors
+    }
+}
+puts "clock gates: $gates, with SE not from scan_en $gate_errors"
+
+# Number of clock gates between a flop's clock pin and the clock port.
+set gate_depth [dict create]
+proc gates_above {net} {
+    global gate_depth
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set name [$net getName]
+    if {[dict exists $gate_depth $name]} {
+        return [dict get $gate_depth $name]
+    }
+    set depth 0
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        switch -- [cell_role [$inst getMaster]] {
+            buffer - inverter { set depth [gates_above [[$inst findITerm A] getNet]] }
+            gate              { set depth [expr {[gates_above [[$inst findITerm CLK] getNet]] + 1}] }
+        }
+    }
+    dict set gate_depth $name $depth
+    return $depth
+}
+
+# ------------------------------------------------------------------
 # Chains
 # ------------------------------------------------------------------
 
@@ -122,7 +204,8 @@ set parities {}
 set errors   0
 set chained  [dict create]
 set chain_file [open $out_dir/chains.txt w]
-puts $chain_file [format "%-6s %8s %7s  %s" chain length parity "first and last flip-flop"]
+puts $chain_file [format "%-6s %8s %7s %6s  %s" chain length parity gated "first and last flip-flop"]
+set gated_total 0
 
 for {set chain 0} {$chain < $chains} {incr chain} {
     set in_port  "scan_in\[$chain\]"
@@ -173,10 +256,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set length [llength $flops]
     lappend lengths $length
     lappend parities $parity
+    set gated 0
+    foreach flop $flops {
+        if {[gates_above [[$flop findITerm CLK] getNet]] > 0} {
+            incr gated
+        }
+    }
+    incr gated_total $gated
     if {$ended && $length > 0} {
-        puts $chain_file [format "%-6d %8d %7d  %s ... %s" $chain $length $parity \
+        puts $chain_file [format "%-6d %8d %7d %6d  %s ... %s" $chain $length $parity $gated \
             [[lindex $flops 0] getName] [[lindex $flops end] getName]]
-        puts [format "chain %d: %d flip-flops, parity %d" $chain $length $parity]
+        puts [format "chain %d: %d flip-flops, parity %d, %d behind clock gates" $chain $length $parity $gated]
     } elseif {$ended} {
         puts "ERROR chain $chain: no flip-flop between $in_port and $out_port"
         incr errors
@@ -191,8 +281,9 @@ foreach inst [$block getInsts] {
 }
 set unchained [expr {$scan_flops - [dict size $chained]}]
 puts $chain_file "scan flip-flops $scan_flops, in chains [dict size $chained], outside chains $unchained"
+puts $chain_file "flip-flops in chains behind clock gates $gated_total, clock gates $gates, with SE not from scan_en $gate_errors"
 close $chain_file
-puts "scan flip-flops: $scan_flops, in chains [dict size $chained], outside chains $unchained"
+puts "scan flip-flops: $scan_flops, in chains [dict size $chained], outside chains $unchained, behind clock gates $gated_total"
 if {$unchained != 0} {
     puts "ERROR $unchained scan flip-flops are in no chain"
     incr errors

@@ -73,9 +73,9 @@ module scan_fixture (core_clk, axi_clk, core_rst_n, scan_en, scan_mode, scan_in,
   SDFHx1_ASAP7_75t_R u_c3_s3 (.QN(c3_q3), .D(tie_low), .SE(scan_en), .SI(c3_lock), .CLK(axi_clk));
   BUFx2_ASAP7_75t_R u_c3_out (.A(c3_q3), .Y(scan_out[3]));
   SDFHx1_ASAP7_75t_R u_c4_s0 (.QN(c4_q0), .D(tie_low), .SE(scan_en), .SI(scan_in[4]), .CLK(gated_clk));
-  SDFHx1_ASAP7_75t_R u_c4_s1 (.QN(c4_q1), .D(tie_low), .SE(scan_en), .SI(c4_q0), .CLK(gated_clk));
+  SDFHx1_ASAP7_75t_R u_c4_s1 (.QN(c4_q1), .D(tie_low), .SE(scan_en), .SI(c4_q0), .CLK(core_clk));
   SDFHx1_ASAP7_75t_R u_c4_s2 (.QN(c4_q2), .D(tie_low), .SE(scan_en), .SI(c4_q1), .CLK(gated_clk));
-  SDFHx1_ASAP7_75t_R u_c4_s3 (.QN(c4_q3), .D(tie_low), .SE(scan_en), .SI(c4_q2), .CLK(gated_clk));
+  SDFHx1_ASAP7_75t_R u_c4_s3 (.QN(c4_q3), .D(tie_low), .SE(scan_en), .SI(c4_q2), .CLK(core_clk));
   BUFx2_ASAP7_75t_R u_c4_out (.A(c4_q3), .Y(scan_out[4]));
   SDFHx1_ASAP7_75t_R u_c5_s0 (.QN(c5_q0), .D(tie_low), .SE(scan_en), .SI(scan_in[5]), .CLK(core_clk));
   SDFHx1_ASAP7_75t_R u_c5_s1 (.QN(c5_q1), .D(tie_low), .SE(scan_en), .SI(c5_q0), .CLK(core_clk));
