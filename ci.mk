@@ -75,7 +75,7 @@ model:
 # target fails if any of them fails.
 SIGNOFF_DIR   := build/signoff-run
 SIGNOFF_STEPS := signoff-command signoff-pointers signoff-trees signoff-slvt \
-                 check-floorplan signoff-latency signoff-reset-x signoff-scan
+                 check-floorplan signoff-latency signoff-reset-x signoff-scan signoff-equivalence
 FINAL_DEF     := build/flow/final/final.def
 FINAL_NETLIST := build/flow/final/final.v
 SIGNOFF_SPEF  := slow=$(SIGNOFF_DIR)/parasitics/SS.spef fast=$(SIGNOFF_DIR)/parasitics/FF.spef
@@ -111,6 +111,10 @@ signoff-reset-x:
 
 signoff-scan:
 	tests/scan_shift/run.sh $(FINAL_NETLIST)
+
+# Proof of the final netlist against the RTL
+.PHONY: signoff-equivalence
+signoff-equivalence: final-equivalence
 
 # ------------------------------------------------------------------
 # Picture of the routed layout for the README

@@ -50,6 +50,14 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"
 
 # --------------------------------------------------------------
+# Power on the workload, 15% below the release without clock gates
+# --------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"
+max    = 66.0
+
+# --------------------------------------------------------------
 # Structure and crossings
 # --------------------------------------------------------------
 
