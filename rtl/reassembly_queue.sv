@@ -45,23 +45,31 @@ module reassembly_queue (
 
     // A row that arrives while 32 rows are held is dropped, even in a
     // cycle in which a row leaves, to keep row_ready off the push path.
-    // Each row is clocked only when it is written.
+    // Each row is clocked only when it is written, by two gates of 33
+    // and 32 registers, which keep the clock edges sharp.
     for (genvar row = 0; row < 32; row++) begin : g_row
-        logic        row_clk;
-        logic [64:0] row_q;
+        logic [1:0]  row_clk;
+        logic [32:0] low_q;
+        logic [31:0] high_q;
 
-        clock_gate u_gate (
-            .clk         (clk),
-            .enable      (push && (write_ptr_q == 5'(row))),
-            .test_enable (test_enable),
-            .gated_clk   (row_clk)
-        );
-
-        always_ff @(posedge row_clk) begin
-            row_q <= in_row;
+        for (genvar half = 0; half < 2; half++) begin : g_gate
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (push && (write_ptr_q == 5'(row))),
+                .test_enable (test_enable),
+                .gated_clk   (row_clk[half])
+            );
         end
 
-        assign rows_q[row] = row_q;
+        always_ff @(posedge row_clk[0]) begin
+            low_q <= in_row[32:0];
+        end
+
+        always_ff @(posedge row_clk[1]) begin
+            high_q <= in_row[64:33];
+        end
+
+        assign rows_q[row] = {high_q, low_q};
     end
 
     always_ff @(posedge clk) begin
