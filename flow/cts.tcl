@@ -32,34 +32,98 @@ proc pin_location {iterm} {
 }
 
 # ------------------------------------------------------------------
-# Clock gates and SRAM clock pins off the tree
+# Clock gates beside their sinks
 # ------------------------------------------------------------------
-# The tree builder would give the macros and the gates trees of their own,
-# clocked well ahead of the registers. The clock pins of the gates, and
-# the SRAM clock pins that no gate drives, are taken off here and hung on
-# the register tree once it is built.
+# The tree builder balances each gate with the time behind it, but builds
+# nothing below it, so a gate drives its registers alone. It is sized for
+# them and placed at their centre, or beside the SRAM clock pin that it
+# drives, before the tree is built.
 proc is_clock_gate {inst} {
     string match ICG* [[$inst getMaster] getName]
 }
 
-set hung_pins {}
-foreach inst [$block getInsts] {
-    if {[is_clock_gate $inst]} {
-        set iterm [$inst findITerm CLK]
-        lappend hung_pins [list $iterm [[$iterm getNet] getName]]
-        $iterm disconnect
-        continue
+proc net_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
     }
+    return $sinks
+}
+
+# Just outside the macro's halo, level with its clock pin
+proc beside_macro {iterm width} {
+    global macro_halo dbu
+    lassign [pin_location $iterm] pin_x pin_y
+    set macro_box [[$iterm getInst] getBBox]
+    set halo [expr {int($macro_halo * $dbu)}]
+    if {$pin_x >= ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set x [expr {[$macro_box xMax] + $halo}]
+    } else {
+        set x [expr {[$macro_box xMin] - $halo - $width}]
+    }
+    list $x $pin_y
+}
+
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} continue
+    set sinks [net_sinks [[$inst findITerm GCLK] getNet]]
+    if {[llength $sinks] == 0} {
+        error "cts: clock gate [$inst getName] drives nothing"
+    }
+    if {[llength $sinks] == 1 && [[$sinks getInst] isBlock]} {
+        set master $clock_gate_macro_cell
+    } else {
+        foreach {most master} $clock_gate_sizes {
+            if {[llength $sinks] <= $most} break
+        }
+        if {[llength $sinks] > $most} {
+            error "cts: clock gate [$inst getName] drives [llength $sinks] registers, more than $most"
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    set width [[$inst getMaster] getWidth]
+    if {$master eq $clock_gate_macro_cell} {
+        lassign [beside_macro $sinks $width] x y
+    } else {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $sinks {
+            lassign [pin_location $sink] sink_x sink_y
+            incr sum_x $sink_x
+            incr sum_y $sink_y
+        }
+        set x [expr {$sum_x / [llength $sinks] - $width / 2}]
+        set y [expr {$sum_y / [llength $sinks]}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr gate_count
+    puts [format "cts: gate %-56s %3d sinks, %s" [$inst getName] [llength $sinks] $master]
+}
+detailed_placement
+puts "cts: $gate_count clock gates sized and placed beside their sinks"
+
+# ------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ------------------------------------------------------------------
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the registers. The SRAM clock pins that no gate drives are
+# taken off here and hung on the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
     if {![$inst isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
         set net [$iterm getNet]
         if {$net eq "NULL" || [$block findBTerm [$net getName]] eq "NULL"} continue
-        lappend hung_pins [list $iterm [$net getName]]
+        lappend sram_clock_pins [list $iterm [$net getName]]
         $iterm disconnect
     }
 }
-puts "cts: [llength $hung_pins] clock gate and SRAM clock pins taken off their clock nets"
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off their clock nets"
 
 # ------------------------------------------------------------------
 # Core clock trunk
@@ -91,15 +155,12 @@ clock_tree_synthesis -clk_nets $clock_nets -buf_list $clock_buffers -root_buf $c
 write_db $out/1_tree.odb
 
 # ------------------------------------------------------------------
-# Clock gates and SRAM clock pins on the register tree
+# SRAM clock pins on the register tree
 # ------------------------------------------------------------------
 # A macro clock pin loads 25 fF, as much as 40 register clock pins, so it
-# is not hung on a leaf net itself. A clock gate takes the place of a leaf
-# buffer. Either the gate, or for a macro pin that no gate drives a copy
-# of the nearest leaf buffer, is placed beside its sinks and driven from
-# above that leaf buffer, so that its sinks see the leaves' arrival. A gate
-# is slower than a leaf buffer by about one buffer level, so it is hung
-# clock_gate_lift levels above the leaf.
+# is not hung on a leaf net itself. The leaf buffer nearest to it is
+# copied beside the macro, on the same parent net, and the copy drives the
+# macro's pins of that clock alone. Its arrival then matches the leaves'.
 proc leaf_drivers {port_net} {
     set found {}
     set pending [list $port_net]
@@ -128,161 +189,26 @@ proc leaf_drivers {port_net} {
     return $found
 }
 
-# Just outside the macro's halo, level with its clock pin
-proc beside_macro {iterm width} {
-    global macro_halo dbu
-    lassign [pin_location $iterm] pin_x pin_y
-    set macro_box [[$iterm getInst] getBBox]
-    set halo [expr {int($macro_halo * $dbu)}]
-    if {$pin_x >= ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-        set x [expr {[$macro_box xMax] + $halo}]
-    } else {
-        set x [expr {[$macro_box xMin] - $halo - $width}]
-    }
-    list $x $pin_y
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-proc nearest_leaf {port_net x y} {
-    set best ""
-    set best_distance 0
-    foreach driver [leaf_drivers $port_net] {
-        lassign [pin_location $driver] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $driver
-            set best_distance $distance
-        }
-    }
-    return $best
-}
-
 set macro_clocks [dict create]
-set gate_groups  [dict create]
-set gate_count   0
-foreach item $hung_pins {
+foreach item $sram_clock_pins {
     lassign $item iterm port_net
-    set inst [$iterm getInst]
-    if {![is_clock_gate $inst]} {
-        dict lappend macro_clocks [list [$inst getName] $port_net] $iterm
-        continue
-    }
-
-    # A gate of one macro pin stands beside that pin, a gate of registers
-    # at the centre of its registers.
-    set sinks {}
-    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$sink isInputSignal]} {
-            lappend sinks $sink
-        }
-    }
-    if {[llength $sinks] == 0} {
-        error "cts: clock gate [$inst getName] drives nothing"
-    }
-    foreach {most master} $clock_gate_sizes {
-        if {[llength $sinks] <= $most} break
-    }
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    set width [[$inst getMaster] getWidth]
-    if {[llength $sinks] == 1 && [[$sinks getInst] isBlock]} {
-        lassign [beside_macro $sinks $width] x y
-    } else {
-        set sum_x 0
-        set sum_y 0
-        foreach sink $sinks {
-            lassign [pin_location $sink] sink_x sink_y
-            incr sum_x $sink_x
-            incr sum_y $sink_y
-        }
-        set x [expr {$sum_x / [llength $sinks] - $width / 2}]
-        set y [expr {$sum_y / [llength $sinks]}]
-    }
-    set leaf [nearest_leaf [$block findNet $port_net] $x $y]
-    if {$leaf eq ""} {
-        error "cts: no tree buffer of $port_net for [$inst getName]"
-    }
-    set parent [[[$leaf getInst] findITerm A] getNet]
-    for {set level 1} {$level < $clock_gate_lift} {incr level} {
-        set above [net_driver $parent]
-        if {$above eq "" || [$above findITerm A] eq "NULL"} break
-        set parent [[$above findITerm A] getNet]
-    }
-    dict lappend gate_groups [$parent getName] [list $iterm $x $y]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr gate_count
-    puts [format "cts: gate %-44s %3d sinks, %s beside %s" [$inst getName] [llength $sinks] \
-        $master [[$leaf getInst] getName]]
-}
-
-# Halves a set of {item x y} across its longer side until no part holds
-# more than the given number.
-proc bisect {members most} {
-    if {[llength $members] <= $most} {
-        return [list $members]
-    }
-    set xs [lmap member $members { lindex $member 1 }]
-    set ys [lmap member $members { lindex $member 2 }]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
-    set half [expr {[llength $sorted] / 2}]
-    concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $most] [bisect [lrange $sorted $half end] $most]
-}
-
-# Dozens of gates on one tree net would load it far beyond its own
-# buffers and delay the whole branch. The gates of each such net are
-# therefore driven by copies of the net's own buffer, one for each group of
-# nearby gates.
-set gate_drivers 0
-dict for {parent_name members} $gate_groups {
-    set parent [$block findNet $parent_name]
-    set driver [net_driver $parent]
-    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
-        foreach member $members {
-            [lindex $member 0] connect $parent
-        }
-        continue
-    }
-    set grandparent [[$driver findITerm A] getNet]
-    foreach group [bisect $members $clock_gate_group] {
-        set sum_x 0
-        set sum_y 0
-        foreach member $group {
-            lassign $member iterm x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set name "clkbuf_gates_$gate_drivers"
-        set copy [odb::dbInst_create $block [$driver getMaster] $name]
-        set net  [odb::dbNet_create $block "clknet_gates_$gate_drivers"]
-        $net setSigType CLOCK
-        [$copy findITerm A] connect $grandparent
-        [$copy findITerm Y] connect $net
-        foreach member $group {
-            [lindex $member 0] connect $net
-        }
-        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $copy setPlacementStatus PLACED
-        incr gate_drivers
-        puts [format "cts: %-18s %2d gates, a copy of %s on %s" $name [llength $group] \
-            [$driver getName] [$grandparent getName]]
-    }
+    dict lappend macro_clocks [list [[$iterm getInst] getName] $port_net] $iterm
 }
 
 set copies 0
 dict for {key iterms} $macro_clocks {
     lassign $key macro_name port_net
     lassign [pin_location [lindex $iterms 0]] pin_x pin_y
-    set best [nearest_leaf [$block findNet $port_net] $pin_x $pin_y]
+    set best ""
+    set best_distance 0
+    foreach driver [leaf_drivers [$block findNet $port_net]] {
+        lassign [pin_location $driver] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $driver
+            set best_distance $distance
+        }
+    }
     if {$best eq ""} {
         error "cts: no tree buffer of $port_net for $macro_name"
     }
@@ -303,7 +229,6 @@ dict for {key iterms} $macro_clocks {
     incr copies
     puts [format "cts: %-34s on %s, a copy of %s on %s" $macro_name $name [$leaf getName] [$parent getName]]
 }
-puts "cts: $gate_count clock gates on $gate_drivers parent buffer copies, and $copies leaf buffer copies"
 global_connect
 
 # ------------------------------------------------------------------

@@ -130,12 +130,12 @@ set trunk_spacing        0.072
 set clock_wire_layer     M5
 set clock_max_skew       40
 set clock_max_slew       60
-# A clock gate takes a leaf buffer's place, so its size follows the
-# number of registers that it drives: up to the first figure the first
-# cell, and so on.
-set clock_gate_sizes     {8 ICGx2_ASAP7_75t_L 24 ICGx3_ASAP7_75t_L 48 ICGx4_ASAP7_75t_L 80 ICGx5_ASAP7_75t_L}
-set clock_gate_group     12
-set clock_gate_lift      2
+# A clock gate drives its registers without buffers, so its size follows
+# their number: up to the first figure the first cell, and so on. More
+# registers than the last figure fail the stage. A gate of one SRAM clock
+# pin (25 fF) takes its own cell.
+set clock_gate_sizes      {8 ICGx2_ASAP7_75t_L 24 ICGx3_ASAP7_75t_L 64 ICGx8DC_ASAP7_75t_L}
+set clock_gate_macro_cell ICGx5_ASAP7_75t_L
 set axi_delay_buffer     BUFx2_ASAP7_75t_L
 set axi_delay_step       10
 set axi_delay_limit      24
@@ -193,3 +193,14 @@ set scan_enable_root_fanout 4
 set scan_enable_buffer   BUFx4_ASAP7_75t_R
 set scan_port_buffer     BUFx2_ASAP7_75t_R
 
+# ------------------------------------------------------------------
+# Threshold recovery
+# ------------------------------------------------------------------
+# After repair, cells of each threshold on the left go to the first twin
+# on the right that keeps the setup margin (ps) in every scene, and hold
+# at hold_margin. The tree stage times estimated wires, so it keeps more
+# in hand for routing than the ECO stage on extracted ones.
+set vt_recovery_swaps        {_SL {_R _L}}
+set vt_recovery_batch        400
+set vt_recovery_cts_margin   80
+set vt_recovery_eco_margin   50
