@@ -165,35 +165,45 @@ module axi_slave (
     assign answered    = (state_q == WAIT_CORE) && (ans_toggle == req_toggle);
     assign response_done = (axi_bvalid && axi_bready) || (axi_rvalid && axi_rready);
 
-    // Request toward core, clocked only when it changes
-    logic request_clk;
+    // Request toward core, clocked only when it changes, by one gate for
+    // the control and address and one for the data
+    logic [1:0] request_clk;
 
-    clock_gate u_request_gate (
-        .clk         (clk),
-        .enable      (clear || start_write || start_read),
-        .test_enable (test_enable),
-        .gated_clk   (request_clk)
-    );
+    for (genvar part = 0; part < 2; part++) begin : g_request
+        clock_gate u_request_gate (
+            .clk         (clk),
+            .enable      (clear || start_write || start_read),
+            .test_enable (test_enable),
+            .gated_clk   (request_clk[part])
+        );
+    end
 
-    always_ff @(posedge request_clk) begin
+    always_ff @(posedge request_clk[0]) begin
         if (clear) begin
             req_toggle <= 1'b0;
             req_we     <= 1'b0;
             req_addr   <= '0;
-            req_wdata  <= '0;
             req_wstrb  <= '0;
         end else if (start_write) begin
             req_toggle <= !req_toggle;
             req_we     <= 1'b1;
             req_addr   <= aw_addr_q;
-            req_wdata  <= w_data_q;
             req_wstrb  <= w_strb_q;
         end else if (start_read) begin
             req_toggle <= !req_toggle;
             req_we     <= 1'b0;
             req_addr   <= ar_addr_q;
-            req_wdata  <= '0;
             req_wstrb  <= '0;
+        end
+    end
+
+    always_ff @(posedge request_clk[1]) begin
+        if (clear) begin
+            req_wdata <= '0;
+        end else if (start_write) begin
+            req_wdata <= w_data_q;
+        end else if (start_read) begin
+            req_wdata <= '0;
         end
     end
 
