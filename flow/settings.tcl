@@ -134,7 +134,7 @@ set clock_max_slew       60
 # their number: up to the first figure the first cell, and so on. More
 # registers than the last figure fail the stage. A gate of one SRAM clock
 # pin (25 fF) takes its own cell.
-set clock_gate_sizes      {8 ICGx2_ASAP7_75t_L 24 ICGx3_ASAP7_75t_L 64 ICGx8DC_ASAP7_75t_L}
+set clock_gate_sizes      {8 ICGx2_ASAP7_75t_L 16 ICGx3_ASAP7_75t_L 64 ICGx8DC_ASAP7_75t_L}
 set clock_gate_macro_cell ICGx5_ASAP7_75t_L
 set axi_delay_buffer     BUFx2_ASAP7_75t_L
 set axi_delay_step       10
