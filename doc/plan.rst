@@ -277,7 +277,8 @@ workload (test=workload), and the saving is the estimate at TT of section
      - 0.30, 0.24 mW
    * - u_reorder0, u_reorder1
      - wclk
-     - tone_valid (tone write)
+     - write_enable, the tone write (tone_we delayed to the reorder
+       write), zero tones of an underrun included
      - 100%
      - none
    * - u_prefix0, u_prefix1
@@ -313,14 +314,14 @@ enable low.
      - Enable
      - Duty
      - Saving
-   * - u_reassembly_queue rows, one gate a row
+   * - u_reassembly_queue rows, two gates a row (33 and 32 bits)
      - 2,080
-     - 32
+     - 64
      - push to that row
      - 0.4%
      - 2.44 mW
    * - u_block_input shaped and sign registers of both matchers, four
-       gates a block
+       gates of 49 to 64 bits a block
      - 1,278
      - 24
      - load_triple
@@ -350,10 +351,11 @@ enable low.
      - list_req
      - 0.0%
      - 0.04 mW
-   * - u_axi_slave request toward core (axi_clk)
+   * - u_axi_slave request toward core (axi_clk), control and data apart
      - 49
-     - 1
-     - reset or start of a request
+     - 2
+     - clear (axi reset or core reset synchronized on axi_clk) or start
+       of a request
      - 0.0%
      - 0.03 mW
    * - u_axi_slave write data and strobes (axi_clk)
@@ -364,33 +366,50 @@ enable low.
      - 0.02 mW
 
 The configuration gates open on any register write, and the registers keep
-their address decode. The other banks of more than a few bits are loaded in
+their address decode. A gate drives at most 64 registers and no buffers,
+which keeps the clock slew at the registers under the sign-off's 60 ps at TT
+(section 11), so the queue rows take two gates each. The other banks of more than a few bits are loaded in
 most cycles or save less than 0.03 mW each on the workload, so they stay
 free. These are never gated: the synchronizer stages, the Gray pointer and
 handshake registers that cross between clocks, the reset synchronizers, the
 DAC port registers and the host input registers, the lock-up latches and
 every register of the IFFT.
 
-A gate's enable path ends at the gate's CLK pin, which is a leaf buffer
-level ahead of the registers (section 11), so the enable has about 100 ps
-less than a register's D input. Clock-gating setup and hold are checked at
-every gate in both modes at SS, TT and FF, with the clocks' uncertainty and
-5% OCV. An enable that arrives after the edge would drop an access or a
-load, so these checks must be met like any register's.
+A gate's enable path ends at the gate's CLK pin, which the tree reaches
+earlier than the registers by the gate's own delay (section 11), and the
+gate's setup time is longer than a register's, so the enable has about
+100 ps less than a register's D input. Every enable is decoded from
+registers in a few gates, and none comes from a port but the AXI write
+data's, which has half the axi period. Clock-gating setup and hold are
+checked at every gate in both modes at SS, TT and FF, with the clocks'
+uncertainty and 5% OCV. An enable that arrives after the edge would drop
+an access or a load, so these checks must be met like any register's.
+
+Gated registers lose the enable multiplexer that delayed their data by
+about 20 ps, and registers behind different gates see the difference of
+their gates' arrivals. The shortest paths, the copy of the staging words
+into the block inputs (1,278 bits, register to register) and the rows of
+the reassembly queue along the scan chains, then need hold buffers, which
+the flow's hold repair adds.
 
 In shift every gate is open, so every flip-flop shifts at 100 MHz and every
 SRAM port is clocked. In capture (scan_mode = 1, scan_en = 0) each gate
-follows its enable. scan_en must change only while every clock is low, as
-for the scan flip-flops themselves. A change while clk is high is held off
+follows its enable. scan_en is a constant in both modes, so neither its
+path to the flip-flops' SE pins nor to the gates is timed. It must change
+only while every clock is stopped low, and settle for one shift period
+(10 ns) before the next clock edge, far more than its buffer tree takes. A
+gate whose SE pin saw scan_en late would stay shut for the first edge, and
+its registers would miss one shift. A change while clk is high is held off
 by the latch until clk falls, so a gate never cuts a high phase short.
 
 The gates and resets interact as follows. Every clock runs in reset, so each
 latch takes a known enable within a cycle. A core reset in mid-traffic
 opens the configuration gates, closes the staging, block and row gates once
-their enables fall, and leaves the SRAM contents as before. The SRAM gates
-follow the macros' own enables, which are low in reset except where the
-ungated lane also accessed the macro, so every SRAM access happens exactly
-as in the ungated lane.
+their enables fall, and leaves the SRAM contents as before. A core or axi
+reset opens the gate of the AXI request registers, since its enable holds
+both resets, so a request that was answered with SLVERR is cleared. The
+SRAM gates follow the macros' own enables, so every SRAM access, in reset
+or not, happens exactly as in the ungated lane.
 
 3 Host interface
 ================
@@ -1630,16 +1649,25 @@ mean current density                               2.6 uA/um^2
 By hand the rails and straps of the logic area drop less than 2 mV, and the
 SRAMs, which draw 2.4 mA each through their M4 stripes and M5 straps, about
 5 mV. Both figures are estimates, and the sign-off's static IR analysis with
-the workload activity decides.
+the workload activity decides. The workload power of the SRAMs is in fact
+set by their clock pins: a reorder buffer with both ports clocked in nearly
+every cycle draws about 5.6 mW, 8.8 mA, so its share of the drop is nearer
+18 mV by the same hand estimate. The sign-off's analysis, which uses that
+power, gave 1.33% on VDD (8.4 mV) in run r17 without gates.
 
 The workload power of release 1.0 and the estimate of what the clock gates
 of section 2.4 save are given in the following table, at TT. The measured
 figures come from the sign-off's power check in run r17, and the savings
 from the enable duties of run r20. In the kit's Liberty every SRAM clock
 pin takes 1.345 pJ per transition whether or not the macro is accessed,
-2.15 mW per pin at 800 MHz. The SRAM row also holds the 15 mW that the
-limits assume for the macros' accesses (1.5 mW each), which no gate
-changes. The goal is at most 66.0 mW (power_mw), 15% below release 1.0.
+2.15 mW per pin at 800 MHz. The SRAM row also holds the macros' leakage
+(0.13 mW each) and the 15 mW that the limits assume for the macros'
+accesses (1.5 mW each), which no gate changes. A gated register is
+credited with the whole internal power of an idle SDFHx1 (1.19 uW with
+its clock pin), which includes no data switching, and the gates' own
+power and the clock buffers that they spare are left out. The goal is at
+most 66.0 mW (power_mw), about 15% below release 1.0. It holds on the
+SRAM gates alone (63.6 mW by the estimate).
 
 ====================  =============  ==============  ==============
 Part                  Release 1.0    Gates save      With gates
@@ -1683,19 +1711,27 @@ The plan for each clock is given in the following table.
      - insertion <= 350 ps, about 100 ps planned
 
 The tree builder builds each clock alone, which is why the axi root carries
-its own delay buffers. It would also give each clock gate and each SRAM a
-tree of its own, clocked well ahead of the registers, so their clock pins
-are taken off before the tree is built and hung on it afterwards. A gate
-takes the place of a leaf buffer. It is driven from the parent net of the
-leaf buffer nearest to its sinks, and placed beside the SRAM clock pin
-that it drives or at the centre of its registers, which it drives without
-buffers. Its size follows the number of registers (clock_gate_sizes in
-flow/settings.tcl, ICGx2 up to 8 registers and ICGx5 up to 80). The gate's
-delay then stands in for the leaf buffer's, and gated and free sinks of
-one clock arrive together. The SRAM write pins on the hrx clocks hang on
-copies of the nearest leaf buffer in the same way. The trees' targets hold
-over all sinks, gated or not. Every gate is open in shift, so every tree is
-complete there. No slew limit on clock paths is set beyond the library's.
+its own delay buffers, tuned after the tree on the registers that actually
+cross, gated ones included. The builder takes a clock gate as a sink whose
+registers lie behind it, and balances the gate's arrival with the time
+behind it, so the gate's clock pin is reached earlier than free registers
+by about the gate's delay. It builds nothing below a gate. Each gate is
+therefore placed before the tree beside the SRAM clock pin that it drives,
+or at the centre of its registers, and sized for them (clock_gate_sizes in
+flow/settings.tcl: ICGx2 up to 8 registers, ICGx3 up to 16 and ICGx8DC up
+to 64; ICGx5 for an SRAM pin). Sign-off limits the clock slew at a
+register pin to 60 ps at TT. In trials, one ICGx5 driving a 65-register
+queue row reached 184 ps at SS, an ICGx4 driving 33 registers 60.1 ps at
+TT, an ICGx3 driving 20 registers across the AXI slave 59.9 ps at TT, and
+49 to 64 registers on an ICGx8DC 71 to 82 ps at SS, which keeps under the
+limit at TT. When gates were
+instead hung on the finished tree in a leaf buffer's place, dozens of
+them loaded single parent nets and the gated registers arrived up to
+56 ps after the free ones. The SRAM clock pins that no gate drives, the
+elastic write pins on the hrx clocks, hang on copies of the nearest leaf
+buffer. The trees' targets hold over all sinks, gated or not. Every gate
+is open in shift, so every tree is complete there. No slew limit on clock
+paths is set beyond the library's.
 
 12 Sign-off and measurement
 ===========================
