@@ -117,7 +117,7 @@ place: floorplan
 	    $(LAYOUT_UNMATCHED),$(PLACED_DEF))
 
 cts: place
-	$(call stage,cts,$(BUILD)/place/4_detail.odb $(AFTER_PLACE) flow/cts.tcl, \
+	$(call stage,cts,$(BUILD)/place/4_detail.odb $(AFTER_PLACE) flow/cts.tcl flow/vt_recovery.tcl, \
 	    $(CORNER_LIBS), \
 	    INPUT_DB=$(BUILD)/place/4_detail.odb OUT_DIR=$(BUILD)/cts $(LAYOUT) flow/cts.tcl, \
 	    $(LAYOUT_UNMATCHED),$(CTS_DB))
@@ -137,7 +137,8 @@ route: groute
 # The ECO stage and the final report time the layout on parasitics that
 # are extracted as the sign-off run extracts them.
 eco: route
-	$(call stage,eco,$(ROUTE_DB) $(BUILD)/route/route.def $(AFTER_PLACE) flow/eco.tcl flow/extract.tcl, \
+	$(call stage,eco,$(ROUTE_DB) $(BUILD)/route/route.def $(AFTER_PLACE) flow/eco.tcl flow/extract.tcl \
+	    flow/vt_recovery.tcl, \
 	    $(CORNER_LIBS), \
 	    DEF_FILE=$(BUILD)/route/route.def SPEF_FILE=$(BUILD)/eco/routed.spef $(EXTRACTION) flow/extract.tcl && \
 	    INPUT_DB=$(ROUTE_DB) SPEF_FILE=$(BUILD)/eco/routed.spef OUT_DIR=$(BUILD)/eco $(LAYOUT) flow/eco.tcl, \

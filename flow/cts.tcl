@@ -284,6 +284,8 @@ file rename -force $out/summary.rpt $out/summary_before_repair.rpt
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+source flow/vt_recovery.tcl
+recover_thresholds $out $vt_recovery_cts_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -107,6 +107,16 @@ if {[llength $inserted] + [llength $resized] + $removed == 0} {
         -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
         -verbose 1
 }
+
+# ------------------------------------------------------------------
+# Threshold recovery
+# ------------------------------------------------------------------
+# A twin of another threshold has the same footprint and pins, so the
+# routing stands. It runs after the routing, or the swaps would count as
+# resized cells whose nets are routed again.
+source flow/vt_recovery.tcl
+recover_thresholds $out $vt_recovery_eco_margin
+
 check_placement -verbose
 check_antennas -report_file $out/antenna.rpt
 set open_faults [check_wiring]

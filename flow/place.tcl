@@ -121,6 +121,13 @@ global_placement -timing_driven -density $place_density
 write_db $out/1_global.odb
 
 source flow/scan_stitch.tcl
+
+# The constraints give the lock-up latches their exceptions by name, and
+# the latches exist only from here on, so both modes are read again.
+# Without that, a latch's path to the next domain was timed as a crossing
+# at -205 ps, and the repair resized the whole design to faster cells.
+read_sdc -mode func  constraints/func.sdc
+read_sdc -mode shift constraints/shift.sdc
 global_placement -timing_driven -incremental -density $place_density
 write_db $out/2_global_scan.odb
 
@@ -181,7 +188,7 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
 # ------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $place_setup_margin
 write_db $out/3_repair.odb
 
 # ------------------------------------------------------------------

@@ -196,10 +196,14 @@ set scan_port_buffer     BUFx2_ASAP7_75t_R
 # ------------------------------------------------------------------
 # Threshold recovery
 # ------------------------------------------------------------------
+# The placement repair aims this far past the clock (ps), and the later
+# stages trade what it gains beyond their margins for leakage.
+set place_setup_margin       150
 # After repair, cells of each threshold on the left go to the first twin
 # on the right that keeps the setup margin (ps) in every scene, and hold
-# at hold_margin. The tree stage times estimated wires, so it keeps more
-# in hand for routing than the ECO stage on extracted ones.
+# at hold_margin. The tree stage times estimated wires, which lost up to
+# 30 ps to global routing, so it keeps more in hand than the ECO stage on
+# extracted ones.
 set vt_recovery_swaps        {_SL {_R _L}}
 set vt_recovery_batch        400
 set vt_recovery_cts_margin   80
