@@ -241,3 +241,10 @@ handoff-views:
 	        || { echo "handoff: $$mode.sdc has no banner of the generator"; exit 1; }; \
 	done
 	@echo "handoff: views in $(HANDOFF_DIR)"
+
+# ------------------------------------------------------------------
+# Clock-gate mutants (outside CI and sign-off, about 25 minutes)
+# ------------------------------------------------------------------
+.PHONY: gate-mutants
+gate-mutants:
+	tests/gate_mutants/run.sh
