@@ -36,6 +36,19 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only -hold_beyond 1
 
+# scan_mode and scan_en are constants in either mode, so the timer gives
+# their nets no slew, and no repair sees them. Sign-off limits their slew
+# all the same, so they are repaired here with the case analysis lifted.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+}
+repair_design
+set_mode func
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+set_mode shift
+set_case_analysis 1 [get_ports {scan_mode scan_en}]
+
 set inserted {}
 set resized  {}
 foreach inst [$block getInsts] {

@@ -73,12 +73,15 @@ proc recover_thresholds {out setup_margin} {
                     set drives_clock 1
                 }
             }
+            # A cell on no timed path, such as a driver of scan_mode, has no
+            # slack to judge a swap by, so it keeps its threshold.
             set cell [get_cells [$inst getName]]
-            if {$drives_clock || [$inst isDoNotTouch] || [dict exists $swapped [get_name $cell]]} {
+            set slack [cell_slack $cell max]
+            if {$drives_clock || [$inst isDoNotTouch] || [dict exists $swapped [get_name $cell]] || $slack >= 1e8} {
                 incr skipped
                 continue
             }
-            lappend candidates [list $cell $master [cell_slack $cell max]]
+            lappend candidates [list $cell $master $slack]
         }
         set candidates [lsort -real -decreasing -index 2 $candidates]
         incr tried [llength $candidates]
