@@ -172,6 +172,7 @@ proc pin_slew {pin_name} {
 # The path ends are read out first, since later timing queries free them.
 
 set crossings {}
+set gate_crossings {}
 foreach {from to} {axi core core axi} {
     if {![llength [get_clocks -quiet $from]] || ![llength [get_clocks -quiet $to]]} {
         fail "clock $from or $to is not defined"
@@ -189,10 +190,18 @@ foreach {from to} {axi core core axi} {
         if {$launch eq ""} {
             continue
         }
+        # A path into a clock gate's enable ends at the gate's clock pin,
+        # which the tree reaches earlier than the registers by design; the
+        # clock-gating checks time it. Such pairs are reported apart.
+        if {[string match ICG* [get_property [get_cells -of_objects $capture] ref_name]]} {
+            lappend gate_crossings [list $from $to [get_full_name $launch] [get_full_name $capture]]
+            continue
+        }
         lappend crossings [list $from $to [get_full_name $launch] [get_full_name $capture]]
     }
 }
 set crossings [lsort -unique $crossings]
+set gate_crossings [lsort -unique $gate_crossings]
 if {![llength $crossings]} {
     fail "no register-to-register path between axi and core"
 }
@@ -506,6 +515,21 @@ if {$over} {
 puts $report [format "  axi and core at %d crossing register pairs: worst %.1f ps (capture minus launch), limit %s ps, %d over: %s" \
     [llength $crossings] $worst_crossing $crossing_skew $over $crossing_verdict]
 puts $report "    worst pair: [lindex $worst_pair 0] -> [lindex $worst_pair 1]"
+set worst_gate_crossing 0.0
+foreach crossing $gate_crossings {
+    lassign $crossing from to launch capture
+    foreach pin [list $launch $capture] {
+        if {![dict exists $measured $pin]} {
+            dict set measured $pin [arrival $pin]
+        }
+    }
+    set difference [expr {[dict get $measured $capture] - [dict get $measured $launch]}]
+    if {abs($difference) > abs($worst_gate_crossing)} {
+        set worst_gate_crossing $difference
+    }
+}
+puts $report [format "  axi and core into %d clock-gate enables: worst %.1f ps (gate clock pin minus launch), not held to the limit" \
+    [llength $gate_crossings] $worst_gate_crossing]
 puts $report ""
 
 set status [expr {$failures ? "FAIL" : "PASS"}]
