@@ -364,3 +364,126 @@ named in each row.
        less the uncertainty.
      - constraints/func.sdc
      - Not a fault.
+
+4 Review of the clock gates
+===========================
+
+Release 1.1 adds clock gates (plan section 2.4) and changes the clock tree
+and power plans (sections 10 and 11), so the changed sections were
+reviewed from the requirements and the plan alone, with the cases of a late
+enable at SS, a mode change into shift, a reset of one domain with gates
+closed, an SRAM port whose last access precedes a swap, and gated and free
+sinks side by side. The findings are listed in the following table.
+Results are those of the run named in each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 24 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - R4-1
+     - high
+     - Gates hung on the finished tree in a leaf buffer's place, driving
+       up to 65 registers without buffers, leave their sinks off the
+       balanced tree. A 65-register row on one gate arrives about 100 ps
+       after its free neighbours and an SRAM gate about 60 ps before them,
+       which breaks the 80 ps skew, and dozens of gate pins load the parent
+       nets after balancing.
+     - The tree builder now balances each gate with the time behind it.
+       Gates are placed and sized for their registers before the tree, at
+       most 64 registers a gate, and the queue rows take two gates each.
+       The plan gives the sizes and the trial figures.
+     - tests/clock_tree (gated and free sinks apart), sign-off clocks
+     - Passed in r26: core insertion 249.1 ps, skew 32.0 ps at SS with 5,001
+       gated sinks (218.1 to 249.1 ps) beside free ones (217.1 to 241.1 ps);
+       clock-pin slew 56.4 ps at TT.
+   * - R4-2
+     - medium
+     - Registers behind gates lose their enable multiplexer, so the copy of
+       the staging words into the block inputs (1,278 bits) becomes a
+       register-to-register path with the difference of two gates' arrivals
+       against it, and needs hold buffers that the plan did not count.
+     - The plan names the hold buffers on these paths, which the flow's
+       hold repair adds.
+     - flow hold repair, sign-off slack
+     - Passed in r26: hold +15.0 ps at FF. The tree stage added 4,080 hold
+       buffers, against 2,209 in r17.
+   * - R4-3
+     - medium
+     - The axi delay buffers are tuned on the registers that cross to core,
+       and the request and write data registers among them are now gated,
+       so a mismatch of the gates' delay breaks the 30 ps axi-to-core
+       target.
+     - The delay buffers are tuned after the tree with the gates in place,
+       on the crossing paths themselves. The gates stay, since the tree
+       builder balances them.
+     - tests/clock_tree (axi against core), sign-off slack
+     - Passed in r26: -28.1 ps at SS over 2,115 register pairs; paths into
+       gate enables -67.4 ps, met by the gating checks.
+   * - R4-4
+     - medium
+     - The IR hand estimate takes 1.5 mW per macro, while the power table
+       gives 2.15 mW per clocked SRAM pin, so a reorder buffer draws about
+       5.6 mW and the hand estimate of its drop nears the 18.9 mV limit.
+     - Section 10 gives the SRAMs' real workload power and the sign-off
+       drop of release 1.0.
+     - sign-off ir
+     - Passed in r26: 1.27% VDD, 1.26% VSS.
+   * - R4-5
+     - low
+     - The register savings credit each idle flip-flop with its whole
+       internal power, the gates' own power is left out, and 66.0 mW is
+       not exactly 15% below 77.56 mW.
+     - Section 10 states what the estimate includes and leaves out, and
+       that the goal holds on the SRAM gates alone. The goal stays at
+       66.0 mW, about 15% below.
+     - sign-off power and goals
+     - Passed in r26: 57.66 mW against the estimate of 57.8 mW.
+   * - R4-6
+     - low
+     - scan_en is a constant in both modes, so its path to the gates' SE
+       pins is never timed, and a gate that sees it late stays shut for the
+       first shift edge.
+     - Section 2.4 states that scan_en changes only with the clocks stopped
+       and settles for one shift period. The integration notes give the
+       same rule to the tester.
+     - doc/plan.rst, doc/integration.rst, tests/scan_shift
+     - Passed in r26: every SE from scan_en, all eight chains shift, 5,071
+       flip-flops behind gates.
+   * - R4-7
+     - low
+     - Removing 4,900 enable multiplexers moves the utilization away from
+       52% on the unchanged outline.
+     - The outline stays, as the release requires. The placed utilization
+       is held by the floorplan check.
+     - make check-floorplan, sign-off placement
+     - Passed in r26: 52.3% utilization, floorplan check passed.
+   * - R4-8
+     - low
+     - The reorder write gate was named on tone_valid, while section 5.4
+       writes on tone_we. If the gate dropped the zero write of an
+       underrun, a stale tone would be sent.
+     - Section 2.4 names the enable as the write enable that the macro
+       samples, zero tones of an underrun included.
+     - test=pause (underrun), tests/gate_mutants
+     - Passed: test=pause in r26; the closed reorder write gate is caught
+       (r21).
+   * - R4-9
+     - low
+     - The plan did not say which resets open the AXI request gate. With the
+       axi reset alone, a request answered with SLVERR in a core reset could
+       survive and execute later.
+     - Section 2.4 names both resets in the gate's enable (clear).
+     - test=resets, tests/gate_mutants
+     - Passed: test=resets in r26 and tests/unit/axi (r21).
+
+The review also worked the late-enable case at SS (about 95 ps less for a
+gate's enable than for a register's D input), a reset of each domain in
+mid-traffic, and the last access before a swap at the prefix buffers, the
+loading tables and the elastic reads, and found no fault there. The power
+table of section 10 recomputed to the same figures.

@@ -159,11 +159,15 @@ Each rising edge of axi_clk must coincide at its port with a rising edge of
 core_clk. The constraints define axi as generated from the core_clk port,
 and the logic does not depend on which core edge the axi edge falls on.
 Inside the block the axi tree is balanced against the core tree at the
-registers where the two domains meet, to +14.1 ps at SS over 1,092 register
-pairs and +9.6 ps at FF over 1,180 (capture minus launch, r17 clock-tree
-test). At SS the worst pair starts at the lock-up latch scan_lockup_7_0 of
-chain 7, which feeds only scan data pins. The target there is 30 ps, so the
-skew between the two ports must stay within the remaining 15.9 ps.
+registers where the two domains meet, to -28.1 ps at SS over 2,115 register
+pairs and -11.8 ps at FF over 2,227 (capture minus launch, r26 clock-tree
+test). The worst pair runs from the AXI request address into the core's
+interrupt enable register, both behind clock gates. The target there is
+30 ps, so the skew between the two ports must stay within the remaining
+1.9 ps, with axi_clk no earlier than core_clk. The 36 paths from the AXI
+request into the enables of core clock gates end at the gates' clock pins,
+which the tree reaches earlier by design (-67.4 ps at SS); the
+clock-gating checks time them, with 149.5 ps to spare at the worst gate.
 
 The host clocks are asynchronous to core and axi and to one another, and
 the chip's constraints must declare them so. Inside the block they meet
@@ -176,28 +180,28 @@ elastic buffers, which are closed within the block (section 9).
 The chip's tree balances its sinks against the block's insertion delay,
 given in the following table. Minimum and maximum are the earliest and
 latest arrival at a register, latch or macro clock pin with the late
-derate, from the r17 clock-tree test
-(build/tests/clock_tree/clock_tree.rpt). The mean is the arrival at the
-block's registers midway between early and late, from the r17 sign-off,
-and the port budgets of section 6 count from it.
+derate, registers behind clock gates included, from the r26 clock-tree
+test (build/tests/clock_tree/clock_tree.rpt). The mean is the arrival at
+the block's registers midway between early and late, from the r26
+sign-off, and the port budgets of section 6 count from it.
 
 =======  ========  ========  =========  ========  ========  =========
 Clock    SS min    SS max    SS mean    FF min    FF max    FF mean
          (ps)      (ps)      (ps)       (ps)      (ps)      (ps)
 =======  ========  ========  =========  ========  ========  =========
-core     206.4     243.9     201.4      119.5     141.0     119.6
-axi      215.7     222.1     205.0      121.6     125.7     116.1
-hrx0     76.7      91.0      74.3       45.7      54.9      44.7
-hrx1     57.6      70.6      56.9       33.8      41.1      33.6
-hrx2     63.4      79.0      61.9       37.4      47.0      37.0
-hrx3     63.5      74.9      58.7       36.9      44.0      34.8
+core     217.1     249.1     207.3      122.7     146.8     121.9
+axi      244.4     249.7     227.9      136.5     140.2     128.1
+hrx0     60.1      77.4      60.1       33.9      45.8      35.4
+hrx1     58.9      73.7      57.4       34.3      43.5      34.1
+hrx2     57.4      73.0      57.0       33.4      42.8      33.9
+hrx3     62.1      73.5      57.4       36.2      43.1      34.1
 =======  ========  ========  =========  ========  ========  =========
 
-Core skew is 37.6 ps at SS and 21.5 ps at FF. At SS the earliest core sink
-is the lock-up latch scan_lockup_7_0 and the latest the write clock of the
-reorder macro u_ifft_input/u_reorder1/u_ram. At FF the latest core sink is
-the write clock of the prefix macro u_cyclic_prefix/u_prefix0/u_ram. Each
-host tree ends latest at the write clock of its elastic buffer.
+Core skew is 32.0 ps at SS and 24.1 ps at FF, over 11,786 sinks of which
+5,001 are behind clock gates; the gated sinks span 218.1 to 249.1 ps at
+SS and the free ones 217.1 to 241.1 ps. The latest core sink is the read
+clock of the elastic macro u_elastic0/u_ram behind its gate. Each host
+tree ends latest at the write clock of its elastic buffer.
 
 3.3 Test clock
 --------------
@@ -207,9 +211,22 @@ one 100 MHz test clock, rising in phase at all six ports, with the axi
 divider and the host CDR clocks bypassed. The shift constraints take the
 six clocks as ideal and in phase at the ports, with 300 ps of setup and
 10 ps of hold uncertainty. At the passages of chain 7 the latest sinks of
-the trees differ most between axi (222.1 ps) and hrx0 (91.0 ps), by
-131.1 ps at SS (r17), and the lock-up latches of chain 7 absorb that
-difference (section 5.2).
+the trees differ most between axi (249.7 ps) and hrx0 (77.4 ps), by
+172.3 ps at SS (r26), and the lock-up latches of chain 7 absorb that
+difference (section 5.2). Every clock gate is open in shift.
+
+3.4 Clock gates
+---------------
+
+The block holds 199 integrated clock gates (ICG cells) inside its trees:
+14 on the SRAM clock pins of core_clk, 182 on register banks of core and 3
+on register banks of axi (doc/plan.rst, section 2.4). They are internal
+to the block, which the chip's tree sees only at its clock ports, and the
+insertion figures of section 3.2 include the registers behind them. Their
+test enable is scan_en, so every gate is open in shift (section 5.1). The
+chip needs no clock-gating constraint of its own for them; the block's
+constraints time their enables, and sign-off checked them at every mode
+and corner.
 
 4 Resets
 ========
@@ -290,6 +307,13 @@ with the reset ports static, so they must not toggle during a shift. No
 capture mode (scan_mode = 1 with scan_en = 0) is timed, and the project
 holds no test patterns.
 
+scan_en also opens every clock gate of the block. It is held constant in
+both modes, so its paths to the scan flip-flops and to the gates are not
+timed: the tester must change it only while every clock is stopped low,
+and let one shift period (10 ns) pass before the next clock edge. A gate
+that saw scan_en late would stay shut at the first shift edge, and its
+registers would miss a bit.
+
 In func scan_en, scan_mode and scan_in must be held at 0. scan_out[i] then
 shows the last flip-flop of chain i, which toggles with mission data, and
 the chip must not use it. The comparison with the RTL leaves these outputs
@@ -356,10 +380,10 @@ with scan_in and scan_out[0] to [6] timed against core, scan_out[7]
 against hrx3 and the other ports against their mission clocks.
 
 The DAC is modelled as clocked by core at the mean arrival of core at the
-block's registers, 201.4 ps at SS and 119.6 ps at FF after the edge at the
-core_clk port (r17). The chip must clock the DAC with that phase, as if it
+block's registers, 207.3 ps at SS and 121.9 ps at FF after the edge at the
+core_clk port (r26). The chip must clock the DAC with that phase, as if it
 were one more sink of the block's core tree. The 41 port registers of the
-east edge lie within 4.2 ps of that mean at SS and 5.0 ps at FF (r17).
+east edge lie within 6.4 ps of that mean at SS and 4.2 ps at FF (r26).
 dac_data comes straight from its port registers, and the DAC takes 0.81 ns
 of the 1.25 ns cycle, which leaves the block about 400 ps from the
 reference edge to its pins. dac_frame_sync must reach its pin within
@@ -368,38 +392,60 @@ reference edge to its pins. dac_frame_sync must reach its pin within
 7 Power
 =======
 
-Power comes from the r17 sign-off at TT with the activity of the
+Power comes from the r26 sign-off at TT with the activity of the
 testbench's sustained workload (test=workload, 28,951 ns in func). The
 SRAM figure is the Liberty figure plus 1.5 mW for each macro, so it and
-the total are estimates. The power is given in the following table.
+the total are estimates, and glitch power is left out. The power of
+release 1.1 against release 1.0 (r17) is given in the following table.
 
-==================  ==========
-Part                Power (mW)
-==================  ==========
-clock network       4.22
-sequential          14.48
-combinational       10.50
-SRAM macros         48.36
-total               77.56
-of which leakage    1.37
-==================  ==========
+==================  ============  ============
+Part                1.0 (mW)      1.1 (mW)
+==================  ============  ============
+clock network       4.22          3.25
+sequential          14.48         10.14
+combinational       10.50         10.33
+SRAM macros         48.36         33.94
+total               77.56         57.66
+of which leakage    1.37          1.32
+==================  ============  ============
 
-At 0.70 V the total is about 111 mA. The static drop from the block's M9
+Most of the saving is in the SRAM clock pins, which the clock gates of
+doc/plan.rst section 2.4 clock only in cycles that access them. Their
+transitions on the workload are given in the following table (toggle
+rate per second, sign-off activity of r17 and r26).
+
+=========================  ===========  ===========
+SRAM pin                   1.0          1.1
+=========================  ===========  ===========
+u_elastic0..3 rclk         1.60e9       3.46e8
+u_loading0 clk             1.60e9       0
+u_loading1 clk             1.60e9       1.51e9
+u_reorder0 rclk, wclk      1.60e9       1.37e9, 1.50e9
+u_reorder1 rclk, wclk      1.60e9       1.41e9, 1.50e9
+u_prefix0, 1 rclk          1.60e9       7.9e8
+u_prefix0, 1 wclk          1.60e9       7.1e8
+u_elastic0..3 wclk (hrx)   3.50e8       3.50e8
+=========================  ===========  ===========
+
+Which loading table idles depends on which bank the workload leaves
+active, so a chip run may swap the two rows of the loading tables.
+
+At 0.70 V the total is about 82 mA. The static drop from the block's M9
 pins to its cells, with ideal supplies at the pins, is given in the
-following table (r17).
+following table (r26).
 
 ====  =========  ===============  ================================
 Rail  Drop (mV)  Share of 0.70 V  Worst place (um)
 ====  =========  ===============  ================================
-VDD   9.34       1.33%            u_loading1/u_ram (90.96, 98.16)
-VSS   9.38       1.34%            u_loading0/u_ram (90.96, 110.74)
+VDD   8.92       1.27%            u_loading1/u_ram (90.96, 98.16)
+VSS   8.80       1.26%            u_loading1/u_ram (90.96, 97.78)
 ====  =========  ===============  ================================
 
 Sign-off holds the block's drop within 3% on each rail. If the chip holds
 the whole drop from its supply to the block's cells within the same 3%,
-its grid may take the rest, at least 1.66% or 11.6 mV at 0.70 V on either
+its grid may take the rest, at least 1.73% or 12.1 mV at 0.70 V on either
 rail. Counted against 3% of the slow corner's 0.63 V (18.9 mV), the rest is
-at least 9.5 mV per rail, and the chip should plan with this smaller figure.
+at least 10.0 mV per rail, and the chip should plan with this smaller figure.
 
 8 Timing at the ports
 =====================

@@ -1764,7 +1764,7 @@ in the following table.
    * - throughput (FIGURE symbol_cycles, read as bench_symbol_cycles)
      - at most 36
      - testbench, test=workload
-   * - core insertion and skew
+   * - core insertion and skew, gated sinks included
      - 350 ps, 80 ps
      - clock-tree script
    * - axi insertion, axi-to-core skew
@@ -1786,9 +1786,22 @@ in the following table.
        chain ends, lengths and lock-up latches, routing layers
      - 52%, 1.6:1, section 9
      - floorplan check in CI
-   * - scan shift through every chain, every reset port asserted
+   * - scan shift through every chain, every reset port asserted, every
+       clock gate's SE on scan_en
      - every bit shifts
      - scan shift simulation
+   * - workload power at TT
+     - at most 66.0 mW
+     - sign-off power and goals (power_mw)
+   * - clock-gating setup and hold at every gate
+     - no violation
+     - sign-off slack; worst paths in the final report (gating.rpt)
+   * - final netlist against the RTL
+     - a whole proof
+     - equivalence step of make signoff
+   * - a closed clock gate changes a port
+     - every closed gate caught
+     - gate mutants (make gate-mutants)
    * - no control output unknown after reset
      - none
      - four-state simulation

@@ -187,7 +187,90 @@ produce the figure.
      - 0 deck
      - 11,361
      - r18_release.rst
+   * - r19
+     - proof of release 1.0's final netlist against the RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r19_final_proof.rst
+   * - r20
+     - enable duty on the workload, release 1.0 RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r20_enable_duty.rst
+   * - r21
+     - clock-gate mutants on the testbench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r21_gate_mutants.rst
+   * - r22
+     - GDS, clock gates, six partial sign-off runs
+     - +135.5 (sign-off, g6)
+     - 0
+     - +15.0
+     - 0
+     - -
+     - -
+     - r22_clock_gates.rst
+   * - r23
+     - GDS, placement constraints and threshold recovery
+     - +50.2
+     - 0
+     - +15.1
+     - 0
+     - 0 router
+     - -
+     - r23_threshold_recovery.rst
+   * - r24
+     - clean rebuild, whole sign-off, SIGNOFF FAIL (slew)
+     - +50.8 (sign-off)
+     - 0
+     - +15.0
+     - 0
+     - 0 deck
+     - 11,070
+     - r24_clean_fail.rst
+   * - r25
+     - clean rebuild, SIGNOFF PASS, tree check failed
+     - +50.8 (sign-off)
+     - 0
+     - +15.0
+     - 0
+     - 0 deck
+     - 11,070
+     - r26_release_1_1.rst
+   * - r26
+     - clean rebuild, SIGNOFF PASS and every check
+     - +50.8 (sign-off)
+     - 0
+     - +15.0
+     - 0
+     - 0 deck
+     - 11,070
+     - r26_release_1_1.rst
+   * - r27
+     - release run and hand-off views, SIGNOFF PASS
+     - +50.8 (sign-off)
+     - 0
+     - +15.0
+     - 0
+     - 0 deck
+     - 11,070
+     - r26_release_1_1.rst
 
 Runs r01 and r02 were made at 4 threads, r03 to r16 at 8, and r17 and r18
 at 4 from a clean checkout; the layout of r16 at 4 threads was the same.
-Figures of runs/signoff.csv come from r17.
+Runs r22 to r27 were made at 8 threads, r24 to r27 from clean checkouts,
+each with a final DEF equal to that of the working build. Figures of
+runs/signoff.csv come from r26.
