@@ -177,7 +177,10 @@ handoff-views:
 	        echo "handoff: a constraint names nothing"; exit 1; \
 	    fi; \
 	done
-	BUILD_DIR=$(HANDOFF_CHECK) MODES="$(HANDOFF_MODES)" tests/handoff_sdc/run.sh $(HANDOFF_DIR)
+	@# The views are written even when the comparison fails; the target
+	@# fails at its end then.
+	BUILD_DIR=$(HANDOFF_CHECK) MODES="$(HANDOFF_MODES)" tests/handoff_sdc/run.sh $(HANDOFF_DIR); \
+	    echo $$? > $(HANDOFF_WORK)/handoff_sdc.status
 	cp $(HANDOFF_CHECK)/handoff_sdc.rpt $(HANDOFF_WORK)/
 
 # Abstract LEF and the timing models, which are timed without the driving
@@ -241,6 +244,8 @@ handoff-views:
 	        || { echo "handoff: $$mode.sdc has no banner of the generator"; exit 1; }; \
 	done
 	@echo "handoff: views in $(HANDOFF_DIR)"
+	@[ "$$(cat $(HANDOFF_WORK)/handoff_sdc.status)" = 0 ] \
+	    || { echo "handoff: the hand-off constraints differ from the project's, see $(HANDOFF_WORK)/handoff_sdc.rpt"; exit 1; }
 
 # ------------------------------------------------------------------
 # Clock-gate mutants (outside CI and sign-off, about 25 minutes)

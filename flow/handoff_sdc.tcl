@@ -244,6 +244,48 @@ namespace eval handoff {
         }
     }
 
+    # A reference pin behind a clock gate has no clock in a session that
+    # holds the gate's SE at 1 by case analysis, as shift does, since the
+    # timer passes no edge through such a gate, and its offset from the
+    # mean differs between the corners by the gate's delay. It gives way to
+    # the free register nearest the mean at both corners.
+    variable moved {}
+    dict for {clock pin} $references {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {![llength $driver] || ![string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            continue
+        }
+        set free {}
+        foreach candidate [get_pins [all_registers -clock $clock -clock_pins]] {
+            set candidate_driver [get_pins -quiet -of_objects [get_nets -of_objects $candidate] -filter "direction == output"]
+            if {[llength $candidate_driver] && ![string match ICG* [get_property [get_cells -of_objects $candidate_driver] ref_name]]} {
+                lappend free $candidate
+            }
+        }
+        set means [list [mean_clock_arrival $clock SS] [mean_clock_arrival $clock FF]]
+        set best ""
+        set best_cost 0
+        foreach candidate $free {
+            set cost [expr {max(abs([pin_arrival $candidate $clock SS] - [lindex $means 0]),
+                                abs([pin_arrival $candidate $clock FF] - [lindex $means 1]))}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $candidate
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} {
+            error "handoff_sdc: no free register of $clock for a reference pin"
+        }
+        puts "handoff_sdc: reference of $clock moved from [get_full_name $pin] to [get_full_name $best]"
+        lappend moved [get_full_name $pin] [get_full_name $best]
+        dict for {statement commands} $recorded {
+            dict set recorded $statement [lmap command $commands {
+                lmap word $command { expr {$word eq $pin ? $best : $word} }
+            }]
+        }
+        dict set references $clock $best
+    }
+
     set sdc [open $out w]
     puts $sdc "# =================================================================="
     puts $sdc "# [file tail $out]   Stand-alone $mode-mode constraints of $::env(DESIGN)"
@@ -254,8 +296,8 @@ namespace eval handoff {
     puts $sdc ""
     if {[dict size $references]} {
         puts $sdc "# Port budgets count from the clock pin of the register nearest the"
-        puts $sdc "# mean clock arrival at both SS and FF. Arrivals are in ps, midway"
-        puts $sdc "# between early and late."
+        puts $sdc "# mean clock arrival at both SS and FF, of those behind no clock gate."
+        puts $sdc "# Arrivals are in ps, midway between early and late."
         puts $sdc "#"
         puts $sdc [format "#   %-6s %8s %8s %8s %8s  %s" Clock "SS mean" "SS pin" "FF mean" "FF pin" "Reference pin"]
         dict for {clock pin} $references {
@@ -319,7 +361,7 @@ namespace eval handoff {
 # ------------------------------------------------------------------
 # The written file is read back as a mode of its own. Both modes must
 # write back the same constraints, in any order, or something was lost on
-# the way.
+# the way; a moved reference pin counts as its replacement.
 namespace eval handoff {
     write_sdc -mode $mode $work/$mode.project.sdc
     read_sdc -mode written $out
@@ -331,7 +373,7 @@ namespace eval handoff {
         close $file
         return $lines
     }
-    set project_lines [lsort [constraint_lines $work/$mode.project.sdc]]
+    set project_lines [lsort [lmap line [constraint_lines $work/$mode.project.sdc] { string map $moved $line }]]
     set written_lines [lsort [constraint_lines $work/$mode.written.sdc]]
     if {$project_lines ne $written_lines} {
         foreach project $project_lines written $written_lines {
