@@ -14,12 +14,12 @@ SRAM macros and has one supply pair. It runs on an 800 MHz core clock, a
 and registers are specified in doc/interface.rst and the design in
 doc/plan.rst.
 
-Figures come from run r17 unless a sentence names another run. r17 is the
+Figures come from run r26 unless a sentence names another run. r26 is the
 whole sign-off run, with SIGNOFF PASS, and the project's checks on the
-release layout, which was rebuilt from synthesis to GDS in a clean
-checkout. It is recorded in runs/r17_closure.rst, and its report is
+release 1.1 layout, which was rebuilt from synthesis to GDS in a clean
+checkout. It is recorded in runs/r26_release_1_1.rst, and its report is
 build/signoff-run/report.json of that checkout. The views of section 1 come
-from r18, ``make handoff`` in the same checkout. Timing corners are SS
+from r27, ``make handoff`` in the same checkout. Timing corners are SS
 (0.63 V, 100 C) and FF (0.77 V, 0 C), and power and IR drop are taken at
 TT (0.70 V).
 
@@ -28,28 +28,27 @@ TT (0.70 V).
 
 ``make handoff`` brings the routed layout up to date and writes the views
 below into build/handoff/, all from the database build/flow/final/final.odb
-and its parasitics. The views there are those of r18, which found every
-stage of the flow up to date and so wrote them from the layout that r17
-signed off. Their GDS has the same SHA-256 as the one that the r17
-sign-off read. The views are listed in the following table, with the sizes
-that the r18 log gives.
+and its parasitics. The views there are those of r27, which found every
+stage of the flow up to date and so wrote them from the layout that r26
+signed off. The views are listed in the following table, with the sizes
+that the r27 log gives.
 
 =========================  ==================================================  ============
 File                       Content                                             Size (bytes)
 =========================  ==================================================  ============
-dmttx_lane.lef             abstract with outline, signal and supply pins,            40,753
+dmttx_lane.lef             abstract with outline, signal and supply pins,            40,768
                            and an obstruction on M1 to M9 over the whole
                            outline
-dmttx_lane_func_SS.lib     timing model, func, SS                                   653,938
-dmttx_lane_func_FF.lib     timing model, func, FF                                   646,302
-dmttx_lane_shift_SS.lib    timing model, shift, SS                                  660,883
-dmttx_lane_shift_FF.lib    timing model, shift, FF                                  654,293
-final.gds                  layout with the standard cells merged in              98,206,296
-final.v                    netlist without fill and tap cells                     8,782,519
-final.spef                 parasitics of the routed layout                      102,107,421
-func.sdc                   stand-alone constraints, func                              9,141
-shift.sdc                  stand-alone constraints, shift                             7,645
-pointer_skew.rpt           Gray pointer delay and bit spread at SS and FF            10,463
+dmttx_lane_func_SS.lib     timing model, func, SS                                   661,194
+dmttx_lane_func_FF.lib     timing model, func, FF                                   651,940
+dmttx_lane_shift_SS.lib    timing model, shift, SS                                  668,201
+dmttx_lane_shift_FF.lib    timing model, shift, FF                                  659,929
+final.gds                  layout with the standard cells merged in              95,395,240
+final.v                    netlist without fill and tap cells                     8,151,247
+final.spef                 parasitics of the routed layout                       97,256,297
+func.sdc                   stand-alone constraints, func                              9,225
+shift.sdc                  stand-alone constraints, shift                             7,729
+pointer_skew.rpt           Gray pointer delay and bit spread at SS and FF            10,470
 =========================  ==================================================  ============
 
 The models are written without the driving cell of the block's
@@ -58,13 +57,18 @@ of extraction rules, and both corners read the same SPEF. A chip timed flat
 can read final.v and final.spef with the stand-alone func.sdc and
 shift.sdc, which carry the exceptions that the block was signed off with.
 
-In r18 the stand-alone constraints were timed against the project's on the
-hand-off netlist and final.spef, in both modes at SS and FF. The worst
-setup and hold slack of each of the 246 ports agreed within 0.197 ps,
-against a tolerance of 1.0 ps. The largest differences lie at SS on the
-ports timed against core, which are the DAC ports in both modes and the
-scan ports in shift. The comparison is build/handoff/work/handoff_sdc.rpt,
-and the same folder holds the logs of the views.
+In r27 the stand-alone constraints were timed against the project's on the
+hand-off netlist and final.spef, in both modes at SS and FF. Their port
+budgets count from a register behind no clock gate, because a timer that
+holds scan_en at 1 by case analysis passes no clock through a gate, and a
+gated reference would leave the ports of shift unconstrained. Every port is
+constrained in both modes. The worst setup and hold slack of each of the
+246 ports agreed with the project's within 1.0 ps at FF, and within 4.4 ps
+at SS in func (the DAC ports, 1.0 ps on the AXI ports) and 1.2 ps in
+shift, where the project's own constraints count from a gated register.
+That is over the comparison's tolerance of 1.0 ps and stays open. The
+comparison is build/handoff/work/handoff_sdc.rpt, and the same folder
+holds the logs of the views.
 
 The kit ships LEF and Liberty for the SRAM masters fakeram7_64x28,
 fakeregfile_32x46 and fakeregfile_64x64, but no layout. final.gds holds
@@ -84,7 +88,7 @@ final.v, so the chip's LVS takes them as cells without logic.
 --------
 
 The core is inset by 1.62 um on each side of the die. The signal pins lie
-on the die edge, as counted in the r18 abstract and given in the following
+on the die edge, as counted in the r27 abstract and given in the following
 table.
 
 =======  ========================================  =====  =====  ====================
@@ -108,7 +112,7 @@ at mid-height of the east edge, beside the DAC port registers.
 
 The VDD and VSS straps on M8 and M9 are the block's supply pins. They are
 given in the following table, with the lower or left edge of each strap
-(flow/pdn.tcl and the r18 abstract).
+(flow/pdn.tcl and the r27 abstract).
 
 =====  ==========  ===  ==========  ==========  ===================  =====
 Layer  Direction   Net  Width (um)  Pitch (um)  Edge (um), k from 0  Count
@@ -125,9 +129,9 @@ of the VDD straps, with gaps of 3.8 um. The M9 straps run from y = 1.61 to
 Below them the block has rails on M1 and M2, straps on M5 and M6 that also
 tie the SRAMs' M4 stripes, and M7 straps of 0.544 um for each net every
 5.4 um. Signals use M2 to M7, and the core clock trunk runs on M6 and M7.
-The routing check of r17 found no net above M7.
+The routing check of r26 found no net above M7.
 
-The chip's grid must land on every M9 strap of both nets. The r17 IR
+The chip's grid must land on every M9 strap of both nets. The r26 IR
 analysis fed the block with ideal supplies on the nine M9 shapes of each
 net, so a chip grid that reaches fewer of them adds drop beyond section 7.
 The M8 straps are pins as well, but no analysis fed the block through M8
@@ -329,7 +333,7 @@ has only an inverted output, so each stage inverts. The parity of a chain
 is the number of its stages plus the inverters on its scan path, modulo 2,
 and a parity of 1 means that scan_out shows the complement of the bit
 shifted in. The chains are given in the following table, with lengths and
-parities from the r17 scan shift test (build/tests/scan_shift/chains.txt).
+parities from the r26 scan shift test (build/tests/scan_shift/chains.txt).
 That test shifted all eight chains without a mismatch (shift.log in the
 same folder).
 
@@ -450,34 +454,33 @@ at least 10.0 mV per rail, and the chip should plan with this smaller figure.
 8 Timing at the ports
 =====================
 
-The worst slack of each port group in the r17 sign-off is given in the
-following table, with setup at SS and hold at FF
-(build/signoff-run/timing/<mode>/<corner>/sta.tsv). A hold slack at an
-input is the margin by which the chip's shortest path may fall below the
-minimum delay of 0. The reset ports, and scan_out in func, are bounded to
-1,250 ps with no hold check.
+The worst slack of each port group with the project's constraints on the
+release layout is given in the following table, with setup at SS and hold
+at FF (r27, build/tests/handoff_sdc/handoff_sdc.rpt, project columns). A
+hold slack at an input is the margin by which the chip's shortest path may
+fall below the minimum delay of 0. The reset ports, and scan_out in func,
+are bounded to 1,250 ps with no hold check.
 
 ================================  ==========  ==========  ==========  ==========
 Ports                             func setup  func hold   shift       shift hold
                                   SS (ps)     FF (ps)     setup SS    FF (ps)
                                                           (ps)
 ================================  ==========  ==========  ==========  ==========
-hrx<i>_data, hrx<i>_valid         2,834.2     15.2        4,562.6     15.2
-AXI inputs                        790.2       15.2        4,315.2     15.2
-AXI outputs and irq               882.6       53.1        4,499.2     53.1
-dac_data                          264.5       44.8        4,562.0     44.8
-dac_frame_sync                    199.1       25.0        4,496.6     25.0
-reset ports                       1,080.2     none
-scan_in                                                   4,468.5     16.5
-scan_out                          926.7       none        4,370.5     68.3
+hrx<i>_data, hrx<i>_valid         2,839.0     15.2        4,567.4     15.2
+AXI inputs                        780.3       15.5        4,306.4     15.7
+AXI outputs and irq               902.2       51.7        4,496.6     52.4
+dac_data                          283.7       40.1        4,575.9     39.8
+dac_frame_sync                    200.3       24.5        4,503.1     24.8
+reset ports                       1,107.8     none
+scan_in                                                   4,454.4     32.7
+scan_out                          961.1       none        4,409.1     93.0
 ================================  ==========  ==========  ==========  ==========
 
-The worst hold of the block in r17, +15.1 ps at FF in both modes, lies
-inside the block on a scan path of the IFFT's stage 7, and the worst at a
-port is +15.2 ps, from axi_wdata[17]. The post-route ECO stage of the flow
-placed 108 hold buffers, which raised the worst hold at FF on the flow's
-timing from 13.0 ps to 15.0 ps (runs/r17_closure.rst). The worst setup,
-+164.0 ps in func at SS, lies inside the block.
+The worst hold of the block in r26, +15.0 ps at FF in both modes, lies
+inside the block, and the worst at a port is +15.2 ps, at a host input.
+The worst setup, +50.8 ps in func at SS, lies inside the block on an IFFT
+butterfly product, where the threshold recovery keeps 50 ps on purpose
+(runs/r23_threshold_recovery.rst).
 
 9 Limits and the chip's constraints
 ===================================
@@ -489,21 +492,21 @@ The following items stay open.
   bounds on the reset ports and on scan_out in func, and they show the
   reset ports as synchronous inputs with setup and hold arcs.
 * The Gray pointer bounds lie inside the block and are closed there, so
-  the models need none. The r17 pointer-skew report, which r18 copied into
-  build/handoff/, gives a worst delay of 127.7 ps and a bit spread of
-  16.2 ps at SS (58.4 ps and 7.7 ps at FF), against 1,000 ps and 150 ps.
+  the models need none. The r26 pointer-skew report, which r27 copied into
+  build/handoff/, gives a worst delay of 124.4 ps and a bit spread of
+  11.2 ps at SS (57.4 ps and 5.6 ps at FF), against 1,000 ps and 150 ps.
 * SRAM timing and power rest on typical-only views, with a 10% timing
   derate, so the models, the slacks through the SRAMs and their power are
-  estimates.
-* The DRC deck of r17 ran on 46 of the die's 228 windows, and 49,468
-  markers in 17 rules that stock blocks break too were not judged. Four
-  more draws of windows on the same layout (seeds 2 to 5) passed, and
-  their overlap was not counted (runs/r17_closure.rst). The other windows
-  are left to the chip's full DRC.
-* Three mutants survive the r17 sign-off, mutant 9 in the draw of all
-  modules (29 of 30 caught) and mutants 100 and 105 in the draw of control
-  logic (18 of 20 caught). None of them changes anything that a port
-  shows (runs/r14_mutants.rst).
+  estimates. Glitch power is left out of the power figure.
+* The DRC deck of r26 ran on 46 of the die's 228 windows, and markers in
+  rules that stock blocks break too were not judged. The other windows are
+  left to the chip's full DRC.
+* Two mutants survive the r26 sign-off, mutant 9 in the draw of all
+  modules (29 of 30 caught) and mutant 100 in the draw of control logic
+  (19 of 20 caught). Neither changes anything that a port shows
+  (runs/r14_mutants.rst).
+* The hand-off constraints differ from the project's by up to 4.4 ps of
+  port slack at SS (section 1).
 
 The chip's constraints must carry the items of the following table in
 place of what the models leave out.

@@ -260,7 +260,7 @@ produce the figure.
      - 11,070
      - r26_release_1_1.rst
    * - r27
-     - release run and hand-off views, SIGNOFF PASS
+     - release run SIGNOFF PASS, hand-off views, SDC comparison miss
      - +50.8 (sign-off)
      - 0
      - +15.0

@@ -19,7 +19,7 @@ Run    Commit   Command                                             Result
 =====  =======  ==================================================  =====================================
 r25    658990e  ``make signoff SIGNOFF_FLAGS=--record THREADS=8``   SIGNOFF PASS, 8 of 9 project checks
 r26    148fbd0  ``make signoff SIGNOFF_FLAGS=--record THREADS=8``   SIGNOFF PASS, 9 of 9 project checks
-r27    R27_COMMIT  ``make handoff``, then ``signoff run ... --release``  R27_RESULT
+r27    d4d702c  ``make handoff``, then ``signoff run ... --release``  SIGNOFF PASS, 29 passed; make handoff fails on the SDC comparison
 =====  =======  ==================================================  =====================================
 
 r24 (runs/r24_clean_fail.rst) had failed on the slew of a scan_mode
@@ -96,7 +96,41 @@ gating checks, passed at SS, TT and FF in both modes.
 4. Release run
 ==============
 
-R27_TEXT
+In the checkout of r26, brought up to commit d4d702c, which changes only
+records, documents, the hand-off script and the list of open items,
+``make handoff`` found every stage of the flow up to date and wrote every
+view from the layout that r26 signed off. The first attempt, on the
+hand-off script of release 1.0, wrote stand-alone constraints whose port
+budgets counted from gated registers; in the comparison's timer, which
+holds scan_en at 1 in shift and so passes no clock through a gate, about
+200 ports of shift were left unconstrained, and func at FF differed by
+2.4 ps. The script now takes the free register nearest the mean at both
+corners as reference pin. Every port is then constrained, and the
+comparison agrees within 1.0 ps at FF in both modes, but not at SS, where
+the project's own constraints pick a gated register:
+
+.. code-block:: text
+
+   func at SS:  DAC 4.378 ps, AXI 1.024 ps apart; FAIL, tolerance 1.0 ps
+   func at FF:  PASS        shift at SS: 1.298 ps apart; FAIL
+   shift at FF: PASS
+
+``make handoff`` writes every view and then fails on this, which stands in
+signoff/pending. The release run followed:
+
+.. code-block:: text
+
+   PASS  power        8 of 8 items passed, 816 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: power_mw=57.663 setup_slack_ns=0.050769 hold_slack_ns=0.015029
+   SIGNOFF PASS dmttx_lane: 29 passed; not applicable: frozen, antenna,
+            rebuilt, levels, faults
+
+The release run took 1,198 s (19 min 58 s). Its record check compared the figures with
+runs/signoff.csv of r26. ``make ci`` passed on commit d4d702c from a fresh
+clone with an empty HOME, 6 passed and 0 failed in 751 s.
+
 
 5. What was not run
 ===================
