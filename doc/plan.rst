@@ -1669,15 +1669,15 @@ power and the clock buffers that they spare are left out. The goal is at
 most 66.0 mW (power_mw), about 15% below release 1.0. It holds on the
 SRAM gates alone (63.6 mW by the estimate).
 
-====================  =============  ==============  ==============
-Part                  Release 1.0    Gates save      With gates
-====================  =============  ==============  ==============
-clock network         4.22 mW        none            4.2 mW
-sequential            14.48 mW       5.8 mW          8.7 mW
-combinational         10.50 mW       none            10.5 mW
-SRAM macros           48.36 mW       14.0 mW         34.4 mW
-total (leakage 1.37)  77.56 mW       19.8 mW        57.8 mW
-====================  =============  ==============  ==============
+=====================  =============  ==============  ==============
+Part                   Release 1.0    Gates save      With gates
+=====================  =============  ==============  ==============
+clock network          4.22 mW        none            4.2 mW
+sequential             14.48 mW       5.8 mW          8.7 mW
+combinational          10.50 mW       none            10.5 mW
+SRAM macros            48.36 mW       14.0 mW         34.4 mW
+total (leakage 1.37)   77.56 mW       19.8 mW         57.8 mW
+=====================  =============  ==============  ==============
 
 11 Clock-tree plan
 ==================

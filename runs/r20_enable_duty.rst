@@ -3,9 +3,9 @@
    r20_enable_duty.rst   Enable duty on the workload before gating
    ==================================================================
 
-=============================================
+==============================================
 r20: Enable duty on the workload before gating
-=============================================
+==============================================
 
 1. Run
 ======
@@ -31,7 +31,7 @@ of idle cycles, less an ICGx2 gate.
 Port                       Enable                           Duty    Saving
 =========================  ===============================  ======  =========
 u_elastic0 to 3, read      issue of lane_read               21.9%   4 x 1.687
-u_loading0, u_loading1     map read or shadow access        0, 100% 2.161
+u_loading0, u_loading1     map read or shadow access        0/100%  2.161
 u_reorder0, read           read_run_q and word not 0        86.1%   0.298
 u_reorder1, read           read_run_q                       88.9%   0.238
 u_reorder0, 1, write       tone write                       100%    none
@@ -58,7 +58,7 @@ block inputs, shaped and sign               1,278   0.5%    1.515
 staging shaped words                        1,038   0.9%    1.151
 staging sign words                          384     1.0%    0.426
 lane_regs configuration                     171     0.0%    0.190
-loading_control access registers           36      0.0%    0.042
+loading_control access registers            36      0.0%    0.042
 AXI request toward core                     49      0.0%    0.029
 AXI write data and strobes                  35      0.0%    0.020
 ==========================================  ======  ======  =========

@@ -3,9 +3,9 @@
    r24_clean_fail.rst   Clean rebuild of the gated lane, slew miss
    ==================================================================
 
-=============================================
+===============================================
 r24: Clean rebuild of the gated lane, slew miss
-=============================================
+===============================================
 
 1. Run
 ======

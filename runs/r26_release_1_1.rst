@@ -19,7 +19,7 @@ Run    Commit   Command                                             Result
 =====  =======  ==================================================  =====================================
 r25    658990e  ``make signoff SIGNOFF_FLAGS=--record THREADS=8``   SIGNOFF PASS, 8 of 9 project checks
 r26    148fbd0  ``make signoff SIGNOFF_FLAGS=--record THREADS=8``   SIGNOFF PASS, 9 of 9 project checks
-r27    d4d702c  ``make handoff``, then ``signoff run ... --release``  SIGNOFF PASS, 29 passed; make handoff fails on the SDC comparison
+r27    d4d702c  ``make handoff``, ``signoff run --release``         SIGNOFF PASS, 29 passed; SDC comparison miss
 =====  =======  ==================================================  =====================================
 
 r24 (runs/r24_clean_fail.rst) had failed on the slew of a scan_mode
@@ -127,8 +127,8 @@ signoff/pending. The release run followed:
    SIGNOFF PASS dmttx_lane: 29 passed; not applicable: frozen, antenna,
             rebuilt, levels, faults
 
-The release run took 1,198 s (19 min 58 s). Its record check compared the figures with
-runs/signoff.csv of r26. ``make ci`` passed on commit d4d702c from a fresh
+The release run took 1,198 s. Its record check compared the figures
+with runs/signoff.csv of r26. ``make ci`` passed on commit d4d702c from a fresh
 clone with an empty HOME, 6 passed and 0 failed in 751 s.
 
 
