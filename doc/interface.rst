@@ -186,7 +186,13 @@ list macro answers 3 core cycles after the register block issues the access.
      - A8
 
 A read returns the value at the core edge that carries it out, so STATUS and
-EVENTS give live values. When the response is taken later than the first
+EVENTS give live values. CLIP_COUNT is the exception: its counter sits at
+the DAC port and reaches the read multiplexer through one register, so a
+read at core edge A2 returns the count of the samples sent to dac_data at
+core edges up to two core cycles before A2. A write of CLIP_COUNT at core
+edge A2 takes effect at the next core edge, A2 + 1 core cycle. The samples
+sent at edges up to A2 are discarded, and those sent from A2 + 1 core cycle
+on are counted after the clear, so no sample is counted twice. When the response is taken later than the first
 edge it is valid, every later row moves by as much.
 
 2.2 Responses
@@ -216,6 +222,9 @@ The response of every transaction is given in the following table.
    * - write of SWAP
      - OKAY
      - a swap requested, if wstrb[0] = 1 and wdata[0] = 1
+   * - write of CLIP_COUNT
+     - OKAY
+     - the count cleared, whatever wdata and wstrb
    * - write of a RO register or an unmapped address
      - OKAY
      - ignored
@@ -255,8 +264,8 @@ a core reset. The axi reset changes no register.
    * - 0x000
      - ID
      - RO
-     - 0x444D5401
-     - [31:0] identification
+     - 0x444D5402
+     - [31:0] identification (0x444D5401 in release 1.1)
    * - 0x004
      - CTRL
      - RW
@@ -304,6 +313,11 @@ a core reset. The axi reset changes no register.
      - RO
      - 0x7FF
      - [11:0] clip level of the active bank
+   * - 0x028
+     - CLIP_COUNT
+     - R, W clears
+     - 0
+     - [31:0] clipped samples sent to dac_data, saturating at 0xFFFFFFFF
    * - 0x040
      - COMP0_LO
      - RW*
@@ -360,6 +374,15 @@ its value. The rules of the individual registers follow.
 * COMP registers hold the counts (summing to 64) and k (at most 173) of each
   matcher (doc/plan.rst, section 5.3). The hardware does not check them, and
   counts that do not sum to 64 or a k above 173 give undefined amplitudes.
+* CLIP_COUNT counts the samples sent to dac_data whose value the clip level
+  limited, that is a sample x of doc/plan.rst, section 6.3, with x > L or
+  x < -L. A sample equal to +L or -L is not counted, and neither is a sample
+  that only the rounding saturates. Prefix samples count like the others,
+  and the zero samples of a symbol without payload never count. A sample
+  counts at the core edge that puts it on dac_data, so up to four count at
+  one edge. The count stops at 0xFFFFFFFF. A write of any data under any
+  wstrb, all strobes 0 included, clears it and answers OKAY. A core reset
+  clears it, and an axi reset leaves it. CLIP_COUNT is added in release 1.2.
 * LIST[e] reads and writes entry e of the shadow list: [5:0] tone number,
   [15:6] stored but unused, [27:16] gain. The list is held in SRAM, has no
   reset value and is kept through every reset.
@@ -396,6 +419,22 @@ following table with their outcome.
        value.
    * - a write to EVENTS and an event of the same bit
      - The bit stays set.
+   * - a write of CLIP_COUNT and clipped samples in the cycle in which the
+       clear takes effect (core edge A2 + 1 core cycle)
+     - Those samples are the first ones counted after the clear. Samples
+       sent up to edge A2 are discarded.
+   * - a read of CLIP_COUNT followed by a write of it
+     - The read returns the samples up to two core cycles before its A2.
+       Samples sent between that point and the write's A2 are discarded by
+       the clear, so software that needs every sample adds the read value
+       and reads again later without clearing.
+   * - a write of CLIP_COUNT followed by a read of it
+     - The read returns only the samples sent from the write's A2 + 1 core
+       cycle to two core cycles before the read's A2. Between them the slave
+       takes at least six axi cycles, so the clear has always taken effect.
+   * - four clipped samples at one core edge with CLIP_COUNT at 0xFFFFFFFD
+     - The count stops at 0xFFFFFFFF. It stays there until a write or a core
+       reset clears it.
    * - a composition write while starting or transmitting (run = 1)
      - SLVERR, nothing changes. This holds from the write of run on, even
        while stopped_empty still reads 1.
@@ -468,8 +507,8 @@ cycles after its reset ends, is given in the following table.
    * - axi in reset
      - The ready outputs fall as soon as axi_rst_n falls, and bvalid, rvalid
        and irq are low from the next axi edge. Nothing is accepted, and a
-       pending response is dropped. The configuration, the events and the
-       transmitter are not affected.
+       pending response is dropped. The configuration, the events, CLIP_COUNT
+       and the transmitter are not affected.
    * - axi reset during a transaction
      - The transaction is abandoned and never answered. A write that core
        had already carried out stays in effect, one that had not is lost.
@@ -491,6 +530,11 @@ cycles after its reset ends, is given in the following table.
        waits for the master. A write of which only AW or only W was accepted
        keeps that half and completes after the reset, against the reset
        values.
+   * - write of CLIP_COUNT and core reset
+     - A write that core has not carried out when core_rst_n falls is
+       answered with SLVERR, and the reset clears the count. No write is
+       accepted while core is in reset. A write carried out before the
+       reset gets OKAY, and the reset clears the count again.
    * - core reset ends
      - The core registers leave reset at the second core edge after
        core_rst_n rises, and the ready outputs rise at the third axi_clk
