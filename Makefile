@@ -202,3 +202,4 @@ clean:
 
 # Tests, CI and sign-off targets
 include ci.mk
+include eco/eco.mk

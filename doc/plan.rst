@@ -1809,3 +1809,148 @@ in the following table.
 The testbench prints FIGURE symbol_cycles X, the mean number of core cycles
 per payload-carrying symbol at the pins over the sustained run. Figures that
 rest on the typical-only SRAM views are estimates.
+
+13 Release 1.2: clip counter by ECO
+===================================
+
+Release 1.2 adds the register CLIP_COUNT (doc/interface.rst, section 3) and
+changes ID to 0x444D5402. The change is a functional ECO on the routed
+database of release 1.1, whose RTL, constraints, scripts and testbench stay
+as they are, so that make still builds that database.
+
+13.1 Counter and read path
+--------------------------
+
+The counter sits in cyclic_prefix beside the clip compare at the east edge,
+on core_clk, in three register stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Register
+     - Bits
+     - Loaded at each core edge with
+   * - u_cyclic_prefix.clip_flags_q
+     - 4
+     - one flag a sample, set when x > L or x < -L, loaded with sample_q
+       and zero outside a payload symbol
+   * - u_cyclic_prefix.clip_count
+     - 32
+     - the count plus the flags' sum (0 to 4), held at 0xFFFFFFFF, or the
+       sum alone after a clear, as dac_data takes the samples
+   * - u_lane_regs.clip_count_q
+     - 32
+     - the count, on its way to the read multiplexer of lane_regs
+   * - u_lane_regs.clip_clear
+     - 1
+     - a register write to 0x028 carried out at this edge
+
+A read at core edge A2 therefore returns the count two core cycles old, and
+a clear written at A2 takes effect at the next core edge, which also counts
+that edge's samples. The count crosses the die from the east strip to
+lane_regs through the one register stage, so each leg has a whole core
+cycle. A core reset clears all four registers, and the axi reset, which
+clears only the answer side of lane_regs, leaves them.
+
+13.2 Size
+---------
+
+Synthesis of the patched RTL with the release's script gives the sizes in
+the following table (ECO build, build/eco/synth and build/eco/logic).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Netlist
+     - Cells
+     - Registers
+     - Area (um2)
+   * - release 1.1 RTL
+     - 51,065
+     - 12,227
+     - 9,238.1
+   * - patched RTL
+     - 51,825
+     - 12,296
+     - 9,313.2
+   * - ECO logic (eco/clip_patch.sv) alone
+     - 469
+     - 69
+     - 59.7
+
+The whole-design difference (760 cells) is larger than the ECO logic,
+because a new synthesis restructures the read multiplexer and shares the
+clip compare differently. The ECO logic is the part that the layout
+receives.
+
+13.3 ECO method
+---------------
+
+No tool computes a functional patch here, so the patch logic is written
+once by hand, in eco/clip_patch.sv, against the registers, macro pins and
+nets of release 1.1's netlist, which eco/clip_patch.map names. The read
+multiplexer of release 1.1 gives 0 at 0x028 and 0x444D5401 at 0x000, so
+the patch ORs the count into each ans_rdata input at 0x028 and turns over
+bits [1:0] at 0x000, and leaves the old multiplexer in place. The flags
+repeat the word select and the two compares of each sample from the prefix
+macros' read pins, since the netlist keeps no names for the release's own
+compare nets. The equivalence proof of the final netlist against the
+patched RTL, and sign-off's equiv and rtl checks, show that the patch
+equals the change.
+
+The ECO stage (eco/eco.mk) runs after make final:
+
+1. eco/prepare_src.sh applies eco/clip_count.patch to a copy of rtl/, tb/,
+   model/ and tests/ in build/eco/src, which synthesis turns into the ECO's
+   reference netlist (files.synth).
+2. Synthesis of eco/clip_patch.sv with budgets from eco/clip_patch.sdc, and
+   eco/import_patch.py, which writes the database edits.
+3. eco/clip_eco.tcl adds the cells, swaps the new registers to scan flops,
+   places each new cell at the mean of the cells it connects to and
+   legalizes it with every release cell locked, hangs each register on the
+   nearest leaf of the core tree (six at most a leaf), stitches the
+   registers of cyclic_prefix and of lane_regs into the nearest core link
+   of two different chains, repairs slew, setup and hold with the release
+   cells held, and routes every net with a new or moved pin.
+4. eco/clip_hold.tcl repairs hold again on parasitics extracted as
+   sign-off extracts them, since the new sinks move their leaves' arrival
+   by a few ps, then fills and writes the views. The final report and the
+   GDS merge follow as in release 1.1.
+
+13.4 ECO targets
+----------------
+
+The sign-off configuration signoff/dmttx_lane_eco.toml includes the same
+locked limits and release 1.1's goals, and its [frozen] table compares the
+ECO's layout with release 1.1's final DEF for ports, pins, pin order,
+outline, placement and clock tree. Only the 69 new registers are excepted,
+as new sinks of the core tree. Its own goals follow from the method:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - cells_moved
+     - 0
+     - every release cell is locked from the first edit to the views
+   * - cells_added
+     - at most 516
+     - the 469 cells of the ECO logic and 10% of them (47) for repair:
+       buffers on the 48-load word select and the other new high-fanout
+       nets, and hold buffers on the new scan links and on release paths
+       whose leaf took new sinks
+   * - cells_removed
+     - 0, by the stage's own report
+     - the patch leaves no release cell without loads
+
+Every target of release 1.1 holds on the ECO's layout, measured as in
+section 12, and three checks are added: the clip count run of the patched
+testbench on the ECO's final netlist (tests/clip_netlist), a proof of the
+counter's saturation (tests/clip_count in the patched copy), and the
+release 1.1 database check, which compares the SHA-256 of the rebuilt
+build/flow/final/final.def with runs/release_1_1_final_def.sha256.
