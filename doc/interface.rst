@@ -430,8 +430,9 @@ following table with their outcome.
        and reads again later without clearing.
    * - a write of CLIP_COUNT followed by a read of it
      - The read returns only the samples sent from the write's A2 + 1 core
-       cycle to two core cycles before the read's A2. Between them the slave
-       takes at least six axi cycles, so the clear has always taken effect.
+       cycle to two core cycles before the read's A2. The read's A2 comes at
+       least three axi cycles after the write's, also when AW, W and AR are
+       accepted together, so the clear has always taken effect.
    * - four clipped samples at one core edge with CLIP_COUNT at 0xFFFFFFFD
      - The count stops at 0xFFFFFFFF. It stays there until a write or a core
        reset clears it.
@@ -531,10 +532,12 @@ cycles after its reset ends, is given in the following table.
        keeps that half and completes after the reset, against the reset
        values.
    * - write of CLIP_COUNT and core reset
-     - A write that core has not carried out when core_rst_n falls is
-       answered with SLVERR, and the reset clears the count. No write is
-       accepted while core is in reset. A write carried out before the
-       reset gets OKAY, and the reset clears the count again.
+     - The rows above decide the response: a write accepted before
+       core_rst_n falls and not yet answered gets SLVERR, whether or not
+       core had carried it out, and a write of which only AW or only W was
+       accepted completes after the reset with OKAY and clears the count
+       then. The reset clears the count in every case, and no write is
+       accepted while core is in reset.
    * - core reset ends
      - The core registers leave reset at the second core edge after
        core_rst_n rises, and the ready outputs rise at the third axi_clk

@@ -112,7 +112,8 @@ scan flip-flops of each domain are ordered by location, the domains follow
 one another in the order core, axi, hrx0 to hrx3, and this order is cut into
 eight chains whose lengths differ by one flip-flop at most. The lane has
 12,147 scan flip-flops (11,735 in core, 156 in axi and 64 in each host
-domain), so chains 0 to 2 hold 1,519 and chains 3 to 7 hold 1,518. Chains 0
+domain), so chains 0 to 2 hold 1,519 and chains 3 to 7 hold 1,518. Release
+1.2 adds 69 core flip-flops to chains 4 and 5 (section 13.3). Chains 0
 to 6 hold core flip-flops only. Chain 7 starts in core and runs on through
 axi and hrx0 to hrx3, with a lock-up latch (DLLx1, open while its clock is
 low) on the launching clock at each of its five passages. In shift every
@@ -1837,8 +1838,9 @@ on core_clk, in three register stages:
        and zero outside a payload symbol
    * - u_cyclic_prefix.clip_count
      - 32
-     - the count plus the flags' sum (0 to 4), held at 0xFFFFFFFF, or the
-       sum alone after a clear, as dac_data takes the samples
+     - the count plus the flags' sum (0 to 4), or 0xFFFFFFFF where that
+       sum carries out of 32 bits, or the flags' sum alone after a clear,
+       as dac_data takes the samples
    * - u_lane_regs.clip_count_q
      - 32
      - the count, on its way to the read multiplexer of lane_regs
@@ -1850,8 +1852,12 @@ A read at core edge A2 therefore returns the count two core cycles old, and
 a clear written at A2 takes effect at the next core edge, which also counts
 that edge's samples. The count crosses the die from the east strip to
 lane_regs through the one register stage, so each leg has a whole core
-cycle. A core reset clears all four registers, and the axi reset, which
-clears only the answer side of lane_regs, leaves them.
+cycle. A core reset clears all four registers. The axi reset clears the request
+and answer registers of lane_regs (section 2.3) but not these four, so a
+CLIP_COUNT write that core carried out before it stays in effect. The
+flags take the condition that zeroes sample_q, so the zero samples of a
+window that started before a reset's release never count, whatever the
+prefix macros still hold.
 
 13.2 Size
 ---------
@@ -1907,7 +1913,7 @@ The ECO stage (eco/eco.mk) runs after make final:
    reference netlist (files.synth).
 2. Synthesis of eco/clip_patch.sv with budgets from eco/clip_patch.sdc, and
    eco/import_patch.py, which writes the database edits.
-3. eco/clip_eco.tcl adds the cells, swaps the new registers to scan flops,
+3. eco/clip_eco.tcl removes the fill cells, adds the cells, swaps the new registers to scan flops,
    places each new cell at the mean of the cells it connects to and
    legalizes it with every release cell locked, hangs each register on the
    nearest leaf of the core tree (six at most a leaf), stitches the
@@ -1917,7 +1923,13 @@ The ECO stage (eco/eco.mk) runs after make final:
 4. eco/clip_hold.tcl repairs hold again on parasitics extracted as
    sign-off extracts them, since the new sinks move their leaves' arrival
    by a few ps, then fills and writes the views. The final report and the
-   GDS merge follow as in release 1.1.
+   GDS merge follow as in release 1.1. The fill cells are placed again;
+   sign-off's frozen check counts no fill cell as added or removed.
+
+The new registers lengthen two chains by 36 and 33 flip-flops, so the
+chains of release 1.2 differ by up to 36 flip-flops (2.4% of their mean)
+instead of one. The floorplan check holds them to the 5% of the
+requirements.
 
 13.4 ECO targets
 ----------------
