@@ -391,22 +391,48 @@ foreach group {u_cyclic_prefix.clip_* u_lane_regs.clip_*} {
     }
     $into connect $net
 
-    # The scan enable comes from the branch of the nearest register. Its
-    # tree is held against repair, and is opened only for the connection.
     lappend extra_touched $link_net $net
-    set enable [[$from findITerm SE] getNet]
-    lappend extra_touched $enable
-    set enable_held [$enable isDoNotTouch]
-    $enable setDoNotTouch 0
-    foreach inst $order {
-        [$inst findITerm SE] connect $enable
-    }
-    $enable setDoNotTouch $enable_held
     dict incr chain_length $chain [llength $order]
     puts "clip_eco: [llength $order] registers of $group into chain $chain after [$from getName],\
         [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from the group"
 }
 puts "clip_eco: chain lengths after [dict values $chain_length]"
+
+# Each new register takes the scan enable of the branch of its nearest
+# release register, and a branch takes at most eco_enable_sinks of them,
+# since a branch drives up to 24 pins and its slew is near the limit.
+# The tree is held against repair, and is opened only for the connection.
+set eco_enable_sinks 2
+set enable_pins {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $registers $inst] >= 0} continue
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL"} {
+        lappend enable_pins [list {*}[centre $inst] $net]
+    }
+}
+set enable_use [dict create]
+foreach inst $registers {
+    lassign [centre $inst] x y
+    set best ""
+    set best_distance 0
+    foreach pin $enable_pins {
+        lassign $pin pin_x pin_y net
+        if {[dict exists $enable_use $net] && [dict get $enable_use $net] >= $eco_enable_sinks} continue
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set held [$best isDoNotTouch]
+    $best setDoNotTouch 0
+    [$inst findITerm SE] connect $best
+    $best setDoNotTouch $held
+    dict incr enable_use $best
+    lappend extra_touched $best
+}
+puts "clip_eco: scan enables from [dict size $enable_use] branches"
 
 # ------------------------------------------------------------------
 # Repair
@@ -424,14 +450,12 @@ foreach leaf $leaves {
     [lindex $leaf 0] setDoNotTouch 1
 }
 
-# Hold repair aims 4 ps past the margin, since it times the new wires
-# before they are routed, and routed scan links between new registers
-# came out up to 0.8 ps short of an aim of 1 ps.
-set eco_hold_beyond 4
+# Hold waits for the routed wires (eco/clip_hold.tcl): timed here, the
+# leaves that take new sinks carry annotated parasitics without those
+# pins, and the repair padded release paths that the extracted layout
+# shows to be met.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only \
-    -hold_beyond $eco_hold_beyond
 legalize_new
 foreach inst $held {
     $inst setDoNotTouch 0

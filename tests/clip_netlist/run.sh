@@ -97,7 +97,9 @@ status=0
 timeout 3600 "$build/obj/bench" $plusargs +period_ns=$period +verilator+seed+$seed +verilator+rand+reset+2 \
     > "$build/run.log" 2>&1 || status=$?
 grep "^FIGURE" "$build/run.log" || true
-if [ $status -ne 0 ] || grep -q "BENCH FAIL" "$build/run.log" || [ "$(tail -n 1 "$build/run.log")" != "BENCH PASS" ]; then
+# The simulator's own report follows the bench's last line.
+last=$(grep "^BENCH " "$build/run.log" | tail -n 1)
+if [ $status -ne 0 ] || grep -q "BENCH FAIL" "$build/run.log" || [ "$last" != "BENCH PASS" ]; then
     grep -m 5 "BENCH FAIL\|Error\|error" "$build/run.log" || tail -n 10 "$build/run.log"
     echo "FAIL clip_netlist: $run on $netlist (see $build/run.log)"
     exit 1
