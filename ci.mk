@@ -13,7 +13,7 @@ comma          := ,
 # Steps
 # ------------------------------------------------------------------
 # A step after a colon needs that step to have passed.
-CI_STEPS := ci-function ci-model ci-flow check-floorplan-bad \
+CI_STEPS := ci-function ci-eco ci-model ci-flow check-floorplan-bad \
             equivalence:ci-flow ci-early:ci-flow
 
 # Coverage and mutants run on every landing; CI_MUTANTS=off leaves mutants out
@@ -21,7 +21,7 @@ CI_STEPS := ci-function ci-model ci-flow check-floorplan-bad \
 CI_MUTANTS         ?= on
 CI_FUNCTION_CHECKS := lock,design,bench,coverage$(if $(filter on,$(CI_MUTANTS)),$(comma)mutants)
 
-.PHONY: ci ci-function ci-model ci-early
+.PHONY: ci ci-function ci-eco ci-model ci-early
 
 ci:
 	@MAKE="$(MAKE) THREADS=$(CI_THREADS)" tests/ci_steps.sh $(CI_DIR) $(CI_STEPS)
@@ -42,6 +42,18 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff-ci \
 	    > $(CI_DIR)/function.txt 2>&1; status=$$?; cat $(CI_DIR)/function.txt; exit $$status
 	$(call signoff_verdict,$(CI_DIR)/function.txt,PASS|OPEN|PARTIAL)
+
+# The clip counter ECO's sources: the patch applies, the patched bench
+# passes every run, with the clip count run, and the counter's saturation
+# is proved.
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+
+ci-eco: eco-src
+	@mkdir -p $(CI_DIR)
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff-ci-eco \
+	    > $(CI_DIR)/eco.txt 2>&1; status=$$?; cat $(CI_DIR)/eco.txt; exit $$status
+	$(call signoff_verdict,$(CI_DIR)/eco.txt,PASS|OPEN|PARTIAL)
+	cd $(ECO_SRC) && BUILD_DIR=$(abspath $(CI_DIR)/clip_count) tests/clip_count/run.sh
 
 ci-early: place
 	@mkdir -p $(CI_DIR)
@@ -70,60 +82,104 @@ model:
 # ------------------------------------------------------------------
 # Full sign-off
 # ------------------------------------------------------------------
-# The sign-off command judges the final layout; the project's own checks
-# then measure the targets that it does not. Every step runs, and the
-# target fails if any of them fails.
+# make signoff builds release 1.1's layout, applies the clip counter ECO
+# and signs off the ECO's layout: the sign-off command judges it, and the
+# project's own checks then measure the targets that the command does not.
+# make signoff-1.1 signs off release 1.1's own layout. Every step runs,
+# and the target fails if any of them fails.
 SIGNOFF_DIR   := build/signoff-run
-SIGNOFF_STEPS := signoff-command signoff-pointers signoff-trees signoff-slvt \
-                 check-floorplan signoff-latency signoff-reset-x signoff-scan signoff-equivalence
-FINAL_DEF     := build/flow/final/final.def
-FINAL_NETLIST := build/flow/final/final.v
+SIGNOFF_STEPS := release-1.1-def signoff-command signoff-pointers signoff-trees signoff-slvt \
+                 signoff-floorplan signoff-latency signoff-reset-x signoff-scan signoff-equivalence \
+                 signoff-clip-proof signoff-clip-netlist
+RELEASE_1_1_STEPS := signoff-command signoff-pointers signoff-trees signoff-slvt check-floorplan \
+                 signoff-latency signoff-reset-x signoff-scan signoff-equivalence
+
+# Release 1.2 (the ECO) unless a release 1.1 sign-off asks otherwise
+SIGNOFF_RELEASE ?= 1.2
+ifeq ($(SIGNOFF_RELEASE),1.1)
+SIGNOFF_RUN_CONFIG := $(SIGNOFF_CONFIG)
+SIGNOFF_LAYOUT     := $(BUILD)/final
+SIGNOFF_SOURCES    := .
+SIGNOFF_PROOF      := final-equivalence
+else
+SIGNOFF_RUN_CONFIG := $(ECO_CONFIG)
+SIGNOFF_LAYOUT     := $(ECO_FINAL)
+SIGNOFF_SOURCES    := $(ECO_SRC)
+SIGNOFF_PROOF      := eco-equivalence
+endif
+SIGNOFF_DEF     := $(SIGNOFF_LAYOUT)/final.def
+SIGNOFF_NETLIST := $(SIGNOFF_LAYOUT)/final.v
 SIGNOFF_SPEF  := slow=$(SIGNOFF_DIR)/parasitics/SS.spef fast=$(SIGNOFF_DIR)/parasitics/FF.spef
 
-.PHONY: signoff signoff-command signoff-pointers signoff-trees signoff-slvt
-.PHONY: signoff-latency signoff-reset-x signoff-scan
+.PHONY: signoff signoff-1.1 signoff-command signoff-pointers signoff-trees signoff-slvt
+.PHONY: signoff-latency signoff-reset-x signoff-scan signoff-floorplan release-1.1-def
+.PHONY: signoff-clip-proof signoff-clip-netlist
 
-signoff: final
-	@MAKE="$(MAKE)" tests/ci_steps.sh build/signoff-steps $(SIGNOFF_STEPS)
+signoff: eco-clip
+	@MAKE="$(MAKE) SIGNOFF_RELEASE=1.2" tests/ci_steps.sh build/signoff-steps $(SIGNOFF_STEPS)
+
+signoff-1.1: final
+	@MAKE="$(MAKE) SIGNOFF_RELEASE=1.1" tests/ci_steps.sh build/signoff-steps-1.1 $(RELEASE_1_1_STEPS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > build/signoff.txt 2>&1; \
+	signoff run $(SIGNOFF_RUN_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > build/signoff.txt 2>&1; \
 	    status=$$?; cat build/signoff.txt; exit $$status
 	$(call signoff_verdict,build/signoff.txt,PASS)
 
 signoff-pointers:
-	tests/pointer_skew/run.sh $(FINAL_DEF) $(SIGNOFF_SPEF)
+	tests/pointer_skew/run.sh $(SIGNOFF_DEF) $(SIGNOFF_SPEF)
 
 signoff-trees:
-	tests/clock_tree/run.sh $(FINAL_DEF) $(SIGNOFF_SPEF)
+	tests/clock_tree/run.sh $(SIGNOFF_DEF) $(SIGNOFF_SPEF)
 
 signoff-slvt:
-	tests/slvt/run.sh $(FINAL_DEF)
+	tests/slvt/run.sh $(SIGNOFF_DEF)
+
+signoff-floorplan:
+	$(CHECK_FLOORPLAN) --def $(SIGNOFF_DEF)
 
 signoff-latency:
-	tests/latency/run.sh
+	BUILD_DIR=$(abspath build/tests/latency) $(SIGNOFF_SOURCES)/tests/latency/run.sh
 
 signoff-reset-x:
-	tests/reset_x/run.sh
+	BUILD_DIR=$(abspath build/tests/reset_x) $(SIGNOFF_SOURCES)/tests/reset_x/run.sh
 
 signoff-scan:
-	tests/scan_shift/run.sh $(FINAL_NETLIST)
+	tests/scan_shift/run.sh $(SIGNOFF_NETLIST)
 
 # Proof of the final netlist against the RTL
 .PHONY: signoff-equivalence
-signoff-equivalence: final-equivalence
+signoff-equivalence: $(SIGNOFF_PROOF)
+
+# Release 1.1's routed database, rebuilt by make final, must equal the one
+# that release 1.1 was signed off on.
+release-1.1-def:
+	@sha256sum $(BUILD)/final/final.def | cut -d' ' -f1 > build/release-1.1-def.sha256
+	@if cmp -s build/release-1.1-def.sha256 runs/release_1_1_final_def.sha256; then \
+	    echo "release-1.1-def: $(BUILD)/final/final.def equals release 1.1's ($$(cat runs/release_1_1_final_def.sha256))"; \
+	else \
+	    echo "release-1.1-def: $(BUILD)/final/final.def differs from release 1.1's"; exit 1; \
+	fi
+
+# Saturation of the clip counter, proved on the patched RTL
+signoff-clip-proof:
+	cd $(ECO_SRC) && BUILD_DIR=$(abspath build/tests/clip_count) tests/clip_count/run.sh
+
+# The clip count run of the patched testbench on the ECO's final netlist
+signoff-clip-netlist:
+	BUILD_DIR=$(abspath build/tests/clip_netlist) tests/clip_netlist/run.sh $(ECO_SRC) $(SIGNOFF_NETLIST)
 
 # ------------------------------------------------------------------
 # Picture of the routed layout for the README
 # ------------------------------------------------------------------
 .PHONY: layout-picture
-layout-picture: final
+layout-picture: $(if $(filter 1.1,$(SIGNOFF_RELEASE)),final,eco-clip)
 	@mkdir -p $(BUILD)/final
 	@printf '%s\n' "foreach lef {$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)} { read_lef \$$lef }" \
-	    "read_def $(FINAL_DEF)" \
+	    "read_def $(SIGNOFF_DEF)" \
 	    "save_image -display_option {Nets/Power false} -display_option {Nets/Ground false} \
 	        -width 800 $(abspath doc)/layout.png" > $(BUILD)/final/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(VIEWER) $(BUILD)/final/picture.tcl > $(BUILD)/final/picture.log 2>&1
@@ -132,25 +188,28 @@ layout-picture: final
 # ------------------------------------------------------------------
 # Hand-off views for chip integration
 # ------------------------------------------------------------------
-# Abstract LEF, a Liberty model for each mode and corner, constraints that
-# stand alone, and the final layout, netlist, parasitics and pointer-skew
-# report. handoff builds the layout first; handoff-views takes whatever
-# layout is in $(BUILD)/final. The folder is written afresh, so that a
-# view left from an earlier run can't pass the check.
+# Abstract LEF, a Liberty model and constraints that stand alone for each
+# mode and corner, and the final layout, netlist, parasitics and
+# pointer-skew report. handoff builds the layout of the release that
+# SIGNOFF_RELEASE names first (1.2, the ECO's, unless 1.1 is asked for);
+# handoff-views takes whatever layout is there. The folder is written
+# afresh, so that a view left from an earlier run can't pass the check.
 HANDOFF_DIR    := build/handoff
 HANDOFF_WORK   := $(HANDOFF_DIR)/work
-HANDOFF_LAYOUT := $(BUILD)/final
+HANDOFF_LAYOUT := $(SIGNOFF_LAYOUT)
 HANDOFF_CHECK  := build/tests/handoff_sdc
 HANDOFF_MODES  := func shift
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(mode)_SS $(mode)_FF)
 HANDOFF_VIEWS  := $(DESIGN).lef $(foreach model,$(HANDOFF_MODELS),$(DESIGN)_$(model).lib) \
-                  final.gds final.v final.spef $(addsuffix .sdc,$(HANDOFF_MODES)) pointer_skew.rpt
+                  final.gds final.v final.spef $(addsuffix .sdc,$(HANDOFF_MODELS)) pointer_skew.rpt
+HANDOFF_STA    := sta -no_splash -threads 1 -exit
+STA_UNMATCHED  := ^Warning (349|351|354|361|363|366|47[0-9]):
 POINTER_DIR    := build/tests/pointer_skew
 POINTER_REPORT := $(POINTER_DIR)/pointer_skew.rpt
 
 .PHONY: handoff handoff-views
 
-handoff: final
+handoff: $(if $(filter 1.1,$(SIGNOFF_RELEASE)),final,eco-clip)
 	@$(MAKE) --no-print-directory handoff-views
 
 handoff-views:
@@ -161,19 +220,31 @@ handoff-views:
 	@mkdir -p $(HANDOFF_WORK)
 	cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.spef $(HANDOFF_DIR)/
 
-# Constraints that stand alone: each mode's project constraints run on the
-# layout, with the port budgets' reference pins resolved, then timed port
-# by port in a fresh sta session against the project's own.
-	@for mode in $(HANDOFF_MODES); do \
-	    echo "handoff: writing $$mode.sdc"; \
-	    if ! MODE=$$mode PROJECT_SDC=constraints/$$mode.sdc OUT_FILE=$(HANDOFF_DIR)/$$mode.sdc \
-	            WORK_DIR=$(HANDOFF_WORK) INPUT_DB=$(HANDOFF_LAYOUT)/final.odb \
-	            SPEF_FILE=$(HANDOFF_LAYOUT)/final.spef \
-	            $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$$mode.sdc.log 2>&1; then \
-	        tail -n 20 $(HANDOFF_WORK)/$$mode.sdc.log; \
-	        echo "handoff: $$mode.sdc failed, log in $(HANDOFF_WORK)/$$mode.sdc.log"; exit 1; \
+# Constraints that stand alone, one mode and corner to an sta session as
+# sign-off times them: each mode's project constraints run on the final
+# netlist and parasitics, with the port budgets' reference pins resolved,
+# then timed port by port in a fresh session against the project's own.
+# The four sessions run side by side on one thread each.
+	@for model in $(HANDOFF_MODELS); do \
+	    case $${model#*_} in \
+	        SS) libraries="$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)" ;; \
+	        FF) libraries="$(FAST_LIB_FILES) $(MACRO_LIB_FILES)" ;; \
+	        *)  echo "handoff: no libraries for $$model"; exit 1 ;; \
+	    esac; \
+	    echo "handoff: writing $$model.sdc"; \
+	    ( MODE=$${model%_*} CORNER=$${model#*_} PROJECT_SDC=constraints/$${model%_*}.sdc \
+	          OUT_FILE=$(HANDOFF_DIR)/$$model.sdc LIB_FILES="$$libraries" \
+	          NETLIST=$(HANDOFF_LAYOUT)/final.v SPEF_FILE=$(HANDOFF_LAYOUT)/final.spef \
+	          $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$$model.sdc.log 2>&1; \
+	      echo $$? > $(HANDOFF_WORK)/$$model.sdc.status ) & \
+	done; \
+	wait
+	@for model in $(HANDOFF_MODELS); do \
+	    if [ "$$(cat $(HANDOFF_WORK)/$$model.sdc.status)" != 0 ]; then \
+	        tail -n 20 $(HANDOFF_WORK)/$$model.sdc.log; \
+	        echo "handoff: $$model.sdc failed, log in $(HANDOFF_WORK)/$$model.sdc.log"; exit 1; \
 	    fi; \
-	    if grep -E '$(LAYOUT_UNMATCHED)' $(HANDOFF_WORK)/$$mode.sdc.log; then \
+	    if grep -E '$(STA_UNMATCHED)' $(HANDOFF_WORK)/$$model.sdc.log; then \
 	        echo "handoff: a constraint names nothing"; exit 1; \
 	    fi; \
 	done
@@ -187,16 +258,16 @@ handoff-views:
 # cell, whose delay would otherwise be counted into every arc from an
 # input. ASAP7 has one set of extraction rules, so SS (max RC) and FF (min
 # RC) read the same SPEF.
-	@for mode in $(HANDOFF_MODES); do \
-	    grep -v '^[[:space:]]*set_driving_cell' $(HANDOFF_DIR)/$$mode.sdc > $(HANDOFF_WORK)/$$mode.model.sdc; \
-	    if grep -n set_driving_cell $(HANDOFF_WORK)/$$mode.model.sdc; then \
-	        echo "handoff: a driving cell is left in $(HANDOFF_WORK)/$$mode.model.sdc"; exit 1; \
+	@for model in $(HANDOFF_MODELS); do \
+	    grep -v '^[[:space:]]*set_driving_cell' $(HANDOFF_DIR)/$$model.sdc > $(HANDOFF_WORK)/$$model.model.sdc; \
+	    if grep -n set_driving_cell $(HANDOFF_WORK)/$$model.model.sdc; then \
+	        echo "handoff: a driving cell is left in $(HANDOFF_WORK)/$$model.model.sdc"; exit 1; \
 	    fi; \
 	done
 	@for view in lef $(HANDOFF_MODELS); do \
 	    echo "handoff: writing $$view"; \
 	    if ! VIEW=$$view INPUT_DB=$(HANDOFF_LAYOUT)/final.odb SPEF_FILE=$(HANDOFF_LAYOUT)/final.spef \
-	            MODEL_SDC=$(HANDOFF_WORK)/$${view%_*}.model.sdc OUT_DIR=$(HANDOFF_DIR) \
+	            MODEL_SDC=$(HANDOFF_WORK)/$$view.model.sdc OUT_DIR=$(HANDOFF_DIR) \
 	            $(LAYOUT) flow/abstract.tcl > $(HANDOFF_WORK)/$$view.log 2>&1; then \
 	        tail -n 20 $(HANDOFF_WORK)/$$view.log; \
 	        echo "handoff: $$view failed, log in $(HANDOFF_WORK)/$$view.log"; exit 1; \
@@ -222,8 +293,9 @@ handoff-views:
 	    || { echo "handoff: $(POINTER_REPORT) does not pass"; exit 1; }
 	cp $(POINTER_REPORT) $(HANDOFF_DIR)/
 
-# Every view present and not empty, the models naming the block and the
-# constraints marked as generated
+# Every view present and not empty, the models naming the block, the
+# shift models timing every scan port and the constraints marked as
+# generated
 	@missing=0; \
 	for view in $(HANDOFF_VIEWS); do \
 	    if [ -s $(HANDOFF_DIR)/$$view ]; then \
@@ -239,9 +311,14 @@ handoff-views:
 	    grep -q 'cell ("$(DESIGN)")' $(HANDOFF_DIR)/$(DESIGN)_$$model.lib \
 	        || { echo "handoff: $(DESIGN)_$$model.lib has no cell $(DESIGN)"; exit 1; }; \
 	done
-	@for mode in $(HANDOFF_MODES); do \
-	    head -n 5 $(HANDOFF_DIR)/$$mode.sdc | grep -q '^# Generated by flow/handoff_sdc.tcl' \
-	        || { echo "handoff: $$mode.sdc has no banner of the generator"; exit 1; }; \
+	@python3 tests/handoff_sdc/scan_arcs.py \
+	        $(foreach model,$(filter shift_%,$(HANDOFF_MODELS)),$(HANDOFF_DIR)/$(DESIGN)_$(model).lib) \
+	        > $(HANDOFF_WORK)/scan_arcs.txt \
+	    || { grep FAIL $(HANDOFF_WORK)/scan_arcs.txt | head -n 5; \
+	         echo "handoff: a shift model lacks scan arcs, see $(HANDOFF_WORK)/scan_arcs.txt"; exit 1; }
+	@for model in $(HANDOFF_MODELS); do \
+	    head -n 5 $(HANDOFF_DIR)/$$model.sdc | grep -q '^# Generated by flow/handoff_sdc.tcl' \
+	        || { echo "handoff: $$model.sdc has no banner of the generator"; exit 1; }; \
 	done
 	@echo "handoff: views in $(HANDOFF_DIR)"
 	@[ "$$(cat $(HANDOFF_WORK)/handoff_sdc.status)" = 0 ] \

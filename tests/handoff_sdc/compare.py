@@ -32,8 +32,13 @@ ALLOWED_WARNINGS = {
     "1062": "generated clock without a path from its master",
 }
 
+# A clock gate pin that both sides leave free, though a constant reaches
+# it, is expected to give this warning.
+FREED_WARNING = "1521"
+FREED_PIN = re.compile(r" on pin (\S+)\.$")
+
 WARNING = re.compile(r"^(Warning|Error)\s*(\d*)")
-REFERENCE = re.compile(r"-reference_pin \[get_pins \{[^}]*\}\]")
+LOGIC_DC = re.compile(r"^set_logic_dc \[get_pins (?:\{([^}]*)\}|(\S+))\]$")
 
 
 def read_slack(path):
@@ -41,10 +46,11 @@ def read_slack(path):
     with open(path) as file:
         for number, line in enumerate(file, 1):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 5 or fields[2] not in ("0", "1", "X"):
+            if len(fields) != 6 or fields[2] not in ("0", "1", "X") or fields[5] not in ("0", "1"):
                 raise ValueError(f"{path}:{number}: unreadable line {line!r}")
-            name, direction, held, setup, hold = fields
-            ports[name] = (direction, held, parse_slack(setup, path, number), parse_slack(hold, path, number))
+            name, direction, held, setup, hold, connected = fields
+            ports[name] = (direction, held, parse_slack(setup, path, number), parse_slack(hold, path, number),
+                           connected == "1")
     if not ports:
         raise ValueError(f"{path}: no ports")
     return ports
@@ -66,20 +72,35 @@ def group_of(name):
     return None
 
 
-def bad_messages(path):
-    found = []
+# One line for each message code, with the count and the first message
+def bad_messages(path, freed):
+    found = {}
     with open(path) as file:
         for line in file:
             match = WARNING.match(line)
-            if match and match.group(2) not in ALLOWED_WARNINGS:
-                found.append(line.strip())
-    return found
+            if not match or match.group(2) in ALLOWED_WARNINGS:
+                continue
+            pin = FREED_PIN.search(line.strip())
+            if match.group(2) == FREED_WARNING and pin and pin.group(1) in freed:
+                continue
+            count, first = found.get(match.group(0), (0, line.strip()))
+            found[match.group(0)] = (count + 1, first)
+    return [first if count == 1 else f"{count} times, first: {first}" for count, first in found.values()]
+
+
+def freed_pins(path):
+    pins = set()
+    with open(path) as file:
+        for line in file:
+            match = LOGIC_DC.match(line.strip())
+            if match:
+                pins.update((match.group(1) or match.group(2)).split())
+    return pins
 
 
 def constraints(path):
     with open(path) as file:
-        lines = [line.rstrip() for line in file if line.strip() and not line.startswith("#")]
-    return [REFERENCE.sub("-reference_pin REF", line) for line in lines]
+        return [line.rstrip() for line in file if line.strip() and not line.startswith("#")]
 
 
 def show(value):
@@ -95,13 +116,14 @@ def main():
     arguments = parser.parse_args()
 
     failures = []
+    freed = freed_pins(arguments.project + ".effective.sdc") & freed_pins(arguments.handoff + ".effective.sdc")
     for side, prefix in (("project", arguments.project), ("hand-off", arguments.handoff)):
-        for line in bad_messages(prefix + ".messages"):
+        for line in bad_messages(prefix + ".messages", freed):
             failures.append(f"{side} constraints: {line}")
 
-    # The constraints in effect, as the timer writes them back, apart from
-    # the register that each port budget counts from. Their order can
-    # differ, as the timer keeps some of them in hashed sets.
+    # The constraints in effect, as the timer writes them back, with the
+    # register that each port budget counts from. Their order can differ,
+    # as the timer keeps some of them in hashed sets.
     project_lines = Counter(constraints(arguments.project + ".effective.sdc"))
     handoff_lines = Counter(constraints(arguments.handoff + ".effective.sdc"))
     if project_lines != handoff_lines:
@@ -120,15 +142,20 @@ def main():
         failures.append(f"ports differ: {sorted(set(project) ^ set(handoff))[:5]}")
 
     rows = {}
+    unconnected = []
     for name in sorted(set(project) & set(handoff)):
         group = group_of(name)
         if group is None:
             failures.append(f"port {name} is in no group")
             continue
-        direction, project_held, project_setup, project_hold = project[name]
-        _, handoff_held, handoff_setup, handoff_hold = handoff[name]
+        direction, project_held, project_setup, project_hold, connected = project[name]
+        _, handoff_held, handoff_setup, handoff_hold, _ = handoff[name]
         if project_held != handoff_held:
             failures.append(f"{name}: held at {project_held} by the project, at {handoff_held} by the hand-off")
+        elif not connected:
+            unconnected.append(name)
+        elif project_held == "X" and (math.isinf(project_setup) or math.isinf(handoff_setup)):
+            failures.append(f"{name}: no setup path, project {show(project_setup)}, hand-off {show(handoff_setup)}")
         for check, before, after in (("setup", project_setup, handoff_setup), ("hold", project_hold, handoff_hold)):
             same = (math.isinf(before) and math.isinf(after)) or abs(before - after) <= arguments.tolerance
             if not same:
@@ -154,6 +181,8 @@ def main():
         print(f"  {group:<14} {direction:<6} {row['ports']:>5} {cells[0]:>14} {cells[1]:>15}"
               f" {cells[2]:>13} {cells[3]:>14} {row['diff']:>13.3f}")
 
+    if unconnected:
+        print(f"  Connected to no cell: {' '.join(unconnected)}")
     for failure in failures[:40]:
         print(f"  FAIL {failure}")
     if len(failures) > 40:

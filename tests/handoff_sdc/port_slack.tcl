@@ -2,9 +2,9 @@
 # port_slack.tcl   Worst slack at every port, one mode and corner
 # ==================================================================
 # Run in sta. Environment: LIB_FILES, NETLIST, DESIGN, SPEF, SDC, OUT
-# (prefix of the files written).
+# (prefix of the files written), and FREE_OPEN_GATES (1 or 0).
 
-foreach name {LIB_FILES NETLIST DESIGN SPEF SDC OUT} {
+foreach name {LIB_FILES NETLIST DESIGN SPEF SDC OUT FREE_OPEN_GATES} {
     if {![info exists ::env($name)]} {
         puts "FAIL handoff_sdc: $name is not set"
         exit 1
@@ -29,6 +29,33 @@ read_spef $::env(SPEF)
 # where a warning fails the check. The project's constraints take their
 # port budgets from the built tree.
 set ::clock_tree_built 1
+
+# OpenSTA passes no rising edge through a clock gate of the kit while its
+# test or enable pin is known to be 1 (see timer_case), where the layout
+# tool and sign-off clock the registers behind the open gate. For the
+# project's constraints, which can't say so, a gate pin is left free as
+# soon as a constant reaches it, before any port budget picks its
+# reference pin. The hand-off constraints must free the same pins
+# themselves, so their session runs without this.
+proc free_open_gates {args} {
+    set pins {}
+    foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+        foreach name {SE ENA} {
+            set pin [get_pins -of_objects $gate -filter "name == $name"]
+            if {[sta::pin_sim_logic_value $pin] eq "1"} {
+                lappend pins $pin
+            }
+        }
+    }
+    if {[llength $pins]} {
+        set_logic_dc $pins
+    }
+}
+if {$::env(FREE_OPEN_GATES)} {
+    trace add execution set_case_analysis leave free_open_gates
+    trace add execution set_logic_one leave free_open_gates
+}
+
 sta::redirect_string_begin
 set status [catch {read_sdc $::env(SDC)} message]
 set messages [sta::redirect_string_end]
@@ -106,7 +133,9 @@ foreach port [get_ports *] {
             lappend slacks [worst_slack $side -to $port]
         }
     }
-    puts $file [join [list $name $direction $held {*}$slacks] "\t"]
+    # The net of a port carries the port's name in the flat netlist
+    set connected [expr {[llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] > 0}]
+    puts $file [join [list $name $direction $held {*}$slacks $connected] "\t"]
 }
 close $file
 puts "port_slack: [llength [get_ports *]] ports written to $out.slack"

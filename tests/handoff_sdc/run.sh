@@ -3,7 +3,8 @@
 # run.sh   Hand-off constraints against the project's, port by port
 # ==================================================================
 # Usage: run.sh [--self-test] HANDOFF_DIR
-# HANDOFF_DIR holds final.v, final.spef and one SDC for each mode.
+# HANDOFF_DIR holds final.v, final.spef and one SDC for each mode and
+# corner, named MODE_CORNER.sdc.
 
 set -euo pipefail
 
@@ -33,22 +34,25 @@ mkdir -p "$build"
 build=$(cd "$build" && pwd)
 
 # ------------------------------------------------------------------
-# Self-test: good views pass, a changed port delay and a missing port fail
+# Self-test: good views pass, a changed port delay, a missing port and a
+# held clock gate fail
 # ------------------------------------------------------------------
-# Each variant times func at SS only. The bad SDCs are the good one with the
-# first input delay's -max raised by 10 ps, and with that line's ports
-# renamed to ports the netlist does not have.
+# The first three variants time func at SS only. Their bad SDCs are the
+# good one with the first input delay's -max raised by 10 ps, and with
+# that line's ports renamed to ports the netlist does not have. The gate
+# variant times shift at SS with the good file's gate pins no longer
+# left free.
 
 if [ $self_test -eq 1 ]; then
     tests=$build/self_test
     rm -rf "$tests"
     mkdir -p "$tests"
-    for variant in good delay port; do
+    for variant in good delay port gate; do
         mkdir -p "$tests/$variant.views"
         ln -s "$handoff/final.v" "$handoff/final.spef" "$tests/$variant.views/"
     done
-    cp "$handoff/func.sdc" "$tests/good.views/func.sdc"
-    python3 - "$handoff/func.sdc" "$tests" <<'EOF'
+    cp "$handoff/func_SS.sdc" "$tests/good.views/func_SS.sdc"
+    python3 - "$handoff/func_SS.sdc" "$tests" <<'EOF'
 import re
 import sys
 
@@ -62,14 +66,24 @@ renamed = re.sub(r"\[get_ports \{?([^]}]*)\}?\]",
 for variant, text in (("delay", changed), ("port", renamed)):
     if text == line:
         sys.exit(f"self-test: line {target + 1} of {source} could not be changed for {variant}")
-    with open(f"{tests}/{variant}.views/func.sdc", "w") as file:
+    with open(f"{tests}/{variant}.views/func_SS.sdc", "w") as file:
         file.write("\n".join(lines[:target] + [text] + lines[target + 1:]))
     print(f"self-test: {variant}: line {target + 1} becomes: {text[:150]}")
 EOF
+    grep -v '^set_logic_dc' "$handoff/shift_SS.sdc" > "$tests/gate.views/shift_SS.sdc" || true
+    if cmp -s "$handoff/shift_SS.sdc" "$tests/gate.views/shift_SS.sdc"; then
+        echo "self-test: $handoff/shift_SS.sdc frees no clock gate pin, so the gate variant can't be made"
+        echo "FAIL handoff_sdc self-test"
+        exit 1
+    fi
+    echo "self-test: gate: shift_SS.sdc without its set_logic_dc lines"
+
     failures=0
-    for variant in good delay port; do
+    for variant in good delay port gate; do
         status=0
-        MODES=func CORNERS=SS BUILD_DIR="$tests/$variant" "$0" "$tests/$variant.views" \
+        mode=func
+        [ $variant != gate ] || mode=shift
+        MODES=$mode CORNERS=SS BUILD_DIR="$tests/$variant" "$0" "$tests/$variant.views" \
             > "$tests/$variant.log" 2>&1 || status=$?
         grep "FAIL\|PASS" "$tests/$variant.log" | head -n 6 || true
         if [ $variant = good ] && [ $status -ne 0 ]; then
@@ -80,7 +94,8 @@ EOF
             failures=$((failures + 1))
         fi
     done
-    if ! grep -q "setup: project" "$tests/delay.log" || ! grep -q "not found" "$tests/port.log"; then
+    if ! grep -q "setup: project" "$tests/delay.log" || ! grep -q "not found" "$tests/port.log" \
+            || ! grep -q "no setup path" "$tests/gate.log"; then
         echo "self-test: a bad variant failed for another reason than the one planted"
         failures=$((failures + 1))
     fi
@@ -97,8 +112,11 @@ for file in final.v final.spef; do
     [ -s "$handoff/$file" ] || { echo "FAIL handoff_sdc: $handoff/$file is missing or empty"; exit 1; }
 done
 for mode in $modes; do
-    [ -s "$handoff/$mode.sdc" ] || { echo "FAIL handoff_sdc: $handoff/$mode.sdc is missing or empty"; exit 1; }
     [ -s "$constraints/$mode.sdc" ] || { echo "FAIL handoff_sdc: $constraints/$mode.sdc is missing"; exit 1; }
+    for corner in $corners; do
+        [ -s "$handoff/${mode}_$corner.sdc" ] \
+            || { echo "FAIL handoff_sdc: $handoff/${mode}_$corner.sdc is missing or empty"; exit 1; }
+    done
 done
 for tool in sta python3; do
     command -v $tool > /dev/null || { echo "FAIL handoff_sdc: $tool not found"; exit 1; }
@@ -136,14 +154,17 @@ sessions=()
 for mode in $modes; do
     for corner in $corners; do
         sessions+=("$mode $corner project $constraints/$mode.sdc")
-        sessions+=("$mode $corner handoff $handoff/$mode.sdc")
+        sessions+=("$mode $corner handoff $handoff/${mode}_$corner.sdc")
     done
 done
 
 run_session() {
     local mode=$1 corner=$2 side=$3 sdc=$4
-    local out=$build/$mode.$corner.$side status=0
-    LIB_FILES="$(corner_libraries "$corner" | tr '\n' ' ')" NETLIST="$handoff/final.v" \
+    local out=$build/$mode.$corner.$side status=0 free=0
+    if [ "$side" = project ]; then
+        free=1
+    fi
+    FREE_OPEN_GATES=$free LIB_FILES="$(corner_libraries "$corner" | tr '\n' ' ')" NETLIST="$handoff/final.v" \
         DESIGN="$design" SPEF="$handoff/final.spef" SDC="$sdc" OUT="$out" \
         timeout 1800 sta -no_splash -threads 1 -exit "$here/port_slack.tcl" > "$out.log" 2>&1 || status=$?
     echo $status > "$out.status"
