@@ -200,6 +200,6 @@ picture: place
 clean:
 	rm -rf $(BUILD)
 
-# Tests, CI and sign-off targets
-include ci.mk
+# Clip counter ECO of release 1.2, then tests, CI and sign-off targets
 include eco/eco.mk
+include ci.mk

@@ -39,6 +39,9 @@ LIST = 0x100
 TRIPLE_AMPLITUDES = 192
 CYCLES = 36
 
+# The clip case limits about one sample in sixteen.
+CLIP_SHARE = 1 / 16
+
 # The pad case sends 98 rows, four triples and 584 bits of the fifth, which
 # end 110 bits into its block m0b1. The stop reaches the gearbox in cycle 17
 # of the window of symbol 27.
@@ -117,6 +120,7 @@ class Case:
         self.notes = list(notes)
         self.keys = {}
         self.idle_cycle = None
+        self.limited_file = False
 
     def run(self):
         if self.idle_cycle is None:
@@ -276,6 +280,23 @@ def pad_case(seed):
     return case
 
 
+def clip_case(seed):
+    counts = SKEWED
+    ks = tuple(k_rule(c) for c in counts)
+    triples, rows, symbols = period(ks, 36)
+    case = single_bank_case("clip", seed, counts, 36, clipped=round(CLIP_SHARE * symbols * 144))
+    level = case.banks[0].clip
+    magnitudes = np.abs(symbol_samples(case.run().samples))
+    case.limited_file = True
+    case.keys["level_samples"] = int(np.sum(magnitudes == level))
+    case.notes = [
+        "limited.hex holds one hex digit per line of expected.hex, bit l set when the sample in",
+        "dac_data lane l was limited by the clip level (|x| > clip). clipped_samples is their",
+        "total and level_samples the number of samples with |x| equal to the clip level.",
+    ]
+    return case
+
+
 def build_cases(swap_symbol, only=None):
     builders = {
         "full": lambda: single_bank_case("full", 1001, (UNIFORM, UNIFORM), 36, include=(32,), clipped=24),
@@ -287,6 +308,7 @@ def build_cases(swap_symbol, only=None):
         "fullscale": lambda: fullscale_case(1007),
         "swap": lambda: swap_case(1008, swap_symbol),
         "pad": lambda: pad_case(1009),
+        "clip": lambda: clip_case(1010),
     }
     for name, builder in builders.items():
         if only is None or name in only:
@@ -313,6 +335,11 @@ def write_case(case, directory, dump=None):
     with open(os.path.join(folder, "expected.hex"), "w") as handle:
         for word in result.words:
             handle.write("%010x\n" % word)
+
+    if case.limited_file:
+        with open(os.path.join(folder, "limited.hex"), "w") as handle:
+            for mask in result.limited:
+                handle.write("%x\n" % mask)
 
     symbols = len(case.banks)
     assert len(result.words) == CYCLES * symbols

@@ -383,7 +383,7 @@ def test_prefix_and_packing():
 
 def test_cases_consistent():
     directory = gen_cases.CASES_DIRECTORY
-    names = ("full", "partial20", "n1", "n35", "tone32", "tone1_32", "fullscale", "swap", "pad")
+    names = ("full", "partial20", "n1", "n35", "tone32", "tone1_32", "fullscale", "swap", "pad", "clip")
     for name in names:
         folder = os.path.join(directory, name)
         keys = {}
@@ -406,13 +406,18 @@ def test_cases_consistent():
             complete = int(keys["triples"]) - 1
             assert 64 * int(keys["rows"]) - complete * int(keys["bits_per_triple"]) == int(keys["cut_bits"]) > 0
             assert int(keys["pad_cycle"]) == int(keys["idle_cycle"]) + 512
+        if os.path.exists(os.path.join(folder, "limited.hex")):
+            masks = [int(mask, 16) for mask in open(os.path.join(folder, "limited.hex")).read().split()]
+            assert len(masks) == len(expected) and all(0 <= mask <= 15 for mask in masks)
+            assert sum(bin(mask).count("1") for mask in masks) == int(keys["clipped_samples"])
 
 
 def test_cases_reproducible():
     with tempfile.TemporaryDirectory() as scratch:
-        for case in gen_cases.build_cases(64, ["tone1_32", "fullscale", "pad"]):
+        for case in gen_cases.build_cases(64, ["tone1_32", "fullscale", "pad", "clip"]):
             gen_cases.write_case(case, scratch)
-            for name in ("config.txt", "payload.hex", "expected.hex", "case.txt"):
+            names = ["config.txt", "payload.hex", "expected.hex", "case.txt"] + ["limited.hex"] * case.limited_file
+            for name in names:
                 assert filecmp.cmp(os.path.join(scratch, case.name, name),
                                    os.path.join(gen_cases.CASES_DIRECTORY, case.name, name), shallow=False)
 

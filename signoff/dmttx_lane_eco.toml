@@ -60,6 +60,19 @@ name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
 # --------------------------------------------------------------
+# Clip count run of the patched testbench, beyond the twelve runs
+# that design.json lists
+# --------------------------------------------------------------
+
+[[extra_bench]]
+top       = "dmttx_lane_tb"
+files     = ["build/eco/src/tb/host_lane_driver.sv", "build/eco/src/tb/axi_lite_master.sv",
+             "build/eco/src/tb/dac_checker.sv", "build/eco/src/tb/dmttx_lane_tb.sv"]
+inc       = ["build/eco/src/tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=clip"]
+
+# --------------------------------------------------------------
 # Scan, inserted after synthesis
 # --------------------------------------------------------------
 

@@ -11,7 +11,7 @@ from .drain import ROW_BITS, TRIPLE_AMPLITUDES, drain_schedule, gearbox_after_st
 from .ifft import ifft128
 from .mapper import map_symbol
 from .payload import PayloadStream, bits_per_triple
-from .prefix import symbol_samples, clip_and_round, pack_cycles
+from .prefix import symbol_samples, clip_and_round, limited_masks, pack_cycles
 
 Bank = namedtuple("Bank", "entries clip")
 
@@ -25,6 +25,7 @@ class LaneResult:
         self.samples = []
         self.words = []
         self.clipped = 0
+        self.limited = []
         self.peaks = {}
         self.pad = None
         self.schedule = []
@@ -46,7 +47,9 @@ def finish_symbols(real, imaginary, banks, result):
     result.samples = time_real
     for symbol, bank in enumerate(banks):
         extended = symbol_samples(time_real[symbol])
-        result.clipped += int(np.sum(np.abs(extended) > bank.clip))
+        limited = np.abs(extended) > bank.clip
+        result.clipped += int(np.sum(limited))
+        result.limited.extend(limited_masks(limited))
         result.words.extend(pack_cycles(clip_and_round(extended, bank.clip)))
     return result
 

@@ -32,3 +32,9 @@ def pack_cycles(rounded):
             word |= (int(rounded[LANES * cycle + lane]) & mask) << (SAMPLE_BITS * lane)
         words.append(word)
     return words
+
+
+def limited_masks(limited):
+    """Limited flags of one symbol, one mask per output cycle, bit l for the sample of dac_data lane l."""
+    flags = np.asarray(limited, dtype=np.int64).reshape(-1, LANES)
+    return [int(sum(int(flags[cycle, lane]) << lane for lane in range(LANES))) for cycle in range(len(flags))]

@@ -81,9 +81,12 @@ include=$(python3 -c "import json, sys; design = json.load(open(sys.argv[1])); p
 period=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1]))['clocks'][0]['period_ns'])" \
     "$sources/design.json")
 
+# The flat netlist makes a model whose optimized compile takes half an
+# hour, so the C++ is split and compiled without optimisation.
 # shellcheck disable=SC2046,SC2086
 if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-        -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
+        -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --x-initial unique --x-assign unique --output-split 20000 \
+        -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
         --top-module dmttx_lane_tb -Mdir "$build/obj" -o bench $include \
         "$cells/cells.v" $(ls "$sources"/rtl/macros/*.sv) "$netlist" $bench \
         > "$build/build.log" 2>&1; then
