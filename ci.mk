@@ -90,7 +90,7 @@ model:
 SIGNOFF_DIR   := build/signoff-run
 SIGNOFF_STEPS := release-1.1-def signoff-command signoff-pointers signoff-trees signoff-slvt \
                  signoff-floorplan signoff-latency signoff-reset-x signoff-scan signoff-equivalence \
-                 signoff-clip-proof signoff-clip-netlist
+                 signoff-clip-proof signoff-clip-rtl signoff-clip-netlist
 RELEASE_1_1_STEPS := signoff-command signoff-pointers signoff-trees signoff-slvt check-floorplan \
                  signoff-latency signoff-reset-x signoff-scan signoff-equivalence
 
@@ -113,7 +113,7 @@ SIGNOFF_SPEF  := slow=$(SIGNOFF_DIR)/parasitics/SS.spef fast=$(SIGNOFF_DIR)/para
 
 .PHONY: signoff signoff-1.1 signoff-command signoff-pointers signoff-trees signoff-slvt
 .PHONY: signoff-latency signoff-reset-x signoff-scan signoff-floorplan release-1.1-def
-.PHONY: signoff-clip-proof signoff-clip-netlist
+.PHONY: signoff-clip-proof signoff-clip-rtl signoff-clip-netlist
 
 signoff: eco-clip
 	@MAKE="$(MAKE) SIGNOFF_RELEASE=1.2" tests/ci_steps.sh build/signoff-steps $(SIGNOFF_STEPS)
@@ -168,9 +168,14 @@ release-1.1-def:
 signoff-clip-proof:
 	cd $(ECO_SRC) && BUILD_DIR=$(abspath build/tests/clip_count) tests/clip_count/run.sh
 
-# The clip count run of the patched testbench on the ECO's final netlist
+# The clip count run of the patched testbench, which the sign-off command
+# uses for coverage and mutants only, on the patched RTL and on the ECO's
+# final netlist
+signoff-clip-rtl:
+	BUILD_DIR=$(abspath build/tests/clip_rtl) tests/clip_run/run.sh $(ECO_SRC) rtl
+
 signoff-clip-netlist:
-	BUILD_DIR=$(abspath build/tests/clip_netlist) tests/clip_netlist/run.sh $(ECO_SRC) $(SIGNOFF_NETLIST)
+	BUILD_DIR=$(abspath build/tests/clip_netlist) tests/clip_run/run.sh $(ECO_SRC) $(SIGNOFF_NETLIST)
 
 # ------------------------------------------------------------------
 # Picture of the routed layout for the README

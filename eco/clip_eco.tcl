@@ -399,10 +399,20 @@ foreach group {u_cyclic_prefix.clip_* u_lane_regs.clip_*} {
 puts "clip_eco: chain lengths after [dict values $chain_length]"
 
 # Each new register takes the scan enable of the branch of its nearest
-# release register, and a branch takes at most eco_enable_sinks of them,
-# since a branch drives up to 24 pins and its slew is near the limit.
-# The tree is held against repair, and is opened only for the connection.
+# release register that has room: a branch takes at most eco_enable_sinks
+# new registers, and no more pins than the tree's own fanout and one, as
+# its slew is near the limit. The tree is held against repair, and is
+# opened only for the connection.
 set eco_enable_sinks 2
+proc enable_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
 set enable_pins {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $registers $inst] >= 0} continue
@@ -419,6 +429,7 @@ foreach inst $registers {
     foreach pin $enable_pins {
         lassign $pin pin_x pin_y net
         if {[dict exists $enable_use $net] && [dict get $enable_use $net] >= $eco_enable_sinks} continue
+        if {[enable_loads $net] >= $scan_enable_fanout + 1} continue
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $net

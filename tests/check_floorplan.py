@@ -147,8 +147,13 @@ def read_def(path):
     for words in def_statements(lines, "NETS"):
         name, connections, at = unescape(words[1]), [], 2
         routed_layers = []
+        # Connections come before the first '+'; after it, a routed DEF's
+        # points are in parentheses too.
+        wired = False
         while at < len(words):
-            if words[at] == "(":
+            if words[at] == "+":
+                wired = True
+            if words[at] == "(" and not wired:
                 connections.append((unescape(words[at + 1]), words[at + 2]))
                 at += 4
                 continue
@@ -403,7 +408,8 @@ def main():
 
     dac_ports = sorted(port for port in netlist.port_net if port.startswith("dac_data"))
     registers = {register for port in dac_ports for register in netlist.registers_behind(port)}
-    sync_register = netlist.registers_after(netlist.port_net.get("dac_frame_sync"))
+    # A routed layout puts an input buffer and hold buffers ahead of it.
+    sync_register = netlist.registers_after(netlist.port_net.get("dac_frame_sync"), depth=8)
     far = [name for name in registers | sync_register if core[0] + width - box_of(design, masters, name)[0] > dac_strip]
     report.result("dac_registers", len(registers) == len(dac_ports) and len(sync_register) == 1 and not far,
                   f"{len(registers)} port registers for {len(dac_ports)} DAC outputs, "

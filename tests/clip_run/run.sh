@@ -1,34 +1,38 @@
 #!/bin/sh
 # ==================================================================
-# run.sh   Clip count run of the patched bench on a netlist
+# run.sh   Clip count run of the patched bench, on RTL or a netlist
 # ==================================================================
-# Usage: run.sh SOURCES NETLIST [RUN]
+# Usage: run.sh SOURCES rtl|NETLIST [RUN]
 # SOURCES is the patched copy of the sources (its design.json names the
-# bench), NETLIST a layout netlist of the lane, RUN the bench's run
-# (test=clip by default).
+# RTL and the bench), NETLIST a layout netlist of the lane, RUN the
+# bench's run (test=clip by default).
 
 set -eu
 here=$(cd "$(dirname "$0")" && pwd)
-build=${BUILD_DIR:-build/tests/clip_netlist}
+build=${BUILD_DIR:-build/tests/clip_run}
 jobs=${JOBS:-4}
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 seed=${SEED:-1}
 
 if [ $# -lt 2 ]; then
-    echo "FAIL clip_netlist: usage: run.sh SOURCES NETLIST [RUN]"
+    echo "FAIL clip_run: usage: run.sh SOURCES NETLIST [RUN]"
     exit 1
 fi
 sources=$1
 netlist=$2
 run=${3:-test=clip}
-for file in "$sources/design.json" "$netlist"; do
-    [ -s "$file" ] || { echo "FAIL clip_netlist: $file is missing"; exit 1; }
+for file in "$sources/design.json" $( [ "$netlist" = rtl ] || echo "$netlist" ); do
+    [ -s "$file" ] || { echo "FAIL clip_run: $file is missing"; exit 1; }
 done
 for tool in yosys verilator python3; do
-    command -v $tool > /dev/null || { echo "FAIL clip_netlist: $tool not found"; exit 1; }
+    command -v $tool > /dev/null || { echo "FAIL clip_run: $tool not found"; exit 1; }
 done
 mkdir -p "$build"
 
+if [ "$netlist" = rtl ]; then
+    design_files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
+        "$sources/design.json")
+else
 # ------------------------------------------------------------------
 # Cell models from the kit's Liberty
 # ------------------------------------------------------------------
@@ -45,7 +49,7 @@ cells=$build/cells
 mkdir -p "$cells"
 if ! yosys -q -l "$cells/yosys.log" -p "read_liberty -ignore_miss_func -ignore_miss_dir $libraries; write_verilog -noattr $cells/liberty.v" \
         > /dev/null 2>&1; then
-    echo "FAIL clip_netlist: the cell models could not be built (see $cells/yosys.log)"
+    echo "FAIL clip_run: the cell models could not be built (see $cells/yosys.log)"
     exit 1
 fi
 sed 's/ <= / <= #0.02 /' "$cells/liberty.v" > "$cells/cells.v"
@@ -70,9 +74,11 @@ module $name (GCLK, ENA, SE, CLK);
 endmodule
 MODEL
 done >> "$cells/cells.v"
+    design_files="$cells/cells.v $(ls "$sources"/rtl/macros/*.sv | tr '\n' ' ') $netlist"
+fi
 
 # ------------------------------------------------------------------
-# Bench on the netlist
+# Bench
 # ------------------------------------------------------------------
 bench=$(python3 -c "import json, sys; design = json.load(open(sys.argv[1])); print(' '.join(design['bench']['files']))" \
     "$sources/design.json")
@@ -88,10 +94,10 @@ if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-
         -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --x-initial unique --x-assign unique --output-split 20000 \
         -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
         --top-module dmttx_lane_tb -Mdir "$build/obj" -o bench $include \
-        "$cells/cells.v" $(ls "$sources"/rtl/macros/*.sv) "$netlist" $bench \
+        $design_files $bench \
         > "$build/build.log" 2>&1; then
     tail -n 20 "$build/build.log"
-    echo "FAIL clip_netlist: the bench does not build on $netlist (see $build/build.log)"
+    echo "FAIL clip_run: the bench does not build on $netlist (see $build/build.log)"
     exit 1
 fi
 plusargs=$(echo "+$run" | sed 's/,/ +/g')
@@ -104,7 +110,7 @@ grep "^FIGURE" "$build/run.log" || true
 last=$(grep "^BENCH " "$build/run.log" | tail -n 1)
 if [ $status -ne 0 ] || grep -q "BENCH FAIL" "$build/run.log" || [ "$last" != "BENCH PASS" ]; then
     grep -m 5 "BENCH FAIL\|Error\|error" "$build/run.log" || tail -n 10 "$build/run.log"
-    echo "FAIL clip_netlist: $run on $netlist (see $build/run.log)"
+    echo "FAIL clip_run: $run on $netlist (see $build/run.log)"
     exit 1
 fi
-echo "PASS clip_netlist: $run passes on $netlist"
+echo "PASS clip_run: $run passes on $netlist"
