@@ -115,11 +115,13 @@ SIGNOFF_SPEF  := slow=$(SIGNOFF_DIR)/parasitics/SS.spef fast=$(SIGNOFF_DIR)/para
 .PHONY: signoff-latency signoff-reset-x signoff-scan signoff-floorplan release-1.1-def
 .PHONY: signoff-clip-proof signoff-clip-rtl signoff-clip-netlist
 
+# The release goes to the steps through the environment: MAKE itself must
+# stay a plain command, since the simulator's builds run it.
 signoff: eco-clip
-	@MAKE="$(MAKE) SIGNOFF_RELEASE=1.2" tests/ci_steps.sh build/signoff-steps $(SIGNOFF_STEPS)
+	@SIGNOFF_RELEASE=1.2 MAKE="$(MAKE)" tests/ci_steps.sh build/signoff-steps $(SIGNOFF_STEPS)
 
 signoff-1.1: final
-	@MAKE="$(MAKE) SIGNOFF_RELEASE=1.1" tests/ci_steps.sh build/signoff-steps-1.1 $(RELEASE_1_1_STEPS)
+	@SIGNOFF_RELEASE=1.1 MAKE="$(MAKE)" tests/ci_steps.sh build/signoff-steps-1.1 $(RELEASE_1_1_STEPS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
