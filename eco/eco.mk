@@ -77,3 +77,11 @@ ECO_GDS_MERGE = klayout -zz -rd def_file=$(ECO_DEF) -rd gds_file=$(ECO_GDS) -rd 
 
 eco-clip: final
 	@$(MAKE) --no-print-directory eco-layout
+
+# Picture of the cells that the ECO added, for the README
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: eco-picture
+eco-picture: eco-clip
+	$(PICTURE_PYTHON) eco/eco_picture.py --def $(ECO_DEF) --changes $(ECO_FINAL)/changes.rpt \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --out doc/eco_cells.png
