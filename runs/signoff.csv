@@ -13,3 +13,17 @@ dmttx_lane,setup_slack_ns,0.050769
 dmttx_lane,synth_cells,51055
 dmttx_lane,timed_endpoints,50700
 dmttx_lane,wire_length_um,271168
+dmttx_lane-eco,bench_symbol_cycles,36
+dmttx_lane-eco,cell_area_um2,9536.3
+dmttx_lane-eco,core_area_um2,21179.8
+dmttx_lane-eco,die_area_um2,22159.6
+dmttx_lane-eco,excepted_endpoints,314
+dmttx_lane-eco,exceptions,24
+dmttx_lane-eco,hold_slack_ns,0.015031
+dmttx_lane-eco,max_delays_ns,2.25
+dmttx_lane-eco,period_ns,1.25
+dmttx_lane-eco,power_mw,57.817
+dmttx_lane-eco,setup_slack_ns,0.033912
+dmttx_lane-eco,synth_cells,51815
+dmttx_lane-eco,timed_endpoints,50976
+dmttx_lane-eco,wire_length_um,277655
