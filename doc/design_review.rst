@@ -487,3 +487,122 @@ gate's enable than for a register's D input), a reset of each domain in
 mid-traffic, and the last access before a swap at the prefix buffers, the
 loading tables and the elastic reads, and found no fault there. The power
 table of section 10 recomputed to the same figures.
+
+5 Review of the clip counter ECO
+================================
+
+Release 1.2 adds CLIP_COUNT by a functional ECO (plan section 13), so the
+changed sections of the plan and of doc/interface.rst were reviewed from
+the requirements and the plan alone. The cases worked were a clipped
+sample in the clear's effect cycle, four clips at one edge at 0xFFFFFFFD,
+a read and a clear back to back in both orders, a clear during and just
+before a core reset, an axi reset during a CLIP_COUNT write, the counter's
+paths at SS, the new sinks and scan links, the size and the ECO goals, the
+counting rule, and the wording that verification needs. The findings are
+listed in the following table. Results are those of the run named in
+each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 24 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - R5-1
+     - medium
+     - The row for a CLIP_COUNT write during a core reset contradicted the
+       general core-reset rows: a write carried out at A2 with
+       core_rst_n falling before A3 was OKAY there and SLVERR in the
+       general row, and a write with only AW accepted was SLVERR there and
+       completed after the reset in the general row.
+     - The row now takes the response from the general rows and states
+       only the count, which the reset clears in every case.
+     - test=clip: a clear swept over 16 core cycles before core_rst_n
+       falls, bresp checked against the general rows and the count read
+       after the release
+     - Passed in r31 on the patched RTL and the final netlist: 16 points,
+       OKAY where bvalid rose before the fall and SLVERR after, the count
+       0 after each release.
+   * - R5-2
+     - medium
+     - New registers hung on the nearest leaf, six at most a leaf, could
+       raise a leaf's clock slew past the 60 ps limit (56.4 ps in r26)
+       and move the arrival at the DAC port registers; a gate's output
+       could be taken for a leaf.
+     - Leaves are reached from core_clk through buffers alone, so no gate
+       output is a leaf. The slew and skew are measured, not estimated.
+     - sign-off clocks (clock-pin slew at TT), tests/clock_tree, sign-off
+       port budgets, tests/clip_run on the final netlist
+     - Passed in r31: clock-pin slew 56.4 ps at TT as in r26, core skew
+       31.9 ps at SS, DAC port registers within 6.4 ps of their mean; no
+       register on a gate's output.
+   * - R5-3
+     - medium
+     - The flags compare the prefix macros' read pins, which hold stale
+       data after a core reset, so the zero samples of a window that
+       started before the release could be counted.
+     - None needed in the logic: the flags take the same condition that
+       zeroes sample_q (clip_valid_q and clip_active_q). Plan 13.1 now
+       says so.
+     - test=clip (core reset sweep with clipping traffic, L = 76, count
+       read after the release), tests/clip_count (flags zero outside a
+       payload symbol)
+     - Passed in r31 (test=clip on RTL and final netlist); proved by
+       tests/clip_count (flags).
+   * - R5-4
+     - low
+     - The plan's rule that chain lengths differ by one flip-flop at most
+       no longer holds with 36 and 33 new registers in two chains.
+     - Plan sections 2.2 and 13.3 give the ECO's chains (spread 2.4%) and
+       hold them to the requirements' 5%.
+     - floorplan check and tests/scan_shift on the ECO's layout
+     - Passed in r31: chains 1,518 to 1,554 (2.4%), every chain shifted.
+   * - R5-5
+     - low
+     - The method did not say what happens to the fill cells, which leave
+       no free site, nor whether the frozen check counts them.
+     - The ECO removes the fill first and places it again; sign-off's
+       frozen check counts no fill cell (seen in a trial with fill
+       removed and renamed). Plan 13.3 says so.
+     - sign-off frozen and goals on the ECO run
+     - Passed in r31: frozen 7 of 7, cells_added 483 (at most 516),
+       cells_removed 0.
+   * - R5-6
+     - low
+     - "Held at 0xFFFFFFFF" in plan 13.1 could be read as hold-when-full,
+       which wraps 0xFFFFFFFD + 4 to 1.
+     - Plan 13.1 states saturation on the carry out of the 33-bit sum.
+     - tests/clip_count (step, no_wrap, hold_full, four_at_fffffffd)
+     - Proved in r31 by k-induction.
+   * - R5-7
+     - low
+     - Plan 13.1 said the axi reset clears only the answer side of
+       lane_regs, section 2.3 the request and answer registers.
+     - Plan 13.1 now matches section 2.3; the four counter registers are
+       not cleared by it.
+     - test=clip (four axi resets in mid-traffic, count read after each)
+     - Passed in r31: four axi resets, every read after them equal to the
+       model.
+   * - R5-8
+     - low
+     - The interface said at least six axi cycles lie between a clear and
+       a following read; with AW, W and AR accepted together the gap is
+       about four.
+     - The row now says at least three axi cycles, more than the three
+       core cycles that the clear needs.
+     - test=clip (clear and read presented together, 24 pairs)
+     - Passed in r31: 24 pairs of each order.
+
+The review also found the counter's paths sound at SS by hand estimate:
+the saturating add about 450 ps, each leg of the count to the read
+multiplexer about 200 ps, the clear about 350 ps and the flags about
+550 ps, against 1,212.5 ps. No lock-up latch is needed, since both groups
+of new registers are core registers in core links. The two cases that it
+proposed for a test, a clip level of 2048 or more with negative samples
+and a swap that lowers L with clipping in the first prefix word, are not
+in the clip count run, which uses one level (L = 76); the proof of
+tests/clip_count covers the low limit -L for any 12-bit L.

@@ -14,24 +14,26 @@ SRAM macros and has one supply pair. It runs on an 800 MHz core clock, a
 and registers are specified in doc/interface.rst and the design in
 doc/plan.rst.
 
-Figures come from run r26 unless a sentence names another run. r26 is the
-whole sign-off run, with SIGNOFF PASS, and the project's checks on the
-release 1.1 layout, which was rebuilt from synthesis to GDS in a clean
-checkout. It is recorded in runs/r26_release_1_1.rst, and its report is
-build/signoff-run/report.json of that checkout. The views of section 1 come
-from r27, ``make handoff`` in the same checkout. Timing corners are SS
-(0.63 V, 100 C) and FF (0.77 V, 0 C), and power and IR drop are taken at
-TT (0.70 V).
+This edition describes release 1.2, which adds the register CLIP_COUNT
+by a functional ECO on release 1.1's layout (section 1.1). Figures come
+from run r26, the sign-off of release 1.1's layout, unless a sentence
+names another run: r31 is ``make signoff`` of release 1.2 from a clean
+checkout, with SIGNOFF PASS on the ECO's layout and every project check
+passed (runs/r31_release_1_2.rst), and r32 is ``make handoff`` and the
+release run in the same checkout. The ECO moved no cell of release 1.1,
+so the outline, pins, supply, macros and trees of r26 stand, with the
+additions that section 1.2 gives. Timing corners are SS (0.63 V, 100 C)
+and FF (0.77 V, 0 C), and power and IR drop are taken at TT (0.70 V).
 
 1 Views
 =======
 
 ``make handoff`` brings the routed layout up to date and writes the views
-below into build/handoff/, all from the database build/flow/final/final.odb
-and its parasitics. The views there are those of r27, which found every
-stage of the flow up to date and so wrote them from the layout that r26
-signed off. The views are listed in the following table, with the sizes
-that the r27 log gives.
+below into build/handoff/, all from the ECO's database
+build/eco/final/final.odb and its parasitics. The views are those of r32,
+which found every stage up to date and so wrote them from the layout that
+r31 signed off. They are listed in the following table, with the sizes
+that the r32 log gives.
 
 =========================  ==================================================  ============
 File                       Content                                             Size (bytes)
@@ -39,36 +41,44 @@ File                       Content                                             S
 dmttx_lane.lef             abstract with outline, signal and supply pins,            40,768
                            and an obstruction on M1 to M9 over the whole
                            outline
-dmttx_lane_func_SS.lib     timing model, func, SS                                   661,194
-dmttx_lane_func_FF.lib     timing model, func, FF                                   651,940
-dmttx_lane_shift_SS.lib    timing model, shift, SS                                  668,201
-dmttx_lane_shift_FF.lib    timing model, shift, FF                                  659,929
-final.gds                  layout with the standard cells merged in              95,395,240
-final.v                    netlist without fill and tap cells                     8,151,247
-final.spef                 parasitics of the routed layout                       97,256,297
-func.sdc                   stand-alone constraints, func                              9,225
-shift.sdc                  stand-alone constraints, shift                             7,729
-pointer_skew.rpt           Gray pointer delay and bit spread at SS and FF            10,470
+dmttx_lane_func_SS.lib     timing model, func, SS                                   661,301
+dmttx_lane_func_FF.lib     timing model, func, FF                                   651,647
+dmttx_lane_shift_SS.lib    timing model, shift, SS                                  668,312
+dmttx_lane_shift_FF.lib    timing model, shift, FF                                  659,667
+final.gds                  layout with the standard cells merged in              96,305,696
+final.v                    netlist without fill and tap cells                     8,233,410
+final.spef                 parasitics of the routed layout                       98,890,967
+func_SS.sdc                stand-alone constraints, func, SS                          9,169
+func_FF.sdc                stand-alone constraints, func, FF                          9,272
+shift_SS.sdc               stand-alone constraints, shift, SS                        19,341
+shift_FF.sdc               stand-alone constraints, shift, FF                        19,474
+pointer_skew.rpt           Gray pointer delay and bit spread at SS and FF            10,460
 =========================  ==================================================  ============
 
 The models are written without the driving cell of the block's
 constraints, so the chip's drivers time the input arcs. ASAP7 has one set
 of extraction rules, and both corners read the same SPEF. A chip timed flat
-can read final.v and final.spef with the stand-alone func.sdc and
-shift.sdc, which carry the exceptions that the block was signed off with.
+can read final.v and final.spef with the stand-alone constraints of the
+mode and corner, which carry the exceptions that the block was signed off
+with. Each file holds the port budgets' reference registers as the
+project's constraints resolve them at its corner; they differ between SS
+and FF, so one file can't serve both.
 
-In r27 the stand-alone constraints were timed against the project's on the
-hand-off netlist and final.spef, in both modes at SS and FF. Their port
-budgets count from a register behind no clock gate, because a timer that
-holds scan_en at 1 by case analysis passes no clock through a gate, and a
-gated reference would leave the ports of shift unconstrained. Every port is
-constrained in both modes. The worst setup and hold slack of each of the
-246 ports agreed with the project's within 1.0 ps at FF, and within 4.4 ps
-at SS in func (the DAC ports, 1.0 ps on the AXI ports) and 1.2 ps in
-shift, where the project's own constraints count from a gated register.
-That is over the comparison's tolerance of 1.0 ps and stays open. The
-comparison is build/handoff/work/handoff_sdc.rpt, and the same folder
-holds the logs of the views.
+In r32 the stand-alone constraints were timed against the project's on the
+hand-off netlist and final.spef, in both modes at SS and FF. Every one of
+the 246 ports that the case analysis does not hold is timed, and the
+worst setup and hold slack of each equals the project's (0.000 ps apart,
+tolerance 1.0 ps). In shift, scan_en holds every clock gate's SE at 1, and
+the timer (OpenSTA) then passes no rising clock through the gate, since
+the kit's Liberty gives the rising delay only on an arc without a
+condition, which it disables once a conditional arc's condition is known.
+The shift files therefore free each such SE pin with ``set_logic_dc``
+after the case analysis, and a chip that times the block flat in shift
+must do the same (runs/r28_handoff_gates.rst). The comparison is
+build/handoff/work/handoff_sdc.rpt, and the same folder holds the logs of
+the views. The shift models carry setup and hold arcs on every scan_in
+pin and a clock-to-output arc on every scan_out pin, the chain ends
+behind clock gates included (tests/handoff_sdc/scan_arcs.py).
 
 The kit ships LEF and Liberty for the SRAM masters fakeram7_64x28,
 fakeregfile_32x46 and fakeregfile_64x64, but no layout. final.gds holds
@@ -80,6 +90,38 @@ macro outlines, and the chip's LVS must declare the three masters black
 boxes. If real SRAM layouts are merged in later, the block's DRC and LVS
 must be run again with them. Fill and tap cells are in the GDS but not in
 final.v, so the chip's LVS takes them as cells without logic.
+
+1.1 Changes in release 1.2
+--------------------------
+
+Release 1.2 adds CLIP_COUNT at 0x028, the count of samples that the clip
+level limited, and changes ID to 0x444D5402 (doc/interface.rst, sections
+2.1 and 3). Software tells the releases apart by ID. The ECO kept every
+port, pin shape, pin order and the outline, and moved no cell of release
+1.1 (sign-off frozen check, r31), so the LEF is unchanged and the chip's
+floorplan and routing to the block stand. What changed in the views is
+given in the following table.
+
+=====================  =======================================================
+View                   Change from release 1.1
+=====================  =======================================================
+GDS, netlist, SPEF     483 cells added near the clip stage and lane_regs, 814
+                       nets routed again, 69 new registers on leaves of the
+                       core tree and in scan chains 4 and 5
+Liberty models         the same 248 pins and the same timing groups as the
+                       release 1.1 models of r28 (473 in func, 474 in
+                       shift, r32); values
+                       rewritten from the ECO's layout
+constraints            one file for each mode and corner in place of one for
+                       each mode; shift files free the gates' SE pins
+pointer-skew report    unchanged figures (124.4 ps, 11.2 ps at SS)
+=====================  =======================================================
+
+The new registers lengthen scan chains 4 and 5 to 1,551 and 1,554
+flip-flops (the others hold 1,518 and 1,519), so a test program written
+for release 1.1 must shift 35 more cycles (1,554 against 1,519). The core tree has 11,855 sinks
+(r31), with insertion 249.1 ps and skew 31.9 ps at SS as before, and the
+workload power is 57.82 mW (r31) against 57.66 mW.
 
 2 Outline, pins and supply
 ==========================
@@ -396,22 +438,23 @@ reference edge to its pins. dac_frame_sync must reach its pin within
 7 Power
 =======
 
-Power comes from the r26 sign-off at TT with the activity of the
-testbench's sustained workload (test=workload, 28,951 ns in func). The
+Power comes from the r26 and r31 sign-offs at TT with the activity of
+the testbench's sustained workload (test=workload, 28,951 ns in func). The
 SRAM figure is the Liberty figure plus 1.5 mW for each macro, so it and
 the total are estimates, and glitch power is left out. The power of
-release 1.1 against release 1.0 (r17) is given in the following table.
+releases 1.1 and 1.2 against release 1.0 (r17) is given in the following
+table.
 
-==================  ============  ============
-Part                1.0 (mW)      1.1 (mW)
-==================  ============  ============
-clock network       4.22          3.25
-sequential          14.48         10.14
-combinational       10.50         10.33
-SRAM macros         48.36         33.94
-total               77.56         57.66
-of which leakage    1.37          1.32
-==================  ============  ============
+==================  ============  ============  ============
+Part                1.0 (mW)      1.1 (mW)      1.2 (mW)
+==================  ============  ============  ============
+clock network       4.22          3.25          3.28
+sequential          14.48         10.14         10.21
+combinational       10.50         10.33         10.39
+SRAM macros         48.36         33.94         33.95
+total               77.56         57.66         57.82
+of which leakage    1.37          1.32          1.32
+==================  ============  ============  ============
 
 Most of the saving is in the SRAM clock pins, which the clock gates of
 doc/plan.rst section 2.4 clock only in cycles that access them. Their
@@ -455,11 +498,12 @@ at least 10.0 mV per rail, and the chip should plan with this smaller figure.
 =====================
 
 The worst slack of each port group with the project's constraints on the
-release layout is given in the following table, with setup at SS and hold
-at FF (r27, build/tests/handoff_sdc/handoff_sdc.rpt, project columns). A
-hold slack at an input is the margin by which the chip's shortest path may
-fall below the minimum delay of 0. The reset ports, and scan_out in func,
-are bounded to 1,250 ps with no hold check.
+release 1.2 layout is given in the following table, with setup at SS and
+hold at FF (r32, build/handoff/work/handoff_sdc.rpt, project columns, which
+the hand-off constraints equal). A hold slack at an input is the margin by
+which the chip's shortest path may fall below the minimum delay of 0. The
+reset ports, and scan_out in func, are bounded to 1,250 ps with no hold
+check.
 
 ================================  ==========  ==========  ==========  ==========
 Ports                             func setup  func hold   shift       shift hold
@@ -467,20 +511,20 @@ Ports                             func setup  func hold   shift       shift hold
                                                           (ps)
 ================================  ==========  ==========  ==========  ==========
 hrx<i>_data, hrx<i>_valid         2,839.0     15.2        4,567.4     15.2
-AXI inputs                        780.3       15.5        4,306.4     15.7
-AXI outputs and irq               902.2       51.7        4,496.6     52.4
-dac_data                          283.7       40.1        4,575.9     39.8
-dac_frame_sync                    200.3       24.5        4,503.1     24.8
+AXI inputs                        780.3       15.5        4,305.3     15.5
+AXI outputs and irq               902.1       51.7        4,497.7     51.7
+dac_data                          280.0       40.0        4,577.5     40.0
+dac_frame_sync                    203.3       24.9        4,500.8     24.9
 reset ports                       1,107.8     none
-scan_in                                                   4,454.4     32.7
-scan_out                          961.1       none        4,409.1     93.0
+scan_in                                                   4,452.6     18.9
+scan_out                          959.4       none        4,407.3     64.2
 ================================  ==========  ==========  ==========  ==========
 
-The worst hold of the block in r26, +15.0 ps at FF in both modes, lies
+The worst hold of the block in r31, +15.0 ps at FF in both modes, lies
 inside the block, and the worst at a port is +15.2 ps, at a host input.
-The worst setup, +50.8 ps in func at SS, lies inside the block on an IFFT
-butterfly product, where the threshold recovery keeps 50 ps on purpose
-(runs/r23_threshold_recovery.rst).
+The worst setup, +33.9 ps in func at SS, lies on the clip stage, from
+u_cyclic_prefix.clip_buffer_q to u_cyclic_prefix.sample_q[23], which the
+ECO's word select loads as well.
 
 9 Limits and the chip's constraints
 ===================================
@@ -505,8 +549,9 @@ The following items stay open.
   modules (29 of 30 caught) and mutant 100 in the draw of control logic
   (19 of 20 caught). Neither changes anything that a port shows
   (runs/r14_mutants.rst).
-* The hand-off constraints differ from the project's by up to 4.4 ps of
-  port slack at SS (section 1).
+* The timer (OpenSTA) passes no rising clock through a clock gate whose
+  SE or ENA is held at 1; the shift constraints free the SE pins for it
+  (section 1, tests/handoff_sdc/timer_case).
 
 The chip's constraints must carry the items of the following table in
 place of what the models leave out.

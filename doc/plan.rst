@@ -1918,11 +1918,15 @@ The ECO stage (eco/eco.mk) runs after make final:
    legalizes it with every release cell locked, hangs each register on the
    nearest leaf of the core tree (six at most a leaf), stitches the
    registers of cyclic_prefix and of lane_regs into the nearest core link
-   of two different chains, repairs slew, setup and hold with the release
-   cells held, and routes every net with a new or moved pin.
-4. eco/clip_hold.tcl repairs hold again on parasitics extracted as
-   sign-off extracts them, since the new sinks move their leaves' arrival
-   by a few ps, then fills and writes the views. The final report and the
+   of two different chains, takes each register's scan enable from the
+   branch of its nearest release register (two new registers a branch at
+   most, and no branch above the tree's fanout of 24 and one), repairs
+   slew and setup with the release cells held, and routes every net with
+   a new or moved pin.
+4. eco/clip_hold.tcl repairs hold on parasitics extracted as sign-off
+   extracts them, since the new sinks move their leaves' arrival by a few
+   ps, which the release's parasitics of those leaves do not show, then
+   fills and writes the views. The final report and the
    GDS merge follow as in release 1.1. The fill cells are placed again;
    sign-off's frozen check counts no fill cell as added or removed.
 

@@ -268,9 +268,56 @@ produce the figure.
      - 0 deck
      - 11,070
      - r26_release_1_1.rst
+   * - r28
+     - hand-off constraints on release 1.1's layout: cause found, comparison
+       passes
+     - +50.8 (sign-off, r26)
+     - 0
+     - +15.0
+     - 0
+     - -
+     - 11,070
+     - r28_handoff_gates.rst
+   * - r29
+     - clip counter ECO trials 1 to 7, sign-off trial s1 (electrical miss)
+     - +23.6 (trial 7)
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 11,136
+     - r29_eco_trials.rst
+   * - r30
+     - clean rebuild of release 1.2, SIGNOFF PASS, latency step miss
+     - +33.9 (sign-off)
+     - 0
+     - +15.0
+     - 0
+     - 0 deck
+     - 11,136
+     - r30_clean_eco_miss.rst
+   * - r31
+     - clean rebuild of release 1.2, SIGNOFF PASS and every check
+     - +33.9 (sign-off)
+     - 0
+     - +15.0
+     - 0
+     - 0 deck
+     - 11,136
+     - r31_release_1_2.rst
+   * - r32
+     - hand-off views of release 1.2, release run SIGNOFF PASS
+     - +33.9 (sign-off)
+     - 0
+     - +15.0
+     - 0
+     - 0 deck
+     - 11,136
+     - r31_release_1_2.rst
 
 Runs r01 and r02 were made at 4 threads, r03 to r16 at 8, and r17 and r18
 at 4 from a clean checkout; the layout of r16 at 4 threads was the same.
-Runs r22 to r27 were made at 8 threads, r24 to r27 from clean checkouts,
-each with a final DEF equal to that of the working build. Figures of
-runs/signoff.csv come from r26.
+Runs r22 to r32 were made at 8 threads, r24 to r27 and r30 to r32 from
+clean checkouts, each with a final DEF equal to that of the working build.
+Rows of release 1.2 give the ECO's layout. The rows of runs/signoff.csv
+named dmttx_lane come from r26, and those named dmttx_lane-eco from r31.

@@ -1,3 +1,4 @@
+..
    ==================================================================
    r28_handoff_gates.rst   Hand-off constraints through open clock gates
    ==================================================================
