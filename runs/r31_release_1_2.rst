@@ -194,7 +194,17 @@ README.rst, section 3, and doc/integration.rst, section 1. The models
 have the same 248 pins and the same number of timing groups (473 in func,
 474 in shift) as release 1.1's models of r28.
 
-6. Not checked
+6. CI and the locked testbench
+==============================
+
+.ci/run, which runs ``make ci``, passed from a fresh clone of commit
+5af8b79 with an empty HOME in 8 minutes 34 seconds: "7 passed, 0 failed",
+the new step ci-eco (lock, design and bench of the patched sources and the
+saturation proof) among them. tb/ equals the locked testbench (``rsync -rl
+--exclude pending`` from the lock changes nothing), and its twelve runs
+passed on release 1.1's RTL in the same CI run.
+
+7. Not checked
 ==============
 
 The DRC deck ran on 46 of the die's 228 windows. SRAM timing and power
