@@ -314,10 +314,19 @@ produce the figure.
      - 0 deck
      - 11,136
      - r31_release_1_2.rst
+   * - r33
+     - release 1.1 signed off again at bbec959 (make signoff-1.1)
+     - +50.8 (sign-off)
+     - 0
+     - +15.0
+     - 0
+     - 0 deck
+     - 11,070
+     - r31_release_1_2.rst
 
 Runs r01 and r02 were made at 4 threads, r03 to r16 at 8, and r17 and r18
 at 4 from a clean checkout; the layout of r16 at 4 threads was the same.
-Runs r22 to r32 were made at 8 threads, r24 to r27 and r30 to r32 from
+Runs r22 to r33 were made at 8 threads, r24 to r27 and r30 to r32 from
 clean checkouts, each with a final DEF equal to that of the working build.
 Rows of release 1.2 give the ECO's layout. The rows of runs/signoff.csv
 named dmttx_lane come from r26, and those named dmttx_lane-eco from r31.

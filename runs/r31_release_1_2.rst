@@ -204,7 +204,18 @@ saturation proof) among them. tb/ equals the locked testbench (``rsync -rl
 --exclude pending`` from the lock changes nothing), and its twelve runs
 passed on release 1.1's RTL in the same CI run.
 
-7. Not checked
+7. Release 1.1 at the same commit (r33)
+=======================================
+
+In the same clone, brought to commit bbec959, ``make signoff-1.1
+THREADS=8`` found release 1.1's database up to date and signed it off
+again: "SIGNOFF PASS dmttx_lane: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults" (record against r26's rows passed), and
+its nine project steps passed, the proof of release 1.1's final netlist
+against the unpatched RTL among them. So the later commits still sign off
+release 1.1.
+
+8. Not checked
 ==============
 
 The DRC deck ran on 46 of the die's 228 windows. SRAM timing and power
