@@ -21,15 +21,16 @@ resized or moved. The sign-off command passed:
 
    PASS  frozen       7 of 7 items passed, 282 s
    PASS  goals        5 of 5 items passed, 0 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    figures: synth_cells=51815 power_mw=57.817 setup_slack_ns=0.033912
             hold_slack_ns=0.015031
    SIGNOFF PASS dmttx_lane-eco: 28 passed; not applicable: lock, antenna,
             rebuilt, levels, faults, record
 
-The clone stood outside the folder that holds the locked files, so the
-lock check had nothing to compare; the next run was made where it does.
+The lock check was not applicable in this run. The clone could not reach
+the locked files, so the lock check had nothing to compare, and its line
+is left out of the excerpt above. The next run, r31, was made in a clone
+that reaches them, and its lock check passed.
 
 2. Miss and fix
 ===============

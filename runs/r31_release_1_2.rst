@@ -17,8 +17,8 @@ threads.
 =====  =======  ==================================================  =====================================
 Run    Commit   Command                                             Verdict
 =====  =======  ==================================================  =====================================
-r31    36be4f3  ``make signoff SIGNOFF_FLAGS=--record``             SIGNOFF PASS, 28 passed; every step
-r32    12c9374  ``make handoff``, ``signoff run --release``         VERDICT32
+r31    36be4f3  ``make signoff SIGNOFF_FLAGS=--record``             SIGNOFF PASS, 29 passed; every step
+r32    12c9374  ``make handoff``, ``signoff run --release``         PASS handoff_sdc; SIGNOFF PASS, 30 passed
 =====  =======  ==================================================  =====================================
 
 make final rebuilt release 1.1's database with a final DEF equal to that
