@@ -13,6 +13,8 @@ module cyclic_prefix (
     input  wire logic [11:0] clip_bank0,
     input  wire logic [11:0] clip_bank1,
     output logic      [39:0] dac_data,
+    input  wire logic        clip_clear,
+    output logic      [31:0] clip_count,
     input  wire logic        test_enable
 );
 
@@ -150,6 +152,7 @@ module cyclic_prefix (
 
     logic [47:0] word_data;
     logic [39:0] rounded;
+    logic [3:0]  limited;
 
     assign word_data = clip_buffer_q ? prefix_data[1] : prefix_data[0];
 
@@ -160,6 +163,7 @@ module cyclic_prefix (
 
         assign sample  = {word_data[12*l+11], word_data[12*l +: 12]};
         assign clipped = sample > clip_high ? clip_high : sample < clip_low_q ? clip_low_q : sample;
+        assign limited[l] = sample > clip_high || sample < clip_low_q;
         assign biased  = clipped + 13'sd2;
 
         // Samples above 2045 round up to 512 and saturate
@@ -175,6 +179,36 @@ module cyclic_prefix (
     always_ff @(posedge clk) begin
         sample_q <= clip_valid_q && clip_active_q ? rounded : 40'd0;
         dac_data <= sample_q;
+    end
+
+    // ------------------------------------------------------------------
+    // Clip counter
+    // ------------------------------------------------------------------
+
+    // A sample counts at the edge that puts it on dac_data. A clear from
+    // the register block keeps the samples counted at its own edge.
+    logic [3:0]  clip_flags_q;
+    logic [2:0]  clip_new;
+    logic [32:0] clip_sum;
+
+    assign clip_new = {2'd0, clip_flags_q[0]} + {2'd0, clip_flags_q[1]}
+                    + {2'd0, clip_flags_q[2]} + {2'd0, clip_flags_q[3]};
+    assign clip_sum = {1'b0, clip_count} + {30'd0, clip_new};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            clip_flags_q <= '0;
+            clip_count   <= '0;
+        end else begin
+            clip_flags_q <= clip_valid_q && clip_active_q ? limited : 4'd0;
+            if (clip_clear) begin
+                clip_count <= {29'd0, clip_new};
+            end else if (clip_sum[32]) begin
+                clip_count <= 32'hFFFF_FFFF;
+            end else begin
+                clip_count <= clip_sum[31:0];
+            end
+        end
     end
 
 endmodule

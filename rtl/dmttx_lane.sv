@@ -152,6 +152,8 @@ module dmttx_lane (
     logic [5:0]  length_bank1;
     logic [11:0] clip_bank0;
     logic [11:0] clip_bank1;
+    logic        clip_clear;
+    logic [31:0] clip_count;
     logic        list_req;
     logic        list_we;
     logic [5:0]  list_addr;
@@ -247,6 +249,8 @@ module dmttx_lane (
         .ev_lock_lost     (ev_lock_lost),
         .ev_elastic       (ev_elastic),
         .ev_swap_refused  (ev_swap_refused),
+        .clip_count       (clip_count),
+        .clip_clear       (clip_clear),
         .test_enable      (scan_en)
     );
 
@@ -806,6 +810,8 @@ module dmttx_lane (
         .clip_bank0   (clip_bank0),
         .clip_bank1   (clip_bank1),
         .dac_data     (dac_data),
+        .clip_clear   (clip_clear),
+        .clip_count   (clip_count),
         .test_enable  (scan_en)
     );
 

@@ -50,6 +50,8 @@ module lane_regs (
     input  wire logic        ev_lock_lost,
     input  wire logic        ev_elastic,
     input  wire logic        ev_swap_refused,
+    input  wire logic [31:0] clip_count,
+    output logic             clip_clear,
     input  wire logic        test_enable
 );
 
@@ -67,6 +69,7 @@ module lane_regs (
     localparam logic [11:0] ADDR_SHADOW_CLIP   = 12'h01C;
     localparam logic [11:0] ADDR_ACTIVE_LENGTH = 12'h020;
     localparam logic [11:0] ADDR_ACTIVE_CLIP   = 12'h024;
+    localparam logic [11:0] ADDR_CLIP_COUNT    = 12'h028;
     localparam logic [11:0] ADDR_COMP0_LO      = 12'h040;
     localparam logic [11:0] ADDR_COMP0_HI      = 12'h044;
     localparam logic [11:0] ADDR_COMP0_K       = 12'h048;
@@ -74,7 +77,7 @@ module lane_regs (
     localparam logic [11:0] ADDR_COMP1_HI      = 12'h054;
     localparam logic [11:0] ADDR_COMP1_K       = 12'h058;
 
-    localparam logic [31:0] ID_VALUE       = 32'h444D_5401;
+    localparam logic [31:0] ID_VALUE       = 32'h444D_5402;
     localparam logic [55:0] UNIFORM_COUNTS = {8{7'd8}};
     localparam logic [7:0]  UNIFORM_K      = 8'd173;
 
@@ -102,6 +105,7 @@ module lane_regs (
     logic [5:0]  events_clear;
     logic [31:0] comp_merge;
     logic        do_write;
+    logic [31:0] clip_count_q;
 
     assign clear = !rst_n || !axi_rst_n;
 
@@ -140,6 +144,7 @@ module lane_regs (
             ADDR_SHADOW_CLIP:   read_value = {20'd0, active_bank ? clip_bank0 : clip_bank1};
             ADDR_ACTIVE_LENGTH: read_value = {26'd0, active_bank ? length_bank1 : length_bank0};
             ADDR_ACTIVE_CLIP:   read_value = {20'd0, active_bank ? clip_bank1 : clip_bank0};
+            ADDR_CLIP_COUNT:    read_value = clip_count_q;
             ADDR_COMP0_LO:      read_value = {1'b0, comp0_counts[27:21], 1'b0, comp0_counts[20:14], 1'b0, comp0_counts[13:7], 1'b0, comp0_counts[6:0]};
             ADDR_COMP0_HI:      read_value = {1'b0, comp0_counts[55:49], 1'b0, comp0_counts[48:42], 1'b0, comp0_counts[41:35], 1'b0, comp0_counts[34:28]};
             ADDR_COMP0_K:       read_value = {24'd0, comp0_k};
@@ -334,6 +339,22 @@ module lane_regs (
         end else begin
             events_q <= (events_q & ~events_clear) | events_set;
             irq_core <= |(events_q & irq_enable_q);
+        end
+    end
+
+    // ----------------------------------------------------------------
+    // Clip counter read stage and clear
+    // ----------------------------------------------------------------
+
+    // The counter sits at the DAC port; its value is registered here once
+    // on the way to the read multiplexer.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            clip_count_q <= '0;
+            clip_clear   <= 1'b0;
+        end else begin
+            clip_count_q <= clip_count;
+            clip_clear   <= do_write && (req_addr == ADDR_CLIP_COUNT);
         end
     end
 

@@ -50,6 +50,19 @@ module dac_checker #(
   int unsigned buffer_cycle[0:SYMBOL_CYCLES-1];
 
   // ----------------------------------------------------------------
+  // Limited samples per cycle
+  // ----------------------------------------------------------------
+  // A cycle holds the model's count of limited samples once its symbol has
+  // matched, 0 for a zero word outside a matched symbol and -1 otherwise.
+  localparam int LOG_CYCLES = 262144;
+
+  logic [3:0]  limited[0:MAX_LINES-1];
+  bit          limited_log     = 1'b0;
+  byte         cycle_limited[0:LOG_CYCLES-1];
+  longint      limited_total   = 0;
+  int          limited_symbols = 0;
+
+  // ----------------------------------------------------------------
   // Control from the test sequence
   // ----------------------------------------------------------------
   function automatic void fail(input string message);
@@ -77,6 +90,48 @@ module dac_checker #(
     case_name = name;
     expected_symbols = lines / SYMBOL_CYCLES;
     return lines % SYMBOL_CYCLES == 0 ? expected_symbols : -2;
+  endfunction
+
+  // Returns the number of masks read, or -1 when the file is missing.
+  function automatic int load_limited(input string path);
+    int fd;
+    int lines;
+    int status;
+    logic [3:0] mask;
+    fd = $fopen(path, "r");
+    if (fd == 0) return -1;
+    lines = 0;
+    while (!$feof(fd) && lines < MAX_LINES) begin
+      status = $fscanf(fd, "%h\n", mask);
+      if (status != 1) break;
+      limited[lines] = mask;
+      lines++;
+    end
+    $fclose(fd);
+    return lines;
+  endfunction
+
+  function automatic void start_limited_log();
+    foreach (cycle_limited[i]) cycle_limited[i] = -8'sd1;
+    limited_total   = 0;
+    limited_symbols = 0;
+    limited_log     = 1'b1;
+  endfunction
+
+  function automatic int limited_at(input int unsigned at_cycle);
+    if (at_cycle >= LOG_CYCLES) return -1;
+    return int'(cycle_limited[at_cycle]);
+  endfunction
+
+  function automatic void log_symbol(input int symbol);
+    int count;
+    if (!limited_log) return;
+    for (int word = 0; word < SYMBOL_CYCLES; word++) begin
+      count = $countones(limited[symbol * SYMBOL_CYCLES + word]);
+      if (buffer_cycle[word] < LOG_CYCLES) cycle_limited[buffer_cycle[word]] = byte'(count);
+      limited_total += count;
+    end
+    limited_symbols++;
   endfunction
 
   function automatic void set_grid(input int phase);
@@ -174,6 +229,7 @@ module dac_checker #(
     end
     if (symbol_matches(index)) begin
       compared++;
+      log_symbol(index);
       note_symbol(1'b0);
     end else if (zero_allowed && is_zero) begin
       note_symbol(1'b1);
@@ -206,6 +262,7 @@ module dac_checker #(
           fail($sformatf("symbol starting in cycle %0d is not zero after the last drained symbol", buffer_cycle[0]));
         end else if (index < expected_symbols && symbol_matches(index)) begin
           compared++;
+          log_symbol(index);
           note_symbol(1'b0);
           advance();
         end else begin
@@ -224,6 +281,7 @@ module dac_checker #(
   // port registers load.
   always @(negedge core_clk) begin
     int position;
+    if (limited_log && cycle < LOG_CYCLES) cycle_limited[cycle] = (dac_data === 40'h0) ? 8'sd0 : -8'sd1;
     if (zero_check && dac_data !== 40'h0)
       fail($sformatf("dac_data %010h is not zero while the lane is stopped", dac_data));
     if (grid_phase >= 0) begin

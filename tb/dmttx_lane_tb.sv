@@ -18,6 +18,7 @@ module dmttx_lane_tb;
   localparam logic [11:0] ADDR_SHADOW_CLIP   = 12'h01C;
   localparam logic [11:0] ADDR_ACTIVE_LENGTH = 12'h020;
   localparam logic [11:0] ADDR_ACTIVE_CLIP   = 12'h024;
+  localparam logic [11:0] ADDR_CLIP_COUNT    = 12'h028;
   localparam logic [11:0] ADDR_COMP0_LO      = 12'h040;
   localparam logic [11:0] ADDR_COMP0_HI      = 12'h044;
   localparam logic [11:0] ADDR_COMP0_K       = 12'h048;
@@ -26,7 +27,7 @@ module dmttx_lane_tb;
   localparam logic [11:0] ADDR_COMP1_K       = 12'h058;
   localparam logic [11:0] ADDR_LIST          = 12'h100;
 
-  localparam logic [31:0] ID_VALUE = 32'h444D_5401;
+  localparam logic [31:0] ID_VALUE = 32'h444D_5402;
 
   localparam int STATUS_LOCKED        = 0;
   localparam int STATUS_PHASED        = 1;
@@ -363,6 +364,7 @@ module dmttx_lane_tb;
       "tone32":       limit_us = 120.0;
       "events":       limit_us = 150.0;
       "pause":        limit_us = 150.0;
+      "clip":         limit_us = 300.0;
       default:        limit_us = 100.0;
     endcase
     #(limit_us * 1000.0);
@@ -792,8 +794,7 @@ module dmttx_lane_tb;
   task automatic test_axi();
     logic [31:0] value;
     logic [31:0] status;
-    logic [11:0] unmapped[] = '{12'h028, 12'h02C, 12'h030, 12'h03C, 12'h04C, 12'h05C, 12'h060,
-                                12'h0FC, 12'h200, 12'h204, 12'h400, 12'h800, 12'hFFC};
+    logic [11:0] unmapped[] = '{12'h02C, 12'h030, 12'h03C, 12'h04C, 12'h05C, 12'h060, 12'h0FC, 12'h200, 12'h204, 12'h400, 12'h800, 12'hFFC};
     logic [11:0] rw_addr[] = '{ADDR_IRQ_ENABLE, ADDR_SHADOW_LENGTH, ADDR_SHADOW_CLIP, ADDR_COMP0_LO,
                                ADDR_COMP0_HI, ADDR_COMP0_K, ADDR_COMP1_LO, ADDR_COMP1_HI, ADDR_COMP1_K};
     logic [31:0] rw_mask[] = '{32'h3F, 32'h3F, 32'hFFF, 32'h7F7F7F7F, 32'h7F7F7F7F, 32'hFF,
@@ -824,6 +825,7 @@ module dmttx_lane_tb;
     check_reg(ADDR_SHADOW_CLIP, 32'h7FF, "SHADOW_CLIP after reset");
     check_reg(ADDR_ACTIVE_LENGTH, 32'h0, "ACTIVE_LENGTH after reset");
     check_reg(ADDR_ACTIVE_CLIP, 32'h7FF, "ACTIVE_CLIP after reset");
+    check_reg(ADDR_CLIP_COUNT, 32'h0, "CLIP_COUNT after reset");
     check_reg(ADDR_COMP0_LO, 32'h0808_0808, "COMP0_LO after reset");
     check_reg(ADDR_COMP0_HI, 32'h0808_0808, "COMP0_HI after reset");
     check_reg(ADDR_COMP0_K, 32'd173, "COMP0_K after reset");
@@ -842,6 +844,12 @@ module dmttx_lane_tb;
     check_reg(ADDR_SHADOW_CLIP, 32'h7FF, "SHADOW_CLIP after writes to unmapped addresses");
     check_reg(ADDR_COMP0_LO, 32'h0808_0808, "COMP0_LO after writes to unmapped addresses");
     check_reg(ADDR_CTRL, 32'h0, "CTRL after writes to unmapped addresses");
+
+    // CLIP_COUNT takes any write with OKAY and stays 0 while nothing is sent
+    write_reg(ADDR_CLIP_COUNT, 32'hFFFF_FFFF);
+    check_reg(ADDR_CLIP_COUNT, 32'h0, "CLIP_COUNT after a write");
+    write_reg(ADDR_CLIP_COUNT, 32'h1234_5678, OKAY, 4'b0000);
+    check_reg(ADDR_CLIP_COUNT, 32'h0, "CLIP_COUNT after a write without strobes");
 
     // read-back, undefined bits read zero
     foreach (rw_addr[i]) begin
@@ -1118,6 +1126,7 @@ module dmttx_lane_tb;
     check_reg(ADDR_SHADOW_CLIP, 32'h7FF, {"SHADOW_CLIP after ", when_text});
     check_reg(ADDR_ACTIVE_LENGTH, 32'h0, {"ACTIVE_LENGTH after ", when_text});
     check_reg(ADDR_COMP0_K, 32'd173, {"COMP0_K after ", when_text});
+    check_reg(ADDR_CLIP_COUNT, 32'h0, {"CLIP_COUNT after ", when_text});
     read_status(status);
     if (status[STATUS_STOPPED_EMPTY] !== 1'b1 || status[STATUS_TRANSMITTING] !== 1'b0)
       fail($sformatf("STATUS %s after %s", status_text(status), when_text));
@@ -2129,6 +2138,406 @@ module dmttx_lane_tb;
   endtask
 
   // ================================================================
+  // Test: clipped sample count
+  // ================================================================
+  // Every CLIP_COUNT access is logged with its core edge A2, taken as two
+  // core cycles before the edge at which bvalid or rvalid rises (A3). The
+  // reads are compared at the end of the run, once every symbol they cover
+  // has matched the reference and its limited flags are known.
+  localparam int DRIVE_TO_A2   = 8;
+  localparam int A0_TO_A3      = 6;
+  localparam int AIMED_CLEARS  = 48;
+  localparam int AIMED_READS   = 48;
+  localparam int RANDOM_ACCESS = 400;
+
+  bit          response_log = 1'b0;
+  bit          b_seen       = 1'b0;
+  bit          r_seen       = 1'b0;
+  int unsigned b_rises[$];
+  int unsigned r_rises[$];
+
+  always @(negedge core_clk) begin
+    if (axi_clk === 1'b1) begin
+      if (response_log && axi_bvalid === 1'b1 && !b_seen) b_rises.push_back(cycle);
+      if (response_log && axi_rvalid === 1'b1 && !r_seen) r_rises.push_back(cycle);
+      b_seen = axi_bvalid === 1'b1;
+      r_seen = axi_rvalid === 1'b1;
+    end
+  end
+
+  int unsigned clip_read_edge[$];
+  logic [31:0] clip_read_value[$];
+  string       clip_read_text[$];
+  int unsigned clip_start[$];
+  int unsigned clip_aimed_edge[$];
+  int          drive_parity;
+  int          clip_slverr = 0;
+  int          clip_okay   = 0;
+
+  function automatic void log_read(input int unsigned edge_cycle, input logic [31:0] value, input string text);
+    clip_read_edge.push_back(edge_cycle);
+    clip_read_value.push_back(value);
+    clip_read_text.push_back(text);
+  endfunction
+
+  // a clear at A2 counts the samples from A2 + 1 on
+  function automatic void log_clear(input int unsigned edge_cycle);
+    clip_start.push_back(edge_cycle + 1);
+  endfunction
+
+  task automatic clip_read(input string text, input bit start_now = 1'b0);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    int unsigned ar_cycle;
+    int unsigned r_cycle;
+    r_rises.delete();
+    u_axi.read(ADDR_CLIP_COUNT, data, resp, done, ar_cycle, r_cycle, 0, start_now);
+    if (!done || resp !== OKAY || r_rises.size() != 1) begin
+      fail($sformatf("read of CLIP_COUNT %s: done %b, %s, %0d rvalid rises", text, done, response_name(resp),
+                     r_rises.size()));
+      return;
+    end
+    if (r_rises[0] != ar_cycle + A0_TO_A3)
+      fail($sformatf("read of CLIP_COUNT %s: rvalid rose in cycle %0d, expected A3 = %0d", text, r_rises[0],
+                     ar_cycle + A0_TO_A3));
+    log_read(r_rises[0] - 2, data, text);
+  endtask
+
+  task automatic clip_write(input logic [31:0] data, input logic [3:0] strb, input string text,
+                            input bit start_now = 1'b0);
+    logic [1:0]  resp;
+    bit          done;
+    int unsigned aw_cycle;
+    int unsigned b_cycle;
+    b_rises.delete();
+    u_axi.write(ADDR_CLIP_COUNT, data, strb, resp, done, aw_cycle, b_cycle, 0, start_now);
+    if (!done || resp !== OKAY || b_rises.size() != 1) begin
+      fail($sformatf("write of CLIP_COUNT with wstrb %b %s: done %b, %s, %0d bvalid rises", strb, text, done,
+                     response_name(resp), b_rises.size()));
+      return;
+    end
+    if (b_rises[0] != aw_cycle + A0_TO_A3)
+      fail($sformatf("write of CLIP_COUNT %s: bvalid rose in cycle %0d, expected A3 = %0d", text, b_rises[0],
+                     aw_cycle + A0_TO_A3));
+    log_clear(b_rises[0] - 2);
+  endtask
+
+  // Limited samples that the model puts on dac_data in a cycle of the
+  // running segment, or -1 when the cycle cannot be predicted.
+  function automatic int predicted_limited(input int unsigned at_cycle);
+    int offset;
+    if (u_check.mode != u_check.CHECKING || at_cycle < u_check.first_cycle) return -1;
+    offset = int'(at_cycle - u_check.first_cycle);
+    return $countones(u_check.limited[((offset / SYMBOL_CYCLES) % case_symbols) * SYMBOL_CYCLES
+                                      + offset % SYMBOL_CYCLES]);
+  endfunction
+
+  // first A2 edge from 'from' on with limited samples at both offsets
+  function automatic int unsigned find_edge(input int unsigned from, input int first_offset, input int second_offset);
+    for (int unsigned at = from; at < from + 4000; at++)
+      if (int'(at % 2) == drive_parity && predicted_limited(at + first_offset) > 0
+          && predicted_limited(at + second_offset) > 0)
+        return at;
+    return 0;
+  endfunction
+
+  // A clear or a read driven so that its A2 falls on a chosen edge
+  task automatic clip_aimed(input bit is_write, input int first_offset, input int second_offset,
+                            input logic [3:0] strb, input string text);
+    int unsigned edge_cycle;
+    edge_cycle = find_edge(cycle + 2 * DRIVE_TO_A2, first_offset, second_offset);
+    if (edge_cycle == 0) begin
+      fail($sformatf("no edge with limited samples at A2 + %0d and A2 + %0d for %s", first_offset, second_offset, text));
+      return;
+    end
+    wait_until_cycle(edge_cycle - DRIVE_TO_A2 - 1);
+    u_axi.to_drive();
+    if (cycle != edge_cycle - DRIVE_TO_A2) begin
+      fail($sformatf("%s aimed at edge %0d cannot be driven in cycle %0d", text, edge_cycle, edge_cycle - DRIVE_TO_A2));
+      return;
+    end
+    if (is_write) begin
+      clip_write(next_random(), strb, text, 1'b1);
+      clip_aimed_edge.push_back(edge_cycle);
+      if (clip_start[$] != edge_cycle + 1)
+        fail($sformatf("%s aimed at edge %0d carried out at edge %0d", text, edge_cycle, clip_start[$] - 1));
+    end else begin
+      clip_read(text, 1'b1);
+      if (clip_read_edge[$] != edge_cycle)
+        fail($sformatf("%s aimed at edge %0d carried out at edge %0d", text, edge_cycle, clip_read_edge[$]));
+    end
+  endtask
+
+  // A write and a read of CLIP_COUNT presented together or one axi cycle
+  // apart. Their order comes from the slave, and their edges from the
+  // response log.
+  task automatic clip_pair(input bit read_first, input int lag, input logic [3:0] strb, input string text);
+    logic [31:0] data;
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    bit          write_done;
+    bit          read_done;
+    int unsigned aw_cycle;
+    int unsigned b_cycle;
+    int unsigned ar_cycle;
+    int unsigned r_cycle;
+    int unsigned write_edge;
+    int unsigned read_edge;
+    b_rises.delete();
+    r_rises.delete();
+    u_axi.to_drive();
+    fork
+      begin
+        if (read_first) repeat (2 * lag) @(negedge core_clk);
+        u_axi.write(ADDR_CLIP_COUNT, next_random(), strb, write_resp, write_done, aw_cycle, b_cycle, 0, 1'b1);
+      end
+      begin
+        if (!read_first) repeat (2 * lag) @(negedge core_clk);
+        u_axi.read(ADDR_CLIP_COUNT, data, read_resp, read_done, ar_cycle, r_cycle, 0, 1'b1);
+      end
+    join
+    if (!write_done || !read_done || write_resp !== OKAY || read_resp !== OKAY || b_rises.size() != 1
+        || r_rises.size() != 1) begin
+      fail($sformatf("%s: write %s, read %s, %0d bvalid and %0d rvalid rises", text, response_name(write_resp),
+                     response_name(read_resp), b_rises.size(), r_rises.size()));
+      return;
+    end
+    write_edge = b_rises[0] - 2;
+    read_edge  = r_rises[0] - 2;
+    if ((read_edge < write_edge) != read_first)
+      fail($sformatf("%s: read carried out at edge %0d, write at edge %0d, expected the %s first", text, read_edge,
+                     write_edge, pick(read_first, "read", "write")));
+    log_clear(write_edge);
+    log_read(read_edge, data, text);
+  endtask
+
+  // A clear presented 'offset' core cycles before a core reset starts. A
+  // clear taken before core_rst_n falls gets SLVERR unless bvalid had
+  // already risen, even when core carried it out, and the reset leaves the
+  // count at 0 in every case. The lane is started again afterwards.
+  task automatic clip_reset_point(input int offset);
+    logic [1:0]  resp;
+    bit          done;
+    int unsigned aw_cycle;
+    int unsigned b_cycle;
+    string       what;
+    what = $sformatf("clear with a core reset %0d cycles after its request", offset);
+    clip_read({"before a ", what});
+    wait_cycles(2 * SYMBOL_CYCLES);
+    b_rises.delete();
+    u_axi.to_drive();
+    fork
+      u_axi.write(ADDR_CLIP_COUNT, next_random(), 4'(next_random()), resp, done, aw_cycle, b_cycle, 0, 1'b1);
+      begin
+        repeat (offset) @(negedge core_clk);
+        pulse_reset(1'b1, 1'b0, 4'b0000);
+      end
+    join
+    clip_start.push_back(reset_release_cycle);
+    if (!done) begin
+      fail($sformatf("%s: no answer", what));
+    end else if (aw_cycle <= reset_assert_cycle) begin
+      if (b_rises.size() > 0 && b_rises[0] <= reset_assert_cycle) begin
+        clip_okay++;
+        if (resp !== OKAY)
+          fail($sformatf("%s: bvalid rose in cycle %0d before the reset in cycle %0d, but the answer is %s", what,
+                         b_rises[0], reset_assert_cycle, response_name(resp)));
+      end else begin
+        clip_slverr++;
+        if (resp !== SLVERR)
+          fail($sformatf("%s: taken in cycle %0d, not answered before the reset in cycle %0d, but the answer is %s",
+                         what, aw_cycle, reset_assert_cycle, response_name(resp)));
+      end
+    end else if (resp !== OKAY || b_rises.size() == 0) begin
+      fail($sformatf("%s: taken after the reset and answered %s", what, response_name(resp)));
+    end else begin
+      log_clear(b_rises[$] - 2);
+    end
+    first_access({"a ", what});
+    clip_read({"after a ", what});
+    u_check.stopped();
+    wait_cycles(2 * SYMBOL_CYCLES);
+    u_check.release_check();
+    resume_traffic(1'b1, {"a ", what});
+  endtask
+
+  // Reads compared with the model: the samples sent from the last clear or
+  // core reset before A2 up to A2 - 2, saturating at 0xFFFFFFFF.
+  task automatic check_clip_reads();
+    int unsigned start;
+    longint      expected;
+    int          count;
+    bit          known;
+    int          nonzero;
+    int          aimed;
+    nonzero = 0;
+    foreach (clip_read_edge[i]) begin
+      start = 0;
+      foreach (clip_start[j])
+        if (clip_start[j] <= clip_read_edge[i] && clip_start[j] > start) start = clip_start[j];
+      expected = 0;
+      known    = 1'b1;
+      for (int unsigned at = start; at + 2 <= clip_read_edge[i]; at++) begin
+        count = u_check.limited_at(at);
+        if (count < 0) begin
+          known = 1'b0;
+          fail($sformatf("read of CLIP_COUNT %s at edge %0d covers cycle %0d, which holds no matched symbol",
+                         clip_read_text[i], clip_read_edge[i], at));
+          break;
+        end
+        expected += count;
+      end
+      if (expected > 64'hFFFF_FFFF) expected = 64'hFFFF_FFFF;
+      if (known && clip_read_value[i] !== 32'(expected))
+        fail($sformatf("read of CLIP_COUNT %s at edge %0d: 0x%08h (%0d), expected %0d samples limited from cycle %0d to %0d",
+                       clip_read_text[i], clip_read_edge[i], clip_read_value[i], clip_read_value[i], expected, start,
+                       clip_read_edge[i] - 2));
+      if (expected != 0) nonzero++;
+    end
+
+    // the aimed clears met limited samples at A2 and A2 + 1
+    aimed = 0;
+    foreach (clip_aimed_edge[i])
+      if (u_check.limited_at(clip_aimed_edge[i]) > 0 && u_check.limited_at(clip_aimed_edge[i] + 1) > 0) aimed++;
+    if (aimed != clip_aimed_edge.size())
+      fail($sformatf("only %0d of %0d aimed clears met limited samples at A2 and A2 + 1", aimed,
+                     clip_aimed_edge.size()));
+    note($sformatf("%0d CLIP_COUNT reads compared, %0d of them non-zero, %0d count starts (clears and resets), %0d aimed clears met",
+                   clip_read_edge.size(), nonzero, clip_start.size(), aimed));
+    if (nonzero == 0) fail("no read of CLIP_COUNT expected a non-zero count");
+  endtask
+
+  task automatic test_clip(input string name);
+    bit          ok;
+    int          count;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    int unsigned ar_cycle;
+    int unsigned r_cycle;
+
+    load_case(name, ok);
+    if (!ok) return;
+    count = u_check.load_limited({"tests/cases/", name, "/limited.hex"});
+    if (count != case_symbols * SYMBOL_CYCLES) begin
+      fail($sformatf("case %s: limited.hex holds %0d lines, expected %0d", name, count, case_symbols * SYMBOL_CYCLES));
+      return;
+    end
+    u_check.start_limited_log();
+    response_log = 1'b1;
+    clip_start.push_back(cycle);
+    u_axi.to_drive();
+    drive_parity = int'(cycle % 2);
+
+    // before traffic
+    clip_read("after the power-up reset");
+    clip_write(32'hFFFF_FFFF, 4'b1111, "before traffic");
+    clip_write(32'h0, 4'b0000, "before traffic");
+    clip_read("before traffic");
+    apply_config();
+    set_sync(13);
+    start_traffic();
+    wait_symbols(4, "before the clip accesses");
+    clip_read("in the first symbols");
+
+    // random reads and clears, a quarter of the clears without strobes
+    for (int i = 0; i < RANDOM_ACCESS; i++) begin
+      wait_cycles(next_random() % 96);
+      if (next_random() % 10 < 7) clip_read($sformatf("at random %0d", i));
+      else clip_write(next_random(), next_random() % 4 == 0 ? 4'b0000 : 4'(next_random()),
+                      $sformatf("at random %0d", i));
+    end
+
+    // back-to-back reads
+    for (int stream = 0; stream < 8; stream++) begin
+      logic [11:0] addr[];
+      logic [31:0] values[];
+      logic [1:0]  responses[];
+      addr = new[12];
+      foreach (addr[i]) addr[i] = ADDR_CLIP_COUNT;
+      wait_cycles(next_random() % 64);
+      r_rises.delete();
+      u_axi.read_stream(addr, values, responses);
+      if (r_rises.size() != addr.size()) begin
+        fail($sformatf("back-to-back CLIP_COUNT reads: %0d rvalid rises for %0d reads", r_rises.size(), addr.size()));
+      end else begin
+        foreach (values[i]) begin
+          if (responses[i] !== OKAY) fail($sformatf("back-to-back CLIP_COUNT read answered %s",
+                                                    response_name(responses[i])));
+          log_read(r_rises[i] - 2, values[i], $sformatf("back to back, stream %0d read %0d", stream, i));
+        end
+      end
+    end
+
+    // clears with limited samples at A2, which they discard, and at
+    // A2 + 1, which they count; half without strobes
+    for (int i = 0; i < AIMED_CLEARS; i++) begin
+      clip_aimed(1'b1, 0, 1, i % 2 == 0 ? 4'b0000 : 4'b1111, $sformatf("aimed clear %0d", i));
+      if (i % 3 == 0) clip_read($sformatf("after aimed clear %0d", i));
+      else wait_cycles(next_random() % 40);
+    end
+
+    // reads with limited samples one and two cycles before A2
+    for (int i = 0; i < AIMED_READS; i++) begin
+      if (i % 2 == 0) clip_aimed(1'b0, -1, -1, 4'b1111, $sformatf("aimed read %0d, limited at A2 - 1", i));
+      else clip_aimed(1'b0, -2, -2, 4'b1111, $sformatf("aimed read %0d, limited at A2 - 2", i));
+      wait_cycles(next_random() % 40);
+    end
+
+    // write and read meeting, in both orders, together and one axi cycle apart
+    for (int i = 0; i < 24; i++) begin
+      clip_pair(1'b0, i % 2, i % 4 < 2 ? 4'b0000 : 4'b1111, $sformatf("read after a clear, pair %0d", i));
+      clip_read($sformatf("after the clear of pair %0d", i));
+      clip_pair(1'b1, 2, i % 4 < 2 ? 4'b1111 : 4'b0000, $sformatf("read before a clear, pair %0d", i));
+      wait_cycles(next_random() % 60);
+      clip_read($sformatf("after the read and clear of pair %0d", i));
+    end
+
+    // axi resets leave the count, with and without a read in flight
+    for (int i = 0; i < 4; i++) begin
+      r_rises.delete();
+      u_axi.to_drive();
+      fork
+        u_axi.read(ADDR_CLIP_COUNT, data, resp, done, ar_cycle, r_cycle, 0, 1'b1);
+        begin
+          repeat (3 + 4 * i) @(negedge core_clk);
+          pulse_reset(1'b0, 1'b1, 4'b0000);
+        end
+      join
+      if (done && resp === OKAY && r_rises.size() == 1) log_read(r_rises[0] - 2, data, "ahead of an axi reset");
+      first_access("an axi reset");
+      clip_read($sformatf("after axi reset %0d", i));
+      wait_cycles(next_random() % 200);
+      clip_read($sformatf("later after axi reset %0d", i));
+    end
+    check_running("after the axi resets");
+
+    // clears meeting a core reset, lane restarted for each
+    wait_cycles(2 * SYMBOL_CYCLES);
+    for (int offset = 0; offset < 16; offset++) clip_reset_point(offset);
+    if (clip_slverr == 0) fail("no clear was pending at a core reset in the sweep");
+    if (clip_okay == 0) fail("no clear was answered before a core reset in the sweep");
+    note($sformatf("core reset sweep of CLIP_COUNT clears: %0d pending at the reset (SLVERR), %0d answered before it (OKAY)",
+                   clip_slverr, clip_okay));
+
+    // counting again after the resets
+    for (int i = 0; i < 40; i++) begin
+      wait_cycles(next_random() % 96);
+      if (i % 8 == 7) clip_write(next_random(), 4'(next_random()), $sformatf("at the end %0d", i));
+      else clip_read($sformatf("at the end %0d", i));
+    end
+    wait_cycles(3 * SYMBOL_CYCLES);
+    check_running("at the end of the clip run");
+    check_events(32'h0, "after the clip run");
+
+    check_clip_reads();
+    $display("FIGURE clip_samples %0d", u_check.limited_total);
+    $display("FIGURE clip_share %0.4f", real'(u_check.limited_total) / real'(144 * u_check.limited_symbols));
+    $display("FIGURE clip_reads %0d", clip_read_edge.size());
+  endtask
+
+  // ================================================================
   // Sequence
   // ================================================================
   initial begin : main_sequence
@@ -2139,7 +2548,8 @@ module dmttx_lane_tb;
 
     if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
-    if (!$value$plusargs("case=%s", name)) name = pick(test_name == "fullscale", "fullscale", "full");
+    if (!$value$plusargs("case=%s", name))
+      name = pick(test_name == "fullscale", "fullscale", pick(test_name == "clip", "clip", "full"));
     if (!$value$plusargs("case_b=%s", name_b)) name_b = "swap";
     if ($value$plusargs("seed=%d", seed)) random_state = seed;
     note($sformatf("test %s, core period %0.3f ns", test_name, core_period_ns));
@@ -2168,6 +2578,7 @@ module dmttx_lane_tb;
       "events":       test_events(name);
       "pause":        test_pause(name);
       "fullscale":    run_cases('{name}, '{192}, 1'b0);
+      "clip":         test_clip(name);
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_cycles(10);
