@@ -5,6 +5,7 @@
 DESIGN       := dmttx_lane
 BUILD        := build/flow
 THREADS      ?= 4
+SPEED_GRADE  ?= 800
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -50,7 +51,7 @@ GDS_ALLOW_EMPTY := fake(ram|regfile).*
 SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*
 CLOCK_GATE_CELL := flow/clock_gate_cell.v
 
-export DESIGN THREADS PLATFORM_DIR RTL_FILES SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES
+export DESIGN THREADS SPEED_GRADE PLATFORM_DIR RTL_FILES SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES
 export TECH_LEF SC_LEFS MACRO_LEFS SYNTH_DONT_USE SYNTH_EFFORT CLOCK_GATE_CELL
 
 # ------------------------------------------------------------------
@@ -94,11 +95,15 @@ FINAL_GDS    := $(BUILD)/final/final.gds
 AFTER_PLACE  := flow/settings.tcl flow/scenes.tcl flow/reports.tcl constraints/func.sdc constraints/shift.sdc
 CORNER_LIBS  := $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES)
 
+# The speed grade enters the key of every stage that reads the constraints.
+# The 800 MHz grade adds nothing, so that its stages keep their keys.
+GRADE_KEY    := $(if $(filter-out 800,$(SPEED_GRADE)),grade=$(SPEED_GRADE))
+
 .PHONY: synth floorplan place cts groute route eco final ci-flow check-floorplan check-floorplan-bad picture clean
 
 synth:
 	$(call stage,synth,$(RTL_FILES) $(CLOCK_GATE_CELL) tools/synth.tcl constraints/func.sdc, \
-	    $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_DONT_USE) $(SYNTH_EFFORT), \
+	    $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(GRADE_KEY), \
 	    SYNTH_DIR=$(BUILD)/synth SYNTH_SDC=constraints/func.sdc $(SYNTHESIS), \
 	    $(SYNTHESIS_UNMATCHED),$(NETLIST))
 
@@ -112,25 +117,25 @@ floorplan: synth
 place: floorplan
 	$(call stage,place,$(FLOORPLAN_DB) flow/settings.tcl flow/place.tcl \
 	    flow/scan_stitch.tcl constraints/func.sdc constraints/shift.sdc, \
-	    $(SLOW_LIB_FILES) $(MACRO_LIB_FILES), \
+	    $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(GRADE_KEY), \
 	    FLOORPLAN_DB=$(FLOORPLAN_DB) OUT_DIR=$(BUILD)/place $(LAYOUT) flow/place.tcl, \
 	    $(LAYOUT_UNMATCHED),$(PLACED_DEF))
 
 cts: place
 	$(call stage,cts,$(BUILD)/place/4_detail.odb $(AFTER_PLACE) flow/cts.tcl flow/vt_recovery.tcl, \
-	    $(CORNER_LIBS), \
+	    $(CORNER_LIBS) $(GRADE_KEY), \
 	    INPUT_DB=$(BUILD)/place/4_detail.odb OUT_DIR=$(BUILD)/cts $(LAYOUT) flow/cts.tcl, \
 	    $(LAYOUT_UNMATCHED),$(CTS_DB))
 
 groute: cts
 	$(call stage,groute,$(CTS_DB) $(AFTER_PLACE) flow/global_route.tcl, \
-	    $(CORNER_LIBS), \
+	    $(CORNER_LIBS) $(GRADE_KEY), \
 	    INPUT_DB=$(CTS_DB) OUT_DIR=$(BUILD)/groute $(LAYOUT) flow/global_route.tcl, \
 	    $(LAYOUT_UNMATCHED),$(GROUTE_DB))
 
 route: groute
 	$(call stage,route,$(GROUTE_DB) $(AFTER_PLACE) flow/route.tcl, \
-	    $(CORNER_LIBS), \
+	    $(CORNER_LIBS) $(GRADE_KEY), \
 	    INPUT_DB=$(GROUTE_DB) OUT_DIR=$(BUILD)/route $(LAYOUT) flow/route.tcl, \
 	    $(LAYOUT_UNMATCHED),$(ROUTE_DB))
 
@@ -139,7 +144,7 @@ route: groute
 eco: route
 	$(call stage,eco,$(ROUTE_DB) $(BUILD)/route/route.def $(AFTER_PLACE) flow/eco.tcl flow/extract.tcl \
 	    flow/vt_recovery.tcl, \
-	    $(CORNER_LIBS), \
+	    $(CORNER_LIBS) $(GRADE_KEY), \
 	    DEF_FILE=$(BUILD)/route/route.def SPEF_FILE=$(BUILD)/eco/routed.spef $(EXTRACTION) flow/extract.tcl && \
 	    INPUT_DB=$(ROUTE_DB) SPEF_FILE=$(BUILD)/eco/routed.spef OUT_DIR=$(BUILD)/eco $(LAYOUT) flow/eco.tcl, \
 	    $(LAYOUT_UNMATCHED),$(ECO_DB))
@@ -151,7 +156,7 @@ GDS_MERGE = klayout -zz -rd def_file=$(FINAL_DEF) -rd gds_file=$(FINAL_GDS) -rd 
 final: eco
 	$(call stage,final,$(ECO_DB) $(AFTER_PLACE) flow/finish.tcl flow/extract.tcl flow/final_report.tcl \
 	    flow/merge_gds.py, \
-	    $(CORNER_LIBS) $(CELL_GDS) $(GDS_ALLOW_EMPTY), \
+	    $(CORNER_LIBS) $(CELL_GDS) $(GDS_ALLOW_EMPTY) $(GRADE_KEY), \
 	    INPUT_DB=$(ECO_DB) OUT_DIR=$(BUILD)/final $(LAYOUT) flow/finish.tcl && \
 	    DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(BUILD)/final/final.spef $(EXTRACTION) flow/extract.tcl && \
 	    INPUT_DB=$(BUILD)/final/final.odb SPEF_FILE=$(BUILD)/final/final.spef OUT_DIR=$(BUILD)/final \

@@ -5,11 +5,28 @@
 set_units -time ps -capacitance fF
 
 # ------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------
+# SPEED_GRADE in the environment picks the grade's periods, 800 MHz when
+# it is unset. Uncertainty and port budgets are the specification's
+# absolute figures at every grade, since the wires and level translators
+# outside the block do not get faster.
+set speed_grade 800
+if {[info exists ::env(SPEED_GRADE)]} {
+    set speed_grade $::env(SPEED_GRADE)
+}
+switch -- $speed_grade {
+    800     { set core_period 1250;   set host_period 5713 }
+    900     { set core_period 1111.1; set host_period 5078 }
+    default { error "func.sdc: no speed grade $speed_grade" }
+}
+
+# ------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------
 
 # core
-create_clock -name core -period 1250 [get_ports core_clk]
+create_clock -name core -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 37.5 [get_clocks core]
 
 # axi: divided by 2 from the same PLL and brought in on its own port, so
@@ -17,9 +34,9 @@ set_clock_uncertainty -setup 37.5 [get_clocks core]
 create_generated_clock -name axi -source [get_ports core_clk] -divide_by 2 [get_ports axi_clk]
 set_clock_uncertainty -setup 75 [get_clocks axi]
 
-# hrx0 to hrx3: host CDR clocks at 175 MHz + 100 ppm
+# hrx0 to hrx3: host CDR clocks at 7/32 of the core rate + 100 ppm
 foreach lane {0 1 2 3} {
-    create_clock -name hrx$lane -period 5713 [get_ports hrx${lane}_clk]
+    create_clock -name hrx$lane -period $host_period [get_ports hrx${lane}_clk]
 }
 set_clock_uncertainty -setup 171.4 [get_clocks hrx*]
 
@@ -95,7 +112,7 @@ set_input_delay  {*}$dac_clock -min 0   [get_ports dac_frame_sync]
 # where nothing outside reads them. They have no budget of the
 # specification, so they keep a bound of one core period and no hold check.
 set scan_outputs [get_ports scan_out*]
-set_max_delay 1250 -ignore_clock_latency -to $scan_outputs
+set_max_delay $core_period -ignore_clock_latency -to $scan_outputs
 set_false_path -hold -to $scan_outputs
 # The lock-up latches between the domains of a chain feed only scan data
 # pins, which capture nothing while scan_en is low. Where a chain passes
@@ -104,7 +121,7 @@ set_false_path -hold -to $scan_outputs
 # after the first placement, so synthesis sees none.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches]} {
-    set_max_delay 1250 -ignore_clock_latency -from $lockup_latches
+    set_max_delay $core_period -ignore_clock_latency -from $lockup_latches
     set_false_path -hold -from $lockup_latches
 }
 
@@ -117,7 +134,7 @@ if {[llength $lockup_latches]} {
 # from a synchronizer's output.
 set reset_ports [get_ports {core_rst_n axi_rst_n hrx*_rst_n}]
 set reset_pins  [all_registers -async_pins]
-set_max_delay 1250 -ignore_clock_latency -from $reset_ports -to $reset_pins
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports -to $reset_pins
 set_false_path -hold -from $reset_ports -to $reset_pins
 
 # ------------------------------------------------------------------
