@@ -39,14 +39,3 @@ equivalence: place
 final-equivalence:
 	WORK_DIR=$(FINAL_EQUIVALENCE_WORK) NETLIST=$(EQUIVALENCE_NETLIST) $(EQUIVALENCE_SETTINGS) \
 	    tools/equivalence.sh
-
-# The clip counter ECO's final netlist against the patched RTL, guided by
-# the synthesis stages of the patched copy
-ECO_EQUIVALENCE_WORK ?= build/equivalence-eco
-
-.PHONY: eco-equivalence
-eco-equivalence:
-	WORK_DIR=$(ECO_EQUIVALENCE_WORK) NETLIST=$(ECO_FINAL)/final.v \
-	    $(EQUIVALENCE_SETTINGS) SYNTH_STAGES=$(ECO_DIR)/synth/stages \
-	    RTL_FILES="$(wildcard $(ECO_RTL))" GATE_RTL=$(ECO_SRC)/rtl/lib/clock_gate.sv \
-	    CLOCK_GATES=on tools/equivalence.sh
