@@ -205,6 +205,5 @@ picture: place
 clean:
 	rm -rf $(BUILD)
 
-# Clip counter ECO of release 1.2, then tests, CI and sign-off targets
-include eco/eco.mk
+# Tests, CI and sign-off targets
 include ci.mk

@@ -13,7 +13,7 @@ comma          := ,
 # Steps
 # ------------------------------------------------------------------
 # A step after a colon needs that step to have passed.
-CI_STEPS := ci-function ci-eco ci-model ci-flow check-floorplan-bad \
+CI_STEPS := ci-function ci-clip-proof ci-model ci-flow check-floorplan-bad \
             equivalence:ci-flow ci-early:ci-flow
 
 # Coverage and mutants run on every landing; CI_MUTANTS=off leaves mutants out
@@ -21,7 +21,7 @@ CI_STEPS := ci-function ci-eco ci-model ci-flow check-floorplan-bad \
 CI_MUTANTS         ?= on
 CI_FUNCTION_CHECKS := lock,design,bench,coverage$(if $(filter on,$(CI_MUTANTS)),$(comma)mutants)
 
-.PHONY: ci ci-function ci-eco ci-model ci-early
+.PHONY: ci ci-function ci-clip-proof ci-model ci-early
 
 ci:
 	@MAKE="$(MAKE) THREADS=$(CI_THREADS)" tests/ci_steps.sh $(CI_DIR) $(CI_STEPS)
@@ -43,17 +43,9 @@ ci-function:
 	    > $(CI_DIR)/function.txt 2>&1; status=$$?; cat $(CI_DIR)/function.txt; exit $$status
 	$(call signoff_verdict,$(CI_DIR)/function.txt,PASS|OPEN|PARTIAL)
 
-# The clip counter ECO's sources: the patch applies, the patched bench
-# passes every run, with the clip count run, and the counter's saturation
-# is proved.
-ECO_CONFIG := signoff/$(DESIGN)_eco.toml
-
-ci-eco: eco-src
-	@mkdir -p $(CI_DIR)
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff-ci-eco \
-	    > $(CI_DIR)/eco.txt 2>&1; status=$$?; cat $(CI_DIR)/eco.txt; exit $$status
-	$(call signoff_verdict,$(CI_DIR)/eco.txt,PASS|OPEN|PARTIAL)
-	cd $(ECO_SRC) && BUILD_DIR=$(abspath $(CI_DIR)/clip_count) tests/clip_count/run.sh
+# Saturation, clear and reset of the clip counter, proved on the RTL
+ci-clip-proof:
+	BUILD_DIR=$(abspath $(CI_DIR)/clip_count) tests/clip_count/run.sh
 
 ci-early: place
 	@mkdir -p $(CI_DIR)
@@ -82,52 +74,27 @@ model:
 # ------------------------------------------------------------------
 # Full sign-off
 # ------------------------------------------------------------------
-# make signoff builds release 1.1's layout, applies the clip counter ECO
-# and signs off the ECO's layout: the sign-off command judges it, and the
-# project's own checks then measure the targets that the command does not.
-# make signoff-1.1 signs off release 1.1's own layout. Every step runs,
-# and the target fails if any of them fails.
-SIGNOFF_DIR   := build/signoff-run
-SIGNOFF_STEPS := release-1.1-def signoff-command signoff-pointers signoff-trees signoff-slvt \
-                 signoff-floorplan signoff-latency signoff-reset-x signoff-scan signoff-equivalence \
-                 signoff-clip-proof signoff-clip-rtl signoff-clip-netlist
-RELEASE_1_1_STEPS := signoff-command signoff-pointers signoff-trees signoff-slvt check-floorplan \
-                 signoff-latency signoff-reset-x signoff-scan signoff-equivalence
+# The sign-off command judges the final layout, and the project's own
+# checks then measure the targets that it does not. Every step runs, and
+# the target fails if any of them fails.
+SIGNOFF_DIR     := build/signoff-run
+SIGNOFF_STEPS   := signoff-command signoff-pointers signoff-trees signoff-slvt signoff-floorplan \
+                   signoff-latency signoff-reset-x signoff-scan signoff-equivalence signoff-clip-proof
+SIGNOFF_DEF     := $(FINAL_DEF)
+SIGNOFF_NETLIST := $(BUILD)/final/final.v
+SIGNOFF_SPEF    := slow=$(SIGNOFF_DIR)/parasitics/SS.spef fast=$(SIGNOFF_DIR)/parasitics/FF.spef
 
-# Release 1.2 (the ECO) unless a release 1.1 sign-off asks otherwise
-SIGNOFF_RELEASE ?= 1.2
-ifeq ($(SIGNOFF_RELEASE),1.1)
-SIGNOFF_RUN_CONFIG := $(SIGNOFF_CONFIG)
-SIGNOFF_LAYOUT     := $(BUILD)/final
-SIGNOFF_SOURCES    := .
-SIGNOFF_PROOF      := final-equivalence
-else
-SIGNOFF_RUN_CONFIG := $(ECO_CONFIG)
-SIGNOFF_LAYOUT     := $(ECO_FINAL)
-SIGNOFF_SOURCES    := $(ECO_SRC)
-SIGNOFF_PROOF      := eco-equivalence
-endif
-SIGNOFF_DEF     := $(SIGNOFF_LAYOUT)/final.def
-SIGNOFF_NETLIST := $(SIGNOFF_LAYOUT)/final.v
-SIGNOFF_SPEF  := slow=$(SIGNOFF_DIR)/parasitics/SS.spef fast=$(SIGNOFF_DIR)/parasitics/FF.spef
+.PHONY: signoff signoff-command signoff-pointers signoff-trees signoff-slvt signoff-floorplan
+.PHONY: signoff-latency signoff-reset-x signoff-scan signoff-equivalence signoff-clip-proof
 
-.PHONY: signoff signoff-1.1 signoff-command signoff-pointers signoff-trees signoff-slvt
-.PHONY: signoff-latency signoff-reset-x signoff-scan signoff-floorplan release-1.1-def
-.PHONY: signoff-clip-proof signoff-clip-rtl signoff-clip-netlist
-
-# The release goes to the steps through the environment: MAKE itself must
-# stay a plain command, since the simulator's builds run it.
-signoff: eco-clip
-	@SIGNOFF_RELEASE=1.2 MAKE="$(MAKE)" tests/ci_steps.sh build/signoff-steps $(SIGNOFF_STEPS)
-
-signoff-1.1: final
-	@SIGNOFF_RELEASE=1.1 MAKE="$(MAKE)" tests/ci_steps.sh build/signoff-steps-1.1 $(RELEASE_1_1_STEPS)
+signoff: final
+	@MAKE="$(MAKE)" tests/ci_steps.sh build/signoff-steps $(SIGNOFF_STEPS)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 
 signoff-command:
-	signoff run $(SIGNOFF_RUN_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > build/signoff.txt 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > build/signoff.txt 2>&1; \
 	    status=$$?; cat build/signoff.txt; exit $$status
 	$(call signoff_verdict,build/signoff.txt,PASS)
 
@@ -144,46 +111,25 @@ signoff-floorplan:
 	$(CHECK_FLOORPLAN) --def $(SIGNOFF_DEF)
 
 signoff-latency:
-	BUILD_DIR=$(abspath build/tests/latency) $(SIGNOFF_SOURCES)/tests/latency/run.sh
+	BUILD_DIR=$(abspath build/tests/latency) tests/latency/run.sh
 
 signoff-reset-x:
-	BUILD_DIR=$(abspath build/tests/reset_x) $(SIGNOFF_SOURCES)/tests/reset_x/run.sh
+	BUILD_DIR=$(abspath build/tests/reset_x) tests/reset_x/run.sh
 
 signoff-scan:
 	tests/scan_shift/run.sh $(SIGNOFF_NETLIST)
 
 # Proof of the final netlist against the RTL
-.PHONY: signoff-equivalence
-signoff-equivalence: $(SIGNOFF_PROOF)
+signoff-equivalence: final-equivalence
 
-# Release 1.1's routed database, rebuilt by make final, must equal the one
-# that release 1.1 was signed off on.
-release-1.1-def:
-	@sha256sum $(BUILD)/final/final.def | cut -d' ' -f1 > build/release-1.1-def.sha256
-	@if cmp -s build/release-1.1-def.sha256 runs/release_1_1_final_def.sha256; then \
-	    echo "release-1.1-def: $(BUILD)/final/final.def equals release 1.1's ($$(cat runs/release_1_1_final_def.sha256))"; \
-	else \
-	    echo "release-1.1-def: $(BUILD)/final/final.def differs from release 1.1's"; exit 1; \
-	fi
-
-# Saturation of the clip counter, proved on the patched RTL
 signoff-clip-proof:
-	cd $(ECO_SRC) && BUILD_DIR=$(abspath build/tests/clip_count) tests/clip_count/run.sh
-
-# The clip count run of the patched testbench, which the sign-off command
-# uses for coverage and mutants only, on the patched RTL and on the ECO's
-# final netlist
-signoff-clip-rtl:
-	BUILD_DIR=$(abspath build/tests/clip_rtl) tests/clip_run/run.sh $(ECO_SRC) rtl
-
-signoff-clip-netlist:
-	BUILD_DIR=$(abspath build/tests/clip_netlist) tests/clip_run/run.sh $(ECO_SRC) $(SIGNOFF_NETLIST)
+	BUILD_DIR=$(abspath build/tests/clip_count) tests/clip_count/run.sh
 
 # ------------------------------------------------------------------
 # Picture of the routed layout for the README
 # ------------------------------------------------------------------
 .PHONY: layout-picture
-layout-picture: $(if $(filter 1.1,$(SIGNOFF_RELEASE)),final,eco-clip)
+layout-picture: final
 	@mkdir -p $(BUILD)/final
 	@printf '%s\n' "foreach lef {$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)} { read_lef \$$lef }" \
 	    "read_def $(SIGNOFF_DEF)" \
@@ -197,13 +143,12 @@ layout-picture: $(if $(filter 1.1,$(SIGNOFF_RELEASE)),final,eco-clip)
 # ------------------------------------------------------------------
 # Abstract LEF, a Liberty model and constraints that stand alone for each
 # mode and corner, and the final layout, netlist, parasitics and
-# pointer-skew report. handoff builds the layout of the release that
-# SIGNOFF_RELEASE names first (1.2, the ECO's, unless 1.1 is asked for);
-# handoff-views takes whatever layout is there. The folder is written
+# pointer-skew report. handoff builds the layout first; handoff-views
+# takes whatever layout is there. The folder is written
 # afresh, so that a view left from an earlier run can't pass the check.
 HANDOFF_DIR    := build/handoff
 HANDOFF_WORK   := $(HANDOFF_DIR)/work
-HANDOFF_LAYOUT := $(SIGNOFF_LAYOUT)
+HANDOFF_LAYOUT := $(BUILD)/final
 HANDOFF_CHECK  := build/tests/handoff_sdc
 HANDOFF_MODES  := func shift
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(mode)_SS $(mode)_FF)
@@ -216,7 +161,7 @@ POINTER_REPORT := $(POINTER_DIR)/pointer_skew.rpt
 
 .PHONY: handoff handoff-views
 
-handoff: $(if $(filter 1.1,$(SIGNOFF_RELEASE)),final,eco-clip)
+handoff: final
 	@$(MAKE) --no-print-directory handoff-views
 
 handoff-views:

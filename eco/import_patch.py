@@ -1,246 +1,0 @@
-#!/usr/bin/env python3
-# ==================================================================
-# import_patch.py   Turns the synthesized ECO logic into layout edits
-# ==================================================================
-"""Writes a Tcl script of database edits that adds the cells of a
-synthesized patch netlist to a routed database and joins its ports to the
-nets named in a map file."""
-
-import argparse
-import re
-import sys
-
-
-def expand(text):
-    """Yields (name, bit) pairs for a name with an optional [a:b] range."""
-    match = re.search(r"\[(\d+):(\d+)\]", text)
-    if not match:
-        return [(text, None)]
-    first, last = int(match.group(1)), int(match.group(2))
-    step = 1 if last >= first else -1
-    return [(text[:match.start()] + f"[{bit}]" + text[match.end():], bit)
-            for bit in range(first, last + step, step)]
-
-
-def read_map(path):
-    ports = {}
-    registers = {}
-    for number, line in enumerate(open(path), 1):
-        line = line.split("#", 1)[0].strip()
-        if not line:
-            continue
-        words = line.split()
-        if words[1] == "register":
-            if len(words) != 4:
-                sys.exit(f"{path}:{number}: a register line has a patch name, a layout name and a suffix")
-            registers[words[0]] = (words[2], words[3])
-            continue
-        if len(words) != 3:
-            sys.exit(f"{path}:{number}: expected port, kind and reference")
-        port, kind, reference = words
-        if kind not in ("net", "drive", "port", "clock"):
-            sys.exit(f"{path}:{number}: unknown kind {kind}")
-        port_bits = expand(port)
-        reference_bits = expand(reference)
-        if len(reference_bits) not in (1, len(port_bits)):
-            sys.exit(f"{path}:{number}: the ranges of port and reference differ")
-        for index, (name, _) in enumerate(port_bits):
-            target = reference_bits[index if len(reference_bits) > 1 else 0][0]
-            ports.setdefault(name, []).append((kind, target))
-    return ports, registers
-
-
-def read_netlist(path):
-    text = open(path).read()
-    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-    text = re.sub(r"//[^\n]*", "", text)
-    body = text[text.index(";") + 1:text.rindex("endmodule")]
-    inputs, outputs, cells = set(), set(), []
-    for statement in body.split(";"):
-        statement = " ".join(statement.split())
-        if not statement:
-            continue
-        head = statement.split()[0]
-        if head in ("input", "output"):
-            match = re.match(r"(input|output) (?:\[(\d+):(\d+)\] )?(\S+)", statement)
-            names = [match.group(4)] if match.group(2) is None else \
-                [f"{match.group(4)}[{bit}]" for bit in range(int(match.group(3)), int(match.group(2)) + 1)]
-            (inputs if head == "input" else outputs).update(names)
-            continue
-        if head == "wire":
-            continue
-        if head == "assign":
-            sys.exit(f"{path}: an assign statement can't be placed: {statement}")
-        match = re.match(r"(\S+) (\\\S+|\S+) \((.*)\)$", statement)
-        if not match:
-            sys.exit(f"{path}: statement not understood: {statement}")
-        master, name, pin_text = match.groups()
-        pins = {}
-        for pin, net in re.findall(r"\.(\w+)\(\s*(\\\S+ |[^()\s]+)\s*\)", pin_text):
-            net = net.strip()
-            if net.startswith("\\"):
-                net = net[1:]
-            if re.match(r"\d+'", net):
-                sys.exit(f"{path}: cell {name} has a constant on {pin}")
-            pins[pin] = net
-        if pin_text.count(".") != len(pins):
-            sys.exit(f"{path}: pins of {name} not understood: {pin_text}")
-        cells.append((master, name.lstrip("\\"), pins))
-    return inputs, outputs, cells
-
-
-def layout_name(text):
-    """Brackets are escaped in the database's instance and net names."""
-    return text.replace("[", "\\[").replace("]", "\\]")
-
-
-def tcl_word(text):
-    return "{" + text + "}"
-
-
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True, help="synthesized patch")
-    parser.add_argument("--map", required=True, help="port map")
-    parser.add_argument("--synth", required=True, help="synthesis of the patched RTL, which names the registers")
-    parser.add_argument("--prefix", default="eco_clip_", help="name prefix of new cells and nets")
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
-
-    ports, registers = read_map(args.map)
-    inputs, outputs, cells = read_netlist(args.netlist)
-    synth_text = open(args.synth).read()
-
-    unmapped = sorted((inputs | outputs) - set(ports))
-    if unmapped:
-        sys.exit(f"import_patch: patch ports without a map entry: {' '.join(unmapped)}")
-    unknown = sorted(set(ports) - inputs - outputs)
-    if unknown:
-        sys.exit(f"import_patch: map entries for no patch port: {' '.join(unknown)}")
-
-    lines = [
-        "# Generated by eco/import_patch.py from the synthesized ECO logic; do not edit.",
-        "set patch_block [ord::get_db_block]",
-        "set patch_db    [ord::get_db]",
-        "set patch_cells {}",
-        "set patch_registers {}",
-        "set patch_nets {}",
-        "set patch_moved_pins {}",
-        "",
-        "proc patch_pin {name pin} {",
-        "    set inst [$::patch_block findInst $name]",
-        "    if {$inst eq \"NULL\"} { error \"patch: no instance $name\" }",
-        "    set iterm [$inst findITerm $pin]",
-        "    if {$iterm eq \"NULL\"} { error \"patch: no pin $pin on $name\" }",
-        "    return $iterm",
-        "}",
-        "proc patch_pin_net {name pin} {",
-        "    set net [[patch_pin $name $pin] getNet]",
-        "    if {$net eq \"NULL\"} { error \"patch: $name/$pin has no net\" }",
-        "    return $net",
-        "}",
-        "proc patch_port_net {name} {",
-        "    set bterm [$::patch_block findBTerm $name]",
-        "    if {$bterm eq \"NULL\"} { error \"patch: no port $name\" }",
-        "    return [$bterm getNet]",
-        "}",
-        "proc patch_new_net {name} {",
-        "    if {[$::patch_block findNet $name] ne \"NULL\"} { error \"patch: net $name exists\" }",
-        "    set net [odb::dbNet_create $::patch_block $name]",
-        "    lappend ::patch_nets $net",
-        "    return $net",
-        "}",
-        "proc patch_cell {master name} {",
-        "    set cell [$::patch_db findMaster $master]",
-        "    if {$cell eq \"NULL\"} { error \"patch: no master $master\" }",
-        "    if {[$::patch_block findInst $name] ne \"NULL\"} { error \"patch: instance $name exists\" }",
-        "    set inst [odb::dbInst_create $::patch_block $cell $name]",
-        "    lappend ::patch_cells $inst",
-        "    return $inst",
-        "}",
-        "",
-        "# Nets of the release taken by the patch, read before any pin moves",
-    ]
-
-    # Patch port nets
-    net_var = {}
-    clock_ports = set()
-    drives = []
-    for port in sorted(ports):
-        for kind, target in ports[port]:
-            variable = "net_" + re.sub(r"\W", "_", port)
-            if kind == "net":
-                if port not in inputs:
-                    sys.exit(f"import_patch: {port} is an output; 'net' is for inputs")
-                instance, pin = target.rsplit("/", 1)
-                lines.append(f"set {variable} [patch_pin_net {tcl_word(instance)} {tcl_word(pin)}]")
-                net_var[port] = variable
-            elif kind == "port":
-                lines.append(f"set {variable} [patch_port_net {tcl_word(target)}]")
-                net_var[port] = variable
-            elif kind == "clock":
-                clock_ports.add(port)
-            elif kind == "drive":
-                if port not in outputs:
-                    sys.exit(f"import_patch: {port} is an input; 'drive' is for outputs")
-                drives.append((port, target))
-
-    # New nets for internal wires and driven outputs
-    lines += ["", "# Nets of the patch"]
-    internal = set()
-    for _, _, pins in cells:
-        internal.update(net for net in pins.values() if net not in inputs and net not in outputs)
-    for net in sorted(internal):
-        variable = "net_" + re.sub(r"\W", "_", net)
-        lines.append(f"set {variable} [patch_new_net {tcl_word(args.prefix + 'n' + net.strip('_'))}]")
-        net_var[net] = variable
-    for port, _ in drives:
-        variable = "net_" + re.sub(r"\W", "_", port)
-        lines.append(f"set {variable} [patch_new_net {tcl_word(layout_name(args.prefix + port))}]")
-        net_var[port] = variable
-
-    # Cells
-    lines += ["", "# Cells of the patch"]
-    register_count = 0
-    for master, name, pins in cells:
-        match = re.match(r"(\w+)\[(\d+)\]\$\S+$", name) or re.match(r"(\w+)()\$\S+$", name)
-        if match and match.group(1) in registers:
-            stem, bit = match.groups()
-            layout, suffix = registers[match.group(1)]
-            full = f"{layout}[{bit}]{suffix}" if bit else f"{layout}{suffix}"
-            if full not in synth_text:
-                sys.exit(f"import_patch: register {full} is not in {args.synth}")
-            instance = layout_name(full)
-            register_count += 1
-            lines.append(f"set inst [patch_cell {master} {tcl_word(instance)}]")
-            lines.append("lappend patch_registers $inst")
-        elif "$" in name:
-            sys.exit(f"import_patch: register {name} has no register line in the map")
-        else:
-            lines.append(f"set inst [patch_cell {master} {tcl_word(args.prefix + 'c' + name.strip('_'))}]")
-        for pin, net in sorted(pins.items()):
-            if net in clock_ports:
-                continue
-            if net not in net_var:
-                sys.exit(f"import_patch: {name}/{pin} is on {net}, which has no net")
-            lines.append(f"[$inst findITerm {pin}] connect ${net_var[net]}")
-
-    # Moved pins
-    lines += ["", "# Pins of the release moved onto patch outputs"]
-    for port, target in drives:
-        instance, pin = target.rsplit("/", 1)
-        lines.append(f"set iterm [patch_pin {tcl_word(instance)} {tcl_word(pin)}]")
-        lines.append("$iterm disconnect")
-        lines.append(f"$iterm connect ${net_var[port]}")
-        lines.append("lappend patch_moved_pins $iterm")
-
-    lines.append("")
-    lines.append(f"puts \"patch: [llength $patch_cells] cells, [llength $patch_registers] registers, "
-                 f"[llength $patch_nets] nets, [llength $patch_moved_pins] pins moved\"")
-    open(args.out, "w").write("\n".join(lines) + "\n")
-    print(f"import_patch: {len(cells)} cells, {register_count} registers, {len(internal)} internal nets, "
-          f"{len(drives)} pins moved, written to {args.out}")
-
-
-if __name__ == "__main__":
-    main()
