@@ -277,6 +277,27 @@ handoff-views:
 	    || { echo "handoff: the hand-off constraints differ from the project's, see $(HANDOFF_WORK)/handoff_sdc.rpt"; exit 1; }
 
 # ------------------------------------------------------------------
+# Speed-grade trial
+# ------------------------------------------------------------------
+# Timing of the tree stage's database at SPEED_GRADE, on placement
+# estimates. GRADE_REFERENCE names the report folder of another grade
+# to set beside these, and GRADE_POWER holds the summary's power options.
+GRADE_TRIAL_DIR ?= $(BUILD)/grade_trial
+GRADE_REFERENCE ?=
+GRADE_POWER     ?=
+
+.PHONY: grade-trial
+grade-trial: cts
+	@mkdir -p $(GRADE_TRIAL_DIR)
+	INPUT_DB=$(CTS_DB) OUT_DIR=$(GRADE_TRIAL_DIR) $(LAYOUT) tests/grade_trial/grade_reports.tcl \
+	    > $(GRADE_TRIAL_DIR)/log.txt 2>&1 || { tail -n 20 $(GRADE_TRIAL_DIR)/log.txt; exit 1; }
+	@if grep -E '$(LAYOUT_UNMATCHED)' $(GRADE_TRIAL_DIR)/log.txt; then \
+	    echo "grade-trial: a constraint names nothing"; exit 1; fi
+	python3 tests/grade_trial/summarise.py $(GRADE_TRIAL_DIR) \
+	    $(GRADE_REFERENCE) $(GRADE_POWER) \
+	    > $(GRADE_TRIAL_DIR)/summary.txt; status=$$?; cat $(GRADE_TRIAL_DIR)/summary.txt; exit $$status
+
+# ------------------------------------------------------------------
 # Clock-gate mutants (outside CI and sign-off, about 25 minutes)
 # ------------------------------------------------------------------
 .PHONY: gate-mutants
