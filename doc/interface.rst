@@ -24,7 +24,7 @@ The formats behind the host and DAC ports are specified in doc/plan.rst
      - in
      - 1
      -
-     - host lane clock, 175 MHz +-100 ppm
+     - host lane clock, 175 MHz (7/32 of the core rate) +-100 ppm
    * - hrx<i>_rst_n
      - in
      - 1
@@ -127,6 +127,12 @@ AXI outputs and irq                    north   axi       output 1.25 ns
 dac_data                               east    core      output 0.81 ns
 dac_frame_sync                         east    core      input 0.81 ns
 =====================================  ======  ========  ======================
+
+The budgets are absolute and hold at every speed grade of the
+constraints. At the planned 900 MHz grade (core 1.1111 ns, hosts at
+196.875 MHz + 100 ppm) they leave 263.6 ps inside the block at the DAC and
+frame-sync ports, 897 ps at AXI and 2.34 ns at the host inputs, after the
+setup uncertainty.
 
 The reset ports are asserted asynchronously, must stay low for at least
 100 ns, and are released through a two-stage synchronizer in their own
@@ -382,7 +388,9 @@ its value. The rules of the individual registers follow.
   counts at the core edge that puts it on dac_data, so up to four count at
   one edge. The count stops at 0xFFFFFFFF. A write of any data under any
   wstrb, all strobes 0 included, clears it and answers OKAY. A core reset
-  clears it, and an axi reset leaves it. CLIP_COUNT is added in release 1.2.
+  clears it, and an axi reset leaves it. CLIP_COUNT was added in release 1.2
+  by an ECO on release 1.1's layout, and is part of the RTL from release 1.3
+  with the same function.
 * LIST[e] reads and writes entry e of the shadow list: [5:0] tone number,
   [15:6] stored but unused, [27:16] gain. The list is held in SRAM, has no
   reset value and is kept through every reset.

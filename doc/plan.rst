@@ -111,9 +111,10 @@ are stitched in the placement stage, after the first global placement. The
 scan flip-flops of each domain are ordered by location, the domains follow
 one another in the order core, axi, hrx0 to hrx3, and this order is cut into
 eight chains whose lengths differ by one flip-flop at most. The lane has
-12,147 scan flip-flops (11,735 in core, 156 in axi and 64 in each host
-domain), so chains 0 to 2 hold 1,519 and chains 3 to 7 hold 1,518. Release
-1.2 adds 69 core flip-flops to chains 4 and 5 (section 13.3). Chains 0
+12,216 scan flip-flops (11,804 in core, 156 in axi and 64 in each host
+domain), so every chain holds 1,527. Release 1.2 had added the clip
+counter's 69 core flip-flops to chains 4 and 5 by its ECO (section 13.3);
+from release 1.3 they are stitched like every other register. Chains 0
 to 6 hold core flip-flops only. Chain 7 starts in core and runs on through
 axi and hrx0 to hrx3, with a lock-up latch (DLLx1, open while its clock is
 low) on the launching clock at each of its five passages. In shift every
@@ -1811,13 +1812,14 @@ The testbench prints FIGURE symbol_cycles X, the mean number of core cycles
 per payload-carrying symbol at the pins over the sustained run. Figures that
 rest on the typical-only SRAM views are estimates.
 
-13 Release 1.2: clip counter by ECO
-===================================
+13 Clip counter
+===============
 
-Release 1.2 adds the register CLIP_COUNT (doc/interface.rst, section 3) and
-changes ID to 0x444D5402. The change is a functional ECO on the routed
-database of release 1.1, whose RTL, constraints, scripts and testbench stay
-as they are, so that make still builds that database.
+Release 1.2 added the register CLIP_COUNT (doc/interface.rst, section 3)
+and changed ID to 0x444D5402. It made the change as a functional ECO on the
+routed database of release 1.1 (sections 13.3 and 13.4). Release 1.3 has
+exactly the same function, with the change folded into the RTL and the lane
+laid out again from it (section 13.5).
 
 13.1 Counter and read path
 --------------------------
@@ -1863,7 +1865,8 @@ prefix macros still hold.
 ---------
 
 Synthesis of the patched RTL with the release's script gives the sizes in
-the following table (ECO build, build/eco/synth and build/eco/logic).
+the following table (release 1.2's ECO build; the folded RTL of release 1.3
+gives the same 51,825 cells and 12,296 registers).
 
 .. list-table::
    :header-rows: 1
@@ -1891,8 +1894,8 @@ because a new synthesis restructures the read multiplexer and shares the
 clip compare differently. The ECO logic is the part that the layout
 receives.
 
-13.3 ECO method
----------------
+13.3 Release 1.2: ECO method
+----------------------------
 
 No tool computes a functional patch here, so the patch logic is written
 once by hand, in eco/clip_patch.sv, against the registers, macro pins and
@@ -1906,7 +1909,8 @@ compare nets. The equivalence proof of the final netlist against the
 patched RTL, and sign-off's equiv and rtl checks, show that the patch
 equals the change.
 
-The ECO stage (eco/eco.mk) runs after make final:
+The ECO stage of release 1.2 (eco/eco.mk at that release's commit) ran
+after make final:
 
 1. eco/prepare_src.sh applies eco/clip_count.patch to a copy of rtl/, tb/,
    model/ and tests/ in build/eco/src, which synthesis turns into the ECO's
@@ -1935,10 +1939,10 @@ chains of release 1.2 differ by up to 36 flip-flops (2.4% of their mean)
 instead of one. The floorplan check holds them to the 5% of the
 requirements.
 
-13.4 ECO targets
-----------------
+13.4 Release 1.2: ECO targets
+-----------------------------
 
-The sign-off configuration signoff/dmttx_lane_eco.toml includes the same
+Release 1.2's sign-off configuration, signoff/dmttx_lane_eco.toml, included the same
 locked limits and release 1.1's goals, and its [frozen] table compares the
 ECO's layout with release 1.1's final DEF for ports, pins, pin order,
 outline, placement and clock tree. Only the 69 new registers are excepted,
@@ -1964,9 +1968,29 @@ as new sinks of the core tree. Its own goals follow from the method:
      - 0, by the stage's own report
      - the patch leaves no release cell without loads
 
-Every target of release 1.1 holds on the ECO's layout, measured as in
-section 12, and three checks are added: the clip count run of the patched
-testbench on the ECO's final netlist (tests/clip_netlist), a proof of the
-counter's saturation (tests/clip_count in the patched copy), and the
-release 1.1 database check, which compares the SHA-256 of the rebuilt
-build/flow/final/final.def with runs/release_1_1_final_def.sha256.
+Every target of release 1.1 held on the ECO's layout, measured as in
+section 12, and three checks were added: the clip count run of the patched
+testbench on the ECO's final netlist, a proof of the counter's saturation
+(tests/clip_count), and the release 1.1 database check, which compared the
+SHA-256 of the rebuilt build/flow/final/final.def with
+runs/release_1_1_final_def.sha256.
+
+13.5 Release 1.3: the counter in the RTL
+----------------------------------------
+
+Release 1.3 applies eco/clip_count.patch of release 1.2 to rtl/, tb/ and
+tests/. The folded rtl/ and tb/ equal the patched copy that release 1.2's
+ECO synthesized. The ECO stages, their configuration and the release 1.1
+targets leave the head, which builds one design. make signoff lays out the
+folded RTL from synthesis to GDS with release 1.1's floorplan, power grid,
+tree, clock gates and scripts, and the flow places the counter's logic with
+the rest. Its 69 registers hang on the core tree and are stitched into the
+chains like every other register, so the chains are equal again (section
+2.2). The ECO's patch logic repeated the clip compares from the prefix
+macros' read pins, which cost release 1.2 16.9 ps of setup at SS. The
+folded RTL shares the compare of the clip stage, so that cost goes.
+
+Every target of sections 12 and 13.1 applies to release 1.3, and the proof
+of the counter's saturation (tests/clip_count) runs in CI and in make
+signoff. The clip count checks of the testbench join one of the twelve
+runs, since the sign-off bench allows twelve (section 14).
