@@ -72,14 +72,30 @@ module dmttx_lane_tb;
   int unsigned reset_assert_cycle  = 0;
   int unsigned reset_release_cycle = 0;
 
-  // axi_clk toggles on core rising edges, so its rising edges are core
-  // rising edges and it runs at half the core rate.
+  // Every process that needs the period at time zero reads the plusarg
+  // itself, so none depends on the order in which they start.
+  function automatic real plusarg_period_ns();
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) return period;
+    return 1.25;
+  endfunction
+
+  // Edge k of core_clk is placed at k half periods, rounded to the time
+  // step, so the rounding does not add up. axi_clk toggles on core rising
+  // edges, so its rising edges are core rising edges and it runs at half
+  // the core rate.
   initial begin
+    real    half_ns;
+    longint edges;
+    core_period_ns = plusarg_period_ns();
+    half_ns = core_period_ns / 2.0;
+    edges = 0;
     forever begin
-      #(core_period_ns / 2.0);
+      edges += 2;
+      #(real'(edges - 1) * half_ns - $realtime);
       core_clk = 1'b1;
       axi_clk  = ~axi_clk;
-      #(core_period_ns / 2.0);
+      #(real'(edges) * half_ns - $realtime);
       core_clk = 1'b0;
     end
   end
@@ -289,6 +305,7 @@ module dmttx_lane_tb;
 
   function automatic void host_setup(input real ppm0, input real ppm1, input real ppm2, input real ppm3,
                                      input int skew0, input int skew1, input int skew2, input int skew3);
+    real nominal_ns;
     u_host0.offset_ppm = ppm0;
     u_host1.offset_ppm = ppm1;
     u_host2.offset_ppm = ppm2;
@@ -297,10 +314,17 @@ module dmttx_lane_tb;
     u_host1.skew_words = skew1;
     u_host2.skew_words = skew2;
     u_host3.skew_words = skew3;
-    u_host0.phase_ns = 0.37;
-    u_host1.phase_ns = 1.91;
-    u_host2.phase_ns = 3.13;
-    u_host3.phase_ns = 4.42;
+
+    // nominal rate equal to the read slots, 7 in 32 core cycles
+    nominal_ns = core_period_ns * 32.0 / 7.0;
+    u_host0.nominal_ns = nominal_ns;
+    u_host1.nominal_ns = nominal_ns;
+    u_host2.nominal_ns = nominal_ns;
+    u_host3.nominal_ns = nominal_ns;
+    u_host0.phase_ns = 0.065 * nominal_ns;
+    u_host1.phase_ns = 0.334 * nominal_ns;
+    u_host2.phase_ns = 0.548 * nominal_ns;
+    u_host3.phase_ns = 0.774 * nominal_ns;
     u_host0.running = 1'b1;
     u_host1.running = 1'b1;
     u_host2.running = 1'b1;
@@ -2541,12 +2565,11 @@ module dmttx_lane_tb;
   // Sequence
   // ================================================================
   initial begin : main_sequence
-    real   period;
     string name;
     string name_b;
     int    seed;
 
-    if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
+    core_period_ns = plusarg_period_ns();
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("case=%s", name))
       name = pick(test_name == "fullscale", "fullscale", pick(test_name == "clip", "clip", "full"));

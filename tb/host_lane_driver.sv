@@ -11,15 +11,15 @@ module host_lane_driver #(
   output logic        valid
 );
 
-  localparam real         NOMINAL_PERIOD_NS = 5.714;
-  localparam int          MARKER_SPACING    = 2048;
-  localparam logic [13:0] MARKER_CODE       = 14'h1E5A;
+  localparam int          MARKER_SPACING = 2048;
+  localparam logic [13:0] MARKER_CODE    = 14'h1E5A;
 
   // clock settings, applied when running is set
+  real nominal_ns = 0.0;
   real offset_ppm = 0.0;
   real phase_ns   = 0.0;
   bit  running    = 1'b0;
-  real period_ns  = NOMINAL_PERIOD_NS;
+  real period_ns  = 0.0;
 
   // word source
   logic [15:0] queue[$];
@@ -49,21 +49,24 @@ module host_lane_driver #(
   // ----------------------------------------------------------------
   // Clock
   // ----------------------------------------------------------------
-  // Each edge is placed at its exact time rounded to the time step, so
-  // the frequency offset does not drift with rounding.
+  // Edge k is placed at start + k half periods, rounded to the time step.
+  // Adding rounded half periods instead would shift the frequency by up to
+  // 0.5 ps a half period, some hundred ppm.
   initial begin
-    real half_ns;
-    real edge_ns;
+    real    half_ns;
+    real    start_ns;
+    longint edges;
     clk   = 1'b0;
     data  = '0;
     valid = 1'b0;
     wait (running);
-    period_ns = NOMINAL_PERIOD_NS / (1.0 + offset_ppm * 1.0e-6);
+    period_ns = nominal_ns / (1.0 + offset_ppm * 1.0e-6);
     half_ns   = period_ns / 2.0;
-    edge_ns   = $realtime + phase_ns;
+    start_ns  = $realtime + phase_ns;
+    edges     = 0;
     forever begin
-      edge_ns = edge_ns + half_ns;
-      #(edge_ns - $realtime) clk = ~clk;
+      edges++;
+      #(start_ns + real'(edges) * half_ns - $realtime) clk = ~clk;
     end
   end
 
