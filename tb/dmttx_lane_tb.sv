@@ -51,6 +51,7 @@ module dmttx_lane_tb;
   // Bench constants
   // ================================================================
   localparam real RESET_NS      = 100.0;
+  localparam int  RESET_CYCLES  = 100;
   localparam int  SYMBOL_CYCLES = 36;
   localparam int  PACER_FULL    = SYMBOL_CYCLES * 64 * 64;
   localparam int  MAX_ROWS      = 32768;
@@ -69,6 +70,7 @@ module dmttx_lane_tb;
   logic        axi_rst_n      = 1'b0;
   logic [3:0]  hrx_rst_n      = 4'b0000;
   int unsigned cycle          = 0;
+  int          reset_cycles   = RESET_CYCLES;
   int unsigned reset_assert_cycle  = 0;
   int unsigned reset_release_cycle = 0;
 
@@ -375,9 +377,12 @@ module dmttx_lane_tb;
     end
   end
 
-  // Runs that are far from done stop here rather than hang.
+  // Runs that are far from done stop here rather than hang. The limits
+  // hold at a core period of 1.25 ns and scale with the period, so every
+  // run is allowed the same number of core cycles at any period.
   initial begin
     real limit_us;
+    real limit_ns;
     string name;
     if (!$value$plusargs("test=%s", name)) name = "";
     case (name)
@@ -391,8 +396,9 @@ module dmttx_lane_tb;
       "clip":         limit_us = 300.0;
       default:        limit_us = 100.0;
     endcase
-    #(limit_us * 1000.0);
-    $display("[cycle %0d] ERROR: watchdog, test %s not finished after %0.0f us", cycle, name, limit_us);
+    limit_ns = limit_us * 1000.0 * plusarg_period_ns() / 1.25;
+    #(limit_ns);
+    $display("[cycle %0d] ERROR: watchdog, test %s not finished after %0.1f us", cycle, name, limit_ns / 1000.0);
     errors++;
     finish_run();
   end
@@ -741,7 +747,8 @@ module dmttx_lane_tb;
   // every clock edge and every bench drive or sample point. The lane drops
   // its AXI ready outputs as soon as a reset asserts, so a reset must land
   // before the falling edge at which the master samples ready, not between
-  // that sample and the clock edge it stands for.
+  // that sample and the clock edge it stands for. A pulse lasts a whole
+  // number of core cycles, so it ends at the same phase.
   task automatic pulse_reset(input bit core, input bit axi, input logic [3:0] hrx);
     @(posedge core_clk);
     #(core_period_ns / 4.0);
@@ -752,7 +759,8 @@ module dmttx_lane_tb;
     if (axi) axi_rst_n = 1'b0;
     hrx_rst_n = hrx_rst_n & ~hrx;
     reset_assert_cycle = cycle;
-    #(RESET_NS);
+    repeat (reset_cycles) @(posedge core_clk);
+    #(core_period_ns / 4.0);
     if (core) core_rst_n = 1'b1;
     if (axi) axi_rst_n = 1'b1;
     hrx_rst_n = hrx_rst_n | hrx;
@@ -2575,14 +2583,22 @@ module dmttx_lane_tb;
       name = pick(test_name == "fullscale", "fullscale", pick(test_name == "clip", "clip", "full"));
     if (!$value$plusargs("case_b=%s", name_b)) name_b = "swap";
     if ($value$plusargs("seed=%d", seed)) random_state = seed;
-    note($sformatf("test %s, core period %0.3f ns", test_name, core_period_ns));
+
+    // The resets last 100 core cycles, the specification's 100 ns at a core
+    // period of 1.0 ns, so that a run takes the same cycles at every period
+    // from 1.0 ns up. Only a shorter period needs more.
+    reset_cycles = RESET_CYCLES;
+    if (real'(reset_cycles) * core_period_ns < RESET_NS) reset_cycles = int'($ceil(RESET_NS / core_period_ns));
+    note($sformatf("test %s, core period %0.4f ns, resets held %0d core cycles (%0.1f ns)",
+                   test_name, core_period_ns, reset_cycles, real'(reset_cycles) * core_period_ns));
 
     // host clocks and skew
     if (test_name == "offset_skew") host_setup(100.0, -100.0, 40.0, -70.0, 0, 16, 5, 11);
     else host_setup(25.0, -15.0, 5.0, -35.0, 0, 2, 5, 1);
 
-    // every reset for its minimum length from time zero
-    #(RESET_NS + core_period_ns / 4.0);
+    // every reset from time zero, released as in pulse_reset
+    repeat (reset_cycles + 1) @(posedge core_clk);
+    #(core_period_ns / 4.0);
     core_rst_n = 1'b1;
     axi_rst_n  = 1'b1;
     hrx_rst_n  = 4'b1111;
