@@ -104,6 +104,20 @@ module dmttx_lane_tb;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
+  // core rising edges seen since the window opened
+  bit     core_window_open = 1'b0;
+  longint core_rises       = 0;
+  real    core_first_rise_ns;
+  real    core_last_rise_ns;
+
+  always @(posedge core_clk) begin
+    if (core_window_open) begin
+      if (core_rises == 0) core_first_rise_ns = $realtime;
+      core_last_rise_ns = $realtime;
+      core_rises++;
+    end
+  end
+
   // ================================================================
   // Host lanes
   // ================================================================
@@ -334,6 +348,63 @@ module dmttx_lane_tb;
   endfunction
 
   // ================================================================
+  // Host rates
+  // ================================================================
+  localparam real OFFSET_TOLERANCE_PPM = 2.0;
+
+  function automatic void open_rate_windows();
+    core_window_open = 1'b1;
+    core_rises       = 0;
+    u_host0.open_window();
+    u_host1.open_window();
+    u_host2.open_window();
+    u_host3.open_window();
+  endfunction
+
+  // mean period between the first and the last rising edge of a window
+  function automatic real mean_period_ns(input real first_ns, input real last_ns, input longint rises);
+    if (rises < 2) return 0.0;
+    return (last_ns - first_ns) / real'(rises - 1);
+  endfunction
+
+  // Each lane's offset is taken against the read slot rate of the core
+  // edges as simulated, from the mean periods over the window.
+  function automatic void check_host_rates();
+    real    core_ns;
+    real    slot_ns;
+    real    host_ns[4];
+    real    asked[4];
+    longint rises[4];
+    real    achieved;
+    if (core_rises < 2) begin
+      fail("host rates: no core edges in the measured window");
+      return;
+    end
+    core_ns    = mean_period_ns(core_first_rise_ns, core_last_rise_ns, core_rises);
+    slot_ns    = core_ns * 32.0 / 7.0;
+    host_ns[0] = mean_period_ns(u_host0.first_rise_ns, u_host0.last_rise_ns, u_host0.rises);
+    host_ns[1] = mean_period_ns(u_host1.first_rise_ns, u_host1.last_rise_ns, u_host1.rises);
+    host_ns[2] = mean_period_ns(u_host2.first_rise_ns, u_host2.last_rise_ns, u_host2.rises);
+    host_ns[3] = mean_period_ns(u_host3.first_rise_ns, u_host3.last_rise_ns, u_host3.rises);
+    asked      = '{u_host0.offset_ppm, u_host1.offset_ppm, u_host2.offset_ppm, u_host3.offset_ppm};
+    rises      = '{u_host0.rises, u_host1.rises, u_host2.rises, u_host3.rises};
+    $display("core period %0.6f ns over %0d rising edges, read slot period %0.6f ns",
+             core_ns, core_rises, slot_ns);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rises[lane] < 2) begin
+        fail($sformatf("host lane %0d: fewer than two rising edges in the measured window", lane));
+        continue;
+      end
+      achieved = (slot_ns / host_ns[lane] - 1.0) * 1.0e6;
+      $display("host lane %0d: offset %0.3f ppm against the read slots, %0.3f ppm set, period %0.6f ns over %0d rising edges",
+               lane, achieved, asked[lane], host_ns[lane], rises[lane]);
+      if (achieved - asked[lane] > OFFSET_TOLERANCE_PPM || asked[lane] - achieved > OFFSET_TOLERANCE_PPM)
+        fail($sformatf("host lane %0d runs at %0.3f ppm, more than %0.1f ppm from the %0.3f ppm set",
+                       lane, achieved, OFFSET_TOLERANCE_PPM, asked[lane]));
+    end
+  endfunction
+
+  // ================================================================
   // Reporting
   // ================================================================
   string test_name = "";
@@ -360,6 +431,7 @@ module dmttx_lane_tb;
 
   task automatic finish_run();
     int total;
+    check_host_rates();
     total = total_errors();
     $display("summary: test %s, %0d payload symbols compared, %0d rows dealt, %0d errors (bench %0d, axi %0d, dac %0d)",
              test_name, u_check.compared, rows_dealt, total, errors, u_axi.errors, u_check.errors);
@@ -2602,6 +2674,7 @@ module dmttx_lane_tb;
     core_rst_n = 1'b1;
     axi_rst_n  = 1'b1;
     hrx_rst_n  = 4'b1111;
+    open_rate_windows();
     wait_cycles(40);
 
     case (test_name)

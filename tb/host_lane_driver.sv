@@ -21,6 +21,12 @@ module host_lane_driver #(
   bit  running    = 1'b0;
   real period_ns  = 0.0;
 
+  // rising edges seen since the window opened
+  bit     window_open = 1'b0;
+  longint rises       = 0;
+  real    first_rise_ns;
+  real    last_rise_ns;
+
   // word source
   logic [15:0] queue[$];
   logic [16:0] skew_line[$];
@@ -67,6 +73,22 @@ module host_lane_driver #(
     forever begin
       edges++;
       #(start_ns + real'(edges) * half_ns - $realtime) clk = ~clk;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Rate measurement
+  // ----------------------------------------------------------------
+  function automatic void open_window();
+    window_open = 1'b1;
+    rises       = 0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (window_open) begin
+      if (rises == 0) first_rise_ns = $realtime;
+      last_rise_ns = $realtime;
+      rises++;
     end
   end
 
