@@ -405,6 +405,32 @@ module dmttx_lane_tb;
   endfunction
 
   // ================================================================
+  // DAC stream checksum
+  // ================================================================
+  // A 64-bit FNV-1a hash of every dac_data word from the end of the first
+  // reset, and a second one of the non-zero words alone, which leaves out
+  // the cycles in which they came.
+  localparam logic [63:0] HASH_START = 64'hCBF2_9CE4_8422_2325;
+  localparam logic [63:0] HASH_PRIME = 64'h0000_0100_0000_01B3;
+
+  bit          stream_on     = 1'b0;
+  longint      stream_cycles = 0;
+  longint      stream_words  = 0;
+  logic [63:0] stream_hash   = HASH_START;
+  logic [63:0] sample_hash   = HASH_START;
+
+  always @(negedge core_clk) begin
+    if (stream_on) begin
+      stream_cycles++;
+      stream_hash = (stream_hash ^ {24'h0, dac_data}) * HASH_PRIME;
+      if (dac_data != 40'h0) begin
+        stream_words++;
+        sample_hash = (sample_hash ^ {24'h0, dac_data}) * HASH_PRIME;
+      end
+    end
+  end
+
+  // ================================================================
   // Reporting
   // ================================================================
   string test_name = "";
@@ -432,6 +458,9 @@ module dmttx_lane_tb;
   task automatic finish_run();
     int total;
     check_host_rates();
+    $display("DAC stream: checksum %016h over %0d cycles, %016h over its %0d non-zero words",
+             stream_hash, stream_cycles, sample_hash, stream_words);
+    $display("simulated time %0.3f us", $realtime / 1000.0);
     total = total_errors();
     $display("summary: test %s, %0d payload symbols compared, %0d rows dealt, %0d errors (bench %0d, axi %0d, dac %0d)",
              test_name, u_check.compared, rows_dealt, total, errors, u_axi.errors, u_check.errors);
@@ -2675,6 +2704,7 @@ module dmttx_lane_tb;
     axi_rst_n  = 1'b1;
     hrx_rst_n  = 4'b1111;
     open_rate_windows();
+    stream_on = 1'b1;
     wait_cycles(40);
 
     case (test_name)
