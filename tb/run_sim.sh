@@ -2,18 +2,20 @@
 # ==================================================================
 # run_sim.sh   Builds the testbench and runs its runs
 # ==================================================================
-# usage: tb/run_sim.sh [--four-state] [--seed N] [RUN ...]
+# usage: tb/run_sim.sh [--four-state] [--seed N] [--period NS] [RUN ...]
 
 set -u
 cd "$(dirname "$0")/.."
 
 four_state=0
 seed=1
+period=${PERIOD_NS:-}
 runs=()
 while [ $# -gt 0 ]; do
     case "$1" in
         --four-state) four_state=1 ;;
         --seed)       seed="$2"; shift ;;
+        --period)     period="$2"; shift ;;
         *)            runs+=("$1") ;;
     esac
     shift
@@ -28,12 +30,17 @@ mkdir -p "$build/logs" || exit 1
 # Sources and core period
 # ------------------------------------------------------------------
 # design.json, once it exists, names the RTL files and the core period.
+# --period or PERIOD_NS runs the bench at another core period.
 if [ -f design.json ]; then
     mapfile -t rtl < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]') || exit 1
-    period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') || exit 1
+    [ -z "$period" ] && { period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') || exit 1; }
 else
     rtl=(rtl/lib/*.sv rtl/macros/*.sv rtl/*.sv)
-    period=1.25
+    [ -z "$period" ] && period=1.25
+fi
+if ! python3 -c 'import sys; sys.exit(0 if float(sys.argv[1]) > 0 else 1)' "$period" 2>/dev/null; then
+    echo "run_sim: core period '$period' is not a positive number of ns"
+    exit 1
 fi
 bench=(tb/host_lane_driver.sv tb/axi_lite_master.sv tb/dac_checker.sv tb/dmttx_lane_tb.sv)
 for file in "${rtl[@]}" "${bench[@]}"; do
@@ -67,6 +74,7 @@ fi
 # ------------------------------------------------------------------
 failed=0
 total_start=$(date +%s.%N)
+echo "run_sim: core period $period ns"
 printf '%-24s %-6s %8s\n' run result seconds
 while read -r line; do
     [ -z "$line" ] && continue
@@ -98,7 +106,7 @@ while read -r line; do
         failed=$((failed + 1))
     fi
     printf '%-24s %-6s %8.2f\n' "$name" "$result" "$seconds"
-    grep -h '^FIGURE' "$log"
+    grep -h -E '^FIGURE|^DAC stream' "$log"
 done < tb/runs.txt
 
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
