@@ -51,6 +51,7 @@ module dmttx_lane_tb;
   // Bench constants
   // ================================================================
   localparam real RESET_NS      = 100.0;
+  localparam int  RESET_CYCLES  = 100;
   localparam int  SYMBOL_CYCLES = 36;
   localparam int  PACER_FULL    = SYMBOL_CYCLES * 64 * 64;
   localparam int  MAX_ROWS      = 32768;
@@ -69,22 +70,53 @@ module dmttx_lane_tb;
   logic        axi_rst_n      = 1'b0;
   logic [3:0]  hrx_rst_n      = 4'b0000;
   int unsigned cycle          = 0;
+  int          reset_cycles   = RESET_CYCLES;
   int unsigned reset_assert_cycle  = 0;
   int unsigned reset_release_cycle = 0;
 
-  // axi_clk toggles on core rising edges, so its rising edges are core
-  // rising edges and it runs at half the core rate.
+  // Every process that needs the period at time zero reads the plusarg
+  // itself, so none depends on the order in which they start.
+  function automatic real plusarg_period_ns();
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) return period;
+    return 1.25;
+  endfunction
+
+  // Edge k of core_clk is placed at k half periods, rounded to the time
+  // step, so the rounding does not add up. axi_clk toggles on core rising
+  // edges, so its rising edges are core rising edges and it runs at half
+  // the core rate.
   initial begin
+    real    half_ns;
+    longint edges;
+    core_period_ns = plusarg_period_ns();
+    half_ns = core_period_ns / 2.0;
+    edges = 0;
     forever begin
-      #(core_period_ns / 2.0);
+      edges += 2;
+      #(real'(edges - 1) * half_ns - $realtime);
       core_clk = 1'b1;
       axi_clk  = ~axi_clk;
-      #(core_period_ns / 2.0);
+      #(real'(edges) * half_ns - $realtime);
       core_clk = 1'b0;
     end
   end
 
   always @(posedge core_clk) cycle <= cycle + 1;
+
+  // core rising edges seen since the window opened
+  bit     core_window_open = 1'b0;
+  longint core_rises       = 0;
+  real    core_first_rise_ns;
+  real    core_last_rise_ns;
+
+  always @(posedge core_clk) begin
+    if (core_window_open) begin
+      if (core_rises == 0) core_first_rise_ns = $realtime;
+      core_last_rise_ns = $realtime;
+      core_rises++;
+    end
+  end
 
   // ================================================================
   // Host lanes
@@ -289,6 +321,7 @@ module dmttx_lane_tb;
 
   function automatic void host_setup(input real ppm0, input real ppm1, input real ppm2, input real ppm3,
                                      input int skew0, input int skew1, input int skew2, input int skew3);
+    real nominal_ns;
     u_host0.offset_ppm = ppm0;
     u_host1.offset_ppm = ppm1;
     u_host2.offset_ppm = ppm2;
@@ -297,15 +330,105 @@ module dmttx_lane_tb;
     u_host1.skew_words = skew1;
     u_host2.skew_words = skew2;
     u_host3.skew_words = skew3;
-    u_host0.phase_ns = 0.37;
-    u_host1.phase_ns = 1.91;
-    u_host2.phase_ns = 3.13;
-    u_host3.phase_ns = 4.42;
+
+    // nominal rate equal to the read slots, 7 in 32 core cycles
+    nominal_ns = core_period_ns * 32.0 / 7.0;
+    u_host0.nominal_ns = nominal_ns;
+    u_host1.nominal_ns = nominal_ns;
+    u_host2.nominal_ns = nominal_ns;
+    u_host3.nominal_ns = nominal_ns;
+    u_host0.phase_ns = 0.065 * nominal_ns;
+    u_host1.phase_ns = 0.334 * nominal_ns;
+    u_host2.phase_ns = 0.548 * nominal_ns;
+    u_host3.phase_ns = 0.774 * nominal_ns;
     u_host0.running = 1'b1;
     u_host1.running = 1'b1;
     u_host2.running = 1'b1;
     u_host3.running = 1'b1;
   endfunction
+
+  // ================================================================
+  // Host rates
+  // ================================================================
+  localparam real OFFSET_TOLERANCE_PPM = 2.0;
+
+  function automatic void open_rate_windows();
+    core_window_open = 1'b1;
+    core_rises       = 0;
+    u_host0.open_window();
+    u_host1.open_window();
+    u_host2.open_window();
+    u_host3.open_window();
+  endfunction
+
+  // mean period between the first and the last rising edge of a window
+  function automatic real mean_period_ns(input real first_ns, input real last_ns, input longint rises);
+    if (rises < 2) return 0.0;
+    return (last_ns - first_ns) / real'(rises - 1);
+  endfunction
+
+  // Each lane's offset is taken against the read slot rate of the core
+  // edges as simulated, from the mean periods over the window.
+  function automatic void check_host_rates();
+    real    core_ns;
+    real    slot_ns;
+    real    host_ns[4];
+    real    asked[4];
+    longint rises[4];
+    real    achieved;
+    if (core_rises < 2) begin
+      fail("host rates: no core edges in the measured window");
+      return;
+    end
+    core_ns    = mean_period_ns(core_first_rise_ns, core_last_rise_ns, core_rises);
+    slot_ns    = core_ns * 32.0 / 7.0;
+    host_ns[0] = mean_period_ns(u_host0.first_rise_ns, u_host0.last_rise_ns, u_host0.rises);
+    host_ns[1] = mean_period_ns(u_host1.first_rise_ns, u_host1.last_rise_ns, u_host1.rises);
+    host_ns[2] = mean_period_ns(u_host2.first_rise_ns, u_host2.last_rise_ns, u_host2.rises);
+    host_ns[3] = mean_period_ns(u_host3.first_rise_ns, u_host3.last_rise_ns, u_host3.rises);
+    asked      = '{u_host0.offset_ppm, u_host1.offset_ppm, u_host2.offset_ppm, u_host3.offset_ppm};
+    rises      = '{u_host0.rises, u_host1.rises, u_host2.rises, u_host3.rises};
+    $display("core period %0.6f ns over %0d rising edges, read slot period %0.6f ns",
+             core_ns, core_rises, slot_ns);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rises[lane] < 2) begin
+        fail($sformatf("host lane %0d: fewer than two rising edges in the measured window", lane));
+        continue;
+      end
+      achieved = (slot_ns / host_ns[lane] - 1.0) * 1.0e6;
+      $display("host lane %0d: offset %0.3f ppm against the read slots, %0.3f ppm set, period %0.6f ns over %0d rising edges",
+               lane, achieved, asked[lane], host_ns[lane], rises[lane]);
+      if (achieved - asked[lane] > OFFSET_TOLERANCE_PPM || asked[lane] - achieved > OFFSET_TOLERANCE_PPM)
+        fail($sformatf("host lane %0d runs at %0.3f ppm, more than %0.1f ppm from the %0.3f ppm set",
+                       lane, achieved, OFFSET_TOLERANCE_PPM, asked[lane]));
+    end
+  endfunction
+
+  // ================================================================
+  // DAC stream checksum
+  // ================================================================
+  // A 64-bit FNV-1a hash of every dac_data word from the end of the first
+  // reset, and a second one of the non-zero words alone, which leaves out
+  // the cycles in which they came.
+  localparam logic [63:0] HASH_START = 64'hCBF2_9CE4_8422_2325;
+  localparam logic [63:0] HASH_PRIME = 64'h0000_0100_0000_01B3;
+
+  bit          stream_on     = 1'b0;
+  longint      stream_cycles = 0;
+  longint      stream_words  = 0;
+  logic [63:0] stream_hash   = HASH_START;
+  logic [63:0] sample_hash   = HASH_START;
+
+  always @(negedge core_clk) begin
+    if (stream_on) begin
+      stream_cycles++;
+      stream_hash = (stream_hash ^ {24'h0, dac_data}) * HASH_PRIME;
+      if (dac_data != 40'h0) begin
+        stream_words++;
+        sample_hash = (sample_hash ^ {24'h0, dac_data}) * HASH_PRIME;
+      end
+    end
+  end
 
   // ================================================================
   // Reporting
@@ -334,6 +457,10 @@ module dmttx_lane_tb;
 
   task automatic finish_run();
     int total;
+    check_host_rates();
+    $display("DAC stream: checksum %016h over %0d cycles, %016h over its %0d non-zero words",
+             stream_hash, stream_cycles, sample_hash, stream_words);
+    $display("simulated time %0.3f us", $realtime / 1000.0);
     total = total_errors();
     $display("summary: test %s, %0d payload symbols compared, %0d rows dealt, %0d errors (bench %0d, axi %0d, dac %0d)",
              test_name, u_check.compared, rows_dealt, total, errors, u_axi.errors, u_check.errors);
@@ -351,9 +478,12 @@ module dmttx_lane_tb;
     end
   end
 
-  // Runs that are far from done stop here rather than hang.
+  // Runs that are far from done stop here rather than hang. The limits
+  // hold at a core period of 1.25 ns and scale with the period, so every
+  // run is allowed the same number of core cycles at any period.
   initial begin
     real limit_us;
+    real limit_ns;
     string name;
     if (!$value$plusargs("test=%s", name)) name = "";
     case (name)
@@ -367,8 +497,9 @@ module dmttx_lane_tb;
       "clip":         limit_us = 300.0;
       default:        limit_us = 100.0;
     endcase
-    #(limit_us * 1000.0);
-    $display("[cycle %0d] ERROR: watchdog, test %s not finished after %0.0f us", cycle, name, limit_us);
+    limit_ns = limit_us * 1000.0 * plusarg_period_ns() / 1.25;
+    #(limit_ns);
+    $display("[cycle %0d] ERROR: watchdog, test %s not finished after %0.1f us", cycle, name, limit_ns / 1000.0);
     errors++;
     finish_run();
   end
@@ -717,7 +848,8 @@ module dmttx_lane_tb;
   // every clock edge and every bench drive or sample point. The lane drops
   // its AXI ready outputs as soon as a reset asserts, so a reset must land
   // before the falling edge at which the master samples ready, not between
-  // that sample and the clock edge it stands for.
+  // that sample and the clock edge it stands for. A pulse lasts a whole
+  // number of core cycles, so it ends at the same phase.
   task automatic pulse_reset(input bit core, input bit axi, input logic [3:0] hrx);
     @(posedge core_clk);
     #(core_period_ns / 4.0);
@@ -728,7 +860,8 @@ module dmttx_lane_tb;
     if (axi) axi_rst_n = 1'b0;
     hrx_rst_n = hrx_rst_n & ~hrx;
     reset_assert_cycle = cycle;
-    #(RESET_NS);
+    repeat (reset_cycles) @(posedge core_clk);
+    #(core_period_ns / 4.0);
     if (core) core_rst_n = 1'b1;
     if (axi) axi_rst_n = 1'b1;
     hrx_rst_n = hrx_rst_n | hrx;
@@ -2541,28 +2674,37 @@ module dmttx_lane_tb;
   // Sequence
   // ================================================================
   initial begin : main_sequence
-    real   period;
     string name;
     string name_b;
     int    seed;
 
-    if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
+    core_period_ns = plusarg_period_ns();
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("case=%s", name))
       name = pick(test_name == "fullscale", "fullscale", pick(test_name == "clip", "clip", "full"));
     if (!$value$plusargs("case_b=%s", name_b)) name_b = "swap";
     if ($value$plusargs("seed=%d", seed)) random_state = seed;
-    note($sformatf("test %s, core period %0.3f ns", test_name, core_period_ns));
+
+    // The resets last 100 core cycles, the specification's 100 ns at a core
+    // period of 1.0 ns, so that a run takes the same cycles at every period
+    // from 1.0 ns up. Only a shorter period needs more.
+    reset_cycles = RESET_CYCLES;
+    if (real'(reset_cycles) * core_period_ns < RESET_NS) reset_cycles = int'($ceil(RESET_NS / core_period_ns));
+    note($sformatf("test %s, core period %0.4f ns, resets held %0d core cycles (%0.1f ns)",
+                   test_name, core_period_ns, reset_cycles, real'(reset_cycles) * core_period_ns));
 
     // host clocks and skew
     if (test_name == "offset_skew") host_setup(100.0, -100.0, 40.0, -70.0, 0, 16, 5, 11);
     else host_setup(25.0, -15.0, 5.0, -35.0, 0, 2, 5, 1);
 
-    // every reset for its minimum length from time zero
-    #(RESET_NS + core_period_ns / 4.0);
+    // every reset from time zero, released as in pulse_reset
+    repeat (reset_cycles + 1) @(posedge core_clk);
+    #(core_period_ns / 4.0);
     core_rst_n = 1'b1;
     axi_rst_n  = 1'b1;
     hrx_rst_n  = 4'b1111;
+    open_rate_windows();
+    stream_on = 1'b1;
     wait_cycles(40);
 
     case (test_name)
