@@ -13,8 +13,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from dmttx import (Bank, bits_per_triple, k_rule, make_entry, run_lane, run_stop, sign_bit_offset,
-                   stage_peaks, symbol_samples, TONE_LIMIT)
+from dmttx import (Bank, bits_per_triple, clip_and_round, k_rule, make_entry, run_lane, run_stop,
+                   sign_bit_offset, stage_peaks, symbol_samples, TONE_LIMIT)
 
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -41,6 +41,23 @@ CYCLES = 36
 
 # The clip case limits about one sample in sixteen.
 CLIP_SHARE = 1 / 16
+
+# The clip swap case moves from a level that limits about one sample in 16
+# to one that limits about one in five, at the first boundary from
+# CLIP_SWAP_FIRST on whose last and first cycles both levels limit samples.
+CLIP_SWAP_SHARES = (1 / 16, 1 / 5)
+CLIP_SWAP_FIRST = 16
+CLIP_SWAP_SYMBOLS = 48
+
+# The peak cases align the signs of 36 full-scale tones. No position gives
+# a sample above +1110 or below -1109 (test_model.py). x[126] reaches +1110,
+# and x[30] reaches -1109 with the tones chosen for x[126]. x[126] is sent
+# twice, in the prefix and in the last cycle of the symbol. Symbols 4j + 3
+# and 4j carry the positive peak and symbols 4j + 1 the negative one.
+PEAK_POSITION = 126
+PEAK_LOW_POSITION = 30
+PEAK_SYMBOLS = 48
+PEAK_SWAP_SYMBOL = 24
 
 # The pad case sends 98 rows, four triples and 584 bits of the fifth, which
 # end 110 bits into its block m0b1. The stop reaches the gearbox in cycle 17
@@ -162,16 +179,7 @@ def fullscale_case(seed):
 
     # worst sign pattern on every eighth symbol, written straight into the sign bits
     pattern, peak = worst_sign_pattern(FULLSCALE_TONES)
-    bits = np.unpackbits(np.array(payload, dtype=np.uint64).astype(">u8").view(np.uint8))
-    length = len(FULLSCALE_TONES)
-    for symbol in range(3, symbols, 8):
-        for entry in range(length):
-            for matcher in range(2):
-                amplitude = length * symbol + entry
-                triple, index = divmod(amplitude, TRIPLE_AMPLITUDES)
-                position = triple * bits_per_triple(*ks) + sign_bit_offset(*ks, matcher, index % 3, index // 3)
-                bits[position] = (pattern >> (2 * entry + matcher)) & 1
-    payload = [int(word) for word in np.packbits(bits).view(">u8")]
+    payload = set_signs(payload, ks, len(FULLSCALE_TONES), {symbol: pattern for symbol in range(3, symbols, 8)})
 
     bank = Bank(entries, 2047)
     config = composition_writes(0, counts[0], ks[0]) + composition_writes(1, counts[1], ks[1])
@@ -182,6 +190,23 @@ def fullscale_case(seed):
     case.keys["worst_step"] = 8
     case.keys["worst_peak"] = peak
     return case
+
+
+def set_signs(payload, ks, length, patterns):
+    """Payload rows with the sign bits of some symbols replaced.
+
+    patterns maps a symbol to its sign pattern: bit 2e is the sign of I of
+    entry e, bit 2e+1 the sign of Q (1 = negative).
+    """
+    bits = np.unpackbits(np.array(payload, dtype=np.uint64).astype(">u8").view(np.uint8))
+    for symbol, pattern in patterns.items():
+        for entry in range(length):
+            for matcher in range(2):
+                amplitude = length * symbol + entry
+                triple, index = divmod(amplitude, TRIPLE_AMPLITUDES)
+                position = triple * bits_per_triple(*ks) + sign_bit_offset(*ks, matcher, index % 3, index // 3)
+                bits[position] = (pattern >> (2 * entry + matcher)) & 1
+    return [int(word) for word in np.packbits(bits).view(">u8")]
 
 
 def worst_sign_pattern(tones):
@@ -297,6 +322,139 @@ def clip_case(seed):
     return case
 
 
+def payload_rows(ks, symbols, length):
+    """Rows that carry the amplitudes of a number of symbols."""
+    triples = -(-symbols * length // TRIPLE_AMPLITUDES)
+    return -(-triples * bits_per_triple(*ks) // 64)
+
+
+def level_swap_case(name, counts, payload, entries, symbols, swap_symbol, levels):
+    """One list in both banks with two clip levels, the second from swap_symbol on."""
+    ks = tuple(k_rule(c) for c in counts)
+    bank_a = Bank(entries, levels[0])
+    bank_b = Bank(entries, levels[1])
+    config = composition_writes(0, counts[0], ks[0]) + composition_writes(1, counts[1], ks[1])
+    config += bank_writes(bank_a) + [(SWAP, 1)] + bank_writes(bank_b)
+    banks = [bank_a] * swap_symbol + [bank_b] * (symbols - swap_symbol)
+    case = Case(name, counts, payload, banks, config, 0)
+    case.limited_file = True
+
+    result = case.run()
+    before = sum(bin(mask).count("1") for mask in result.limited[:CYCLES * swap_symbol])
+    case.keys["n_b"] = len(entries)
+    case.keys["clip_b"] = levels[1]
+    case.keys["swap_symbol"] = swap_symbol
+    case.keys["clipped_before_swap"] = before
+    case.keys["clipped_after_swap"] = result.clipped - before
+    case.notes = [
+        "Both banks hold the same list. The testbench writes SWAP = 1 during the run so that",
+        "symbol swap_symbol is the first one with clip level clip_b, as in the swap case.",
+        "limited.hex holds one hex digit per line of expected.hex, bit l set when the sample in",
+        "dac_data lane l was limited by the clip level of its symbol (|x| > clip).",
+    ]
+    return case
+
+
+def clip_swap_case(seed):
+    rng = np.random.default_rng(seed)
+    counts = SKEWED
+    ks = tuple(k_rule(c) for c in counts)
+    symbols = CLIP_SWAP_SYMBOLS
+    entries = random_bank(rng, random_tones(rng, 36))
+    payload = random_rows(rng, payload_rows(ks, symbols, 36))
+    trial = run_lane(payload, counts, ks, [Bank(entries, 2047)] * symbols)
+    levels = [clip_for(trial.samples, round(share * symbols * 144)) for share in CLIP_SWAP_SHARES]
+
+    # Both levels limit samples at the boundary, and either level would
+    # change the symbol on the other side, so a swap one symbol early or
+    # late changes dac_data.
+    extended = symbol_samples(trial.samples)
+    for swap_symbol in range(CLIP_SWAP_FIRST, symbols - 4):
+        last = extended[swap_symbol - 1]
+        first = extended[swap_symbol]
+        if (np.any(np.abs(last[-4:]) > levels[0]) and np.any(np.abs(first[:4]) > levels[1])
+                and np.any(clip_and_round(last, levels[0]) != clip_and_round(last, levels[1]))
+                and np.any(clip_and_round(first, levels[0]) != clip_and_round(first, levels[1]))):
+            break
+    else:
+        raise AssertionError("no swap symbol with limited samples on both sides")
+    return level_swap_case("clip_swap", counts, payload, entries, symbols, swap_symbol, levels)
+
+
+def peak_pattern(tones, position, polarity):
+    """Sign pattern that adds every tone's I and Q to x[position] with one polarity.
+
+    Tone t turns x[position] by m = t * position (mod 128) steps of pi / 64,
+    so its I adds with the sign of cos and its Q against the sign of sin.
+    Components that add nothing keep sign bit 0.
+    """
+    pattern = 0
+    for entry, tone in enumerate(tones):
+        turn = tone * position % 128
+        negative_i = 32 < turn < 96
+        negative_q = 0 < turn < 64
+        if polarity < 0:
+            negative_i = not negative_i and turn not in (32, 96)
+            negative_q = not negative_q and turn not in (0, 64)
+        pattern |= (int(negative_i) << (2 * entry)) | (int(negative_q) << (2 * entry + 1))
+    return pattern
+
+
+def peak_tones(position, count=36):
+    """The tones whose full-scale values can add most to x[position]."""
+    tones = np.arange(1, 64)
+    angles = 2 * np.pi * tones * position / 128
+    weight = np.round(np.abs(np.cos(angles)) + np.abs(np.sin(angles)), 12)
+    return sorted(int(tone) for tone in tones[np.argsort(-weight, kind="stable")[:count]])
+
+
+def peak_payload(seed):
+    """Full-scale tones for x[PEAK_POSITION], with signs aligned on three symbols in four."""
+    rng = np.random.default_rng(seed)
+    counts = LOUD
+    ks = tuple(k_rule(c) for c in counts)
+    tones = [int(tone) for tone in rng.permutation(peak_tones(PEAK_POSITION))]
+    entries = random_bank(rng, tones, low_gain=SATURATING_GAIN)
+    payload = random_rows(rng, payload_rows(ks, PEAK_SYMBOLS, len(tones)))
+    high = peak_pattern(tones, PEAK_POSITION, 1)
+    low = peak_pattern(tones, PEAK_LOW_POSITION, -1)
+    patterns = {}
+    for symbol in range(PEAK_SYMBOLS):
+        if symbol % 4 in (0, 3):
+            patterns[symbol] = high
+        elif symbol % 4 == 1:
+            patterns[symbol] = low
+    return counts, entries, set_signs(payload, ks, len(tones), patterns)
+
+
+def clip_peak_case(seed):
+    counts, entries, payload = peak_payload(seed)
+    ks = tuple(k_rule(c) for c in counts)
+    trial = run_lane(payload, counts, ks, [Bank(entries, 2047)] * PEAK_SYMBOLS)
+    extended = symbol_samples(trial.samples)
+    peak = int(extended.max())
+    assert peak == 1110 and int(extended.min()) == -1109, "peak samples moved"
+
+    # the largest level that limits a sample, then the level of the peak itself
+    case = level_swap_case("clip_peak", counts, payload, entries, PEAK_SYMBOLS, PEAK_SWAP_SYMBOL, (peak - 1, peak))
+    case.keys["peak"] = peak
+    case.keys["peak_low"] = int(extended.min())
+    case.keys["peak_samples"] = int(np.sum(extended == peak))
+    case.keys["peak_low_samples"] = int(np.sum(extended == extended.min()))
+    case.notes += [
+        "peak is the largest sample, so clip = peak - 1 limits only the peak_samples equal to",
+        "peak (those before swap_symbol), and the samples at peak_low lie on -clip and do not count.",
+    ]
+    return case
+
+
+def clip_none_case(seed):
+    counts, entries, payload = peak_payload(seed)
+    case = level_swap_case("clip_none", counts, payload, entries, PEAK_SYMBOLS, PEAK_SWAP_SYMBOL, (2047, 4095))
+    assert case.keys["clipped_before_swap"] == case.keys["clipped_after_swap"] == 0
+    return case
+
+
 def build_cases(swap_symbol, only=None):
     builders = {
         "full": lambda: single_bank_case("full", 1001, (UNIFORM, UNIFORM), 36, include=(32,), clipped=24),
@@ -309,6 +467,9 @@ def build_cases(swap_symbol, only=None):
         "swap": lambda: swap_case(1008, swap_symbol),
         "pad": lambda: pad_case(1009),
         "clip": lambda: clip_case(1010),
+        "clip_swap": lambda: clip_swap_case(1011),
+        "clip_peak": lambda: clip_peak_case(1012),
+        "clip_none": lambda: clip_none_case(1012),
     }
     for name, builder in builders.items():
         if only is None or name in only:

@@ -353,6 +353,54 @@ def test_ifft_fullscale_tones():
     assert peak == peaks["data"]
 
 
+def aligned_spectrum(tones, pattern):
+    real = np.zeros(128, dtype=np.int64)
+    imaginary = np.zeros(128, dtype=np.int64)
+    for entry, tone in enumerate(tones):
+        real[tone] = -TONE_LIMIT if (pattern >> (2 * entry)) & 1 else TONE_LIMIT
+        imaginary[tone] = -TONE_LIMIT if (pattern >> (2 * entry + 1)) & 1 else TONE_LIMIT
+        real[128 - tone] = real[tone]
+        imaginary[128 - tone] = -imaginary[tone]
+    return real, imaginary
+
+
+def test_ifft_peak_samples():
+    # 36 full-scale tones add at most 1440 (|cos| + |sin|) / 64 each to one sample
+    tones = np.arange(1, 64)
+    bound = max(np.sort(np.abs(np.cos(2 * np.pi * tones * n / 128)) + np.abs(np.sin(2 * np.pi * tones * n / 128)))[-36:].sum()
+                for n in range(128)) * TONE_LIMIT / 64
+    highest = (0, None)
+    lowest = (0, None)
+    for position in range(128):
+        chosen = gen_cases.peak_tones(position)
+        for polarity in (1, -1):
+            real, imaginary = aligned_spectrum(chosen, gen_cases.peak_pattern(chosen, position, polarity))
+            sample = int(ifft128(real, imaginary)[0][position])
+            highest = max(highest, (sample, position))
+            lowest = min(lowest, (sample, position))
+    print("    aligned full-scale tones: bound %.2f, samples %d at x[%d] and %d at x[%d]"
+          % (bound, highest[0], highest[1], lowest[0], lowest[1]))
+    assert highest[0] == 1110 and lowest[0] == -1109 and bound < 1110
+
+    # the tones of the peak cases reach both extremes
+    chosen = gen_cases.peak_tones(gen_cases.PEAK_POSITION)
+    for position, polarity, expected in ((gen_cases.PEAK_POSITION, 1, 1110), (gen_cases.PEAK_LOW_POSITION, -1, -1109)):
+        real, imaginary = aligned_spectrum(chosen, gen_cases.peak_pattern(chosen, position, polarity))
+        assert int(ifft128(real, imaginary)[0][position]) == expected
+
+
+def test_clip_levels_at_the_top():
+    # the RTL compare x > L or x < -L on 12-bit samples, against the model's |x| > L
+    samples = np.arange(-2048, 2048)
+    for level in (0, 1, 1109, 2045, 2046, 2047, 2048, 4095):
+        compare = (samples > level) | (samples < -level)
+        assert np.array_equal(compare, np.abs(samples) > level)
+    assert list(samples[np.abs(samples) > 2047]) == [-2048]
+    assert list(samples[np.abs(samples) > 2046]) == [-2048, -2047, 2047]
+    assert not np.any(np.abs(samples) > 2048)
+    assert np.array_equal(clip_and_round(samples, 2047), clip_and_round(samples, 4095))
+
+
 def test_ifft_overflow_detected():
     real = np.zeros(128, dtype=np.int64)
     imaginary = np.zeros(128, dtype=np.int64)
@@ -383,7 +431,8 @@ def test_prefix_and_packing():
 
 def test_cases_consistent():
     directory = gen_cases.CASES_DIRECTORY
-    names = ("full", "partial20", "n1", "n35", "tone32", "tone1_32", "fullscale", "swap", "pad", "clip")
+    names = ("full", "partial20", "n1", "n35", "tone32", "tone1_32", "fullscale", "swap", "pad", "clip",
+             "clip_swap", "clip_peak", "clip_none")
     for name in names:
         folder = os.path.join(directory, name)
         keys = {}
@@ -410,11 +459,15 @@ def test_cases_consistent():
             masks = [int(mask, 16) for mask in open(os.path.join(folder, "limited.hex")).read().split()]
             assert len(masks) == len(expected) and all(0 <= mask <= 15 for mask in masks)
             assert sum(bin(mask).count("1") for mask in masks) == int(keys["clipped_samples"])
+            if "clipped_before_swap" in keys:
+                before = masks[:36 * int(keys["swap_symbol"])]
+                assert sum(bin(mask).count("1") for mask in before) == int(keys["clipped_before_swap"])
 
 
 def test_cases_reproducible():
     with tempfile.TemporaryDirectory() as scratch:
-        for case in gen_cases.build_cases(64, ["tone1_32", "fullscale", "pad", "clip"]):
+        for case in gen_cases.build_cases(64, ["tone1_32", "fullscale", "pad", "clip", "clip_swap", "clip_peak",
+                                               "clip_none"]):
             gen_cases.write_case(case, scratch)
             names = ["config.txt", "payload.hex", "expected.hex", "case.txt"] + ["limited.hex"] * case.limited_file
             for name in names:

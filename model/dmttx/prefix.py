@@ -17,7 +17,7 @@ def symbol_samples(samples):
 
 
 def clip_and_round(samples, level):
-    assert 0 <= level <= 2047
+    assert 0 <= level <= 4095
     clipped = np.clip(np.asarray(samples, dtype=np.int64), -level, level)
     return np.clip((clipped + 2) >> 2, SAMPLE_MIN, SAMPLE_MAX)
 
