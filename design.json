@@ -126,9 +126,9 @@
       "+test=stop_restart",
       "+test=lengths",
       "+test=tone32",
-      "+test=fullscale",
       "+test=events",
-      "+test=pause"
+      "+test=pause",
+      "+test=clip"
     ]
   },
   "spec": "doc/plan.rst",

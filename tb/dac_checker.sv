@@ -111,6 +111,11 @@ module dac_checker #(
     return lines;
   endfunction
 
+  // for a case that the model does not clip
+  function automatic void zero_limited(input int lines);
+    for (int line = 0; line < lines && line < MAX_LINES; line++) limited[line] = 4'h0;
+  endfunction
+
   function automatic void start_limited_log();
     foreach (cycle_limited[i]) cycle_limited[i] = -8'sd1;
     limited_total   = 0;

@@ -2144,11 +2144,13 @@ module dmttx_lane_tb;
   // core cycles before the edge at which bvalid or rvalid rises (A3). The
   // reads are compared at the end of the run, once every symbol they cover
   // has matched the reference and its limited flags are known.
-  localparam int DRIVE_TO_A2   = 8;
-  localparam int A0_TO_A3      = 6;
-  localparam int AIMED_CLEARS  = 48;
-  localparam int AIMED_READS   = 48;
-  localparam int RANDOM_ACCESS = 400;
+  localparam int DRIVE_TO_A2       = 8;
+  localparam int A0_TO_A3          = 6;
+  localparam int AIMED_CLEARS      = 48;
+  localparam int AIMED_READS       = 48;
+  localparam int RANDOM_ACCESS     = 400;
+  localparam int OUTPUT_LATENCY    = 120;
+  localparam int FULLSCALE_SYMBOLS = 192;
 
   bit          response_log = 1'b0;
   bit          b_seen       = 1'b0;
@@ -2168,8 +2170,12 @@ module dmttx_lane_tb;
   int unsigned clip_read_edge[$];
   logic [31:0] clip_read_value[$];
   string       clip_read_text[$];
+  string       clip_read_case[$];
   int unsigned clip_start[$];
   int unsigned clip_aimed_edge[$];
+  int unsigned clip_boundary[$];
+  string       clip_boundary_case[$];
+  string       clip_case_now = "";
   int          drive_parity;
   int          clip_slverr = 0;
   int          clip_okay   = 0;
@@ -2178,6 +2184,7 @@ module dmttx_lane_tb;
     clip_read_edge.push_back(edge_cycle);
     clip_read_value.push_back(value);
     clip_read_text.push_back(text);
+    clip_read_case.push_back(clip_case_now);
   endfunction
 
   // a clear at A2 counts the samples from A2 + 1 on
@@ -2223,6 +2230,42 @@ module dmttx_lane_tb;
     log_clear(b_rises[0] - 2);
   endtask
 
+  // The model's total of limited samples from case.txt, -1 without one
+  function automatic int case_clipped(input string name);
+    int    fd;
+    int    value;
+    int    clipped;
+    string line;
+    string key;
+    clipped = -1;
+    fd = $fopen({"tests/cases/", name, "/case.txt"}, "r");
+    if (fd == 0) return -1;
+    while ($fgets(line, fd) != 0)
+      if ($sscanf(line, "%s %d", key, value) == 2 && key == "clipped_samples") clipped = value;
+    $fclose(fd);
+    return clipped;
+  endfunction
+
+  // Loads the limited flags of the loaded case. A case without limited.hex
+  // is taken only when the model limits none of its samples.
+  task automatic load_clip_flags(input string name, output bit ok);
+    int count;
+    ok = 1'b0;
+    count = u_check.load_limited({"tests/cases/", name, "/limited.hex"});
+    if (count < 0) begin
+      if (case_clipped(name) != 0) begin
+        fail($sformatf("case %s: no limited.hex, and case.txt gives %0d limited samples", name, case_clipped(name)));
+        return;
+      end
+      u_check.zero_limited(case_symbols * SYMBOL_CYCLES);
+    end else if (count != case_symbols * SYMBOL_CYCLES) begin
+      fail($sformatf("case %s: limited.hex holds %0d lines, expected %0d", name, count, case_symbols * SYMBOL_CYCLES));
+      return;
+    end
+    clip_case_now = name;
+    ok = 1'b1;
+  endtask
+
   // Limited samples that the model puts on dac_data in a cycle of the
   // running segment, or -1 when the cycle cannot be predicted.
   function automatic int predicted_limited(input int unsigned at_cycle);
@@ -2242,24 +2285,24 @@ module dmttx_lane_tb;
     return 0;
   endfunction
 
-  // A clear or a read driven so that its A2 falls on a chosen edge
-  task automatic clip_aimed(input bit is_write, input int first_offset, input int second_offset,
-                            input logic [3:0] strb, input string text);
-    int unsigned edge_cycle;
-    edge_cycle = find_edge(cycle + 2 * DRIVE_TO_A2, first_offset, second_offset);
-    if (edge_cycle == 0) begin
-      fail($sformatf("no edge with limited samples at A2 + %0d and A2 + %0d for %s", first_offset, second_offset, text));
-      return;
-    end
+  // the one of two neighbouring edges that a drive point reaches as A2
+  function automatic int unsigned reachable(input int unsigned first, input int unsigned second);
+    return int'(first % 2) == drive_parity ? first : second;
+  endfunction
+
+  // A clear or a read driven so that its A2 falls on a given edge
+  task automatic clip_at_edge(input bit is_write, input int unsigned edge_cycle, input logic [3:0] strb,
+                              input string text, output bit driven);
+    driven = 1'b0;
     wait_until_cycle(edge_cycle - DRIVE_TO_A2 - 1);
     u_axi.to_drive();
     if (cycle != edge_cycle - DRIVE_TO_A2) begin
       fail($sformatf("%s aimed at edge %0d cannot be driven in cycle %0d", text, edge_cycle, edge_cycle - DRIVE_TO_A2));
       return;
     end
+    driven = 1'b1;
     if (is_write) begin
       clip_write(next_random(), strb, text, 1'b1);
-      clip_aimed_edge.push_back(edge_cycle);
       if (clip_start[$] != edge_cycle + 1)
         fail($sformatf("%s aimed at edge %0d carried out at edge %0d", text, edge_cycle, clip_start[$] - 1));
     end else begin
@@ -2267,6 +2310,21 @@ module dmttx_lane_tb;
       if (clip_read_edge[$] != edge_cycle)
         fail($sformatf("%s aimed at edge %0d carried out at edge %0d", text, edge_cycle, clip_read_edge[$]));
     end
+  endtask
+
+  // A clear or a read whose A2 falls on an edge with limited samples at
+  // chosen offsets
+  task automatic clip_aimed(input bit is_write, input int first_offset, input int second_offset,
+                            input logic [3:0] strb, input string text);
+    int unsigned edge_cycle;
+    bit          driven;
+    edge_cycle = find_edge(cycle + 2 * DRIVE_TO_A2, first_offset, second_offset);
+    if (edge_cycle == 0) begin
+      fail($sformatf("no edge with limited samples at A2 + %0d and A2 + %0d for %s", first_offset, second_offset, text));
+      return;
+    end
+    clip_at_edge(is_write, edge_cycle, strb, text, driven);
+    if (driven && is_write) clip_aimed_edge.push_back(edge_cycle);
   endtask
 
   // A write and a read of CLIP_COUNT presented together or one axi cycle
@@ -2362,6 +2420,110 @@ module dmttx_lane_tb;
     resume_traffic(1'b1, {"a ", what});
   endtask
 
+  // One period of the loaded fullscale case, as the fullscale run compares
+  // it, with the count read throughout. Its level of 2047 limits nothing.
+  task automatic clip_fullscale();
+    string name;
+    name = case_name;
+    apply_config();
+    set_sync(3);
+    start_traffic();
+    wait_symbols(1, $sformatf("in case %s", name));
+    while (u_check.segment_symbols < FULLSCALE_SYMBOLS - 4 && total_errors() < ERROR_LIMIT) begin
+      wait_cycles(next_random() % 96);
+      if (next_random() % 10 < 8) clip_read($sformatf("in case %s", name));
+      else clip_write(next_random(), 4'(next_random()), $sformatf("in case %s", name));
+    end
+    wait_symbols(FULLSCALE_SYMBOLS, $sformatf("in case %s", name));
+    if (u_check.compared == 0) fail($sformatf("nothing compared in case %s", name));
+    stop_lane(1'b1, $sformatf("after case %s", name));
+    u_check.release_check();
+  endtask
+
+  // One pass of a level swap case, whose second clip level applies from
+  // symbol swap_symbol on. 'kind' places accesses at that boundary: 0 a
+  // read up to its first or second new cycle, 1 a clear counting from one
+  // of its last two old cycles, 2 a clear and a read presented together
+  // around it, 3 a clear at its first or second new cycle.
+  task automatic clip_level_pass(input string name, input int kind);
+    bit          ok;
+    bit          driven;
+    int unsigned boundary;
+    int unsigned target;
+    int unsigned issue_cycle;
+    int unsigned edge_cycle;
+    int unsigned last_access;
+    int          compared_before;
+    string       text;
+
+    text = $sformatf("in pass %0d of case %s", kind, name);
+    load_case(name, ok);
+    if (!ok) return;
+    if (case_swap_symbol < 2 || case_clip_b < 0 || case_n_b != case_n) begin
+      fail($sformatf("case %s: no swap_symbol or clip_b, or a second list of another length", name));
+      return;
+    end
+    load_clip_flags(name, ok);
+    if (!ok) return;
+    u_check.release_check();
+    apply_config();
+    clear_events();
+    compared_before = u_check.compared;
+    start_traffic();
+    wait_symbols(2, text);
+    clip_write(next_random(), 4'b1111, {"at the start ", text});
+
+    // SWAP with AW and W valid 4 cycles into the window of symbol
+    // swap_symbol - 1, so that it lands on the next window boundary
+    boundary = u_check.first_cycle + SYMBOL_CYCLES * case_swap_symbol;
+    target   = boundary - SYMBOL_CYCLES + 4 - OUTPUT_LATENCY;
+    while (cycle + 140 < target) begin
+      wait_cycles(next_random() % 96);
+      clip_read({"before the swap ", text});
+    end
+    issue_swap(target, issue_cycle);
+    if (issue_cycle > target + 1)
+      fail($sformatf("SWAP for symbol %0d issued in cycle %0d, after cycle %0d %s", case_swap_symbol, issue_cycle,
+                     target + 1, text));
+    clip_boundary.push_back(boundary);
+    clip_boundary_case.push_back(name);
+    wait_cycles(next_random() % 40);
+    clip_read({"with the swap pending ", text});
+
+    // at the boundary
+    case (kind)
+      0: clip_at_edge(1'b0, reachable(boundary + 2, boundary + 3), 4'b1111, {"across the boundary ", text},
+                      driven);
+      1: clip_at_edge(1'b1, reachable(boundary - 2, boundary - 3), 4'b0000, {"clear before the boundary ", text},
+                      driven);
+      2: begin
+        edge_cycle = reachable(boundary - 2, boundary - 3);
+        wait_until_cycle(edge_cycle - DRIVE_TO_A2 - 1);
+        clip_pair(1'b0, 0, 4'b1111, {"around the boundary, with a clear, ", text});
+        if (clip_start[$] != edge_cycle + 1)
+          fail($sformatf("clear aimed at edge %0d carried out at edge %0d %s", edge_cycle, clip_start[$] - 1, text));
+      end
+      default: clip_at_edge(1'b1, reachable(boundary, boundary + 1), 4'b1111, {"clear after the boundary ", text},
+                            driven);
+    endcase
+    clip_read({"after the boundary ", text});
+
+    // reads and clears up to the last symbols of the case
+    last_access = u_check.first_cycle + SYMBOL_CYCLES * (case_symbols - 2);
+    while (cycle + 120 < last_access) begin
+      wait_cycles(next_random() % 80);
+      if (next_random() % 10 < 8) clip_read({"after the swap ", text});
+      else clip_write(next_random(), 4'(next_random()), {"after the swap ", text});
+    end
+    check_reg(ADDR_ACTIVE_CLIP, case_clip_b, {"ACTIVE_CLIP after the swap ", text});
+    check_reg(ADDR_SWAP, 32'h0, {"SWAP after the swap ", text});
+    wait_symbols(case_symbols, text);
+    if (u_check.compared - compared_before < case_symbols)
+      fail($sformatf("only %0d of %0d symbols compared %s", u_check.compared - compared_before, case_symbols, text));
+    check_events(32'h0, {"after the swap ", text});
+    stop_lane(1'b0, {"after the swap ", text});
+  endtask
+
   // Reads compared with the model: the samples sent from the last clear or
   // core reset before A2 up to A2 - 2, saturating at 0xFFFFFFFF.
   task automatic check_clip_reads();
@@ -2371,6 +2533,10 @@ module dmttx_lane_tb;
     bit          known;
     int          nonzero;
     int          aimed;
+    int unsigned read_start[$];
+    int          case_reads[string];
+    int          case_nonzero[string];
+    int          case_across[string];
     nonzero = 0;
     foreach (clip_read_edge[i]) begin
       start = 0;
@@ -2394,7 +2560,42 @@ module dmttx_lane_tb;
                        clip_read_text[i], clip_read_edge[i], clip_read_value[i], clip_read_value[i], expected, start,
                        clip_read_edge[i] - 2));
       if (expected != 0) nonzero++;
+      read_start.push_back(start);
+      case_reads[clip_read_case[i]] += 1;
+      if (expected != 0) case_nonzero[clip_read_case[i]] += 1;
     end
+
+    // every level swap case read across its boundary
+    foreach (clip_boundary[k]) begin
+      int first;
+      int old_part;
+      int new_part;
+      first = -1;
+      if (!case_across.exists(clip_boundary_case[k])) case_across[clip_boundary_case[k]] = 0;
+      foreach (clip_read_edge[i]) begin
+        if (read_start[i] < clip_boundary[k] && clip_read_edge[i] >= clip_boundary[k] + 2) begin
+          case_across[clip_boundary_case[k]] += 1;
+          if (first < 0) first = i;
+        end
+      end
+      if (first >= 0) begin
+        old_part = 0;
+        new_part = 0;
+        for (int unsigned at = read_start[first]; at + 2 <= clip_read_edge[first]; at++) begin
+          if (at < clip_boundary[k]) old_part += u_check.limited_at(at);
+          else new_part += u_check.limited_at(at);
+        end
+        note($sformatf("level swap at cycle %0d: the read %s covers cycles %0d to %0d, %0d limited before it and %0d after",
+                       clip_boundary[k], clip_read_text[first], read_start[first], clip_read_edge[first] - 2,
+                       old_part, new_part));
+      end
+    end
+    foreach (case_reads[name])
+      note($sformatf("case %s: %0d CLIP_COUNT reads, %0d of them non-zero, %0d across a level swap", name,
+                     case_reads[name], case_nonzero.exists(name) ? case_nonzero[name] : 0,
+                     case_across.exists(name) ? case_across[name] : 0));
+    foreach (case_across[name])
+      if (case_across[name] == 0) fail($sformatf("no read of CLIP_COUNT across the level swap of case %s", name));
 
     // the aimed clears met limited samples at A2 and A2 + 1
     aimed = 0;
@@ -2410,28 +2611,32 @@ module dmttx_lane_tb;
 
   task automatic test_clip(input string name);
     bit          ok;
-    int          count;
     logic [31:0] data;
     logic [1:0]  resp;
     bit          done;
     int unsigned ar_cycle;
     int unsigned r_cycle;
 
-    load_case(name, ok);
+    load_case("fullscale", ok);
     if (!ok) return;
-    count = u_check.load_limited({"tests/cases/", name, "/limited.hex"});
-    if (count != case_symbols * SYMBOL_CYCLES) begin
-      fail($sformatf("case %s: limited.hex holds %0d lines, expected %0d", name, count, case_symbols * SYMBOL_CYCLES));
-      return;
-    end
+    load_clip_flags("fullscale", ok);
+    if (!ok) return;
     u_check.start_limited_log();
     response_log = 1'b1;
     clip_start.push_back(cycle);
     u_axi.to_drive();
     drive_parity = int'(cycle % 2);
+    clip_read("after the power-up reset");
+
+    // full-scale tones at level 2047
+    clip_fullscale();
+    if (total_errors() >= ERROR_LIMIT) return;
 
     // before traffic
-    clip_read("after the power-up reset");
+    load_case(name, ok);
+    if (!ok) return;
+    load_clip_flags(name, ok);
+    if (!ok) return;
     clip_write(32'hFFFF_FFFF, 4'b1111, "before traffic");
     clip_write(32'h0, 4'b0000, "before traffic");
     clip_read("before traffic");
@@ -2530,6 +2735,16 @@ module dmttx_lane_tb;
     wait_cycles(3 * SYMBOL_CYCLES);
     check_running("at the end of the clip run");
     check_events(32'h0, "after the clip run");
+    stop_lane(1'b1, $sformatf("after case %s", name));
+    u_check.release_check();
+
+    // a level change at a boundary with limited samples on both sides, the
+    // largest level that limits a sample and the peak level, 2047 and 4095
+    for (int kind = 0; kind < 4; kind++) clip_level_pass("clip_swap", kind);
+    clip_level_pass("clip_peak", 0);
+    clip_level_pass("clip_peak", 2);
+    clip_level_pass("clip_none", 0);
+    clip_level_pass("clip_none", 3);
 
     check_clip_reads();
     $display("FIGURE clip_samples %0d", u_check.limited_total);
