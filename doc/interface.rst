@@ -376,7 +376,9 @@ its value. The rules of the individual registers follow.
 * SHADOW_LENGTH and SHADOW_CLIP address the bank that is not active, and
   ACTIVE_LENGTH and ACTIVE_CLIP the active one. SHADOW_LENGTH stores any
   value from 0 to 63, and a swap refuses one above 36. A clip level from
-  2047 to 4095 clips nothing.
+  2048 to 4095 limits no sample. At 2047 only the word -2048 would be
+  limited and counted, and the transform never gives it (its samples stay
+  within +-1118), so 2047 limits nothing that the lane sends either.
 * COMP registers hold the counts (summing to 64) and k (at most 173) of each
   matcher (doc/plan.rst, section 5.3). The hardware does not check them, and
   counts that do not sum to 64 or a k above 173 give undefined amplitudes.
