@@ -1994,3 +1994,87 @@ Every target of sections 12 and 13.1 applies to release 1.3, and the proof
 of the counter's saturation (tests/clip_count) runs in CI and in make
 signoff. The clip count checks of the testbench join one of the twelve
 runs, since the sign-off bench allows twelve (section 14).
+
+14 Testbench clocks
+===================
+
+The testbench takes every clock from the core period that the sign-off
+passes to each run (``+period_ns``). The clocks are listed in the
+following table, for a core period T.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Clock
+     - Period
+     - Edges
+   * - core_clk
+     - T
+     - edge k at k T / 2, rounded once to the 1 ps step, so that no
+       rounding builds up over a run
+   * - axi_clk
+     - 2 T
+     - toggles at every core rising edge
+   * - hrx0_clk to hrx3_clk
+     - 32 T / 7, divided by 1 + offset x 1e-6
+     - edge k at the lane's start phase plus k half periods, the phase a
+       fixed fraction of the nominal period
+
+The nominal host period equals the elastic read cadence of 7 word slots per
+32 core cycles, so a lane's ppm offset is its offset against the read
+slots at every T. Every run measures each lane's achieved offset over the
+run, from its rising edges and the core's, and fails where it lies more
+than 2 ppm from the offset set. The offset-and-skew run sets +100, -100,
++40 and -70 ppm. Release 1.2's testbench used a fixed nominal of 5.714 ns,
+50 ppm fast against 5.7143 ns, so that run reached +150 and -50 ppm, and
+a half period of 0.5556 ns rounded to the step would have put the core
+about 800 ppm off at 1.1111 ns.
+
+Every reset pulse holds for 100 core cycles, which is 100 ns or more over
+the periods of 1.0 to 1.25 ns, and is released a quarter period after a
+core rising edge. The watchdog of each run scales with T, so a run has
+the same number of cycles at every period. The runs print a checksum of
+the DAC stream, which is the same at 1.25, 1.1111 and 1.0 ns for every
+run (run r35).
+
+15 900 MHz grade (planned)
+==========================
+
+Release 2.0 is planned as a faster grade of the same block, a drop-in in
+the same outline with the same pins. Its clocks are listed in the
+following table.
+
+=============  ===================================  =================
+Clock          Period                               Setup uncertainty
+=============  ===================================  =================
+core           1.1111 ns (900 MHz)                  37.5 ps
+axi            2.2222 ns (450 MHz)                  75 ps
+hrx0 to hrx3   5.078 ns (196.875 MHz + 100 ppm)     171.4 ps
+all, shift     10 ns                                300 ps
+=============  ===================================  =================
+
+The lane then sends 3.6 GS/s and carries up to 12.6 Gb/s of host words.
+Uncertainty and port budgets keep the absolute figures of section 12, so
+the DAC and frame-sync ports keep 263.6 ps inside the block, AXI 897 ps and
+the host inputs 2.34 ns. Trees, pointers, the latency of 88 cycles (83
+used), the SLVT share, IR drop, outline and routing layers keep their
+limits. The constraints take the grade from SPEED_GRADE (800 unless set),
+which a sign-off mode passes in its vars, and the 900 MHz configuration
+will name a design file of its own whose clocks carry the 900 MHz periods,
+so that the bench and the power workload run at them.
+
+The workload power at 900 MHz must stay at or below 72.2 mW: the 66.0 mW
+of the 800 MHz goal with all but the 15 mW that the limits fix for the
+macros and the 1.32 mW of leakage scaled by 9/8. The limits fix each
+macro at its 800 MHz figure of 1.5 mW, so the sign-off at 900 MHz leaves
+out about 1.9 mW of macro power, which the documents add as an estimate.
+The same layout, timed at 800 MHz, must still sign off with its 66.0 mW
+goal.
+
+Release 1.3's trial at 900 MHz (run r34) placed the folded RTL and built
+its trees with every margin in, and found no failing endpoint. The paths
+nearest the period are the matcher decode loop, the IFFT butterfly
+products, the gearbox's block select into the matchers' staging registers
+and the DAC ports. The changes that r34 proposes for each stay within the
+matchers' three-stage loop and the 5 spare cycles of latency.
