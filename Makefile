@@ -109,7 +109,7 @@ synth:
 
 floorplan: synth
 	$(call stage,floorplan,$(NETLIST) flow/settings.tcl flow/floorplan.tcl \
-	    flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl, \
+	    flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pin_placement.tcl flow/pdn.tcl, \
 	    $(SLOW_LIB_FILES) $(MACRO_LIB_FILES), \
 	    NETLIST=$(NETLIST) OUT_DIR=$(BUILD)/floorplan $(LAYOUT) flow/floorplan.tcl, \
 	    $(LAYOUT_UNMATCHED),$(FLOORPLAN_DB))

@@ -6,6 +6,14 @@
 # between the two prefix buffers. South: core clock at the middle, with
 # its reset and the test ports around it.
 
+# ------------------------------------------------------------------
+# Released pins
+# ------------------------------------------------------------------
+if {$pin_placement ne ""} {
+    source $pin_placement
+    return
+}
+
 set block    [ord::get_db_block]
 set dbu      [$block getDbUnitsPerMicron]
 set die      [$block getDieArea]

@@ -57,6 +57,10 @@ set pin_sides {
 }
 set axi_span             100.0
 set test_span            40.0
+# Every signal pin keeps the place that release 1.1 gave it, so that a chip
+# routed to an earlier release takes a later one as it is. An empty name
+# places the pins of a new floorplan in the regions of flow/pins.tcl.
+set pin_placement        flow/pin_placement.tcl
 
 # ------------------------------------------------------------------
 # Power grid

@@ -5,6 +5,7 @@
 """Placed design and layout settings against the floorplan and scan targets."""
 
 import argparse
+import os
 import fnmatch
 import re
 import subprocess
@@ -136,13 +137,20 @@ def read_def(path):
     for words in def_statements(lines, "PINS"):
         name = unescape(words[1])
         layers = [words[at + 1] for at, word in enumerate(words) if word == "LAYER"]
+        shape = None
+        if "LAYER" in words:
+            at = words.index("LAYER")
+            shape = tuple(int(words[at + offset]) * scale for offset in (3, 4, 7, 8))
         where = None
+        placed = None
         for status in ("PLACED", "FIXED", "COVER"):
             if status in words:
                 at = words.index(status)
                 where = (int(words[at + 2]) * scale, int(words[at + 3]) * scale)
+                placed = status
         special = "SPECIAL" in words
-        design["pins"][name] = {"layers": layers, "at": where, "special": special}
+        design["pins"][name] = {"layers": layers, "at": where, "special": special,
+                                "shape": shape, "status": placed}
 
     for words in def_statements(lines, "NETS"):
         name, connections, at = unescape(words[1]), [], 2
@@ -230,7 +238,7 @@ class Netlist:
             for inst, pin in self.loads.get(net, []):
                 if wanted(inst, pin):
                     return inst, pin
-                if level < depth and re.match(r"^(BUF|INV)", self.master(inst)) and pin == "A":
+                if level < depth and re.match(r"^(BUF|INV|CKINV)", self.master(inst)) and pin == "A":
                     front.append((self.pin_net.get((inst, "Y")), level + 1))
         return None
 
@@ -294,6 +302,24 @@ class Report:
     def result(self, name, passed, text):
         print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
         self.failed += 0 if passed else 1
+
+
+def read_pin_placement(path):
+    pins = {}
+    with open(path) as handle:
+        for line in handle:
+            if not line.startswith("place_pin"):
+                continue
+            match = re.match(r"place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} "
+                             r"-pin_size \{(\S+) (\S+)\}\s*$", line)
+            if not match:
+                raise ValueError(f"{path}: unparsed line: {line.strip()}")
+            name, layer = match.group(1), match.group(2)
+            numbers = [float(value) for value in match.groups()[2:]]
+            pins[name] = (layer, tuple(numbers[:2]), tuple(numbers[2:]))
+    if not pins:
+        raise ValueError(f"{path}: no place_pin line")
+    return pins
 
 
 def box_of(design, masters, inst):
@@ -435,6 +461,32 @@ def main():
     report.result("pin_sides", not misplaced, f"{len(misplaced)} ports off their edge" +
                   (f": {', '.join(misplaced[:6])}" if misplaced else ""))
 
+    # Pins of the released placement, where settings name one
+    released = settings.get("pin_placement", "")
+    if released:
+        path = os.path.join(os.path.dirname(os.path.abspath(args.settings)), "..", released)
+        wanted_pins = read_pin_placement(path)
+        moved = []
+        for port, (layer, center, size) in sorted(wanted_pins.items()):
+            facts = design["pins"].get(port)
+            if not facts or not facts["at"] or not facts["shape"]:
+                moved.append(f"{port} missing")
+                continue
+            x0, y0, x1, y1 = facts["shape"]
+            actual_center = (facts["at"][0] + (x0 + x1) / 2.0, facts["at"][1] + (y0 + y1) / 2.0)
+            actual_size = (x1 - x0, y1 - y0)
+            if facts["layers"][:1] != [layer] or facts["status"] != "FIXED" \
+                    or max(abs(a - b) for a, b in zip(actual_center + actual_size, center + size)) > 0.0005:
+                moved.append(f"{port} {facts['layers'][:1]} at ({actual_center[0]:.3f}, "
+                             f"{actual_center[1]:.3f}) {facts['status']}")
+        extra = [port for port, facts in design["pins"].items()
+                 if not facts["special"] and port not in wanted_pins]
+        report.result("released_pins", bool(wanted_pins) and not moved and not extra,
+                      f"{len(wanted_pins)} pins in {released}, {len(moved)} moved or not fixed, "
+                      f"{len(extra)} not in it" + (f": {', '.join((moved + extra)[:4])}" if moved or extra else ""))
+    else:
+        report.result("released_pins", True, "no released pin placement is named (a new floorplan)")
+
     lane_pins_apart = []
     for name, role in roles.items():
         if role != "elastic":
@@ -538,7 +590,7 @@ def main():
         loads = netlist.loads.get(net, [])
         widest = max(widest, len(loads))
         for inst, pin in loads:
-            if re.match(r"^(BUF|INV)", components[inst]["master"]) and pin == "A":
+            if re.match(r"^(BUF|INV|CKINV)", components[inst]["master"]) and pin == "A":
                 front.append(netlist.pin_net.get((inst, "Y")))
             else:
                 reached.add((inst, pin))
