@@ -1610,6 +1610,15 @@ the port registers, because the 810 ps budget leaves about 400 ps from the
 port register to the pin. core_clk enters at the middle of the south edge.
 Signal routing uses M1 to M7, and M8 and M9 carry only the power grid.
 
+Release 1.1 placed the pins within these regions by their connections.
+From release 1.3 every signal pin is fixed where release 1.1 placed it
+(flow/pin_placement.tcl, written by flow/pin_placement.py from release
+1.2's routed DEF, whose pins are release 1.1's), so that a chip routed to
+an earlier release takes a later one unchanged. A new floorplan clears
+pin_placement in flow/settings.tcl and places the pins in the regions
+again. The floorplan check compares every pin of the layout with the
+placement file.
+
 10 Power plan
 =============
 
@@ -1982,9 +1991,11 @@ Release 1.3 applies eco/clip_count.patch of release 1.2 to rtl/, tb/ and
 tests/. The folded rtl/ and tb/ equal the patched copy that release 1.2's
 ECO synthesized. The ECO stages, their configuration and the release 1.1
 targets leave the head, which builds one design. make signoff lays out the
-folded RTL from synthesis to GDS with release 1.1's floorplan, power grid,
-tree, clock gates and scripts, and the flow places the counter's logic with
-the rest. Its 69 registers hang on the core tree and are stitched into the
+folded RTL from synthesis to GDS with release 1.1's floorplan, pins, power
+grid, tree, clock gates and scripts, and the flow places the counter's
+logic with the rest. The pins keep release 1.1's places exactly (section
+9.3); left to the pin script, the new netlist moved 236 of the 248 pins
+along their edges (run r36). Its 69 registers hang on the core tree and are stitched into the
 chains like every other register, so the chains are equal again (section
 2.2). The ECO's patch logic repeated the clip compares from the prefix
 macros' read pins, which cost release 1.2 16.9 ps of setup at SS. The

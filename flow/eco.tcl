@@ -30,11 +30,13 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
-# Hold repair pads only the ends under the margin, and aims 1 ps past it
-# for the wires of its own buffers, which it times before they are routed.
+# Hold repair pads only the ends under the margin and its guard, and aims
+# 1 ps past it for the wires of its own buffers, which it times before they
+# are routed.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only -hold_beyond 1
+repair_timing -hold -setup_margin $setup_margin -hold_margin [expr {$hold_margin + $eco_hold_guard}] \
+    -hold_missed_only -hold_beyond 1
 
 # scan_mode and scan_en are constants in either mode, so the timer gives
 # their nets no slew, and no repair sees them. Sign-off limits their slew

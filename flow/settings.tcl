@@ -146,6 +146,10 @@ set axi_delay_limit      24
 # The SRAMs ask 50 ps of hold at every pin, and the fast corner must meet
 # it after extraction, which took about 4 ps of it.
 set hold_margin          15
+# The routed ECO repairs every end within this much of the margin too: its
+# new wires and their neighbours' moved an AXI input end from 15.0 ps
+# (estimated) to 14.9 ps (extracted).
+set eco_hold_guard       1
 
 # ------------------------------------------------------------------
 # Routing
