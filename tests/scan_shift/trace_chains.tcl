@@ -56,7 +56,7 @@ proc cell_role {master} {
     if {[regexp {^(BUF|HB)[^_]*_ASAP7} $name]} {
         return buffer
     }
-    if {[regexp {^INV[^_]*_ASAP7} $name]} {
+    if {[regexp {^(INV|CKINV)[^_]*_ASAP7} $name]} {
         return inverter
     }
     if {[regexp {^DLL[^_]*_ASAP7} $name]} {
