@@ -296,30 +296,30 @@ and the matchers' decode loop keeps its three stages.
 ===================
 
 The workload power at 900 MHz is estimated from release 1.3's figures at
-800 MHz (the sign-off's power check on the folded RTL's layout, TT), scaled
-by 9/8 with the leakage held. The leakage (1.31 mW) lies in the SRAM row,
-where the macros' typical views give most of it, so it is taken off that
-row before scaling. The estimate is given in the following table
-(summarise.py with ``--power 3.40 10.09 10.30 33.94 --leakage 1.31
---goal-mw 72.2``).
+800 MHz (the sign-off's power check of run r42, TT), scaled by 9/8 with
+the leakage held. The leakage (1.31 mW) lies in the SRAM row, where the
+macros' typical views give most of it, so it is taken off that row before
+scaling. The estimate is given in the following table (summarise.py with
+``--power 3.40 10.20 10.24 33.94 --leakage 1.31 --goal-mw 72.2``).
 
 ==========================================  ===========  ==========================
 Part                                        800 MHz      900 MHz (estimate)
 ==========================================  ===========  ==========================
 clock network                               3.40 mW      3.82 mW
-sequential                                  10.09 mW     11.35 mW
-combinational                               10.30 mW     11.59 mW
+sequential                                  10.20 mW     11.47 mW
+combinational                               10.24 mW     11.52 mW
 SRAM macros                                 33.94 mW     38.02 mW
-total (leakage 1.31 held)                   57.73 mW     64.78 mW
+total (leakage 1.31 held)                   57.78 mW     64.84 mW
 macro access that the limits leave out      -            1.88 mW
-sign-off's figure, access fixed at 1.5 mW   -            62.91 mW
+sign-off's figure, access fixed at 1.5 mW   -            62.96 mW
 goal                                        -            72.2 mW, 7.4 mW in hand
 ==========================================  ===========  ==========================
 
 The limits fix each macro's access power at its 800 MHz figure of 1.5 mW,
 so sign-off at 900 MHz would leave out 10 x 0.1875 mW, and the documents
-add that 1.9 mW as an estimate. Release 1.2's figures (r31, 57.82 mW)
-gave 64.89 mW in the same way. The 900 MHz layout has 1.6% more standard
+add that 1.9 mW as an estimate. The parts of r42 add up to 57.78 mW
+against its total of 57.79 mW, by rounding. Release 1.2's figures (r31,
+57.82 mW) gave 64.89 mW in the same way. The 900 MHz layout has 1.6% more standard
 cells and 3.0 points more SLVT than the 800 MHz one, which this scaling
 leaves out. By r23's leakage of the standard cells (27.6 uW at 1.39%
 SLVT, 81.5 uW at 10.48%), the extra SLVT adds well under 0.1 mW.
