@@ -1793,8 +1793,9 @@ in the following table.
    * - SLVT share of cells
      - at most 25%
      - project script on the netlist
-   * - utilization, outline, keep-outs, pin sides, macro orientation,
-       chain ends, lengths and lock-up latches, routing layers
+   * - utilization, outline, keep-outs, pin sides and released pin
+       places, macro orientation, chain ends, lengths and lock-up latches,
+       routing layers
      - 52%, 1.6:1, section 9
      - floorplan check in CI
    * - scan shift through every chain, every reset port asserted, every
@@ -1994,7 +1995,7 @@ targets leave the head, which builds one design. make signoff lays out the
 folded RTL from synthesis to GDS with release 1.1's floorplan, pins, power
 grid, tree, clock gates and scripts, and the flow places the counter's
 logic with the rest. The pins keep release 1.1's places exactly (section
-9.3); left to the pin script, the new netlist moved 236 of the 248 pins
+9.3); left to the pin script, the new netlist moved 236 of the 246 signal pins
 along their edges (run r36). Its 69 registers hang on the core tree and are stitched into the
 chains like every other register, so the chains are equal again (section
 2.2). The ECO's patch logic repeated the clip compares from the prefix
