@@ -606,3 +606,96 @@ proposed for a test, a clip level of 2048 or more with negative samples
 and a swap that lowers L with clipping in the first prefix word, are not
 in the clip count run, which uses one level (L = 76); the proof of
 tests/clip_count covers the low limit -L for any 12-bit L.
+
+6 Review of release 1.3 and the 900 MHz grade
+=============================================
+
+The plan's sections on release 1.3 (the clip counter folded into the RTL,
+the testbench's clocks) and on the 900 MHz grade were reviewed from the
+requirements and the plan alone. The cases worked were the number of runs
+that the sign-off bench allows, the host and core clocks of the testbench
+at 1.25 and 1.1111 ns, the period that the sign-off gives the bench and
+the power workload of a second grade, the 900 MHz power goal against the
+limits' fixed macro power, and the lock check of older releases once the
+testbench is locked again. The findings are listed in the following
+table. Results are those of the run named in each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 24 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - DR12
+     - high
+     - The patch of release 1.2 adds ``+test=clip`` as a thirteenth run,
+       and the sign-off bench allows twelve, so the design check would
+       fail in CI and in every sign-off run.
+     - The fullscale run joins the clip run, and every check of both runs
+       is kept. The twelve runs are timed against the 40 seconds.
+     - CI's lock, design and bench checks on the folded testbench, and the
+       run-by-run list of checks before and after (r35)
+     - Passed in r42: design 14 of 14 with the twelve runs of design.json,
+       bench 20 of 20, the twelve runs 10.4 s of simulation against
+       40 s, gatesim 24 of 24; the checks of each run before and after are
+       in runs/r35_testbench_1_3.rst. CI (r44): lock, design, bench,
+       coverage and mutants passed.
+   * - DR13
+     - high
+     - The host nominal of 5.714 ns is 50 ppm fast against the read
+       cadence of 5.7143 ns, so the offset run's lanes at +100, -100, +40
+       and -70 ppm ran at +150, -50, +90 and -20 ppm. At 1.1111 ns the core
+       half period rounds to 0.556 ns while the hosts keep exact edges,
+       which puts every lane near +800 ppm. The slow-host side at -100 ppm
+       was never run.
+     - The host nominal is 32/7 of the core period as simulated, core edges
+       lie at exact times, offsets apply to that nominal, and every run
+       reports and checks each lane's achieved offset (plan section 14).
+     - test=offset_skew at 1.25 and 1.1111 ns, with the offsets reported
+       at +100 and -100 ppm within 2 ppm and no payload lost or repeated
+     - Passed in r35: +100.000, -100.000, +40.000 and -70.000 ppm at
+       1.25 ns, and +100.000, -100.000, +39.999 and -70.000 ppm at
+       1.1111 ns; 19,727 payload symbols compared with 0 errors at each.
+       With the old nominal the check fails (+150.008 ppm).
+   * - DR14
+     - medium
+     - The sign-off passes the first clock of design.json to every run, so
+       a 900 MHz configuration that reuses design.json would run the
+       workload at 1.25 ns, and the power check, which needs the SDC's
+       period within 1%, would fail or measure 800 MHz activity.
+     - The 900 MHz configuration names a design file of its own with the
+       900 MHz periods (plan section 15).
+     - The 900 MHz sign-off's power check, and the run's printed core
+       period
+     - Not run: the 900 MHz configuration belongs to release 2.0. The
+       testbench at ``+period_ns=1.1111`` printed that period and passed
+       all twelve runs with the same DAC streams as at 1.25 ns (r35).
+   * - DR15
+     - medium
+     - A 900 MHz goal of 74.0 mW, which scaled the whole 66.0 mW, would
+       let a layout at 73.0 mW pass at 900 MHz that gives 66.7 mW at
+       800 MHz, over that grade's goal, since 15 mW of macro power is
+       fixed by the limits and 1.32 mW is leakage. The locked 1.5 mW a
+       macro also leaves out about 1.9 mW at 900 MHz.
+     - The goal is 72.2 mW at 900 MHz, and the 1.9 mW of macro power at
+       900 MHz is added in the documents as an estimate (plan section 15).
+     - The sign-off's power check of both grades on one layout
+     - Not run at 900 MHz, which needs release 2.0's configuration. The
+       800 MHz check passed in r42 (57.79 mW, at most 66.0). The 900 MHz
+       figure is estimated in r34 at 64.84 mW, the 1.88 mW of macro
+       access added, against 72.2 mW.
+   * - DR16
+     - low
+     - Once the testbench lock takes release 1.3's testbench, a sign-off
+       run at the commits of releases 1.0 to 1.2 fails its lock check,
+       since their testbench differs.
+     - The README says so. Their recorded runs remain their sign-off, and
+       their layouts and views still build at their commits.
+     - The README's release table
+     - The README's release table gives each release's commit, command
+       and recorded runs, and states the lock check's failure at older
+       commits.
