@@ -324,9 +324,116 @@ produce the figure.
      - 11,070
      - r31_release_1_2.rst
 
+   * - r34
+     - 900 MHz trial of the folded RTL: tree built (and routed as a
+       check), no failing endpoint
+     - +80.0 (tree), +38.6 (routed)
+     - 0
+     - +15.0
+     - -
+     - -
+     - 11,140 (tree)
+     - r34_grade_trial.rst
+   * - r35
+     - release 1.3 testbench: twelve runs at 1.25 and 1.1111 ns, equal
+       DAC streams, clip checks in the clip run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r35_testbench_1_3.rst
+   * - r36
+     - release 1.3, first clean make signoff at 2a1dc0b: SIGNOFF PASS,
+       10 of 10 steps; 236 of 246 signal pins had moved
+     - +50.4 (sign-off)
+     - 0
+     - +15.0
+     - 0
+     - 0 deck
+     - 11,101
+     - r36_release_1_3.rst
+   * - r37
+     - hand-off views and release run of r36: SIGNOFF PASS
+     - +50.4 (sign-off)
+     - 0
+     - +15.0
+     - 0
+     - 0 deck
+     - 11,101
+     - r36_release_1_3.rst
+   * - r38
+     - CI at 3c9313b, 7 passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r36_release_1_3.rst
+   * - r39
+     - make signoff at 828d889, pins fixed, ECO hold guard: SIGNOFF PASS,
+       scan shift trace failed at a CKINVDC cell
+     - +50.3 (sign-off)
+     - 0
+     - +16.0
+     - 0
+     - 0 deck
+     - 11,145
+     - r36_release_1_3.rst
+   * - r40
+     - hand-off views and release run of r39: SIGNOFF PASS
+     - +50.3 (sign-off)
+     - 0
+     - +16.0
+     - 0
+     - 0 deck
+     - 11,145
+     - r36_release_1_3.rst
+   * - r41
+     - CI at 828d889, 7 passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r36_release_1_3.rst
+   * - r42
+     - release 1.3 from a clean checkout of 7d9851a: make signoff
+       SIGNOFF PASS, 10 of 10 steps
+     - +50.3 (sign-off)
+     - 0
+     - +16.0
+     - 0
+     - 0 deck
+     - 11,145
+     - r36_release_1_3.rst
+   * - r43
+     - hand-off views of release 1.3, release run SIGNOFF PASS
+     - +50.3 (sign-off)
+     - 0
+     - +16.0
+     - 0
+     - 0 deck
+     - 11,145
+     - r36_release_1_3.rst
+   * - r44
+     - CI from a fresh clone of 7d9851a, 7 passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r36_release_1_3.rst
+
 Runs r01 and r02 were made at 4 threads, r03 to r16 at 8, and r17 and r18
 at 4 from a clean checkout; the layout of r16 at 4 threads was the same.
 Runs r22 to r33 were made at 8 threads, r24 to r27 and r30 to r32 from
 clean checkouts, each with a final DEF equal to that of the working build.
-Rows of release 1.2 give the ECO's layout. The rows of runs/signoff.csv
-named dmttx_lane come from r26, and those named dmttx_lane-eco from r31.
+Runs r34 to r44 were made at 8 threads (the 900 MHz trial at 4), r36 to
+r44 from clean checkouts; r39 and r42 built the same final DEF. Rows of release 1.2 give the ECO's layout. The
+rows of runs/signoff.csv named dmttx_lane come from r42 (release 1.3), and
+those named dmttx_lane-eco from r31 (release 1.2).
