@@ -428,12 +428,21 @@ produce the figure.
      - -
      - -
      - r36_release_1_3.rst
+   * - r45
+     - gate mutants at 7d9851a: 19 of 28 caught, every closed gate
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r36_release_1_3.rst
 
 Runs r01 and r02 were made at 4 threads, r03 to r16 at 8, and r17 and r18
 at 4 from a clean checkout; the layout of r16 at 4 threads was the same.
 Runs r22 to r33 were made at 8 threads, r24 to r27 and r30 to r32 from
 clean checkouts, each with a final DEF equal to that of the working build.
-Runs r34 to r44 were made at 8 threads (the 900 MHz trial at 4), r36 to
-r44 from clean checkouts; r39 and r42 built the same final DEF. Rows of release 1.2 give the ECO's layout. The
+Runs r34 to r45 were made at 8 threads (the 900 MHz trial and r45 at 4),
+r36 to r45 from clean checkouts; r39 and r42 built the same final DEF. Rows of release 1.2 give the ECO's layout. The
 rows of runs/signoff.csv named dmttx_lane come from r42 (release 1.3), and
 those named dmttx_lane-eco from r31 (release 1.2).

@@ -37,6 +37,7 @@ r41    828d889  .ci/run (``make ci``), empty HOME                   7 passed, 0 
 r42    7d9851a  ``make signoff SIGNOFF_FLAGS=--record``             SIGNOFF PASS, 28 passed; 10 of 10 steps
 r43    7d9851a  ``make handoff``, ``signoff run --release``         PASS handoff_sdc; SIGNOFF PASS, 29 passed
 r44    7d9851a  .ci/run (``make ci``), empty HOME                   7 passed, 0 failed, 587 s
+r45    7d9851a  ``tests/gate_mutants/run.sh``, JOBS=4               19 of 28 caught, every closed gate; PASS
 =====  =======  ==================================================  ==========================================
 
 A first ``make signoff`` in the working build, with the folded RTL and
@@ -275,11 +276,22 @@ The mutants check in the three CI runs left the same two survivors, 9 and
 testbench is not locked in this release (the lock compares the limits
 and the test cases), and tb/ is release 1.3's as r35 describes it.
 
-7. Not run
+7. Gate mutants (r45)
+=====================
+
+``tests/gate_mutants/run.sh`` with ``JOBS=4`` in the clone of r42 (commit
+7d9851a) ran the twelve runs against each of the 28 clock-gate mutants and
+ended "19 of 28 caught, 1561 s" and "PASS gate_mutants". Every closed gate
+was caught, 12 by test=workload and the AXI write data gate by a refused
+write in the same run. Of the gates held open, the five at load sites
+were caught (the AXI write data gate by the unit bench tests/unit/axi),
+and the nine at power-only sites survived as in release 1.1 (r21): the six
+SRAM gates, whose macros keep their own enables, the configuration
+registers, the AXI request and the tone-list access registers.
+
+8. Not run
 ==========
 
-The gate mutants (make gate-mutants, about 25 minutes) were not run for
-release 1.3; the clock gates are those of release 1.1 and the RTL around
-them is the same apart from the clip counter, which has no gate. The DRC
-deck ran on 46 of the die's 228 windows. No sign-off was made at 900 MHz
-(runs/r34_grade_trial.rst).
+The DRC deck ran on 46 of the die's 228 windows. No sign-off was made at
+900 MHz (runs/r34_grade_trial.rst). The four-state path of tb/run_sim.sh
+was not run with the new clocks.
