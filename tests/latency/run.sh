@@ -12,6 +12,7 @@ jobs=${JOBS:-2}
 limit=${LATENCY_LIMIT:-88}
 cases=${CASES:-"n1 partial20 n35 full"}
 symbols=${SYMBOLS:-16}
+period_ns=${PERIOD_NS:-1.25}
 
 self_test=0
 if [ "${1:-}" = "--self-test" ]; then
@@ -60,8 +61,16 @@ run_case() {
     fi
     status=0
     # Plusargs given by the caller come first, so that they win.
-    timeout 1200 "$bench" "$@" +case="$case_dir" +limit="$limit" +symbols="$symbols" > "$log" 2>&1 || status=$?
+    timeout 1200 "$bench" "$@" +case="$case_dir" +limit="$limit" +symbols="$symbols" \
+        +period_ns="$period_ns" > "$log" 2>&1 || status=$?
     grep -q "^PASS latency" "$log" || status=1
+    # The bench must have run at the period asked for.
+    applied=$(sed -n 's/^clocks: core \([0-9.]*\) ns.*/\1/p' "$log")
+    if ! awk -v applied="${applied:-0}" -v asked="$period_ns" \
+            'BEGIN { exit !(applied - asked < 1e-4 && asked - applied < 1e-4) }'; then
+        echo "the bench ran at a core period of ${applied:-unknown} ns, not $period_ns ns" >> "$log"
+        status=1
+    fi
     grep "^LATENCY" "$log" || true
     return $status
 }
@@ -93,6 +102,12 @@ EOF
     else
         echo "self-test: latency over a 40-cycle limit rejected"
     fi
+    if run_case "$root/tests/cases/n1" "$build/other_period.log" +period_ns=1.0; then
+        echo "self-test: a run at another period was not rejected"
+        failures=$((failures + 1))
+    else
+        echo "self-test: run at another period rejected"
+    fi
     if run_case "$build/no_such_case" "$build/missing.log"; then
         echo "self-test: a missing case was not rejected"
         failures=$((failures + 1))
@@ -110,6 +125,7 @@ fi
 
 failures=0
 passed=0
+echo "core period $period_ns ns"
 printf '%-10s %4s %7s %9s %7s %7s\n' case n written measured limit result
 for name in $cases; do
     case_dir="$root/tests/cases/$name"

@@ -35,26 +35,49 @@ module tb_latency;
   // ----------------------------------------------------------------
   // Clocks
   // ----------------------------------------------------------------
-  // axi toggles on core rising edges, so its rising edges coincide with
-  // every other core rising edge, in the same process to avoid a race.
+  // The core period T comes from +period_ns (1.25 ns if not given). Edge k
+  // of each clock is placed at its start plus k half periods, rounded once
+  // to the time step, so the rounding does not build up. axi toggles on
+  // core rising edges, in the same process to avoid a race, and the host
+  // clocks run at 32 T / 7, the read slot rate.
   logic       core_clk = 1'b0;
   logic       axi_clk  = 1'b0;
   logic [3:0] hrx_clk  = 4'b0;
 
+  function automatic real plusarg_period_ns();
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) return period;
+    return 1.25;
+  endfunction
+
   initial begin
+    real    half_ns;
+    longint edges;
+    half_ns = plusarg_period_ns() / 2.0;
+    edges   = 0;
     forever begin
-      #0.625;
+      edges += 2;
+      #(real'(edges - 1) * half_ns - $realtime);
       core_clk = 1'b1;
       axi_clk  = ~axi_clk;
-      #0.625;
+      #(real'(edges) * half_ns - $realtime);
       core_clk = 1'b0;
     end
   end
 
+  // Start phases are the ones used at 1.25 ns, scaled with T.
   for (genvar lane = 0; lane < 4; lane++) begin : g_hrx_clock
     initial begin
-      #(0.31 + 0.77 * lane);
-      forever #2.857 hrx_clk[lane] = ~hrx_clk[lane];
+      real    half_ns;
+      real    start_ns;
+      longint edges;
+      half_ns  = plusarg_period_ns() * 16.0 / 7.0;
+      start_ns = (0.31 + 0.77 * lane) * plusarg_period_ns() / 1.25;
+      edges    = 0;
+      forever begin
+        edges++;
+        #(start_ns + real'(edges) * half_ns - $realtime) hrx_clk[lane] = ~hrx_clk[lane];
+      end
     end
   end
 
@@ -400,6 +423,8 @@ module tb_latency;
     if (!$value$plusargs("case=%s", case_dir)) $fatal(1, "no +case=DIR given");
     void'($value$plusargs("limit=%d", limit));
     void'($value$plusargs("symbols=%d", symbols));
+    $display("clocks: core %0.4f ns, axi %0.4f ns, hosts %0.4f ns",
+             plusarg_period_ns(), 2.0 * plusarg_period_ns(), plusarg_period_ns() * 32.0 / 7.0);
 
     row_count      = read_rows({case_dir, "/payload.hex"});
     expected_lines = read_expected({case_dir, "/expected.hex"});

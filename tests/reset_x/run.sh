@@ -15,6 +15,7 @@ build=${BUILD_DIR:-$root/build/tests/reset_x}
 seeds=${SEEDS:-"1 2"}
 case_dir=${CASE_DIR:-$root/tests/cases/full}
 traffic_ns=${TRAFFIC_NS:-4000}
+period_ns=${PERIOD_NS:-1.25}
 simulator=${FOUR_STATE_SIM:-}
 kit_verilog=${KIT_VERILOG:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell}
 
@@ -57,6 +58,7 @@ write_list() {
         echo "$here/tb_reset_x.sv"
         echo "+case=$case_dir"
         echo "+traffic_ns=$traffic_ns"
+        echo "+period_ns=$period_ns"
         printf '%s\n' "$2"
     } > "$1"
 }
@@ -72,6 +74,13 @@ run_seed() {
     status=0
     timeout 3600 $simulator "$list" tb_reset_x "$seed" > "$log" 2>&1 || status=$?
     grep -q "^PASS reset_x" "$log" || status=1
+    # The bench must have run at the period asked for.
+    applied=$(sed -n 's/^clocks: core \([0-9.]*\) ns.*/\1/p' "$log")
+    if ! awk -v applied="${applied:-0}" -v asked="$period_ns" \
+            'BEGIN { exit !(applied - asked < 1e-4 && asked - applied < 1e-4) }'; then
+        echo "the bench ran at a core period of ${applied:-unknown} ns, not $period_ns ns" >> "$log"
+        status=1
+    fi
     return $status
 }
 
@@ -82,11 +91,20 @@ if [ $self_test -eq 1 ]; then
         exit 1
     fi
     grep -m 3 "ERROR" "$build/fault.log" || { echo "FAIL reset_x: the fault run ended without a report"; tail -n 20 "$build/fault.log"; exit 1; }
-    echo "PASS reset_x self-test: the injected unknown irq was reported"
+    echo "self-test: the injected unknown irq was reported"
+    write_list "$build/other_period.f" ""
+    sed -i 's/^+period_ns=.*/+period_ns=1.0/' "$build/other_period.f"
+    if run_seed "$build/other_period.f" 1 "$build/other_period.log"; then
+        echo "FAIL reset_x: a run at another period was not rejected"
+        exit 1
+    fi
+    tail -n 1 "$build/other_period.log"
+    echo "PASS reset_x self-test"
     exit 0
 fi
 
 write_list "$build/files.f" ""
+echo "core period $period_ns ns"
 passed=0
 failed=0
 for seed in $seeds; do
