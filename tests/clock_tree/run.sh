@@ -141,6 +141,7 @@ report=$build/clock_tree.rpt
     echo ""
     echo "Layout:      $layout"
     echo "Constraints: $sdc_files"
+    echo "Speed grade: ${SPEED_GRADE:-800} MHz"
     echo "Insertion is the latest clock arrival at a register or macro clock pin, skew the"
     echo "latest less the earliest, both with the late derate. Trees are traced through"
     echo "buffers, inverters and clock gates. Targets (clock, insertion, skew):"

@@ -85,6 +85,7 @@ report=$build/pointer_skew.rpt
     echo ""
     echo "Layout:      $layout"
     echo "Constraints: $sdc_files"
+    echo "Speed grade: ${SPEED_GRADE:-800} MHz"
     echo "Limits:      delay at most $max_delay ps from the pointer register's clock pin to the"
     echo "             first synchronizer stage's data pin, spread at most $max_spread ps between bits"
     echo ""
