@@ -4,27 +4,39 @@
 
 include tools/eqcheck.mk
 
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_DIR         := build/ci
-CI_THREADS     := 4
-comma          := ,
+# ------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------
+# One layout, built at the 900 MHz grade, is signed off at 800 and at
+# 900 MHz. Every check that depends on the period runs at each grade.
+GRADES             := 800 900
+SIGNOFF_CONFIG_800 := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG_900 := signoff/$(DESIGN)_900.toml
+CORE_PERIOD_800    := 1.25
+CORE_PERIOD_900    := 1.1111
+LAYOUT_GRADE       := 900
 
 # ------------------------------------------------------------------
 # Steps
 # ------------------------------------------------------------------
+CI_DIR     := build/ci
+CI_THREADS := 4
+comma      := ,
+
 # A step after a colon needs that step to have passed.
-CI_STEPS := ci-function ci-clip-proof ci-model ci-flow check-floorplan-bad \
-            equivalence:ci-flow ci-early:ci-flow
+CI_STEPS := ci-function-800 ci-function-900 ci-clip-proof ci-model ci-flow check-floorplan-bad \
+            equivalence:ci-flow ci-early-800:ci-flow ci-early-900:ci-flow
 
-# Coverage and mutants run on every landing; CI_MUTANTS=off leaves mutants out
-# of a quick local run.
-CI_MUTANTS         ?= on
-CI_FUNCTION_CHECKS := lock,design,bench,coverage$(if $(filter on,$(CI_MUTANTS)),$(comma)mutants)
+# Coverage and mutants run on every landing, on the 800 MHz configuration;
+# CI_MUTANTS=off leaves mutants out of a quick local run.
+CI_MUTANTS             ?= on
+CI_FUNCTION_CHECKS_800 := lock,design,bench,coverage$(if $(filter on,$(CI_MUTANTS)),$(comma)mutants)
+CI_FUNCTION_CHECKS_900 := lock,design,bench
 
-.PHONY: ci ci-function ci-clip-proof ci-model ci-early
+.PHONY: ci $(addprefix ci-function-,$(GRADES)) ci-clip-proof ci-model $(addprefix ci-early-,$(GRADES))
 
 ci:
-	@MAKE="$(MAKE) THREADS=$(CI_THREADS)" tests/ci_steps.sh $(CI_DIR) $(CI_STEPS)
+	@MAKE="$(MAKE) THREADS=$(CI_THREADS) SPEED_GRADE=$(LAYOUT_GRADE)" tests/ci_steps.sh $(CI_DIR) $(CI_STEPS)
 
 # ------------------------------------------------------------------
 # Partial sign-off runs
@@ -37,21 +49,22 @@ define signoff_verdict
 	@if grep -E '^FAIL' $(1); then echo "$(1): a check failed"; exit 1; fi
 endef
 
-ci-function:
+# The bench runs at the first clock of each grade's design file.
+$(addprefix ci-function-,$(GRADES)): ci-function-%:
 	@mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff-ci \
-	    > $(CI_DIR)/function.txt 2>&1; status=$$?; cat $(CI_DIR)/function.txt; exit $$status
-	$(call signoff_verdict,$(CI_DIR)/function.txt,PASS|OPEN|PARTIAL)
+	signoff run $(SIGNOFF_CONFIG_$*) -j $(THREADS) --only $(CI_FUNCTION_CHECKS_$*) --out build/signoff-ci-$* \
+	    > $(CI_DIR)/function-$*.txt 2>&1; status=$$?; cat $(CI_DIR)/function-$*.txt; exit $$status
+	$(call signoff_verdict,$(CI_DIR)/function-$*.txt,PASS|OPEN|PARTIAL)
 
 # Saturation, clear and reset of the clip counter, proved on the RTL
 ci-clip-proof:
 	BUILD_DIR=$(abspath $(CI_DIR)/clip_count) tests/clip_count/run.sh
 
-ci-early: place
+$(addprefix ci-early-,$(GRADES)): ci-early-%: place
 	@mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early \
-	    > $(CI_DIR)/early.txt 2>&1; status=$$?; cat $(CI_DIR)/early.txt; exit $$status
-	$(call signoff_verdict,$(CI_DIR)/early.txt,PARTIAL)
+	signoff run $(SIGNOFF_CONFIG_$*) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff-early-$* \
+	    > $(CI_DIR)/early-$*.txt 2>&1; status=$$?; cat $(CI_DIR)/early-$*.txt; exit $$status
+	$(call signoff_verdict,$(CI_DIR)/early-$*.txt,PARTIAL)
 
 # ------------------------------------------------------------------
 # Reference model
@@ -74,47 +87,59 @@ model:
 # ------------------------------------------------------------------
 # Full sign-off
 # ------------------------------------------------------------------
-# The sign-off command judges the final layout, and the project's own
-# checks then measure the targets that it does not. Every step runs, and
-# the target fails if any of them fails.
-SIGNOFF_DIR     := build/signoff-run
-SIGNOFF_STEPS   := signoff-command signoff-pointers signoff-trees signoff-slvt signoff-floorplan \
-                   signoff-latency signoff-reset-x signoff-scan signoff-equivalence signoff-clip-proof
-SIGNOFF_DEF     := $(FINAL_DEF)
-SIGNOFF_NETLIST := $(BUILD)/final/final.v
-SIGNOFF_SPEF    := slow=$(SIGNOFF_DIR)/parasitics/SS.spef fast=$(SIGNOFF_DIR)/parasitics/FF.spef
+# The sign-off command judges the final layout at each grade, and the
+# project's own checks then measure the targets that it does not. Every
+# step runs, and the target fails if any of them fails.
+SIGNOFF_DIR_800     := build/signoff-run
+SIGNOFF_DIR_900     := build/signoff-run-900
+SIGNOFF_VERDICT_800 := build/signoff.txt
+SIGNOFF_VERDICT_900 := build/signoff-900.txt
+SIGNOFF_DEF         := $(FINAL_DEF)
+SIGNOFF_NETLIST     := $(BUILD)/final/final.v
 
-.PHONY: signoff signoff-command signoff-pointers signoff-trees signoff-slvt signoff-floorplan
-.PHONY: signoff-latency signoff-reset-x signoff-scan signoff-equivalence signoff-clip-proof
+SIGNOFF_GRADE_STEPS := $(foreach step,command trees pointers latency reset-x, \
+                         $(foreach grade,$(GRADES),signoff-$(step)-$(grade)))
+SIGNOFF_STEPS       := $(SIGNOFF_GRADE_STEPS) signoff-slvt signoff-floorplan signoff-scan \
+                       signoff-equivalence signoff-clip-proof
+
+.PHONY: signoff $(SIGNOFF_GRADE_STEPS) signoff-slvt signoff-floorplan signoff-scan
+.PHONY: signoff-equivalence signoff-clip-proof
 
 signoff: final
 	@MAKE="$(MAKE)" tests/ci_steps.sh build/signoff-steps $(SIGNOFF_STEPS)
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+# SIGNOFF_FLAGS=--record renews each configuration's rows of
+# runs/signoff.csv from this run.
 SIGNOFF_FLAGS ?=
 
-signoff-command:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) > build/signoff.txt 2>&1; \
-	    status=$$?; cat build/signoff.txt; exit $$status
-	$(call signoff_verdict,build/signoff.txt,PASS)
+$(addprefix signoff-command-,$(GRADES)): signoff-command-%:
+	signoff run $(SIGNOFF_CONFIG_$*) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR_$*) \
+	    > $(SIGNOFF_VERDICT_$*) 2>&1; status=$$?; cat $(SIGNOFF_VERDICT_$*); exit $$status
+	$(call signoff_verdict,$(SIGNOFF_VERDICT_$*),PASS)
 
-signoff-pointers:
-	tests/pointer_skew/run.sh $(SIGNOFF_DEF) $(SIGNOFF_SPEF)
+# Trees and pointers are timed with the grade's constraints, on the
+# parasitics that its own sign-off run extracted.
+signoff_spef = slow=$(SIGNOFF_DIR_$(1))/parasitics/SS.spef fast=$(SIGNOFF_DIR_$(1))/parasitics/FF.spef
 
-signoff-trees:
-	tests/clock_tree/run.sh $(SIGNOFF_DEF) $(SIGNOFF_SPEF)
+$(addprefix signoff-trees-,$(GRADES)): signoff-trees-%:
+	SPEED_GRADE=$* BUILD_DIR=$(abspath build/tests/clock_tree-$*) \
+	    tests/clock_tree/run.sh $(SIGNOFF_DEF) $(call signoff_spef,$*)
+
+$(addprefix signoff-pointers-,$(GRADES)): signoff-pointers-%:
+	SPEED_GRADE=$* BUILD_DIR=$(abspath build/tests/pointer_skew-$*) \
+	    tests/pointer_skew/run.sh $(SIGNOFF_DEF) $(call signoff_spef,$*)
+
+$(addprefix signoff-latency-,$(GRADES)): signoff-latency-%:
+	PERIOD_NS=$(CORE_PERIOD_$*) BUILD_DIR=$(abspath build/tests/latency-$*) tests/latency/run.sh
+
+$(addprefix signoff-reset-x-,$(GRADES)): signoff-reset-x-%:
+	PERIOD_NS=$(CORE_PERIOD_$*) BUILD_DIR=$(abspath build/tests/reset_x-$*) tests/reset_x/run.sh
 
 signoff-slvt:
 	tests/slvt/run.sh $(SIGNOFF_DEF)
 
 signoff-floorplan:
 	$(CHECK_FLOORPLAN) --def $(SIGNOFF_DEF)
-
-signoff-latency:
-	BUILD_DIR=$(abspath build/tests/latency) tests/latency/run.sh
-
-signoff-reset-x:
-	BUILD_DIR=$(abspath build/tests/reset_x) tests/reset_x/run.sh
 
 signoff-scan:
 	tests/scan_shift/run.sh $(SIGNOFF_NETLIST)
@@ -137,27 +162,6 @@ layout-picture: final
 	        -width 800 $(abspath doc)/layout.png" > $(BUILD)/final/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(VIEWER) $(BUILD)/final/picture.tcl > $(BUILD)/final/picture.log 2>&1
 	@echo "layout-picture: doc/layout.png"
-
-# ------------------------------------------------------------------
-# Speed-grade trial
-# ------------------------------------------------------------------
-# Timing of the tree stage's database at SPEED_GRADE, on placement
-# estimates. GRADE_REFERENCE names the report folder of another grade
-# to set beside these, and GRADE_POWER holds the summary's power options.
-GRADE_TRIAL_DIR ?= $(BUILD)/grade_trial
-GRADE_REFERENCE ?=
-GRADE_POWER     ?=
-
-.PHONY: grade-trial
-grade-trial: cts
-	@mkdir -p $(GRADE_TRIAL_DIR)
-	INPUT_DB=$(CTS_DB) OUT_DIR=$(GRADE_TRIAL_DIR) $(LAYOUT) tests/grade_trial/grade_reports.tcl \
-	    > $(GRADE_TRIAL_DIR)/log.txt 2>&1 || { tail -n 20 $(GRADE_TRIAL_DIR)/log.txt; exit 1; }
-	@if grep -E '$(LAYOUT_UNMATCHED)' $(GRADE_TRIAL_DIR)/log.txt; then \
-	    echo "grade-trial: a constraint names nothing"; exit 1; fi
-	python3 tests/grade_trial/summarise.py $(GRADE_TRIAL_DIR) \
-	    $(GRADE_REFERENCE) $(GRADE_POWER) \
-	    > $(GRADE_TRIAL_DIR)/summary.txt; status=$$?; cat $(GRADE_TRIAL_DIR)/summary.txt; exit $$status
 
 # ------------------------------------------------------------------
 # Clock-gate mutants (outside CI and sign-off, about 25 minutes)
