@@ -5,7 +5,8 @@
 DESIGN       := dmttx_lane
 BUILD        := build/flow
 THREADS      ?= 4
-SPEED_GRADE  ?= 900
+LAYOUT_GRADE := 900
+SPEED_GRADE  := $(LAYOUT_GRADE)
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -95,9 +96,9 @@ FINAL_GDS    := $(BUILD)/final/final.gds
 AFTER_PLACE  := flow/settings.tcl flow/scenes.tcl flow/reports.tcl constraints/func.sdc constraints/shift.sdc
 CORNER_LIBS  := $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES)
 
-# The layout is built at the 900 MHz grade and signed off at 800 and
-# 900 MHz. The grade enters the key of every stage that reads the
-# constraints.
+# The layout is built at the 900 MHz grade, whatever the environment
+# says, and signed off at 800 and 900 MHz. The grade enters the key of
+# every stage that reads the constraints.
 GRADE_KEY    := grade=$(SPEED_GRADE)
 
 .PHONY: synth floorplan place cts groute route eco final ci-flow check-floorplan check-floorplan-bad picture clean

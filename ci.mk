@@ -14,7 +14,6 @@ SIGNOFF_CONFIG_800 := signoff/$(DESIGN).toml
 SIGNOFF_CONFIG_900 := signoff/$(DESIGN)_900.toml
 CORE_PERIOD_800    := 1.25
 CORE_PERIOD_900    := 1.1111
-LAYOUT_GRADE       := 900
 
 # ------------------------------------------------------------------
 # Steps
@@ -22,10 +21,13 @@ LAYOUT_GRADE       := 900
 CI_DIR     := build/ci
 CI_THREADS := 4
 comma      := ,
+empty      :=
+space      := $(empty) $(empty)
 
-# A step after a colon needs that step to have passed.
-CI_STEPS := ci-function-800 ci-function-900 ci-clip-proof ci-model ci-flow check-floorplan-bad \
-            equivalence:ci-flow ci-early-800:ci-flow ci-early-900:ci-flow
+# A step after a colon needs that step to have passed, and steps joined
+# by '+' run side by side.
+CI_STEPS := ci-function-800+ci-function-900+ci-flow+ci-model+ci-clip-proof+check-floorplan-bad \
+            equivalence:ci-flow+ci-early-800:ci-flow+ci-early-900:ci-flow
 
 # Coverage and mutants run on every landing, on the 800 MHz configuration;
 # CI_MUTANTS=off leaves mutants out of a quick local run.
@@ -36,7 +38,7 @@ CI_FUNCTION_CHECKS_900 := lock,design,bench
 .PHONY: ci $(addprefix ci-function-,$(GRADES)) ci-clip-proof ci-model $(addprefix ci-early-,$(GRADES))
 
 ci:
-	@MAKE="$(MAKE) THREADS=$(CI_THREADS) SPEED_GRADE=$(LAYOUT_GRADE)" tests/ci_steps.sh $(CI_DIR) $(CI_STEPS)
+	@MAKE="$(MAKE) THREADS=$(CI_THREADS)" tests/ci_steps.sh $(CI_DIR) $(CI_STEPS)
 
 # ------------------------------------------------------------------
 # Partial sign-off runs
@@ -99,8 +101,16 @@ SIGNOFF_NETLIST     := $(BUILD)/final/final.v
 
 SIGNOFF_GRADE_STEPS := $(foreach step,command trees pointers latency reset-x, \
                          $(foreach grade,$(GRADES),signoff-$(step)-$(grade)))
-SIGNOFF_STEPS       := $(SIGNOFF_GRADE_STEPS) signoff-slvt signoff-floorplan signoff-scan \
-                       signoff-equivalence signoff-clip-proof
+
+# The two sign-off runs and the checks of the netlist and RTL run side by
+# side; trees and pointers then read the runs' parasitics.
+SIGNOFF_STEPS       := $(subst $(space),+,$(strip \
+                         $(foreach grade,$(GRADES),signoff-command-$(grade) signoff-latency-$(grade) \
+                             signoff-reset-x-$(grade)) \
+                         signoff-slvt signoff-floorplan signoff-scan signoff-equivalence signoff-clip-proof)) \
+                       $(subst $(space),+,$(strip \
+                         $(foreach grade,$(GRADES),signoff-trees-$(grade) signoff-pointers-$(grade))))
+SIGNOFF_CORES       := 6
 
 .PHONY: signoff $(SIGNOFF_GRADE_STEPS) signoff-slvt signoff-floorplan signoff-scan
 .PHONY: signoff-equivalence signoff-clip-proof
@@ -113,7 +123,7 @@ signoff: final
 SIGNOFF_FLAGS ?=
 
 $(addprefix signoff-command-,$(GRADES)): signoff-command-%:
-	signoff run $(SIGNOFF_CONFIG_$*) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR_$*) \
+	signoff run $(SIGNOFF_CONFIG_$*) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR_$*) \
 	    > $(SIGNOFF_VERDICT_$*) 2>&1; status=$$?; cat $(SIGNOFF_VERDICT_$*); exit $$status
 	$(call signoff_verdict,$(SIGNOFF_VERDICT_$*),PASS)
 
