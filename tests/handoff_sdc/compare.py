@@ -143,6 +143,8 @@ def main():
 
     rows = {}
     unconnected = []
+    timed = held = 0
+    largest = {"setup": 0.0, "hold": 0.0}
     for name in sorted(set(project) & set(handoff)):
         group = group_of(name)
         if group is None:
@@ -154,12 +156,18 @@ def main():
             failures.append(f"{name}: held at {project_held} by the project, at {handoff_held} by the hand-off")
         elif not connected:
             unconnected.append(name)
-        elif project_held == "X" and (math.isinf(project_setup) or math.isinf(handoff_setup)):
+        elif project_held != "X":
+            held += 1
+        elif math.isinf(project_setup) or math.isinf(handoff_setup):
             failures.append(f"{name}: no setup path, project {show(project_setup)}, hand-off {show(handoff_setup)}")
+        else:
+            timed += 1
         for check, before, after in (("setup", project_setup, handoff_setup), ("hold", project_hold, handoff_hold)):
             same = (math.isinf(before) and math.isinf(after)) or abs(before - after) <= arguments.tolerance
             if not same:
                 failures.append(f"{name} {check}: project {show(before)}, hand-off {show(after)} ps")
+            if not math.isinf(before) and not math.isinf(after):
+                largest[check] = max(largest[check], abs(before - after))
         row = rows.setdefault((group, direction), {"ports": 0, "held": set(), "slack": [math.inf] * 4, "diff": 0.0})
         row["ports"] += 1
         row["held"].add(project_held)
@@ -188,7 +196,9 @@ def main():
     if len(failures) > 40:
         print(f"  FAIL ... {len(failures) - 40} more")
     verdict = "FAIL" if failures else "PASS"
-    print(f"  {arguments.title}: {verdict}, {len(project)} ports, tolerance {arguments.tolerance} ps")
+    print(f"  {arguments.title}: {verdict}, {len(project)} ports ({timed} timed, {held} held, "
+          f"{len(unconnected)} unconnected), largest difference setup {largest['setup']:.3f} ps, "
+          f"hold {largest['hold']:.3f} ps, tolerance {arguments.tolerance} ps")
     return 1 if failures else 0
 
 
