@@ -5,137 +5,190 @@
 # ------------------------------------------------------------------
 # Hand-off views for chip integration
 # ------------------------------------------------------------------
-# Abstract LEF, a Liberty model and constraints that stand alone for each
-# mode and corner, and the final layout, netlist, parasitics and
-# pointer-skew report. handoff builds the layout first; handoff-views
-# takes whatever layout is there. The folder is written
+# One layout is handed off at every speed grade it is signed off at. The
+# abstract LEF, GDS, netlist and parasitics are written once. Each grade
+# gets constraints that stand alone and a Liberty model for each mode and
+# corner, and a pointer-skew report. handoff builds the layout first;
+# handoff-views takes whatever layout is there. The folder is written
 # afresh, so that a view left from an earlier run can't pass the check.
-HANDOFF_DIR    := build/handoff
-HANDOFF_WORK   := $(HANDOFF_DIR)/work
-HANDOFF_LAYOUT := $(BUILD)/final
-HANDOFF_CHECK  := build/tests/handoff_sdc
-HANDOFF_MODES  := func shift
-HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(mode)_SS $(mode)_FF)
-HANDOFF_VIEWS  := $(DESIGN).lef $(foreach model,$(HANDOFF_MODELS),$(DESIGN)_$(model).lib) \
-                  final.gds final.v final.spef $(addsuffix .sdc,$(HANDOFF_MODELS)) pointer_skew.rpt
-HANDOFF_STA    := sta -no_splash -threads 1 -exit
-STA_UNMATCHED  := ^Warning (349|351|354|361|363|366|47[0-9]):
-POINTER_DIR    := build/tests/pointer_skew
-POINTER_REPORT := $(POINTER_DIR)/pointer_skew.rpt
+HANDOFF_DIR     := build/handoff
+HANDOFF_WORK    := $(HANDOFF_DIR)/work
+HANDOFF_LAYOUT  := $(BUILD)/final
+HANDOFF_CHECK   := build/tests/handoff_sdc
+HANDOFF_GRADES  := 800 900
+HANDOFF_MODES   := func shift
+HANDOFF_MODELS  := $(foreach mode,$(HANDOFF_MODES),$(mode)_SS $(mode)_FF)
+HANDOFF_JOBS    := 4
+HANDOFF_STA     := sta -no_splash -threads 1 -exit
+STA_UNMATCHED   := ^Warning (349|351|354|361|363|366|47[0-9]):
+POINTER_DIR     := build/tests/pointer_skew
+
+# Views of one grade
+handoff_grade_views = $(foreach model,$(HANDOFF_MODELS),$(DESIGN)_$(1)_$(model).sdc $(DESIGN)_$(1)_$(model).lib) \
+                      pointer_skew_$(1).rpt
+
+HANDOFF_COPIES  := final.gds final.v final.spef
+HANDOFF_VIEWS   := $(HANDOFF_COPIES) $(DESIGN).lef $(foreach grade,$(HANDOFF_GRADES),$(call handoff_grade_views,$(grade)))
+
+# The pointer-skew runs are the longest sessions, so they start first.
+HANDOFF_JOB_VIEWS := $(filter pointer_skew_%,$(HANDOFF_VIEWS)) $(DESIGN).lef $(filter %.sdc %.lib,$(HANDOFF_VIEWS))
 
 .PHONY: handoff handoff-views
 
 handoff: final
 	@$(MAKE) --no-print-directory handoff-views
 
+# The views are written by a make of its own, at most HANDOFF_JOBS
+# sessions at once and one thread each. -k keeps every view that can be
+# written when another fails, and the checks below then fail the target.
 handoff-views:
 	@for file in final.odb final.def final.v final.spef final.gds; do \
 	    [ -s $(HANDOFF_LAYOUT)/$$file ] || { echo "handoff: $(HANDOFF_LAYOUT)/$$file is missing"; exit 1; }; \
 	done
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_WORK)
-	cp $(HANDOFF_LAYOUT)/final.gds $(HANDOFF_LAYOUT)/final.v $(HANDOFF_LAYOUT)/final.spef $(HANDOFF_DIR)/
+	cp $(addprefix $(HANDOFF_LAYOUT)/,$(HANDOFF_COPIES)) $(HANDOFF_DIR)/
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j$(HANDOFF_JOBS) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_JOB_VIEWS)); \
+	echo $$? > $(HANDOFF_WORK)/views.status; \
+	echo "handoff: views written in $$(( $$(date +%s) - start )) s"
 
-# Constraints that stand alone, one mode and corner to an sta session as
-# sign-off times them: each mode's project constraints run on the final
-# netlist and parasitics, with the port budgets' reference pins resolved,
-# then timed port by port in a fresh session against the project's own.
-# The four sessions run side by side on one thread each.
-	@for model in $(HANDOFF_MODELS); do \
-	    case $${model#*_} in \
-	        SS) libraries="$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)" ;; \
-	        FF) libraries="$(FAST_LIB_FILES) $(MACRO_LIB_FILES)" ;; \
-	        *)  echo "handoff: no libraries for $$model"; exit 1 ;; \
-	    esac; \
-	    echo "handoff: writing $$model.sdc"; \
-	    ( MODE=$${model%_*} CORNER=$${model#*_} PROJECT_SDC=constraints/$${model%_*}.sdc \
-	          OUT_FILE=$(HANDOFF_DIR)/$$model.sdc LIB_FILES="$$libraries" \
-	          NETLIST=$(HANDOFF_LAYOUT)/final.v SPEF_FILE=$(HANDOFF_LAYOUT)/final.spef \
-	          $(HANDOFF_STA) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$$model.sdc.log 2>&1; \
-	      echo $$? > $(HANDOFF_WORK)/$$model.sdc.status ) & \
+# Each grade's constraints timed port by port against the project's, the
+# grades side by side, so that HANDOFF_JOBS sessions run in all. The views
+# are written even when the comparison fails, and the target fails at its
+# end then.
+	@start=$$(date +%s); \
+	jobs=$$(( $(HANDOFF_JOBS) / $(words $(HANDOFF_GRADES)) )); \
+	[ $$jobs -ge 1 ] || jobs=1; \
+	for grade in $(HANDOFF_GRADES); do \
+	    echo "handoff: comparing the $$grade MHz constraints with the project's"; \
+	    ( BUILD_DIR=$(abspath $(HANDOFF_CHECK))/$$grade MODES="$(HANDOFF_MODES)" JOBS=$$jobs \
+	          tests/handoff_sdc/run.sh $(HANDOFF_DIR) $$grade > $(HANDOFF_WORK)/handoff_sdc_$$grade.log 2>&1; \
+	      echo $$? > $(HANDOFF_WORK)/handoff_sdc_$$grade.status; \
+	      cp $(HANDOFF_CHECK)/$$grade/handoff_sdc.rpt $(HANDOFF_WORK)/handoff_sdc_$$grade.rpt 2> /dev/null ) & \
 	done; \
-	wait
-	@for model in $(HANDOFF_MODELS); do \
-	    if [ "$$(cat $(HANDOFF_WORK)/$$model.sdc.status)" != 0 ]; then \
-	        tail -n 20 $(HANDOFF_WORK)/$$model.sdc.log; \
-	        echo "handoff: $$model.sdc failed, log in $(HANDOFF_WORK)/$$model.sdc.log"; exit 1; \
-	    fi; \
-	    if grep -E '$(STA_UNMATCHED)' $(HANDOFF_WORK)/$$model.sdc.log; then \
-	        echo "handoff: a constraint names nothing"; exit 1; \
-	    fi; \
-	done
-	@# The views are written even when the comparison fails; the target
-	@# fails at its end then.
-	BUILD_DIR=$(HANDOFF_CHECK) MODES="$(HANDOFF_MODES)" tests/handoff_sdc/run.sh $(HANDOFF_DIR); \
-	    echo $$? > $(HANDOFF_WORK)/handoff_sdc.status
-	cp $(HANDOFF_CHECK)/handoff_sdc.rpt $(HANDOFF_WORK)/
-
-# Abstract LEF and the timing models, which are timed without the driving
-# cell, whose delay would otherwise be counted into every arc from an
-# input. ASAP7 has one set of extraction rules, so SS (max RC) and FF (min
-# RC) read the same SPEF.
-	@for model in $(HANDOFF_MODELS); do \
-	    grep -v '^[[:space:]]*set_driving_cell' $(HANDOFF_DIR)/$$model.sdc > $(HANDOFF_WORK)/$$model.model.sdc; \
-	    if grep -n set_driving_cell $(HANDOFF_WORK)/$$model.model.sdc; then \
-	        echo "handoff: a driving cell is left in $(HANDOFF_WORK)/$$model.model.sdc"; exit 1; \
-	    fi; \
-	done
-	@for view in lef $(HANDOFF_MODELS); do \
-	    echo "handoff: writing $$view"; \
-	    if ! VIEW=$$view INPUT_DB=$(HANDOFF_LAYOUT)/final.odb SPEF_FILE=$(HANDOFF_LAYOUT)/final.spef \
-	            MODEL_SDC=$(HANDOFF_WORK)/$$view.model.sdc OUT_DIR=$(HANDOFF_DIR) \
-	            $(LAYOUT) flow/abstract.tcl > $(HANDOFF_WORK)/$$view.log 2>&1; then \
-	        tail -n 20 $(HANDOFF_WORK)/$$view.log; \
-	        echo "handoff: $$view failed, log in $(HANDOFF_WORK)/$$view.log"; exit 1; \
-	    fi; \
-	    if grep -E '$(LAYOUT_UNMATCHED)' $(HANDOFF_WORK)/$$view.log; then \
-	        echo "handoff: a constraint names nothing"; exit 1; \
-	    fi; \
-	done
-
-# Pointer-skew report, measured again unless it passed on this layout
-# after the layout's DEF was written
-	@layout_def=$(HANDOFF_LAYOUT)/final.def; \
-	if [ ! -s $(POINTER_REPORT) ] || [ $(POINTER_REPORT) -ot $$layout_def ] \
-	        || ! grep -q "^Layout: *$$layout_def$$" $(POINTER_REPORT) \
-	        || ! grep -q '^Result: PASS' $(POINTER_REPORT); then \
-	    echo "handoff: measuring the pointer skew of $$layout_def"; \
-	    rm -f $(POINTER_REPORT); \
-	    BUILD_DIR=$(abspath $(POINTER_DIR)) tests/pointer_skew/run.sh $$layout_def \
-	        slow=$(HANDOFF_LAYOUT)/final.spef fast=$(HANDOFF_LAYOUT)/final.spef \
-	        || { echo "handoff: the pointer-skew check failed"; exit 1; }; \
-	fi
-	@grep -q '^Result: PASS' $(POINTER_REPORT) \
-	    || { echo "handoff: $(POINTER_REPORT) does not pass"; exit 1; }
-	cp $(POINTER_REPORT) $(HANDOFF_DIR)/
+	wait; \
+	echo "handoff: constraints compared in $$(( $$(date +%s) - start )) s"
 
 # Every view present and not empty, the models naming the block, the
-# shift models timing every scan port and the constraints marked as
-# generated
-	@missing=0; \
+# constraints marked as generated at their grade, the pointer skew within
+# its limits and the shift models timing every scan port
+	@failed=0; \
 	for view in $(HANDOFF_VIEWS); do \
 	    if [ -s $(HANDOFF_DIR)/$$view ]; then \
-	        printf 'handoff: %-28s %12s bytes\n' $$view $$(wc -c < $(HANDOFF_DIR)/$$view); \
+	        printf 'handoff: %-34s %12s bytes\n' $$view $$(wc -c < $(HANDOFF_DIR)/$$view); \
 	    else \
-	        echo "handoff: $$view is missing or empty"; missing=1; \
+	        echo "handoff: $$view is missing or empty"; failed=1; \
 	    fi; \
 	done; \
-	[ $$missing = 0 ] || exit 1
-	@grep -q '^MACRO $(DESIGN)$$' $(HANDOFF_DIR)/$(DESIGN).lef \
-	    || { echo "handoff: $(DESIGN).lef has no macro $(DESIGN)"; exit 1; }
-	@for model in $(HANDOFF_MODELS); do \
-	    grep -q 'cell ("$(DESIGN)")' $(HANDOFF_DIR)/$(DESIGN)_$$model.lib \
-	        || { echo "handoff: $(DESIGN)_$$model.lib has no cell $(DESIGN)"; exit 1; }; \
-	done
-	@python3 tests/handoff_sdc/scan_arcs.py \
-	        $(foreach model,$(filter shift_%,$(HANDOFF_MODELS)),$(HANDOFF_DIR)/$(DESIGN)_$(model).lib) \
-	        > $(HANDOFF_WORK)/scan_arcs.txt \
-	    || { grep FAIL $(HANDOFF_WORK)/scan_arcs.txt | head -n 5; \
-	         echo "handoff: a shift model lacks scan arcs, see $(HANDOFF_WORK)/scan_arcs.txt"; exit 1; }
-	@for model in $(HANDOFF_MODELS); do \
-	    head -n 5 $(HANDOFF_DIR)/$$model.sdc | grep -q '^# Generated by flow/handoff_sdc.tcl' \
-	        || { echo "handoff: $$model.sdc has no banner of the generator"; exit 1; }; \
-	done
-	@echo "handoff: views in $(HANDOFF_DIR)"
-	@[ "$$(cat $(HANDOFF_WORK)/handoff_sdc.status)" = 0 ] \
-	    || { echo "handoff: the hand-off constraints differ from the project's, see $(HANDOFF_WORK)/handoff_sdc.rpt"; exit 1; }
+	if ! grep -q '^MACRO $(DESIGN)$$' $(HANDOFF_DIR)/$(DESIGN).lef 2> /dev/null; then \
+	    echo "handoff: $(DESIGN).lef has no macro $(DESIGN)"; failed=1; \
+	fi; \
+	for grade in $(HANDOFF_GRADES); do \
+	    for model in $(HANDOFF_MODELS); do \
+	        view=$(HANDOFF_DIR)/$(DESIGN)_$${grade}_$$model; \
+	        grep -q 'cell ("$(DESIGN)")' $$view.lib 2> /dev/null \
+	            || { echo "handoff: $$view.lib has no cell $(DESIGN)"; failed=1; }; \
+	        head -n 5 $$view.sdc 2> /dev/null | grep -q '^# Generated by flow/handoff_sdc.tcl' \
+	            || { echo "handoff: $$view.sdc has no banner of the generator"; failed=1; }; \
+	        head -n 10 $$view.sdc 2> /dev/null | grep -q "at the $$grade MHz speed grade" \
+	            || { echo "handoff: $$view.sdc does not name the $$grade MHz grade"; failed=1; }; \
+	    done; \
+	    grep -q '^Result: PASS' $(HANDOFF_DIR)/pointer_skew_$$grade.rpt 2> /dev/null \
+	        || { echo "handoff: pointer_skew_$$grade.rpt does not pass"; failed=1; }; \
+	done; \
+	if ! python3 tests/handoff_sdc/scan_arcs.py \
+	        $(foreach grade,$(HANDOFF_GRADES),$(foreach model,$(filter shift_%,$(HANDOFF_MODELS)), \
+	            $(HANDOFF_DIR)/$(DESIGN)_$(grade)_$(model).lib)) > $(HANDOFF_WORK)/scan_arcs.txt 2>&1; then \
+	    grep FAIL $(HANDOFF_WORK)/scan_arcs.txt | head -n 5; \
+	    echo "handoff: a shift model lacks scan arcs, see $(HANDOFF_WORK)/scan_arcs.txt"; failed=1; \
+	fi; \
+	for grade in $(HANDOFF_GRADES); do \
+	    grep -h ': PASS,\|: FAIL,' $(HANDOFF_WORK)/handoff_sdc_$$grade.rpt 2> /dev/null | sed "s/^ */handoff: $$grade MHz, /"; \
+	    if [ "$$(cat $(HANDOFF_WORK)/handoff_sdc_$$grade.status 2> /dev/null)" != 0 ]; then \
+	        echo "handoff: the $$grade MHz constraints differ from the project's or were not compared," \
+	             "see $(HANDOFF_WORK)/handoff_sdc_$$grade.rpt and .log"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	if [ "$$(cat $(HANDOFF_WORK)/views.status)" != 0 ]; then \
+	    echo "handoff: a view's session failed, logs in $(HANDOFF_WORK)"; failed=1; \
+	fi; \
+	[ $$failed = 0 ] || { echo "handoff: FAIL, views in $(HANDOFF_DIR)"; exit 1; }
+	@echo "handoff: PASS, views in $(HANDOFF_DIR)"
+
+# ------------------------------------------------------------------
+# Sessions
+# ------------------------------------------------------------------
+# Built only by handoff-views, which clears the folder first. A view's
+# stem is GRADE_MODE_CORNER (900_func_SS).
+
+# Constraints that stand alone, one grade, mode and corner to an sta
+# session as sign-off times them: the mode's project constraints run at
+# the grade on the final netlist and parasitics, with the port budgets'
+# reference pins resolved.
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc:
+	@stem=$*; grade=$${stem%%_*}; model=$${stem#*_}; mode=$${model%_*}; corner=$${model#*_}; \
+	case $$corner in \
+	    SS) libraries="$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)" ;; \
+	    FF) libraries="$(FAST_LIB_FILES) $(MACRO_LIB_FILES)" ;; \
+	    *)  echo "handoff: no libraries for $(@F)"; exit 1 ;; \
+	esac; \
+	echo "handoff: writing $(@F)"; \
+	log=$(HANDOFF_WORK)/$(@F).log; \
+	if ! SPEED_GRADE=$$grade MODE=$$mode CORNER=$$corner PROJECT_SDC=constraints/$$mode.sdc OUT_FILE=$@ \
+	        LIB_FILES="$$libraries" NETLIST=$(HANDOFF_LAYOUT)/final.v SPEF_FILE=$(HANDOFF_LAYOUT)/final.spef \
+	        $(HANDOFF_STA) flow/handoff_sdc.tcl > $$log 2>&1; then \
+	    tail -n 20 $$log; echo "handoff: $(@F) failed, log in $$log"; exit 1; \
+	fi; \
+	if grep -E '$(STA_UNMATCHED)' $$log; then \
+	    echo "handoff: a constraint of $(@F) names nothing"; exit 1; \
+	fi
+
+# Abstract LEF
+$(HANDOFF_DIR)/$(DESIGN).lef:
+	@echo "handoff: writing $(@F)"
+	@log=$(HANDOFF_WORK)/$(@F).log; \
+	if ! THREADS=1 VIEW=lef INPUT_DB=$(HANDOFF_LAYOUT)/final.odb OUT_FILE=$@ \
+	        $(LAYOUT) flow/abstract.tcl > $$log 2>&1; then \
+	    tail -n 20 $$log; echo "handoff: $(@F) failed, log in $$log"; exit 1; \
+	fi
+
+# Timing models, timed without the driving cell, whose delay would
+# otherwise be counted into every arc from an input. ASAP7 has one set of
+# extraction rules, so SS (max RC) and FF (min RC) read the same SPEF.
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.sdc
+	@echo "handoff: writing $(@F)"
+	@stem=$*; log=$(HANDOFF_WORK)/$(@F).log; model_sdc=$(HANDOFF_WORK)/$*.model.sdc; \
+	grep -v '^[[:space:]]*set_driving_cell' $< > $$model_sdc; \
+	if grep -n set_driving_cell $$model_sdc; then \
+	    echo "handoff: a driving cell is left in $$model_sdc"; exit 1; \
+	fi; \
+	if ! THREADS=1 VIEW=model CORNER=$${stem##*_} INPUT_DB=$(HANDOFF_LAYOUT)/final.odb \
+	        SPEF_FILE=$(HANDOFF_LAYOUT)/final.spef MODEL_SDC=$$model_sdc OUT_FILE=$@ \
+	        $(LAYOUT) flow/abstract.tcl > $$log 2>&1; then \
+	    tail -n 20 $$log; echo "handoff: $(@F) failed, log in $$log"; exit 1; \
+	fi; \
+	if grep -E '$(LAYOUT_UNMATCHED)' $$log; then \
+	    echo "handoff: a constraint of $(@F) names nothing"; exit 1; \
+	fi
+
+# Pointer-skew report of one grade, measured again unless one passed at
+# that grade on this layout after its DEF was written
+$(HANDOFF_DIR)/pointer_skew_%.rpt:
+	@layout_def=$(HANDOFF_LAYOUT)/final.def; directory=$(POINTER_DIR)_$*; report=$$directory/pointer_skew.rpt; \
+	if [ ! -s $$report ] || [ $$report -ot $$layout_def ] \
+	        || [ "$$(cat $$directory/speed_grade 2> /dev/null)" != $* ] \
+	        || ! grep -q "^Layout: *$$layout_def$$" $$report \
+	        || ! grep -q '^Result: PASS' $$report; then \
+	    echo "handoff: measuring the pointer skew of $$layout_def at $* MHz"; \
+	    rm -rf $$directory; mkdir -p $$directory; echo $* > $$directory/speed_grade; \
+	    SPEED_GRADE=$* BUILD_DIR=$(abspath $(POINTER_DIR))_$* tests/pointer_skew/run.sh $$layout_def \
+	        slow=$(HANDOFF_LAYOUT)/final.spef fast=$(HANDOFF_LAYOUT)/final.spef \
+	        > $(HANDOFF_WORK)/pointer_skew_$*.log 2>&1 \
+	        || { tail -n 5 $(HANDOFF_WORK)/pointer_skew_$*.log; echo "handoff: the pointer-skew check failed at $* MHz"; \
+	             cp $$report $@ 2> /dev/null; exit 1; }; \
+	else \
+	    echo "handoff: pointer skew at $* MHz kept from $$report"; \
+	fi; \
+	cp $$report $@

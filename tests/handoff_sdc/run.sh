@@ -2,9 +2,10 @@
 # ==================================================================
 # run.sh   Hand-off constraints against the project's, port by port
 # ==================================================================
-# Usage: run.sh [--self-test] HANDOFF_DIR
-# HANDOFF_DIR holds final.v, final.spef and one SDC for each mode and
-# corner, named MODE_CORNER.sdc.
+# Usage: run.sh [--self-test] HANDOFF_DIR GRADE
+# HANDOFF_DIR holds final.v, final.spef and one SDC for each speed grade,
+# mode and corner, named DESIGN_GRADE_MODE_CORNER.sdc. GRADE is the speed
+# grade in MHz at which both sides are timed.
 
 set -euo pipefail
 
@@ -24,22 +25,29 @@ if [ "${1:-}" = "--self-test" ]; then
     self_test=1
     shift
 fi
-if [ $# -ne 1 ]; then
-    echo "FAIL handoff_sdc: usage: run.sh [--self-test] HANDOFF_DIR"
+if [ $# -ne 2 ]; then
+    echo "FAIL handoff_sdc: usage: run.sh [--self-test] HANDOFF_DIR GRADE"
     exit 1
 fi
+grade=$2
+case $grade in
+    ''|*[!0-9]*) echo "FAIL handoff_sdc: speed grade $grade is not a number of MHz"; exit 1 ;;
+esac
+# The project's constraints take their periods from the environment.
+export SPEED_GRADE=$grade
 handoff=$(cd "$1" 2> /dev/null && pwd) || { echo "FAIL handoff_sdc: $1 is missing"; exit 1; }
 constraints=$(cd "$constraints" 2> /dev/null && pwd) || { echo "FAIL handoff_sdc: $constraints is missing"; exit 1; }
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 
 # ------------------------------------------------------------------
-# Self-test: good views pass, a changed port delay, a missing port and a
-# held clock gate fail
+# Self-test: good views pass, a changed port delay, a missing port, a
+# held clock gate and another grade's periods fail
 # ------------------------------------------------------------------
-# The first three variants time func at SS only. Their bad SDCs are the
-# good one with the first input delay's -max raised by 10 ps, and with
-# that line's ports renamed to ports the netlist does not have. The gate
+# The func variants time func at SS only. Their bad SDCs are the good one
+# with the first input delay's -max raised by 10 ps, with that line's
+# ports renamed to ports the netlist does not have, and another grade's
+# file in its place, its banner changed to name this grade. The gate
 # variant times shift at SS with the good file's gate pins no longer
 # left free.
 
@@ -47,18 +55,28 @@ if [ $self_test -eq 1 ]; then
     tests=$build/self_test
     rm -rf "$tests"
     mkdir -p "$tests"
-    for variant in good delay port gate; do
+    func_view=${design}_${grade}_func_SS.sdc
+    shift_view=${design}_${grade}_shift_SS.sdc
+    for view in "$func_view" "$shift_view"; do
+        [ -s "$handoff/$view" ] || { echo "FAIL handoff_sdc self-test: $handoff/$view is missing"; exit 1; }
+    done
+    variants="good delay port gate grade"
+    for variant in $variants; do
         mkdir -p "$tests/$variant.views"
         ln -s "$handoff/final.v" "$handoff/final.spef" "$tests/$variant.views/"
     done
-    cp "$handoff/func_SS.sdc" "$tests/good.views/func_SS.sdc"
-    python3 - "$handoff/func_SS.sdc" "$tests" <<'EOF'
+    cp "$handoff/$func_view" "$tests/good.views/$func_view"
+    python3 - "$handoff/$func_view" "$tests" <<'EOF' || { echo "FAIL handoff_sdc self-test"; exit 1; }
+import os
 import re
 import sys
 
 source, tests = sys.argv[1], sys.argv[2]
 lines = open(source).read().split("\n")
-target = next(i for i, line in enumerate(lines) if line.startswith("set_input_delay") and " -max " in line)
+targets = [i for i, line in enumerate(lines) if line.startswith("set_input_delay") and " -max " in line]
+if not targets:
+    sys.exit(f"self-test: {source} has no set_input_delay -max line to change")
+target = targets[0]
 line = lines[target]
 changed = re.sub(r"-max (\S+)", lambda m: f"-max {float(m.group(1)) + 10:g}", line, count=1)
 renamed = re.sub(r"\[get_ports \{?([^]}]*)\}?\]",
@@ -66,24 +84,43 @@ renamed = re.sub(r"\[get_ports \{?([^]}]*)\}?\]",
 for variant, text in (("delay", changed), ("port", renamed)):
     if text == line:
         sys.exit(f"self-test: line {target + 1} of {source} could not be changed for {variant}")
-    with open(f"{tests}/{variant}.views/func_SS.sdc", "w") as file:
+    with open(f"{tests}/{variant}.views/{os.path.basename(source)}", "w") as file:
         file.write("\n".join(lines[:target] + [text] + lines[target + 1:]))
     print(f"self-test: {variant}: line {target + 1} becomes: {text[:150]}")
 EOF
-    grep -v '^set_logic_dc' "$handoff/shift_SS.sdc" > "$tests/gate.views/shift_SS.sdc" || true
-    if cmp -s "$handoff/shift_SS.sdc" "$tests/gate.views/shift_SS.sdc"; then
-        echo "self-test: $handoff/shift_SS.sdc frees no clock gate pin, so the gate variant can't be made"
+    grep -v '^set_logic_dc' "$handoff/$shift_view" > "$tests/gate.views/$shift_view" || true
+    if cmp -s "$handoff/$shift_view" "$tests/gate.views/$shift_view"; then
+        echo "self-test: $handoff/$shift_view frees no clock gate pin, so the gate variant can't be made"
         echo "FAIL handoff_sdc self-test"
         exit 1
     fi
-    echo "self-test: gate: shift_SS.sdc without its set_logic_dc lines"
+    echo "self-test: gate: $shift_view without its set_logic_dc lines"
+
+    # Any other grade's func file at SS will do.
+    other=""
+    for view in "$handoff/${design}"_*_func_SS.sdc; do
+        view_grade=${view#"$handoff/${design}_"}
+        view_grade=${view_grade%_func_SS.sdc}
+        if [ -s "$view" ] && [ "$view_grade" != "$grade" ]; then
+            other=$view_grade
+            break
+        fi
+    done
+    if [ -z "$other" ]; then
+        echo "self-test: $handoff holds no func view of another grade, so the grade variant can't be made"
+        echo "FAIL handoff_sdc self-test"
+        exit 1
+    fi
+    sed "s/at the $other MHz speed grade/at the $grade MHz speed grade/" \
+        "$handoff/${design}_${other}_func_SS.sdc" > "$tests/grade.views/$func_view"
+    echo "self-test: grade: the $other MHz func view at SS, its banner naming $grade MHz"
 
     failures=0
-    for variant in good delay port gate; do
+    for variant in $variants; do
         status=0
         mode=func
         [ $variant != gate ] || mode=shift
-        MODES=$mode CORNERS=SS BUILD_DIR="$tests/$variant" "$0" "$tests/$variant.views" \
+        MODES=$mode CORNERS=SS BUILD_DIR="$tests/$variant" "$0" "$tests/$variant.views" "$grade" \
             > "$tests/$variant.log" 2>&1 || status=$?
         grep "FAIL\|PASS" "$tests/$variant.log" | head -n 6 || true
         if [ $variant = good ] && [ $status -ne 0 ]; then
@@ -95,27 +132,33 @@ EOF
         fi
     done
     if ! grep -q "setup: project" "$tests/delay.log" || ! grep -q "not found" "$tests/port.log" \
-            || ! grep -q "no setup path" "$tests/gate.log"; then
+            || ! grep -q "no setup path" "$tests/gate.log" || ! grep -q "setup: project" "$tests/grade.log"; then
         echo "self-test: a bad variant failed for another reason than the one planted"
         failures=$((failures + 1))
     fi
-    [ $failures -eq 0 ] || { echo "FAIL handoff_sdc self-test"; exit 1; }
-    echo "PASS handoff_sdc self-test"
+    [ $failures -eq 0 ] || { echo "FAIL handoff_sdc self-test at $grade MHz"; exit 1; }
+    echo "PASS handoff_sdc self-test at $grade MHz"
     exit 0
 fi
 
 # ------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------
+# The folder is cleared first, so that no report of an earlier run is
+# left when an input is missing.
 
+rm -rf "$build"
+mkdir -p "$build"
 for file in final.v final.spef; do
     [ -s "$handoff/$file" ] || { echo "FAIL handoff_sdc: $handoff/$file is missing or empty"; exit 1; }
 done
 for mode in $modes; do
     [ -s "$constraints/$mode.sdc" ] || { echo "FAIL handoff_sdc: $constraints/$mode.sdc is missing"; exit 1; }
     for corner in $corners; do
-        [ -s "$handoff/${mode}_$corner.sdc" ] \
-            || { echo "FAIL handoff_sdc: $handoff/${mode}_$corner.sdc is missing or empty"; exit 1; }
+        view=$handoff/${design}_${grade}_${mode}_$corner.sdc
+        [ -s "$view" ] || { echo "FAIL handoff_sdc: $view is missing or empty"; exit 1; }
+        head -n 10 "$view" | grep -q "at the $grade MHz speed grade" \
+            || { echo "FAIL handoff_sdc: the banner of $view names no $grade MHz grade"; exit 1; }
     done
 done
 for tool in sta python3; do
@@ -148,13 +191,11 @@ done
 # One fresh sta session for each mode, corner and side, one thread each,
 # at most JOBS at a time. The hand-off side reads nothing but the views.
 
-rm -rf "$build"
-mkdir -p "$build"
 sessions=()
 for mode in $modes; do
     for corner in $corners; do
         sessions+=("$mode $corner project $constraints/$mode.sdc")
-        sessions+=("$mode $corner handoff $handoff/${mode}_$corner.sdc")
+        sessions+=("$mode $corner handoff $handoff/${design}_${grade}_${mode}_$corner.sdc")
     done
 done
 
@@ -200,6 +241,7 @@ report=$build/handoff_sdc.rpt
     echo ""
     echo "Views:       $handoff"
     echo "Project:     $constraints"
+    echo "Speed grade: $grade MHz"
     echo "Tolerance:   $tolerance ps on the worst setup and hold slack of every port"
     echo "Slack in ps, worst over each group's ports; - means no constrained path."
     echo ""
@@ -224,7 +266,7 @@ done
 grep "FAIL\|: PASS" "$report" || true
 echo "report: $report"
 if [ $failures -ne 0 ]; then
-    echo "FAIL handoff_sdc: $failures of the mode and corner pairs differ"
+    echo "FAIL handoff_sdc at $grade MHz: $failures of the mode and corner pairs differ"
     exit 1
 fi
-echo "PASS handoff_sdc"
+echo "PASS handoff_sdc at $grade MHz"
