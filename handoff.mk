@@ -96,6 +96,8 @@ handoff-views:
 	    done; \
 	    grep -q '^Result: PASS' $(HANDOFF_DIR)/pointer_skew_$$grade.rpt 2> /dev/null \
 	        || { echo "handoff: pointer_skew_$$grade.rpt does not pass"; failed=1; }; \
+	    grep -q "^Speed grade: *$$grade MHz$$" $(HANDOFF_DIR)/pointer_skew_$$grade.rpt 2> /dev/null \
+	        || { echo "handoff: pointer_skew_$$grade.rpt was not measured at $$grade MHz"; failed=1; }; \
 	done; \
 	if ! python3 tests/handoff_sdc/scan_arcs.py \
 	        $(foreach grade,$(HANDOFF_GRADES),$(foreach model,$(filter shift_%,$(HANDOFF_MODELS)), \
@@ -174,16 +176,17 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/$(DESIGN)_%.sdc
 	fi
 
 # Pointer-skew report of one grade, measured again unless one passed at
-# that grade on this layout after its DEF was written
+# that grade on this layout after its DEF was written. Sign-off writes
+# its reports to the same folders.
 $(HANDOFF_DIR)/pointer_skew_%.rpt:
-	@layout_def=$(HANDOFF_LAYOUT)/final.def; directory=$(POINTER_DIR)_$*; report=$$directory/pointer_skew.rpt; \
+	@layout_def=$(HANDOFF_LAYOUT)/final.def; report=$(POINTER_DIR)-$*/pointer_skew.rpt; \
 	if [ ! -s $$report ] || [ $$report -ot $$layout_def ] \
-	        || [ "$$(cat $$directory/speed_grade 2> /dev/null)" != $* ] \
 	        || ! grep -q "^Layout: *$$layout_def$$" $$report \
+	        || ! grep -q '^Speed grade: *$* MHz$$' $$report \
 	        || ! grep -q '^Result: PASS' $$report; then \
 	    echo "handoff: measuring the pointer skew of $$layout_def at $* MHz"; \
-	    rm -rf $$directory; mkdir -p $$directory; echo $* > $$directory/speed_grade; \
-	    SPEED_GRADE=$* BUILD_DIR=$(abspath $(POINTER_DIR))_$* tests/pointer_skew/run.sh $$layout_def \
+	    rm -f $$report; \
+	    SPEED_GRADE=$* BUILD_DIR=$(abspath $(POINTER_DIR))-$* tests/pointer_skew/run.sh $$layout_def \
 	        slow=$(HANDOFF_LAYOUT)/final.spef fast=$(HANDOFF_LAYOUT)/final.spef \
 	        > $(HANDOFF_WORK)/pointer_skew_$*.log 2>&1 \
 	        || { tail -n 5 $(HANDOFF_WORK)/pointer_skew_$*.log; echo "handoff: the pointer-skew check failed at $* MHz"; \
