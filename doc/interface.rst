@@ -24,7 +24,7 @@ The formats behind the host and DAC ports are specified in doc/plan.rst
      - in
      - 1
      -
-     - host lane clock, 175 MHz (7/32 of the core rate) +-100 ppm
+     - host lane clock, 7/32 of the core rate +-100 ppm (section 1.1)
    * - hrx<i>_rst_n
      - in
      - 1
@@ -95,7 +95,7 @@ The formats behind the host and DAC ports are specified in doc/plan.rst
      - in
      - 1
      -
-     - core clock, 800 MHz
+     - core clock, 800 or 900 MHz by grade (section 1.1)
    * - core_rst_n
      - in
      - 1
@@ -128,15 +128,32 @@ dac_data                               east    core      output 0.81 ns
 dac_frame_sync                         east    core      input 0.81 ns
 =====================================  ======  ========  ======================
 
-The budgets are absolute and hold at every speed grade of the
-constraints. At the planned 900 MHz grade (core 1.1111 ns, hosts at
-196.875 MHz + 100 ppm) they leave 263.6 ps inside the block at the DAC and
-frame-sync ports, 897 ps at AXI and 2.34 ns at the host inputs, after the
-setup uncertainty.
+The budgets are absolute and hold at both speed grades. At 900 MHz they
+leave 263.6 ps inside the block at the DAC and frame-sync ports, 897 ps at
+AXI and 2.34 ns at the host inputs, after the setup uncertainty.
 
 The reset ports are asserted asynchronously, must stay low for at least
 100 ns, and are released through a two-stage synchronizer in their own
 domain. Every clock must run while its reset is low.
+
+1.1 Rates
+---------
+
+One layout is signed off at two speed grades. The clocks and rates of each
+are given in the following table. Host rates are nominal. A host clock may
+run up to 100 ppm fast, which its constrained period covers.
+
+=====================================  ===================  ===================
+Item                                   800 MHz grade        900 MHz grade
+=====================================  ===================  ===================
+core_clk                               800 MHz, 1.25 ns     900 MHz, 1.1111 ns
+axi_clk (core_clk / 2)                 400 MHz, 2.5 ns      450 MHz, 2.2222 ns
+hrx0_clk to hrx3_clk, nominal          175 MHz              196.875 MHz
+hrx0_clk to hrx3_clk, constrained      5.713 ns (+100 ppm)  5.078 ns (+100 ppm)
+DAC samples                            3.2 GS/s             3.6 GS/s
+host words, four lanes of 16 bits      11.2 Gb/s            12.6 Gb/s
+symbol (144 samples, 36 core cycles)   45.0 ns              40.0 ns
+=====================================  ===================  ===================
 
 2 AXI4-Lite slave
 =================

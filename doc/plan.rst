@@ -1747,7 +1747,8 @@ paths is set beyond the library's.
 12 Sign-off and measurement
 ===========================
 
-The sign-off command judges the level dmttx_lane in modes func and shift. The
+The sign-off command judges the level dmttx_lane in modes func and shift,
+at 800 MHz and at 900 MHz (section 15). The
 limits in signoff/dmttx_lane.limits.toml hold the periods, uncertainties,
 port budgets, drivers and loads, the cell ceiling, IR drop, the top routing
 layer and the throughput goal. The targets and what measures each are given
@@ -1789,7 +1790,8 @@ in the following table.
      - pointer script (the pointer-skew report)
    * - last tone to first prefix sample at the pins
      - 88 cycles
-     - latency script (tests/latency/run.sh) at n = 1, 20, 35 and 36
+     - latency script (tests/latency/run.sh) at n = 1, 20, 35 and 36, at
+       1.25 ns and 1.1111 ns
    * - SLVT share of cells
      - at most 25%
      - project script on the netlist
@@ -1803,7 +1805,7 @@ in the following table.
      - every bit shifts
      - scan shift simulation
    * - workload power at TT
-     - at most 66.0 mW
+     - at most 66.0 mW (800 MHz), 72.2 mW (900 MHz)
      - sign-off power and goals (power_mw)
    * - clock-gating setup and hold at every gate
      - no violation
@@ -2050,12 +2052,14 @@ the same number of cycles at every period. The runs print a checksum of
 the DAC stream, which is the same at 1.25, 1.1111 and 1.0 ns for every
 run (run r35).
 
-15 900 MHz grade (planned)
-==========================
+15 900 MHz grade
+================
 
-Release 2.0 is planned as a faster grade of the same block, a drop-in in
-the same outline with the same pins. Its clocks are listed in the
-following table.
+Release 2.0 adds a faster grade of the same block, a drop-in in the same
+outline with the same pins. One layout serves both grades. It is built at
+the 900 MHz grade with release 1.3's RTL, floorplan, pins, power grid,
+trees, clock gates and scripts, and it is signed off at 800 MHz and at 900
+MHz. The clocks of the 900 MHz grade are listed in the following table.
 
 =============  ===================================  =================
 Clock          Period                               Setup uncertainty
@@ -2071,10 +2075,40 @@ Uncertainty and port budgets keep the absolute figures of section 12, so
 the DAC and frame-sync ports keep 263.6 ps inside the block, AXI 897 ps and
 the host inputs 2.34 ns. Trees, pointers, the latency of 88 cycles (83
 used), the SLVT share, IR drop, outline and routing layers keep their
-limits. The constraints take the grade from SPEED_GRADE (800 unless set),
-which a sign-off mode passes in its vars, and the 900 MHz configuration
-will name a design file of its own whose clocks carry the 900 MHz periods,
-so that the bench and the power workload run at them.
+limits.
+
+15.1 Build and sign-off
+-----------------------
+
+The constraints take the grade from SPEED_GRADE. The flow's stages always
+run at 900 MHz (LAYOUT_GRADE in the Makefile), and each sign-off mode
+passes its grade in its vars, so no run depends on the caller's
+environment. The two configurations are listed in the following table.
+
+==========================  ==============================  ==============================
+Item                        800 MHz                         900 MHz
+==========================  ==============================  ==============================
+configuration               signoff/dmttx_lane.toml         signoff/dmttx_lane_900.toml
+name                        dmttx_lane                      dmttx_lane-900
+design file (bench clocks)  design.json (1.25 ns)           design_900.json (1.1111 ns)
+SPEED_GRADE in both modes   800                             900
+goals beyond the limits     power_mw at most 66.0           power_mw at most 72.2, each
+                                                            clock's period at most the
+                                                            grade's
+==========================  ==============================  ==============================
+
+Both include the locked limits and signoff/dmttx_lane.common.toml, which
+holds the macros, scan ports, allowances and crossings. The limits bound
+every clock by its 800 MHz period, so the 900 MHz configuration adds goals
+on the figures period_core_clk_ns, period_axi_clk_ns and period_hrx0_clk_ns
+to period_hrx3_clk_ns. make signoff runs both configurations, then the
+clock-tree and pointer checks with each grade's constraints on that run's
+parasitics, and the latency and four-state reset benches at 1.25 ns and at
+1.1111 ns. Scan shift, SLVT, the floorplan check, the clip proof and the
+final-netlist proof do not depend on the period and run once.
+
+15.2 Power
+----------
 
 The workload power at 900 MHz must stay at or below 72.2 mW: the 66.0 mW
 of the 800 MHz goal with all but the 15 mW that the limits fix for the
@@ -2084,9 +2118,14 @@ out about 1.9 mW of macro power, which the documents add as an estimate.
 The same layout, timed at 800 MHz, must still sign off with its 66.0 mW
 goal.
 
+15.3 Margin
+-----------
+
 Release 1.3's trial at 900 MHz (run r34) placed the folded RTL and built
 its trees with every margin in, and found no failing endpoint. The paths
 nearest the period are the matcher decode loop, the IFFT butterfly
 products, the gearbox's block select into the matchers' staging registers
-and the DAC ports. The changes that r34 proposes for each stay within the
-matchers' three-stage loop and the 5 spare cycles of latency.
+and the DAC ports. r34 proposed a change for each class, within the
+matchers' three-stage loop and the 5 spare cycles of latency. The layout of
+release 2.0 met the period without them (README, section 2), so the RTL is
+release 1.3's.
