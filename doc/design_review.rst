@@ -671,9 +671,10 @@ table. Results are those of the run named in each row.
        900 MHz periods (plan section 15).
      - The 900 MHz sign-off's power check, and the run's printed core
        period
-     - Not run: the 900 MHz configuration belongs to release 2.0. The
-       testbench at ``+period_ns=1.1111`` printed that period and passed
-       all twelve runs with the same DAC streams as at 1.25 ns (r35).
+     - Passed in r47 (release 2.0): design_900.json gives the bench
+       1.1111 ns, the twelve runs passed at that period, and the power
+       check measured the 900 MHz workload (25,734 ns against 28,951 ns at
+       800 MHz), 63.35 mW against 72.2 mW.
    * - DR15
      - medium
      - A 900 MHz goal of 74.0 mW, which scaled the whole 66.0 mW, would
@@ -684,10 +685,9 @@ table. Results are those of the run named in each row.
      - The goal is 72.2 mW at 900 MHz, and the 1.9 mW of macro power at
        900 MHz is added in the documents as an estimate (plan section 15).
      - The sign-off's power check of both grades on one layout
-     - Not run at 900 MHz, which needs release 2.0's configuration. The
-       800 MHz check passed in r42 (57.79 mW, at most 66.0). The 900 MHz
-       figure is estimated in r34 at 64.84 mW, the 1.88 mW of macro
-       access added, against 72.2 mW.
+     - Passed in r47 on the one layout of release 2.0: 58.12 mW at 800
+       MHz (at most 66.0) and 63.35 mW at 900 MHz (at most 72.2), 65.23 mW
+       with the 1.88 mW of macro access added as an estimate.
    * - DR16
      - low
      - Once the testbench lock takes release 1.3's testbench, a sign-off
@@ -699,3 +699,44 @@ table. Results are those of the run named in each row.
      - The README's release table gives each release's commit, command
        and recorded runs, and states the lock check's failure at older
        commits.
+
+7 Review of release 1.3's results
+=================================
+
+The results of release 1.3 were read against the requirements for what
+they leave unchecked. The findings are listed in the following table, with
+the run of release 2.0 that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 24 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - DR17
+     - medium
+     - The four-state path of tb/run_sim.sh, which the requirements' short
+       four-state simulation can use, was never run with the clocks that
+       the testbench now derives from ``+period_ns``, so a fault of the
+       four-state simulator with those clocks would go unseen.
+     - Run it at 1.25 and 1.1111 ns and record each run's result.
+     - tb/run_sim.sh --four-state at both periods (r51)
+     - Passed in r51: twelve of twelve runs at 1.25 ns and at 1.1111 ns,
+       with equal DAC streams at both periods. The clip run's figures
+       differ from the two-state run's (862 reads against 882), and the
+       cause was not traced.
+   * - DR18
+     - medium
+     - The DRC deck judges 46 of the die's 228 windows in each run, so an
+       error in the other 182 windows of a release layout is never seen.
+     - Run the sign-off's drc check with further seeds until every window
+       has been drawn, and fix any error at its cause in the flow.
+     - signoff run --only drc --seed N on the release layout (r51)
+     - Partly covered in r51: 23 seeds drew 220 of the 228 windows, each
+       run without a violation. Eight windows were not drawn, four of them
+       by none of 182 seeds whose draws were read, and stay unchecked.
+

@@ -684,10 +684,12 @@ The following items stay open.
   derate, so the models, the slacks through the SRAMs and their power are
   estimates. Glitch power is left out of the power figure, and at 900 MHz
   so are 1.88 mW of macro access (section 7).
-* The DRC deck ran on 46 of the die's 228 windows in each sign-off run, and
-  markers in rules that stock blocks break too were not judged. The
-  windows that further seeds drew are recorded in
-  runs/r51_drc_windows.rst.
+* The DRC deck runs on 46 of the die's 228 windows in each sign-off run,
+  and markers in rules that stock blocks break too are not judged. Run
+  r51 drew 220 of the 228 windows with 23 seeds, all without a violation.
+  Eight windows, four of them at the die's edges that no seed tried draws,
+  were not checked and are left to the chip's full DRC
+  (runs/r51_drc_windows.rst).
 * Two mutants survive the r47 sign-off of both grades, mutant 9 in the draw
   of all modules (29 of 30 caught) and mutant 100 in the draw of control
   logic (19 of 20 caught), the same two as in releases 1.1 to 1.3. Neither

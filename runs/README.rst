@@ -437,6 +437,63 @@ produce the figure.
      - -
      - -
      - r36_release_1_3.rst
+   * - r46
+     - 900 MHz layout in the working build, both configurations: every
+       check passed but record (no 900 MHz rows yet)
+     - +50.0 (sign-off, 900)
+     - 0
+     - +15.7
+     - 0
+     - 0 deck
+     - 11,241
+     - r46_release_2_0.rst
+   * - r47
+     - release 2.0 from a clean checkout of da40bb0: make signoff SIGNOFF
+       PASS at 800 and 900 MHz, 15 of 15 steps
+     - +188.9 (800), +50.0 (900), sign-off
+     - 0
+     - +15.7
+     - 0
+     - 0 deck
+     - 11,241
+     - r46_release_2_0.rst
+   * - r48
+     - release runs of both configurations: SIGNOFF PASS, 29 passed each
+     - +188.9, +50.0 (sign-off)
+     - 0
+     - +15.7
+     - 0
+     - 0 deck
+     - 11,241
+     - r46_release_2_0.rst
+   * - r49
+     - hand-off views of both grades, every comparison passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r46_release_2_0.rst
+   * - r50
+     - CI from a fresh clone of dd75a2d, 9 passed in 739 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r46_release_2_0.rst
+   * - r51
+     - DRC of the release layout at 23 seeds: 220 of 228 windows drawn,
+       every run PASS; four-state bench at 1.25 and 1.1111 ns, 12 of 12
+     - -
+     - -
+     - -
+     - -
+     - 0 deck
+     - -
+     - r51_drc_windows.rst
 
 Runs r01 and r02 were made at 4 threads, r03 to r16 at 8, and r17 and r18
 at 4 from a clean checkout; the layout of r16 at 4 threads was the same.
@@ -444,5 +501,7 @@ Runs r22 to r33 were made at 8 threads, r24 to r27 and r30 to r32 from
 clean checkouts, each with a final DEF equal to that of the working build.
 Runs r34 to r45 were made at 8 threads (the 900 MHz trial and r45 at 4),
 r36 to r45 from clean checkouts; r39 and r42 built the same final DEF. Rows of release 1.2 give the ECO's layout. The
-rows of runs/signoff.csv named dmttx_lane come from r42 (release 1.3), and
-those named dmttx_lane-eco from r31 (release 1.2).
+rows of runs/signoff.csv named dmttx_lane and dmttx_lane-900 come from r47
+(release 2.0), and those named dmttx_lane-eco from r31 (release 1.2).
+Runs r46 to r49 were made at 8 threads, r47 to r49 from one clean checkout,
+and r46 and r47 built the same final DEF.
