@@ -736,7 +736,7 @@ the run of release 2.0 that covers each.
      - Run the sign-off's drc check with further seeds until every window
        has been drawn, and fix any error at its cause in the flow.
      - signoff run --only drc --seed N on the release layout (r51)
-     - Partly covered in r51: 23 seeds drew 220 of the 228 windows, each
-       run without a violation. Eight windows were not drawn, four of them
-       by none of 182 seeds whose draws were read, and stay unchecked.
+     - Partly covered in r51: 29 seeds drew 226 of the 228 windows, each
+       run without a violation. 2 windows at the die's edges were drawn
+       by none of 224 seeds whose draws were read, and stay unchecked.
 

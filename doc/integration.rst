@@ -686,8 +686,8 @@ The following items stay open.
   so are 1.88 mW of macro access (section 7).
 * The DRC deck runs on 46 of the die's 228 windows in each sign-off run,
   and markers in rules that stock blocks break too are not judged. Run
-  r51 drew 220 of the 228 windows with 23 seeds, all without a violation.
-  Eight windows, four of them at the die's edges that no seed tried draws,
+  r51 drew 226 of the 228 windows with 29 seeds, all without a
+  violation. 2 windows at the die's edges, which no seed tried draws,
   were not checked and are left to the chip's full DRC
   (runs/r51_drc_windows.rst).
 * Two mutants survive the r47 sign-off of both grades, mutant 9 in the draw

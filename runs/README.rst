@@ -485,7 +485,7 @@ produce the figure.
      - -
      - r46_release_2_0.rst
    * - r51
-     - DRC of the release layout at 23 seeds: 220 of 228 windows drawn,
+     - DRC of the release layout at 29 seeds: 226 of 228 windows drawn,
        every run PASS; four-state bench at 1.25 and 1.1111 ns, 12 of 12
      - -
      - -
