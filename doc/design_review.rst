@@ -727,8 +727,9 @@ the run of release 2.0 that covers each.
      - tb/run_sim.sh --four-state at both periods (r51)
      - Passed in r51: twelve of twelve runs at 1.25 ns and at 1.1111 ns,
        with equal DAC streams at both periods. The clip run's figures
-       differ from the two-state run's (862 reads against 882), and the
-       cause was not traced.
+       differ from the two-state run's (862 reads against 882), because
+       the testbench's order of evaluating two ``next_random()``
+       arguments is left to the simulator; tb/ is locked.
    * - DR18
      - medium
      - The DRC deck judges 46 of the die's 228 windows in each run, so an
@@ -738,5 +739,5 @@ the run of release 2.0 that covers each.
      - signoff run --only drc --seed N on the release layout (r51)
      - Partly covered in r51: 29 seeds drew 226 of the 228 windows, each
        run without a violation. 2 windows at the die's edges were drawn
-       by none of 224 seeds whose draws were read, and stay unchecked.
+       by none of 282 seeds whose draws were read, and stay unchecked.
 

@@ -29,7 +29,7 @@ Each seed ran as ``signoff run signoff/dmttx_lane.toml --only drc --seed N
 most three side by side, in 488 to 1,109 s each. Seeds 171, 179 and 419,
 and a second run of 149, ran in the clean checkout of r47 on its own GDS of
 the same DEF, the others in a second checkout on the working build's GDS.
-The seeds were picked from the windows that they would draw: for 224 seeds
+The seeds were picked from the windows that they would draw: for 281 seeds
 the clips were written and read without running the deck, and the seeds
 that added undrawn windows were then run in full. The full runs are listed
 in the following table. Every one gave ``PASS drc 3 of 3 items passed``
@@ -80,13 +80,18 @@ edge.
     0  0  4  3  2  1  2 11  6  4  6  4 10  5  4  5  7  4  3  2
        0  1  2  3  4  5  6  7  8  9 10 11 12 13 14 15 16 17 18
 
-Two windows were drawn by none of the 29 full runs and by none of the 224
-seeds whose clips were read: column 0, row 0 (the die's south-west
-corner) and column 18, row 10 (on its east edge). Windows on the die's
-edges are drawn rarely, and the command's reports do not say whether its
-draw can reach these two. So 226 of the 228 windows are checked and
-clean, and two have not been checked by the sign-off's deck. No DRC error
-was found, so no change to the flow followed.
+Two windows were drawn by none of the 29 full runs and by none of the 282
+seeds whose clips were read: column 0, row 0 (the die's south-west corner)
+and column 18, row 10 (on its east edge). The draw depends on the layout as
+well as the seed (seeds 0 to 28 shared only 38 to 44 of their 46 windows
+between releases 1.3 and 2.0), and it favours logic: windows with 300
+standard cells or more came up 39 to 131 times in the 282 seeds whose draws
+were read on this layout, the 16 windows without a logic cell 0 to 5 times.
+Window (0, 0) holds the lower half of the black-box macro u_elastic3.u_ram
+and no standard cell, and window (18, 10) only fill and tap cells and one
+INVx1. So 226 of the 228 windows are checked and clean, and two have not
+been checked by the sign-off's deck. No DRC error was found, so no change
+to the flow followed.
 
 2. Four-state testbench runs
 ============================
@@ -110,11 +115,17 @@ two-state run at 1.25 ns, eleven runs give the same DAC streams. The clip
 run differs: 862 count reads and 14,067 limited samples over a stream of
 119,524 cycles in the four-state simulator, against 882 reads and 14,018
 samples over 119,344 cycles in the two-state one. Each run compared every
-read with the model's exact count and passed. The testbench draws its
-random accesses from one generator of its own, so the difference comes
-from the order in which the two simulators run the testbench's processes
-or from their timing of its clock edges. Which of these it is was not
-traced.
+read with the model's exact count and passed. The cause lies in the
+testbench. At line 2786 of tb/dmttx_lane_tb.sv two ``next_random()`` calls
+are arguments of one ``clip_write`` call, and SystemVerilog leaves the
+order in which arguments are evaluated to the tool. The four-state
+simulator takes them left to right and the two-state one right to left, so
+the random sequences part there (lines 2522, 2568, 2649 and 2865 have the
+same form). In a scratch copy of the testbench with those calls made
+statements of their own, the four-state clip run gave the two-state run's
+figures and DAC stream exactly. The comment at line 836, that the fixed
+generator keeps runs identical between simulators, does not hold for the
+clip run. tb/ is locked, so it was not changed.
 
 3. Not run
 ==========
