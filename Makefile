@@ -111,14 +111,14 @@ synth:
 
 floorplan: synth
 	$(call stage,floorplan,$(NETLIST) flow/settings.tcl flow/floorplan.tcl \
-	    flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pin_placement.tcl flow/pdn.tcl, \
+	    flow/scan_swap.tcl flow/macros.tcl flow/spares.tcl flow/pins.tcl flow/pin_placement.tcl flow/pdn.tcl, \
 	    $(SLOW_LIB_FILES) $(MACRO_LIB_FILES), \
 	    NETLIST=$(NETLIST) OUT_DIR=$(BUILD)/floorplan $(LAYOUT) flow/floorplan.tcl, \
 	    $(LAYOUT_UNMATCHED),$(FLOORPLAN_DB))
 
 place: floorplan
 	$(call stage,place,$(FLOORPLAN_DB) flow/settings.tcl flow/place.tcl \
-	    flow/scan_stitch.tcl constraints/func.sdc constraints/shift.sdc, \
+	    flow/scan_stitch.tcl flow/spares.tcl constraints/func.sdc constraints/shift.sdc, \
 	    $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(GRADE_KEY), \
 	    FLOORPLAN_DB=$(FLOORPLAN_DB) OUT_DIR=$(BUILD)/place $(LAYOUT) flow/place.tcl, \
 	    $(LAYOUT_UNMATCHED),$(PLACED_DEF))

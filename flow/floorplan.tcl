@@ -27,13 +27,16 @@ initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $cor
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # ------------------------------------------------------------------
-# Scan flip-flops, macros, taps, pins, grid
+# Scan flip-flops, macros, taps, spare groups, pins, grid
 # ------------------------------------------------------------------
 source flow/scan_swap.tcl
 source flow/macros.tcl
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source flow/spares.tcl
+place_spare_groups
 
 source flow/pins.tcl
 source flow/pdn.tcl

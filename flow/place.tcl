@@ -106,7 +106,7 @@ foreach bterm [$block getBTerms] {
 puts "place: $fenced DAC port cells fenced to the east strip"
 
 # ------------------------------------------------------------------
-# Global placement, scan chains, global placement again
+# Global placement, spare clocks, scan chains, global placement again
 # ------------------------------------------------------------------
 # scan_en gets a tree of its own once the chains are stitched, so the
 # placer's repairs keep off it until then.
@@ -120,6 +120,8 @@ foreach inst [$block getInsts] {
 global_placement -timing_driven -density $place_density
 write_db $out/1_global.odb
 
+source flow/spares.tcl
+clock_spare_flops
 source flow/scan_stitch.tcl
 
 # The constraints give the lock-up latches their exceptions by name, and

@@ -111,6 +111,67 @@ set sram_pin_clearance   0.400
 set sram_grid_halo       1.890
 
 # ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+# Groups of spare cells for changes in metal alone. Each group is one
+# cluster in two rows, its cells in the order given, the first row from
+# dff0 and the second from dff1. The gates take the design's own most used
+# size and threshold (x1 RVT, XOR and XNOR x2), and LVT where the group's
+# centre lies in a region of spare_lvt_regions. The tie cell holds every
+# gate input and both flip-flops' D low.
+set spare_prefix         spare_
+set spare_cells {
+    dff0   SDFHx1_ASAP7_75t_R
+    nand0  NAND2x1_ASAP7_75t_R
+    nand1  NAND2x1_ASAP7_75t_R
+    nor0   NOR2x1_ASAP7_75t_R
+    nor1   NOR2x1_ASAP7_75t_R
+    inv0   INVx1_ASAP7_75t_R
+    aoi22  AOI22x1_ASAP7_75t_R
+    xor    XOR2x2_ASAP7_75t_R
+    tie    TIELOx1_ASAP7_75t_L
+    dff1   SDFHx1_ASAP7_75t_R
+    nand2  NAND2x1_ASAP7_75t_R
+    nand3  NAND2x1_ASAP7_75t_R
+    nor2   NOR2x1_ASAP7_75t_R
+    nor3   NOR2x1_ASAP7_75t_R
+    inv1   INVx1_ASAP7_75t_R
+    oai22  OAI22x1_ASAP7_75t_R
+    xnor   XNOR2x2_ASAP7_75t_R
+    buf    BUFx2_ASAP7_75t_R
+}
+set spare_flops          {dff0 dff1}
+set spare_tie            tie
+# Group centres (um, die coordinates): a base grid over the core, the
+# centres of its cells over the matchers, the IFFT's butterflies, the
+# gearbox and the register file, and one point beside the DAC strip. The
+# regions are boxes (x0 y0 x1 y1) round the units in release 2.0's layout.
+# A group that would touch a macro's halo, the DAC strip or the core's edge
+# moves along its row, by at most half the x pitch.
+set spare_grid_pitch     {23.0 19.2}
+set spare_grid_origin    {13.1 11.2}
+set spare_dense_regions {
+    {25.0 70.0 75.0 100.0}
+    {115.0 65.0 155.0 100.0}
+    {100.0 5.0 170.0 58.0}
+    {45.0 35.0 78.0 70.0}
+    {103.0 89.0 121.0 109.0}
+}
+set spare_extra_points   {{173.4 59.1}}
+set spare_lvt_regions {
+    {17.0 58.0 78.0 105.0}
+    {110.0 56.0 156.0 105.0}
+    {44.0 32.0 78.0 70.0}
+    {58.0 4.0 171.0 64.0}
+    {158.0 20.0 176.0 82.0}
+}
+# Every standard-cell site lies within this distance of a group's centre.
+set spare_reach          15.0
+# A spare flip-flop takes the clock that most of its nearest registers
+# take, counted over this many, after the first global placement.
+set spare_clock_neighbours 12
+
+# ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
 set place_density        0.62
