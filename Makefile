@@ -86,6 +86,7 @@ endef
 NETLIST      := $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN_DB := $(BUILD)/floorplan/floorplan.odb
 PLACED_DEF   := $(BUILD)/place/placed.def
+SPARE_REPORT := $(BUILD)/place/spares.rpt
 
 CTS_DB       := $(BUILD)/cts/cts.odb
 GROUTE_DB    := $(BUILD)/groute/groute.odb
@@ -178,12 +179,13 @@ CHECK_FLOORPLAN = python3 tests/check_floorplan.py --lef $(TECH_LEF) $(SC_LEFS) 
                   --settings flow/settings.tcl
 
 check-floorplan:
-	$(CHECK_FLOORPLAN) --def $(PLACED_DEF)
+	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --spare-report $(SPARE_REPORT)
 
-# A placement with known faults; the check must find each one.
+# A placement with known faults; the check must find each one. It was
+# written by hand, without spare cells or a spare report.
 check-floorplan-bad:
 	@mkdir -p $(BUILD)
-	@if $(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad/placed.def \
+	@if $(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad/placed.def --no-spare-report \
 	        > $(BUILD)/floorplan_bad.txt 2>&1; then \
 	    cat $(BUILD)/floorplan_bad.txt; echo "check-floorplan-bad: the bad placement passed"; exit 1; \
 	fi

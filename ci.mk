@@ -148,8 +148,10 @@ $(addprefix signoff-reset-x-,$(GRADES)): signoff-reset-x-%:
 signoff-slvt:
 	tests/slvt/run.sh $(SIGNOFF_DEF)
 
+# The spare cells are fixed from the floorplan on, so the place stage's
+# spare report still describes them.
 signoff-floorplan:
-	$(CHECK_FLOORPLAN) --def $(SIGNOFF_DEF)
+	$(CHECK_FLOORPLAN) --def $(SIGNOFF_DEF) --spare-report $(SPARE_REPORT)
 
 signoff-scan:
 	tests/scan_shift/run.sh $(SIGNOFF_NETLIST)

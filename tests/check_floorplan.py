@@ -7,6 +7,7 @@
 import argparse
 import os
 import fnmatch
+import math
 import re
 import subprocess
 import sys
@@ -113,7 +114,8 @@ def def_statements(lines, section):
 def read_def(path):
     with open(path) as handle:
         lines = handle.readlines()
-    design = {"units": 1000, "die": None, "components": {}, "pins": {}, "nets": {}, "regions": {}}
+    design = {"units": 1000, "die": None, "rows": [], "components": {}, "pins": {}, "nets": {},
+              "regions": {}, "groups": {}}
     for line in lines:
         words = line.split()
         if words[:2] == ["UNITS", "DISTANCE"]:
@@ -121,6 +123,9 @@ def read_def(path):
         elif words[:1] == ["DIEAREA"]:
             numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
             design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+        elif words[:1] == ["ROW"]:
+            # Rows stay in database units: x, y, orientation, sites, step
+            design["rows"].append((int(words[3]), int(words[4]), words[5], int(words[7]), int(words[11])))
         elif words[:1] == ["COMPONENTS"]:
             break
     scale = 1.0 / design["units"]
@@ -173,6 +178,10 @@ def read_def(path):
     for words in def_statements(lines, "REGIONS"):
         numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
         design["regions"][unescape(words[1])] = tuple(number * scale for number in numbers[:4])
+
+    for words in def_statements(lines, "GROUPS"):
+        end = words.index("+") if "+" in words else words.index(";")
+        design["groups"][unescape(words[1])] = [unescape(word) for word in words[2:end]]
     return design
 
 
@@ -298,10 +307,15 @@ class Netlist:
 class Report:
     def __init__(self):
         self.failed = 0
+        self.skipped = 0
 
     def result(self, name, passed, text):
         print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
         self.failed += 0 if passed else 1
+
+    def skip(self, name, text):
+        print(f"SKIP {name}: {text}")
+        self.skipped += 1
 
 
 def read_pin_placement(path):
@@ -334,11 +348,504 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+def tcl_round(value):
+    return math.floor(value + 0.5) if value >= 0 else -math.floor(0.5 - value)
+
+
+def numbers_of(text):
+    return [float(word) for word in tcl_list(text)]
+
+
+def inside(x, y, box):
+    return box[0] <= x <= box[2] and box[1] <= y <= box[3]
+
+
+def spare_points(settings, core):
+    """Grid points of the spare groups, in the order that numbers the groups."""
+    pitch_x, pitch_y = numbers_of(settings["spare_grid_pitch"])
+    origin_x, origin_y = numbers_of(settings["spare_grid_origin"])
+    xs, ys = [], []
+    x, y = origin_x, origin_y
+    while x < core[2]:
+        xs.append(x)
+        x += pitch_x
+    while y < core[3]:
+        ys.append(y)
+        y += pitch_y
+    points = [(x, y, "base") for y in ys for x in xs]
+    dense = [numbers_of(region) for region in tcl_list(settings["spare_dense_regions"])]
+    for y in ys:
+        for x in xs:
+            centre_x, centre_y = x + pitch_x / 2.0, y + pitch_y / 2.0
+            if centre_x >= core[2] or centre_y >= core[3]:
+                continue
+            if any(inside(centre_x, centre_y, region) for region in dense):
+                points.append((centre_x, centre_y, "dense"))
+    points += [tuple(numbers_of(point)) + ("extra",) for point in tcl_list(settings["spare_extra_points"])]
+    return points
+
+
+def spare_keep_out(settings, design, masters, macros, core):
+    """Macros with their halo and the DAC strip, in database units."""
+    units = design["units"]
+    halo = round(float(settings["macro_halo"]) * units)
+    boxes = []
+    for macro in macros:
+        x0, y0, x1, y1 = (round(value * units) for value in box_of(design, masters, macro))
+        boxes.append((x0 - halo, y0 - halo, x1 + halo, y1 + halo))
+    core_dbu = [round(value * units) for value in core]
+    middle = (core_dbu[1] + core_dbu[3]) // 2
+    half = round(float(settings["dac_band"]) / 2 * units)
+    boxes.append((core_dbu[2] - round(float(settings["dac_strip"]) * units), middle - half,
+                  core_dbu[2], middle + half))
+    return boxes
+
+
+def row_spanning(rows, y, x0, x1):
+    return next((row for row in rows if row[1] == y and row[0] <= x0 and row[0] + row[3] * row[4] >= x1), None)
+
+
+def spare_fits(point, widths, settings, design, keep_out, core):
+    """Whether the outline of a group, without the taps it may have to pass,
+    clears every keep-out within the allowed shift. Taps only widen a group,
+    so a point where even this fails cannot take one."""
+    units = design["units"]
+    site = round(float(settings["site_width"]) * units)
+    row_height = round(float(settings["row_height"]) * units)
+    core_dbu = [round(value * units) for value in core]
+    width = max(widths)
+    point_x, point_y = round(point[0] * units), round(point[1] * units)
+    row_index = tcl_round((point_y - core_dbu[1]) / row_height) - 1
+    y1 = core_dbu[1] + row_index * row_height
+    start = core_dbu[0] + tcl_round((point_x - width // 2 - core_dbu[0]) / site) * site
+    max_shift = round(numbers_of(settings["spare_grid_pitch"])[0] / 2 * units) // site
+    for shift in range(-max_shift, max_shift + 1):
+        box = (start + shift * site, y1, start + shift * site + width, y1 + 2 * row_height)
+        if box[0] < core_dbu[0] or box[2] > core_dbu[2] or box[1] < core_dbu[1] or box[3] > core_dbu[3]:
+            continue
+        if any(overlaps(box, keep) for keep in keep_out):
+            continue
+        if row_spanning(design["rows"], y1, box[0], box[2]) and \
+                row_spanning(design["rows"], y1 + row_height, box[0], box[2]):
+            return True
+    return False
+
+
+def read_spare_report(path):
+    """Groups, cells, nets and end counts of a spare report."""
+    groups, cells, nets, end = {}, {}, {}, None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            try:
+                if end is not None:
+                    raise ValueError("record after the end line")
+                if words[0] == "group" and len(words) == 9 and words[2] == "centre" and words[5] == "threshold" \
+                        and words[6] in ("LVT", "RVT") and words[7] == "cells" and words[1] not in groups:
+                    groups[words[1]] = {"centre": (float(words[3]), float(words[4])), "threshold": words[6],
+                                        "cells": int(words[8])}
+                elif words[0] == "cell" and len(words) >= 10 and words[8] == "dont_touch" \
+                        and words[9] in ("0", "1") and words[2] not in cells:
+                    rest, clock, chain = words[10:], None, None
+                    if rest[:1] == ["-"]:
+                        rest = rest[1:]
+                    elif rest[:1] == ["clock"] and len(rest) >= 2:
+                        clock, rest = rest[1], rest[2:]
+                    if len(rest) == 4 and rest[0] == "chain" and rest[2] == "position":
+                        chain, rest = (int(rest[1]), int(rest[3])), []
+                    if rest:
+                        raise ValueError("unknown fields")
+                    cells[words[2]] = {"group": words[1], "master": words[3], "at": (float(words[4]), float(words[5])),
+                                       "orient": words[6], "status": words[7], "dont_touch": words[9] == "1",
+                                       "clock": clock, "chain": chain}
+                elif words[0] == "net" and len(words) == 6 and words[2] == "dont_touch" and words[3] in ("0", "1") \
+                        and words[4] == "loads" and words[1] not in nets:
+                    nets[words[1]] = {"dont_touch": words[3] == "1", "loads": int(words[5])}
+                elif words[0] == "end" and len(words) == 5 and words[1] == "groups" and words[3] == "cells":
+                    end = (int(words[2]), int(words[4]))
+                else:
+                    raise ValueError("unknown record")
+            except ValueError:
+                raise ValueError(f"{path}:{number}: unparsed line: {line.strip()}") from None
+    if end is None:
+        raise ValueError(f"{path}: no end line")
+    if end != (len(groups), len(cells)):
+        raise ValueError(f"{path}: end line gives {end[0]} groups and {end[1]} cells, "
+                         f"the report holds {len(groups)} and {len(cells)}")
+    for group, facts in groups.items():
+        listed = sum(1 for cell in cells.values() if cell["group"] == group)
+        if listed != facts["cells"]:
+            raise ValueError(f"{path}: {group} gives {facts['cells']} cells and lists {listed}")
+    return groups, cells, nets
+
+
+def check_spares(report, args, settings, design, masters, netlist, core, macros, chains, scan_enable_reached):
+    components = design["components"]
+    units = design["units"]
+    prefix = settings["spare_prefix"]
+    cell_list = tcl_list(settings["spare_cells"])
+    cell_names, listed_masters = cell_list[0::2], dict(zip(cell_list[0::2], cell_list[1::2]))
+    flop_names, tie_name = tcl_list(settings["spare_flops"]), settings["spare_tie"]
+    gate_names = [name for name in cell_names if name not in flop_names and name != tie_name]
+    lvt_regions = [numbers_of(region) for region in tcl_list(settings["spare_lvt_regions"])]
+    reach = float(settings["spare_reach"])
+    points = spare_points(settings, core)
+    keep_out = spare_keep_out(settings, design, masters, macros, core)
+
+    # Groups and their masters
+    groups, strays = defaultdict(dict), []
+    pattern = re.compile(rf"{re.escape(prefix)}(0|[1-9]\d*)_(\w+)")
+    for name in components:
+        match = pattern.fullmatch(name)
+        if match and int(match.group(1)) < len(points) and match.group(2) in listed_masters:
+            groups[int(match.group(1))][match.group(2)] = name
+        elif name.startswith(prefix):
+            strays.append(name)
+    for net in design["nets"]:
+        match = pattern.fullmatch(net)
+        if net.startswith(prefix) and not (match and match.group(2) == tie_name and int(match.group(1)) in groups):
+            strays.append(net)
+
+    def lvt(index):
+        return any(inside(points[index][0], points[index][1], region) for region in lvt_regions)
+
+    def wanted_master(index, name):
+        master = listed_masters[name]
+        return re.sub(r"_R$", "_L", master) if lvt(index) and name in gate_names else master
+
+    incomplete, wrong = [], []
+    for index, members in sorted(groups.items()):
+        missing = [name for name in cell_names if name not in members]
+        if missing:
+            incomplete.append(f"{prefix}{index} lacks {' '.join(missing)}")
+        wrong += [f"{inst} is {components[inst]['master']}, not {wanted_master(index, name)}"
+                  for name, inst in members.items() if components[inst]["master"] != wanted_master(index, name)]
+    if not groups:
+        report.result("spare_groups", False, f"0 groups for {len(points)} points, {len(strays)} {prefix} names "
+                      f"outside a group: no spare group in the DEF")
+        for item in ("spare_places", "spare_ties", "spare_flops"):
+            report.result(item, False, "no spare group in the DEF")
+        check_spare_dont_touch(report, args, design, masters, netlist, groups, prefix, flop_names, tie_name, lvt,
+                               chains)
+        report.result("spare_reach", False, "no spare group in the DEF")
+        return
+
+    # Points without a group: the rows of the group start at dff0 and dff1
+    rows = (cell_names[:cell_names.index(flop_names[1])], cell_names[cell_names.index(flop_names[1]):])
+    widths = [round(sum(masters[listed_masters[name]]["size"][0] for name in row) * units) for row in rows]
+    dropped, placeable = [], []
+    for index, point in enumerate(points):
+        if index in groups:
+            continue
+        where = f"{prefix}{index} ({point[0]:.1f}, {point[1]:.1f})"
+        (placeable if spare_fits(point, widths, settings, design, keep_out, core) else dropped).append(where)
+    cell_count = sum(len(members) for members in groups.values())
+    lvt_count = sum(1 for index in groups if lvt(index))
+    problems = incomplete + wrong + [f"{name} is outside a group" for name in strays] + \
+        [f"no group at {where}, where one fits" for where in placeable]
+    report.result("spare_groups", not problems,
+                  f"{len(groups)} groups for {len(points)} points ({lvt_count} LVT), {cell_count} cells, "
+                  f"{len(incomplete)} incomplete, {len(wrong)} with a wrong master, {len(strays)} {prefix} names "
+                  f"outside a group; points that cannot take a group: {', '.join(dropped) or 'none'}"
+                  + (f"; {'; '.join(problems[:4])}" if problems else ""))
+    centres = check_spare_places(report, settings, design, masters, core, groups, points, keep_out)
+    check_spare_ties(report, netlist, masters, components, groups, prefix, flop_names, tie_name)
+    check_spare_flops(report, settings, netlist, components, groups, flop_names, chains, scan_enable_reached)
+    check_spare_dont_touch(report, args, design, masters, netlist, groups, prefix, flop_names, tie_name, lvt, chains)
+    check_spare_reach(report, settings, design, masters, netlist, centres, prefix, reach)
+
+
+def check_spare_places(report, settings, design, masters, core, groups, points, keep_out):
+    components, units = design["components"], design["units"]
+    pitch_x = numbers_of(settings["spare_grid_pitch"])[0]
+    row_height = round(float(settings["row_height"]) * units)
+    core_dbu = [round(value * units) for value in core]
+    prefix = settings["spare_prefix"]
+    spare_cells = {inst for members in groups.values() for inst in members.values()}
+
+    # Other cells by 10 um bin, to find overlaps
+    bin_size = 10 * units
+    bins = defaultdict(list)
+    for name, facts in components.items():
+        if name in spare_cells or masters[facts["master"]]["class"] == "BLOCK":
+            continue
+        box = tuple(round(value * units) for value in box_of(design, masters, name))
+        for column in range(box[0] // bin_size, box[2] // bin_size + 1):
+            for line in range(box[1] // bin_size, box[3] // bin_size + 1):
+                bins[(column, line)].append((name, box))
+
+    not_fixed, off_row, not_two_rows, off_point, kept_out, outside, overlapping = [], [], [], [], [], [], []
+    centres, worst_x, worst_y = {}, (0.0, ""), (0.0, "")
+    for index, members in sorted(groups.items()):
+        group = f"{prefix}{index}"
+        boxes = {}
+        for inst in members.values():
+            x, y, orientation, status = components[inst]["place"]
+            box = tuple(round(value * units) for value in box_of(design, masters, inst))
+            boxes[inst] = box
+            if status != "FIXED":
+                not_fixed.append(f"{inst} {status}")
+            row = row_spanning(design["rows"], box[1], box[0], box[2])
+            if row is None or (box[0] - row[0]) % row[4] or orientation != row[2]:
+                off_row.append(f"{inst} at ({x:.3f}, {y:.3f}) {orientation}")
+            if any(overlaps(box, keep) for keep in keep_out):
+                kept_out.append(inst)
+            if box[0] < core_dbu[0] or box[2] > core_dbu[2] or box[1] < core_dbu[1] or box[3] > core_dbu[3]:
+                outside.append(inst)
+            seen = set()
+            for column in range(box[0] // bin_size, box[2] // bin_size + 1):
+                for line in range(box[1] // bin_size, box[3] // bin_size + 1):
+                    for other, other_box in bins.get((column, line), []):
+                        if other not in seen and overlaps(box, other_box):
+                            overlapping.append(f"{inst} on {other}")
+                            seen.add(other)
+        bottoms = sorted({box[1] for box in boxes.values()})
+        if len(bottoms) != 2 or bottoms[1] - bottoms[0] != row_height \
+                or any(box[3] - box[1] != row_height for box in boxes.values()):
+            not_two_rows.append(group)
+        outline = [min(box[0] for box in boxes.values()), min(box[1] for box in boxes.values()),
+                   max(box[2] for box in boxes.values()), max(box[3] for box in boxes.values())]
+        centre = ((outline[0] + outline[2]) / 2.0 / units, (outline[1] + outline[3]) / 2.0 / units)
+        centres[group] = centre
+        offset_x, offset_y = centre[0] - points[index][0], centre[1] - points[index][1]
+        if abs(offset_x) > pitch_x / 2 + 1e-6 or abs(offset_y) > row_height / units + 1e-6:
+            off_point.append(f"{group} at ({centre[0]:.2f}, {centre[1]:.2f}) for ({points[index][0]:.1f}, "
+                             f"{points[index][1]:.1f})")
+        if abs(offset_x) > abs(worst_x[0]):
+            worst_x = (offset_x, group)
+        if abs(offset_y) > abs(worst_y[0]):
+            worst_y = (offset_y, group)
+
+    problems = not_fixed + off_row + [f"{group} not in two abutting rows" for group in not_two_rows] + off_point + \
+        [f"{inst} in a keep-out" for inst in kept_out] + [f"{inst} outside the core" for inst in outside] + overlapping
+    cell_count = sum(len(members) for members in groups.values())
+    report.result("spare_places", not problems,
+                  f"{cell_count} cells in {len(groups)} groups, {len(not_fixed)} not fixed, {len(off_row)} off a "
+                  f"row, site or orientation, {len(not_two_rows)} groups not in two abutting rows, {len(off_point)} "
+                  f"groups off their point, {len(kept_out)} cells in a macro halo or the DAC strip, {len(outside)} "
+                  f"outside the core, {len(overlapping)} overlapping another cell; largest offset of a centre from "
+                  f"its point {worst_x[0]:+.2f} um in x ({worst_x[1]}, at most {pitch_x / 2:.2f}) and "
+                  f"{worst_y[0]:+.3f} um in y ({worst_y[1]})" + (f"; {'; '.join(problems[:4])}" if problems else ""))
+    return centres
+
+
+def check_spare_ties(report, netlist, masters, components, groups, prefix, flop_names, tie_name):
+    problems, tied = [], 0
+    for index, members in sorted(groups.items()):
+        net = f"{prefix}{index}_tie"
+        expected = set()
+        for name, inst in members.items():
+            if name in flop_names:
+                expected.add((inst, "D"))
+            elif name != tie_name:
+                pins = masters[components[inst]["master"]]["pins"]
+                expected |= {(inst, pin) for pin, direction in pins.items() if direction == "INPUT"}
+        tie = members.get(tie_name)
+        if net not in netlist.design["nets"]:
+            problems.append(f"{net} missing")
+            continue
+        driver = netlist.driver.get(net)
+        if tie is None or driver is None or driver[0] != tie:
+            problems.append(f"{net} driven by {driver[0] if driver else 'nothing'}, not by {tie}")
+        loads = set(netlist.loads.get(net, []))
+        loads |= {(pin, "PIN") for pin, port_net in netlist.port_net.items() if port_net == net}
+        missing, extra = expected - loads, loads - expected
+        problems += [f"{net} misses {inst} {pin}" for inst, pin in sorted(missing)]
+        problems += [f"{net} reaches {inst} {pin}" for inst, pin in sorted(extra)]
+        tied += len(expected & loads)
+    report.result("spare_ties", not problems,
+                  f"{len(groups)} tie nets, {tied} pins tied; " + ("; ".join(problems[:4]) or "no faults"))
+
+
+def check_spare_flops(report, settings, netlist, components, groups, flop_names, chains, scan_enable_reached):
+    clocks = tcl_list(settings["scan_domain_order"])
+    prefix = settings["spare_prefix"]
+    spare_flops = {members[name] for members in groups.values() for name in flop_names if name in members}
+    place_in_chain = {member: (chain, position) for chain, (members, _) in chains.items()
+                      for position, member in enumerate(members)}
+    per_clock, used_chains, problems = defaultdict(int), set(), []
+    for flop in sorted(spare_flops):
+        if (flop, "SE") not in scan_enable_reached:
+            problems.append(f"{flop} SE on {netlist.pin_net.get((flop, 'SE'), 'no net')}, not on scan_en")
+        clock = netlist.clock_port(flop)
+        if clock not in clocks:
+            problems.append(f"{flop} CLK from {clock or 'no port'}, not a clock")
+            continue
+        per_clock[clock] += 1
+        if flop not in place_in_chain:
+            problems.append(f"{flop} in no chain")
+            continue
+        chain, position = place_in_chain[flop]
+        used_chains.add(chain)
+        members, domains = chains[chain]
+
+        # The nearest chained flops that are not spares, before and after
+        neighbours = []
+        for step in (-1, 1):
+            at = position + step
+            while 0 <= at < len(members) and members[at] in spare_flops:
+                at += step
+            if 0 <= at < len(members):
+                neighbours.append(domains[at])
+        if clock not in neighbours:
+            problems.append(f"{flop} ({clock}) sits in chain {chain} between flops of "
+                            f"{' and '.join(str(domain) for domain in neighbours) or 'nothing'}")
+    report.result("spare_flops", not problems,
+                  f"{len(spare_flops)} spare flops, per clock {dict(sorted(per_clock.items()))}, in "
+                  f"{len(used_chains)} chains; " + ("; ".join(problems[:4]) or "no faults"))
+
+
+def check_spare_dont_touch(report, args, design, masters, netlist, groups, prefix, flop_names, tie_name, lvt, chains):
+    if args.no_spare_report:
+        report.skip("spare_dont_touch", "no spare report (--no-spare-report), so dont_touch is not checked")
+        return
+    if not args.spare_report:
+        report.result("spare_dont_touch", False,
+                      "no spare report given (--spare-report FILE), and a DEF carries no dont_touch")
+        return
+    try:
+        listed_groups, listed_cells, listed_nets = read_spare_report(args.spare_report)
+    except (OSError, ValueError) as error:
+        report.result("spare_dont_touch", False, str(error))
+        return
+
+    components = design["components"]
+    place_in_chain = {member: chain for chain, (members, _) in chains.items() for member in members}
+    differ, flags = [], []
+    names = {f"{prefix}{index}": index for index in groups}
+    differ += [f"{group} not in the DEF" for group in listed_groups if group not in names]
+    differ += [f"{group} not in the report" for group in names if group not in listed_groups]
+    counts = defaultdict(int)
+    for group, index in names.items():
+        facts = listed_groups.get(group)
+        if facts and facts["threshold"] != ("LVT" if lvt(index) else "RVT"):
+            differ.append(f"{group} {facts['threshold']}")
+        for name, inst in groups[index].items():
+            cell = listed_cells.get(inst)
+            if cell is None:
+                differ.append(f"{inst} not in the report")
+                continue
+            box = box_of(design, masters, inst)
+            x, y, orientation, _ = components[inst]["place"]
+            if cell["group"] != group or cell["master"] != components[inst]["master"] \
+                    or not (box[0] - 0.001 <= cell["at"][0] <= box[2] + 0.001
+                            and box[1] - 0.001 <= cell["at"][1] <= box[3] + 0.001) \
+                    or ORIENT_DEF.get(cell["orient"], cell["orient"]) != orientation \
+                    or cell["status"] not in ("FIXED", "FIRM", "LOCKED"):
+                differ.append(f"{inst} {cell['master']} at {cell['at']} {cell['orient']} {cell['status']}")
+            if name in flop_names:
+                if cell["clock"] is not None and cell["clock"] != netlist.clock_port(inst):
+                    differ.append(f"{inst} clock {cell['clock']}")
+                if cell["chain"] is not None and cell["chain"][0] != place_in_chain.get(inst):
+                    differ.append(f"{inst} chain {cell['chain'][0]}")
+                if cell["dont_touch"]:
+                    flags.append(f"{inst} dont_touch")
+                else:
+                    counts["flops"] += 1
+            elif not cell["dont_touch"]:
+                flags.append(f"{inst} not dont_touch")
+            else:
+                counts["tie cells" if name == tie_name else "gates"] += 1
+        net = f"{group}_tie"
+        if net not in design["nets"]:
+            continue
+        facts = listed_nets.get(net)
+        loads = len(netlist.loads.get(net, []))
+        if facts is None:
+            differ.append(f"{net} not in the report")
+        elif not facts["dont_touch"]:
+            flags.append(f"{net} not dont_touch")
+        elif facts["loads"] != loads:
+            differ.append(f"{net} with {facts['loads']} loads, {loads} in the DEF")
+        else:
+            counts["tie nets"] += 1
+    spare_cells = {inst for members in groups.values() for inst in members.values()}
+    differ += [f"{inst} not in the DEF" for inst in listed_cells if inst not in spare_cells]
+    differ += [f"net {net} not in the DEF" for net in listed_nets if net not in design["nets"]]
+    problems = flags + differ
+    report.result("spare_dont_touch", bool(groups) and not problems,
+                  f"{args.spare_report}: {counts['gates']} gates, {counts['tie cells']} tie cells and "
+                  f"{counts['tie nets']} tie nets dont_touch, {counts['flops']} flops without it; "
+                  f"{len(flags)} wrong flags, {len(differ)} records that differ from the DEF"
+                  + (f": {'; '.join(problems[:4])}" if problems else "")
+                  + ("" if groups else "; no spare group in the DEF"))
+
+
+def check_spare_reach(report, settings, design, masters, netlist, centres, prefix, reach):
+    units = design["units"]
+    site_width, row_height = float(settings["site_width"]), float(settings["row_height"])
+
+    # Centres by bin of the reach: a site within reach of a group finds it
+    # in its own bin or the eight around it.
+    bins = defaultdict(list)
+    for group, (x, y) in centres.items():
+        bins[(int(x // reach), int(y // reach))].append((x, y, group))
+    everything = [(x, y, group) for group, (x, y) in centres.items()]
+    around = {}
+
+    def nearest(x, y):
+        key = (int(x // reach), int(y // reach))
+        if key not in around:
+            around[key] = [centre for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                           for centre in bins.get((key[0] + dx, key[1] + dy), [])]
+        best = min(((math.hypot(x - cx, y - cy), group) for cx, cy, group in around[key]), default=(math.inf, ""))
+        if best[0] > reach:
+            best = min((math.hypot(x - cx, y - cy), group) for cx, cy, group in everything)
+        return best
+
+    sites, worst = 0, (0.0, 0.0, 0.0, "")
+    for row_x, row_y, _, count, step in design["rows"]:
+        y = row_y / units + row_height / 2
+        for site in range(count):
+            x = (row_x + site * step) / units + site_width / 2
+            distance, group = nearest(x, y)
+            sites += 1
+            if distance > worst[0]:
+                worst = (distance, x, y, group)
+
+    # Near the DAC port registers and each lane's elastic read logic
+    def centroid(cells):
+        boxes = [box_of(design, masters, cell) for cell in cells]
+        return (sum(box[0] + box[2] for box in boxes) / 2 / len(boxes),
+                sum(box[1] + box[3] for box in boxes) / 2 / len(boxes))
+
+    problems, near = [], []
+    dac_registers = [cell for cell in design["groups"].get("dac_strip", [])
+                     if cell in design["components"] and netlist.is_flop(cell)]
+    targets = [("DAC port registers", dac_registers)]
+    for lane in range(4):
+        targets.append((f"u_lane_read{lane}", [name for name in design["components"]
+                                                if name.startswith(f"u_lane_read{lane}.") and netlist.is_flop(name)]))
+    for label, cells in targets:
+        if not cells:
+            problems.append(f"no {label} found")
+            continue
+        distance, group = nearest(*centroid(cells))
+        near.append(f"{label} ({len(cells)}) {distance:.1f} um from {group}")
+        if distance > reach:
+            problems.append(f"{label} {distance:.1f} um from the nearest group")
+    if worst[0] > reach:
+        problems.insert(0, f"site at ({worst[1]:.2f}, {worst[2]:.2f}) {worst[0]:.2f} um from the nearest group")
+    report.result("spare_reach", sites > 0 and not problems,
+                  f"largest distance from a site to a group centre {worst[0]:.2f} um at ({worst[1]:.2f}, "
+                  f"{worst[2]:.2f}), nearest {worst[3]}, over all {sites} sites (at most {reach:.1f}); "
+                  f"{', '.join(near)}" + (f"; {'; '.join(problems)}" if problems else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    spare_report = parser.add_mutually_exclusive_group()
+    spare_report.add_argument("--spare-report", help="spare report of the placement, for dont_touch")
+    spare_report.add_argument("--no-spare-report", action="store_true",
+                              help="no spare report exists; spare_dont_touch is skipped")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -523,7 +1030,7 @@ def main():
     ends_list = tcl_list(settings["scan_chain_ends"])
     chain_ends = {int(chain): tcl_list(ends) for chain, ends in zip(ends_list[0::2], ends_list[1::2])}
     scan_flops = {name for name, facts in components.items() if facts["master"].startswith("SDFH")}
-    stitched, problems, lengths, latch_count = set(), [], {}, 0
+    stitched, problems, lengths, latch_count, chains = set(), [], {}, 0, {}
     for chain in sorted(chain_ends):
         net = netlist.port_net.get(f"scan_in[{chain}]")
         out_net = netlist.port_net.get(f"scan_out[{chain}]")
@@ -550,6 +1057,7 @@ def main():
         ends_at_port = net is not None and net == out_net
         domains = [netlist.clock_port(flop) for flop in members]
         lengths[chain] = len(members)
+        chains[chain] = (members, domains)
         if not members:
             problems.append(f"chain {chain} is empty")
             continue
@@ -598,7 +1106,11 @@ def main():
     report.result("scan_enable_tree", not missing and widest <= fanout + 1,
                   f"{len(missing)} scan flops not on scan_en, widest net drives {widest} pins (at most {fanout + 1})")
 
-    print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} checks failed")
+    # Spare cells
+    check_spares(report, args, settings, design, masters, netlist, core, macros, chains, reached)
+
+    print(f"{'FAILED' if report.failed else 'PASSED'}: {report.failed} checks failed"
+          + (f", {report.skipped} skipped" if report.skipped else ""))
     return 1 if report.failed else 0
 
 
