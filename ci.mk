@@ -27,7 +27,7 @@ space      := $(empty) $(empty)
 # A step after a colon needs that step to have passed, and steps joined
 # by '+' run side by side.
 CI_STEPS := ci-function-800+ci-function-900+ci-flow+ci-model+ci-clip-proof+check-floorplan-bad \
-            equivalence:ci-flow+ci-early-800:ci-flow+ci-early-900:ci-flow
+            equivalence:ci-flow+ci-early-800:ci-flow+ci-early-900:ci-flow+check-floorplan-spares-bad:ci-flow
 
 # Coverage and mutants run on every landing, on the 800 MHz configuration;
 # CI_MUTANTS=off leaves mutants out of a quick local run.
@@ -67,6 +67,39 @@ $(addprefix ci-early-,$(GRADES)): ci-early-%: place
 	signoff run $(SIGNOFF_CONFIG_$*) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff-early-$* \
 	    > $(CI_DIR)/early-$*.txt 2>&1; status=$$?; cat $(CI_DIR)/early-$*.txt; exit $$status
 	$(call signoff_verdict,$(CI_DIR)/early-$*.txt,PARTIAL)
+
+# ------------------------------------------------------------------
+# Spare-cell faults
+# ------------------------------------------------------------------
+# The placement must pass every spare item, and each fault planted in a
+# copy of it and its spare report must fail the item that expected.txt
+# gives for it.
+SPARE_FAULTS_DIR := $(BUILD)/spare_faults
+SPARE_ITEMS      := spare_groups spare_places spare_ties spare_flops spare_dont_touch spare_reach
+
+.PHONY: check-floorplan-spares-bad
+check-floorplan-spares-bad:
+	@rm -rf $(SPARE_FAULTS_DIR)
+	@mkdir -p $(SPARE_FAULTS_DIR)
+	@failed=0; \
+	$(CHECK_FLOORPLAN) --def $(PLACED_DEF) --spare-report $(SPARE_REPORT) > $(SPARE_FAULTS_DIR)/placed.txt 2>&1; \
+	grep -E '^[A-Z]+ (spare_|check_floorplan)' $(SPARE_FAULTS_DIR)/placed.txt; \
+	for item in $(SPARE_ITEMS); do \
+	    grep -q "^PASS $$item:" $(SPARE_FAULTS_DIR)/placed.txt || { echo "placement: $$item did not pass"; failed=1; }; \
+	done; \
+	python3 tests/spare_faults/plant.py --def $(PLACED_DEF) --report $(SPARE_REPORT) --out $(SPARE_FAULTS_DIR) \
+	    || exit 1; \
+	for fault in $$(cut -d' ' -f1 tests/spare_faults/expected.txt | sort -u); do \
+	    if $(CHECK_FLOORPLAN) --def $(SPARE_FAULTS_DIR)/$$fault/placed.def \
+	            --spare-report $(SPARE_FAULTS_DIR)/$$fault/spares.rpt > $(SPARE_FAULTS_DIR)/$$fault.txt 2>&1; then \
+	        echo "$$fault: the faulty placement passed"; failed=1; \
+	    fi; \
+	    grep -E '^FAIL ' $(SPARE_FAULTS_DIR)/$$fault.txt | sed "s/^/$$fault: /"; \
+	done; \
+	while read -r fault pattern; do \
+	    grep -q "^FAIL $$pattern" $(SPARE_FAULTS_DIR)/$$fault.txt || { echo "not found in $$fault: $$pattern"; failed=1; }; \
+	done < tests/spare_faults/expected.txt; \
+	[ $$failed = 0 ] && echo "check-floorplan-spares-bad: the placement passed and every planted fault was found"
 
 # ------------------------------------------------------------------
 # Reference model
