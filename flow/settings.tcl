@@ -143,21 +143,23 @@ set spare_cells {
 set spare_flops          {dff0 dff1}
 set spare_tie            tie
 # Group centres (um, die coordinates): a base grid over the core, the
-# centres of its cells over the matchers, the IFFT's butterflies, the
-# gearbox and the register file, and one point beside the DAC strip. The
-# regions are boxes (x0 y0 x1 y1) round the units in release 2.0's layout.
-# A group that would touch a macro's halo, the DAC strip or the core's edge
-# moves along its row, by at most half the x pitch.
-set spare_grid_pitch     {23.0 19.2}
-set spare_grid_origin    {13.1 11.2}
+# centres of its cells over the matchers, the IFFT, the gearbox and the
+# register file, and extra points where the east column cannot stand: two
+# beside the DAC strip and one at each east corner. The regions are boxes
+# (x0 y0 x1 y1) round the units in release 2.0's layout. A group that
+# would touch a macro's halo, the DAC strip or the core's edge moves along
+# its row, by at most half the x pitch. The pitch leaves every site within
+# 14.8 um of a centre before that.
+set spare_grid_pitch     {22.6 19.2}
+set spare_grid_origin    {12.6 11.1}
 set spare_dense_regions {
     {25.0 70.0 75.0 100.0}
     {115.0 65.0 155.0 100.0}
-    {100.0 5.0 170.0 58.0}
-    {45.0 35.0 78.0 70.0}
+    {88.0 5.0 170.0 58.0}
+    {60.0 50.0 78.0 65.0}
     {103.0 89.0 121.0 109.0}
 }
-set spare_extra_points   {{173.4 59.1}}
+set spare_extra_points   {{173.4 53.0} {173.4 65.2} {180.5 11.1} {180.5 107.1}}
 set spare_lvt_regions {
     {17.0 58.0 78.0 105.0}
     {110.0 56.0 156.0 105.0}

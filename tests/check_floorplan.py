@@ -637,7 +637,7 @@ def check_spare_places(report, settings, design, masters, core, groups, points, 
 def check_spare_ties(report, netlist, masters, components, groups, prefix, flop_names, tie_name):
     problems, tied = [], 0
     for index, members in sorted(groups.items()):
-        net = f"{prefix}{index}_tie"
+        net = f"{prefix}{index}_low"
         expected = set()
         for name, inst in members.items():
             if name in flop_names:
@@ -751,7 +751,7 @@ def check_spare_dont_touch(report, args, design, masters, netlist, groups, prefi
                 flags.append(f"{inst} not dont_touch")
             else:
                 counts["tie cells" if name == tie_name else "gates"] += 1
-        net = f"{group}_tie"
+        net = f"{group}_low"
         if net not in design["nets"]:
             continue
         facts = listed_nets.get(net)

@@ -90,12 +90,12 @@ def remove_group(design, report, group):
             into.connections += out.connections
             design.nets.remove(out)
     design.components = [(name, statement) for name, statement in design.components if name not in members]
-    design.nets = [net for net in design.nets if net.name != group + "_tie"]
+    design.nets = [net for net in design.nets if net.name != group + "_low"]
     for net in design.nets:
         net.drop(lambda connection: connection[0] in members)
 
     kept = [line for line in report if line.split()[:2] not in (["group", group], ["cell", group])
-            and line.split()[:2] != ["net", group + "_tie"]]
+            and line.split()[:2] != ["net", group + "_low"]]
     groups = sum(1 for line in kept if line.startswith("group "))
     cells = sum(1 for line in kept if line.startswith("cell "))
     return [f"end groups {groups} cells {cells}\n" if line.startswith("end ") else line for line in kept]
@@ -159,7 +159,7 @@ def main():
         "group_removed": lambda design: remove_group(design, report, args.group),
         "scan_enable_floating": lambda design: move_scan_enable(design, report, args.floating, "floating_scan_enable"),
         "scan_enable_tied": lambda design: move_scan_enable(design, report, args.tied,
-                                                            args.tied.rsplit("_", 1)[0] + "_tie"),
+                                                            args.tied.rsplit("_", 1)[0] + "_low"),
         "cell_unfixed": lambda design: unfix_cell(design, report, args.unfixed),
         "dont_touch_cleared": lambda design: clear_dont_touch(design, report, args.touchable),
     }
