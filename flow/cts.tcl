@@ -282,8 +282,8 @@ report_stage $out "after the tree, before repair"
 file rename -force $out/summary.rpt $out/summary_before_repair.rpt
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -setup_margin $cts_setup_margin -hold_margin $hold_margin
 source flow/vt_recovery.tcl
 recover_thresholds $out $vt_recovery_cts_margin
 detailed_placement

@@ -34,8 +34,8 @@ foreach inst [$block getInsts] {
 # 1 ps past it for the wires of its own buffers, which it times before they
 # are routed.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin [expr {$hold_margin + $eco_hold_guard}] \
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -setup_margin $eco_setup_margin -hold_margin [expr {$hold_margin + $eco_hold_guard}] \
     -hold_missed_only -hold_beyond 1
 
 # scan_mode and scan_en are constants in either mode, so the timer gives

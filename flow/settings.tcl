@@ -176,7 +176,6 @@ set spare_clock_neighbours 12
 # ------------------------------------------------------------------
 set place_density        0.62
 set layout_dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
-set setup_margin         0
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -265,15 +264,23 @@ set scan_port_buffer     BUFx2_ASAP7_75t_R
 # ------------------------------------------------------------------
 # Threshold recovery
 # ------------------------------------------------------------------
-# The placement repair aims this far past the clock (ps), and the later
-# stages trade what it gains beyond their margins for leakage.
+# A change in metal alone can neither resize a cell nor change its
+# threshold, and one spare gate 15 um away costs about 50 to 60 ps at SS.
+# So every stage repairs setup to a margin past the clock (ps), and
+# threshold recovery stops at it, leaving paths between registers about
+# 100 ps at SS after routing. The tree stage times estimated wires, which
+# lost 25 to 30 ps to routing in release 2.0, and global routing's
+# estimates about 5 ps to extraction, so the earlier stages keep more in
+# hand. The placement repair aims furthest, since the tree and hold
+# repair take from it.
 set place_setup_margin       150
+set cts_setup_margin         140
+set groute_setup_margin      110
+set eco_setup_margin         100
 # After repair, cells of each threshold on the left go to the first twin
-# on the right that keeps the setup margin (ps) in every scene, and hold
-# at hold_margin. The tree stage times estimated wires, which lost up to
-# 30 ps to global routing, so it keeps more in hand than the ECO stage on
-# extracted ones.
+# on the right that keeps the stage's setup margin in every scene, and
+# hold at hold_margin.
 set vt_recovery_swaps        {_SL {_R _L}}
 set vt_recovery_batch        400
-set vt_recovery_cts_margin   80
-set vt_recovery_eco_margin   50
+set vt_recovery_cts_margin   $cts_setup_margin
+set vt_recovery_eco_margin   $eco_setup_margin
