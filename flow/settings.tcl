@@ -142,6 +142,8 @@ set spare_cells {
 }
 set spare_flops          {dff0 dff1}
 set spare_tie            tie
+# Each group's tie net is named after the group and this.
+set spare_tie_net        low
 # Group centres (um, die coordinates): a base grid over the core, the
 # centres of its cells over the matchers, the IFFT, the gearbox and the
 # register file, and extra points where the east column cannot stand: two

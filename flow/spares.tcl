@@ -219,7 +219,7 @@ proc place_spare_groups {} {
 
         # Cells, tie net and connections
         set group "$::spare_prefix$index"
-        set tie_net [odb::dbNet_create $block "${group}_low"]
+        set tie_net [odb::dbNet_create $block "${group}_$::spare_tie_net"]
         foreach {row places} [list $row1 $places1 $row2 $places2] {
             foreach {name x} $places {
                 set inst [odb::dbInst_create $block [dict get $masters $name] "${group}_$name"]

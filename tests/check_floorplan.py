@@ -491,6 +491,7 @@ def check_spares(report, args, settings, design, masters, netlist, core, macros,
     cell_list = tcl_list(settings["spare_cells"])
     cell_names, listed_masters = cell_list[0::2], dict(zip(cell_list[0::2], cell_list[1::2]))
     flop_names, tie_name = tcl_list(settings["spare_flops"]), settings["spare_tie"]
+    args.spare_tie_net = settings["spare_tie_net"]
     gate_names = [name for name in cell_names if name not in flop_names and name != tie_name]
     lvt_regions = [numbers_of(region) for region in tcl_list(settings["spare_lvt_regions"])]
     reach = float(settings["spare_reach"])
@@ -508,7 +509,7 @@ def check_spares(report, args, settings, design, masters, netlist, core, macros,
             strays.append(name)
     for net in design["nets"]:
         match = pattern.fullmatch(net)
-        if net.startswith(prefix) and not (match and match.group(2) == tie_name and int(match.group(1)) in groups):
+        if net.startswith(prefix) and not (match and match.group(2) == args.spare_tie_net and int(match.group(1)) in groups):
             strays.append(net)
 
     def lvt(index):
@@ -554,7 +555,7 @@ def check_spares(report, args, settings, design, masters, netlist, core, macros,
                   f"outside a group; points that cannot take a group: {', '.join(dropped) or 'none'}"
                   + (f"; {'; '.join(problems[:4])}" if problems else ""))
     centres = check_spare_places(report, settings, design, masters, core, groups, points, keep_out)
-    check_spare_ties(report, netlist, masters, components, groups, prefix, flop_names, tie_name)
+    check_spare_ties(report, netlist, masters, components, groups, prefix, flop_names, tie_name, args.spare_tie_net)
     check_spare_flops(report, settings, netlist, components, groups, flop_names, chains, scan_enable_reached)
     check_spare_dont_touch(report, args, design, masters, netlist, groups, prefix, flop_names, tie_name, lvt, chains)
     check_spare_reach(report, settings, design, masters, netlist, centres, prefix, reach)
@@ -634,10 +635,10 @@ def check_spare_places(report, settings, design, masters, core, groups, points, 
     return centres
 
 
-def check_spare_ties(report, netlist, masters, components, groups, prefix, flop_names, tie_name):
+def check_spare_ties(report, netlist, masters, components, groups, prefix, flop_names, tie_name, tie_net):
     problems, tied = [], 0
     for index, members in sorted(groups.items()):
-        net = f"{prefix}{index}_low"
+        net = f"{prefix}{index}_{tie_net}"
         expected = set()
         for name, inst in members.items():
             if name in flop_names:
@@ -751,7 +752,7 @@ def check_spare_dont_touch(report, args, design, masters, netlist, groups, prefi
                 flags.append(f"{inst} not dont_touch")
             else:
                 counts["tie cells" if name == tie_name else "gates"] += 1
-        net = f"{group}_low"
+        net = f"{group}_{args.spare_tie_net}"
         if net not in design["nets"]:
             continue
         facts = listed_nets.get(net)
