@@ -259,7 +259,7 @@ proc axi_offset {} {
 
 set axi_root_net [get_name [get_nets -of_objects [get_ports axi_clk]]]
 set root_pins    [get_pins -of_objects [get_nets $axi_root_net] -filter "direction == input"]
-set root_box     [[$block findInst [get_name [get_cells -of_objects [lindex $root_pins 0]]]] getBBox]
+set root_box     [[sta::sta_to_db_inst [get_cells -of_objects [lindex $root_pins 0]]] getBBox]
 set root_x       [micron [$root_box xMin]]
 set root_y       [micron [$root_box yMin]]
 set offset       [axi_offset]

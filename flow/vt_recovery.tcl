@@ -172,7 +172,7 @@ proc recover_thresholds {out setup_margin} {
                     foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
                         set register [get_cells -quiet -of_objects $pin]
                         if {![llength $register]} continue
-                        foreach iterm [[$block findInst [get_name $register]] getITerms] {
+                        foreach iterm [[sta::sta_to_db_inst $register] getITerms] {
                             set net [$iterm getNet]
                             if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
                                 lappend nets [get_nets [$net getName]]
