@@ -172,7 +172,9 @@ proc recover_thresholds {out setup_margin} {
                     foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
                         set register [get_cells -quiet -of_objects $pin]
                         if {![llength $register]} continue
-                        foreach iterm [[sta::sta_to_db_inst $register] getITerms] {
+                        set db_register [sta::sta_to_db_inst $register]
+                        if {$db_register eq "NULL"} continue
+                        foreach iterm [$db_register getITerms] {
                             set net [$iterm getNet]
                             if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
                                 lappend nets [get_nets [$net getName]]
