@@ -118,7 +118,7 @@ floorplan: synth
 
 place: floorplan
 	$(call stage,place,$(FLOORPLAN_DB) flow/settings.tcl flow/place.tcl \
-	    flow/scan_stitch.tcl flow/spares.tcl constraints/func.sdc constraints/shift.sdc, \
+	    flow/scan_stitch.tcl flow/spares.tcl flow/spare_report.tcl constraints/func.sdc constraints/shift.sdc, \
 	    $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(GRADE_KEY), \
 	    FLOORPLAN_DB=$(FLOORPLAN_DB) OUT_DIR=$(BUILD)/place $(LAYOUT) flow/place.tcl, \
 	    $(LAYOUT_UNMATCHED),$(PLACED_DEF))

@@ -218,3 +218,6 @@ report_worst_slack -max -digits 1 > $out/worst_slack.rpt
 report_tns -max -digits 1        >> $out/worst_slack.rpt
 report_design_area                > $out/area.rpt
 report_cell_usage                 > $out/cells.rpt
+
+source flow/spare_report.tcl
+write_spare_report $out/spares.rpt $out/4_detail.odb
