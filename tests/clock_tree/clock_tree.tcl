@@ -19,6 +19,7 @@ foreach name {LAYOUT CORNER LIB_FILES SPEF SDC_FILES TECH_LEF SC_LEFS MACRO_LEFS
 }
 set corner        $::env(CORNER)
 set crossing_skew $::env(CROSSING_SKEW_PS)
+set spare_pattern spare_*
 
 # ------------------------------------------------------------------
 # Design, libraries, constraints and parasitics
@@ -262,8 +263,8 @@ puts $report "Corner $corner"
 puts $report "  Parasitics: $::env(SPEF)"
 puts $report "  Libraries:  [llength $::env(LIB_FILES)] files, [file tail [lindex $::env(LIB_FILES) 0]] first"
 puts $report ""
-puts $report [format "  %-6s %6s %6s %5s %8s %8s %8s %9s %10s %8s  %s" \
-    clock sinks gated gates "min ps" "max ps" "skew ps" "max limit" "skew limit" "slew ps" result]
+puts $report [format "  %-6s %6s %6s %5s %6s %8s %8s %8s %9s %10s %8s  %s" \
+    clock sinks gated gates spares "min ps" "max ps" "skew ps" "max limit" "skew limit" "slew ps" result]
 
 set failures 0
 set figures {}
@@ -307,10 +308,14 @@ foreach clock $clock_names {
     set gated {}
     set dark {}
     set gated_count 0
+    set spare_count 0
     dict for {sink above} $sinks {
         dict set reached $sink $clock
         if {[llength $above]} {
             incr gated_count
+        }
+        if {[string match $spare_pattern $sink]} {
+            incr spare_count
         }
         set value [arrival $sink]
         if {![finite $value]} {
@@ -389,8 +394,8 @@ foreach clock $clock_names {
     if {$verdict eq "FAIL"} {
         incr failures
     }
-    puts $report [format "  %-6s %6d %6d %5d %8.1f %8.1f %8.1f %9s %10s %8.1f  %s" \
-        $clock [dict size $sinks] $gated_count [dict size $gates] $earliest $latest $skew \
+    puts $report [format "  %-6s %6d %6d %5d %6d %8.1f %8.1f %8.1f %9s %10s %8.1f  %s" \
+        $clock [dict size $sinks] $gated_count [dict size $gates] $spare_count $earliest $latest $skew \
         $insertion_limit $skew_limit $slowest $verdict]
 
     set label $clock
@@ -408,9 +413,9 @@ foreach clock $clock_names {
     foreach item [lrange $over_slew 0 19] {
         lappend details [format "  %s: slew %.1f ps at %s, over %s ps" $clock [lindex $item 1] [lindex $item 0] $slew_limit]
     }
-    lappend figures [format "%s_insertion=%.1f %s_skew=%.1f %s_slew=%.1f %s_sinks=%d %s_gated=%d %s_gates=%d" \
+    lappend figures [format "%s_insertion=%.1f %s_skew=%.1f %s_slew=%.1f %s_sinks=%d %s_gated=%d %s_gates=%d %s_spares=%d" \
         $clock $latest $clock $skew $clock $slowest $clock [dict size $sinks] $clock $gated_count \
-        $clock [dict size $gates]]
+        $clock [dict size $gates] $clock $spare_count]
 }
 puts $report ""
 
@@ -446,6 +451,25 @@ if {[llength $stray_gates]} {
     lappend faults "clock gates on no clock tree: [llength $stray_gates], first [lindex $stray_gates 0]"
 }
 
+# Spare flip-flops are taken from the database by name, so that one whose
+# clock pin was never connected is counted too.
+set spare_pins {}
+set spare_dark {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![string match $spare_pattern $name] || [[$inst getMaster] findMTerm CLK] eq "NULL"} {
+        continue
+    }
+    lappend spare_pins $name/CLK
+    if {![dict exists $measured $name/CLK]} {
+        lappend spare_dark $name/CLK
+    }
+}
+if {[llength $spare_dark]} {
+    incr failures
+    lappend faults "spare flip-flops with no clock arrival: [llength $spare_dark], first [lindex $spare_dark 0]"
+}
+
 puts $report "  Insertion by gating (sinks behind at least one clock gate are gated):"
 puts $report [format "  %-6s %-8s %6s %8s %8s %8s" clock sinks number "min ps" "max ps" "skew ps"]
 foreach line $splits {
@@ -464,6 +488,8 @@ if {[llength $gate_lines]} {
 puts $report ""
 puts $report [format "  Register clock pins: %d, on no clock tree: %d. Clock gates in the design: %d, on no tree: %d." \
     [llength [all_registers -clock_pins]] [llength $unclocked] $all_gates [llength $stray_gates]]
+puts $report [format "  Spare flip-flops (%s): %d, with no clock arrival: %d." \
+    $spare_pattern [llength $spare_pins] [llength $spare_dark]]
 if {[llength $unwalked]} {
     puts $report "  Clocks without a source, not walked: [join $unwalked {, }]"
 }
@@ -535,5 +561,6 @@ puts $report ""
 set status [expr {$failures ? "FAIL" : "PASS"}]
 puts $report "  Corner $corner: $status"
 close $report
-puts [format "RESULT corner=%s %s axi_core_skew=%.1f unclocked=%d stray_gates=%d status=%s" $corner \
-    [join $figures " "] $worst_crossing [llength $unclocked] [llength $stray_gates] $status]
+puts [format "RESULT corner=%s %s axi_core_skew=%.1f unclocked=%d stray_gates=%d spares=%d spares_unclocked=%d status=%s" \
+    $corner [join $figures " "] $worst_crossing [llength $unclocked] [llength $stray_gates] \
+    [llength $spare_pins] [llength $spare_dark] $status]

@@ -36,8 +36,8 @@ shift
 # layout. Then the gated fixture: whole, it must pass with every sink
 # counted. With one planted fault it must fail on that fault: a gated flop
 # 600 ps late, a gate that drives nothing, a flop clocked by a tie cell, a
-# gate clocked from a data input, the macro's gate held shut, and a flop
-# behind a plain AND cell.
+# gate clocked from a data input, the macro's gate held shut, a flop
+# behind a plain AND cell, and a spare flop whose clock pin is unconnected.
 
 if [ $self_test -eq 1 ]; then
     failures=0
@@ -59,7 +59,7 @@ if [ $self_test -eq 1 ]; then
 
     fixture=$build/self_test/fixture
     mkdir -p "$fixture"
-    for fault in none late dead unclocked stray blocked logic; do
+    for fault in none late dead unclocked stray blocked logic spare; do
         if ! FIXTURE_NETLIST="$here/fixture/gated_tree.v" FIXTURE_FAULT=$fault \
              FIXTURE_DEF="$fixture/$fault.def" FIXTURE_SPEF="$fixture/$fault.spef" \
              TECH_LEF="$platform/lef/asap7_tech_1x_201209.lef" \
@@ -77,14 +77,14 @@ if [ $self_test -eq 1 ]; then
         report_file=$fixture/run_$fault/clock_tree.rpt
         case $fault in
             none)
-                # A walk that stopped at the gates would find 6 of the 13
-                # core sinks and 6 of the 8 axi sinks.
-                expected="core_sinks=13 core_gated=7 core_gates=2 .*axi_sinks=8 axi_gated=2 axi_gates=1 "
+                # A walk that stopped at the gates would find 7 of the 14
+                # core sinks and 7 of the 9 axi sinks.
+                expected="core_sinks=14 core_gated=7 core_gates=2 core_spares=1 .*axi_sinks=9 axi_gated=2 axi_gates=1 axi_spares=1 .* spares=2 spares_unclocked=0 "
                 if [ $status -ne 0 ] || ! grep -q "^RESULT corner=slow .*$expected" "$fixture/run_$fault.log"; then
-                    echo "self-test: the whole gated fixture did not pass with 13 and 8 sinks (see $fixture/run_$fault.log)"
+                    echo "self-test: the whole gated fixture did not pass with 14 and 9 sinks (see $fixture/run_$fault.log)"
                     failures=$((failures + 1))
                 else
-                    echo "self-test: whole gated fixture passed, 13 core sinks (7 gated, 2 gates), 8 axi sinks (2 gated, 1 gate)"
+                    echo "self-test: whole gated fixture passed, 14 core sinks (7 gated, 2 gates, 1 spare), 9 axi sinks (2 gated, 1 gate, 1 spare)"
                 fi
                 continue
                 ;;
@@ -94,6 +94,7 @@ if [ $self_test -eq 1 ]; then
             stray)     expected="FAIL clock gates on no clock tree: 1, first u_gate_stray" ;;
             blocked)   expected="FAIL core: sinks with no clock arrival: 1, first u_ram/clk" ;;
             logic)     expected="FAIL core: register clock pins of core outside the tree from core_clk: 1, first u_and_flop/CLK" ;;
+            spare)     expected="FAIL spare flip-flops with no clock arrival: 1, first spare_0_dff1/CLK" ;;
         esac
         if [ $status -eq 0 ]; then
             echo "self-test: fixture $fault passed"
@@ -147,11 +148,13 @@ report=$build/clock_tree.rpt
     echo "buffers, inverters and clock gates. Targets (clock, insertion, skew):"
     echo "  $targets"
     echo "axi against core at the registers where paths between them start and end: $crossing_skew ps"
+    echo "Every spare flip-flop (spare_*) must have a clock arrival."
     echo ""
 } > "$report"
 
 failures=0
 corners=0
+spares=""
 for argument in "$@"; do
     corner=${argument%%=*}
     spef=${argument#*=}
@@ -185,6 +188,7 @@ for argument in "$@"; do
     cat "$part" >> "$report"
     echo "" >> "$report"
     echo "$result"
+    [ -n "$spares" ] || spares=$(echo "$result" | grep -o '[a-z0-9]*_spares=[0-9]*' | sed 's/_spares=/ /' | paste -sd, - | sed 's/,/, /g')
     case $result in
         *status=PASS*) ;;
         *)             failures=$((failures + 1)) ;;
@@ -197,4 +201,4 @@ else
     echo "Result: FAIL at $failures of $corners corners" >> "$report"
 fi
 echo "report: $report"
-[ $failures -eq 0 ] && echo "PASS clock_tree" || { echo "FAIL clock_tree"; exit 1; }
+[ $failures -eq 0 ] && echo "PASS clock_tree, spare sinks: $spares" || { echo "FAIL clock_tree"; exit 1; }
