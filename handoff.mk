@@ -8,7 +8,8 @@
 # One layout is handed off at every speed grade it is signed off at. The
 # abstract LEF, GDS, netlist and parasitics are written once. Each grade
 # gets constraints that stand alone and a Liberty model for each mode and
-# corner, and a pointer-skew report. handoff builds the layout first;
+# corner, and a pointer-skew report. The spare cell report lists the spare
+# groups for changes in metal alone. handoff builds the layout first;
 # handoff-views takes whatever layout is there. The folder is written
 # afresh, so that a view left from an earlier run can't pass the check.
 HANDOFF_DIR     := build/handoff
@@ -28,10 +29,10 @@ handoff_grade_views = $(foreach model,$(HANDOFF_MODELS),$(DESIGN)_$(1)_$(model).
                       pointer_skew_$(1).rpt
 
 HANDOFF_COPIES  := final.gds final.v final.spef
-HANDOFF_VIEWS   := $(HANDOFF_COPIES) $(DESIGN).lef $(foreach grade,$(HANDOFF_GRADES),$(call handoff_grade_views,$(grade)))
+HANDOFF_VIEWS   := $(HANDOFF_COPIES) $(DESIGN).lef $(DESIGN)_spares.rpt $(foreach grade,$(HANDOFF_GRADES),$(call handoff_grade_views,$(grade)))
 
 # The pointer-skew runs are the longest sessions, so they start first.
-HANDOFF_JOB_VIEWS := $(filter pointer_skew_%,$(HANDOFF_VIEWS)) $(DESIGN).lef $(filter %.sdc %.lib,$(HANDOFF_VIEWS))
+HANDOFF_JOB_VIEWS := $(filter pointer_skew_%,$(HANDOFF_VIEWS)) $(DESIGN).lef $(DESIGN)_spares.rpt $(filter %.sdc %.lib,$(HANDOFF_VIEWS))
 
 .PHONY: handoff handoff-views
 
@@ -71,8 +72,9 @@ handoff-views:
 	echo "handoff: constraints compared in $$(( $$(date +%s) - start )) s"
 
 # Every view present and not empty, the models naming the block, the
-# constraints marked as generated at their grade, the pointer skew within
-# its limits and the shift models timing every scan port
+# constraints marked as generated at their grade, the spare report's end
+# line counting its groups and cells, the pointer skew within its limits
+# and the shift models timing every scan port
 	@failed=0; \
 	for view in $(HANDOFF_VIEWS); do \
 	    if [ -s $(HANDOFF_DIR)/$$view ]; then \
@@ -83,6 +85,11 @@ handoff-views:
 	done; \
 	if ! grep -q '^MACRO $(DESIGN)$$' $(HANDOFF_DIR)/$(DESIGN).lef 2> /dev/null; then \
 	    echo "handoff: $(DESIGN).lef has no macro $(DESIGN)"; failed=1; \
+	fi; \
+	if ! awk '/^group / { groups++ } /^cell / { cells++ } /^end / { ends++; line = $$0 } \
+	          END { exit !(ends == 1 && groups > 0 && line == "end groups " groups " cells " cells) }' \
+	        $(HANDOFF_DIR)/$(DESIGN)_spares.rpt 2> /dev/null; then \
+	    echo "handoff: $(DESIGN)_spares.rpt has no end line that counts its groups and cells"; failed=1; \
 	fi; \
 	for grade in $(HANDOFF_GRADES); do \
 	    for model in $(HANDOFF_MODELS); do \
@@ -153,6 +160,14 @@ $(HANDOFF_DIR)/$(DESIGN).lef:
 	@log=$(HANDOFF_WORK)/$(@F).log; \
 	if ! THREADS=1 VIEW=lef INPUT_DB=$(HANDOFF_LAYOUT)/final.odb OUT_FILE=$@ \
 	        $(LAYOUT) flow/abstract.tcl > $$log 2>&1; then \
+	    tail -n 20 $$log; echo "handoff: $(@F) failed, log in $$log"; exit 1; \
+	fi
+
+# Spare cells
+$(HANDOFF_DIR)/$(DESIGN)_spares.rpt:
+	@echo "handoff: writing $(@F)"
+	@log=$(HANDOFF_WORK)/$(@F).log; \
+	if ! INPUT_DB=$(HANDOFF_LAYOUT)/final.odb OUT_FILE=$@ $(LAYOUT) flow/spare_report.tcl > $$log 2>&1; then \
 	    tail -n 20 $$log; echo "handoff: $(@F) failed, log in $$log"; exit 1; \
 	fi
 
