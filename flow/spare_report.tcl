@@ -143,7 +143,7 @@ proc write_spare_report {out_file {source ""}} {
         set name [$inst getName]
         if {![string match "$prefix*" $name]} continue
         set rest [string range $name [string length $prefix] end]
-        if {![regexp {^([0-9]+)_(.+)$} $rest -> index kind] || $kind ni $kinds} {
+        if {![regexp {^(0|[1-9][0-9]*)_(.+)$} $rest -> index kind] || $kind ni $kinds} {
             lappend faults "spare cell $name ([[$inst getMaster] getName]) belongs to no group"
             continue
         }
