@@ -283,6 +283,7 @@ file rename -force $out/summary.rpt $out/summary_before_repair.rpt
 
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -setup_margin $cts_setup_margin -hold_margin $hold_margin
 repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin
 source flow/vt_recovery.tcl
 recover_thresholds $out $vt_recovery_cts_margin

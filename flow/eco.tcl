@@ -35,8 +35,10 @@ foreach inst [$block getInsts] {
 # are routed.
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -setup_margin $hold_setup_margin -hold_margin [expr {$hold_margin + $eco_hold_guard}] \
-    -hold_missed_only -hold_beyond 1
+foreach margin [list $eco_setup_margin $hold_setup_margin] {
+    repair_timing -hold -setup_margin $margin -hold_margin [expr {$hold_margin + $eco_hold_guard}] \
+        -hold_missed_only -hold_beyond 1
+}
 
 # scan_mode and scan_en are constants in either mode, so the timer gives
 # their nets no slew, and no repair sees them. Sign-off limits their slew

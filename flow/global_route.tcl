@@ -29,6 +29,7 @@ file rename -force $out/summary.rpt $out/summary_before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $groute_setup_margin
+repair_timing -hold -setup_margin $groute_setup_margin -hold_margin $hold_margin
 repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_after_repair.rpt

@@ -281,10 +281,12 @@ set place_setup_margin       150
 set cts_setup_margin         140
 set groute_setup_margin      110
 set eco_setup_margin         100
-# Hold repair may take setup slack down to this margin. The paths that
-# need both are the port paths, whose budgets leave them under the
-# reserve: the frame-sync input, at about +80 ps at SS, missed hold at FF
-# by 0.6 ps when hold repair kept the stages' margins.
+# Hold repair keeps each stage's setup margin. A second pass may then take
+# setup slack down to this margin on the ends that the first left short:
+# the frame-sync input, whose budget leaves it at about +80 ps at SS,
+# missed hold at FF by 0.6 ps with the stages' margins alone, and a
+# single pass at this margin took paths between registers from +94 to
+# +71 ps.
 set hold_setup_margin        50
 # After repair, cells of each threshold on the left go to the first twin
 # on the right that keeps the stage's setup margin in every scene, and
