@@ -233,9 +233,9 @@ proc write_spare_report {out_file {source ""}} {
         }
 
         # Tie net
-        set net [$block findNet "${group}_tie"]
+        set net [$block findNet "${group}_$::spare_tie_net"]
         if {$net eq "NULL"} {
-            lappend faults "group $group has no tie net ${group}_tie"
+            lappend faults "group $group has no tie net ${group}_$::spare_tie_net"
             continue
         }
         set loads 0
