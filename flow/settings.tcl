@@ -172,7 +172,10 @@ set spare_lvt_regions {
 # Every standard-cell site lies within this distance of a group's centre.
 set spare_reach          15.0
 # A spare flip-flop takes the clock that most of its nearest registers
-# take, counted over this many, after the first global placement.
+# take, counted over this many, after the first global placement. A clock
+# that no group wins, such as axi or a host clock whose registers lie
+# between groups, goes to the group nearest to its registers' centre, so
+# that every clock has two spare flip-flops.
 set spare_clock_neighbours 12
 
 # ------------------------------------------------------------------

@@ -306,7 +306,7 @@ proc clock_spare_flops {} {
         set box [$inst getBBox]
         lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $root]
     }
-    set counts [dict create]
+    set chosen [dict create]
     foreach inst $spares {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -328,9 +328,64 @@ proc clock_spare_flops {} {
                 set best $root
             }
         }
-        set net [[$block findBTerm $best] getNet]
-        [$inst findITerm CLK] connect $net
-        dict incr counts $best
+        dict set chosen $inst $best
     }
-    puts "spares: [llength $spares] spare flip-flops clocked: $counts"
+
+    # A clock that no group won goes to both flip-flops of the group
+    # nearest to its registers' centre, among the groups on the clock that
+    # most groups take.
+    set sums [dict create]
+    foreach register $registers {
+        lassign $register rx ry root
+        dict incr sums "$root x" $rx
+        dict incr sums "$root y" $ry
+        dict incr sums "$root n"
+    }
+    set common [lindex [lsort -stride 2 -index 1 -integer -decreasing [spare_tally $chosen]] 0]
+    foreach root [lsort -unique [lmap register $registers { lindex $register 2 }]] {
+        if {$root in [dict values $chosen]} continue
+        set n [dict get $sums "$root n"]
+        set cx [expr {[dict get $sums "$root x"] / $n}]
+        set cy [expr {[dict get $sums "$root y"] / $n}]
+        set best_group ""
+        set best_distance 0
+        dict for {inst clock} $chosen {
+            if {$clock ne $common} continue
+            set box [$inst getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $cx) + abs(([$box yMin] + [$box yMax]) / 2 - $cy)}]
+            if {$best_group eq "" || $distance < $best_distance} {
+                set best_group [spare_group_of $inst]
+                set best_distance $distance
+            }
+        }
+        if {$best_group eq ""} {
+            error "spares: no group left for clock $root"
+        }
+        dict for {inst clock} $chosen {
+            if {[spare_group_of $inst] eq $best_group} {
+                dict set chosen $inst $root
+            }
+        }
+        puts [format "spares: %s takes %s, %.1f um from its registers' centre" $best_group $root \
+            [spare_um $best_distance]]
+    }
+
+    dict for {inst root} $chosen {
+        [$inst findITerm CLK] connect [[$block findBTerm $root] getNet]
+    }
+    puts "spares: [llength $spares] spare flip-flops clocked: [spare_tally $chosen]"
+}
+
+# Counts of each value of a dictionary
+proc spare_tally {mapping} {
+    set counts [dict create]
+    foreach value [dict values $mapping] {
+        dict incr counts $value
+    }
+    return $counts
+}
+
+proc spare_group_of {inst} {
+    regsub {_[^_]+$} [$inst getName] {} group
+    return $group
 }
