@@ -132,17 +132,18 @@ SIGNOFF_VERDICT_900 := build/signoff-900.txt
 SIGNOFF_DEF         := $(FINAL_DEF)
 SIGNOFF_NETLIST     := $(BUILD)/final/final.v
 
-SIGNOFF_GRADE_STEPS := $(foreach step,command trees pointers latency reset-x, \
+SIGNOFF_GRADE_STEPS := $(foreach step,command trees pointers reserve latency reset-x, \
                          $(foreach grade,$(GRADES),signoff-$(step)-$(grade)))
 
 # The two sign-off runs and the checks of the netlist and RTL run side by
-# side; trees and pointers then read the runs' parasitics.
+# side; trees, pointers and the setup reserve then read the runs' parasitics.
 SIGNOFF_STEPS       := $(subst $(space),+,$(strip \
                          $(foreach grade,$(GRADES),signoff-command-$(grade) signoff-latency-$(grade) \
                              signoff-reset-x-$(grade)) \
                          signoff-slvt signoff-floorplan signoff-scan signoff-equivalence signoff-clip-proof)) \
                        $(subst $(space),+,$(strip \
-                         $(foreach grade,$(GRADES),signoff-trees-$(grade) signoff-pointers-$(grade))))
+                         $(foreach grade,$(GRADES),signoff-trees-$(grade) signoff-pointers-$(grade) \
+                             signoff-reserve-$(grade))))
 SIGNOFF_CORES       := 6
 
 .PHONY: signoff $(SIGNOFF_GRADE_STEPS) signoff-slvt signoff-floorplan signoff-scan
@@ -171,6 +172,11 @@ $(addprefix signoff-trees-,$(GRADES)): signoff-trees-%:
 $(addprefix signoff-pointers-,$(GRADES)): signoff-pointers-%:
 	SPEED_GRADE=$* BUILD_DIR=$(abspath build/tests/pointer_skew-$*) \
 	    tests/pointer_skew/run.sh $(SIGNOFF_DEF) $(call signoff_spef,$*)
+
+# The setup reserve by path class is timed at SS alone, by the layout tool.
+$(addprefix signoff-reserve-,$(GRADES)): signoff-reserve-%:
+	SPEED_GRADE=$* TIMER="$(LAYOUT)" BUILD_DIR=$(abspath build/tests/reserve-$*) \
+	    tests/reserve/run.sh $(SIGNOFF_DEF) $(filter slow=%,$(call signoff_spef,$*))
 
 $(addprefix signoff-latency-,$(GRADES)): signoff-latency-%:
 	PERIOD_NS=$(CORE_PERIOD_$*) BUILD_DIR=$(abspath build/tests/latency-$*) tests/latency/run.sh
