@@ -705,7 +705,8 @@ table. Results are those of the run named in each row.
 
 The results of release 1.3 were read against the requirements for what
 they leave unchecked. The findings are listed in the following table, with
-the run of release 2.0 that covers each.
+the run of release 2.0 that covers each. They are numbered RR (results
+review) apart from the plan's findings.
 
 .. list-table::
    :header-rows: 1
@@ -717,7 +718,7 @@ the run of release 2.0 that covers each.
      - Fix
      - Covered by
      - Result
-   * - DR17
+   * - RR1
      - medium
      - The four-state path of tb/run_sim.sh, which the requirements' short
        four-state simulation can use, was never run with the clocks that
@@ -730,7 +731,7 @@ the run of release 2.0 that covers each.
        differ from the two-state run's (862 reads against 882), because
        the testbench's order of evaluating two ``next_random()``
        arguments is left to the simulator; tb/ is locked.
-   * - DR18
+   * - RR2
      - medium
      - The DRC deck judges 46 of the die's 228 windows in each run, so an
        error in the other 182 windows of a release layout is never seen.

@@ -2129,3 +2129,125 @@ and the DAC ports. r34 proposed a change for each class, within the
 matchers' three-stage loop and the 5 spare cycles of latency. The layout of
 release 2.0 met the period without them (README, section 2), so the RTL is
 release 1.3's.
+
+16 Spare cells
+==============
+
+Release 2.1 lays the lane out again at the 900 MHz grade with groups of
+spare cells across the standard-cell area, so that a later change to a
+lane already in a chip's masks can be made in metal alone, on M2 to M7 and
+their vias, with the base layers reused. RTL, function, pins, abstract,
+outline, power grid, clock structure, constraints and both grades'
+sign-off configurations are release 2.0's. The settings are in the
+"Spare cells" block of flow/settings.tcl, and flow/spares.tcl builds the
+groups.
+
+16.1 Groups
+-----------
+
+Each group is one cluster of 18 cells in two abutting rows. Its mix is
+sized for the changes that a block usually takes in metal: a changed
+control term, a new status or enable bit with its register and read path,
+or a changed compare, with buffers and inverter pairs for the hold repair
+that such a change needs. The cells of a group are listed in the
+following table.
+
+==============  =====  ===================  =====================================
+Cell            Count  Master               Connection
+==============  =====  ===================  =====================================
+dff0, dff1      2      SDFHx1, RVT          D tied low, SE on scan_en, CLK on a
+                                            clock, SI and QN in a scan chain
+nand0 to nand3  4      NAND2x1              inputs tied low, output open
+nor0 to nor3    4      NOR2x1               inputs tied low, output open
+inv0, inv1      2      INVx1                input tied low, output open
+aoi22           1      AOI22x1              inputs tied low, output open
+oai22           1      OAI22x1              inputs tied low, output open
+xor             1      XOR2x2               inputs tied low, output open
+xnor            1      XNOR2x2              inputs tied low, output open
+buf             1      BUFx2                input tied low, output open
+tie             1      TIELOx1, LVT         drives the group's net spare_K_low
+==============  =====  ===================  =====================================
+
+The gates take the size and threshold that the design's own logic uses
+most: the synthesized netlist holds 353 NAND2x1 in RVT against 87 in LVT,
+and XOR2x2 and XNOR2x2 rather than x1. In the groups over the matchers,
+the gearbox, the IFFT and the clip stage (spare_lvt_regions) they are
+LVT, since a change there runs on the paths nearest the period. No group
+uses a cell that synthesis is barred from. A group covers 8.316 um by two
+rows, 2.245 um2.
+
+16.2 Grid and reach
+-------------------
+
+The groups stand on a grid of 22.6 by 19.2 um from (12.6, 11.1) um, eight
+columns by six rows. The centres of its cells over the matchers, the IFFT,
+the gearbox and the register file (spare_dense_regions) carry a group of
+their own, and four extra points stand where the grid's east column cannot:
+two beside the DAC strip, which reach the DAC port registers, and one at
+each east corner, above and below the prefix buffers. A group that would
+touch a macro's halo, the DAC strip or the core's edge moves along its
+row, by at most half the x pitch. The grid's cells leave every site within
+14.8 um of a group's centre before that move.
+
+A group is named after its point's index: base points row by row from the
+south-west, then the dense points, then the extra points. The floorplan
+places and fixes every group cell before global placement, so the placer
+packs the logic around them. The groups add 1,224 cells and 152.7 um2.
+
+16.3 Connections
+----------------
+
+Each group's tie cell holds every gate input and both flip-flops' D low
+on the net spare_K_low. The gates, the tie cells and the tie nets are
+dont_touch, so that timing repair, threshold recovery and buffering leave
+them alone. The flip-flops are not dont_touch. Their SE pins go on scan_en
+when they are created, so they shift like every other scan flip-flop. After
+the first global placement each takes the clock that most of its 12
+nearest registers take; a clock that no group wins goes to the group
+nearest to its registers' centre, so that axi and each host clock have a
+pair. The scan stitcher then takes them into the chain section of their
+domain, and the tree builder and hold repair treat them as every other
+sink. The sign-off configurations have no entry for the spares.
+
+16.4 Reserve
+------------
+
+A change in metal alone can neither resize a cell nor change its
+threshold, and one spare gate 15 um away costs about 50 to 60 ps at SS.
+Release 2.0's threshold recovery stopped at +80 ps after the tree and left
+the matcher decode loop, the IFFT butterflies, the clip stage and the
+matcher configuration paths at about +50 ps at 900 MHz after routing. The
+margins of each stage are therefore set so that paths between registers
+keep about 100 ps at SS at 900 MHz after routing, as listed in the
+following table.
+
+=====================  ===============  ==================================
+Stage                  Setup margin     Timing
+=====================  ===============  ==================================
+placement repair       150 ps           estimated wires, ideal clocks
+tree, and recovery     140 ps           estimated wires, built tree
+global route           110 ps           global routes
+routed ECO, recovery   100 ps           extracted wires
+=====================  ===============  ==================================
+
+Hold repair keeps each stage's margin, and a second pass may take setup
+slack down to 50 ps on the ends that the first left short. The frame-sync
+input is such an end: its budget leaves it under the reserve, and with the
+stages' margins alone it missed hold at FF by 0.6 ps. Ports keep their
+budgets' slack and are not part of the reserve.
+
+16.5 Checks
+-----------
+
+The floorplan check counts the groups and each group's cells and masters,
+their fixed places against the grid, the tie connections, the flip-flops
+on scan_en, on a clock and in a chain of their own domain, dont_touch on
+the gates, the tie cells and the tie nets (from the place stage's spare
+report), and the largest distance from a site to a group. CI plants a
+removed group, a spare flip-flop's SE left undriven, an SE tied low, a
+movable spare cell and a gate without dont_touch, and each must fail its
+item. tests/clock_tree counts the spare sinks of each tree, and
+tests/reserve gives the worst setup slack by path class at each grade.
+flow/spare_report.tcl writes the spare-cell report of the final layout for
+the hand-off: each group with its place and cells, each flip-flop's clock
+and chain position.
