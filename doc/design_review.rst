@@ -742,3 +742,103 @@ review) apart from the plan's findings.
        run without a violation. 2 windows at the die's edges were drawn
        by none of 282 seeds whose draws were read, and stay unchecked.
 
+
+8 Review of release 2.1, spare cells
+====================================
+
+The plan's section on release 2.1 (groups of spare cells for changes in
+metal alone) and its outlook on release 2.2 were reviewed from the
+requirements and the plan alone. The cases worked were the slack that one
+spare gate costs on the paths nearest the period at 900 MHz, the database's
+answer to dont_touch on a spare flip-flop when the stitcher, the scan-enable
+tree and the tree builder reconnect its pins, a tie cell that holds every
+input of a group, and the sign-off entries that the plan foresaw for the
+spares. The findings are listed in the following table, with the run of
+release 2.1 that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 24 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - DR17
+     - high
+     - Threshold recovery leaves the matcher configuration path at
+       +50.9 ps at SS at 900 MHz. Taking that net through one spare NAND2
+       15 um away adds about 63 ps with the derate, -12 ps; a changed
+       compare of three spare levels costs about 90 ps against +49.5 ps in
+       the decode loop. A change in metal alone can neither resize nor
+       change threshold, so it cannot win that back.
+     - Release 2.1 keeps a reserve of about 100 ps at SS at 900 MHz after
+       routing on paths between registers, by its repair and recovery
+       margins within the SLVT and power limits (plan section 16.4); the
+       spare gates over the matchers, gearbox, IFFT and clip stage are
+       LVT; the record gives the reserve per path class, and a change on a
+       class short of one spare gate's cost signs off at 800 MHz only.
+     - The 900 MHz sign-off of release 2.1 and tests/reserve at SS after
+       routing, by path class, in make signoff (r53); release 2.2's
+       sign-off at both grades
+     - Passed in r53: worst path between registers +99.3 ps at SS at
+       900 MHz (an IFFT butterfly product), +238.2 ps at 800 MHz; no class
+       under 60 ps; matcher configuration +100.6 ps, decode loop
+       +100.0 ps, clip stage +100.5 ps. SLVT 4.03% of 25%, power 58.55 mW
+       and 63.83 mW against 66.0 and 72.2. The frame-sync input keeps
+       +89.1 ps, its port budget's. Release 2.2 is not yet made.
+   * - DR18
+     - medium
+     - With every group cell dont_touch, the stitcher's SI reconnection,
+       the move of SE onto the scan_en buffer tree and the tree builder's
+       move of CLK onto a leaf net are each refused on the first spare
+       flip-flop, and the place stage stops. The clock of "the registers
+       nearest to the group" cannot be chosen at the floorplan, since no
+       register is placed yet.
+     - Every group cell is placed and fixed at the floorplan; only the
+       gates, the tie cells and their nets are dont_touch. The flip-flops
+       get their clock after the first global placement and are stitched,
+       built into the tree and hold-repaired as ordinary sinks.
+     - The place stage's log and the floorplan check's counts of spare
+       flip-flops on scan_en, on a clock and in a chain; tests/clock_tree
+       and tests/scan_shift on the final layout
+     - Passed in r53: the place stage clocked 136 spare flip-flops (126
+       core, 2 of each other clock) and stitched them; floorplan check
+       spare_flops and spare_dont_touch passed (1,020 gates, 68 tie cells
+       and 68 tie nets dont_touch, no flip-flop); tests/clock_tree counted
+       the 136 spare sinks on their trees at both grades; tests/scan_shift
+       shifted 8 chains of 1,544.
+   * - DR19
+     - medium
+     - A tie cell that holds every spare input low also holds SE low. The
+       spare flip-flops then load D = 0 on every shift clock, so the scan
+       shift reads 0 after the first spare of every chain, and the
+       floorplan check reports them off scan_en.
+     - Only the gates' inputs and the flip-flops' D are tied; each spare
+       flip-flop's SE is on scan_en from its creation, and SI is left to
+       the stitcher.
+     - tests/scan_shift through every chain with the spare flip-flops in
+       it; the floorplan check's scan_enable_tree and spare items, and
+       CI's planted faults (an SE tied to the group's tie net, an SE
+       left undriven)
+     - Passed in r53: every chain shifted with 0 mismatches;
+       scan_enable_tree found 0 scan flip-flops off scan_en. Both planted
+       faults failed scan_enable_tree and their spare item in CI (r56).
+   * - DR20
+     - low
+     - The plan foresaw entries for spare cells in the sign-off
+       configuration. Properly tied spares raise no flag, so an [[allow]]
+       or [[retimed]] entry naming spare_* fails as matching nothing, or
+       becomes a blanket. In release 2.2, [frozen] base_layers compares
+       each cell's master and place, which a used spare keeps, so an
+       exception for spares matches no change.
+     - Release 2.1 adds no entry for spare cells, and a flag on a spare is
+       a wiring fault to mend. Release 2.2's [frozen] table keeps base
+       layers, pins and outline with no exception.
+     - The sign-off runs of releases 2.1 and 2.2
+     - Passed in r53 and r54 with no spare entry. The one flag seen, on
+       r52a's layout, was such a wiring fault: a tie net named as its tie
+       cell stopped the netlist checks and the parasitics check, and the
+       scripts now name it spare_K_low (runs/r52_release_2_1.rst).

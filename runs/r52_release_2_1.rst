@@ -53,9 +53,9 @@ global routing and +49.9 ps at SS after extraction, hold +15.9 ps at FF:
 release 2.0's figures, so the spares cost no slack.
 
 A sign-off run of the 900 MHz configuration on that layout (-j 4, every
-check) stopped the checks that read the final netlist: yosys reported
-"Cannot add cell `\spare_0_tie' because a signal with the same name was
-already created". The tie net had its tie cell's name. Its parasitics
+check) stopped the checks that read the final netlist, where Yosys
+reported ``Cannot add cell `\spare_0_tie' because a signal with the same
+name was already created``. The tie net had its tie cell's name. Its parasitics
 check failed with "67 of 66654 loaded nets have no or partial parasitics
 ... spare_0_tie, spare_10_tie ...", the same name clash. placement, lvs,
 grid, routing, macros, electrical, slack, sdc, exceptions and drc passed.
