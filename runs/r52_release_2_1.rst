@@ -145,3 +145,142 @@ proved equal to the RTL in 20 s (1,753 compare points). The sign-off's
 structure, crossings, equiv and parasitics checks passed at 900 MHz, and
 its early run on the placement gave PARTIAL with 5 passed. r52f's
 layout is the one that r53 builds from a clean clone.
+
+3. Sign-off at both grades (r53)
+================================
+
+r53 built the layout from synthesis in a fresh clone of 131b44a with an
+empty build folder, at 8 threads, to the same final DEF as r52f (SHA-256
+3be2816e...). The sign-off command judged it with each grade's
+configuration::
+
+   SIGNOFF PASS dmttx_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dmttx_lane-900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``--record`` wrote the rows of runs/signoff.csv for both configurations.
+The project's steps gave "17 passed, 0 failed". They are listed in the
+following table.
+
+===========================  =============================================  =============================================
+Step                         800 MHz                                        900 MHz
+===========================  =============================================  =============================================
+sign-off command             SIGNOFF PASS, 28 passed, 1,621 s               SIGNOFF PASS, 28 passed, 1,611 s
+clock trees (tests/          core 241.3 ps insertion, 29.7 ps skew at SS    the same figures, constraints at 900 MHz
+clock_tree)                  over 11,981 sinks (5,001 gated, 126 spares);
+                             FF 141.3 / 15.3 ps; axi 241.7 ps, 14.1 ps to
+                             core; hrx 75.0 to 80.2 ps; spare sinks core
+                             126, axi 2, hrx0 to hrx3 2 each; PASS
+pointers (tests/             130.7 ps delay, 10.5 ps spread at SS; 59.6 /   the same figures; PASS
+pointer_skew)                5.3 ps at FF; PASS
+reserve (tests/reserve)      +238.2 ps between registers at SS; PASS        +99.3 ps between registers at SS, no class
+                                                                            under 60 ps; PASS
+latency (tests/latency)      83 cycles at n = 1, 20, 35, 36; PASS           83 cycles at 1.1111 ns; PASS
+four-state reset (tests/     0 unknown outputs, seeds 1 and 2; PASS         0 unknown outputs, seeds 1 and 2; PASS
+reset_x)
+scan shift                   8 chains of 1,544 (136 spare flip-flops),      run once, not period-dependent
+                             every bit shifted; PASS
+SLVT                         4.03%, limit 25%; PASS                         run once
+floorplan check              every item, the six spare items and released   run once
+                             pins included; PASS
+final-netlist proof          1,753 compare points, 199 clock gates,         run once, one netlist
+                             12,939 and 12,636 registers, proved in 30 s
+clip proof                   every property proved by k-induction           run once, on the RTL
+===========================  =============================================  =============================================
+
+The figures of both grades are given in the following table, from the
+sign-off runs.
+
+==============================  ===============  ===============
+Figure                          800 MHz          900 MHz
+==============================  ===============  ===============
+setup func SS / TT / FF (ps)    +228.0 / +281.7  +89.1 / +142.8
+                                / +313.8         / +174.9
+hold func SS / TT / FF (ps)     +34.6 / +24.7    the same
+                                / +15.8
+setup shift SS / TT / FF (ps)   +837.0 / +894.4  the same
+                                / +924.9
+clock-pin slew at TT (ps)       50.0             the same
+IR drop, worst rail             1.28%            1.36%
+workload power (mW)             58.55            63.83
+standard cells placed           62,174           the same
+cell area (um2), utilization    9,774.0, 53.7%   the same
+wire length (um), vias          278,877,         the same
+                                597,812
+==============================  ===============  ===============
+
+The worst setup end at both grades is the frame-sync input
+(dac_frame_sync into u_symbol_timer.dac_frame_sync_q). The worst hold,
++15.8 ps at FF, is the same in both modes. The clock-pin slew at TT is
+50.0 ps at u_matcher1.u_block_input.g_block[1].shaped_low_q[49], 10 ps
+under the limit; at SS tests/clock_tree reads 76.6 ps at the same pin,
+where no limit applies. The core tree has 1, 4, 13 and 17 buffers on its
+upper levels above 223 leaf buffers, counted by the buffers' names in the
+final DEF (release 2.0: 1, 2 and 8 above 228), so the margin at TT did not
+need the tree stage's settings to change. The sign-off's rtl check gave
+"433 of 38159 compare points rest on 20000 random cycles", as in release
+2.0 (432 of 38089); the final-netlist proof of the project covers it.
+
+4. Reserve by path class
+========================
+
+The setup endpoints between registers within 150 ps of the period at SS
+are given by class in the following table, from tests/reserve in r53 (the
+layout tool on the sign-off run's SS parasitics at each grade), beside
+release 2.0's figures at 900 MHz (runs/r46_release_2_0.rst, section 4).
+The 150 ps window is empty at 800 MHz, where the worst between registers
+is +238.2 ps.
+
+================================================  ===================  ===================  ==========
+Class                                             2.0, 900 MHz         2.1, 900 MHz         2.1, 800
+                                                  0-100 / 100-150,     0-100 / 100-150,     worst (ps)
+                                                  worst (ps)           worst (ps)
+================================================  ===================  ===================  ==========
+u_gearbox block select into matcher staging       51 / 377, +53.3      0 / 83, +101.2       +240.1
+matcher decode loop                               195 / 65, +49.5      0 / 210, +100.0      +238.9
+IFFT butterfly products                           104 / 65, +50.1      2 / 109, +99.3       +238.2
+u_cyclic_prefix, clip stage into sample_q         64 / 6, +50.2        0 / 39, +100.5       +239.4
+u_symbol_timer into u_reassembly_queue            29 / 26, +57.7       0 / 9, +108.3        +247.2
+into u_tone_mapper                                7 / 8, +51.4         0 / 13, +101.7       +240.6
+matcher configuration from u_lane_regs            4 / 8, +50.9         0 / 5, +100.6        +239.5
+others                                            14 / 68              0 / 24, +101.9       +240.8
+total                                             468 / 623            2 / 492, +99.3       +238.2
+================================================  ===================  ===================  ==========
+
+Release 2.0's "u_gearbox, inside" (14 / 38) is counted under others here;
+tests/reserve finds no path inside the gearbox within 150 ps, and its
+others are u_lane_regs' composition registers into u_gearbox (24
+endpoints, worst +101.9 ps). The two endpoints under 100 ps are IFFT
+butterfly products, the worst at +99.3 ps. One spare gate 15 um away costs
+about 50 to 60 ps at SS, and every class keeps more than that, so a
+change in metal alone on any class can be signed off at both grades. A
+change of two or more spare levels, about 90 ps, would still meet the
+900 MHz period on every class but leave it with under 10 ps.
+
+The reserve cost: SLVT rose from 2.76% to 4.03% of cells (limit 25%), hold
+buffers fell from 5,340 to 5,014 and setup repair buffers from 2,333 to
+2,231, and the workload power rose by 0.43 mW at 800 MHz and 0.48 mW at
+900 MHz, most of it in the clock network (section 5).
+
+5. Power
+========
+
+The workload power at TT of each grade on this layout is given by part in
+the following table, from the sign-off's power check (r53), beside release
+2.0's (r47).
+
+==================  ===========  ===========  ===========  ===========
+Part (mW)           r47, 800     r53, 800     r47, 900     r53, 900
+==================  ===========  ===========  ===========  ===========
+clock network       3.24         3.65         3.65         4.10
+sequential          10.33        10.39        11.62        11.68
+combinational       10.61        10.57        11.93        11.89
+SRAM macros         33.94        33.94        36.15        36.15
+total               58.12        58.55        63.35        63.83
+of which leakage    1.33         1.34         1.33         1.34
+goal                66.0         66.0         72.2         72.2
+==================  ===========  ===========  ===========  ===========
+
+The clock network takes 0.41 mW more at 800 MHz: the core tree is deeper
+(258 buffers against 239) and drives the 136 spare flip-flops. The 1.88 mW
+of macro access that the limits leave out at 900 MHz gives an estimated
+65.71 mW. The spare gates' inputs are held, so they draw leakage only.
