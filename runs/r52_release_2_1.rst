@@ -208,6 +208,38 @@ wire length (um), vias          278,877,         the same
                                 597,812
 ==============================  ===============  ===============
 
+The layout is compared with release 2.0's (r47) in the following table.
+Cells, area, wire and slack come from the sign-off runs, hold and repair
+buffers from the final DEF (instances named hold* and rebuffer*), spare
+cells from the final DEF (named spare_*), and SLVT from tests/slvt.
+
+==============================  =====================  =====================
+Figure                          r47 (2.0)              r53 (2.1)
+==============================  =====================  =====================
+cells synthesized               52,605                 52,605
+standard cells placed           61,212                 62,174
+of which spare cells            0                      1,224
+others                          61,212                 60,950
+cell area (um2)                 9,641.6                9,774.0
+utilization                     53.1%                  53.7%
+hold buffers                    5,340                  5,014
+setup repair buffers            2,333                  2,231
+SLVT share                      2.76%                  4.03%
+wire length (um)                277,327                278,877
+vias                            592,075                597,812
+setup func SS / TT / FF, 800    +188.9 / +278.9        +228.0 / +281.7
+                                / +308.3               / +313.8
+setup func SS / TT / FF, 900    +50.0 / +140.0         +89.1 / +142.8
+                                / +169.4               / +174.9
+hold func SS / TT / FF          +37.0 / +23.8 / +15.7  +34.6 / +24.7 / +15.8
+setup shift SS / TT / FF        +832.0 / +891.2        +837.0 / +894.4
+                                / +922.5               / +924.9
+hold shift SS / TT / FF         +37.0 / +23.8 / +15.7  +34.6 / +24.7 / +15.8
+clock-pin slew at TT (ps)       56.7                   50.0
+power 800 / 900 MHz (mW)        58.12 / 63.35          58.55 / 63.83
+IR drop 800 / 900 MHz           1.28% / 1.36%          1.28% / 1.36%
+==============================  =====================  =====================
+
 The worst setup end at both grades is the frame-sync input
 (dac_frame_sync into u_symbol_timer.dac_frame_sync_q). The worst hold,
 +15.8 ps at FF, is the same in both modes. The clock-pin slew at TT is
