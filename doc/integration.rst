@@ -14,64 +14,76 @@ SRAM macros and has one supply pair. It runs on a core clock of 800 MHz or
 clocks at 7/32 of the core rate. The ports and registers are specified in
 doc/interface.rst and the design in doc/plan.rst.
 
-This edition describes release 2.0. It has exactly the function of release
-1.3. The lane was laid out once at the 900 MHz grade from release 1.3's RTL,
-with every signal pin where releases 1.1 to 1.3 have it, and that one
-layout is signed off at 800 MHz (signoff/dmttx_lane.toml, name dmttx_lane)
-and at 900 MHz (signoff/dmttx_lane_900.toml, name dmttx_lane-900). The
-outline and the pins are unchanged, and every figure inside the block is
-new (section 1.1). Figures come from run r47 unless a sentence names
-another run, and they hold at both grades unless a grade is named. r47 is
+This edition describes release 2.1. It has exactly the function of
+releases 1.3 and 2.0. The lane was laid out again at the 900 MHz grade
+from the same RTL, with 68 groups of spare cells for later changes in
+metal alone and with setup margins that keep a reserve for such changes.
+Every signal pin is where releases 1.1 to 2.0 have it, and the one layout
+is signed off at 800 MHz (signoff/dmttx_lane.toml, name dmttx_lane) and at
+900 MHz (signoff/dmttx_lane_900.toml, name dmttx_lane-900). The outline
+and the pins are unchanged, and every figure inside the block is new
+(section 1.1). Figures come from run r53 unless a sentence names another
+run, and they hold at both grades unless a grade is named. r53 is
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean clone of
-commit da40bb0 with an empty build folder. Its sign-off command gave
-SIGNOFF PASS with 28 checks passed for each configuration, and all 15 of
-the project's steps passed. r48 is the release run of both configurations
+commit 131b44a with an empty build folder. Its sign-off command gave
+SIGNOFF PASS with 28 checks passed for each configuration, and all 17 of
+the project's steps passed. r54 is the release run of both configurations
 (``signoff run signoff/dmttx_lane.toml --release`` and the same with
-signoff/dmttx_lane_900.toml) at commit 557f38c in the same clone, which
-gave SIGNOFF PASS with 29 checks passed for each. r49 is ``make handoff
-THREADS=8`` at commit 7df2ab5 in the same clone. Timing corners are SS
-(0.63 V, 100 C) and FF (0.77 V, 0 C), and power and IR drop are taken at TT
-(0.70 V).
+signoff/dmttx_lane_900.toml) in the same clone, and r55 is ``make handoff
+THREADS=8`` in the same clone. The sizes of the views and the figures of
+the hand-off's comparisons come from r55 and are given in one table in
+section 1. Timing corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C), and
+power and IR drop are taken at TT (0.70 V).
+
+.. r54: fill commit and verdicts
 
 1 Views
 =======
 
 ``make handoff`` brings the routed layout up to date and writes the views
 below into build/handoff/, all from the final database
-build/flow/final/final.odb and its parasitics. The views are those of r49,
-which found every stage from synthesis to the final one up to date and so
-wrote them from the layout that r47 signed off. The views of the layout are
-written once. They are listed in the following table, with the sizes that
-the r49 log gives.
+build/flow/final/final.odb and its parasitics. The views of the layout and
+the spare-cell report are written once. Each speed grade G (800 or 900)
+has timing models, stand-alone constraints and a pointer report of its
+own. r55 ran in r53's clone and so wrote the views from the layout that
+r53 signed off. The views, with their sizes from the r55 log, and the
+figures of the hand-off's own comparisons are given in the following
+table. A view without G in its name serves both grades, and its size is
+given once.
 
-=========================  ==================================================  ============
-File                       Content                                             Size (bytes)
-=========================  ==================================================  ============
-dmttx_lane.lef             abstract with outline, signal and supply pins,            40,768
-                           and an obstruction on M1 to M9 over the whole
-                           outline
-final.gds                  layout with the standard cells merged in              97,339,732
-final.v                    netlist without fill and tap cells                     8,356,901
-final.spef                 parasitics of the routed layout                       99,617,556
-=========================  ==================================================  ============
+.. r55: fill
 
-Each speed grade G (800 or 900) has timing models, stand-alone constraints
-and a pointer report of its own. They are listed in the following table.
-
-===========================  ================================================  ==========  ==========
-File                         Content                                           G = 800     G = 900
-                                                                               (bytes)     (bytes)
-===========================  ================================================  ==========  ==========
-dmttx_lane_G_func_SS.lib     timing model, func, SS                               655,373     655,373
-dmttx_lane_G_func_FF.lib     timing model, func, FF                               655,989     655,989
-dmttx_lane_G_shift_SS.lib    timing model, shift, SS                              662,928     662,928
-dmttx_lane_G_shift_FF.lib    timing model, shift, FF                              664,192     664,192
-dmttx_lane_G_func_SS.sdc     stand-alone constraints, func, SS                      9,604       9,612
-dmttx_lane_G_func_FF.sdc     stand-alone constraints, func, FF                      9,727       9,735
-dmttx_lane_G_shift_SS.sdc    stand-alone constraints, shift, SS                    19,352      19,352
-dmttx_lane_G_shift_FF.sdc    stand-alone constraints, shift, FF                    19,479      19,479
-pointer_skew_G.rpt           Gray pointer delay and bit spread at SS and FF        10,493      10,493
-===========================  ================================================  ==========  ==========
+==========================  ============================================  ==============  ==============
+View or comparison          Content                                       G = 800         G = 900
+==========================  ============================================  ==============  ==============
+dmttx_lane.lef              abstract with outline, signal and supply              40,768
+                            pins, and an obstruction on M1 to M9 over
+                            the whole outline (bytes)
+final.gds                   layout with the standard cells merged in          97,339,732
+                            (bytes)
+final.v                     netlist with the spare cells, without fill         8,356,901
+                            and tap cells (bytes)
+final.spef                  parasitics of the routed layout (bytes)           99,617,556
+dmttx_lane_spares.rpt       spare cells by group, section 10 (bytes)
+dmttx_lane_G_func_SS.lib    timing model, func, SS (bytes)                       655,373         655,373
+dmttx_lane_G_func_FF.lib    timing model, func, FF (bytes)                       655,989         655,989
+dmttx_lane_G_shift_SS.lib   timing model, shift, SS (bytes)                      662,928         662,928
+dmttx_lane_G_shift_FF.lib   timing model, shift, FF (bytes)                      664,192         664,192
+dmttx_lane_G_func_SS.sdc    stand-alone constraints, func, SS (bytes)              9,604           9,612
+dmttx_lane_G_func_FF.sdc    stand-alone constraints, func, FF (bytes)              9,727           9,735
+dmttx_lane_G_shift_SS.sdc   stand-alone constraints, shift, SS (bytes)            19,352          19,352
+dmttx_lane_G_shift_FF.sdc   stand-alone constraints, shift, FF (bytes)            19,479          19,479
+pointer_skew_G.rpt          Gray pointer delay and bit spread at SS and           10,493          10,493
+                            FF (bytes)
+LEF against release 2.0     bytes that differ                                          0
+model pins, timing groups   pins, groups in func, groups in shift          248, 473, 474   248, 473, 474
+models, 800 against 900     values that differ, names aside                            2
+shift SDC of both grades    lines that differ                                banner only
+ports compared in func      timed, held by the case analysis                     235, 10         235, 10
+ports compared in shift     timed, held by the case analysis                      237, 8          237, 8
+largest difference (ps)     worst setup and hold slack of every timed              0.000           0.000
+                            port, hand-off against project
+==========================  ============================================  ==============  ==============
 
 The models are written without the driving cell of the block's
 constraints, so the chip's drivers time the input arcs. ASAP7 has one set
@@ -83,119 +95,229 @@ the project's constraints resolve them at its corner. They differ between
 SS and FF, so one file can't serve both.
 
 A model holds the block's arcs and checks but no clock period, so the grade
-acts only through the constraints. Apart from their names, the models of
-the two grades are equal but for two values at the 0.0001 ps level (the
-minimum period of core_clk in func at FF, 681.71393 ps against
-681.71405 ps). The chip must pair each model with the constraint files of
-its own grade. The shift constraints do not depend on the grade, and the
-two shift files of each corner differ only in their banner.
+acts only through the constraints, and the models of the two grades differ
+only in the values that the table counts. The chip must pair each model
+with the constraint files of its own grade. The shift constraints do not
+depend on the grade.
 
-In r49 the stand-alone constraints of each grade were timed against the
+The hand-off times the stand-alone constraints of each grade against the
 project's at the same grade on the hand-off netlist and final.spef, in both
-modes at SS and FF. All 246 signal ports were compared. In func 235 are
-timed and 10 are held by the case analysis (scan_en, scan_mode and
-scan_in), and in shift 237 are timed and 8 are held (the reset ports,
-scan_en and scan_mode), the same in both sets. axi_wdata[31] connects to no
-cell. The worst setup and hold slack of every timed port equals the
-project's at both grades (largest difference 0.000 ps, tolerance 1.0 ps).
-In shift, scan_en holds every clock gate's SE at 1, and the timer (OpenSTA)
-then passes no rising clock through the gate, since the kit's Liberty gives
-the rising delay only on an arc without a condition, which it disables once
-a conditional arc's condition is known. The shift files therefore free each
-such SE pin with ``set_logic_dc`` after the case analysis, and a chip that
-times the block flat in shift must do the same
-(runs/r28_handoff_gates.rst). The comparisons are
-build/handoff/work/handoff_sdc_800.rpt and handoff_sdc_900.rpt, and the
-same folder holds the logs of the views. The shift models carry setup and
-hold arcs on every scan_in pin and a clock-to-output arc on every scan_out
-pin, the chain ends behind clock gates included
-(tests/handoff_sdc/scan_arcs.py).
+modes at SS and FF, over all 246 signal ports, with a tolerance of 1.0 ps.
+The ports held by the case analysis are scan_en, scan_mode and scan_in in
+func, and the reset ports, scan_en and scan_mode in shift, the same in both
+sets. axi_wdata[31] connects to no cell. In shift, scan_en holds every
+clock gate's SE at 1, and the timer (OpenSTA) then passes no rising clock
+through the gate, since the kit's Liberty gives the rising delay only on an
+arc without a condition, which it disables once a conditional arc's
+condition is known. The shift files therefore free each such SE pin with
+``set_logic_dc`` after the case analysis, and a chip that times the block
+flat in shift must do the same (runs/r28_handoff_gates.rst). The
+comparisons are build/handoff/work/handoff_sdc_800.rpt and
+handoff_sdc_900.rpt, and the same folder holds the logs of the views. The
+shift models carry setup and hold arcs on every scan_in pin and a
+clock-to-output arc on every scan_out pin, the chain ends behind clock
+gates included (tests/handoff_sdc/scan_arcs.py).
 
 The kit ships LEF and Liberty for the SRAM masters fakeram7_64x28,
 fakeregfile_32x46 and fakeregfile_64x64, but no layout. final.gds holds
 them as empty cells of the same names, and sign-off took them as black
 boxes through their LEF pins in DRC and LVS. ASAP7 has no LVS deck, so the
 block's LVS traced metal and vias to the cells' pins and extracted no
-device. The chip's DRC will see no geometry inside the ten
-macro outlines, and the chip's LVS must declare the three masters black
-boxes. If real SRAM layouts are merged in later, the block's DRC and LVS
-must be run again with them. Fill and tap cells are in the GDS but not in
-final.v, so the chip's LVS takes them as cells without logic.
+device. The chip's DRC will see no geometry inside the ten macro outlines,
+and the chip's LVS must declare the three masters black boxes. If real
+SRAM layouts are merged in later, the block's DRC and LVS must be run again
+with them. Fill and tap cells are in the GDS but not in final.v, so the
+chip's LVS takes them as cells without logic. The spare cells are in both,
+as cells whose inputs are tied low and whose outputs are open.
 
-1.1 Changes in release 2.0
+1.1 Changes in release 2.1
 --------------------------
 
-Release 2.0 has the same function as releases 1.2 and 1.3. CLIP_COUNT
-stays at 0x028 and ID at 0x444D5402 (doc/interface.rst, sections 2.1 and
-3), so software sees no difference between the releases. The RTL is
-release 1.3's. The lane was laid out again from synthesis to GDS at the
-900 MHz grade with release 1.3's floorplan, power grid, clock gates and
-scripts, and the one layout is signed off and handed off at 800 MHz and at
-900 MHz (doc/plan.rst, section 15).
+Release 2.1 has the same function as releases 1.2 to 2.0. CLIP_COUNT stays
+at 0x028 and ID at 0x444D5402 (doc/interface.rst, sections 2.1 and 3), so
+software sees no difference between the releases. The RTL, the pins, the
+abstract, the outline, the power grid, the clock structure, the
+constraints and both sign-off configurations are release 2.0's. The lane
+was laid out again from synthesis to GDS at the 900 MHz grade, with spare
+cells and new setup margins (doc/plan.rst, section 16), and the one layout
+is signed off and handed off at 800 MHz and at 900 MHz.
 
-For the chip the block's outside is that of release 1.3. Every signal pin
-is placed and fixed where release 1.1 placed it (flow/pin_placement.tcl,
-doc/plan.rst, section 9.3), and the floorplan check found none of the 246
-moved (released_pins, r47). The r49 abstract is identical byte for byte to
-release 1.3's, so the outline, the pins' names, directions, layers, shapes
-and places, their order along each edge, the supply pins and the
-obstructions are all unchanged. The PINS section of the r47 DEF equals
-release 1.3's in every layer, shape and place, and the ten macros lie where
-they did. The chip's floorplan and its routing to the block therefore stand
-as they were made for release 1.3, at either grade.
+For the chip the block's outside is that of release 2.0. Every signal pin
+is placed and fixed where release 1.1 placed it (flow/pin_placement.tcl),
+and the floorplan check found none of the 246 moved (released_pins). The
+ten macros lie where they did. The abstract is compared with release 2.0's
+in the table of section 1. The chip's floorplan and its routing to the
+block therefore stand as they were made for release 2.0, at either grade.
 
-Inside the block, synthesis, placement, clock trees, scan chains and
-routing are new. What changed in the views is given in the following
-table.
+The spare cells stand in 68 groups of 18 cells, 1,224 cells and 152.7 um2
+in all. Each group holds two scan flip-flops (SDFHx1, always RVT), four
+NAND2x1, four NOR2x1, two INVx1, one each of AOI22x1, OAI22x1, XOR2x2,
+XNOR2x2 and BUFx2, and a TIELOx1 tie cell. The gates are LVT in the 43
+groups over the matchers, the gearbox, the IFFT and the clip stage, and RVT
+in the other 25. The groups stand on a grid of 22.6 by 19.2 um from
+(12.6, 11.1) um, 48 points of eight columns by six rows, with 16 more points
+over the matchers, the IFFT, the gearbox and the register file and 4 at
+the east edge. The floorplan check found no site farther than 14.91 um
+from a group's centre, against a limit of 15 um, and the centroid of the
+DAC port registers 7.6 um from that of spare_64. Every gate input and both
+flip-flops' D are held low by the group's tie cell. The gates, the tie
+cells and the tie nets are dont_touch. The 136 flip-flops are clocked, 126 by core_clk and 2
+by each other clock, have SE on scan_en and are stitched into the chain
+section of their domain. Section 10 describes how a change uses them.
+
+The setup margins are set so that paths between registers keep about
+100 ps at SS at 900 MHz after routing, since a change in metal alone can
+neither resize a cell nor change its threshold, and one spare gate 15 um
+away costs about 50 to 60 ps at SS. Each stage repairs setup to its margin
+and threshold recovery stops there. Hold repair keeps the margin, and a
+second pass may take setup slack down to 50 ps on the ends that the first
+left short. The margins and the worst slack of all ends in func, ports
+included, from the flow's own reports of r53 (build/flow/STAGE/summary.rpt,
+and worst_slack.rpt for the placement) are given in the following table.
+
+=====================  ============  ==========  ==========
+Stage                  Setup margin  Setup SS    Hold FF
+                       (ps)          (ps)        (ps)
+=====================  ============  ==========  ==========
+placement repair       150           +167.8
+tree and recovery      140           +95.6       +15.0
+global route           110           +85.7       +15.0
+routed ECO, recovery   100           +88.9       +15.8
+=====================  ============  ==========  ==========
+
+Ports keep their budgets' slack and are not part of the reserve. The
+frame-sync input is the worst end of the block in func at SS, with
++89.1 ps at 900 MHz and +228.0 ps at 800 MHz in the sign-off, and its hold
+at FF is +15.9 ps.
+
+The project's reserve steps (tests/reserve, signoff-reserve-800 and
+signoff-reserve-900) time the final layout at SS with the layout tool on
+each grade's sign-off parasitics and sort the worst setup path of every
+endpoint between registers into classes (tests/reserve/classes.txt). The
+worst register-to-register slack is +99.3 ps at 900 MHz and +238.2 ps at
+800 MHz, into the IFFT butterfly product register
+u_ifft.g_stage[4].u_stage.g_pair[1].u_butterfly.rotated_im_q[12]. The
+classes are given in the following table, with release 2.0's worst slack
+at 900 MHz from the layout tool on r47's parasitics (runs/r46_release_2_0.rst,
+section 4). That timing sorted the endpoints by unit by hand, so its rows
+match the classes of classes.txt only roughly.
+
+================================================  =========  ==========  ==========  ==========  ==========
+Class                                             Under 100  100 to 150  Worst, 900  Worst, 800  2.0 worst,
+                                                  ps, 900    ps, 900     MHz (ps)    MHz (ps)    900 MHz
+                                                  MHz        MHz                                 (ps)
+================================================  =========  ==========  ==========  ==========  ==========
+u_gearbox block select into matcher staging       0          83          +101.2      +240.1      +53.3
+matcher decode loop                               0          210         +100.0      +238.9      +49.5
+IFFT butterfly products                           2          109         +99.3       +238.2      +50.1
+u_cyclic_prefix clip stage into sample_q          0          39          +100.5      +239.4      +50.2
+u_symbol_timer into u_reassembly_queue            0          9           +108.3      +247.2      +57.7
+u_gearbox inside                                  0          0           +881.4      +1,020.3    +57.2
+into u_tone_mapper                                0          13          +101.7      +240.6      +51.4
+matcher configuration from u_lane_regs            0          5           +100.6      +239.5      +50.9
+others                                            0          24          +101.9      +240.8      +118.3
+all classes                                       2          492         +99.3       +238.2      +49.5
+================================================  =========  ==========  ==========  ==========  ==========
+
+A change in metal alone on a class whose worst slack is under one spare
+gate's cost (60 ps at SS) signs off at 800 MHz only. In r53 no class is
+short of it at either grade, so a change on any class may be signed off at
+both grades if it passes. The sign-off's own timing of the same paths
+gives +99.5 ps at 900 MHz on the butterfly path (section 8).
+
+What changed in the views is given in the following table.
 
 =====================  =======================================================
-View                   Change from release 1.3
+View                   Change from release 2.0
 =====================  =======================================================
-LEF                    none
-GDS, netlist, SPEF     laid out anew at 900 MHz: 61,212 standard cells placed
-                       (59,918 in release 1.3), wire length 277,327 um
-                       (272,602 um), new trees and chains
-Liberty models         one set for each grade, the grade in the file and
-                       library names, the same 248 pins and the same timing
-                       groups (473 in func and 474 in shift, the clock tree
-                       path groups aside), values from the new layout
-constraints            one file for each grade, mode and corner, with the
-                       grade in the file name and the banner and the
-                       reference registers picked again on the new layout
-pointer-skew report    one for each grade, 143.1 ps and 32.3 ps at SS at
-                       both (124.6 ps and 14.5 ps)
+LEF                    none, compared byte for byte in section 1
+GDS, netlist, SPEF     laid out anew at 900 MHz with 68 spare groups: 62,174
+                       standard cells placed (61,212), 1,224 of them spare,
+                       wire length 278,877 um (277,327 um), new trees and
+                       chains
+spare report           new, dmttx_lane_spares.rpt (section 10)
+Liberty models         values from the new layout, pins and timing groups
+                       in section 1
+constraints            reference registers picked again on the new layout
+pointer-skew report    130.7 ps and 10.5 ps at SS at both grades (143.1 ps
+                       and 32.3 ps)
 =====================  =======================================================
 
-Synthesis at the 900 MHz period gave 52,605 cells (51,815 in release 1.3).
-The final DEF holds 5,340 hold buffers (4,969), of which the routed ECO
-inserted 662 (628, build/flow/eco/changes.rpt). The SLVT share rose to
-2.76% (1.11%) against a limit of 25%. The largest clock-pin slew at TT rose
-to 56.7 ps (47.9 ps) against the limit of 60 ps, and this is the thinnest
-margin of the release.
+The layout is compared with release 2.0's in the following table. Cells,
+area, wire and slack come from the sign-off runs, hold and setup repair
+buffers and the spare cells from the final DEF (instances named hold*,
+rebuffer* and spare_*), the routed ECO's hold buffers from
+build/flow/eco/changes.rpt, SLVT from tests/slvt, and trees, pointers,
+latency and chains from the project's steps. The register-to-register
+slack is the layout tool's, from the reserve step for release 2.1 and from
+the same timing on r47's parasitics for release 2.0.
 
-The 12,216 scan flip-flops are stitched into eight chains of 1,527 as in
-release 1.3 (section 5.2), but in a new order, so no scan pattern of
-release 1.3 carries over. A test program still shifts 1,527 cycles.
+========================================  ==================  ==================
+Figure                                    2.0 (r47)           2.1 (r53)
+========================================  ==================  ==================
+cells synthesized                         52,605              52,605
+standard cells placed                     61,212              62,174, of which
+                                                              1,224 spare
+cell area (um2)                           9,641.6             9,774.0, of which
+                                                              152.7 spare
+hold buffers (routed ECO)                 5,340 (662)         5,014 (765)
+setup repair buffers                      2,333               2,231
+SLVT share (limit 25%)                    2.76%               4.03%
+wire length (um)                          277,327             278,877
+vias                                      592,075             597,812
+setup func SS / TT / FF, 800 MHz (ps)     +188.9 / +278.9     +228.0 / +281.7
+                                          / +308.3            / +313.8
+setup func SS / TT / FF, 900 MHz (ps)     +50.0 / +140.0      +89.1 / +142.8
+                                          / +169.4            / +174.9
+hold func and shift SS / TT / FF (ps)     +37.0 / +23.8       +34.6 / +24.7
+                                          / +15.7             / +15.8
+setup shift SS / TT / FF (ps)             +832.0 / +891.2     +837.0 / +894.4
+                                          / +922.5            / +924.9
+register to register, SS, 900 MHz (ps)    +49.5               +99.3
+clock-pin slew at TT (ps, limit 60)       56.7                50.0
+core tree insertion / skew, SS (ps)       239.4 / 30.8        241.3 / 29.7
+core tree insertion / skew, FF (ps)       141.9 / 21.7        141.3 / 15.3
+Gray pointers, delay / spread, SS (ps)    143.1 / 32.3        130.7 / 10.5
+Gray pointers, delay / spread, FF (ps)    65.3 / 13.8         59.6 / 5.3
+latency (core cycles)                     83                  83
+scan chains                               8 of 1,527          8 of 1,544
+workload power, 800 / 900 MHz (mW)        58.12 / 63.35       58.55 / 63.83
+IR drop, worst rail, 800 / 900 MHz        1.28% / 1.36%       1.28% / 1.36%
+========================================  ==================  ==================
 
-The core tree has 11,855 sinks as in release 1.3, with insertion 239.4 ps
-and skew 30.8 ps at SS (240.3 ps and 27.1 ps). Hold at FF is +15.7 ps
-(+16.0 ps) at both grades. Setup in func at SS is +188.9 ps at 800 MHz
-(+50.3 ps) and +50.0 ps at 900 MHz. The workload power at 800 MHz is
-58.12 mW (57.79 mW).
+Synthesis gave the same 52,605 cells as in release 2.0. Without its spares
+the layout has 60,950 standard cells and 9,621.3 um2, fewer than release
+2.0's, with 326 fewer hold buffers and 102 fewer setup buffers. The
+floorplan check puts the utilization at 53.3% (cells 9,774 um2 and macros
+1,520 um2 of a core of 21,180 um2), against a target of 52% +- 4%. The SLVT
+share rose to 4.03%, since threshold recovery now stops at the higher
+stage margins. The largest clock-pin slew at TT fell to 50.0 ps, at
+u_matcher1.u_block_input.g_block[1].shaped_low_q[49]. Setup in func at SS
+rose by 39.1 ps at each grade, and the worst path between registers at
+900 MHz by 49.8 ps. Hold at FF is +15.8 ps (+15.7 ps).
 
-Release 1.3's trial at 900 MHz (runs/r34_grade_trial.rst) had proposed RTL
-changes for the classes of path nearest the period. The layout of release
-2.0 met the period without them, so none was made (doc/plan.rst, section
-15.3).
+The 12,352 scan flip-flops, 136 of them spare, are stitched into eight
+chains of 1,544 (section 5.2). No scan pattern of release 2.0 carries over,
+and a test program now shifts 1,544 cycles.
+
+The workload power rose by 0.43 mW at 800 MHz and 0.48 mW at 900 MHz,
+most of it in the clock network (section 7). The spare cells themselves
+draw 0.13 mW at 800 MHz and 0.14 mW at 900 MHz, nearly all of it in the
+flip-flops (per-instance power of the sign-off runs). The final netlist,
+spares and chains included, was proved equal to the RTL (1,753 compare
+points, 199 clock gates).
 
 2 Outline, pins and supply
 ==========================
+
+The outline, the pins, the supply pins and the layer use are release
+2.0's.
 
 2.1 Pins
 --------
 
 The core is inset by 1.62 um on each side of the die. The signal pins lie
-on the die edge, as counted in the r49 abstract and given in the following
+on the die edge, as placed in the r53 DEF and given in the following
 table. Each span runs from the centre of the first pin to that of the
 last, and every pin is 0.024 um along the edge and 0.084 um deep.
 
@@ -221,7 +343,7 @@ dac_frame_sync, dac_data[39] to dac_data[0] from south to north.
 
 The VDD and VSS straps on M8 and M9 are the block's supply pins. They are
 given in the following table, with the lower or left edge of each strap
-(flow/pdn.tcl and the r49 abstract).
+(flow/pdn.tcl).
 
 =====  ==========  ===  ==========  ==========  ===================  =====
 Layer  Direction   Net  Width (um)  Pitch (um)  Edge (um), k from 0  Count
@@ -238,9 +360,9 @@ of the VDD straps, with gaps of 3.8 um. The M9 straps run from y = 1.61 to
 Below them the block has rails on M1 and M2, straps on M5 and M6 that also
 tie the SRAMs' M4 stripes, and M7 straps of 0.544 um for each net every
 5.4 um. Signals use M2 to M7, and the core clock trunk runs on M6 and M7.
-The routing check of r47 found no net above M7.
+The routing check of r53 found no net above M7.
 
-The chip's grid must land on every M9 strap of both nets. The r47 IR
+The chip's grid must land on every M9 strap of both nets. The r53 IR
 analysis fed the block with ideal supplies on the nine M9 shapes of each
 net, so a chip grid that reaches fewer of them adds drop beyond section 7.
 The M8 straps are pins as well, but no analysis fed the block through M8
@@ -254,6 +376,9 @@ clock trunk.
 
 3 Clocks
 ========
+
+The clocks, their sources and the clock structure are release 2.0's. The
+trees were built again, and their figures below are new.
 
 3.1 Mission clocks
 ------------------
@@ -279,19 +404,17 @@ edge falls on.
 
 Inside the block the axi tree is balanced against the core tree at the
 registers where the two domains meet. Capture minus launch lies within
-21.2 ps at SS over 1,912 register pairs and within 8.9 ps at FF over 1,883
-(r47 clock-tree tests, the same at both grades). The worst pair at SS runs
-from the lock-up latch that core clocks at chain 7's passage from core to
-axi into an AXI request address register (u_axi_slave.req_addr[5]), which
-the axi tree reaches 21.2 ps later. The target there is 30 ps, so the skew
-between the two ports must stay within the remaining 8.8 ps in either
-direction. This is about half of what release 1.3 allowed (16.6 ps), and
-the chip's tree must be balanced to it. The 36 paths from the AXI request
-into the enables of core clock gates end at the gates' clock pins, which
-the tree reaches earlier by design (-58.9 ps at SS). The clock-gating
-checks time them, and the worst enable setup slack of any gate is
-+102.1 ps at SS at 900 MHz (r47 final report, which the flow times at the
-900 MHz grade).
+14.1 ps at SS over 1,754 register pairs and within 14.6 ps at FF over
+1,770 (clock-tree steps, the same at both grades). The worst pair at both
+corners runs from the AXI request address register u_axi_slave.req_addr[2]
+into u_lane_regs.comp0_counts[18]. The target there is 30 ps, so the skew
+between the two ports must stay within the remaining 15.4 ps in either
+direction, against 8.8 ps in release 2.0. The 36 paths from the AXI
+request into the enables of core clock gates end at the gates' clock pins,
+which the tree reaches earlier by design (-37.2 ps at SS). The
+clock-gating checks time them, and the worst enable setup slack of any
+gate is +158.1 ps at SS at 900 MHz (build/flow/final/gating.rpt, which the
+flow times at the 900 MHz grade).
 
 The host clocks are asynchronous to core and axi and to one another, and
 the chip's constraints must declare them so. Inside the block they meet
@@ -304,32 +427,33 @@ elastic buffers, which are closed within the block (section 9).
 The chip's tree balances its sinks against the block's insertion delay,
 given in the following table. Minimum and maximum are the earliest and
 latest arrival at a register, latch or macro clock pin with the late
-derate, registers behind clock gates included, from the r47 clock-tree
-tests (build/tests/clock_tree-800/ and clock_tree-900/clock_tree.rpt,
-which agree). The mean is the arrival at the block's registers midway
-between early and late, from the r47 sign-off of either grade, and the port
-budgets of section 6 count from it.
+derate, registers behind clock gates and spare flip-flops included, from
+the clock-tree steps (build/tests/clock_tree-800/ and
+clock_tree-900/clock_tree.rpt, which agree). The mean is the arrival at
+the block's registers midway between early and late, from the sign-off of
+either grade, and the port budgets of section 6 count from it.
 
 =======  ========  ========  =========  ========  ========  =========
 Clock    SS min    SS max    SS mean    FF min    FF max    FF mean
          (ps)      (ps)      (ps)       (ps)      (ps)      (ps)
 =======  ========  ========  =========  ========  ========  =========
-core     208.6     239.4     204.8      120.2     141.9     120.7
-axi      237.9     245.8     225.0      133.1     140.2     127.5
-hrx0     60.0      75.8      59.0       35.1      44.5      34.9
-hrx1     65.0      78.7      62.9       38.7      47.3      37.4
-hrx2     59.3      75.7      58.3       34.6      44.3      34.5
-hrx3     63.9      73.9      59.0       37.6      44.2      35.3
+core     211.6     241.3     211.7      126.0     141.3     124.9
+axi      223.6     241.7     218.6      124.8     137.2     123.6
+hrx0     65.2      80.2      62.8       38.2      47.8      37.3
+hrx1     62.7      78.0      61.6       36.6      45.5      36.2
+hrx2     58.3      75.0      58.8       33.6      43.9      34.6
+hrx3     63.8      75.6      59.1       36.9      44.3      34.9
 =======  ========  ========  =========  ========  ========  =========
 
-Core skew is 30.8 ps at SS and 21.7 ps at FF over 11,855 sinks, of which
-5,001 are behind clock gates. At SS the gated sinks span 208.6 to
-239.4 ps and the free ones 213.3 to 229.1 ps. The latest core sink at SS
-is the read clock of the elastic buffer macro u_elastic1.u_ram behind its
-gate, and the earliest is the clock of the loading table u_loading1.u_ram.
-Each host tree ends latest at the write clock of its elastic buffer. The
-axi tree has 161 sinks, the hrx0 to hrx2 trees 76 each and the hrx3 tree
-75.
+Core skew is 29.7 ps at SS and 15.3 ps at FF over 11,981 sinks, of which
+5,001 are behind clock gates and 126 are spare flip-flops. At SS the gated
+sinks span 221.0 to 241.3 ps and the free ones 211.6 to 236.6 ps. The
+latest core sink at SS is the read clock of the prefix buffer macro
+u_cyclic_prefix.u_prefix1.u_ram behind its gate, and the earliest is the
+lock-up latch scan_lockup_7_0 at chain 7's passage from core to axi. Each
+host tree ends latest at the write clock of its elastic buffer. The axi
+tree has 163 sinks, the hrx0 to hrx2 trees 78 each and the hrx3 tree 77,
+two of them spare flip-flops in each.
 
 3.3 Test clock
 --------------
@@ -339,8 +463,8 @@ one 100 MHz test clock, rising in phase at all six ports, with the axi
 divider and the host CDR clocks bypassed. The shift constraints take the
 six clocks as ideal and in phase at the ports, with 300 ps of setup and
 10 ps of hold uncertainty. At the passages of chain 7 the latest sinks of
-the trees differ most between axi (245.8 ps) and hrx0 (75.8 ps), by
-170.0 ps at SS, and the lock-up latches of chain 7 absorb that
+the trees differ most between axi (241.7 ps) and hrx0 (80.2 ps), by
+161.5 ps at SS, and the lock-up latches of chain 7 absorb that
 difference (section 5.2). Every clock gate is open in shift.
 
 3.4 Clock gates
@@ -361,10 +485,10 @@ and corner of both grades.
 
 The constraints take the speed grade from SPEED_GRADE, 800 MHz when it is
 not set. The flow builds the layout at 900 MHz, and sign-off times that one
-layout with the constraints of each grade. The stand-alone constraints hold their grade's periods as
-numbers, and their banner names the grade and says that SPEED_GRADE no
-longer changes them. What differs between the grades is given in the
-following table.
+layout with the constraints of each grade. The stand-alone constraints hold
+their grade's periods as numbers, and their banner names the grade and says
+that SPEED_GRADE no longer changes them. What differs between the grades is
+given in the following table.
 
 ============================  ===========================  ===========================
 Item                          800 MHz grade                900 MHz grade
@@ -380,23 +504,23 @@ scan_out in func
 ============================  ===========================  ===========================
 
 The lane sends the DAC four samples in every core cycle, and the host
-payload is four lanes of 16 bits at the nominal host rate. The port budgets of section
-6 and the clock uncertainties are absolute and the same at both grades, so
-at 900 MHz the block keeps less of each period. The trees, the scan chains
-and the Gray pointers do not depend on the period, and the clock-tree and
-pointer tests of the two grades give the same figures. A chip must time
-the block with the views of the grade at which it runs it.
+payload is four lanes of 16 bits at the nominal host rate. The port budgets
+of section 6 and the clock uncertainties are absolute and the same at both
+grades, so at 900 MHz the block keeps less of each period. The trees, the
+scan chains and the Gray pointers do not depend on the period, and the
+clock-tree and pointer steps of the two grades give the same figures. A
+chip must time the block with the views of the grade at which it runs it.
 
 4 Resets
 ========
 
-Each domain has an active-low reset port of its own. A reset is asserted
-asynchronously and released through a two-stage synchronizer in its
-domain, and core_rst_n is also synchronized on axi_clk and axi_rst_n on
-core_clk. The other flip-flops reset synchronously or not at all, so a
-reset acts only while its clock runs. What the reset of one domain does
-alone is summarized in the following table, and doc/plan.rst (section 2.3)
-gives it in full.
+The resets are release 2.0's. Each domain has an active-low reset port of
+its own. A reset is asserted asynchronously and released through a
+two-stage synchronizer in its domain, and core_rst_n is also synchronized
+on axi_clk and axi_rst_n on core_clk. The other flip-flops reset
+synchronously or not at all, so a reset acts only while its clock runs.
+What the reset of one domain does alone is summarized in the following
+table, and doc/plan.rst (section 2.3) gives it in full.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +576,8 @@ following order.
 5.1 Modes
 ---------
 
-Two modes are signed off. Their settings are given in the following table.
+Two modes are signed off, as in release 2.0. Their settings are given in
+the following table.
 
 =======  =======  =========  ======================  ==================================
 Mode     scan_en  scan_mode  Reset ports             Clocks
@@ -482,34 +607,39 @@ out, and their timing in func is only bounded to one core period.
 5.2 Chains
 ----------
 
-The 12,216 scan flip-flops (11,804 in core, 156 in axi and 64 in each host
-domain) are stitched in the order core, axi, hrx0 to hrx3 and cut into
-eight chains of 1,527. The scan flip-flop SDFH has only an inverted
+The 12,352 scan flip-flops (11,930 in core, 158 in axi and 66 in each host
+domain, 136 of them spare) are stitched in the order core, axi, hrx0 to
+hrx3 and cut into eight chains of 1,544. Each spare flip-flop lies in the
+chain section of its own clock's domain, at the position that the spare
+report gives (section 10.1). The scan flip-flop SDFH has only an inverted
 output, so each stage inverts. The parity of a chain is the number of its
-stages plus the inverters on its scan path, modulo 2, and a parity of 1
-means that scan_out shows the complement of the bit shifted in. The
-chains are given in the following table, with lengths and latches from
-the r47 floorplan check, which found every chain whole, and parities from
-the chain trace of the r47 scan shift test
-(build/tests/scan_shift/chains.txt). The split of chain 7 by domain
-follows from those counts.
+stages plus the inverters on its scan path, modulo 2, and a parity of 0
+means that scan_out shows the bit shifted in. The chains are given in the
+following table, with lengths and latches from the floorplan check, which
+found every chain whole, parities from the chain trace of the scan shift
+step (build/tests/scan_shift/chains.txt) and the spare flip-flops from the
+place stage's spare report. The split of chain 7 by domain follows from
+those counts.
 
-=====  ======  ==========================================  =======  ======  =======  ========
-Chain  Length  Domains                                     Latches  Parity  scan_in  scan_out
-=====  ======  ==========================================  =======  ======  =======  ========
-0      1,527   core                                        0        1       core     core
-1      1,527   core                                        0        1       core     core
-2      1,527   core                                        0        1       core     core
-3      1,527   core                                        0        1       core     core
-4      1,527   core                                        0        1       core     core
-5      1,527   core                                        0        1       core     core
-6      1,527   core                                        0        1       core     core
-7      1,527   core 1,115, axi 156, hrx0 to hrx3 64 each   5        1       core     hrx3
-=====  ======  ==========================================  =======  ======  =======  ========
+=====  ======  ==========================================  =======  ======  =====  =======  ========
+Chain  Length  Domains                                     Latches  Parity  Spare  scan_in  scan_out
+=====  ======  ==========================================  =======  ======  =====  =======  ========
+0      1,544   core                                        0        0       14     core     core
+1      1,544   core                                        0        0       10     core     core
+2      1,544   core                                        0        0       10     core     core
+3      1,544   core                                        0        0       28     core     core
+4      1,544   core                                        0        0       14     core     core
+5      1,544   core                                        0        0       16     core     core
+6      1,544   core                                        0        0       20     core     core
+7      1,544   core 1,122, axi 158, hrx0 to hrx3 66 each   5        0       24     core     hrx3
+=====  ======  ==========================================  =======  ======  =====  =======  ========
 
-The r47 scan shift test shifted 256 bits through every chain with no
-mismatch. The flow's repair steps put buffers and inverters on many scan
-nets, and the parities include those inverters.
+The scan shift step shifted 256 bits through every chain with no
+mismatch. Every chain has parity 0 in this release, against 1 in release
+2.0, so a test program must not carry the polarity of release 2.0 over.
+The flow's repair steps put buffers and inverters on many scan nets, and
+the parities include those inverters. 5,071 of the chained flip-flops lie
+behind clock gates.
 
 Chain 7 has a DLLx1 lock-up latch on the launching clock at each of its
 five passages, from core to axi, axi to hrx0, hrx0 to hrx1, hrx1 to hrx2
@@ -521,12 +651,13 @@ than 4.5 ns of hold (doc/plan.rst, section 2.2).
 6 Port budgets
 ==============
 
-The budgets of doc/interface.rst are given in the following table. They
-are the same at both grades. Each counts from the mean clock arrival at
-the block's registers of its clock (section 3.2), not from the clock port.
-An input budget is the delay that the chip may spend from that edge to the
-port, and an output budget the time that the chip keeps from the port to
-its capturing register. The minimum delays are 0 in both directions.
+The budgets of doc/interface.rst are release 2.0's and are given in the
+following table. They are the same at both grades. Each counts from the
+mean clock arrival at the block's registers of its clock (section 3.2),
+not from the clock port. An input budget is the delay that the chip may
+spend from that edge to the port, and an output budget the time that the
+chip keeps from the port to its capturing register. The minimum delays are
+0 in both directions.
 
 ===============================  ======  ========  ==================
 Ports                            Edge    Clock     Budget, func
@@ -545,16 +676,17 @@ with scan_in and scan_out[0] to [6] timed against core, scan_out[7]
 against hrx3 and the other ports against their mission clocks.
 
 The DAC is modelled as clocked by core at the mean arrival of core at the
-block's registers, 204.8 ps at SS and 120.7 ps at FF after the edge at the
-core_clk port (r47 at both grades, against 206.8 ps and 121.8 ps in
-release 1.3). The chip must clock the DAC with that phase, as if it were
-one more sink of the block's core tree. The 41 port registers of the east
-edge lie within 4.7 ps of that mean at SS and 2.2 ps at FF, none of them
-later than it (r47). dac_data comes straight from its port registers, and
-the DAC takes 0.81 ns of the cycle. That leaves the block about 400 ps at
-800 MHz and 263.6 ps at 900 MHz from the reference edge to its pins, after
-the setup uncertainty. dac_frame_sync must reach its pin within 0.81 ns of
-the reference edge.
+block's registers, 211.7 ps at SS and 124.9 ps at FF after the edge at the
+core_clk port (r53 at both grades, against 204.8 ps and 120.7 ps in
+release 2.0). The chip must clock the DAC with that phase, as if it were
+one more sink of the block's core tree. At SS the 41 port registers of the
+east edge are clocked 3.0 to 5.2 ps before that mean, and at FF from
+1.9 ps before to 0.6 ps after it (clock arrivals of the sign-off timing).
+dac_data comes straight from its port registers, and the DAC takes 0.81 ns
+of the cycle. That leaves the block about 400 ps at 800 MHz and 263.6 ps
+at 900 MHz from the reference edge to its pins, after the setup
+uncertainty. dac_frame_sync must reach its pin within 0.81 ns of the
+reference edge.
 
 7 Power
 =======
@@ -565,34 +697,38 @@ sustained workload (test=workload in func, 28,951 ns at 800 MHz and
 the Liberty figure plus 1.5 mW for each macro, so it and the total are
 estimates, and glitch power is left out. The power of each release is
 given in the following table, from runs r17 (1.0), r26 (1.1), r31 (1.2),
-r42 (1.3) and r47 (2.0).
+r42 (1.3), r47 (2.0) and r53 (2.1).
 
-==================  ========  ========  ========  ========  ==========  ==========
-Part                1.0       1.1       1.2       1.3       2.0, 800    2.0, 900
-                    (mW)      (mW)      (mW)      (mW)      MHz (mW)    MHz (mW)
-==================  ========  ========  ========  ========  ==========  ==========
-clock network       4.22      3.25      3.28      3.40      3.24        3.65
-sequential          14.48     10.14     10.21     10.20     10.33       11.62
-combinational       10.50     10.33     10.39     10.24     10.61       11.93
-SRAM macros         48.36     33.94     33.95     33.94     33.94       36.15
-total               77.56     57.66     57.82     57.79     58.12       63.35
-of which leakage    1.37      1.32      1.32      1.31      1.33        1.33
-==================  ========  ========  ========  ========  ==========  ==========
+==================  ======  ======  ======  ======  ========  ========  ========  ========
+Part (mW)           1.0     1.1     1.2     1.3     2.0, 800  2.0, 900  2.1, 800  2.1, 900
+                                                    MHz       MHz       MHz       MHz
+==================  ======  ======  ======  ======  ========  ========  ========  ========
+clock network       4.22    3.25    3.28    3.40    3.24      3.65      3.65      4.10
+sequential          14.48   10.14   10.21   10.20   10.33     11.62     10.39     11.68
+combinational       10.50   10.33   10.39   10.24   10.61     11.93     10.57     11.89
+SRAM macros         48.36   33.94   33.95   33.94   33.94     36.15     33.94     36.15
+total               77.56   57.66   57.82   57.79   58.12     63.35     58.55     63.83
+of which leakage    1.37    1.32    1.32    1.31    1.33      1.33      1.34      1.34
+==================  ======  ======  ======  ======  ========  ========  ========  ========
 
 The goal is 66.0 mW at 800 MHz and 72.2 mW at 900 MHz. At 900 MHz the
 limits fix each macro's access power at its 800 MHz figure of 1.5 mW, so
 the sign-off leaves out 1.88 mW (15 mW times 1/8). With it the 900 MHz
-workload comes to an estimated 65.23 mW.
+workload comes to an estimated 65.71 mW. Against release 2.0 the clock
+network draws 0.41 mW more at 800 MHz and 0.45 mW more at 900 MHz. The
+spare cells draw 0.13 mW and 0.14 mW, nearly all of it in their
+flip-flops.
 
 Most of the saving since release 1.0 is in the SRAM clock pins, which the
 clock gates of doc/plan.rst section 2.4 clock only in cycles that access
 them. Their transitions on the workload are given in the following table
-(toggle rate per second, sign-off activity of r17 and r47). r26 and r42
-gave the same rates as r47 at 800 MHz to the digits shown, and at 900 MHz
-every rate is 9/8 of its 800 MHz figure.
+(toggle rate per second, sign-off activity of r17, r47 and r53). r26, r42
+and r53 gave the same rates as r47 at 800 MHz to the digits shown, r53 the
+same as r47 at 900 MHz, and at 900 MHz every rate is 9/8 of its 800 MHz
+figure.
 
 =========================  ========  ================  ================
-SRAM pin                   1.0       1.1 to 2.0,       2.0,
+SRAM pin                   1.0       1.1 to 2.1,       2.0 and 2.1,
                                      800 MHz           900 MHz
 =========================  ========  ================  ================
 u_elastic0..3 rclk         1.60e9    3.46e8            3.89e8
@@ -608,9 +744,9 @@ u_elastic0..3 wclk (hrx)   3.50e8    3.50e8            3.94e8
 Which loading table idles depends on which bank the workload leaves
 active, so a chip run may swap the two rows of the loading tables.
 
-At 0.70 V the total is about 83 mA at 800 MHz and 91 mA at 900 MHz. The
+At 0.70 V the total is about 84 mA at 800 MHz and 91 mA at 900 MHz. The
 static drop from the block's M9 pins to its cells, with ideal supplies at
-the pins, is given in the following table (r47).
+the pins, is given in the following table.
 
 ====  =======  =========  ===============  ================================
 Rail  Grade    Drop (mV)  Share of 0.70 V  Worst place (um)
@@ -618,7 +754,7 @@ Rail  Grade    Drop (mV)  Share of 0.70 V  Worst place (um)
 VDD   800 MHz  8.93       1.28%            u_loading1/u_ram (90.96, 98.16)
 VSS   800 MHz  8.81       1.26%            u_loading1/u_ram (90.96, 97.78)
 VDD   900 MHz  9.55       1.36%            u_loading1/u_ram (90.96, 98.16)
-VSS   900 MHz  9.42       1.35%            u_loading1/u_ram (90.96, 97.78)
+VSS   900 MHz  9.41       1.34%            u_loading1/u_ram (90.96, 97.78)
 ====  =======  =========  ===============  ================================
 
 Like the power, the 900 MHz drop takes each macro's access at 1.5 mW and is
@@ -628,43 +764,52 @@ same 3%, its grid may take the rest, at least 1.64% or 11.5 mV at 0.70 V on
 either rail at 900 MHz (1.72% or 12.1 mV at 800 MHz). Counted against 3%
 of the slow corner's 0.63 V (18.9 mV), the rest is at least 9.4 mV per rail
 at 900 MHz (10.0 mV at 800 MHz), and the chip should plan with the 900 MHz
-figure.
+figure. These figures are release 2.0's to the digits shown.
 
 8 Timing at the ports
 =====================
 
 The worst slack of each port group with the project's constraints on the
-release 2.0 layout is given in the following table, with setup at SS and
-hold at FF (r49, build/handoff/work/handoff_sdc_800.rpt and
-handoff_sdc_900.rpt, project columns, which the hand-off constraints
-equal). Hold and the whole of shift do not depend on the grade, and the
-two reports give the same figures there. A hold slack at an input is the
-margin by which the chip's shortest path may fall below the minimum delay
-of 0. The reset ports, and scan_out in func, are bounded to one core period
-with no hold check (section 3.5).
+release 2.1 layout is given in the following table, with setup at SS and
+hold at FF, from the sign-off timing of each grade
+(build/signoff-run/timing/MODE/CORNER/sta.tsv and the same under
+signoff-run-900). Hold and the whole of shift do not depend on the grade,
+and the two runs give the same figures there. A hold slack at an input is
+the margin by which the chip's shortest path may fall below the minimum
+delay of 0. The reset ports, and scan_out in func, are bounded to one core
+period with no hold check (section 3.5), and the reset figure is that of
+the recovery check under the bound.
 
 ================================  ==========  ==========  ==========  ==========  ==========
 Ports                             func setup  func setup  func hold   shift       shift hold
                                   SS, 800     SS, 900     FF (ps)     setup SS    FF (ps)
                                   MHz (ps)    MHz (ps)                (ps)
 ================================  ==========  ==========  ==========  ==========  ==========
-hrx<i>_data, hrx<i>_valid         2,836.8     2,201.8     16.1        4,565.2     16.1
-AXI inputs                        802.4       524.6       15.7        4,327.4     16.5
-AXI outputs and irq               911.2       633.4       54.9        4,500.9     54.9
-dac_data                          235.2       96.3        42.6        4,532.7     42.6
-dac_frame_sync                    216.2       77.3        20.9        4,513.7     20.9
-reset ports                       1,070.4     931.5       none
-scan_in                                                               4,479.8     17.9
-scan_out                          895.5       756.6       none        4,350.9     89.3
+hrx<i>_data, hrx<i>_valid         2,836.0     2,201.0     16.1        4,564.4     16.1
+AXI inputs                        762.4       484.6       16.2        4,287.4     16.2
+AXI outputs and irq               911.6       633.8       51.5        4,500.0     51.5
+dac_data                          265.0       126.1       41.7        4,562.5     41.7
+dac_frame_sync                    228.0       89.1        15.9        4,525.5     15.9
+reset ports                       1,024.8     885.9       none
+scan_in                                                               4,466.1     17.8
+scan_out                          920.0       781.1       none        4,370.4     86.1
 ================================  ==========  ==========  ==========  ==========  ==========
 
-The worst hold of the block in func, +15.7 ps at FF, lies at a port, from
-axi_bready to u_axi_slave.axi_bvalid. In shift the worst hold, also
-+15.7 ps at FF, lies on a scan path inside the block (r47). The worst
-setup, +50.0 ps in func at SS at 900 MHz and +188.9 ps at 800 MHz, lies in
-matcher 0's decode loop, from u_matcher0.u_decode_loop.block3_q[0] to
-value1_q[4], and touches no port. At 900 MHz the port nearest its limit is
-dac_frame_sync, with +77.3 ps at SS.
+The hand-off's comparison times the same ports with its own run of the
+project's constraints on the hand-off netlist, so its project figures can
+differ from these by about a picosecond. In release 2.0 the two differed
+by 1.2 ps at the frame-sync input and at the DAC outputs.
+
+The worst hold of the block, +15.8 ps at FF in both modes, lies on a scan
+path inside the block, from u_matcher1.u_decode_loop.prefix2_q[0] to the
+SI pin of prefix3_q[1]. The worst hold at a port is +15.9 ps, at the
+frame-sync input. The worst setup in func at SS is at the frame-sync
+input, +89.1 ps at 900 MHz and +228.0 ps at 800 MHz, from dac_frame_sync
+into u_symbol_timer.dac_frame_sync_q, and that port is the one nearest its
+limit. Between registers the sign-off's worst is +99.5 ps at 900 MHz and
++238.4 ps at 800 MHz, into the IFFT butterfly product register
+u_ifft.g_stage[4].u_stage.g_pair[1].u_butterfly.rotated_im_q[12], which
+touches no port.
 
 9 Limits and the chip's constraints
 ===================================
@@ -676,30 +821,36 @@ The following items stay open.
   bounds on the reset ports and on scan_out in func, and they show the
   reset ports as synchronous inputs with setup and hold arcs.
 * The Gray pointer bounds lie inside the block and are closed there, so
-  the models need none. The r47 pointer-skew reports, which r49 copied into
-  build/handoff/ as pointer_skew_800.rpt and pointer_skew_900.rpt, give a
-  worst delay of 143.1 ps and a bit spread of 32.3 ps at SS (65.3 ps and
-  13.8 ps at FF) at both grades, against 1,000 ps and 150 ps.
+  the models need none. The pointer-skew steps give a worst delay of
+  130.7 ps and a bit spread of 10.5 ps at SS (59.6 ps and 5.3 ps at FF) at
+  both grades, against 1,000 ps and 150 ps. ``make handoff`` copies their
+  reports into build/handoff/ as pointer_skew_800.rpt and
+  pointer_skew_900.rpt when they describe the final layout, and measures
+  again when they do not.
 * SRAM timing and power rest on typical-only views, with a 10% timing
   derate, so the models, the slacks through the SRAMs and their power are
   estimates. Glitch power is left out of the power figure, and at 900 MHz
   so are 1.88 mW of macro access (section 7).
 * The DRC deck runs on 46 of the die's 228 windows in each sign-off run,
-  and markers in rules that stock blocks break too are not judged. Run
-  r51 drew 226 of the 228 windows with 29 seeds, all without a
-  violation. 2 windows at the die's edges, which no seed tried draws,
-  were not checked and are left to the chip's full DRC
-  (runs/r51_drc_windows.rst).
-* Two mutants survive the r47 sign-off of both grades, mutant 9 in the draw
-  of all modules (29 of 30 caught) and mutant 100 in the draw of control
-  logic (19 of 20 caught), the same two as in releases 1.1 to 1.3. Neither
+  and markers in rules that stock blocks break too are not judged (51,785
+  markers in 16 rules in each r53 run). Run r51 drew 226 of the 228
+  windows of release 2.0's layout with 29 seeds, all without a violation
+  (runs/r51_drc_windows.rst). No draw beyond the sign-off's own windows was
+  made on the release 2.1 layout in r53, and the chip's full DRC must cover
+  the rest.
+* Two mutants survive the sign-off of both grades, mutant 9 in the draw of
+  all modules (29 of 30 caught) and mutant 100 in the draw of control logic
+  (19 of 20 caught), the same two as in releases 1.1 to 2.0. Neither
   changes anything that a port shows (runs/r14_mutants.rst).
 * The timer (OpenSTA) passes no rising clock through a clock gate whose
   SE or ENA is held at 1. The shift constraints free the SE pins for it
   (section 1, tests/handoff_sdc/timer_case).
+* A change in metal alone signs off at 900 MHz only on a class of paths
+  that keeps one spare gate's cost (section 10.2).
 
 The chip's constraints must carry the items of the following table in
-place of what the models leave out.
+place of what the models leave out. They are release 2.0's, and only the
+slack that the block leaves on the reset ports is new.
 
 ==============================  =====  ==================================================
 Item                            Mode   Chip constraint
@@ -712,7 +863,7 @@ reset ports                     func   no setup or hold check against the block'
                                        clocks, and a set_max_delay of one core period
                                        (1,250 ps or 1,111.1 ps) from the reset source to
                                        the synchronizers, of which the block's part
-                                       leaves 1,070.4 ps or 931.5 ps at SS (r49)
+                                       leaves 1,024.8 ps or 885.9 ps at SS
 scan_en, scan_mode, scan_in     func   held at 0 by set_case_analysis
 scan_out                        func   no path timed from it, since nothing reads it
 every port                      shift  scan_en and scan_mode at 1, one 10 ns clock on
@@ -720,3 +871,112 @@ every port                      shift  scan_en and scan_mode at 1, one 10 ns clo
                                        port against the clocks of section 6
 Gray pointers                   both   nothing, as they are closed inside the block
 ==============================  =====  ==================================================
+
+10 Spare cells and changes in metal alone
+=========================================
+
+The spare cells let a later change to a lane already in a chip's masks be
+made in metal alone, on M2 to M7 and their vias, with the base layers and
+M1 reused. Their groups, places and connections are given in section 1.1
+and doc/plan.rst, section 16.
+
+10.1 Spare report
+-----------------
+
+The hand-off view dmttx_lane_spares.rpt lists every spare group of the
+final layout. flow/spare_report.tcl writes it from the final database, and
+the place stage writes the same report of the placement to
+build/flow/place/spares.rpt, which the floorplan check reads. The report
+starts with comment lines after ``#`` and then holds one record a line, in
+the following forms.
+
+.. code-block:: text
+
+   group <group> centre <x_um> <y_um> threshold <LVT|RVT> cells <n>
+   cell <group> <inst> <master> <x_um> <y_um> <orient> <status> dont_touch <0|1> [clock <port> chain <i> position <p>]
+   net <net> dont_touch <0|1> loads <n>
+   end groups <n> cells <n>
+
+A group record gives the centre of its cells' bounding box in um, the
+threshold of its gates and its number of cells. The group's 18 cell
+records follow in a fixed order, dff0 and its row first and then dff1 and
+its row, each with the instance, the master, the cell's origin in um, and
+its orientation and placement status as DEF names them (N or FS, and
+FIXED). A flip-flop record adds the clock port that its CLK pin traces to,
+through buffers, inverters and clock gates, and its chain and position,
+counted from 1 at scan_in. The net record gives the group's tie net
+spare_K_low and its loads, 33 in every group (31 gate inputs and both D
+pins). The end line counts the groups and cells (68 and 1,224). The report
+is not written at all when a cell belongs to no group, a group mixes
+thresholds, a flip-flop's clock traces to no port, a flip-flop is in no
+chain or a tie net is missing, so a report that is present is whole. The
+first records of the DAC group in the r53 place report read as follows,
+and the floorplan check of r53 found every record equal to the final DEF.
+
+.. code-block:: text
+
+   group spare_64 centre 173.394 52.920 threshold LVT cells 18
+   cell spare_64 spare_64_dff0 SDFHx1_ASAP7_75t_R 171.288 52.650 FS FIXED dont_touch 0 clock core_clk chain 5 position 1413
+   cell spare_64 spare_64_nand0 NAND2x1_ASAP7_75t_L 172.638 52.650 FS FIXED dont_touch 1
+
+The groups are numbered as given in the following table.
+
+=========  =====  ===================================================
+Groups     Count  Points
+=========  =====  ===================================================
+0 to 47    48     base grid, row by row from the south-west corner
+48 to 63   16     centres of grid cells over the matchers, the IFFT,
+                  the gearbox and the register file
+64, 65     2      beside the DAC strip on the east edge
+66, 67     2      the south-east and north-east corners
+=========  =====  ===================================================
+
+The spare flip-flops of axi and the host clocks lie in spare_44 (axi),
+spare_40 (hrx0), spare_24 (hrx1), spare_16 (hrx2) and spare_0 (hrx3), all
+in chain 7. The other 63 groups carry core flip-flops.
+
+10.2 Making a change
+--------------------
+
+A change in metal alone uses the spare cells as follows.
+
+1. Choose from the report the group nearest to the logic that changes,
+   with the cells that the change needs still unused. A new register takes
+   a group whose flip-flops are on the register's clock. Every site of the
+   core lies within 14.91 um of a group's centre.
+2. Use only that group's cells, and new wires on M2 to M7 with their vias.
+   Every cell stays where it is with its master, fill and tap cells
+   included, so no cell is added, removed, moved, resized or given another
+   threshold.
+3. Clear dont_touch only on the spare gates that the change uses. The
+   other gates, the tie cells and the tie nets keep it, so that timing
+   repair, threshold recovery and buffering leave them alone.
+4. Take the inputs that the change needs off the tie net spare_K_low and
+   connect them to their new nets. Inputs that the change does not use
+   stay on the tie net.
+5. For a spare flip-flop, take D off the tie net onto the new logic. CLK,
+   SE and the scan path (SI from the stage before, QN to the next SI)
+   stay as they are, so the flip-flop stays in its chain at the position
+   that the report gives and scan stays whole. Its QN may drive the new
+   logic as well.
+6. Sign the change off at both grades with the project's steps. A change
+   signs off at 900 MHz only where the class of the paths it touches keeps
+   at least one spare gate's cost (60 ps at SS) in the reserve step, and
+   otherwise at 800 MHz only. In r53 every class keeps it at both grades
+   (section 1.1). Paths from and to ports are held to their budgets
+   instead.
+
+A change that signs off at 800 MHz only leaves the block for the 800 MHz
+grade alone, and the chip must then run it at 800 MHz.
+
+10.3 What the chip sees
+-----------------------
+
+Nothing changes at the block's outside. The pins, the abstract, the
+outline, the supply pins and the obstructions stay as they are, and the
+base layers and M1 of the block's GDS stay those of this release. A
+change comes to the chip as a new GDS, netlist and SPEF, new timing models
+and stand-alone constraints, and a new spare report in which the used
+gates show dont_touch 0 and their tie nets fewer loads. The chip must
+time the block again with those views, and its own floorplan and routing
+to the block stand.
