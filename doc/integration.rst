@@ -29,13 +29,12 @@ commit 131b44a with an empty build folder. Its sign-off command gave
 SIGNOFF PASS with 28 checks passed for each configuration, and all 17 of
 the project's steps passed. r54 is the release run of both configurations
 (``signoff run signoff/dmttx_lane.toml --release`` and the same with
-signoff/dmttx_lane_900.toml) in the same clone, and r55 is ``make handoff
-THREADS=8`` in the same clone. The sizes of the views and the figures of
+signoff/dmttx_lane_900.toml) at commit 493d153 in the same clone, which
+gave SIGNOFF PASS with 29 checks passed for each, and r55 is ``make
+handoff THREADS=8`` at the same commit in the same clone. The sizes of the views and the figures of
 the hand-off's comparisons come from r55 and are given in one table in
 section 1. Timing corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C), and
 power and IR drop are taken at TT (0.70 V).
-
-.. r54: fill commit and verdicts
 
 1 Views
 =======

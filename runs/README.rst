@@ -495,13 +495,83 @@ produce the figure.
      - -
      - r51_drc_windows.rst
 
+   * - r52a
+     - final, spares with release 2.0's margins; sign-off at 900 MHz
+       stopped on the tie nets' names
+     - +49.9
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - -
+     - r52_release_2_1.rst
+   * - r52b
+     - final, stage setup margins 140 / 110 / 100 ps (4 threads)
+     - +100.1
+     - 0
+     - -0.6
+     - 0
+     - 0
+     - -
+     - r52_release_2_1.rst
+   * - r52c, r52d
+     - routed ECO stopped in threshold recovery (a name lookup, then a
+       port end)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - r52_release_2_1.rst
+   * - r52e
+     - final, hold repair in two passes
+     - +73.5 (port), +95.8 between registers
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - -
+     - r52_release_2_1.rst
+   * - r52f
+     - final, a spare pair on every clock
+     - +88.9 (port), +99.3 between registers
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - -
+     - r52_release_2_1.rst
+   * - r53
+     - release 2.1 from a clean checkout of 131b44a: make signoff SIGNOFF
+       PASS at 800 and 900 MHz, 17 of 17 steps
+     - +228.0 (800), +89.1 (900), sign-off
+     - 0
+     - +15.8
+     - 0
+     - 0 deck
+     - 11,374
+     - r52_release_2_1.rst
+   * - r54
+     - signoff run --release of both configurations at 493d153, SIGNOFF
+       PASS, 29 passed each
+     - the same
+     - 0
+     - +15.8
+     - 0
+     - 0 deck
+     - 11,374
+     - r52_release_2_1.rst
+
 Runs r01 and r02 were made at 4 threads, r03 to r16 at 8, and r17 and r18
 at 4 from a clean checkout; the layout of r16 at 4 threads was the same.
 Runs r22 to r33 were made at 8 threads, r24 to r27 and r30 to r32 from
 clean checkouts, each with a final DEF equal to that of the working build.
 Runs r34 to r45 were made at 8 threads (the 900 MHz trial and r45 at 4),
 r36 to r45 from clean checkouts; r39 and r42 built the same final DEF. Rows of release 1.2 give the ECO's layout. The
-rows of runs/signoff.csv named dmttx_lane and dmttx_lane-900 come from r47
-(release 2.0), and those named dmttx_lane-eco from r31 (release 1.2).
+rows of runs/signoff.csv named dmttx_lane and dmttx_lane-900 come from r53
+(release 2.1), and those named dmttx_lane-eco from r31 (release 1.2).
 Runs r46 to r49 were made at 8 threads, r47 to r49 from one clean checkout,
 and r46 and r47 built the same final DEF.
+Runs r52a to r55 were made at 8 threads (r52b at 4), r53 to r55 from one
+clean checkout, and r52f and r53 built the same final DEF.
