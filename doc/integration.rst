@@ -50,32 +50,31 @@ figures of the hand-off's own comparisons are given in the following
 table. A view without G in its name serves both grades, and its size is
 given once.
 
-.. r55: fill
-
 ==========================  ============================================  ==============  ==============
 View or comparison          Content                                       G = 800         G = 900
 ==========================  ============================================  ==============  ==============
 dmttx_lane.lef              abstract with outline, signal and supply              40,768
                             pins, and an obstruction on M1 to M9 over
                             the whole outline (bytes)
-final.gds                   layout with the standard cells merged in          97,339,732
+final.gds                   layout with the standard cells merged in          97,977,826
                             (bytes)
-final.v                     netlist with the spare cells, without fill         8,356,901
+final.v                     netlist with the spare cells, without fill         8,456,737
                             and tap cells (bytes)
-final.spef                  parasitics of the routed layout (bytes)           99,617,556
-dmttx_lane_spares.rpt       spare cells by group, section 10 (bytes)
-dmttx_lane_G_func_SS.lib    timing model, func, SS (bytes)                       655,373         655,373
-dmttx_lane_G_func_FF.lib    timing model, func, FF (bytes)                       655,989         655,989
-dmttx_lane_G_shift_SS.lib   timing model, shift, SS (bytes)                      662,928         662,928
-dmttx_lane_G_shift_FF.lib   timing model, shift, FF (bytes)                      664,192         664,192
-dmttx_lane_G_func_SS.sdc    stand-alone constraints, func, SS (bytes)              9,604           9,612
-dmttx_lane_G_func_FF.sdc    stand-alone constraints, func, FF (bytes)              9,727           9,735
-dmttx_lane_G_shift_SS.sdc   stand-alone constraints, shift, SS (bytes)            19,352          19,352
-dmttx_lane_G_shift_FF.sdc   stand-alone constraints, shift, FF (bytes)            19,479          19,479
-pointer_skew_G.rpt          Gray pointer delay and bit spread at SS and           10,493          10,493
+final.spef                  parasitics of the routed layout (bytes)          100,371,791
+dmttx_lane_spares.rpt       spare cells by group, section 10 (bytes)             114,030
+dmttx_lane_G_func_SS.lib    timing model, func, SS (bytes)                       652,929         652,929
+dmttx_lane_G_func_FF.lib    timing model, func, FF (bytes)                       656,317         656,317
+dmttx_lane_G_shift_SS.lib   timing model, shift, SS (bytes)                      660,351         660,351
+dmttx_lane_G_shift_FF.lib   timing model, shift, FF (bytes)                      664,479         664,479
+dmttx_lane_G_func_SS.sdc    stand-alone constraints, func, SS (bytes)              9,860           9,868
+dmttx_lane_G_func_FF.sdc    stand-alone constraints, func, FF (bytes)              9,863           9,871
+dmttx_lane_G_shift_SS.sdc   stand-alone constraints, shift, SS (bytes)            19,616          19,616
+dmttx_lane_G_shift_FF.sdc   stand-alone constraints, shift, FF (bytes)            19,611          19,611
+pointer_skew_G.rpt          Gray pointer delay and bit spread at SS and           10,488          10,488
                             FF (bytes)
 LEF against release 2.0     bytes that differ                                          0
-model pins, timing groups   pins, groups in func, groups in shift          248, 473, 474   248, 473, 474
+model pins, timing groups   pins with supplies, timing () groups           248, 485, 486   248, 485, 486
+                            in func and in shift
 models, 800 against 900     values that differ, names aside                            2
 shift SDC of both grades    lines that differ                                banner only
 ports compared in func      timed, held by the case analysis                     235, 10         235, 10
