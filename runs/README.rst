@@ -562,6 +562,25 @@ produce the figure.
      - 0 deck
      - 11,374
      - r52_release_2_1.rst
+   * - r55
+     - make handoff at 493d153: views of both grades and the spare
+       report, 8 of 8 comparisons at 0.000 ps, abstract equal to 2.0's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r52_release_2_1.rst
+   * - r56
+     - CI from a fresh clone of 5dbd7d5, 10 passed in 668 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r52_release_2_1.rst
 
 Runs r01 and r02 were made at 4 threads, r03 to r16 at 8, and r17 and r18
 at 4 from a clean checkout; the layout of r16 at 4 threads was the same.

@@ -36,7 +36,15 @@ r52d   63a1b4d  the same after a fix of the recovery                 routed ECO 
 r52e   b845508  hold repair in two passes, recovery skips ports      built, reg-to-reg +95.8 ps, hold +16.0 ps
 r52f   7b58339  every clock gets a spare group                       built, reg-to-reg +99.3 ps, hold +15.8 ps;
                                                                      netlist checks and parasitics passed
-r53    131b44a  ``make signoff SIGNOFF_FLAGS=--record THREADS=8``    see section 3
+r53    131b44a  ``make signoff SIGNOFF_FLAGS=--record THREADS=8``    SIGNOFF PASS dmttx_lane, 28 passed;
+                                                                     SIGNOFF PASS dmttx_lane-900, 28 passed;
+                                                                     17 of 17 steps
+r54    493d153  ``signoff run signoff/dmttx_lane.toml --release``    SIGNOFF PASS dmttx_lane, 29 passed;
+                and ``signoff run signoff/dmttx_lane_900.toml        SIGNOFF PASS dmttx_lane-900, 29 passed;
+                --release``, side by side at -j 6                    record 19 of 19 each
+r55    493d153  ``make handoff THREADS=8``                           PASS, every view of both grades and the
+                                                                     spare report; 8 of 8 comparisons, 0.000 ps
+r56    5dbd7d5  .ci/run (``make ci``), empty HOME                    10 passed, 0 failed, 668 s
 =====  =======  ===================================================  ==============================================
 
 2. Layout runs
@@ -316,3 +324,61 @@ The clock network takes 0.41 mW more at 800 MHz: the core tree is deeper
 (258 buffers against 239) and drives the 136 spare flip-flops. The 1.88 mW
 of macro access that the limits leave out at 900 MHz gives an estimated
 65.71 mW. The spare gates' inputs are held, so they draw leakage only.
+
+6. Release runs and hand-off (r54, r55)
+=======================================
+
+In r53's clone, brought to commit 493d153 (runs/signoff.csv from r53
+and the documents), ``signoff run signoff/dmttx_lane.toml --release`` and
+``signoff run signoff/dmttx_lane_900.toml --release``, side by side at
+-j 6, gave (r54)::
+
+   SIGNOFF PASS dmttx_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dmttx_lane-900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check 19 of 19 in each and the lock check 3 of 3 and 2 of
+2. ``make handoff THREADS=8`` at the same commit found every stage up to
+date and wrote the views in 155 s; the constraint comparison of both
+grades took 328 s (r55)::
+
+   handoff: 900 MHz, func at SS: PASS, 246 ports (235 timed, 10 held, 1 unconnected), largest difference setup 0.000 ps, hold 0.000 ps, tolerance 1.0 ps
+   handoff: 900 MHz, shift at FF: PASS, 246 ports (237 timed, 8 held, 1 unconnected), largest difference setup 0.000 ps, hold 0.000 ps, tolerance 1.0 ps
+   handoff: PASS, views in build/handoff
+
+All eight comparisons (two grades, two modes, SS and FF) passed at
+0.000 ps. The abstract dmttx_lane.lef (40,768 bytes) equals release 2.0's
+byte for byte: ``cmp`` against a copy of release 1.3's hand-off abstract,
+which r49 found equal to release 2.0's, reported no difference. The
+spare-cell report dmttx_lane_spares.rpt (114,030 bytes) ends with ``end
+groups 68 cells 1224``; its group beside the DAC strip reads::
+
+   group spare_64 centre 173.394 52.920 threshold LVT cells 18
+   cell spare_64 spare_64_dff0 SDFHx1_ASAP7_75t_R 171.288 52.650 FS FIXED dont_touch 0 clock core_clk chain 5 position 1413
+   net spare_64_low dont_touch 1 loads 33
+
+Its flip-flops are on core_clk (126) and on axi_clk and hrx0_clk to
+hrx3_clk (2 each). The models of the two grades differ in two values of
+func at SS (1011.75348 against 1011.75354 ps) and nowhere else, and the
+shift constraints of the two grades only in their banners.
+
+7. CI (r56)
+===========
+
+.ci/run from a fresh clone of 5dbd7d5 with an empty HOME passed "10
+passed, 0 failed" in 668 s, side by side with r55. Its steps took:
+ci-function-800 502 s, ci-function-900 76 s, ci-flow 63 s, ci-model 19 s,
+ci-clip-proof 4 s, check-floorplan-bad 0 s, equivalence 20 s, ci-early-800
+and ci-early-900 163 s each, check-floorplan-spares-bad 37 s. The last
+passed the six spare items on the placement and found every planted
+fault: group_removed (spare_groups, spare_reach 15.74 um), cell_unfixed
+(spare_places), dont_touch_cleared (spare_dont_touch),
+scan_enable_floating and scan_enable_tied (scan_enable_tree and
+spare_flops or spare_ties).
+
+8. Not run
+==========
+
+The gate mutants were not run again, since the RTL is release 1.3's
+(r45). No change in metal alone was made on this layout; the spare cells'
+use is release 2.2's. The four-state runs of the testbench were not
+repeated, since the RTL and the testbench are unchanged since r51.
