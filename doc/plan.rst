@@ -2187,7 +2187,11 @@ two beside the DAC strip, which reach the DAC port registers, and one at
 each east corner, above and below the prefix buffers. A group that would
 touch a macro's halo, the DAC strip or the core's edge moves along its
 row, by at most half the x pitch. The grid's cells leave every site within
-14.8 um of a group's centre before that move.
+14.8 um of a group's centre before that move, and on the release layout
+the largest distance from a site to a group's centre is 14.91 um, at
+(159.60, 78.17) um, with no point dropped and no group more than 4.7 um
+from its point (floorplan check, r53). The DAC port registers lie within
+7.6 um of a group, and each lane's elastic read logic within 8.9 um.
 
 A group is named after its point's index: base points row by row from the
 south-west, then the dense points, then the extra points. The floorplan
@@ -2235,6 +2239,15 @@ slack down to 50 ps on the ends that the first left short. The frame-sync
 input is such an end: its budget leaves it under the reserve, and with the
 stages' margins alone it missed hold at FF by 0.6 ps. Ports keep their
 budgets' slack and are not part of the reserve.
+
+On the release layout (r53) the worst path between registers keeps
++99.3 ps at SS at 900 MHz, an IFFT butterfly product, and +238.2 ps at
+800 MHz; the matcher decode loop keeps +100.0 ps, the matcher
+configuration paths +100.6 ps and the clip stage +100.5 ps, so every path
+class keeps more than one spare gate's cost. The frame-sync input keeps
++89.1 ps. The reserve took the SLVT share from 2.76% to 4.03% and the
+workload power from 58.12 to 58.55 mW at 800 MHz and from 63.35 to
+63.83 mW at 900 MHz (runs/r52_release_2_1.rst, sections 4 and 5).
 
 16.5 Checks
 -----------
