@@ -737,10 +737,12 @@ review) apart from the plan's findings.
        error in the other 182 windows of a release layout is never seen.
      - Run the sign-off's drc check with further seeds until every window
        has been drawn, and fix any error at its cause in the flow.
-     - signoff run --only drc --seed N on the release layout (r51)
-     - Partly covered in r51: 29 seeds drew 226 of the 228 windows, each
-       run without a violation. 2 windows at the die's edges were drawn
-       by none of 282 seeds whose draws were read, and stay unchecked.
+     - signoff run --only drc --seed N on the release layout (r51, r57)
+     - Covered on the release 2.1 layout in r57: 31 seeds drew all 228
+       windows, each run without a violation. On release 2.0's layout
+       (r51) 29 seeds drew 226 of the 228 windows, each run without a
+       violation, and 2 windows at the die's edges were drawn by none of
+       282 seeds whose draws were read.
 
 
 8 Review of release 2.1, spare cells

@@ -831,11 +831,11 @@ The following items stay open.
   so are 1.88 mW of macro access (section 7).
 * The DRC deck runs on 46 of the die's 228 windows in each sign-off run,
   and markers in rules that stock blocks break too are not judged (51,785
-  markers in 16 rules in each r53 run). Run r51 drew 226 of the 228
-  windows of release 2.0's layout with 29 seeds, all without a violation
-  (runs/r51_drc_windows.rst). No draw beyond the sign-off's own windows was
-  made on the release 2.1 layout in r53, and the chip's full DRC must cover
-  the rest.
+  markers in 16 rules in each r53 run). Run r57 drew all 228 windows of
+  the release 2.1 layout with 31 seeds, each run without a violation
+  (runs/r57_drc_windows.rst). No run checked the whole die in one piece,
+  and the chip's full DRC must still judge the block in place, with the
+  SRAM layouts merged.
 * Two mutants survive the sign-off of both grades, mutant 9 in the draw of
   all modules (29 of 30 caught) and mutant 100 in the draw of control logic
   (19 of 20 caught), the same two as in releases 1.1 to 2.0. Neither

@@ -581,6 +581,25 @@ produce the figure.
      - -
      - -
      - r52_release_2_1.rst
+   * - r57
+     - DRC of the release 2.1 layout at 31 seeds: all 228 windows
+       drawn, every run PASS
+     - -
+     - -
+     - -
+     - -
+     - 0 deck
+     - -
+     - r57_drc_windows.rst
+   * - r58
+     - CI from a fresh clone of 8eb2e03, 10 passed in 989 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r52_release_2_1.rst
 
 Runs r01 and r02 were made at 4 threads, r03 to r16 at 8, and r17 and r18
 at 4 from a clean checkout; the layout of r16 at 4 threads was the same.
@@ -593,4 +612,5 @@ rows of runs/signoff.csv named dmttx_lane and dmttx_lane-900 come from r53
 Runs r46 to r49 were made at 8 threads, r47 to r49 from one clean checkout,
 and r46 and r47 built the same final DEF.
 Runs r52a to r55 were made at 8 threads (r52b at 4), r53 to r55 from one
-clean checkout, and r52f and r53 built the same final DEF.
+clean checkout, and r52f and r53 built the same final DEF. Run r57 rebuilt
+that DEF at 8 threads in the working build and ran the drc check on it.

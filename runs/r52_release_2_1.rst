@@ -18,8 +18,8 @@ sign-off configuration changed from release 2.0.
 r52 is the series of layout runs in the working build that decided the
 scripts and settings, r52a to r52f, each ``make final`` from the stage
 that its change touched. r53 to r55 ran in one fresh clone whose build/
-folder was linked to an empty cache folder, at 8 threads, and r56 in a
-clone of its own. The DRC windows of the release layout are recorded in
+folder was linked to an empty cache folder, at 8 threads, and r56 and
+r58 each in a clone of its own. The DRC windows of the release layout are recorded in
 runs/r57_drc_windows.rst.
 
 =====  =======  ===================================================  ==============================================
@@ -45,6 +45,7 @@ r54    493d153  ``signoff run signoff/dmttx_lane.toml --release``    SIGNOFF PAS
 r55    493d153  ``make handoff THREADS=8``                           PASS, every view of both grades and the
                                                                      spare report; 8 of 8 comparisons, 0.000 ps
 r56    5dbd7d5  .ci/run (``make ci``), empty HOME                    10 passed, 0 failed, 668 s
+r58    8eb2e03  .ci/run (``make ci``), empty HOME                    10 passed, 0 failed, 989 s
 =====  =======  ===================================================  ==============================================
 
 2. Layout runs
@@ -361,8 +362,8 @@ hrx3_clk (2 each). The models of the two grades differ in two values of
 func at SS (1011.75348 against 1011.75354 ps) and nowhere else, and the
 shift constraints of the two grades only in their banners.
 
-7. CI (r56)
-===========
+7. CI (r56, r58)
+================
 
 .ci/run from a fresh clone of 5dbd7d5 with an empty HOME passed "10
 passed, 0 failed" in 668 s, side by side with r55. Its steps took:
@@ -374,6 +375,14 @@ fault: group_removed (spare_groups, spare_reach 15.74 um), cell_unfixed
 (spare_places), dont_touch_cleared (spare_dont_touch),
 scan_enable_floating and scan_enable_tied (scan_enable_tree and
 spare_flops or spare_ties).
+
+r58 ran .ci/run again from a fresh clone of 8eb2e03, which adds the
+scripts of tests/drc_windows (not part of CI) and records, with an empty
+HOME, side by side with the drc run of seed 419 (r57): "10 passed, 0
+failed" in 989 s. Its steps took: ci-function-800 752 s, ci-function-900
+134 s, ci-flow 98 s, ci-model 26 s, ci-clip-proof 6 s,
+check-floorplan-bad 1 s, equivalence 27 s, ci-early-800 230 s,
+ci-early-900 231 s, check-floorplan-spares-bad 57 s.
 
 8. Not run
 ==========
