@@ -100,7 +100,36 @@ else
     [ -f "$placed_db" ] || { echo "equivalence: $placed_db is missing"; exit 1; }
     echo "equivalence: candidate $placed_db"
 fi
-NETLIST=$netlist PLACED_DB=$placed_db OUT_DIR=$inputs REMOVED_PORTS="$REMOVED_PORTS" \
+# Registers that a change in metal built from spare flip-flops carry the
+# spare cells' names. eqcheck pairs registers by name first and found no
+# answer for the metal change of release 2.2 without it, so the copy gives
+# each the name that synthesis gave its register in the reference netlist.
+register_names=
+if [ -n "${REGISTER_NAMES:-}" ]; then
+    [ -s "$REGISTER_NAMES" ] || { echo "equivalence: $REGISTER_NAMES is missing"; exit 1; }
+    [ -s "${REGISTER_NETLIST:-}" ] || { echo "equivalence: REGISTER_NETLIST is missing"; exit 1; }
+    register_names=$inputs/register_names.txt
+    : > "$register_names"
+    while read -r cell register; do
+        case $cell in ''|'#'*) continue ;; esac
+        full=$(python3 - "$REGISTER_NETLIST" "$register" <<'PY'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+names = set(re.findall(r"^\s*\w+\s+\\(" + re.escape(sys.argv[2]) + r"\$\S*)\s", text, re.M))
+print("\n".join(sorted(names)))
+PY
+)
+        if [ -z "$full" ] || [ "$(printf '%s\n' "$full" | wc -l)" -ne 1 ]; then
+            echo "equivalence: register $register is not one instance of $REGISTER_NETLIST"; exit 1
+        fi
+        echo "$cell $full" >> "$register_names"
+    done < "$REGISTER_NAMES"
+    [ -s "$register_names" ] || { echo "equivalence: $REGISTER_NAMES names no register"; exit 1; }
+    echo "equivalence: renamed in the copy: $(tr '\n' ' ' < "$register_names")"
+fi
+NETLIST=$netlist PLACED_DB=$placed_db OUT_DIR=$inputs REMOVED_PORTS="$REMOVED_PORTS" REGISTER_NAMES=$register_names \
     laypnr -exit tools/write_netlist.tcl > "$work/write_netlist.log" 2>&1 \
     || { tail -n 20 "$work/write_netlist.log"; echo "equivalence: the netlist was not written"; exit 1; }
 

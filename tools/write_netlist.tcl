@@ -31,6 +31,23 @@ puts "write_netlist: [llength [$block getInsts]] instances, left out: [expr {$ph
 write_verilog -remove_cells $physical $::env(OUT_DIR)/netlist.v
 
 # ------------------------------------------------------------------
+# Registers of spare flip-flops
+# ------------------------------------------------------------------
+if {$::env(REGISTER_NAMES) ne ""} {
+    set names [open $::env(REGISTER_NAMES)]
+    while {[gets $names line] >= 0} {
+        lassign $line cell register
+        set inst [$block findInst $cell]
+        if {$inst eq "NULL"} {
+            error "write_netlist: no instance $cell to rename"
+        }
+        $inst rename $register
+        puts "write_netlist: $cell renamed $register"
+    }
+    close $names
+}
+
+# ------------------------------------------------------------------
 # Copy without the scan outputs
 # ------------------------------------------------------------------
 # The chain ends keep their nets and drivers, so that only the ports go.
