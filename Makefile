@@ -211,3 +211,6 @@ clean:
 
 # Tests, CI and sign-off targets
 include ci.mk
+
+# Release 2.2, the change in metal
+include eco/metal.mk
