@@ -69,10 +69,21 @@ metal-final: metal-change
 	    $(METAL_GDS_MERGE), \
 	    $(LAYOUT_UNMATCHED),$(METAL_GDS))
 
-metal: metal-final metal-synth
+# The spare report of the changed database, where the used cells have
+# lost dont_touch and the tie nets have it again
+METAL_SPARES   := $(METAL_DIR)/spares/spares.rpt
+
+.PHONY: metal-spares
+metal-spares: metal-final
+	$(call stage,$(METAL_STAGE)/spares,$(METAL_FINAL)/final.odb flow/settings.tcl flow/spare_report.tcl, \
+	    , \
+	    INPUT_DB=$(METAL_FINAL)/final.odb OUT_FILE=$(METAL_SPARES) $(LAYOUT) flow/spare_report.tcl, \
+	    $(LAYOUT_UNMATCHED),$(METAL_SPARES))
+
+metal: metal-final metal-spares metal-synth
 
 # Mask list of the change
--include eco/masks.mk
+include eco/masks.mk
 
 # Slack of the paths through the change at each grade
 METAL_PATHS := $(foreach grade,800 900,$(METAL_FINAL)/paths_$(grade).rpt)

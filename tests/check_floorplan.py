@@ -210,6 +210,16 @@ class Netlist:
     def master(self, inst):
         return self.design["components"][inst]["master"]
 
+    def ports_on(self, net):
+        if not hasattr(self, "net_ports"):
+            self.net_ports = defaultdict(list)
+            for port, port_net in self.port_net.items():
+                self.net_ports[port_net].append(port)
+        return self.net_ports.get(net, [])
+
+    def is_driven(self, net):
+        return net in self.driver or bool(self.ports_on(net))
+
     def is_flop(self, inst):
         return "CLK" in self.masters.get(self.master(inst), {"pins": {}})["pins"] \
             and not self.master(inst).startswith("ICG")
@@ -434,9 +444,15 @@ def spare_fits(point, widths, settings, design, keep_out, core):
     return False
 
 
+def spare_function(master):
+    """The function of a cell, its master's name without drive and threshold (NAND2x1_ASAP7_75t_R is NAND2)."""
+    match = re.match(r"([A-Z][A-Z0-9]*?)xp?\d", master)
+    return match.group(1) if match else master.split("_")[0]
+
+
 def read_spare_report(path):
     """Groups, cells, nets and end counts of a spare report."""
-    groups, cells, nets, end = {}, {}, {}, None
+    groups, cells, nets, free, end, used_total = {}, {}, {}, {}, None, None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -445,13 +461,16 @@ def read_spare_report(path):
             try:
                 if end is not None:
                     raise ValueError("record after the end line")
-                if words[0] == "group" and len(words) == 9 and words[2] == "centre" and words[5] == "threshold" \
-                        and words[6] in ("LVT", "RVT") and words[7] == "cells" and words[1] not in groups:
+                if words[0] == "group" and len(words) in (9, 11) and words[2] == "centre" \
+                        and words[5] == "threshold" and words[6] in ("LVT", "RVT") and words[7] == "cells" \
+                        and words[9:10] in ([], ["used"]) and words[1] not in groups:
                     groups[words[1]] = {"centre": (float(words[3]), float(words[4])), "threshold": words[6],
-                                        "cells": int(words[8])}
+                                        "cells": int(words[8]), "used": int(words[10]) if len(words) == 11 else None}
                 elif words[0] == "cell" and len(words) >= 10 and words[8] == "dont_touch" \
                         and words[9] in ("0", "1") and words[2] not in cells:
-                    rest, clock, chain = words[10:], None, None
+                    rest, clock, chain, mark = words[10:], None, None, None
+                    if rest[-1:] in (["used"], ["free"]):
+                        mark, rest = rest[-1], rest[:-1]
                     if rest[:1] == ["-"]:
                         rest = rest[1:]
                     elif rest[:1] == ["clock"] and len(rest) >= 2:
@@ -462,12 +481,16 @@ def read_spare_report(path):
                         raise ValueError("unknown fields")
                     cells[words[2]] = {"group": words[1], "master": words[3], "at": (float(words[4]), float(words[5])),
                                        "orient": words[6], "status": words[7], "dont_touch": words[9] == "1",
-                                       "clock": clock, "chain": chain}
+                                       "clock": clock, "chain": chain, "mark": mark}
                 elif words[0] == "net" and len(words) == 6 and words[2] == "dont_touch" and words[3] in ("0", "1") \
                         and words[4] == "loads" and words[1] not in nets:
                     nets[words[1]] = {"dont_touch": words[3] == "1", "loads": int(words[5])}
-                elif words[0] == "end" and len(words) == 5 and words[1] == "groups" and words[3] == "cells":
+                elif words[0] == "free" and len(words) >= 2 and len(words) % 2 == 0 and words[1] not in free:
+                    free[words[1]] = {function: int(count) for function, count in zip(words[2::2], words[3::2])}
+                elif words[0] == "end" and len(words) in (5, 7) and words[1] == "groups" and words[3] == "cells" \
+                        and words[5:6] in ([], ["used"]):
                     end = (int(words[2]), int(words[4]))
+                    used_total = int(words[6]) if len(words) == 7 else None
                 else:
                     raise ValueError("unknown record")
             except ValueError:
@@ -481,7 +504,159 @@ def read_spare_report(path):
         listed = sum(1 for cell in cells.values() if cell["group"] == group)
         if listed != facts["cells"]:
             raise ValueError(f"{path}: {group} gives {facts['cells']} cells and lists {listed}")
+
+    # A report of a changed layout marks every cell used or free, gives the
+    # used count of every group and of the whole, and counts the free cells
+    # of each group by function, tie cells left out.
+    marked = any(cell["mark"] is not None for cell in cells.values())
+    if any((cell["mark"] is not None) != marked for cell in cells.values()) \
+            or any((facts["used"] is not None) != marked for facts in groups.values()) \
+            or (used_total is not None) != marked or (set(free) != set(groups) if marked else free):
+        raise ValueError(f"{path}: used and free marks, used counts or free records on some groups only")
+    for group, facts in groups.items() if marked else ():
+        members = [cell for cell in cells.values() if cell["group"] == group]
+        used = sum(1 for cell in members if cell["mark"] == "used")
+        if used != facts["used"]:
+            raise ValueError(f"{path}: {group} gives {facts['used']} used cells and marks {used}")
+        counted = defaultdict(int)
+        for cell in members:
+            if cell["mark"] == "free" and not cell["master"].startswith("TIE"):
+                counted[spare_function(cell["master"])] += 1
+        if any(free[group].get(function, 0) != count for function, count in counted.items()) \
+                or any(count != counted.get(function, 0) for function, count in free[group].items()):
+            raise ValueError(f"{path}: the free cells of {group} are not the ones marked free")
+    used = sum(1 for cell in cells.values() if cell["mark"] == "used")
+    if marked and used_total != used:
+        raise ValueError(f"{path}: end line gives {used_total} used cells, the report marks {used}")
     return groups, cells, nets
+
+
+# ------------------------------------------------------------------
+# Spare cells in use
+# ------------------------------------------------------------------
+CHAIN_PASS = re.compile(r"^(BUF|HB|INV|CKINV)")
+
+
+def spare_tie_pins(netlist, members, flop_names, tie_name):
+    """The pins of a group that sit on its tie net while no cell is used."""
+    pins = set()
+    for name, inst in members.items():
+        if name in flop_names:
+            pins.add((inst, "D"))
+        elif name != tie_name:
+            pins |= {(inst, pin) for pin in netlist.input_pins(inst)}
+    return pins
+
+
+def functional_loads(netlist, net, depth=8):
+    """Loads behind a flip-flop's QN other than its way to the next scan
+    input or scan_out, through the buffers, inverters and lock-up latches
+    that the chain passes."""
+    found, front, seen = [], deque([(net, 0)]), set()
+    while front:
+        net, level = front.popleft()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        found += [("PIN", port) for port in netlist.ports_on(net) if not port.startswith("scan_out")]
+        for inst, pin in netlist.loads.get(net, []):
+            master = netlist.master(inst)
+            if pin == "SI":
+                continue
+            if level < depth and pin == "A" and CHAIN_PASS.match(master):
+                front.append((netlist.pin_net.get((inst, "Y")), level + 1))
+            elif level < depth and pin == "D" and master.startswith("DLL"):
+                front.append((netlist.pin_net.get((inst, "Q")), level + 1))
+            else:
+                found.append((inst, pin))
+    return found
+
+
+def spare_usage(netlist, members, flop_names, tie_name, tie_net):
+    """The cells of one group that a change has wired into the logic, each
+    with what shows it: an input off the tie net, or an output that drives
+    a load (for a flip-flop, a load other than its scan chain)."""
+    used = {}
+    for name, inst in members.items():
+        if name == tie_name:
+            continue
+        signs = []
+        if name in flop_names:
+            net = netlist.pin_net.get((inst, "D"))
+            if net != tie_net:
+                signs.append(f"D on {net or 'no net'}")
+            loads = functional_loads(netlist, netlist.pin_net.get((inst, "QN")))
+            if loads:
+                signs.append(f"QN drives {len(loads)} functional pins, first {' '.join(loads[0])}")
+        else:
+            pins = netlist.masters[netlist.master(inst)]["pins"]
+            for pin, direction in sorted(pins.items()):
+                net = netlist.pin_net.get((inst, pin))
+                if direction == "INPUT" and net != tie_net:
+                    signs.append(f"{pin} on {net or 'no net'}")
+                elif direction == "OUTPUT" and net is not None:
+                    count = len(netlist.loads.get(net, [])) + len(netlist.ports_on(net))
+                    if count:
+                        signs.append(f"{pin} drives {count} pins")
+        if signs:
+            used[inst] = signs
+    return used
+
+
+def read_spare_changes(path, prefix, cell_names, tie_name):
+    """The spare cells that a change list names, other than tie cells. Any
+    word that is a spare cell's name, alone or with a pin, counts."""
+    pattern = re.compile(rf"(?<![\w.\\]){re.escape(prefix)}(0|[1-9]\d*)_({'|'.join(map(re.escape, cell_names))})(?!\w)")
+    with open(path) as handle:
+        text = handle.read()
+    named = {match.group(0) for match in pattern.finditer(text) if match.group(2) != tie_name}
+    if not named:
+        raise ValueError(f"{path} names no spare cell")
+    return named
+
+
+def check_spare_usage(report, args, netlist, groups, prefix, cell_names, flop_names, tie_name, usage):
+    faults = []
+    for index, members in sorted(groups.items()):
+        tie_net = f"{prefix}{index}_{args.spare_tie_net}"
+        for name, inst in members.items():
+            if inst not in usage:
+                continue
+            if name in flop_names:
+                net = netlist.pin_net.get((inst, "D"))
+                if net is None or not netlist.is_driven(net):
+                    faults.append(f"{inst} D on {net or 'no net'}, which nothing drives")
+                elif net == tie_net:
+                    faults.append(f"{inst} drives functional loads with D still on {tie_net}")
+                continue
+            for pin in netlist.input_pins(inst):
+                net = netlist.pin_net.get((inst, pin))
+                if net is None or not netlist.is_driven(net):
+                    faults.append(f"{inst} {pin} on {net or 'no net'}, which nothing drives")
+            if not any(sign.split()[1:2] == ["drives"] for sign in usage[inst]):
+                faults.append(f"{inst} drives nothing")
+
+    counts = []
+    for index, members in sorted(groups.items()):
+        names = [name for name, inst in members.items() if inst in usage]
+        if names:
+            order = {name: at for at, name in enumerate(cell_names)}
+            counts.append(f"{prefix}{index} {len(names)} ({' '.join(sorted(names, key=order.get))})")
+    text = f"{len(usage)} cells used in {len(counts)} of {len(groups)} groups" + \
+        (f": {', '.join(counts)}; 0 in every other group" if counts else "")
+
+    if args.spare_changes:
+        try:
+            named = read_spare_changes(args.spare_changes, prefix, cell_names, tie_name)
+        except (OSError, ValueError) as error:
+            faults.append(str(error))
+        else:
+            faults += [f"{inst} in {args.spare_changes}, not used in the DEF" for inst in sorted(named - set(usage))]
+            faults += [f"{inst} used in the DEF, not in {args.spare_changes}" for inst in sorted(set(usage) - named)]
+            text += f"; change list {args.spare_changes} names {len(named)} cells"
+    else:
+        text += "; no change list given"
+    report.result("spare_usage", not faults, text + (f"; {'; '.join(faults[:4])}" if faults else ""))
 
 
 def check_spares(report, args, settings, design, masters, netlist, core, macros, chains, scan_enable_reached):
@@ -529,10 +704,10 @@ def check_spares(report, args, settings, design, masters, netlist, core, macros,
     if not groups:
         report.result("spare_groups", False, f"0 groups for {len(points)} points, {len(strays)} {prefix} names "
                       f"outside a group: no spare group in the DEF")
-        for item in ("spare_places", "spare_ties", "spare_flops"):
+        for item in ("spare_usage", "spare_places", "spare_ties", "spare_flops"):
             report.result(item, False, "no spare group in the DEF")
         check_spare_dont_touch(report, args, design, masters, netlist, groups, prefix, flop_names, tie_name, lvt,
-                               chains)
+                               chains, {})
         report.result("spare_reach", False, "no spare group in the DEF")
         return
 
@@ -554,10 +729,18 @@ def check_spares(report, args, settings, design, masters, netlist, core, macros,
                   f"{len(incomplete)} incomplete, {len(wrong)} with a wrong master, {len(strays)} {prefix} names "
                   f"outside a group; points that cannot take a group: {', '.join(dropped) or 'none'}"
                   + (f"; {'; '.join(problems[:4])}" if problems else ""))
+
+    # Cells that a change in metal has wired into the logic
+    usage = {}
+    for index, members in groups.items():
+        usage.update(spare_usage(netlist, members, flop_names, tie_name, f"{prefix}{index}_{args.spare_tie_net}"))
+    check_spare_usage(report, args, netlist, groups, prefix, cell_names, flop_names, tie_name, usage)
+
     centres = check_spare_places(report, settings, design, masters, core, groups, points, keep_out)
-    check_spare_ties(report, netlist, masters, components, groups, prefix, flop_names, tie_name, args.spare_tie_net)
-    check_spare_flops(report, settings, netlist, components, groups, flop_names, chains, scan_enable_reached)
-    check_spare_dont_touch(report, args, design, masters, netlist, groups, prefix, flop_names, tie_name, lvt, chains)
+    check_spare_ties(report, netlist, groups, prefix, flop_names, tie_name, args.spare_tie_net, usage)
+    check_spare_flops(report, settings, netlist, components, groups, flop_names, chains, scan_enable_reached, usage)
+    check_spare_dont_touch(report, args, design, masters, netlist, groups, prefix, flop_names, tie_name, lvt, chains,
+                           usage)
     check_spare_reach(report, settings, design, masters, netlist, centres, prefix, reach)
 
 
@@ -605,6 +788,9 @@ def check_spare_places(report, settings, design, masters, core, groups, points, 
                         if other not in seen and overlaps(box, other_box):
                             overlapping.append(f"{inst} on {other}")
                             seen.add(other)
+        names = sorted(boxes)
+        overlapping += [f"{inst} on {other}" for at, inst in enumerate(names)
+                        for other in names[at + 1:] if overlaps(boxes[inst], boxes[other])]
         bottoms = sorted({box[1] for box in boxes.values()})
         if len(bottoms) != 2 or bottoms[1] - bottoms[0] != row_height \
                 or any(box[3] - box[1] != row_height for box in boxes.values()):
@@ -635,17 +821,15 @@ def check_spare_places(report, settings, design, masters, core, groups, points, 
     return centres
 
 
-def check_spare_ties(report, netlist, masters, components, groups, prefix, flop_names, tie_name, tie_net):
-    problems, tied = [], 0
+def check_spare_ties(report, netlist, groups, prefix, flop_names, tie_name, tie_net, usage):
+    """Every pin of a free cell on its group's tie net. A used cell may
+    keep some of its pins there."""
+    problems, tied, kept = [], 0, 0
     for index, members in sorted(groups.items()):
         net = f"{prefix}{index}_{tie_net}"
-        expected = set()
-        for name, inst in members.items():
-            if name in flop_names:
-                expected.add((inst, "D"))
-            elif name != tie_name:
-                pins = masters[components[inst]["master"]]["pins"]
-                expected |= {(inst, pin) for pin, direction in pins.items() if direction == "INPUT"}
+        pins = spare_tie_pins(netlist, members, flop_names, tie_name)
+        expected = {(inst, pin) for inst, pin in pins if inst not in usage}
+        allowed = pins - expected
         tie = members.get(tie_name)
         if net not in netlist.design["nets"]:
             problems.append(f"{net} missing")
@@ -655,15 +839,17 @@ def check_spare_ties(report, netlist, masters, components, groups, prefix, flop_
             problems.append(f"{net} driven by {driver[0] if driver else 'nothing'}, not by {tie}")
         loads = set(netlist.loads.get(net, []))
         loads |= {(pin, "PIN") for pin, port_net in netlist.port_net.items() if port_net == net}
-        missing, extra = expected - loads, loads - expected
+        missing, extra = expected - loads, loads - expected - allowed
         problems += [f"{net} misses {inst} {pin}" for inst, pin in sorted(missing)]
         problems += [f"{net} reaches {inst} {pin}" for inst, pin in sorted(extra)]
         tied += len(expected & loads)
+        kept += len(allowed & loads)
     report.result("spare_ties", not problems,
-                  f"{len(groups)} tie nets, {tied} pins tied; " + ("; ".join(problems[:4]) or "no faults"))
+                  f"{len(groups)} tie nets, {tied} pins of free cells tied, {kept} of used cells still tied; "
+                  + ("; ".join(problems[:4]) or "no faults"))
 
 
-def check_spare_flops(report, settings, netlist, components, groups, flop_names, chains, scan_enable_reached):
+def check_spare_flops(report, settings, netlist, components, groups, flop_names, chains, scan_enable_reached, usage):
     clocks = tcl_list(settings["scan_domain_order"])
     prefix = settings["spare_prefix"]
     spare_flops = {members[name] for members in groups.values() for name in flop_names if name in members}
@@ -697,11 +883,13 @@ def check_spare_flops(report, settings, netlist, components, groups, flop_names,
             problems.append(f"{flop} ({clock}) sits in chain {chain} between flops of "
                             f"{' and '.join(str(domain) for domain in neighbours) or 'nothing'}")
     report.result("spare_flops", not problems,
-                  f"{len(spare_flops)} spare flops, per clock {dict(sorted(per_clock.items()))}, in "
-                  f"{len(used_chains)} chains; " + ("; ".join(problems[:4]) or "no faults"))
+                  f"{len(spare_flops)} spare flops ({len(spare_flops & set(usage))} used), per clock "
+                  f"{dict(sorted(per_clock.items()))}, in {len(used_chains)} chains; "
+                  + ("; ".join(problems[:4]) or "no faults"))
 
 
-def check_spare_dont_touch(report, args, design, masters, netlist, groups, prefix, flop_names, tie_name, lvt, chains):
+def check_spare_dont_touch(report, args, design, masters, netlist, groups, prefix, flop_names, tie_name, lvt, chains,
+                           usage):
     if args.no_spare_report:
         report.skip("spare_dont_touch", "no spare report (--no-spare-report), so dont_touch is not checked")
         return
@@ -739,6 +927,8 @@ def check_spare_dont_touch(report, args, design, masters, netlist, groups, prefi
                     or ORIENT_DEF.get(cell["orient"], cell["orient"]) != orientation \
                     or cell["status"] not in ("FIXED", "FIRM", "LOCKED"):
                 differ.append(f"{inst} {cell['master']} at {cell['at']} {cell['orient']} {cell['status']}")
+            if cell["mark"] is not None and (cell["mark"] == "used") != (inst in usage):
+                differ.append(f"{inst} marked {cell['mark']}, {'used' if inst in usage else 'free'} in the DEF")
             if name in flop_names:
                 if cell["clock"] is not None and cell["clock"] != netlist.clock_port(inst):
                     differ.append(f"{inst} clock {cell['clock']}")
@@ -748,6 +938,12 @@ def check_spare_dont_touch(report, args, design, masters, netlist, groups, prefi
                     flags.append(f"{inst} dont_touch")
                 else:
                     counts["flops"] += 1
+            elif inst in usage and args.spare_report_after:
+                # The change clears dont_touch on the cells that it wires.
+                if cell["dont_touch"]:
+                    flags.append(f"{inst} used and still dont_touch")
+                else:
+                    counts["used gates"] += 1
             elif not cell["dont_touch"]:
                 flags.append(f"{inst} not dont_touch")
             else:
@@ -757,22 +953,32 @@ def check_spare_dont_touch(report, args, design, masters, netlist, groups, prefi
             continue
         facts = listed_nets.get(net)
         loads = len(netlist.loads.get(net, []))
+        # A report of the layout before the change counts the pins that
+        # used cells have since taken off the tie net.
+        left = {(inst, pin) for inst, pin in spare_tie_pins(netlist, groups[index], flop_names, tie_name)
+                if inst in usage and netlist.pin_net.get((inst, pin)) != net}
         if facts is None:
             differ.append(f"{net} not in the report")
         elif not facts["dont_touch"]:
             flags.append(f"{net} not dont_touch")
-        elif facts["loads"] != loads:
-            differ.append(f"{net} with {facts['loads']} loads, {loads} in the DEF")
+        elif facts["loads"] != loads and not (left and facts["loads"] == loads + len(left)):
+            differ.append(f"{net} with {facts['loads']} loads, {loads} in the DEF"
+                          + (f" and {len(left)} taken off by used cells" if left else ""))
         else:
             counts["tie nets"] += 1
+            counts["counted before"] += facts["loads"] != loads
     spare_cells = {inst for members in groups.values() for inst in members.values()}
     differ += [f"{inst} not in the DEF" for inst in listed_cells if inst not in spare_cells]
     differ += [f"net {net} not in the DEF" for net in listed_nets if net not in design["nets"]]
     problems = flags + differ
     report.result("spare_dont_touch", bool(groups) and not problems,
                   f"{args.spare_report}: {counts['gates']} gates, {counts['tie cells']} tie cells and "
-                  f"{counts['tie nets']} tie nets dont_touch, {counts['flops']} flops without it; "
-                  f"{len(flags)} wrong flags, {len(differ)} records that differ from the DEF"
+                  f"{counts['tie nets']} tie nets dont_touch, {counts['flops']} flops"
+                  + (f" and {counts['used gates']} used gates" if args.spare_report_after else "")
+                  + " without it; "
+                  + (f"{counts['counted before']} tie nets with their loads before the change; "
+                     if counts["counted before"] else "")
+                  + f"{len(flags)} wrong flags, {len(differ)} records that differ from the DEF"
                   + (f": {'; '.join(problems[:4])}" if problems else "")
                   + ("" if groups else "; no spare group in the DEF"))
 
@@ -845,8 +1051,13 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     spare_report = parser.add_mutually_exclusive_group()
     spare_report.add_argument("--spare-report", help="spare report of the placement, for dont_touch")
+    parser.add_argument("--spare-report-after", action="store_true",
+                        help="the spare report was written from the changed database, where used gates "
+                             "have lost dont_touch")
     spare_report.add_argument("--no-spare-report", action="store_true",
                               help="no spare report exists; spare_dont_touch is skipped")
+    parser.add_argument("--spare-changes", help="change list of a change in metal, whose spare cells must be "
+                        "the ones that the DEF shows used")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)

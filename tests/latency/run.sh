@@ -8,6 +8,7 @@ set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=${BUILD_DIR:-$root/build/tests/latency}
+rtl_dir=${RTL_DIR:-$root/rtl}
 jobs=${JOBS:-2}
 limit=${LATENCY_LIMIT:-88}
 cases=${CASES:-"n1 partial20 n35 full"}
@@ -32,8 +33,8 @@ done
 # Build
 # ------------------------------------------------------------------
 
-if [ ! -f "$root/rtl/dmttx_lane.sv" ]; then
-    echo "FAIL latency: rtl/dmttx_lane.sv is missing"
+if [ ! -f "$rtl_dir/dmttx_lane.sv" ]; then
+    echo "FAIL latency: $rtl_dir/dmttx_lane.sv is missing"
     exit 1
 fi
 command -v verilator > /dev/null || { echo "FAIL latency: verilator not found"; exit 1; }
@@ -42,7 +43,7 @@ mkdir -p "$build"
 # shellcheck disable=SC2046,SC2086
 if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
         --top-module tb_latency -Mdir "$build/obj" -o tb_latency $defines \
-        $(ls "$root"/rtl/lib/*.sv "$root"/rtl/macros/*.sv "$root"/rtl/*.sv) \
+        $(ls "$rtl_dir"/lib/*.sv "$rtl_dir"/macros/*.sv "$rtl_dir"/*.sv) \
         "$here/tb_latency.sv" > "$build/build.log" 2>&1; then
     tail -n 30 "$build/build.log"
     echo "FAIL latency: the latency probe does not build"
@@ -125,6 +126,7 @@ fi
 
 failures=0
 passed=0
+echo "sources $rtl_dir"
 echo "core period $period_ns ns"
 printf '%-10s %4s %7s %9s %7s %7s\n' case n written measured limit result
 for name in $cases; do

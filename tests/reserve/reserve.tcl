@@ -3,15 +3,15 @@
 # ==================================================================
 # Run by the timer from the repository root. Environment: LAYOUT,
 # LIB_FILES, SPEF, SDC_FILES, TECH_LEF, SC_LEFS, MACRO_LEFS, CLASSES,
-# REPORT, SPEED_GRADE, RESERVE_PS, WINDOW_PS, SPARE_GATE_PS, RESERVE_FLOOR_PS,
-# LISTED, JOBS.
+# REPORT, TABLE, SPEED_GRADE, RESERVE_PS, WINDOW_PS, SPARE_GATE_PS,
+# RESERVE_FLOOR_PS, LISTED, JOBS.
 
 proc fail {message} {
     puts "FAIL reserve: $message"
     exit 1
 }
 
-foreach name {LAYOUT LIB_FILES SPEF SDC_FILES TECH_LEF SC_LEFS MACRO_LEFS CLASSES REPORT SPEED_GRADE
+foreach name {LAYOUT LIB_FILES SPEF SDC_FILES TECH_LEF SC_LEFS MACRO_LEFS CLASSES REPORT TABLE SPEED_GRADE
               RESERVE_PS WINDOW_PS SPARE_GATE_PS RESERVE_FLOOR_PS LISTED JOBS} {
     if {![info exists ::env($name)]} {
         fail "$name is not set"
@@ -36,6 +36,7 @@ close $channel
 
 set rules {}
 set titles [dict create others others ports ports]
+set patterns [dict create others {- -} ports {- -}]
 set number 0
 foreach line $lines {
     incr number
@@ -57,6 +58,7 @@ foreach line $lines {
         }
     }
     dict set titles $name [join [lrange $fields 3 end]]
+    dict set patterns $name [list $start_pattern $end_pattern]
     lappend rules [list $name $start_pattern $end_pattern]
 }
 if {![llength $rules]} {
@@ -304,10 +306,30 @@ if {[dict size $other_units]} {
     puts $report ""
 }
 
+# Classes, one a line, for a comparison of two layouts
+set table [open $::env(TABLE) w]
+puts $table "# grade $grade"
+puts $table "# layout $::env(LAYOUT)"
+puts $table [join {class startpoint endpoint title endpoints under between worst_ps worst_endpoint} "\t"]
+foreach class $classes {
+    puts $table [join [concat $class [dict get $patterns $class] [list [dict get $titles $class] $endpoints($class) \
+        $under($class) $between($class) [signed $worst_slack($class)] $worst_end($class)]] "\t"]
+}
+puts $table [join [list register_to_register - - "register to register" $total_endpoints $total_under \
+    $total_between [signed $worst] $worst_end($worst_class)] "\t"]
+close $table
+
 set status PASS
 if {$floor ne "-" && $worst < $floor} {
     set status FAIL
+    set low {}
+    foreach class [lrange $classes 0 end-1] {
+        if {$worst_slack($class) ne "-" && $worst_slack($class) < $floor} {
+            lappend low "[dict get $titles $class] ([signed $worst_slack($class)])"
+        }
+    }
     puts $report [format "  FAIL worst register-to-register slack %s ps, under the floor of %s ps" [signed $worst] $floor]
+    puts $report "  Classes under the floor: [join $low {, }]."
 } elseif {$floor eq "-"} {
     puts $report "  No floor is set."
 } else {

@@ -41,7 +41,8 @@ esac
 # The given layout must pass, and then fail with a floor 1 ps above its
 # worst slack. A missing SPEF must fail, and so must an empty one, one cut
 # off inside its name map, one that holds only its first 100 nets and a
-# classes file with a line that does not parse.
+# classes file with a line that does not parse. The comparison of two runs
+# must find no change between a run and itself and refuse two grades.
 
 if [ $self_test -eq 1 ]; then
     failures=0
@@ -61,11 +62,29 @@ if [ $self_test -eq 1 ]; then
     if RESERVE_FLOOR_PS=$above BUILD_DIR="$work/floor" "$0" "$layout" "slow=$spef" > "$work/floor.log" 2>&1; then
         echo "self-test: a floor of $above ps was not reported"
         failures=$((failures + 1))
-    elif ! grep -q "^FAIL reserve: worst .* under the floor of $above ps" "$work/floor.log"; then
+    elif ! grep -q "^FAIL reserve: worst .* under the floor of $above ps in [a-z]" "$work/floor.log"; then
         echo "self-test: a floor of $above ps failed, but not on the floor (see $work/floor.log)"
         failures=$((failures + 1))
     else
         echo "self-test: floor of $above ps rejected"
+    fi
+
+    # Two runs side by side: the same run twice changes nothing, and a run
+    # at another grade is refused.
+    if ! python3 "$here/compare.py" "$work/whole" "$work/whole" > "$work/compare.log" 2>&1 \
+            || ! grep -q "^Classes whose worst slack fell: none$" "$work/compare.log"; then
+        echo "self-test: the run compared with itself did not come out unchanged (see $work/compare.log)"
+        failures=$((failures + 1))
+    else
+        echo "self-test: the run compared with itself is unchanged"
+    fi
+    sed 's/^# grade .*/# grade 0/' "$work/whole/classes.tsv" > "$work/other_grade.tsv"
+    if python3 "$here/compare.py" "$work/whole" "$work/other_grade.tsv" > "$work/compare_grade.log" 2>&1 \
+            || ! grep -q "^FAIL reserve compare: .* at 0 MHz" "$work/compare_grade.log"; then
+        echo "self-test: a comparison across grades was not refused (see $work/compare_grade.log)"
+        failures=$((failures + 1))
+    else
+        echo "self-test: comparison across grades refused"
     fi
 
     : > "$work/empty.spef"
@@ -156,12 +175,13 @@ fi
 
 report=$build/reserve.rpt
 part=$build/classes.rpt
+table=$build/classes.tsv
 log=$build/run.log
-rm -f "$part" "$report"
+rm -f "$part" "$report" "$table"
 start=$(date +%s)
 status=0
 (cd "$root" && LAYOUT="$layout" LIB_FILES="$libraries" SPEF="$spef" SDC_FILES="$sdc_files" \
-    CLASSES="$classes" REPORT="$part" RESERVE_PS="$reserve" WINDOW_PS="$window" \
+    CLASSES="$classes" REPORT="$part" TABLE="$table" RESERVE_PS="$reserve" WINDOW_PS="$window" \
     SPARE_GATE_PS="$spare_gate" RESERVE_FLOOR_PS="$floor" LISTED="$listed" JOBS="$jobs" \
     SPEED_GRADE="$grade" \
     TECH_LEF="$platform/lef/asap7_tech_1x_201209.lef" \
@@ -171,7 +191,7 @@ status=0
 seconds=$(( $(date +%s) - start ))
 
 result=$(grep "^RESULT " "$log" || true)
-if [ $status -ne 0 ] || [ -z "$result" ] || [ ! -s "$part" ]; then
+if [ $status -ne 0 ] || [ -z "$result" ] || [ ! -s "$part" ] || [ ! -s "$table" ]; then
     grep "FAIL\|ERROR\|Error" "$log" | head -n 5 || tail -n 5 "$log"
     echo "FAIL reserve: the timing did not complete (see $log)"
     exit 1
@@ -210,7 +230,9 @@ echo "report: $report"
 
 summary="worst register-to-register slack $(printf '%+.1f' "$worst") ps at SS, $grade MHz"
 if [ "$verdict" != PASS ]; then
-    echo "FAIL reserve: $summary, under the floor of $floor ps"
+    under=$(awk -F '\t' -v floor="$floor" '!/^#/ && NR > 3 && $1 != "ports" && $1 != "register_to_register" \
+        && $8 != "-" && $8 + 0 < floor + 0 { printf "%s%s", (n++ ? ", " : ""), $1 }' "$table")
+    echo "FAIL reserve: $summary, under the floor of $floor ps in ${under:-no class}"
     exit 1
 fi
 echo "PASS reserve: $summary, $short of $class_count classes short of a spare gate ($spare_gate ps)"

@@ -178,6 +178,7 @@ module tb_reset_x;
   int reads_done   = 0;
   int writes_done  = 0;
   int error_answers = 0;
+  logic [31:0] events_seen = '0;
 
   always @(negedge core_clk) begin
     if (dac_data !== '0 && !$isunknown(dac_data)) dac_active++;
@@ -313,6 +314,7 @@ module tb_reset_x;
       if (ar_done && axi_rvalid === 1'b1) begin
         reads_done++;
         if (axi_rresp !== 2'b00) error_answers++;
+        if (addr == 12'h010 && !$isunknown(axi_rdata)) events_seen |= axi_rdata;
         to_drive();
         break;
       end
@@ -332,6 +334,14 @@ module tb_reset_x;
     drop_valids();
   endtask
 
+  // Every bit of EVENTS and IRQ_ENABLE that the design holds, from
+  // +event_mask (hex, 3F if not given).
+  function automatic logic [31:0] plusarg_event_mask();
+    logic [31:0] mask;
+    if ($value$plusargs("event_mask=%h", mask)) return mask;
+    return 32'h3F;
+  endfunction
+
   // Register traffic until the given time, with every event enabled so
   // that irq moves.
   task automatic register_traffic(input realtime until_ns);
@@ -345,8 +355,8 @@ module tb_reset_x;
       case (step % 5)
         0: axi_read(12'h00C);
         1: axi_read(12'h010);
-        2: axi_write(12'h014, 32'h3F);
-        3: axi_write(12'h010, 32'h3F);
+        2: axi_write(12'h014, plusarg_event_mask());
+        3: axi_write(12'h010, plusarg_event_mask());
         4: axi_read(12'h100 + 12'(4 * ($urandom % 64)));
       endcase
       step++;
@@ -425,7 +435,7 @@ module tb_reset_x;
 
   task automatic configure_and_run();
     for (int index = 0; index < config_count; index++) axi_write(config_addr[index], config_data[index]);
-    axi_write(12'h014, 32'h3F);
+    axi_write(12'h014, plusarg_event_mask());
     axi_write(12'h004, 32'h1);
   endtask
 
@@ -524,6 +534,7 @@ module tb_reset_x;
     end
     $display("activity: dac_data non-zero in %0d cycles, irq high in %0d, %0d reads and %0d writes answered, %0d of them SLVERR",
              dac_active, irq_active, reads_done, writes_done, error_answers);
+    $display("events: enabled 0x%02h, seen in EVENTS 0x%02h", plusarg_event_mask(), events_seen);
     $display("reset_x: %0d unknown output samples, %0d unanswered transfers, %0d core cycles",
              x_errors, errors, cycle);
     if (x_errors != 0 || errors != 0) $error("FAIL reset_x");

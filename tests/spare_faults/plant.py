@@ -62,6 +62,35 @@ class Design:
     def net_of(self, inst, pin):
         return next((net for net in self.nets if (inst, pin) in net.connections), None)
 
+    def net_named(self, name):
+        net = next((net for net in self.nets if net.name == name), None)
+        if net is None:
+            net = Net([f"    - {name} + USE SIGNAL ;\n"])
+            self.nets.append(net)
+        return net
+
+    def connect(self, inst, pin, name):
+        """The pin leaves its net, if it has one, for the named net, which
+        is made when it does not exist."""
+        current = self.net_of(inst, pin)
+        if current is not None:
+            current.drop(lambda connection: connection == (inst, pin))
+        net = self.net_named(name)
+        net.connections.append((inst, pin))
+        net.changed = True
+        return current
+
+    def places(self):
+        """Master and origin of every placed component."""
+        found = {}
+        for name, statement in self.components:
+            words = " ".join(statement).split()
+            for status in ("PLACED", "FIXED"):
+                if status in words:
+                    at = words.index(status)
+                    found[name] = (words[2], int(words[at + 2]), int(words[at + 3]))
+        return found
+
     def write(self, path):
         lines = list(self.lines)
         for name, body in (("NETS", [line for net in self.nets for line in net.lines()]),
@@ -101,24 +130,91 @@ def remove_group(design, report, group):
     return [f"end groups {groups} cells {cells}\n" if line.startswith("end ") else line for line in kept]
 
 
-def move_scan_enable(design, report, flop, target):
-    """The flop's SE leaves scan_en for the target net, or for a new
-    undriven net when the target does not exist."""
-    current = design.net_of(flop, "SE")
-    if current is None:
-        raise ValueError(f"{flop} SE is on no net")
-    current.drop(lambda connection: connection == (flop, "SE"))
-    net = next((net for net in design.nets if net.name == target), None)
-    if net is None:
-        net = Net([f"    - {target} + USE SIGNAL ;\n"])
-        design.nets.append(net)
-    net.connections.append((flop, "SE"))
-    net.changed = True
+def move_scan_enable(design, report, flop, target, pin="SE"):
+    """The flop's SE, or another pin, leaves its net for the target net,
+    or for a new undriven net when the target does not exist."""
+    if design.connect(flop, pin, target) is None:
+        raise ValueError(f"{flop} {pin} is on no net")
+    net = design.net_named(target)
 
     # The report counts the loads of a tie net.
     loads = len(net.connections) - 1
     return [re.sub(r"loads \d+", f"loads {loads}", line) if line.split()[:2] == ["net", target] else line
             for line in report]
+
+
+def nearest_registers(design, inst, count):
+    """The registers nearest to a cell, spares left out."""
+    places = design.places()
+    if inst not in places:
+        raise ValueError(f"no placed cell {inst}")
+    _, x, y = places[inst]
+    registers = [(abs(other_x - x) + abs(other_y - y), name) for name, (master, other_x, other_y) in places.items()
+                 if re.match(r"(DFF|SDFH)", master) and not name.startswith("spare_")]
+    return [name for _, name in sorted(registers)[:count]]
+
+
+def spares_in_use(design):
+    """Spare cells that a change has already wired: a gate with a pin off
+    its group's tie net, or a flip-flop whose D has left it."""
+    in_use = set()
+    for net in design.nets:
+        for inst, pin in net.connections:
+            match = re.fullmatch(r"(spare_\d+)_([a-z]+\d*)", inst)
+            if not match or match.group(2) == "tie" or net.name == match.group(1) + "_low":
+                continue
+            if not match.group(2).startswith("dff") or pin == "D":
+                in_use.add(inst)
+    return in_use
+
+
+def free_spare(design, in_use, wanted, pattern):
+    """The wanted cell if it is free, or else the first free cell whose
+    name matches the pattern, by group number."""
+    names = {name for name, _ in design.components}
+    if wanted in names and wanted not in in_use:
+        return wanted
+    found = sorted((int(re.match(r"spare_(\d+)_", name).group(1)), name) for name in names
+                   if re.fullmatch(pattern, name) and name not in in_use)
+    if not found:
+        raise ValueError(f"no free spare cell like {wanted}")
+    return found[0][1]
+
+
+def use_spares(design, report, gate, flop, inverter):
+    """A change in metal made by hand. The gate takes the D net of its
+    nearest register on A, keeps B on its tie net and drives that register's
+    D. The flip-flop's D moves to the D net of its nearest register, and its
+    QN drives the inverter, which drives the D of the next register."""
+    first = nearest_registers(design, gate, 1)[0]
+    design.connect(gate, "A", design.net_of(first, "D").name)
+    design.connect(first, "D", f"eco_{gate}_y")
+    design.connect(gate, "Y", f"eco_{gate}_y")
+
+    second, third = [name for name in nearest_registers(design, flop, 3) if name != first][:2]
+    design.connect(flop, "D", design.net_of(second, "D").name)
+    chain = design.net_of(flop, "QN")
+    if chain is None:
+        raise ValueError(f"{flop} QN is on no net")
+    design.connect(inverter, "A", chain.name)
+    design.connect(third, "D", f"eco_{inverter}_y")
+    design.connect(inverter, "Y", f"eco_{inverter}_y")
+    return report
+
+
+def move_cell(design, report, inst, sites):
+    """The cell moves along its row by so many of the kit's 0.054 um sites."""
+    units = next((int(line.split()[3]) for line in design.lines if line.split()[:2] == ["UNITS", "DISTANCE"]), None)
+    if units is None:
+        raise ValueError("no UNITS DISTANCE line")
+    step = round(0.054 * units) * sites
+    for at, (name, statement) in enumerate(design.components):
+        if name == inst:
+            text = re.sub(r"\( (-?\d+) (-?\d+) \)", lambda match: f"( {int(match.group(1)) + step} "
+                          f"{match.group(2)} )", "".join(statement), count=1)
+            design.components[at] = (name, [text])
+            return report
+    raise ValueError(f"no cell {inst}")
 
 
 def unfix_cell(design, report, inst):
@@ -149,6 +245,12 @@ def main():
     parser.add_argument("--tied", default="spare_45_dff0", help="flop whose SE goes to its tie net")
     parser.add_argument("--unfixed", default="spare_10_nand0", help="cell left movable")
     parser.add_argument("--touchable", default="spare_58_xor", help="gate reported without dont_touch")
+    parser.add_argument("--used-gate", default="spare_37_nand0",
+                        help="gate that the change in metal uses, or the first free NAND2 when it is in use")
+    parser.add_argument("--used-flop", default="spare_62_dff0",
+                        help="flip-flop that the change in metal uses, or the first free one when it is in use")
+    parser.add_argument("--used-inverter", default="spare_62_inv0",
+                        help="inverter that the flip-flop drives, or a free one of its group")
     args = parser.parse_args()
 
     with open(args.def_file) as handle:
@@ -163,6 +265,32 @@ def main():
         "cell_unfixed": lambda design: unfix_cell(design, report, args.unfixed),
         "dont_touch_cleared": lambda design: clear_dont_touch(design, report, args.touchable),
     }
+
+    # The same layout after a change in metal, which must pass, and faults
+    # planted in it. A layout that a change has already used keeps its
+    # cells, and this change takes free ones.
+    design = Design(lines)
+    in_use = spares_in_use(design)
+    args.used_gate = free_spare(design, in_use, args.used_gate, r"spare_\d+_nand\d")
+    args.used_flop = free_spare(design, in_use, args.used_flop, r"spare_\d+_dff\d")
+    group = args.used_flop.rsplit("_", 1)[0]
+    if not args.used_inverter.startswith(group + "_"):
+        args.used_inverter = group + "_inv0"
+    args.used_inverter = free_spare(design, in_use, args.used_inverter, re.escape(group) + r"_inv\d")
+    print(f"spare cells already in use: {len(in_use)}; this change uses {args.used_gate}, {args.used_flop} "
+          f"and {args.used_inverter}")
+
+    def used(design):
+        return use_spares(design, report, args.used_gate, args.used_flop, args.used_inverter)
+
+    faults.update({
+        "used": used,
+        "used_scan_enable_tied": lambda design: move_scan_enable(design, used(design), args.used_flop,
+                                                                 args.used_flop.rsplit("_", 1)[0] + "_low"),
+        "used_cell_moved": lambda design: move_cell(design, used(design), args.used_gate, 2),
+        "used_input_floating": lambda design: move_scan_enable(design, used(design), args.used_gate,
+                                                               "floating_spare_input", pin="A"),
+    })
     for fault, plant in faults.items():
         design = Design(lines)
         faulty_report = plant(design)
@@ -171,6 +299,11 @@ def main():
         design.write(os.path.join(folder, "placed.def"))
         with open(os.path.join(folder, "spares.rpt"), "w") as handle:
             handle.writelines(faulty_report)
+        if fault.startswith("used"):
+            with open(os.path.join(folder, "changes.txt"), "w") as handle:
+                handle.write("# Spare cells in use: the layout's own and those of this change\n")
+                handle.writelines(f"{inst}\n" for inst in
+                                  sorted(in_use | {args.used_gate, args.used_flop, args.used_inverter}))
         print(f"{fault}: {folder}/placed.def")
     return 0
 
