@@ -1,11 +1,6 @@
 # ==============================================================
-# dmttx_lane.common.toml   Layout, macros and structure of both grades
+# dmttx_lane.common.toml   Macros and structure of every configuration
 # ==============================================================
-
-[files]
-synth = "build/flow/synth/dmttx_lane.v"
-def   = "build/flow/final/final.def"
-gds   = "build/flow/final/final.gds"
 
 # --------------------------------------------------------------
 # Macros (kit macros with the project's behavioural models)

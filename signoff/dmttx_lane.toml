@@ -6,6 +6,11 @@ include  = ["signoff/dmttx_lane.limits.toml", "signoff/dmttx_lane.common.toml"]
 design   = "design.json"
 patience = 3
 
+[files]
+synth = "build/flow/synth/dmttx_lane.v"
+def   = "build/flow/final/final.def"
+gds   = "build/flow/final/final.gds"
+
 # --------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------

@@ -7,6 +7,11 @@ name     = "dmttx_lane-900"
 design   = "design_900.json"
 patience = 3
 
+[files]
+synth = "build/flow/synth/dmttx_lane.v"
+def   = "build/flow/final/final.def"
+gds   = "build/flow/final/final.gds"
+
 # --------------------------------------------------------------
 # Modes
 # --------------------------------------------------------------
