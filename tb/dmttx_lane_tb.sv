@@ -2512,14 +2512,18 @@ module dmttx_lane_tb;
     bit          done;
     int unsigned aw_cycle;
     int unsigned b_cycle;
+    logic [31:0] clear_data;
+    logic [3:0]  clear_strobe;
     string       what;
     what = $sformatf("clear with a core reset %0d cycles after its request", offset);
     clip_read({"before a ", what});
     wait_cycles(2 * SYMBOL_CYCLES);
+    clear_strobe = 4'(next_random());
+    clear_data   = next_random();
     b_rises.delete();
     u_axi.to_drive();
     fork
-      u_axi.write(ADDR_CLIP_COUNT, next_random(), 4'(next_random()), resp, done, aw_cycle, b_cycle, 0, 1'b1);
+      u_axi.write(ADDR_CLIP_COUNT, clear_data, clear_strobe, resp, done, aw_cycle, b_cycle, 0, 1'b1);
       begin
         repeat (offset) @(negedge core_clk);
         pulse_reset(1'b1, 1'b0, 4'b0000);
@@ -2565,7 +2569,11 @@ module dmttx_lane_tb;
     while (u_check.segment_symbols < FULLSCALE_SYMBOLS - 4 && total_errors() < ERROR_LIMIT) begin
       wait_cycles(next_random() % 96);
       if (next_random() % 10 < 8) clip_read($sformatf("in case %s", name));
-      else clip_write(next_random(), 4'(next_random()), $sformatf("in case %s", name));
+      else begin
+        logic [3:0] strobe;
+        strobe = 4'(next_random());
+        clip_write(next_random(), strobe, $sformatf("in case %s", name));
+      end
     end
     wait_symbols(FULLSCALE_SYMBOLS, $sformatf("in case %s", name));
     if (u_check.compared == 0) fail($sformatf("nothing compared in case %s", name));
@@ -2646,7 +2654,11 @@ module dmttx_lane_tb;
     while (cycle + 120 < last_access) begin
       wait_cycles(next_random() % 80);
       if (next_random() % 10 < 8) clip_read({"after the swap ", text});
-      else clip_write(next_random(), 4'(next_random()), {"after the swap ", text});
+      else begin
+        logic [3:0] strobe;
+        strobe = 4'(next_random());
+        clip_write(next_random(), strobe, {"after the swap ", text});
+      end
     end
     check_reg(ADDR_ACTIVE_CLIP, case_clip_b, {"ACTIVE_CLIP after the swap ", text});
     check_reg(ADDR_SWAP, 32'h0, {"SWAP after the swap ", text});
@@ -2783,8 +2795,12 @@ module dmttx_lane_tb;
     for (int i = 0; i < RANDOM_ACCESS; i++) begin
       wait_cycles(next_random() % 96);
       if (next_random() % 10 < 7) clip_read($sformatf("at random %0d", i));
-      else clip_write(next_random(), next_random() % 4 == 0 ? 4'b0000 : 4'(next_random()),
-                      $sformatf("at random %0d", i));
+      else begin
+        logic [3:0] strobe;
+        strobe = 4'b0000;
+        if (next_random() % 4 != 0) strobe = 4'(next_random());
+        clip_write(next_random(), strobe, $sformatf("at random %0d", i));
+      end
     end
 
     // back-to-back reads
@@ -2862,8 +2878,13 @@ module dmttx_lane_tb;
     // counting again after the resets
     for (int i = 0; i < 40; i++) begin
       wait_cycles(next_random() % 96);
-      if (i % 8 == 7) clip_write(next_random(), 4'(next_random()), $sformatf("at the end %0d", i));
-      else clip_read($sformatf("at the end %0d", i));
+      if (i % 8 == 7) begin
+        logic [3:0] strobe;
+        strobe = 4'(next_random());
+        clip_write(next_random(), strobe, $sformatf("at the end %0d", i));
+      end else begin
+        clip_read($sformatf("at the end %0d", i));
+      end
     end
     wait_cycles(3 * SYMBOL_CYCLES);
     check_running("at the end of the clip run");
