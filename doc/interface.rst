@@ -215,7 +215,10 @@ read at core edge A2 returns the count of the samples sent to dac_data at
 core edges up to two core cycles before A2. A write of CLIP_COUNT at core
 edge A2 takes effect at the next core edge, A2 + 1 core cycle. The samples
 sent at edges up to A2 are discarded, and those sent from A2 + 1 core cycle
-on are counted after the clear, so no sample is counted twice. When the response is taken later than the first
+on are counted after the clear, so no sample is counted twice. EVENTS.clip
+is set one core cycle after the sample that sets it reaches dac_data, so a
+read at A2 sees it set by the samples sent up to two core cycles before A2,
+as CLIP_COUNT counts them. When the response is taken later than the first
 edge it is valid, every later row moves by as much.
 
 2.2 Responses
@@ -287,8 +290,9 @@ a core reset. The axi reset changes no register.
    * - 0x000
      - ID
      - RO
-     - 0x444D5402
-     - [31:0] identification (0x444D5401 in release 1.1)
+     - 0x444D5403
+     - [31:0] identification (0x444D5401 in release 1.1, 0x444D5402 in
+       releases 1.2 to 2.1)
    * - 0x004
      - CTRL
      - RW
@@ -310,12 +314,12 @@ a core reset. The axi reset changes no register.
      - RW1C
      - 0
      - [0] overrun, [1] underrun, [2] sync_off_grid, [3] lock_lost,
-       [4] elastic, [5] swap_refused
+       [4] elastic, [5] swap_refused, [6] clip
    * - 0x014
      - IRQ_ENABLE
      - RW
      - 0
-     - [5:0] one enable per EVENTS bit
+     - [6:0] one enable per EVENTS bit
    * - 0x018
      - SHADOW_LENGTH
      - RW
@@ -386,10 +390,11 @@ its value. The rules of the individual registers follow.
   ACTIVE registers show.
 * EVENTS bits are set by their sources and cleared by writing 1 with
   wstrb[0] = 1. A source pulse in the cycle of the clear keeps its bit set.
-* irq is the OR of EVENTS and IRQ_ENABLE, registered in core and again on
-  axi_clk. It rises at the third or fourth core edge after the event's
-  pulse, and it falls at the axi edge at which the response to the clearing
-  write becomes valid, unless another enabled event is set.
+* irq is the OR of EVENTS and IRQ_ENABLE over bits [6:0], registered in
+  core and again on axi_clk. It rises at the third or fourth core edge
+  after the event's pulse, and it falls at the axi edge at which the
+  response to the clearing write becomes valid, unless another enabled
+  event is set.
 * SHADOW_LENGTH and SHADOW_CLIP address the bank that is not active, and
   ACTIVE_LENGTH and ACTIVE_CLIP the active one. SHADOW_LENGTH stores any
   value from 0 to 63, and a swap refuses one above 36. A clip level from
@@ -410,6 +415,15 @@ its value. The rules of the individual registers follow.
   clears it, and an axi reset leaves it. CLIP_COUNT was added in release 1.2
   by an ECO on release 1.1's layout, and is part of the RTL from release 1.3
   with the same function.
+* EVENTS.clip is set by every sample that CLIP_COUNT counts. A limited
+  sample put on dac_data at core edge E sets the bit at edge E + 1 core
+  cycle. With IRQ_ENABLE.clip set, irq then rises at the third or fourth
+  core edge after E, as for the other events. A clear at core edge A2
+  (wdata[6] = 1, wstrb[0] = 1) takes away the samples sent up to A2 - 2
+  core cycles, and a sample sent at A2 - 1 core cycle keeps the bit set. A
+  core reset clears EVENTS.clip and IRQ_ENABLE.clip, and an axi reset
+  leaves both. The two bits came with release 2.2, which also changed ID to
+  0x444D5403 and was made in metal alone on release 2.1's layout.
 * LIST[e] reads and writes entry e of the shadow list: [5:0] tone number,
   [15:6] stored but unused, [27:16] gain. The list is held in SRAM, has no
   reset value and is kept through every reset.
@@ -446,6 +460,11 @@ following table with their outcome.
        value.
    * - a write to EVENTS and an event of the same bit
      - The bit stays set.
+   * - a write that clears EVENTS.clip at core edge A2 and limited samples
+       around it
+     - A sample sent to dac_data at A2 - 1 core cycle keeps the bit set.
+       Samples sent up to A2 - 2 core cycles are cleared, and one sent at
+       A2 sets the bit at A2 + 1 core cycle.
    * - a write of CLIP_COUNT and clipped samples in the cycle in which the
        clear takes effect (core edge A2 + 1 core cycle)
      - Those samples are the first ones counted after the clear. Samples

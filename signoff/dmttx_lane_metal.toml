@@ -69,3 +69,7 @@ max    = 0
 # --------------------------------------------------------------
 # The faults of the clip interrupt are planted at 800 MHz alone, since
 # the grade changes nothing that they test.
+
+[[fault]]
+patch = "tests/faults/axi_reset_clears_clip.patch"
+fails = "bench:run/test=resets"
