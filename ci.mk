@@ -329,10 +329,11 @@ signoff-clip-proof:
 # Picture of the routed layout for the README
 # ------------------------------------------------------------------
 .PHONY: layout-picture
-layout-picture: final
+# The layout of the release that SIGNOFF_RELEASE names, 2.2 by default.
+layout-picture: final $(if $(filter 2.1,$(SIGNOFF_RELEASE)),,metal)
 	@mkdir -p $(BUILD)/final
 	@printf '%s\n' "foreach lef {$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)} { read_lef \$$lef }" \
-	    "read_def $(FINAL_DEF)" \
+	    "read_def $(SIGNOFF_DEF)" \
 	    "save_image -display_option {Nets/Power false} -display_option {Nets/Ground false} \
 	        -width 800 $(abspath doc)/layout.png" > $(BUILD)/final/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(VIEWER) $(BUILD)/final/picture.tcl > $(BUILD)/final/picture.log 2>&1

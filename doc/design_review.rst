@@ -790,7 +790,11 @@ release 2.1 that covers each.
        under 60 ps; matcher configuration +100.6 ps, decode loop
        +100.0 ps, clip stage +100.5 ps. SLVT 4.03% of 25%, power 58.55 mW
        and 63.83 mW against 66.0 and 72.2. The frame-sync input keeps
-       +89.1 ps, its port budget's. Release 2.2 is not yet made.
+       +89.1 ps, its port budget's. In r60 the change in metal of
+       release 2.2 left the worst path between registers at +99.3 ps and
+       +238.2 ps, with no class down by more than 0.4 ps, and its own
+       paths kept +239.5 ps at SS at 900 MHz (plan sections 17.5 and
+       17.6). Its sign-off at both grades is r62.
    * - DR18
      - medium
      - With every group cell dont_touch, the stitcher's SI reconnection,
@@ -844,3 +848,117 @@ release 2.1 that covers each.
        r52a's layout, was such a wiring fault: a tie net named as its tie
        cell stopped the netlist checks and the parasitics check, and the
        scripts now name it spare_K_low (runs/r52_release_2_1.rst).
+       Release 2.2's configurations have no spare entry either, and their
+       sign-off is r62.
+
+
+9 Review of release 2.2, the clip interrupt in metal
+====================================================
+
+The plan of release 2.2 (doc/plan.rst, section 17), a clip interrupt made
+as a patch of the RTL and a change in metal on release 2.1's routed
+database, was reviewed from the requirements and the plan alone before
+the change was made. The cases worked were the database's answer when a
+pin leaves a dont_touch tie net, the reference netlist and configuration
+files that the sign-off of a patched copy needs, the testbench's register
+and reset runs against the new bits, the clip run under the two
+simulators, and the layers that a connection to a spare cell changes. The
+findings are listed in the following table, with the runs of release 2.2
+that cover each: r59 for the bench, r60 for the working build, r61 for
+DRC, r62 for the clean sign-off and r64 for the hand-off. Where a covering
+run has no recorded result yet, the result names the run alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 24 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - DR21
+     - high
+     - Each group's tie net spare_K_low is dont_touch (plan section
+       16.3). Moving a spare gate's input from the tie net onto a logic
+       net edits the tie net, which the database refuses, so the change
+       stops at the first pin.
+     - The change script clears dont_touch on the used cells and, while
+       their pins move, on the tie net of each used group, and sets it
+       again on the tie net afterwards. The floorplan check reads the
+       spare report of the changed database (make metal-spares) with
+       --spare-report-after.
+     - The change script's log, and the floorplan check on the changed
+       layout
+     - Passed in r60: 24 cells rewired in three groups, 0 routing
+       violations, and the floorplan check passed with 999 gates, 68 tie
+       cells and 68 tie nets dont_touch and 136 flip-flops and 21 used
+       gates without it. r62.
+   * - DR22
+     - high
+     - No step synthesized the patched RTL, so the sign-off's equiv and
+       rtl checks and the final-netlist proof had no reference of release
+       2.2. [files] stood in signoff/dmttx_lane.common.toml, which a
+       configuration that includes it cannot override, so a metal
+       configuration would judge release 2.1's netlist and layout.
+     - make metal-synth synthesizes the patched copy as a reference only,
+       never laid out. [files] moves into each configuration, and the
+       metal configurations name that synthesis and the changed DEF and
+       GDS. The final-netlist proof is guided by that synthesis's stages.
+     - The equiv and rtl checks and the gate-level bench of
+       dmttx_lane-metal and dmttx_lane-metal-900, and the final-netlist
+       proof of the changed netlist against the patched RTL
+     - Proof passed in r60: 1,753 compare points, 12,942 and 12,636
+       registers, 27 s, with the three used flip-flops given the names
+       of the registers that they hold. Without the names it gave no
+       answer after 510 s. Sign-off checks: r62.
+   * - DR23
+     - medium
+     - The testbench compares ID with 0x444D5402, which fails on the
+       patched RTL, and writes and reads IRQ_ENABLE back under the mask
+       0x3F, so IRQ_ENABLE[6] is never checked.
+     - The bench patch sets ID to 0x444D5403 and the IRQ_ENABLE mask to
+       0x7F. The events that the other runs clear and compare keep the
+       mask [5:0], since every run limits samples and so sets
+       EVENTS.clip.
+     - The sign-off bench of dmttx_lane-metal and dmttx_lane-metal-900
+     - r62
+   * - DR24
+     - medium
+     - The resets run asserts the axi reset before the first limited
+       sample, while EVENTS.clip is still 0, so an axi reset that cleared
+       EVENTS.clip or IRQ_ENABLE[6] would pass.
+     - The resets run waits until EVENTS.clip reads 1, sets
+       IRQ_ENABLE[6], and reads both as 1 after the axi reset, with irq
+       high.
+     - test=resets, and the planted fault
+       tests/faults/axi_reset_clears_clip.patch, which must fail the
+       bench
+     - r59
+   * - DR25
+     - low
+     - Five task calls of the clip run take two next_random() values as
+       arguments. The language leaves their order of evaluation to the
+       simulator, so the four-state and the two-state runs draw different
+       streams (862 reads against 882 in r51).
+     - Each value is drawn in a statement of its own, in a fixed order.
+       This is the one change allowed to the locked tb/.
+     - The four-state and two-state clip runs
+     - r59
+   * - DR26
+     - low
+     - Every connection to a cell pin is a VIA12 whose lower enclosure
+       lies on M1, so M1 changes wherever a spare cell is connected. A
+       [frozen] entry layers = M1, or a mask list that needs M1 equal,
+       fails on a correct change.
+     - The metal configurations have no layers entry, and base_layers
+       keeps cells and fill. The mask list fails on any layer below M1
+       and lists the metal and via layers that differ, with the XOR area
+       of each.
+     - The frozen check of dmttx_lane-metal and dmttx_lane-metal-900, and
+       the mask list with its planted faults (make mask-list-bad), among
+       them a standard cell moved by one site
+     - Mask list in r60: every layer below M1 equal, 12 masks changed
+       (V1 to V6, M2 to M7), M1 with via cells at new points and an XOR
+       area of 0. Frozen check: r62. Hand-off: r64.

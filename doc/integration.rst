@@ -14,27 +14,29 @@ SRAM macros and has one supply pair. It runs on a core clock of 800 MHz or
 clocks at 7/32 of the core rate. The ports and registers are specified in
 doc/interface.rst and the design in doc/plan.rst.
 
-This edition describes release 2.1. It has exactly the function of
-releases 1.3 and 2.0. The lane was laid out again at the 900 MHz grade
-from the same RTL, with 68 groups of spare cells for later changes in
-metal alone and with setup margins that keep a reserve for such changes.
-Every signal pin is where releases 1.1 to 2.0 have it, and the one layout
-is signed off at 800 MHz (signoff/dmttx_lane.toml, name dmttx_lane) and at
-900 MHz (signoff/dmttx_lane_900.toml, name dmttx_lane-900). The outline
-and the pins are unchanged, and every figure inside the block is new
-(section 1.1). Figures come from run r53 unless a sentence names another
-run, and they hold at both grades unless a grade is named. r53 is
-``make signoff SIGNOFF_FLAGS=--record THREADS=8`` from a clean clone of
-commit 131b44a with an empty build folder. Its sign-off command gave
-SIGNOFF PASS with 28 checks passed for each configuration, and all 17 of
-the project's steps passed. r54 is the release run of both configurations
-(``signoff run signoff/dmttx_lane.toml --release`` and the same with
+This edition describes release 2.1, and section 1.2 gives what release 2.2,
+a clip interrupt made in metal alone on release 2.1's layout, changes for
+the chip. Release 2.1 has exactly the function of releases 1.3 and 2.0. The
+lane was laid out again at the 900 MHz grade from the same RTL, with 68
+groups of spare cells for later changes in metal alone and with setup
+margins that keep a reserve for such changes. Every signal pin is where
+releases 1.1 to 2.0 have it, and the one layout is signed off at 800 MHz
+(signoff/dmttx_lane.toml, name dmttx_lane) and at 900 MHz
+(signoff/dmttx_lane_900.toml, name dmttx_lane-900). The outline and the
+pins are unchanged, and every figure inside the block is new (section 1.1).
+Figures come from run r53 unless a sentence names another run, and they
+hold at both grades unless a grade is named. r53 is ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` from a clean clone of commit 131b44a
+with an empty build folder. Its sign-off command gave SIGNOFF PASS with 28
+checks passed for each configuration, and all 17 of the project's steps
+passed. r54 is the release run of both configurations (``signoff run
+signoff/dmttx_lane.toml --release`` and the same with
 signoff/dmttx_lane_900.toml) at commit 493d153 in the same clone, which
-gave SIGNOFF PASS with 29 checks passed for each, and r55 is ``make
-handoff THREADS=8`` at the same commit in the same clone. The sizes of the views and the figures of
-the hand-off's comparisons come from r55 and are given in one table in
-section 1. Timing corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C), and
-power and IR drop are taken at TT (0.70 V).
+gave SIGNOFF PASS with 29 checks passed for each, and r55 is ``make handoff
+THREADS=8`` at the same commit in the same clone. The sizes of the views
+and the figures of the hand-off's comparisons come from r55 and are given
+in one table in section 1. Timing corners are SS (0.63 V, 100 C) and FF
+(0.77 V, 0 C), and power and IR drop are taken at TT (0.70 V).
 
 1 Views
 =======
@@ -304,6 +306,71 @@ draw 0.13 mW at 800 MHz and 0.14 mW at 900 MHz, nearly all of it in the
 flip-flops (per-instance power of the sign-off runs). The final netlist,
 spares and chains included, was proved equal to the RTL (1,753 compare
 points, 199 clock gates).
+
+1.2 Changes in release 2.2
+--------------------------
+
+Release 2.2 adds an interrupt on clipping. EVENTS[6] (clip) is set by
+every limited sample that CLIP_COUNT counts, at the core edge after the
+one that puts the sample on dac_data, and is cleared by writing 1 to it
+with wstrb[0]. IRQ_ENABLE[6] enables it. irq stays the OR of EVENTS and
+IRQ_ENABLE, now over bits [6:0], registered in core and again in axi, so
+the irq port is driven as before. A core reset clears both new bits, and
+an axi reset leaves them. ID reads 0x444D5403. doc/interface.rst, section
+3, gives the register bits and the access rules. Software that leaves
+IRQ_ENABLE[6] at 0 sees no interrupt from clipping, and only the ID and
+EVENTS[6] differ from release 2.1.
+
+The change was made in metal alone on release 2.1's routed layout, with 24
+spare cells of three groups and 46 nets routed again on M2 to M7
+(doc/plan.rst, section 17). No cell was added, removed, moved or resized,
+fill and tap cells included. What changes for the chip is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 2.2 against release 2.1
+   * - pins, outline, supply pins, obstructions
+     - unchanged, so the chip's floorplan and its routing to the block
+       stand
+   * - abstract LEF
+     - release 2.1's, byte for byte (the hand-off comparison of r64)
+   * - base layers and M1
+     - unchanged: every layer below M1 is equal, and the merged M1
+       geometry is identical (XOR area 0), although via cells stand at
+       new points
+   * - masks
+     - 12 new: V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7
+   * - GDS, netlist, SPEF
+     - new, with the 24 spare cells wired in and the changed nets routed
+       again
+   * - Liberty models
+     - changed only by the irq and read paths inside the block, with the
+       same port timing (the hand-off comparison of r64)
+   * - spare report
+     - marks each cell used or free and counts the free cells of each
+       group (section 10.4)
+   * - change list, mask list
+     - new views, changes.rpt and mask_list.rpt
+   * - sign-off configurations
+     - signoff/dmttx_lane_metal.toml (name dmttx_lane-metal, 800 MHz) and
+       signoff/dmttx_lane_metal_900.toml (dmttx_lane-metal-900, 900 MHz)
+
+The masks of the base layers and M1 of release 2.1 serve release 2.2, and
+only the 12 masks above are made again. The paths through the change keep
++239.5 ps of setup at SS at 900 MHz (+378.4 ps at 800 MHz) and +35.7 ps of
+hold at FF, and the flow's final report gives the layout's worst slacks as
+before, setup +88.9 ps at SS at 900 MHz at the frame-sync input and hold
++15.8 ps at FF (working build, r60). The chip must time the block again with
+the new models and constraints at its grade.
+
+``make handoff`` writes release 2.2's views to build/handoff/, and
+``make handoff-2.1`` writes release 2.1's to build/handoff-2.1/. Release
+2.1 stays signed off with signoff/dmttx_lane.toml and
+signoff/dmttx_lane_900.toml (``make signoff-2.1``).
 
 2 Outline, pins and supply
 ==========================
@@ -978,3 +1045,61 @@ and stand-alone constraints, and a new spare report in which the used
 gates show dont_touch 0 and their tie nets fewer loads. The chip must
 time the block again with those views, and its own floorplan and routing
 to the block stand.
+
+10.4 Spare cells after release 2.2
+----------------------------------
+
+Release 2.2 used 24 cells of three groups on core_clk: 9 of spare_37, 12
+of spare_62 and 3 of spare_36. The other 65 groups are untouched. The
+free cells of the three used groups, tie cells left out, are given in the
+following table, from the changed layout's spare report.
+
+==========  ====  =====  ====  ===  =====  ====  =====  =====  ===  =====
+Group       SDFH  NAND2  NOR2  INV  AOI22  XOR2  OAI22  XNOR2  BUF  Total
+==========  ====  =====  ====  ===  =====  ====  =====  =====  ===  =====
+spare_36    2     4      3     1    1      1     0      1      1    14
+spare_37    0     1      1     2    0      1     1      1      1    8
+spare_62    1     0      0     1    0      1     0      1      1    5
+==========  ====  =====  ====  ===  =====  ====  =====  =====  ===  =====
+
+The three groups keep 27 free cells, and the spares keep 1,132 free cells
+in all. Three used NOR2 cells serve as inverters with B still on their tie
+net, so the tie nets of the used groups keep 16 (spare_37), 9 (spare_62)
+and 26 (spare_36) of their 33 loads.
+
+The hand-off spare report of release 2.2 is written by
+tests/spare_usage/spare_usage.py from the spare report before the change
+and the changed DEF. It keeps every record of section 10.1, marks each
+cell used or free, gives each group its count of used cells and each tie
+net its loads in the changed layout, and adds a record with the free cells
+of each group by function, the tie cell left out. The added fields are the
+following.
+
+.. code-block:: text
+
+   group <group> centre <x_um> <y_um> threshold <LVT|RVT> cells <n> used <n>
+   cell ... <used|free>
+   free <group> SDFH <n> NAND2 <n> NOR2 <n> INV <n> AOI22 <n> XOR2 <n> OAI22 <n> XNOR2 <n> BUF <n>
+   end groups <n> cells <n> used <n>
+
+The change of release 2.2 is the example to copy for a later one.
+flow/metal_change.tcl holds it by name: the nets of the layout that it
+joins, each with the master that must drive it, the gates and flip-flops
+with their inputs, the RTL register that each flip-flop holds, and the
+pins that move onto the new logic. flow/metal_eco.tcl checks the named
+nets against the database, gives each gate the nearest cell of its kind in
+the report's groups whose flip-flops are on core_clk and ungated, clears
+and restores dont_touch, makes the connections and routes the changed nets
+again. A change on another clock needs that choice of groups
+widened. The script reads every cell of the report as a candidate and
+stops at the first chosen cell with an input off its tie net, so a change
+on release 2.2 must leave out the cells that its hand-off report marks
+used.
+
+The groups are drawn over the placement in the following picture, with
+the used cells and their groups marked. ``make spares-picture`` draws it
+from release 2.2's final DEF (flow/spares_picture.py).
+
+.. image:: spares.png
+   :width: 600
+   :alt: Spare groups over the placement of release 2.2, used cells marked

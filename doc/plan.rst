@@ -1395,7 +1395,8 @@ swap_refused. An event is set by a one-cycle pulse of its source and cleared
 by writing 1 to its bit. An event in the same cycle as its clear stays set.
 The interrupt is irq = OR of (EVENTS and IRQ_ENABLE), registered in core and
 again in axi. The register map and the access rules are in
-doc/interface.rst.
+doc/interface.rst. Release 2.2 adds a seventh event, clip, with its enable
+(section 17).
 
 8 Latency
 =========
@@ -2264,3 +2265,375 @@ tests/reserve gives the worst setup slack by path class at each grade.
 flow/spare_report.tcl writes the spare-cell report of the final layout for
 the hand-off: each group with its place and cells, each flip-flop's clock
 and chain position.
+
+17 Release 2.2: the clip interrupt in metal
+===========================================
+
+Release 2.2 adds an interrupt on clipping to the lane. It is made in metal
+alone on release 2.1's routed database: spare cells of section 16 are
+wired into the logic with new wires on M2 to M7 and their vias, and the
+base layers and M1 stay those of release 2.1. Pins, abstract, outline,
+power grid, clock tree and constraints are release 2.1's. The figures of
+this section come from the working build (run r60), and the clean sign-off
+run is r62.
+
+17.1 Function
+-------------
+
+EVENTS[6] (clip) is set by every limited sample that CLIP_COUNT counts.
+The sample reaches dac_data at a core edge, and the bit is set at the next
+core edge. It is cleared by writing 1 to it with wstrb[0], and a new event
+wins over a clear at the same edge, as for the other events. IRQ_ENABLE[6]
+is read and written under wstrb[0] and resets to 0. irq stays the OR of
+EVENTS and IRQ_ENABLE, now over bits [6:0], registered in core and again
+in axi. A core reset clears both new bits, and an axi reset leaves them.
+ID reads 0x444D5403. The register bits and the timing of a clear against
+the samples around it are given in doc/interface.rst, sections 3 and 4.1.
+
+17.2 RTL
+--------
+
+The change to the RTL is the patch eco/clip_irq_rtl.patch. ``make
+metal-src`` applies it to a copy of rtl/, tb/, model/ and tests/ in
+build/metal/src, and ``make metal-synth`` synthesizes that copy with the
+release's script to build/metal/synth/dmttx_lane.v. That netlist is the
+reference of the sign-off's netlist checks and guides the final-netlist
+proof, and it is never laid out. The three new registers are listed in the
+following table, all on core_clk with the synchronous core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Register
+     - Reset
+     - Loaded at each core edge with
+   * - u_cyclic_prefix.clip_event_q
+     - 0
+     - the OR of clip_flags_q[3:0], so it is set at the edge that puts a
+       limited sample on dac_data, and leaves cyclic_prefix as clip_event
+   * - u_lane_regs.events_q[6]
+     - 0
+     - clip_event_q, or the bit itself where no clear of bit 6 is carried
+       out at this edge
+   * - u_lane_regs.irq_enable_clip_q
+     - 0
+     - wdata[6] where a write to 0x014 with wstrb[0] is carried out at this
+       edge (do_write), and the bit itself otherwise
+
+lane_regs widens events_q to 7 bits and takes irq_core from the seven
+events and enables. IRQ_ENABLE[6] is not part of the bank irq_enable_q[5:0],
+which stands behind a clock gate with the other configuration registers
+(section 2.4). It is a register of its own on the free-running core clock
+with a load enable, because the spare flip-flop that holds it in the layout
+is on an ungated leaf of the core tree. With the bit in the gated bank, the
+final-netlist proof left exactly that register undecided at the end of its
+600 s budget (r60). With the RTL as built, the proof passes in about 30 s.
+The function at the ports and registers is the same either way, since the
+clock gate saves power only.
+
+17.3 Spare cells used
+---------------------
+
+flow/metal_change.tcl holds the change by name: the nets of release 2.1
+that it joins, each with the master that must drive it, the gates and
+flip-flops with their inputs, the RTL register that each flip-flop holds,
+and the three pins of release 2.1 that move onto the new logic.
+flow/metal_eco.tcl checks every named net against its driver, takes the
+groups of release 2.1's spare report whose flip-flops are on core_clk
+(1,134 cells), stops if one of those flip-flops is behind a clock gate,
+and gives each gate the free cell of its kind nearest to the nets that it
+joins, in four rounds. An inverter may
+be taken from an INVx1 or from a NOR2x1 whose B input stays on the tie
+net.
+
+The change uses 24 cells of three groups, as listed in the following
+table.
+
+=========  =========  ============  =====  ==============================================
+Group      Threshold  Centre (um)   Cells  Logic
+=========  =========  ============  =====  ==============================================
+spare_37   LVT        125.6, 88.0   9      clip_event_q and EVENTS[6]
+spare_62   LVT        114.3, 97.5   12     IRQ_ENABLE[6], the clear of EVENTS[6], the irq
+                                           term and ID bit 0
+spare_36   RVT        103.0, 88.0   3      bit 6 of the read multiplexer
+=========  =========  ============  =====  ==============================================
+
+Release 2.1 placed the clip flags (u_cyclic_prefix.clip_flags_q[3:0]) at
+x = 121 to 123 um and y = 85 to 88 um, beside the clip counter and
+lane_regs, about 55 to 60 um from the DAC port registers at x = 176 to
+183 um and y = 54 to 56 um. The group nearest to the nets that
+clip_event_q joins is therefore spare_37, 4.2 um from the flags, and not a
+group beside the DAC strip. The outlook of release 2.1 expected the event
+to cross 100 to 140 um from the DAC strip through a spare buffer. As built
+it crosses about 15 um and needs no buffer.
+
+The nets of release 2.1 that the change joins are given in the following
+table, with the master that the script requires of each net's driver.
+
+==================  ====================  ========  =========================================
+Signal              Net                   Driver    Meaning
+==================  ====================  ========  =========================================
+clip_flagN_n        _000407_ to _000410_  SDFHx1    QN of clip_flags_q[N], N = 0 to 3
+core_reset          net1688               BUFx3     core reset, asserted high
+core_reset_n        net1710               INVx5     its complement
+strobe0             net1095               INVx2     wstrb[0] of the request
+strobe0_n           _016983_              INVx2     its complement
+wdata6_n            _000311_              SDFHx1    QN of u_axi_slave.req_wdata[6]
+events_write        _041811_              AND3x1    write to EVENTS carried out
+irq_enable_write    _041807_              AO21x1    write to IRQ_ENABLE carried out
+irq_enable_write_n  _041808_              INVx1     its complement
+events_read_n       _029298_              NAND2x1   read select of EVENTS, active low
+irq_enable_read_n   _029297_              INVx1     read select of IRQ_ENABLE, active low
+id_read_n           _029192_              NAND2x1   read select of ID, active low
+irq_none_345        _017786_              OA332x1   no enabled event among bits 3 to 5
+read6_zero          _042090_              AND3x1    holds read data bit 6 at 0
+read0               _048262_              OR2x2     a term of read data bit 0
+==================  ====================  ========  =========================================
+
+The spare flip-flops (SDFHx1) have only a QN output. Each stores the
+RTL's value, with D driven in the RTL's polarity, and the logic takes QN as
+the complement. A used flip-flop keeps SE on scan_en, SI, its clock and its
+place in the chain, and its QN net keeps the next SI as a load. The gates
+and the value of each new net are given in the following table, with e
+for EVENTS[6], en for IRQ_ENABLE[6] and c for clip_event_q. Each gate
+drives a new net of its own name with the prefix ``metal_``
+(build/metal/change/spares_used.rpt).
+
+====================  =============  ===============  ==================================================
+Gate                  Cell           Spare cell       Output
+====================  =============  ===============  ==================================================
+clip_any01            NAND2          spare_37_nand2   clip flag 0 or 1 set
+clip_any23            NAND2          spare_37_nand0   clip flag 2 or 3 set
+clip_none             NOR2           spare_37_nor0    no clip flag set
+clip_event_next       NOR2           spare_37_nor2    D of c: a flag set and no core reset
+clip_event            flip-flop      spare_37_dff1    c
+events_clip_hold      AOI22          spare_37_aoi22   c, or e without a clear of it
+events_clip_next_n    NAND2          spare_37_nand1   complement of events_clip_hold, high in a core reset
+events_clip_next      NOR2 as INV    spare_37_nor1    D of e
+events_clip           flip-flop      spare_37_dff0    e
+clip_clear_n          NAND2          spare_62_nand0   no write to EVENTS with wstrb[0]
+clip_clear            NOR2           spare_62_nor0    a write to EVENTS with wstrb[0] and wdata[6]
+enable_clip_write     NOR2           spare_62_nor2    a write to IRQ_ENABLE with wstrb[0]
+enable_clip_write_n   NAND2          spare_62_nand2   its complement
+enable_clip_select    OAI22          spare_62_oai22   wdata[6] at such a write, en otherwise
+enable_clip_next_n    NAND2          spare_62_nand1   complement of enable_clip_select, high in a core reset
+enable_clip_next      NOR2 as INV    spare_62_nor1    D of en
+irq_enable_clip       flip-flop      spare_62_dff0    en
+irq_clip_n            AOI22          spare_62_aoi22   low when irq_none_345 is high and e and en are not
+                                                      both set
+irq_none_3456         INV            spare_62_inv0    no enabled event among bits 3 to 6, to
+                                                      _074654_/A2
+read0_n               NOR2 as INV    spare_62_nor3    complement of read0
+read0_new             NAND2          spare_62_nand3   read0 or the ID select, to _089903_/B2
+read6_clip            OAI22          spare_36_oai22   e at the EVENTS select or en at the IRQ_ENABLE
+                                                      select
+read6_other           INV            spare_36_inv1    complement of read6_zero
+read6_zero_new        NOR2           spare_36_nor3    read6_zero and not read6_clip, to _089902_/B
+====================  =============  ===============  ==================================================
+
+Three pins of release 2.1 move onto the new logic, as listed in the
+following table.
+
+==============  ===================================  ==========  ========================
+Pin             Cell                                 From        To
+==============  ===================================  ==========  ========================
+_074654_/A2     AOI21 before the D of irq_core       _017786_    metal_irq_none_3456
+_089902_/B      NOR2 of the data of ans_rdata[6]     _042090_    metal_read6_zero_new
+_089903_/B2     AO33 of the data of ans_rdata[0]     _048262_    metal_read0_new
+==============  ===================================  ==========  ========================
+
+dont_touch is cleared on the 24 used cells, of which the three flip-flops
+never had it. The tie net spare_K_low of each used group loses it while
+the pins move and gets it back afterwards (DR21), so the free cells and
+every tie net stay as section 16.3 leaves them. The
+three NOR2 cells used as inverters keep B on their tie net.
+
+17.4 Nets and layers
+--------------------
+
+The change list (build/metal/final/changes.rpt, written by
+flow/metal_changes.py from release 2.1's final DEF and the changed one)
+counts 46 changed nets. 21 are new (``metal_*``), and 24 nets of release 2.1
+gain or lose pins: the three tie nets, the QN nets of the three used
+flip-flops, 15 logic nets, and net1095, net1688 and net1710. net3780 gains
+no pin and is only routed again, since the router moved it to make room
+beside net1095. No cell is added, removed, moved or resized, fill and tap
+cells included, and components, pins and special nets are unchanged.
+
+The changed nets are routed again on M2 to M7 with vias V1 to V6, and no
+wire or patch is drawn on M1 (checked by flow/metal_changes.py). The
+detailed route ends with 0 violations, 0 wiring faults and 0 antenna
+violations. The change list names M1 among each changed net's layers,
+because every connection to a cell pin is a VIA12 whose lower enclosure
+lies on M1 (DR26).
+
+The masks are compared with release 2.1's GDS by tests/mask_list, with
+KLayout. Every layer below M1 is equal. New geometry lies on 12 masks: V1,
+M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7. On M1 the via cells are
+placed at new points, but the merged M1 geometry is identical (XOR area
+0), so M1 needs no new mask.
+
+17.5 Timing through the change
+------------------------------
+
+flow/metal_paths.tcl times the worst path through each used cell with the
+final extracted parasitics and the flow's timer, setup at SS and hold at
+FF in func with the constraints' derates (build/metal/final/paths_800.rpt
+and paths_900.rpt). The worst path through each part of the change is given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 12 12 12
+
+   * - Part (cells)
+     - Worst setup path
+     - Setup at SS, 800 MHz (ps)
+     - Setup at SS, 900 MHz (ps)
+     - Hold at FF, both grades (ps)
+   * - clip_event_q (5)
+     - u_rst_core.stage2_q to spare_37_dff1/D
+     - +725.4
+     - +586.5
+     - +35.7
+   * - EVENTS[6] (6)
+     - u_axi_slave.req_addr[4] to spare_37_dff0/D
+     - +540.1
+     - +401.2
+     - +44.1
+   * - IRQ_ENABLE[6] (6)
+     - u_axi_slave.req_addr[4] to spare_62_dff0/D
+     - +500.3
+     - +361.4
+     - +39.1
+   * - irq term (2)
+     - u_lane_regs.events_q[3] to u_lane_regs.irq_core/D
+     - +873.1
+     - +734.2
+     - +48.7
+   * - read bit 6 (3)
+     - u_axi_slave.req_addr[10] to u_lane_regs.ans_rdata[6]/D
+     - +378.4
+     - +239.5
+     - +73.4
+   * - read bit 0, ID (2)
+     - u_axi_slave.req_addr[10] to u_lane_regs.ans_rdata[0]/D
+     - +380.8
+     - +241.9
+     - +101.1
+
+The worst setup slack through the change is +239.5 ps at SS at 900 MHz
+(+378.4 ps at 800 MHz), on bit 6 of the read multiplexer, and the worst
+hold slack is +35.7 ps at FF at the D of clip_event_q at both grades.
+Every part keeps more than the reserve's 100 ps, so no spare buffer was
+needed. The flow's final report gives the layout's worst slacks as before
+the change: setup +88.9 ps at SS at 900 MHz, at the frame-sync input, and
+hold +15.8 ps at FF.
+
+17.6 Reserve before and after
+-----------------------------
+
+tests/reserve times release 2.1's layout and the changed one at SS with
+the layout tool on the flow's extracted parasitics, and
+tests/reserve/compare.py sets the two runs side by side by class. The worst
+slack of each class is given in the following table.
+
+================================================  ==========  ==========  ==========  ==========
+Class                                             900 MHz,    900 MHz,    800 MHz,    800 MHz,
+                                                  before      after       before      after
+                                                  (ps)        (ps)        (ps)        (ps)
+================================================  ==========  ==========  ==========  ==========
+u_gearbox block select into matcher staging       +101.2      +101.2      +240.1      +240.1
+matcher decode loop                               +100.0      +99.9       +238.9      +238.8
+IFFT butterfly products                           +99.3       +99.3       +238.2      +238.2
+u_cyclic_prefix clip stage into sample_q          +100.5      +100.5      +239.4      +239.4
+u_symbol_timer into u_reassembly_queue            +108.3      +108.3      +247.2      +247.2
+u_gearbox inside                                  +881.4      +881.4      +1,020.3    +1,020.3
+into u_tone_mapper                                +101.7      +101.7      +240.6      +240.6
+matcher configuration from u_lane_regs            +100.6      +100.2      +239.5      +239.1
+others                                            +101.9      +101.8      +240.8      +240.7
+all classes                                       +99.3       +99.3       +238.2      +238.2
+================================================  ==========  ==========  ==========  ==========
+
+The worst path between registers keeps +99.3 ps at 900 MHz and +238.2 ps
+at 800 MHz. Three classes fall, the decode loop by 0.1 ps, the matcher
+configuration by 0.4 ps and the others by 0.1 ps, at both grades. At
+900 MHz one more decode-loop endpoint lies under 100 ps (+99.9 ps). The
+three used flip-flops add three endpoints to the others. The port ends are not part of the reserve. The
+reserve step gives the frame-sync input +87.7 ps after the change against
++88.9 ps before at 900 MHz, 1.2 ps lower than the flow's final report
+gives for the same end.
+
+17.7 Sign-off and checks
+------------------------
+
+The configurations signoff/dmttx_lane_metal.toml (name dmttx_lane-metal,
+800 MHz) and signoff/dmttx_lane_metal_900.toml (dmttx_lane-metal-900,
+900 MHz) judge the changed layout against the patched copy and its
+synthesis. Each names its own [files], which no longer stand in
+signoff/dmttx_lane.common.toml (DR22). Their [frozen] table starts from
+release 2.1's final DEF and keeps ports, pins, pin order, outline, base
+layers and clock tree, with no layers entry (DR26), and goals hold cells
+added, removed, resized and moved at 0. ``make signoff`` builds release
+2.1, checks the SHA-256 of its final DEF, makes the change and runs both
+configurations and every project step on the changed layout, the reserve
+before and after included. ``make signoff-2.1`` signs off release 2.1's
+own layout with signoff/dmttx_lane.toml and dmttx_lane_900.toml.
+
+The checks of the change are listed in the following table, with their
+result in the working build and the run of record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Check
+     - Result, r60
+     - Run of record
+   * - change script (flow/metal_eco.tcl)
+     - 24 cells used, 45 nets routed again, 0 violations, 0 wiring faults,
+       0 antenna violations
+     - r62
+   * - floorplan check on the changed layout, with the spare report of
+       the changed database (``make metal-spares``) and
+       ``--spare-report-after``
+     - passed, with 999 gates, 68 tie cells and 68 tie nets dont_touch
+       and 136 flip-flops and 21 used gates without it
+     - r62
+   * - change list (flow/metal_changes.py)
+     - 24 spare cells, 46 nets, no M1 wire, components, pins and special
+       nets unchanged
+     - r62
+   * - mask list (tests/mask_list)
+     - layers below M1 equal, 12 masks changed, M1 XOR area 0
+     - r64
+   * - paths through the change (flow/metal_paths.tcl)
+     - setup +239.5 ps at 900 MHz and +378.4 ps at 800 MHz, hold +35.7 ps
+     - r62
+   * - reserve before and after (tests/reserve)
+     - +99.3 ps at 900 MHz and +238.2 ps at 800 MHz in both, no class
+       down by more than 0.4 ps
+     - r62
+   * - final-netlist proof (tools/equivalence.sh) of
+       build/metal/final/final.v against the patched RTL
+     - proved, 1,753 compare points, 12,942 and 12,636 registers, 27 s
+     - r62
+   * - DRC of the windows that the changed nets touch
+     - 18 of the 228 windows touched, all drawn by seeds 9, 5, 0, 15, 2
+       and 6 together
+     - r61
+   * - sign-off of dmttx_lane-metal and dmttx_lane-metal-900
+     - not recorded in r60
+     - r62
+
+The proof is guided by the stages of the patched synthesis. In the
+proof's copy of the netlist, the three used flip-flops carry the names of
+the registers that they hold (build/metal/change/registers.txt), so that
+each finds its partner. Without those names the proof gave no answer
+after 510 s, with 588 registers left without a partner.
+
+tests/drc_windows/change_windows.py lists the DRC windows that the changed
+nets touch, 18 of the die's 228. The six seeds were picked from the clips
+of seeds 0 to 20 so that together they draw all 18, and r61 is the record
+of their full drc runs on the changed layout.

@@ -600,6 +600,36 @@ produce the figure.
      - -
      - -
      - r52_release_2_1.rst
+   * - r59
+     - bench of release 2.2: clip run order fix (882 reads in both
+       simulators), patched bench 12 of 12 runs, planted fault caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r59_bench_2_2.rst
+   * - r60
+     - change in metal on release 2.1's final database, working build:
+       24 spare cells, 46 nets, proof of the changed netlist
+     - +88.9
+     - 0
+     - +15.8
+     - -
+     - 0 router
+     - 11,374
+     - r60_metal_change.rst
+   * - r61
+     - DRC of the 18 windows that the changed nets touch, six seeds, every
+       run PASS
+     - -
+     - -
+     - -
+     - -
+     - 0 deck
+     - -
+     - r61_drc_change.rst
 
 Runs r01 and r02 were made at 4 threads, r03 to r16 at 8, and r17 and r18
 at 4 from a clean checkout; the layout of r16 at 4 threads was the same.
@@ -614,3 +644,6 @@ and r46 and r47 built the same final DEF.
 Runs r52a to r55 were made at 8 threads (r52b at 4), r53 to r55 from one
 clean checkout, and r52f and r53 built the same final DEF. Run r57 rebuilt
 that DEF at 8 threads in the working build and ran the drc check on it.
+Runs r59 to r61 were made in the working build, r60 at 8 threads; the
+changed layout of r60 has the final DEF SHA-256 d1d9622ad633bab0..., built
+from release 2.1's final DEF of r53 and r57.
