@@ -794,7 +794,8 @@ release 2.1 that covers each.
        release 2.2 left the worst path between registers at +99.3 ps and
        +238.2 ps, with no class down by more than 0.4 ps, and its own
        paths kept +239.5 ps at SS at 900 MHz (plan sections 17.5 and
-       17.6). Its sign-off at both grades is r62.
+       17.6). Its clean sign-off r62 passed at both grades, and the reserve
+       step there gave the same figures.
    * - DR18
      - medium
      - With every group cell dont_touch, the stitcher's SI reconnection,
@@ -849,7 +850,7 @@ release 2.1 that covers each.
        cell stopped the netlist checks and the parasitics check, and the
        scripts now name it spare_K_low (runs/r52_release_2_1.rst).
        Release 2.2's configurations have no spare entry either, and their
-       sign-off is r62.
+       clean sign-off r62 passed at both grades.
 
 
 9 Review of release 2.2, the clip interrupt in metal
@@ -865,8 +866,7 @@ and reset runs against the new bits, the clip run under the two
 simulators, and the layers that a connection to a spare cell changes. The
 findings are listed in the following table, with the runs of release 2.2
 that cover each: r59 for the bench, r60 for the working build, r61 for
-DRC, r62 for the clean sign-off and r64 for the hand-off. Where a covering
-run has no recorded result yet, the result names the run alone.
+DRC, r62 for the clean sign-off and r64 for the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -894,7 +894,7 @@ run has no recorded result yet, the result names the run alone.
      - Passed in r60: 24 cells rewired in three groups, 0 routing
        violations, and the floorplan check passed with 999 gates, 68 tie
        cells and 68 tie nets dont_touch and 136 flip-flops and 21 used
-       gates without it. r62.
+       gates without it. The same in the clean sign-off r62.
    * - DR22
      - high
      - No step synthesized the patched RTL, so the sign-off's equiv and
@@ -912,7 +912,10 @@ run has no recorded result yet, the result names the run alone.
      - Proof passed in r60: 1,753 compare points, 12,942 and 12,636
        registers, 27 s, with the three used flip-flops given the names
        of the registers that they hold. Without the names it gave no
-       answer after 510 s. Sign-off checks: r62.
+       answer after 510 s. In r62 the proof passed in 50 s, and equiv,
+       rtl and the gate-level bench of both metal configurations passed
+       (rtl with 431 of 38,167 points on random cycles, as in release
+       2.1).
    * - DR23
      - medium
      - The testbench compares ID with 0x444D5402, which fails on the
@@ -923,7 +926,8 @@ run has no recorded result yet, the result names the run alone.
        mask [5:0], since every run limits samples and so sets
        EVENTS.clip.
      - The sign-off bench of dmttx_lane-metal and dmttx_lane-metal-900
-     - r62
+     - Passed in r62 at both grades, bench 20 of 20 items, on the RTL and
+       both netlists (892 clip reads).
    * - DR24
      - medium
      - The resets run asserts the axi reset before the first limited
@@ -935,7 +939,10 @@ run has no recorded result yet, the result names the run alone.
      - test=resets, and the planted fault
        tests/faults/axi_reset_clears_clip.patch, which must fail the
        bench
-     - r59
+     - Passed in r59 and r62. The planted fault failed the resets run
+       ("EVENTS.clip in the first cycle after an axi reset in
+       mid-traffic (0x010) reads 0x00000000"), and the faults check of
+       dmttx_lane-metal caught it in r62.
    * - DR25
      - low
      - Five task calls of the clip run take two next_random() values as
@@ -945,7 +952,8 @@ run has no recorded result yet, the result names the run alone.
      - Each value is drawn in a statement of its own, in a fixed order.
        This is the one change allowed to the locked tb/.
      - The four-state and two-state clip runs
-     - r59
+     - Passed in r59: 882 reads and 14,018 limited samples in both
+       simulators (862 and 14,067 four-state before the fix).
    * - DR26
      - low
      - Every connection to a cell pin is a VIA12 whose lower enclosure
@@ -961,4 +969,6 @@ run has no recorded result yet, the result names the run alone.
        them a standard cell moved by one site
      - Mask list in r60: every layer below M1 equal, 12 masks changed
        (V1 to V6, M2 to M7), M1 with via cells at new points and an XOR
-       area of 0. Frozen check: r62. Hand-off: r64.
+       area of 0. Frozen check passed, 6 of 6 items at both grades, in
+       r62. The hand-off's mask list and its planted faults passed in
+       r64, the moved cell failing on 14 layers below M1.

@@ -348,8 +348,11 @@ following table.
      - new, with the 24 spare cells wired in and the changed nets routed
        again
    * - Liberty models
-     - changed only by the irq and read paths inside the block, with the
-       same port timing (the hand-off comparison of r64)
+     - written again from the changed layout. Each port's worst slack
+       with the stand-alone constraints equals the project's at each
+       grade (r64); the models were not compared arc by arc with release
+       2.1's, whose files of r55 differ from them in size by 13 to 47
+       bytes
    * - spare report
      - marks each cell used or free and counts the free cells of each
        group (section 10.4)

@@ -2275,7 +2275,8 @@ wired into the logic with new wires on M2 to M7 and their vias, and the
 base layers and M1 stay those of release 2.1. Pins, abstract, outline,
 power grid, clock tree and constraints are release 2.1's. The figures of
 this section come from the working build (run r60), and the clean sign-off
-run is r62.
+run r62 rebuilt the same layout (final DEF SHA-256 d1d9622ad633bab0...)
+and gave the same figures unless a sentence says otherwise.
 
 17.1 Function
 -------------
@@ -2590,42 +2591,42 @@ result in the working build and the run of record.
 
    * - Check
      - Result, r60
-     - Run of record
+     - Result of record
    * - change script (flow/metal_eco.tcl)
      - 24 cells used, 45 nets routed again, 0 violations, 0 wiring faults,
        0 antenna violations
-     - r62
+     - the same final DEF in r62
    * - floorplan check on the changed layout, with the spare report of
        the changed database (``make metal-spares``) and
        ``--spare-report-after``
      - passed, with 999 gates, 68 tie cells and 68 tie nets dont_touch
        and 136 flip-flops and 21 used gates without it
-     - r62
+     - passed in r62, the same counts
    * - change list (flow/metal_changes.py)
      - 24 spare cells, 46 nets, no M1 wire, components, pins and special
        nets unchanged
-     - r62
+     - the same in r62
    * - mask list (tests/mask_list)
      - layers below M1 equal, 12 masks changed, M1 XOR area 0
-     - r64
+     - the same in r64, planted faults failing
    * - paths through the change (flow/metal_paths.tcl)
      - setup +239.5 ps at 900 MHz and +378.4 ps at 800 MHz, hold +35.7 ps
-     - r62
+     - the same in r62
    * - reserve before and after (tests/reserve)
      - +99.3 ps at 900 MHz and +238.2 ps at 800 MHz in both, no class
        down by more than 0.4 ps
-     - r62
+     - the same in r62
    * - final-netlist proof (tools/equivalence.sh) of
        build/metal/final/final.v against the patched RTL
      - proved, 1,753 compare points, 12,942 and 12,636 registers, 27 s
-     - r62
+     - proved in r62, 50 s
    * - DRC of the windows that the changed nets touch
      - 18 of the 228 windows touched, all drawn by seeds 9, 5, 0, 15, 2
        and 6 together
-     - r61
+     - every run PASS with 0 violations (r61)
    * - sign-off of dmttx_lane-metal and dmttx_lane-metal-900
-     - not recorded in r60
-     - r62
+     - not run in r60
+     - SIGNOFF PASS, 30 and 29 checks passed (r62)
 
 The proof is guided by the stages of the patched synthesis. In the
 proof's copy of the netlist, the three used flip-flops carry the names of

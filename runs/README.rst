@@ -630,6 +630,45 @@ produce the figure.
      - 0 deck
      - -
      - r61_drc_change.rst
+   * - r62
+     - clean sign-off of release 2.2 from aea2fa0: SIGNOFF PASS on both
+       metal configurations, 22 of 22 steps (slack: sign-off, 900 MHz)
+     - +88.6
+     - 0
+     - +15.8
+     - -
+     - 0 deck
+     - 11,374
+     - r62_release_2_2.rst
+   * - r63
+     - release runs of both metal configurations at 1f00bb6, SIGNOFF
+       PASS, record 19 of 19
+     - -
+     - -
+     - -
+     - -
+     - 0 deck
+     - -
+     - r62_release_2_2.rst
+   * - r64
+     - hand-off of release 2.2 at 1f00bb6: 8 of 8 comparisons at 0.000 ps,
+       LEF equal to release 2.1's, mask list passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r62_release_2_2.rst
+   * - r65
+     - CI from a fresh clone of 1f00bb6, 11 passed in 1,130 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r62_release_2_2.rst
 
 Runs r01 and r02 were made at 4 threads, r03 to r16 at 8, and r17 and r18
 at 4 from a clean checkout; the layout of r16 at 4 threads was the same.
@@ -647,3 +686,7 @@ that DEF at 8 threads in the working build and ran the drc check on it.
 Runs r59 to r61 were made in the working build, r60 at 8 threads; the
 changed layout of r60 has the final DEF SHA-256 d1d9622ad633bab0..., built
 from release 2.1's final DEF of r53 and r57.
+Runs r62 to r64 were made at 8 threads in one clean checkout, and r62
+built the same final DEFs as the working build (release 2.1's of r53 and
+r57, and r60's). The rows of runs/signoff.csv named dmttx_lane-metal and
+dmttx_lane-metal-900 come from r62.

@@ -22,14 +22,14 @@ run on the four-state simulator through tools/four_state_sim.sh and on the
 two-state one built with the bench's own options at -O1 (the -Os build of
 tb/run_sim.sh ran for over 30 CPU minutes on one file and was stopped).
 
-=====================  =============  ===============  =======  ==================
-Clip run               Reads compared Limited samples  Cycles   DAC checksum
-=====================  =============  ===============  =======  ==================
-four-state, before     862            14,067           119,524  35a182989a4fd74a
-two-state, before      882            14,018           119,344  060331deaf2ae67f
-four-state, after      882            14,018           119,344  060331deaf2ae67f
-two-state, after       882            14,018           119,344  060331deaf2ae67f
-=====================  =============  ===============  =======  ==================
+====================  ==============  ===============  =======  ==================
+Clip run              Reads compared  Limited samples  Cycles   DAC checksum
+====================  ==============  ===============  =======  ==================
+four-state, before    862             14,067           119,524  35a182989a4fd74a
+two-state, before     882             14,018           119,344  060331deaf2ae67f
+four-state, after     882             14,018           119,344  060331deaf2ae67f
+two-state, after      882             14,018           119,344  060331deaf2ae67f
+====================  ==============  ===============  =======  ==================
 
 The sign-off bench of signoff/dmttx_lane.toml on the unpatched RTL with
 the fixed testbench passed lock (2 of 2), design (14 of 14) and bench (20

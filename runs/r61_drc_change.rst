@@ -55,7 +55,10 @@ Seed  Verdict     Violations  Stock markers  Time (s)  Windows of the change dra
                                                         (13, 9)
 ====  ==========  ==========  =============  ========  =================================
 
-Each full run gave "PASS drc 3 of 3 items passed". The clips of each full
+change_windows.py failed, as it must, on the placements of seed 0 alone
+("FAIL 14 of 18 windows of the change undrawn by 1 runs") and on the
+places file of a draw that was still being written ("no grid or no PASS
+line"). Each full run gave "PASS drc 3 of 3 items passed". The clips of each full
 run were placed again after it ended, 46 on 46 places each, and
 change_windows.py on those six placements printed "PASS all 18 windows of
 the change drawn by 6 runs". Stock markers lie in the 15 to 17 rules that
