@@ -15,6 +15,7 @@ module cyclic_prefix (
     output logic      [39:0] dac_data,
     input  wire logic        clip_clear,
     output logic      [31:0] clip_count,
+    output logic             clip_event,
     input  wire logic        test_enable
 );
 
@@ -210,6 +211,20 @@ module cyclic_prefix (
             end
         end
     end
+
+    // EVENTS.clip source: set at the edge that puts a limited sample on
+    // dac_data, the edge at which CLIP_COUNT counts it (release 2.2).
+    logic clip_event_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            clip_event_q <= 1'b0;
+        end else begin
+            clip_event_q <= |clip_flags_q;
+        end
+    end
+
+    assign clip_event = clip_event_q;
 
 endmodule
 

@@ -154,6 +154,7 @@ module dmttx_lane (
     logic [11:0] clip_bank1;
     logic        clip_clear;
     logic [31:0] clip_count;
+    logic        clip_event;
     logic        list_req;
     logic        list_we;
     logic [5:0]  list_addr;
@@ -249,6 +250,7 @@ module dmttx_lane (
         .ev_lock_lost     (ev_lock_lost),
         .ev_elastic       (ev_elastic),
         .ev_swap_refused  (ev_swap_refused),
+        .ev_clip          (clip_event),
         .clip_count       (clip_count),
         .clip_clear       (clip_clear),
         .test_enable      (scan_en)
@@ -812,6 +814,7 @@ module dmttx_lane (
         .dac_data     (dac_data),
         .clip_clear   (clip_clear),
         .clip_count   (clip_count),
+        .clip_event   (clip_event),
         .test_enable  (scan_en)
     );
 

@@ -50,6 +50,7 @@ module lane_regs (
     input  wire logic        ev_lock_lost,
     input  wire logic        ev_elastic,
     input  wire logic        ev_swap_refused,
+    input  wire logic        ev_clip,
     input  wire logic [31:0] clip_count,
     output logic             clip_clear,
     input  wire logic        test_enable
@@ -77,7 +78,7 @@ module lane_regs (
     localparam logic [11:0] ADDR_COMP1_HI      = 12'h054;
     localparam logic [11:0] ADDR_COMP1_K       = 12'h058;
 
-    localparam logic [31:0] ID_VALUE       = 32'h444D_5402;
+    localparam logic [31:0] ID_VALUE       = 32'h444D_5403;
     localparam logic [55:0] UNIFORM_COUNTS = {8{7'd8}};
     localparam logic [7:0]  UNIFORM_K      = 8'd173;
 
@@ -99,10 +100,11 @@ module lane_regs (
     logic        comp_locked;
     logic [31:0] read_value;
     logic [31:0] write_mask;
-    logic [5:0]  events_q;
+    logic [6:0]  events_q;
     logic [5:0]  irq_enable_q;
-    logic [5:0]  events_set;
-    logic [5:0]  events_clear;
+    logic        irq_enable_clip_q;
+    logic [6:0]  events_set;
+    logic [6:0]  events_clear;
     logic [31:0] comp_merge;
     logic        do_write;
     logic [31:0] clip_count_q;
@@ -138,8 +140,8 @@ module lane_regs (
             ADDR_CTRL:          read_value = {31'd0, run};
             ADDR_SWAP:          read_value = {31'd0, swap_pending};
             ADDR_STATUS:        read_value = {26'd0, active_bank, swap_pending, stopped_empty, transmitting, phased, locked};
-            ADDR_EVENTS:        read_value = {26'd0, events_q};
-            ADDR_IRQ_ENABLE:    read_value = {26'd0, irq_enable_q};
+            ADDR_EVENTS:        read_value = {25'd0, events_q};
+            ADDR_IRQ_ENABLE:    read_value = {25'd0, irq_enable_clip_q, irq_enable_q};
             ADDR_SHADOW_LENGTH: read_value = {26'd0, active_bank ? length_bank0 : length_bank1};
             ADDR_SHADOW_CLIP:   read_value = {20'd0, active_bank ? clip_bank0 : clip_bank1};
             ADDR_ACTIVE_LENGTH: read_value = {26'd0, active_bank ? length_bank1 : length_bank0};
@@ -315,6 +317,16 @@ module lane_regs (
         end
     end
 
+    // IRQ_ENABLE[6] stands on the free-running clock, since it was added in
+    // metal from a spare flip-flop that no clock gate reaches.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            irq_enable_clip_q <= 1'b0;
+        end else if (do_write && req_addr == ADDR_IRQ_ENABLE) begin
+            irq_enable_clip_q <= comp_merge[6];
+        end
+    end
+
     // Swap request
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -328,8 +340,8 @@ module lane_regs (
     // Events and interrupt
     // ----------------------------------------------------------------
 
-    assign events_set   = {ev_swap_refused, ev_elastic, ev_lock_lost, ev_sync_off_grid, ev_underrun, ev_overrun};
-    assign events_clear = (do_write && req_addr == ADDR_EVENTS && req_wstrb[0]) ? req_wdata[5:0] : 6'd0;
+    assign events_set   = {ev_clip, ev_swap_refused, ev_elastic, ev_lock_lost, ev_sync_off_grid, ev_underrun, ev_overrun};
+    assign events_clear = (do_write && req_addr == ADDR_EVENTS && req_wstrb[0]) ? req_wdata[6:0] : 7'd0;
 
     // A new event wins over a clear in the same cycle.
     always_ff @(posedge clk) begin
@@ -338,7 +350,7 @@ module lane_regs (
             irq_core <= 1'b0;
         end else begin
             events_q <= (events_q & ~events_clear) | events_set;
-            irq_core <= |(events_q & irq_enable_q);
+            irq_core <= |(events_q & {irq_enable_clip_q, irq_enable_q});
         end
     end
 
