@@ -170,7 +170,8 @@ not yet carried out. A channel's ready falls in the cycle after
 its handshake and stays low until the transaction has been answered and the
 slave is idle again. Another channel whose ready is still high may be
 accepted in the cycle in which a transaction starts, and its request then
-waits until that transaction has been answered. The address and data of a
+waits until that transaction has been answered and starts at that
+transaction's A5. The address and data of a
 write may be accepted in the same cycle or in either order. A transaction
 starts at the axi edge after its last channel was accepted (AW and W for a
 write, AR for a read) and is carried out in core. Its response stays valid
@@ -180,6 +181,8 @@ The cycles of a transaction with the master's ready and valid signals always
 high are given in the following table, counted in axi edges from the
 handshake A0. An access to LIST[e] takes two axi cycles more, because the
 list macro answers 3 core cycles after the register block issues the access.
+A LIST[e] write refused for its strobes does not reach the macro and takes
+the register column.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +271,7 @@ The response of every transaction is given in the following table.
 The write response travels on B and the read response on R, also when the
 answer is SLVERR because of a core reset. axi_rdata and axi_rresp are
 meaningful only while axi_rvalid is high, and after an axi reset they are 0
-and OKAY. The slave decodes all 12 address bits for the registers. The tone
+and OKAY until the next response on B or R. The slave decodes all 12 address bits for the registers. The tone
 list occupies 0x100 to 0x1FF, where bits [7:2] give the entry and bits [1:0]
 are ignored.
 

@@ -1333,7 +1333,9 @@ decision. The gearbox takes rows from the first row flagged row_first.
 When run is cleared in TRANSMIT, the gearbox completes the open triple
 (section 5.1) and then drops rows. The windows stay payload windows while
 work remains, and DRAIN goes to EMPTYING at the first window boundary with no
-work left. The tones after the last amplitude of the last triple are written
+work left. Work is judged in the last cycle of a window, so when the last
+amplitude is taken in cycle 35 the next window is still active and carries
+zero tones. The tones after the last amplitude of the last triple are written
 as zero, without an underrun event. In FLUSH the staged and running triples
 run through the matchers outside active windows, with no output, and FLUSH
 goes to EMPTYING once no work remains and no window is decided, copied or
@@ -1357,15 +1359,18 @@ Each bank holds a tone list, its length and a clip level. The active bank is
 used for new windows, and AXI reaches the other one, the shadow. The
 register block passes a SWAP request to the symbol timer one core cycle
 after it carries out the write. A request with a shadow length above 36 is
-refused. Event swap_refused then pulses in the next cycle, and nothing
+refused. Event swap_refused then pulses in the next cycle, and
+EVENTS.swap_refused is set at core edge A2 + 2 of the SWAP write. Nothing
 becomes pending. A SWAP write while a swap is pending is ignored without an
 event.
 
 swap_pending rises in the cycle after the request. When no window is
 decided, being read or active, the swap lands at once, and active_bank
 changes 2 cycles after the request. Otherwise it lands at the next decision
-(window cycle 24), active_bank changes in cycle 25, and the window that
-starts 12 cycles later is the first one mapped from the new bank. When it
+(window cycle 24), taken from the cycle in which swap_pending rises, which
+begins at core edge A2 + 1 of the SWAP write. Then active_bank changes in
+cycle 25, and the window that starts 12 cycles later is the first one mapped
+from the new bank. When it
 lands, the list, its length and its clip level change roles together. Every
 symbol carries its bank bit down the pipeline, and the clip stage uses the
 clip level of that bank.
