@@ -212,5 +212,3 @@ clean:
 # Tests, CI and sign-off targets
 include ci.mk
 
-# Release 2.2, the change in metal
-include eco/metal.mk

@@ -9,12 +9,9 @@
 # abstract LEF, GDS, netlist and parasitics are written once. Each grade
 # gets constraints that stand alone and a Liberty model for each mode and
 # corner, and a pointer-skew report. The spare cell report lists the spare
-# groups for changes in metal alone. handoff builds release 2.2's layout
-# first, release 2.1's with the clip interrupt made in metal, and
-# handoff-2.1 release 2.1's own; handoff-views takes whatever layout of
-# the release that SIGNOFF_RELEASE names is there. The folder is written
-# afresh, so that a view left from an earlier run can't pass the check.
-HANDOFF_LAYOUT   = $(SIGNOFF_LAYOUT)
+# groups for changes in metal alone. The folder is written afresh, so that
+# a view left from an earlier run can't pass the check.
+HANDOFF_LAYOUT  := $(SIGNOFF_LAYOUT)
 HANDOFF_CHECK   := $(SIGNOFF_TESTS)/handoff_sdc
 HANDOFF_GRADES  := 800 900
 HANDOFF_MODES   := func shift
@@ -24,42 +21,25 @@ HANDOFF_STA     := sta -no_splash -threads 1 -exit
 STA_UNMATCHED   := ^Warning (349|351|354|361|363|366|47[0-9]):
 POINTER_DIR     := $(SIGNOFF_TESTS)/pointer_skew
 
-# Release 2.2 also hands off the change list and the mask list, and its
-# abstract must be release 2.1's, written the same way, byte for byte.
-# Its spare report marks each cell used or free and counts the free cells
-# of each group.
-ifeq ($(SIGNOFF_RELEASE),2.1)
-HANDOFF_DIR     := build/handoff-2.1
-HANDOFF_CHANGE  :=
-HANDOFF_COPIES  := final.gds final.v final.spef
-else
 HANDOFF_DIR     := build/handoff
-HANDOFF_CHANGE  := on
-HANDOFF_COPIES  := final.gds final.v final.spef changes.rpt
-endif
+HANDOFF_COPIES  := final.gds final.v final.spef
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
-RELEASE_2_1_LEF := $(HANDOFF_WORK)/$(DESIGN)_2.1.lef
 
 # Views of one grade
 handoff_grade_views = $(foreach model,$(HANDOFF_MODELS),$(DESIGN)_$(1)_$(model).sdc $(DESIGN)_$(1)_$(model).lib) \
                       pointer_skew_$(1).rpt
 
-HANDOFF_VIEWS   := $(HANDOFF_COPIES) $(if $(HANDOFF_CHANGE),mask_list.rpt) $(DESIGN).lef $(DESIGN)_spares.rpt \
+HANDOFF_VIEWS   := $(HANDOFF_COPIES) $(DESIGN).lef $(DESIGN)_spares.rpt \
                    $(foreach grade,$(HANDOFF_GRADES),$(call handoff_grade_views,$(grade)))
 
 # The pointer-skew runs are the longest sessions, so they start first.
 HANDOFF_TARGETS := $(addprefix $(HANDOFF_DIR)/,$(filter pointer_skew_%,$(HANDOFF_VIEWS)) $(DESIGN).lef \
-                       $(DESIGN)_spares.rpt $(filter %.sdc %.lib,$(HANDOFF_VIEWS))) \
-                   $(if $(HANDOFF_CHANGE),$(RELEASE_2_1_LEF))
+                       $(DESIGN)_spares.rpt $(filter %.sdc %.lib,$(HANDOFF_VIEWS)))
 
-.PHONY: handoff handoff-2.1 handoff-views
+.PHONY: handoff handoff-views
 
-# The release reaches the views' make through the environment.
-handoff: final metal
-	@SIGNOFF_RELEASE=2.2 $(MAKE) --no-print-directory handoff-views
-
-handoff-2.1: final
-	@SIGNOFF_RELEASE=2.1 $(MAKE) --no-print-directory handoff-views
+handoff: final
+	@$(MAKE) --no-print-directory handoff-views
 
 # The views are written by a make of its own, at most HANDOFF_JOBS
 # sessions at once and one thread each. -k keeps every view that can be
@@ -93,59 +73,9 @@ handoff-views:
 	wait; \
 	echo "handoff: constraints compared in $$(( $$(date +%s) - start )) s"
 
-ifneq ($(SIGNOFF_RELEASE),2.1)
-# The masks that differ from release 2.1's, listed into the folder, and
-# the list's planted faults
-	@start=$$(date +%s); status=0; \
-	echo "handoff: listing the masks that differ from release 2.1's"; \
-	$(MAKE) --no-print-directory mask-list MASK_LIST_NEW=$(HANDOFF_LAYOUT)/final.gds \
-	    MASK_LIST_REPORT=$(HANDOFF_DIR)/mask_list.rpt > $(HANDOFF_WORK)/mask_list.log 2>&1 || status=1; \
-	$(MAKE) --no-print-directory mask-list-bad > $(HANDOFF_WORK)/mask_list_bad.log 2>&1 || status=1; \
-	echo $$status > $(HANDOFF_WORK)/mask_list.status; \
-	echo "handoff: masks listed in $$(( $$(date +%s) - start )) s"
-
-# The abstract equal to release 2.1's, the change list copied in, the
-# mask list passed, and the spare report marking every cell used or free
-# with the counts of each group and of the whole. The floorplan check
-# then holds the marks against the changed DEF and the change list.
-	@failed=0; \
-	if ! cmp $(HANDOFF_DIR)/$(DESIGN).lef $(RELEASE_2_1_LEF); then \
-	    echo "handoff: $(DESIGN).lef differs from release 2.1's abstract $(RELEASE_2_1_LEF)"; failed=1; \
-	fi; \
-	if [ "$$(cat $(HANDOFF_WORK)/mask_list.status)" != 0 ]; then \
-	    tail -n 5 $(HANDOFF_WORK)/mask_list.log $(HANDOFF_WORK)/mask_list_bad.log; \
-	    echo "handoff: the mask list or its planted faults failed, logs in $(HANDOFF_WORK)"; failed=1; \
-	elif [ "$$(grep -c '^PASS mask_list:' $(HANDOFF_DIR)/mask_list.rpt)" != 1 ] \
-	        || grep -q '^FAIL' $(HANDOFF_DIR)/mask_list.rpt; then \
-	    echo "handoff: mask_list.rpt has no single PASS line"; failed=1; \
-	else \
-	    grep '^PASS mask_list:' $(HANDOFF_DIR)/mask_list.rpt | sed 's/^/handoff: /'; \
-	fi; \
-	if ! awk '$$1 == "group" { groups++; if (NF != 11 || $$10 != "used" || $$11 > $$9) bad++; \
-	                             listed[$$2] = $$11; size[$$2] = $$9 } \
-	          $$1 == "cell" { members[$$2]++; \
-	                          if ($$NF == "used") { used++; marked[$$2]++ } else if ($$NF != "free") bad++ } \
-	          $$1 == "free" { counted[$$2]++ } \
-	          END { for (group in listed) \
-	                    if (listed[group] != marked[group] + 0 || size[group] != members[group] || counted[group] != 1) bad++; \
-	                exit !(groups > 0 && !bad && used > 0) }' \
-	        $(HANDOFF_DIR)/$(DESIGN)_spares.rpt 2> /dev/null; then \
-	    echo "handoff: $(DESIGN)_spares.rpt does not mark every cell used or free and count each group's free cells"; \
-	    failed=1; \
-	elif ! $(CHECK_FLOORPLAN) --def $(HANDOFF_LAYOUT)/final.def --spare-report $(HANDOFF_DIR)/$(DESIGN)_spares.rpt \
-	        --spare-report-after --spare-changes $(HANDOFF_DIR)/changes.rpt > $(HANDOFF_WORK)/spares_check.txt 2>&1; then \
-	    grep '^FAIL' $(HANDOFF_WORK)/spares_check.txt | head -n 5; \
-	    echo "handoff: the spare report or the layout fails the floorplan check, see $(HANDOFF_WORK)/spares_check.txt"; \
-	    failed=1; \
-	else \
-	    grep -E '^end |^# Free cells of all groups' $(HANDOFF_DIR)/$(DESIGN)_spares.rpt | sed 's/^#* */handoff: /'; \
-	fi; \
-	echo $$failed > $(HANDOFF_WORK)/change.status
-endif
-
 # Every view present and not empty, the models naming the block, the
 # constraints marked as generated at their grade, the spare report's end
-# line counting its groups, cells and any used cells, the pointer skew
+# line counting its groups and cells, the pointer skew
 # within its limits and the shift models timing every scan port
 	@failed=0; \
 	for view in $(HANDOFF_VIEWS); do \
@@ -158,10 +88,8 @@ endif
 	if ! grep -q '^MACRO $(DESIGN)$$' $(HANDOFF_DIR)/$(DESIGN).lef 2> /dev/null; then \
 	    echo "handoff: $(DESIGN).lef has no macro $(DESIGN)"; failed=1; \
 	fi; \
-	if ! awk -v marked=$(if $(HANDOFF_CHANGE),1,0) \
-	          '/^group / { groups++ } /^cell / { cells++; if ($$NF == "used") used++ } /^end / { ends++; line = $$0 } \
-	           END { end = "end groups " groups " cells " cells; if (marked) end = end " used " (used + 0); \
-	                 exit !(ends == 1 && groups > 0 && line == end) }' \
+	if ! awk '/^group / { groups++ } /^cell / { cells++ } /^end / { ends++; line = $$0 } \
+	           END { exit !(ends == 1 && groups > 0 && line == "end groups " groups " cells " cells) }' \
 	        $(HANDOFF_DIR)/$(DESIGN)_spares.rpt 2> /dev/null; then \
 	    echo "handoff: $(DESIGN)_spares.rpt has no end line that counts its groups and cells"; failed=1; \
 	fi; \
@@ -196,9 +124,6 @@ endif
 	done; \
 	if [ "$$(cat $(HANDOFF_WORK)/views.status)" != 0 ]; then \
 	    echo "handoff: a view's session failed, logs in $(HANDOFF_WORK)"; failed=1; \
-	fi; \
-	if [ -n "$(HANDOFF_CHANGE)" ] && [ "$$(cat $(HANDOFF_WORK)/change.status 2> /dev/null)" != 0 ]; then \
-	    echo "handoff: the checks of the change failed"; failed=1; \
 	fi; \
 	[ $$failed = 0 ] || { echo "handoff: FAIL, views in $(HANDOFF_DIR)"; exit 1; }
 	@echo "handoff: PASS, views in $(HANDOFF_DIR)"
@@ -243,25 +168,13 @@ endef
 $(HANDOFF_DIR)/$(DESIGN).lef:
 	$(call write_lef,$(HANDOFF_LAYOUT)/final.odb)
 
-$(RELEASE_2_1_LEF):
-	$(call write_lef,$(BUILD)/final/final.odb)
-
-# Spare cells. On a changed layout the records of its own database are
-# marked used or free from the DEF's connections.
+# Spare cells
 $(HANDOFF_DIR)/$(DESIGN)_spares.rpt:
 	@echo "handoff: writing $(@F)"
-ifeq ($(SIGNOFF_RELEASE),2.1)
 	@log=$(HANDOFF_WORK)/$(@F).log; \
 	if ! INPUT_DB=$(HANDOFF_LAYOUT)/final.odb OUT_FILE=$@ $(LAYOUT) flow/spare_report.tcl > $$log 2>&1; then \
 	    tail -n 20 $$log; echo "handoff: $(@F) failed, log in $$log"; exit 1; \
 	fi
-else
-	@log=$(HANDOFF_WORK)/$(@F).log; \
-	if ! python3 tests/spare_usage/spare_usage.py --report $(METAL_SPARES) --def $(HANDOFF_LAYOUT)/final.def \
-	        --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --settings flow/settings.tcl --out $@ > $$log 2>&1; then \
-	    tail -n 20 $$log; echo "handoff: $(@F) failed, log in $$log"; exit 1; \
-	fi
-endif
 
 # Timing models, timed without the driving cell, whose delay would
 # otherwise be counted into every arc from an input. ASAP7 has one set of
