@@ -132,9 +132,12 @@ The budgets are absolute and hold at both speed grades. At 900 MHz they
 leave 263.6 ps inside the block at the DAC and frame-sync ports, 897 ps at
 AXI and 2.34 ns at the host inputs, after the setup uncertainty.
 
-The reset ports are asserted asynchronously, must stay low for at least
-100 ns, and are released through a two-stage synchronizer in their own
-domain. Every clock must run while its reset is low.
+The reset ports are asynchronous and must stay low for at least 100 ns.
+Each is synchronized on the clock of every domain that it clears. The
+synchronized reset falls at the first edge of that clock after the port
+falls and rises at the second edge after the port rises, so every output
+port changes only right after an edge of its own clock, also in a reset.
+Every clock must run while its reset is low.
 
 1.1 Rates
 ---------
@@ -543,7 +546,8 @@ Accesses around a swap are listed in the following table with their outcome.
 ----------
 
 The behaviour of the ports while a domain is in reset, and in the first
-cycles after its reset ends, is given in the following table.
+cycles after its reset ends, is given in the following table. E1 is the
+first axi_clk edge after the reset port falls and E2 the next one.
 
 .. list-table::
    :header-rows: 1
@@ -552,9 +556,9 @@ cycles after its reset ends, is given in the following table.
    * - Case
      - Outcome
    * - axi in reset
-     - The ready outputs fall as soon as axi_rst_n falls, and bvalid, rvalid
-       and irq are low from the next axi edge. Nothing is accepted, and a
-       pending response is dropped. The configuration, the events, CLIP_COUNT
+     - The ready outputs are low from E1, and bvalid, rvalid and irq are low
+       from E2. Nothing is accepted after E1, and a pending response is
+       dropped. The configuration, the events, CLIP_COUNT
        and the transmitter are not affected.
    * - axi reset during a transaction
      - The transaction is abandoned and never answered. A write that core
@@ -565,25 +569,26 @@ cycles after its reset ends, is given in the following table.
        rises, if core is out of reset. A request presented in the first
        cycle after the release waits for them and is carried out normally.
    * - core in reset
-     - The ready outputs fall as soon as core_rst_n falls, since they are
-       gated by the reset synchronizers, whose outputs fall at once. irq is
-       low from the next axi edge. dac_data is 0 from the fourth core edge
-       in reset. The registers take their reset values.
+     - The ready outputs are low from E1, and irq is low from E2. dac_data
+       is 0 from the fifth core_clk edge after core_rst_n falls. The
+       registers take their reset values.
    * - core reset during a transaction
-     - A transaction accepted before core_rst_n falls, and not yet answered,
-       is answered with SLVERR and zero read data on its own channel (B for
-       a write), at the first axi edge after the fall, or at the second if
-       it had not yet started. A response already valid keeps its value and
-       waits for the master. A write of which only AW or only W was accepted
-       keeps that half and completes after the reset, against the reset
-       values.
+     - Every transaction accepted up to E1 and not answered by E1 is
+       answered at E2 with SLVERR and zero read data, on its own channel (B
+       for a write, R for a read). A read held behind a write is answered at
+       the same edge as the write, whatever happens on B, so bvalid and
+       rvalid can then be high together. A response valid by E1 keeps its
+       value and waits for the master, so a write that core carried out
+       before the fall can still be answered OKAY at E1. A write of which
+       only AW or only W was accepted keeps that half and completes after
+       the reset, against the reset values.
    * - write of CLIP_COUNT and core reset
-     - The rows above decide the response: a write accepted before
-       core_rst_n falls and not yet answered gets SLVERR, whether or not
-       core had carried it out, and a write of which only AW or only W was
-       accepted completes after the reset with OKAY and clears the count
-       then. The reset clears the count in every case, and no write is
-       accepted while core is in reset.
+     - The rows above decide the response: a write accepted up to E1 and
+       not answered by E1 gets SLVERR, whether or not core had carried it
+       out, and a write of which only AW or only W was accepted completes
+       after the reset with OKAY and clears the count then. The reset clears
+       the count in every case, and no write is accepted after E1 while core
+       is in reset.
    * - core reset ends
      - The core registers leave reset at the second core edge after
        core_rst_n rises, and the ready outputs rise at the third axi_clk

@@ -141,15 +141,22 @@ shift every port has a budget of 5.0 ns in and out.
 ----------
 
 Each domain has its own active-low reset port: core_rst_n, axi_rst_n and
-hrx0_rst_n to hrx3_rst_n. A port reset is asserted asynchronously and
-released through rtl/lib/reset_sync.sv, two flip-flops with asynchronous
-reset that are the only such flip-flops in the design. The synchronized reset
-falls as soon as the port falls and rises on the second clock edge after the
-port rises. core_rst_n is also synchronized on axi_clk (u_rst_core_in_axi)
-and axi_rst_n on core_clk (u_rst_axi_in_core), so that each side of the
-register port sees both resets. Every other flip-flop has a synchronous reset
-or none, and a flip-flop without reset is always written before its content
-is used.
+hrx0_rst_n to hrx3_rst_n. Each port reset is synchronized by
+rtl/lib/reset_sync.sv. Its two synchronizer flip-flops, the only flip-flops
+in the design with an asynchronous reset, clear as soon as the port falls and
+release on the second clock edge after the port rises. A third flip-flop
+without reset, held_q, takes the first one's output at every edge, and the
+synchronized reset is the OR of held_q and the second flip-flop. It
+therefore falls at the first clock edge after the port falls, never between
+edges, and rises on the second edge after the port rises, as both do. No other flip-flop samples a reset that changes
+asynchronously, so every flip-flop that a synchronized reset reaches sees it
+change at the same edge. A fall within the setup window of an edge can delay
+held_q by one edge, which delays the whole reset alike. core_rst_n is also
+synchronized on axi_clk
+(u_rst_core_in_axi) and axi_rst_n on core_clk (u_rst_axi_in_core), so that
+each side of the register port sees both resets. Every other flip-flop has
+a synchronous reset or none, and a flip-flop without reset is always written
+before its content is used.
 
 What a reset of one domain alone does is given in the following table.
 
@@ -161,9 +168,9 @@ What a reset of one domain alone does is given in the following table.
      - Inside the domain
      - Effect on the other domains
    * - hrx i
-     - The write side of lane i discards host words, drops W and holds its
-       write pointer at 0. After the release W rises as soon as the write
-       side sees R high.
+     - The write side of lane i discards host words, drops W and clears its
+       write pointer at one hrx edge, and holds the pointer at 0. After the
+       release W rises as soon as the write side sees R high.
      - The read side of lane i sees W low and flushes within about 4 core
        cycles, and lane i stops running. If deskew is locked, lock is lost
        with one event lock_lost, and deskew discards the non-idle heads of
@@ -179,15 +186,18 @@ What a reset of one domain alone does is given in the following table.
        the symbol timer dropped. Every read side flushes, deskew unlocks
        without an event lock_lost, and the reassembly queue, the gearbox
        and the matchers are emptied. The transform pipeline has no reset.
-       dac_data is 0 from the fourth core edge in reset, and every window
-       that began before the release is sent as zeros. The SRAM contents
-       and the reorder masks are kept, and each mask is cleared when its
-       half is next used (section 5.5), so no old tone is transmitted.
+       dac_data is 0 from the fifth core edge after core_rst_n falls, and
+       every window that began before the release is sent as zeros. The
+       SRAM contents and the reorder masks are kept, and each mask is
+       cleared when its half is next used (section 5.5), so no old tone is
+       transmitted.
      - The write side of every lane sees R low, drops W and clears its
        write pointer. Each lane restarts once its read side has seen W low,
-       whatever the length of the reset. AXI ready outputs are low, a
-       request that AXI has accepted is answered with SLVERR and zero data,
-       and irq is low.
+       whatever the length of the reset. AXI ready outputs are low from the
+       first axi edge after core_rst_n falls. Every request that AXI has
+       accepted up to that edge and not yet answered is answered at the next
+       one with SLVERR and zero data, on its own channel, and irq is low from
+       then on.
    * - axi
      - The AXI slave returns to idle with no response pending and irq low.
        A response that was pending is dropped.
@@ -199,7 +209,8 @@ What a reset of one domain alone does is given in the following table.
 
 Every reset must last at least 100 ns (17 hrx cycles, 80 core cycles or 40
 axi cycles). The following table lists what each reset must clear and how
-long that takes, the longest being the hrx handshake at about 20 ns.
+long that takes from the fall of the port, the longest being the hrx
+handshake at about 26 ns.
 
 .. list-table::
    :header-rows: 1
@@ -209,20 +220,21 @@ long that takes, the longest being the hrx handshake at about 20 ns.
      - Must clear
      - Time needed
    * - any
-     - every synchronous-reset flip-flop sees at least one edge
-     - one hrx cycle, 5.7 ns
+     - the synchronized reset falls at the first edge, and every
+       synchronous-reset flip-flop sees at least one edge after it
+     - two hrx cycles, 11.4 ns
    * - hrx i
      - W falls, the read side sees it low through two synchronizer stages
        and flushes, and its cleared read pointer reaches the write side
        (two hrx synchronizer stages and a register) before the write side
        writes again
-     - about 20 ns
+     - about 26 ns
    * - core
-     - the DAC port registers are zero (4 core cycles), and the AXI slave
-       answers a waiting request at an axi edge (one axi cycle). The
-       elastic handshake restarts correctly after a core reset of any
-       length.
-     - 5 ns
+     - the DAC port registers are zero (5 core cycles), and the AXI slave
+       answers every waiting request at the second axi edge (two axi
+       cycles). The elastic handshake restarts correctly after a core reset
+       of any length.
+     - 6.25 ns
    * - axi
      - a list access already issued to the list macro completes before
        lane_regs can issue another (3 core cycles)
@@ -615,7 +627,10 @@ pointer by the time both levels are high, and both pointers restart at 0
 together. A core reset puts every read side in FLUSH, and the write sides
 follow when they see R low. An hrx reset drops W, which moves its read side
 from RUN through FLUSH to WAIT within about 4 core cycles, and the write side
-raises W again after its release.
+raises W again after its release. The reset clears W and the write pointer
+at the same hrx edge. The read side sees W low through its synchronizer at
+least one core cycle before the cleared pointer reaches its fill flags three
+stages later, so the jump of the pointer raises no elastic error.
 
 4.2 Deskew
 ----------

@@ -65,9 +65,20 @@ module axi_slave (
     logic   take_ar;
     logic   start_write;
     logic   start_read;
+    logic   cancel_write;
+    logic   cancel_read;
     logic   answered;
-    logic   response_done;
+    logic   answer_write;
+    logic   answer_read;
+    logic   b_next;
+    logic   r_next;
+    state_t state_next;
+    logic   write_next;
+    logic   both_next;
     logic   write_q;
+    logic   both_q;
+    logic   [1:0]  resp_next;
+    logic   [31:0] rdata_next;
     logic   awready_q;
     logic   wready_q;
     logic   arready_q;
@@ -92,17 +103,17 @@ module axi_slave (
         end else begin
             if (take_aw) begin
                 aw_held_q <= 1'b1;
-            end else if (start_write) begin
+            end else if (start_write || cancel_write) begin
                 aw_held_q <= 1'b0;
             end
             if (take_w) begin
                 w_held_q <= 1'b1;
-            end else if (start_write) begin
+            end else if (start_write || cancel_write) begin
                 w_held_q <= 1'b0;
             end
             if (take_ar) begin
                 ar_held_q <= 1'b1;
-            end else if (start_read) begin
+            end else if (start_read || cancel_read) begin
                 ar_held_q <= 1'b0;
             end
         end
@@ -140,8 +151,8 @@ module axi_slave (
 
     // Ready outputs are registered, since the port budgets leave no time for a path from valid,
     // so ready follows a valid address by one cycle.
-    // Both reset synchronizers assert at once, so gating with them drops ready in the first
-    // cycle of either reset rather than one edge later.
+    // Both synchronized resets fall right after an axi edge, so gating with them drops ready
+    // from the first edge of either reset rather than one edge later.
     always_ff @(posedge clk) begin
         if (clear) begin
             awready_q <= 1'b0;
@@ -160,10 +171,14 @@ module axi_slave (
     assign axi_arready = arready_q && rst_n && core_rst_n;
 
     // A complete write goes ahead of a held read
-    assign start_write = (state_q == IDLE) && aw_held_q && w_held_q;
-    assign start_read  = (state_q == IDLE) && ar_held_q && !(aw_held_q && w_held_q);
+    assign start_write = (state_q == IDLE) && aw_held_q && w_held_q && core_rst_n;
+    assign start_read  = (state_q == IDLE) && ar_held_q && !(aw_held_q && w_held_q) && core_rst_n;
     assign answered    = (state_q == WAIT_CORE) && (ans_toggle == req_toggle);
-    assign response_done = (axi_bvalid && axi_bready) || (axi_rvalid && axi_rready);
+
+    // While core is in reset, complete requests still held are answered at once, on both
+    // channels independently of the transaction in hand.
+    assign cancel_write = !core_rst_n && aw_held_q && w_held_q;
+    assign cancel_read  = !core_rst_n && ar_held_q;
 
     // Request toward core, clocked only when it changes, by one gate for
     // the control and address and one for the data
@@ -207,73 +222,69 @@ module axi_slave (
         end
     end
 
-    // Transaction state; the channel of the answer survives a core reset
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            write_q <= 1'b0;
-        end else if (start_write) begin
-            write_q <= 1'b1;
-        end else if (start_read) begin
-            write_q <= 1'b0;
-        end
-    end
+    // Transaction state and response valids
+    // RESPOND owes a response on the channel of write_q, or on both channels with both_q.
+    // The valids are registered from the next state, so RESPOND always offers what it owes.
+    assign answer_write = (state_q == WAIT_CORE) && write_q && (answered || !core_rst_n);
+    assign answer_read  = (state_q == WAIT_CORE) && !write_q && (answered || !core_rst_n);
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            state_q <= IDLE;
+    assign b_next = (state_q == RESPOND && (write_q || both_q) && !(axi_bvalid && axi_bready))
+                    || answer_write || cancel_write;
+    assign r_next = (state_q == RESPOND && (!write_q || both_q) && !(axi_rvalid && axi_rready))
+                    || answer_read || cancel_read;
+
+    always_comb begin
+        if (b_next || r_next) begin
+            state_next = RESPOND;
+        end else if (state_q == WAIT_CORE || start_write || start_read) begin
+            state_next = WAIT_CORE;
         end else begin
-            case (state_q)
-                IDLE: begin
-                    if (start_write || start_read) begin
-                        state_q <= WAIT_CORE;
-                    end
-                end
-                WAIT_CORE: begin
-                    if (!core_rst_n || answered) begin
-                        state_q <= RESPOND;
-                    end
-                end
-                RESPOND: begin
-                    if (response_done) begin
-                        state_q <= IDLE;
-                    end
-                end
-                default: begin
-                    state_q <= IDLE;
-                end
-            endcase
+            state_next = IDLE;
+        end
+
+        both_next = b_next && r_next;
+        if (b_next || start_write) begin
+            write_next = 1'b1;
+        end else if (r_next || start_read) begin
+            write_next = 1'b0;
+        end else begin
+            write_next = write_q;
         end
     end
 
-    // Responses; a core reset during the wait answers SLVERR with zero data
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            state_q    <= IDLE;
+            write_q    <= 1'b0;
+            both_q     <= 1'b0;
             axi_bvalid <= 1'b0;
-            axi_bresp  <= RESP_OKAY;
             axi_rvalid <= 1'b0;
-            axi_rresp  <= RESP_OKAY;
-            axi_rdata  <= '0;
-        end else if (state_q == WAIT_CORE && (!core_rst_n || answered)) begin
-            axi_bvalid <= write_q;
-            axi_rvalid <= !write_q;
-            if (!core_rst_n || ans_err) begin
-                axi_bresp <= RESP_SLVERR;
-                axi_rresp <= RESP_SLVERR;
-            end else begin
-                axi_bresp <= RESP_OKAY;
-                axi_rresp <= RESP_OKAY;
-            end
-            if (!core_rst_n || write_q) begin
-                axi_rdata <= '0;
-            end else begin
-                axi_rdata <= ans_rdata;
-            end
         end else begin
-            if (axi_bvalid && axi_bready) begin
-                axi_bvalid <= 1'b0;
+            state_q    <= state_next;
+            write_q    <= write_next;
+            both_q     <= both_next;
+            axi_bvalid <= (state_next == RESPOND) && (write_next || both_next);
+            axi_rvalid <= (state_next == RESPOND) && (!write_next || both_next);
+        end
+    end
+
+    // A response loads its fields as its valid rises, SLVERR with zero data while core is in
+    // reset. The fields of a response already valid are kept until it is taken.
+    assign resp_next  = (!core_rst_n || ans_err) ? RESP_SLVERR : RESP_OKAY;
+    assign rdata_next = (core_rst_n && answered && !write_q) ? ans_rdata : '0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            axi_bresp <= RESP_OKAY;
+            axi_rresp <= RESP_OKAY;
+            axi_rdata <= '0;
+        end else if ((b_next && !axi_bvalid) || (r_next && !axi_rvalid)) begin
+            if (!axi_bvalid) begin
+                axi_bresp <= resp_next;
             end
-            if (axi_rvalid && axi_rready) begin
-                axi_rvalid <= 1'b0;
+            if (!axi_rvalid) begin
+                axi_rresp <= resp_next;
+                axi_rdata <= rdata_next;
             end
         end
     end

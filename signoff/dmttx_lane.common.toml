@@ -51,4 +51,4 @@ reason = "Gray-coded elastic pointers and the elastic reset handshake levels, ea
 scheme = "reset"
 from   = ["core_rst_n", "axi_rst_n", "hrx*_rst_n"]
 modes  = ["func"]
-reason = "reset ports, asserted asynchronously and released through two-stage synchronizers in every domain that they clear"
+reason = "reset ports into two-stage synchronizers in every domain that they clear; each synchronized reset falls at the first clock edge after its port falls, through a flip-flop without reset that holds it high until that edge, and rises at the second edge after its port rises"

@@ -1,5 +1,5 @@
 // ==================================================================
-// reset_sync.sv   Asynchronous assert, synchronous release of a reset
+// reset_sync.sv   Reset assertion and release on a clock edge
 // ==================================================================
 
 `default_nettype none
@@ -13,6 +13,7 @@ module reset_sync (
 
     logic stage1_q;
     logic stage2_q;
+    logic held_q;
 
     always_ff @(posedge clk or negedge rst_n_in) begin
         if (!rst_n_in) begin
@@ -24,9 +25,18 @@ module reset_sync (
         end
     end
 
-    // Scan mode holds the reset released, so that the raw port reaches only the two
-    // flip-flops above and the chains shift whatever the reset ports do.
-    assign rst_n_out = stage2_q || scan_mode;
+    // held_q keeps the output high until the first edge after the clear,
+    // so the reset falls only right after a clock edge and every receiver
+    // can take it as synchronous data. It follows the first stage, so it
+    // rises with the second, and a port that falls again just after a
+    // release still finds it high.
+    always_ff @(posedge clk) begin
+        held_q <= stage1_q;
+    end
+
+    // Scan mode holds the reset released, so that the raw port reaches only the
+    // first two flip-flops and the chains shift whatever the reset ports do.
+    assign rst_n_out = stage2_q || held_q || scan_mode;
 
 endmodule
 

@@ -248,6 +248,9 @@ module tb_axi_slave;
     logic last_rready     = 1'b0;
     logic last_swap       = 1'b0;
 
+    // A core reset answers a write and a read held behind it at one edge.
+    bit   both_in_reset   = 1'b0;
+
     function automatic bit shadow(logic [11:0] addr);
         return addr[11:8] == 4'h1 || addr == 12'h018 || addr == 12'h01C;
     endfunction
@@ -303,6 +306,7 @@ module tb_axi_slave;
         end
 
         // Responses held until taken
+        both_in_reset = axi_bvalid && axi_rvalid && (both_in_reset || !core_rst_n);
         if (rst_n) begin
             if (last_bvalid && !last_bready && !axi_bvalid) begin
                 fail("bvalid fell before bready");
@@ -310,8 +314,8 @@ module tb_axi_slave;
             if (last_rvalid && !last_rready && !axi_rvalid) begin
                 fail("rvalid fell before rready");
             end
-            if (axi_bvalid && axi_rvalid) begin
-                fail("bvalid and rvalid together");
+            if (axi_bvalid && axi_rvalid && !both_in_reset) begin
+                fail("bvalid and rvalid together outside a core reset");
             end
         end
 
