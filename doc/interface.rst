@@ -492,8 +492,17 @@ following table with their outcome.
      - Carried out. Once stopped_empty reads 1 it stays 1 until run is set
        again, so a write that follows that read is carried out.
    * - CTRL.run set while draining
-     - The drain completes, stopped_empty is 1 for one core cycle, and the
-       lane starts again.
+     - The host goes on sending the stopped stream until
+       STATUS.transmitting reads 0, and then begins the new stream with
+       marker 0. A drain completes the open triple from the stopped
+       stream, and a flush, in which transmitting reads 0, completes it
+       with zero bits. stopped_empty is 1 for one core cycle, which a read
+       can miss, and the lane starts again at marker 0 of the new stream.
+       A marker of the stopped stream that is queued when CTRL.run is set
+       is never taken. CTRL.run is set no sooner than 400 core cycles
+       after the last marker of the stopped stream was sent, so that no
+       such marker is still on its way to the queue (doc/plan.rst,
+       section 3.2).
    * - a list access and the mapper's reads of the list macros
      - They cannot meet: the mapper reads the active bank, the access goes to
        the shadow bank, and accesses wait while a swap is pending.
@@ -616,10 +625,11 @@ its 144 samples, the earliest in [9:0]. Every other cycle carries 0,
 including the whole time before the first payload symbol and after a drain.
 
 dac_frame_sync is sampled on every core edge. If it is high at core edge E
-and is the first pulse after CTRL.run was set, the first samples of every
-later payload symbol appear on dac_data right after edge E + 36 j. A pulse
-on that grid changes nothing. A pulse off the grid while the phase is held
-sets EVENTS.sync_off_grid. Pulses while the lane is stopped are ignored. If
-win_start of a mapping window is high in core cycle t, that symbol's first
-samples are on dac_data in cycle t + OUTPUT_LATENCY, with
+and is the first pulse in the starting state after CTRL.run was set (for a
+run set while draining, once the drain has ended), the first samples of
+every later payload symbol appear on dac_data right after edge E + 36 j. A
+pulse on that grid changes nothing. A pulse off the grid while the phase is
+held sets EVENTS.sync_off_grid. Pulses while the lane is stopped are
+ignored. If win_start of a mapping window is high in core cycle t, that
+symbol's first samples are on dac_data in cycle t + OUTPUT_LATENCY, with
 OUTPUT_LATENCY = 120.

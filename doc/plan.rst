@@ -446,7 +446,22 @@ Each lane sends a marker immediately before its payload word 2048 j
 precedes row 2048 j on every lane whatever the clock offsets are. Idle words
 fill all other slots. Payload word r may leave the four lanes up to 16 word
 slots apart (the lane skew). After run is set the host starts with marker 0
-and row 0.
+and row 0. A run begins at the first row flagged row_first that reaches the
+reassembly queue after CTRL.run is set and is not cut into the open triple of
+a drain (section 5.1).
+
+After CTRL.run is cleared the host goes on delivering the stopped stream's
+payload at the line rate, with no further marker, until STATUS.transmitting
+reads 0, so that a drain completes the open triple from payload. In a flush
+STATUS.transmitting reads 0, and the open triple is completed with zero bits
+instead (section 5.1). CTRL.run may be set again at any time. A marker of the
+stopped stream that is in the reassembly queue when CTRL.run is set is never
+taken as a start, however long it has waited there. A marker still in the
+elastic buffers or in deskew would be, so CTRL.run is set no sooner than 400
+core cycles after the last marker of the stopped stream was sent, by when
+that marker has left deskew (section 4.2). The host begins the new stream,
+marker 0 first, once CTRL.run is set and STATUS.transmitting has read 0 after
+the stop.
 
 3.3 Payload pacing
 ------------------
@@ -677,6 +692,20 @@ against the rows. A lane drifts against the slot rate by up to one word in
 period at full loading. The drift moves only the fill, which the fill window
 corrects, and deskew realigns at every marker.
 
+A marker leaves deskew, taken or dropped, within about 250 core cycles of
+being sent on the earliest lane, against the 400 cycles of the restart rule
+(section 3.2). The parts are given in the following table.
+
+==========================================================  ============
+Part                                                        Core cycles
+==========================================================  ============
+lane skew and fill of the trailing lane, 16 + 9 words       114
+pointer synchronizer, fill pipeline and head read           about 10
+marker hold, until the markers are taken or dropped         120
+total                                                       about 250
+restart rule (section 3.2)                                  400
+==========================================================  ============
+
 Lock is lost by rules 1, 3 and 4, and event lock_lost is set one cycle
 later. An elastic error and an hrx reset stop the lane's running flag and
 so lose lock by rule 1. A core reset clears the lock without the event.
@@ -860,11 +889,34 @@ the next triple. The cut does not depend on timing, so the output for a given
 payload and configuration is deterministic.
 
 Rows are dropped while the lane is stopped, while the gearbox waits for a
-row flagged row_first, and after a stop once the open triple is complete.
-After a stop the gearbox completes the open triple from payload rows. Once it
-has had no bits and no row for 512 consecutive cycles after the stop, it
-fills the rest of the triple with zero bits, and rows that arrive after the
-padding has begun are dropped.
+row flagged row_first, in FLUSH, and after a stop once the open triple is
+complete. When CTRL.run is set again during a stop, the gearbox hunts instead
+once the open triple is complete, and in FLUSH: it drops rows up to the first
+row flagged row_first and keeps that row at the head of the reassembly queue
+without taking it, and START then begins with that row (section 7.2).
+
+A row that is in the reassembly queue when run rises is never held or taken
+as a start. At slow line rates a row waits in the queue for thousands of
+cycles, so a marker of the stopped stream can still be there behind the open
+triple. In the cycle in which run rises the gearbox loads a skip count with
+queue_level, less one if a row leaves the queue in that cycle. Every later
+row that leaves the queue, cut or dropped, decrements the count until it is
+zero. A row flagged row_first is held or taken as a start only while the
+count is zero, and not in the cycle of the rise.
+
+After a stop in TRANSMIT the gearbox completes the open triple from payload
+rows. Once it has had no bits and no row for 16,384 consecutive cycles after
+the stop, it fills the rest of the triple with zero bits, and rows that
+arrive after the padding has begun are dropped. A host that is up to 8 rows
+behind the schedule (section 3.3) leaves a gap of at most 9 row intervals,
+which is 10,368 cycles at the slowest line rate (n = 1 and k0 = k1 = 0, a
+row every 1,152 cycles). The limit of 16,384 cycles, a 14-bit count, exceeds
+that, so the padding never replaces rows of a host within the pacing limits.
+
+In FLUSH the output of the open triple is discarded, and STATUS.transmitting
+reads 0, so the host may already send a new stream. The gearbox therefore
+takes no row into the open triple and fills the rest of it with zero bits
+from the second cycle of FLUSH on, without waiting.
 
 5.2 CCDM decoder
 ----------------
@@ -1296,7 +1348,7 @@ TRANSMIT.
    * - IDLE
      - after reset, and from EMPTYING
      - 0
-     - 0
+     - run
      - zero, stopped_empty
    * - START
      - run set in IDLE
@@ -1311,17 +1363,17 @@ TRANSMIT.
    * - DRAIN
      - run cleared in TRANSMIT
      - 1
-     - high until the open triple is complete
+     - high until the open triple is complete, and while run is set
      - payload while work remains, transmitting
    * - FLUSH
      - run cleared in START, or a decision in DRAIN with n = 0 and work left
      - 1
-     - high until the open triple is complete
-     - zero, staged triples decoded and dropped
+     - high until the open triple is complete, and while run is set
+     - zero, open triple padded, staged triples decoded and dropped
    * - EMPTYING
      - end of a drain or a flush
      - 0
-     - 0
+     - run
      - zero, waits for the last symbol
 
 START goes to TRANSMIT at a decision when run is set, the timer is phased,
@@ -1331,21 +1383,29 @@ and the first triple loads as soon as go rises, in the cycle after the
 decision. The gearbox takes rows from the first row flagged row_first.
 
 When run is cleared in TRANSMIT, the gearbox completes the open triple
-(section 5.1) and then drops rows. The windows stay payload windows while
-work remains, and DRAIN goes to EMPTYING at the first window boundary with no
-work left. The tones after the last amplitude of the last triple are written
-as zero, without an underrun event. In FLUSH the staged and running triples
-run through the matchers outside active windows, with no output, and FLUSH
-goes to EMPTYING once no work remains and no window is decided, copied or
-active. EMPTYING goes to IDLE once OUTPUT_LATENCY + 36 cycles have passed
+(section 5.1) and then drops rows. accept is registered from the next state,
+but the gearbox follows the current state and can still open a triple in the
+last cycle of START or TRANSMIT, so accept stays high in the first cycle of
+FLUSH or DRAIN. The windows stay payload windows while work remains, and
+DRAIN goes to EMPTYING at the first window boundary with no work left. The
+tones after the last amplitude of the last triple are written as zero,
+without an underrun event. In FLUSH the gearbox fills the open triple with
+zero bits at once and takes no rows (section 5.1), the staged and running
+triples run through the matchers outside active windows, with no output, and
+FLUSH goes to EMPTYING once no work remains and no window is decided, copied
+or active. EMPTYING goes to IDLE once OUTPUT_LATENCY + 36 cycles have passed
 since the last payload window began and both matchers show neither running
 nor staged. The phase is dropped there, and STATUS.stopped_empty rises, so
 the last payload symbol has left the DAC port register by then.
 
-run is looked at only in IDLE and START, so a run set again during a stop
-acts from IDLE, with stopped_empty high for one cycle. A restart begins at
-the first row after a marker. Compositions are written only while stopped
-with run = 0, because the block inputs in flight are cut for the current k.
+The state machine looks at run only in IDLE and START, so a run set again
+during a stop acts from IDLE, with stopped_empty high for one cycle. Rows are
+accepted meanwhile, and START begins with the row that the gearbox holds
+after its hunt (section 5.1), which under the host rule of section 3.2 is
+row 0 of the new stream. A marker that was queued when run was set is never
+taken as a start. The phase is taken again in START (section 7.1).
+Compositions are written only while stopped with run = 0, because the block
+inputs in flight are cut for the current k.
 
 Event underrun pulses once per missing tone (section 5.4) in TRANSMIT and
 while work remains. The matchers resume when the next triple is staged.

@@ -298,7 +298,7 @@ def pad_case(seed):
         "The host sends the rows once and then no payload, so the last triple stays open.",
         "Cycles count from the start of the mapper window of symbol 0, which is",
         "OUTPUT_LATENCY cycles before symbol 0 leaves the DAC port. The stop reaches the",
-        "gearbox so that idle_cycle is its first cycle in the drain, 512 idle cycles later it",
+        "gearbox so that idle_cycle is its first cycle in the drain, 16384 idle cycles later it",
         "pads the open triple from pad_cycle, and the matchers have its amplitudes from",
         "ready_cycle. Entries due before that, after the last complete triple, write zero tones.",
     ]

@@ -189,23 +189,31 @@ PAD_CUT = 584
 PAD_CHUNKS = 8 + 3 * 15
 
 
-def test_pad_after_512_idle_cycles():
+def test_pad_after_16384_idle_cycles():
     timing = gearbox_after_stop(*PAD_KS, PAD_CUT, 1000)
     assert timing.rows_used == 0
-    assert timing.pad_cycle == 1512
-    assert timing.last_chunk_cycle == 1512 + PAD_CHUNKS - 1
+    assert timing.pad_cycle == 17384
+    assert timing.last_chunk_cycle == 17384 + PAD_CHUNKS - 1
     assert timing.ready_cycle == timing.last_chunk_cycle + 5
 
 
 def test_pad_row_in_last_idle_cycle():
-    # taken in idle cycle 512: refill, four chunks, and a new wait of 512
-    timing = gearbox_after_stop(*PAD_KS, PAD_CUT, 1000, [1511])
+    # taken in idle cycle 16384: refill, four chunks, and a new wait of 16384
+    timing = gearbox_after_stop(*PAD_KS, PAD_CUT, 1000, [17383])
     assert timing.rows_used == 1
-    assert timing.pad_cycle == 1511 + 6 + 512
+    assert timing.pad_cycle == 17383 + 6 + 16384
     assert timing.last_chunk_cycle == timing.pad_cycle + PAD_CHUNKS - 4 - 1
     # one cycle later the pad has begun and the row is dropped
-    timing = gearbox_after_stop(*PAD_KS, PAD_CUT, 1000, [1512])
-    assert timing.rows_used == 0 and timing.pad_cycle == 1512
+    timing = gearbox_after_stop(*PAD_KS, PAD_CUT, 1000, [17384])
+    assert timing.rows_used == 0 and timing.pad_cycle == 17384
+
+
+def test_pad_slowest_line_rate():
+    # n = 1 and k0 = k1 = 0 deliver a row every 1,152 cycles, and a host
+    # 8 rows behind leaves a gap of 9 intervals, which is cut without a pad
+    rows = [1000 + 9 * 1152 + 1152 * index for index in range(5)]
+    timing = gearbox_after_stop(0, 0, 64, 1000, rows)
+    assert timing.pad_cycle is None and timing.rows_used == 5
 
 
 def test_pad_rows_complete_triple():
@@ -221,13 +229,13 @@ def test_stop_output():
     counts = ([8] * 8, [8] * 8)
     per_triple = bits_per_triple(*PAD_KS)
     rows = [int(row) for row in rng.integers(0, 1 << 62, size=(per_triple + PAD_CUT) // 64)]
-    late = [(2000, int(rng.integers(0, 1 << 62))), (2700, int(rng.integers(0, 1 << 62)))]
+    late = [(2000, int(rng.integers(0, 1 << 62))), (18500, int(rng.integers(0, 1 << 62)))]
     entries = [make_entry(tone, 1500) for tone in range(1, 37)]
     result = run_stop(rows, counts, PAD_KS, Bank(entries, 2047), 1800, late)
 
     # the first late row is cut, the second comes after the pad has begun
     assert result.pad.rows_used == 1
-    assert result.pad.pad_cycle == 2000 + 6 + 512
+    assert result.pad.pad_cycle == 2000 + 6 + 16384
     assert result.bits == 64 * (len(rows) + 1)
 
     # the open triple holds the payload bits, one late row and then zeros
@@ -454,7 +462,7 @@ def test_cases_consistent():
         if "idle_cycle" in keys:
             complete = int(keys["triples"]) - 1
             assert 64 * int(keys["rows"]) - complete * int(keys["bits_per_triple"]) == int(keys["cut_bits"]) > 0
-            assert int(keys["pad_cycle"]) == int(keys["idle_cycle"]) + 512
+            assert int(keys["pad_cycle"]) == int(keys["idle_cycle"]) + 16384
         if os.path.exists(os.path.join(folder, "limited.hex")):
             masks = [int(mask, 16) for mask in open(os.path.join(folder, "limited.hex")).read().split()]
             assert len(masks) == len(expected) and all(0 <= mask <= 15 for mask in masks)

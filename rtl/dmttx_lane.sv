@@ -544,6 +544,8 @@ module dmttx_lane (
     logic        gear_busy;
     logic        gear_triple_done;
     logic        gear_take;
+    logic        gear_hunt;
+    logic        gear_flush;
     logic        stage_valid0;
     logic        stage_valid1;
     logic [1:0]  stage_block;
@@ -591,9 +593,12 @@ module dmttx_lane (
         .row_data     (row_data),
         .row_first    (row_first),
         .row_ready    (row_ready),
+        .queue_level  (queue_level),
         .comp0_k      (comp0_k),
         .comp1_k      (comp1_k),
         .take         (gear_take),
+        .hunt         (gear_hunt),
+        .flush        (gear_flush),
         .busy         (gear_busy),
         .triple_done  (gear_triple_done),
         .stage_free0  (stage_free0),
@@ -689,6 +694,8 @@ module dmttx_lane (
         .gear_busy        (gear_busy),
         .gear_triple_done (gear_triple_done),
         .gear_take        (gear_take),
+        .gear_hunt        (gear_hunt),
+        .gear_flush       (gear_flush),
         .staged0          (staged0),
         .staged1          (staged1),
         .running0         (running0),

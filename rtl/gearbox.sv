@@ -12,11 +12,14 @@ module gearbox (
     input  wire logic [63:0] row_data,
     input  wire logic        row_first,
     output logic             row_ready,
+    input  wire logic [5:0]  queue_level,
 
     input  wire logic [7:0]  comp0_k,
     input  wire logic [7:0]  comp1_k,
 
     input  wire logic        take,
+    input  wire logic        hunt,
+    input  wire logic        flush,
     output logic             busy,
     output logic             triple_done,
 
@@ -30,9 +33,9 @@ module gearbox (
     output logic             stage_last
 );
 
-    localparam logic [2:0] LAST_BLOCK   = 3'd5;
-    localparam logic [8:0] CHUNK_MAX    = 9'd16;
-    localparam logic [9:0] STARVE_LIMIT = 10'd511;
+    localparam logic [2:0]  LAST_BLOCK   = 3'd5;
+    localparam logic [8:0]  CHUNK_MAX    = 9'd16;
+    localparam logic [13:0] STARVE_LIMIT = 14'd16383;
 
     // ------------------------------------------------------------------
     // State
@@ -47,8 +50,11 @@ module gearbox (
     logic [8:0]  block_left_q;
     logic        block_open_q;
     logic        triple_open_q;
-    logic [9:0]  starve_q;
+    logic [13:0] starve_q;
     logic        pad_q;
+    logic        hunt_q;
+    logic [5:0]  skip_q;
+    logic        skip_done_q;
 
     // ------------------------------------------------------------------
     // Chunk selection
@@ -62,6 +68,8 @@ module gearbox (
     logic       target_free;
     logic       feeding;
     logic       discarding;
+    logic       dropping;
+    logic       holding;
     logic       have_bits;
     logic       chunk_go;
     logic [8:0] avail;
@@ -82,8 +90,14 @@ module gearbox (
     assign target_free    = target_matcher ? free1_padded[target_block] : free0_padded[target_block];
 
     // A stop lets the open triple finish and then drops everything queued.
+    // In a flush the open triple is finished with zeros and rows are
+    // dropped at once, because the host may already send a new stream.
+    // While run is set again, the first row of the new stream is kept at
+    // the head of the queue for the start.
     assign feeding    = synced_q && (take || triple_open_q);
     assign discarding = !take && !triple_open_q;
+    assign dropping   = discarding || flush;
+    assign holding    = dropping && hunt && hunt_q && row_first && skip_done_q;
     assign have_bits  = pad_q || (buffer_bits_q != 7'd0);
     assign chunk_go   = feeding && have_bits && (block_open_q || target_free);
     assign avail      = pad_q ? CHUNK_MAX : {2'd0, buffer_bits_q};
@@ -113,8 +127,8 @@ module gearbox (
 
     // The buffer refills only once it is empty, which costs one cycle per
     // row but keeps the chunk arithmetic off the 64-bit load select.
-    assign row_ready = discarding || !synced_q || !next_valid_q;
-    assign row_take  = row_valid && row_ready && !discarding && (synced_q || row_first);
+    assign row_ready = (dropping || !synced_q || !next_valid_q) && !holding;
+    assign row_take  = row_valid && row_ready && !dropping && (synced_q || (row_first && skip_done_q));
     assign refill    = (buffer_bits_q == 7'd0) && next_valid_q && !pad_q;
     assign waiting   = !take && triple_open_q && !pad_q && (buffer_bits_q == 7'd0) && !next_valid_q;
 
@@ -159,7 +173,9 @@ module gearbox (
         end
     end
 
-    // Zero padding once no row has come for 512 cycles after a stop
+    // Zero padding at once in a flush, and in a drain once no row has come
+    // for 16,384 cycles. The wait exceeds nine row intervals at the slowest
+    // line rate, so the rows of a host up to 8 rows behind are not replaced.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             starve_q <= '0;
@@ -167,12 +183,61 @@ module gearbox (
         end else if (discarding) begin
             starve_q <= '0;
             pad_q    <= 1'b0;
+        end else if (flush) begin
+            starve_q <= '0;
+            pad_q    <= 1'b1;
         end else if (!waiting || row_take) begin
             starve_q <= '0;
         end else if (starve_q == STARVE_LIMIT) begin
             pad_q <= 1'b1;
         end else begin
-            starve_q <= starve_q + 10'd1;
+            starve_q <= starve_q + 14'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Rows queued before a restart
+    // ------------------------------------------------------------------
+
+    // When run rises, the rows already queued belong to the stopped stream
+    // and may hold one of its markers. They are counted out as they leave,
+    // and a row_first row is held or taken as a start only once the count
+    // is zero, from the cycle after the rise. skip_done_q is loaded with
+    // the zero test of the next count, so it is exact and keeps the count
+    // off row_ready.
+    logic [5:0] skip_next;
+    logic       skip_done_next;
+    logic       restart;
+    logic       popping;
+
+    assign restart = hunt && !hunt_q;
+    assign popping = row_valid && row_ready;
+
+    always_comb begin
+        if (restart && popping) begin
+            skip_next      = queue_level - 6'd1;
+            skip_done_next = (queue_level == 6'd1);
+        end else if (restart) begin
+            skip_next      = queue_level;
+            skip_done_next = (queue_level == 6'd0);
+        end else if (popping && !skip_done_q) begin
+            skip_next      = skip_q - 6'd1;
+            skip_done_next = (skip_q == 6'd1);
+        end else begin
+            skip_next      = skip_q;
+            skip_done_next = skip_done_q;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hunt_q      <= 1'b0;
+            skip_q      <= '0;
+            skip_done_q <= 1'b1;
+        end else begin
+            hunt_q      <= hunt;
+            skip_q      <= skip_next;
+            skip_done_q <= skip_done_next;
         end
     end
 

@@ -24,6 +24,8 @@ module symbol_timer #(
     input  wire logic       gear_busy,
     input  wire logic       gear_triple_done,
     output logic            gear_take,
+    output logic            gear_hunt,
+    output logic            gear_flush,
 
     input  wire logic       staged0,
     input  wire logic       staged1,
@@ -430,12 +432,16 @@ module symbol_timer #(
     logic ev_sync_off_grid_q;
     logic ev_swap_refused_q;
 
+    // gear_take follows state_q, so the gearbox can still open a triple in
+    // the first cycle of a stop, and accept must stay high in the next one.
     always_comb begin
         case (state_next)
+            IDLE:     accept_next = run;
             START:    accept_next = accept_q || locked;
             TRANSMIT: accept_next = 1'b1;
-            DRAIN:    accept_next = gear_busy;
-            FLUSH:    accept_next = gear_busy;
+            DRAIN:    accept_next = gear_busy || gear_take || run;
+            FLUSH:    accept_next = gear_busy || gear_take || run;
+            EMPTYING: accept_next = run;
             default:  accept_next = 1'b0;
         endcase
     end
@@ -463,6 +469,8 @@ module symbol_timer #(
     end
 
     assign gear_take        = (state_q == START) || (state_q == TRANSMIT);
+    assign gear_hunt        = run;
+    assign gear_flush       = (state_q == FLUSH);
     assign accept           = accept_q;
     assign go               = go_q;
     assign flush_enable     = flush_enable_q;

@@ -6,7 +6,7 @@ from collections import namedtuple
 
 from .payload import BLOCKS, SIGN_BITS
 
-PAD_WAIT = 512
+PAD_WAIT = 16384
 CHUNK_BITS = 16
 ROW_BITS = 64
 SYMBOL_CYCLES = 36

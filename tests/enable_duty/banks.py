@@ -268,17 +268,24 @@ add(Candidate(
     reset="sync (!rst_n)", timing="decode"))
 
 add(Candidate(
-    f"{GEAR}.starve_q", "bank", "core", "discarding || !waiting || row_take || starve_q != 511",
-    [Part(GEAR, scoped(GEAR, "discarding || !waiting || row_take || starve_q != 10'd511 || !rst_n"),
+    f"{GEAR}.starve_q", "bank", "core", "discarding || flush || !waiting || row_take || starve_q != 16383",
+    [Part(GEAR, scoped(GEAR, "discarding || flush || !waiting || row_take || starve_q != 14'd16383 || !rst_n"),
           regs(GEAR, "starve_q"))],
     reset="sync (!rst_n)", timing="decode",
     note="reloads zero in every cycle while not waiting"))
 
 add(Candidate(
-    f"{GEAR}.pad_q", "bank", "core", "discarding || (waiting && !row_take && starve_q == 511)",
-    [Part(GEAR, scoped(GEAR, "discarding || (waiting && !row_take && starve_q == 10'd511) || !rst_n"),
+    f"{GEAR}.pad_q", "bank", "core", "discarding || flush || (waiting && !row_take && starve_q == 16383)",
+    [Part(GEAR, scoped(GEAR, "discarding || flush || (waiting && !row_take && starve_q == 14'd16383) || !rst_n"),
           regs(GEAR, "pad_q"))],
     reset="sync (!rst_n)", timing="decode"))
+
+add(Candidate(
+    f"{GEAR}.skip_q, skip_done_q", "bank", "core", "restart || (popping && !skip_done_q)",
+    [Part(GEAR, scoped(GEAR, "restart || (popping && !skip_done_q) || !rst_n"),
+          regs(GEAR, "skip_q", "skip_done_q"))],
+    reset="sync (!rst_n)", timing="late",
+    note="popping takes row_ready, as the queue's pop does"))
 
 # ------------------------------------------------------------------
 # Shaping: matchers

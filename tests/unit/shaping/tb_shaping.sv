@@ -84,6 +84,8 @@ module tb_shaping;
     logic        gear_busy;
     logic        gear_triple_done;
     logic        gear_take;
+    logic        gear_hunt;
+    logic        gear_flush;
     logic        stage_valid0;
     logic        stage_valid1;
     logic [1:0]  stage_block;
@@ -131,9 +133,12 @@ module tb_shaping;
         .row_data     (row_data),
         .row_first    (row_first),
         .row_ready    (row_ready),
+        .queue_level  (queue_level),
         .comp0_k      (comp0_k),
         .comp1_k      (comp1_k),
         .take         (gear_take),
+        .hunt         (gear_hunt),
+        .flush        (gear_flush),
         .busy         (gear_busy),
         .triple_done  (gear_triple_done),
         .stage_free0  (stage_free0),
@@ -229,6 +234,8 @@ module tb_shaping;
         .gear_busy        (gear_busy),
         .gear_triple_done (gear_triple_done),
         .gear_take        (gear_take),
+        .gear_hunt        (gear_hunt),
+        .gear_flush       (gear_flush),
         .staged0          (staged0),
         .staged1          (staged1),
         .running0         (running0),
@@ -615,6 +622,8 @@ module tb_shaping;
     longint stop_cycle = 0;
     longint last_real_chunk = 0;
     longint first_pad_chunk = -1;
+    int     flush_cycles = 0;
+    longint flush_padded = 0;
 
     function automatic int triple_bits();
         return 3 * (int'(comp0_k) + 64) + 3 * (int'(comp1_k) + 64);
@@ -641,9 +650,13 @@ module tb_shaping;
                     $error("chunk for matcher %0d block %0d, expected position %0d", stage_valid1, stage_block, block_index);
                     errors++;
                 end
+                // A flush pads the open triple from its second cycle on
                 for (int i = 0; i < int'(stage_bits); i++) begin
                     row = stream_start + stream_bits / 64;
-                    if (row < gen_index) begin
+                    if (flush_cycles >= 2) begin
+                        bit_expected = 1'b0;
+                        flush_padded++;
+                    end else if (row < gen_index) begin
                         bit_expected = payload(row)[63 - int'(stream_bits % 64)];
                         last_real_chunk = cycle;
                     end else begin
@@ -673,6 +686,7 @@ module tb_shaping;
                     end
                 end
             end
+            flush_cycles = gear_flush ? flush_cycles + 1 : 0;
         end
     end
 
@@ -842,6 +856,7 @@ module tb_shaping;
     int refused_mark;
     int missing_mark;
     longint mark;
+    longint padded_mark;
 
     initial begin
         wait_cycles(100);
@@ -949,7 +964,7 @@ module tb_shaping;
         check(stream_start % MARKER_ROWS == 0, "restart at a marker row");
         wait_cycles(700);
 
-        // stop while no rows come: zero padding after 512 cycles
+        // stop while no rows come: zero padding after 16,384 cycles
         produce = 1'b0;
         while (!(gear_busy && queue_level == 0 && !row_valid)) begin
             @(negedge clk);
@@ -958,10 +973,10 @@ module tb_shaping;
         run <= 1'b0;
         stop_cycle = cycle;
         first_pad_chunk = -1;
-        wait_until_stopped(6000, "padded stop");
+        wait_until_stopped(20000, "padded stop");
         check(stream_padded > 0, "block inputs completed with zeros");
         mark = (stop_cycle > last_real_chunk ? stop_cycle : last_real_chunk);
-        check(first_pad_chunk - mark >= 512, $sformatf("padding %0d cycles after the last payload", first_pad_chunk - mark));
+        check(first_pad_chunk - mark >= 16384, $sformatf("padding %0d cycles after the last payload", first_pad_chunk - mark));
         $display("[%0d] first zero chunk %0d cycles after the stop or the last payload chunk", cycle, first_pad_chunk - mark);
         check_drained("padded stop");
         $display("[%0d] padded stop: %0d zero bits, %0d triples", cycle, stream_padded, triples_staged);
@@ -993,11 +1008,19 @@ module tb_shaping;
         end
         wait_cycles(7);
         run <= 1'b0;
+        stop_cycle = cycle;
+        padded_mark = flush_padded;
+        while (gear_busy) begin
+            @(negedge clk);
+        end
+        check(flush_padded > padded_mark, "open triple completed with zeros in the flush");
+        check(cycle - stop_cycle < 200, $sformatf("open triple completed %0d cycles after the stop", cycle - stop_cycle));
         wait_until_stopped(5000, "stop while staging");
         check_drained("stop while staging");
-        check(triples_staged == 1, "the open triple completed before the flush");
+        check(triples_staged == 1, "the open triple completed in the flush");
         check(active_windows == windows_mark && tone_writes == writes_mark, "stop while staging maps nothing");
-        $display("[%0d] stop while staging: %0d triple completed and flushed", cycle, triples_staged);
+        $display("[%0d] stop while staging: %0d triple completed with %0d zero bits and flushed", cycle, triples_staged,
+                 flush_padded - padded_mark);
         produce_period = 6;
 
         // zero-length list, then stop through the flush
