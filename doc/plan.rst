@@ -473,7 +473,10 @@ elastic buffers or in deskew would be, so CTRL.run is set no sooner than 400
 core cycles after the last marker of the stopped stream was sent, by when
 that marker has left deskew (section 4.2). The host begins the new stream,
 marker 0 first, once CTRL.run is set and STATUS.transmitting has read 0 after
-the stop.
+the stop. Where a drain ends in a flush because a list of length 0 was
+swapped in, the flush can last longer than the queue holds at full loading,
+so the host then sets CTRL.run again only after STATUS.stopped_empty has
+read 1.
 
 3.3 Payload pacing
 ------------------
