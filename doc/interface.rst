@@ -428,8 +428,7 @@ its value. The rules of the individual registers follow.
   (wdata[6] = 1, wstrb[0] = 1) takes away the samples sent up to A2 - 2
   core cycles, and a sample sent at A2 - 1 core cycle keeps the bit set. A
   core reset clears EVENTS.clip and IRQ_ENABLE.clip, and an axi reset
-  leaves both. The two bits came with release 2.2, which also changed ID to
-  0x444D5403 and was made in metal alone on release 2.1's layout.
+  leaves both.
 * LIST[e] reads and writes entry e of the shadow list: [5:0] tone number,
   [15:6] stored but unused, [27:16] gain. The list is held in SRAM, has no
   reset value and is kept through every reset.

@@ -1472,14 +1472,13 @@ swap rules exclude.
 --------------------------------
 
 STATUS shows locked, phased, transmitting (transmitting or draining),
-stopped_empty, swap_pending and active_bank as live values. Six events are
-kept in EVENTS: overrun, underrun, sync_off_grid, lock_lost, elastic and
-swap_refused. An event is set by a one-cycle pulse of its source and cleared
-by writing 1 to its bit. An event in the same cycle as its clear stays set.
-The interrupt is irq = OR of (EVENTS and IRQ_ENABLE), registered in core and
-again in axi. The register map and the access rules are in
-doc/interface.rst. Release 2.2 adds a seventh event, clip, with its enable
-(section 17).
+stopped_empty, swap_pending and active_bank as live values. Seven events are
+kept in EVENTS: overrun, underrun, sync_off_grid, lock_lost, elastic,
+swap_refused and clip (section 17). An event is set by a one-cycle pulse of
+its source and cleared by writing 1 to its bit. An event in the same cycle
+as its clear stays set. The interrupt is irq = OR of (EVENTS and
+IRQ_ENABLE), registered in core and again in axi. The register map and the
+access rules are in doc/interface.rst.
 
 8 Latency
 =========
@@ -2359,7 +2358,9 @@ base layers and M1 stay those of release 2.1. Pins, abstract, outline,
 power grid, clock tree and constraints are release 2.1's. The figures of
 this section come from the working build (run r60), and the clean sign-off
 run r62 rebuilt the same layout (final DEF SHA-256 d1d9622ad633bab0...)
-and gave the same figures unless a sentence says otherwise.
+and gave the same figures unless a sentence says otherwise. Sections 17.2
+to 17.7 describe release 2.2 as built at commit ce4c138, whose make targets
+they name. Section 17.8 gives how the later releases carry the interrupt.
 
 17.1 Function
 -------------
@@ -2721,3 +2722,13 @@ tests/drc_windows/change_windows.py lists the DRC windows that the changed
 nets touch, 18 of the die's 228. The six seeds were picked from the clips
 of seeds 0 to 20 so that together they draw all 18, and r61 is the record
 of their full drc runs on the changed layout.
+
+17.8 Release 2.3: the interrupt in the RTL
+------------------------------------------
+
+From release 2.3 on, the interrupt is part of rtl/ and tb/ (the patches of
+eco/ applied as they stand, irq_enable_clip_q included), and the lane is
+laid out again from them. eco/ keeps the patches, the two sign-off
+configurations of release 2.2 and the make include of the change, and
+flow/ and tests/ keep its scripts. None of them is part of the build or CI
+of later releases; they run at commit ce4c138.
