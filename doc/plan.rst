@@ -145,10 +145,12 @@ hrx0_rst_n to hrx3_rst_n. Each port reset is synchronized by
 rtl/lib/reset_sync.sv. Its two synchronizer flip-flops, the only flip-flops
 in the design with an asynchronous reset, clear as soon as the port falls and
 release on the second clock edge after the port rises. A third flip-flop
-without reset, held_q, takes the first one's output at every edge, and the
-synchronized reset is the OR of held_q and the second flip-flop. It
-therefore falls at the first clock edge after the port falls, never between
-edges, and rises on the second edge after the port rises, as both do. No other flip-flop samples a reset that changes
+without reset, held_q, takes the second one's output at every edge, and the
+synchronized reset is the OR of the two. It therefore falls at the first
+clock edge after the port falls, never between edges, and rises with the
+second flip-flop. held_q rises one edge after the second flip-flop, so a
+port that falls again within that edge would reach the synchronized reset
+at once, and a port stays high for at least 20 ns between two resets. No other flip-flop samples a reset that changes
 asynchronously, so every flip-flop that a synchronized reset reaches sees it
 change at the same edge. A fall within the setup window of an edge can delay
 held_q by one edge, which delays the whole reset alike. core_rst_n is also

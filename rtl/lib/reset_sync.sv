@@ -25,13 +25,12 @@ module reset_sync (
         end
     end
 
-    // held_q keeps the output high until the first edge after the clear,
-    // so the reset falls only right after a clock edge and every receiver
-    // can take it as synchronous data. It follows the first stage, so it
-    // rises with the second, and a port that falls again just after a
-    // release still finds it high.
+    // held_q keeps the output high until the first edge after stage2_q
+    // clears, so the reset falls only right after a clock edge and every
+    // receiver can take it as synchronous data. It is the only other
+    // flip-flop that samples the clear.
     always_ff @(posedge clk) begin
-        held_q <= stage1_q;
+        held_q <= stage2_q;
     end
 
     // Scan mode holds the reset released, so that the raw port reaches only the
