@@ -225,8 +225,9 @@ table.
        next triple needs 22.2 rows (at k = 173) within the 192 cycles of
        the running one, which is exactly what the host delivers at the line
        rate, so one row of host wander underruns the first triple boundary.
-     - The start also requires 8 rows in the reassembly queue (the start
-       reserve), which is then held at every triple boundary.
+     - The start also requires the start reserve in the reassembly queue,
+       8 rows at n = 36 and up to 17 at n = 1 (plan 4.3), which the level
+       at every triple boundary then keeps while the host is on schedule.
      - test=workload (no underrun over the sustained run),
        test=offset_skew, and tests/unit/shaping/Makefile (start decided by
        the reserve with slow rows, no underrun in steady state)

@@ -600,7 +600,7 @@ cycles after its reset ends, is given in the following table.
        hrx<i>_rst_n rises and raises its handshake level at the next edge,
        since a reset of 100 ns leaves the read side waiting for it. The
        first word stored is the one sampled at that second edge, and earlier
-       words are discarded. The lane starts reading at a fill of 30 words
+       words are discarded. The lane starts reading at a fill of 7 words
        and rejoins at the next common marker.
    * - resets together
      - Each domain leaves reset on its own synchronizer. AXI ready outputs

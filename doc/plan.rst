@@ -168,7 +168,7 @@ What a reset of one domain alone does is given in the following table.
        cycles, and lane i stops running. If deskew is locked, lock is lost
        with one event lock_lost, and deskew discards the non-idle heads of
        the other lanes until lane i runs again. Lane i starts reading at a
-       fill of 30 words, and lock returns at the next common marker. The
+       fill of 7 words, and lock returns at the next common marker. The
        elastic buffers of the other lanes, the registers and AXI are not
        affected. A running transmitter keeps its symbol timing and reports
        underrun while rows are missing.
@@ -304,7 +304,8 @@ The gated register banks are given in the following table. Where a gate
 replaces the load enable of its registers, they lose their enable
 multiplexer. A bank with a synchronous reset has the reset in its gate's
 enable, so that a reset reaches every register of the bank with its load
-enable low.
+enable low. Duty and saving are taken as for the SRAM pins, and those of
+the queue rows are scaled from the 32 rows of run r20 to 40.
 
 .. list-table::
    :header-rows: 1
@@ -317,11 +318,11 @@ enable low.
      - Duty
      - Saving
    * - u_reassembly_queue rows, two gates a row (33 and 32 bits)
-     - 2,080
-     - 64
+     - 2,600
+     - 80
      - push to that row
-     - 0.4%
-     - 2.44 mW
+     - 0.3%
+     - 3.05 mW
    * - u_block_input shaped and sign registers of both matchers, four
        gates of 49 to 64 bits a block
      - 1,278
@@ -454,14 +455,16 @@ and row 0.
 The line consumes payload at a rate fixed by the core clock and the
 configuration. The host delivers payload at the line rate of
 n (k0 + 64) / 64 + n (k1 + 64) / 64 bits per 36-cycle symbol, with n the
-active list length. The testbench host paces its payload in core time, while
-each host lane runs on its own offset clock.
+active list length. After a swap the host takes the rate of the new length
+from the first window mapped from the new bank (section 7.3). The testbench
+host paces its payload in core time, while each host lane runs on its own
+offset clock.
 
 The lane absorbs short-term wander of the delivery in the reassembly queue.
 Counted from the first triple that the matchers load, the rows delivered may
-run up to 8 rows behind the line-rate schedule (the start reserve) and up to
-13 rows ahead of it (section 4.3). Beyond those limits the lane reports the
-events below and goes on.
+run up to 8 rows behind the line-rate schedule and up to 13 rows ahead of it,
+at every list length and across swaps (section 4.3). Beyond those limits the
+lane reports the events below and goes on.
 
 * Overrun: a row that finds the reassembly queue full is discarded, and
   event overrun is set. The payload stream then misses that row.
@@ -535,11 +538,11 @@ are given in the following table.
 ==================  ==========================================================
 Fill (words)        Rule
 ==================  ==========================================================
-30 or more          after the handshake the read side starts reading (start
+7 or more           after the handshake the read side starts reading (start
                     threshold)
-below 29            an idle head is repeated in its slot, unless another lane
+below 6             an idle head is repeated in its slot, unless another lane
                     holds a marker
-above 31            an extra read is issued in a cycle without a pending slot
+above 8             an extra read is issued in a cycle without a pending slot
                     when the head is idle or empty
 2 or more           needed for every read
 62 or more          elastic overflow
@@ -555,13 +558,13 @@ The head rules are given in the following table.
    * - Head
      - Action
    * - empty
-     - In a slot the next word is read into the head. Above 31 it is also
+     - In a slot the next word is read into the head. Above 8 it is also
        read in a cycle without a pending slot.
-   * - idle, fill 29 or more, or another lane holds a marker
+   * - idle, fill 6 or more, or another lane holds a marker
      - In a slot the next word is read and replaces the idle word.
-   * - idle, fill below 29 and no marker held
+   * - idle, fill below 6 and no marker held
      - The slot passes without a read, so the idle word is repeated.
-   * - idle, fill above 31
+   * - idle, fill above 8
      - In a cycle without a pending slot the next word is read and the idle
        word is dropped.
    * - payload or marker
@@ -575,11 +578,24 @@ are issued only in cycles without a pending slot.
 
 Host clock offsets of up to 100 ppm against the 175 MHz slot rate gain or
 lose one word in about 10,000, and 47% of the words are idle, so the window
-keeps the fill of the trailing lane between 29 and 32 outside the deskew
-holds. A lane that leads by s words holds its head for the trailing lane, so
-its fill sits about s words higher, about 48 words at 16 words of skew and
-about 52 while a marker is held for the skew and the window spread. Every
-legal fill therefore stays below the overflow level of 62.
+keeps the fill of the trailing lane between 6 and 9 outside the deskew
+holds, and between 5 and 10 with them. A lane that leads by s words holds
+its head for the trailing lane, so its fill sits about s words higher, about
+23 words at 16 words of skew and about 25 while a marker is held for the
+skew and the window spread. Every legal fill therefore stays below the
+overflow level of 62.
+
+The window is placed as low as the reads allow, because each payload word
+in the trailing lane is a row that the host has delivered and the
+reassembly queue has not yet received (section 4.3). Below the window the
+model's rule (section 4.4) keeps 3 words plus the pointer lag, which is
+about 2 words here (two synchronizer stages and three fill stages, about 6
+core cycles, and the word by which the flags may overstate the fill), and
+one more word is kept for the dip of a marker hold. Idle words are
+therefore repeated below 6, reading starts at 7, and extra reads come above
+8. At full loading 53% of the words are payload, so the trailing lane with
+the read, deskew and row register stages holds 4 to 7 rows in flight
+(section 4.3).
 
 4.1.2 Elastic errors
 ~~~~~~~~~~~~~~~~~~~~
@@ -589,7 +605,7 @@ with the head empty and fewer than 2 words in the buffer. On either, the read
 side leaves RUN and flushes, event elastic is set 2 cycles after the
 detection, and deskew loses lock because the lane stops running. The lane
 then restarts through the handshake and starts reading again at a fill
-of 30.
+of 7.
 
 4.1.3 Reset handshake
 ~~~~~~~~~~~~~~~~~~~~~
@@ -688,58 +704,158 @@ row_valid in cycle t + 2.
 4.3 Reassembly queue
 --------------------
 
-Rows wait for the gearbox in the reassembly queue of 32 rows of 64 bits with
+Rows wait for the gearbox in the reassembly queue of 40 rows of 64 bits with
 their row_first bit, in flip-flops, and an output register holds a copy of
 the oldest row. A row is accepted when accept is high in the cycle in which
 it reaches the queue, and a row that arrives while accept is low is
-discarded without an event. A row that arrives while 32 rows are held is
+discarded without an event. A row that arrives while 40 rows are held is
 discarded, even in a cycle in which a row leaves, and event overrun is set
 one cycle later. The queue hands out one row per cycle to the gearbox
-(row_valid and row_ready), and queue_level counts every row held (0 to 32),
+(row_valid and row_ready), and queue_level counts every row held (0 to 40),
 the one in the output register included.
 
 The gearbox takes rows only while the matchers' staging registers have room.
 Just before each triple load the staging registers are full and the queue
 holds the rows that accumulated meanwhile, which is its highest level. Over
 one triple the host delivers exactly the rows that the triple consumes, so
-this level repeats at every load and equals the level at the first load. The
-depth of 32 rows is derived in the following table at full loading (n = 36,
-k0 = k1 = 173, 0.1157 rows per cycle), which is the worst case for every
-part.
+this level repeats at every load and equals the level at the first load.
+
+The rows that the host has delivered and the queue has not yet received are
+the rows in flight. They wait mostly in the trailing lane's elastic buffer,
+whose fill the window holds at 6 to 9 words at every rate (section 4.1.1),
+so their number follows the line rate of the active length. In simulation
+at k0 = k1 = 173 it is 4 to 7 at n = 36 (5.6 on average) and 0 or 1 at
+n = 1. When the host changes its rate at a swap (section 3.3), the rows in
+flight change by up to 7, which enter the queue on a swap to a shorter list
+and leave it on a swap to a longer one. The level at a load of a run
+started at length n0 and now at n is therefore the level at its first load
+plus the rows in flight at the start decision less those at the load.
+
+The start reserve keeps in advance the rows that a later swap to n = 36
+takes from the queue, in proportion to the rate that the run starts at, and
+2 rows more for the wander of the rows in flight:
+R(n0) = 8 + ceil(9 (36 - n0) / 36), which is 8 rows at n0 = 36 and 17 rows
+at n0 = 3 or less.
+
+The depth of 40 rows is derived in the following table from the highest
+level at k0 = k1 = 173 (0.1157 rows per cycle at n = 36) with the host 13
+rows ahead. The first column is a run that keeps its length, at the length
+with the highest derived level, and the others are runs that swap to n = 1,
+where the most rows in flight enter the queue. Each part is given at the
+rate at which it arises. The simulated levels are the highest over starts
+with 0 to 8 rows sent ahead, three frame sync phases and three swap times.
 
 .. list-table::
    :header-rows: 1
-   :widths: 75 25
+   :widths: 52 16 16 16
 
    * - Part
-     - Rows
-   * - start reserve, the level that the start decision requires
+     - n0 = n = 19
+     - n0 = 36, n = 1
+     - n0 = 30, n = 1
+   * - start reserve R(n0)
+     - 13
      - 8
+     - 10
    * - wait for the boundary: up to 35 cycles from the reserve to the
-       decision in window cycle 24, then 12 + 36 - n cycles to the first
-       amplitude (47 cycles at n = 36)
+       decision in window cycle 24, then 12 + 36 - n0 cycles to the first
+       amplitude, at the rate of n0
+     - 3.9
+     - 5.4
+     - 5.1
+   * - rows in flight at the start decision less those at the load
+     - 1.6
+     - 7
      - 6
    * - the triple that accumulates while the staging registers are full:
-       its rows vary from one load to the next, because the load falls at
-       another point of the window when 192 is not a multiple of n, by up to
-       the rows of the idle part of one window (1.04 rows at n = 18)
-     - 2
-   * - wander of the elastic fill (29 to 32 words, 14 core cycles) and of
-       the host's word slots (one word, 4.6 core cycles)
-     - 3
-   * - highest level in steady state
-     - 19
-   * - margin for a host ahead of the line-rate schedule
+       its rows vary from one load to the next by up to the rows of the
+       idle part of one window, at the rate of n
+     - 1.0
+     - 0.1
+     - 0.1
+   * - the host's word slots (one word, 4.6 core cycles), at the rate of n
+     - 0.3
+     - 0
+     - 0
+   * - highest level with the host on schedule, derived
+     - 19.8
+     - 20.5
+     - 21.2
+   * - highest level with the host on schedule, in simulation
+     - 16
+     - 21
+     - 21
+   * - host ahead of the line-rate schedule
      - 13
-   * - depth
-     - 32
+     - 13
+     - 13
+   * - highest level with the host ahead, derived
+     - 32.8
+     - 33.5
+     - 34.2
+   * - highest level with the host ahead, in simulation
+     - 30
+     - 35
+     - 35
+   * - margin left in the depth of 40, from the higher of the two levels
+     - 7.2
+     - 5
+     - 5
 
-Below the level at a load the start reserve holds: the next triple is staged
-8 rows (69 cycles at full loading) before the running one ends, so a host up
-to 8 rows behind causes no underrun. The budget assumes that the first
-dac_frame_sync pulse after run arrives before the reserve is reached. Each
-8.64 cycles of later arrival raise the steady level by one row at full
-loading and take that row from the margin.
+In simulation with the host 13 rows ahead, runs that keep their length
+reach at most 31 rows at the 20 lengths simulated from 1 to 36, and swaps
+to n = 2 or 3 reach at most 35.
+
+Below the level at a load the start reserve holds the 8 rows of a host
+behind the schedule: the next triple is staged 8 rows (69 cycles at full
+loading) before the running one ends. A swap to a longer list takes from
+the queue the rows in flight that it adds, up to 7 less those in flight at
+n0, and the rows of R(n0) above 8 replace them. The following table gives
+the rows left after a swap to n = 36 with the host 8 rows behind, for the
+shortest start and for n0 = 8, where the reserve steps down to 15 while
+hardly any rows are in flight at the start. The decision may come in the
+cycle in which the reserve is reached, so only the cycles from the
+decision to the first amplitude count here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 68 16 16
+
+   * - Part
+     - n0 = 1
+     - n0 = 8
+   * - start reserve R(n0)
+     - 17
+     - 15
+   * - 12 + 36 - n0 cycles from the decision to the first amplitude, at
+       the rate of n0
+     - 0.2
+     - 1.0
+   * - rows in flight that the swap takes from the queue (none in flight
+       at n0)
+     - -7
+     - -7
+   * - the host's word slots, at the rate of n = 36
+     - -0.5
+     - -0.5
+   * - host behind the line-rate schedule
+     - -8
+     - -8
+   * - margin left, derived
+     - 1.7
+     - 0.5
+   * - host rows behind that underran in simulation
+     - 9
+     - 9
+
+A host 8 rows behind therefore causes no underrun after a swap to a longer
+list from any start length, which simulation confirms for every n0 from 1
+to 36, but less than one row is left at the shortest starts. Longer
+starting lists hold more rows in flight at n0 and lose fewer at the swap.
+
+The budget assumes that the first dac_frame_sync pulse after run arrives
+before the reserve is reached. Each 8.64 cycles of later arrival raise the
+steady level by one row at full loading and take that row from the margin.
 
 4.4 Lane protocol model
 -----------------------
@@ -756,9 +872,9 @@ Quantity                            Model        Design
 ==================================  ===========  ============================
 lanes                               2            4
 elastic depth (words)               8            64
-start threshold (fill)              3            30
-idle repeated below (fill)          2            29
-extra read above (fill)             3            31
+start threshold (fill)              3            7
+idle repeated below (fill)          2            6
+extra read above (fill)             3            8
 payload words per marker            6            2048
 marker hold limit (slots)           4            26.25 (120 core cycles)
 lane skew (words)                   1            16
@@ -813,15 +929,16 @@ is tests/unit/frontend/run.sh, with host clocks at +100, -100, +37 and
    * - After a hold timeout a lane does not come back to the window.
      - Above the window an extra read also refills an empty head.
      - none yet, since no run forces a hold timeout (the longest hold in
-       the front-end unit bench is 73 cycles)
+       the front-end unit bench is 74 cycles)
    * - An idle repeat lengthens a marker hold until it times out.
      - No idle is repeated while another lane holds a marker.
      - front-end unit bench (every hold ends in a common marker),
        test=offset_skew
    * - Underflow at model scale.
      - At least 3 words plus the pointer lag are left below the window, and
-       the design leaves 29.
-     - front-end unit bench (no elastic event allowed), test=offset_skew
+       the design leaves 6.
+     - front-end unit bench (no elastic event allowed, trailing lane fill
+       5 to 10 words), test=offset_skew
    * - Drift defeats the window at model scale, because the host is too
        dense.
      - Drift is left out of the model and checked in simulation at
@@ -1325,10 +1442,12 @@ TRANSMIT.
      - zero, waits for the last symbol
 
 START goes to TRANSMIT at a decision when run is set, the timer is phased,
-both matchers hold a staged triple and the reassembly queue holds at least 8
-rows (the start reserve). The first payload window starts 12 cycles later,
-and the first triple loads as soon as go rises, in the cycle after the
-decision. The gearbox takes rows from the first row flagged row_first.
+both matchers hold a staged triple and the reassembly queue holds at least
+the start reserve, 8 + ceil(9 (36 - n) / 36) rows for the length n decided
+for the first window (section 4.3). The first payload window starts 12
+cycles later, and the first triple loads as soon as go rises, in the cycle
+after the decision. The gearbox takes rows from the first row flagged
+row_first.
 
 When run is cleared in TRANSMIT, the gearbox completes the open triple
 (section 5.1) and then drops rows. The windows stay payload windows while
@@ -1491,6 +1610,10 @@ prefix buffers, half of which a 64-point transform would leave unused. The
 lane therefore keeps N = 128, and its planned size is the measured one:
 57,046 cells at the first synthesis and 60,599 standard cells at the first
 placement (runs r01 and r02), where the first estimate above gave 51,200.
+The estimate counts 32 queue rows, and the queue holds 40 (section 4.3).
+Synthesis at 900 MHz counts the 8 rows more as 532 registers, 1,660 cells
+and 290 um^2 (54,248 cells and 9,659 um^2 in all), and the outline, which
+the floorplan script sizes from the placed area, grows with them.
 
 9.2 Regions and macros
 ----------------------

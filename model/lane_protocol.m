@@ -11,9 +11,9 @@
 --   quantity                        model   design
 --   lanes                           2       4
 --   elastic depth (words)           8       64
---   start threshold (fill)          3       30
---   idle repeated below (fill)      2       29
---   extra read above (fill)         3       31
+--   start threshold (fill)          3       7
+--   idle repeated below (fill)      2       6
+--   extra read above (fill)         3       8
 --   payload words per marker        6       2048
 --   marker hold limit (slots)       4       26.25 (120 core cycles)
 --   lane skew (words)               1       16

@@ -30,9 +30,9 @@ module lane_read (
 );
 
     // Fill levels in words, read pointer against the synchronized write pointer
-    localparam logic [6:0] START_FILL  = 7'd30;
-    localparam logic [6:0] WINDOW_LOW  = 7'd29;
-    localparam logic [6:0] WINDOW_HIGH = 7'd31;
+    localparam logic [6:0] START_FILL  = 7'd7;
+    localparam logic [6:0] WINDOW_LOW  = 7'd6;
+    localparam logic [6:0] WINDOW_HIGH = 7'd8;
     localparam logic [6:0] READ_FILL   = 7'd2;
     localparam logic [6:0] OVER_FILL   = 7'd62;
 

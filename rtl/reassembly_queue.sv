@@ -23,15 +23,17 @@ module reassembly_queue (
     input  wire logic        test_enable
 );
 
-    localparam logic [5:0] DEPTH = 6'd32;
+    localparam int         ROWS  = 40;
+    localparam logic [5:0] DEPTH = 6'(ROWS);
+    localparam logic [5:0] LAST  = 6'(ROWS - 1);
 
     // ------------------------------------------------------------------
-    // Storage, 32 rows of the first flag and 64 data bits
+    // Storage, 40 rows of the first flag and 64 data bits
     // ------------------------------------------------------------------
 
-    logic [64:0] rows_q [32];
-    logic [4:0]  write_ptr_q;
-    logic [4:0]  read_next_q;
+    logic [64:0] rows_q [ROWS];
+    logic [5:0]  write_ptr_q;
+    logic [5:0]  read_next_q;
     logic [5:0]  level_q;
     logic        full;
     logic        push;
@@ -43,11 +45,11 @@ module reassembly_queue (
     assign pop    = row_valid && row_ready;
     assign in_row = {in_first, in_data};
 
-    // A row that arrives while 32 rows are held is dropped, even in a
+    // A row that arrives while 40 rows are held is dropped, even in a
     // cycle in which a row leaves, to keep row_ready off the push path.
     // Each row is clocked only when it is written, by two gates of 33
     // and 32 registers, which keep the clock edges sharp.
-    for (genvar row = 0; row < 32; row++) begin : g_row
+    for (genvar row = 0; row < ROWS; row++) begin : g_row
         logic [1:0]  row_clk;
         logic [32:0] low_q;
         logic [31:0] high_q;
@@ -55,7 +57,7 @@ module reassembly_queue (
         for (genvar half = 0; half < 2; half++) begin : g_gate
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (push && (write_ptr_q == 5'(row))),
+                .enable      (push && (write_ptr_q == 6'(row))),
                 .test_enable (test_enable),
                 .gated_clk   (row_clk[half])
             );
@@ -74,16 +76,16 @@ module reassembly_queue (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            write_ptr_q <= 5'd0;
-            read_next_q <= 5'd1;
+            write_ptr_q <= 6'd0;
+            read_next_q <= 6'd1;
             level_q     <= 6'd0;
         end else begin
             if (push) begin
-                write_ptr_q <= write_ptr_q + 5'd1;
+                write_ptr_q <= (write_ptr_q == LAST) ? 6'd0 : write_ptr_q + 6'd1;
             end
 
             if (pop) begin
-                read_next_q <= read_next_q + 5'd1;
+                read_next_q <= (read_next_q == LAST) ? 6'd0 : read_next_q + 6'd1;
             end
 
             if (push && !pop) begin

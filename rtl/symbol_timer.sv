@@ -64,7 +64,6 @@ module symbol_timer #(
     localparam logic [5:0]  GRID_LOAD      = 6'((OUTPUT_LATENCY + 1) % 36);
     localparam int          FLIGHT_CYCLES  = OUTPUT_LATENCY + 36;
     localparam int          FLIGHT_WIDTH   = $clog2(FLIGHT_CYCLES + 1);
-    localparam logic [5:0]  START_RESERVE  = 6'd8;
     localparam logic [5:0]  MAX_LENGTH     = 6'd36;
     localparam logic [7:0]  TRIPLE_LAST    = 8'd191;
 
@@ -285,6 +284,57 @@ module symbol_timer #(
     end
 
     // ------------------------------------------------------------------
+    // Start reserve
+    // ------------------------------------------------------------------
+
+    // Rows held at the start decision, 8 + ceil(9 (36 - n) / 36) for a
+    // first window of n entries
+    function automatic logic [4:0] start_reserve(input logic [5:0] length);
+        if (length <= 6'd3) begin
+            return 5'd17;
+        end else if (length <= 6'd7) begin
+            return 5'd16;
+        end else if (length <= 6'd11) begin
+            return 5'd15;
+        end else if (length <= 6'd15) begin
+            return 5'd14;
+        end else if (length <= 6'd19) begin
+            return 5'd13;
+        end else if (length <= 6'd23) begin
+            return 5'd12;
+        end else if (length <= 6'd27) begin
+            return 5'd11;
+        end else if (length <= 6'd31) begin
+            return 5'd10;
+        end else if (length <= 6'd35) begin
+            return 5'd9;
+        end
+        return 5'd8;
+    endfunction
+
+    // The reserve of each bank is registered one cycle after its length.
+    // A length changes only by a SHADOW_LENGTH write, which waits while a
+    // swap is pending and is a separate AXI write from the SWAP that can
+    // bring its bank to a decision, so the register is current by then.
+    logic [4:0] reserve_bank0_q;
+    logic [4:0] reserve_bank1_q;
+    logic       reserve_met0;
+    logic       reserve_met1;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reserve_bank0_q <= start_reserve(6'd0);
+            reserve_bank1_q <= start_reserve(6'd0);
+        end else begin
+            reserve_bank0_q <= start_reserve(length_bank0);
+            reserve_bank1_q <= start_reserve(length_bank1);
+        end
+    end
+
+    assign reserve_met0 = queue_level >= {1'b0, reserve_bank0_q};
+    assign reserve_met1 = queue_level >= {1'b0, reserve_bank1_q};
+
+    // ------------------------------------------------------------------
     // Run state
     // ------------------------------------------------------------------
 
@@ -294,7 +344,7 @@ module symbol_timer #(
     logic       decide_active;
 
     assign start_now     = decide && (state_q == START) && run && phased && staged0 && staged1
-                           && (queue_level >= START_RESERVE);
+                           && (decide_bank ? reserve_met1 : reserve_met0);
     assign decide_bank   = active_bank_q ^ flip;
     assign decide_length = decide_bank ? length_bank1 : length_bank0;
 

@@ -194,9 +194,9 @@ add(Candidate(
 QUEUE = "u_reassembly_queue"
 
 add(Candidate(
-    f"{QUEUE}.rows_q[0..31]", "bank", "core", "push && write_ptr_q == row",
-    [Part(f"[{row}]", scoped(QUEUE, f"push && write_ptr_q == 5'd{row}"), [Reg(f"{QUEUE}.rows_q[{row}]")])
-     for row in range(32)],
+    f"{QUEUE}.rows_q[0..39]", "bank", "core", "push && write_ptr_q == row",
+    [Part(f"[{row}]", scoped(QUEUE, f"push && write_ptr_q == 6'd{row}"), [Reg(f"{QUEUE}.rows_q[{row}]")])
+     for row in range(40)],
     timing="decode", ahead="no",
     note="push is in_valid && accept && !full, all from registers; one gate per row"))
 

@@ -156,7 +156,7 @@ if [ $self_test -eq 1 ]; then
     grep -v "^DUTY_PROBE 7 " "$build/self_test/workload.log" > "$build/self_test/truncated.log"
     check fail "a log without the counts of probe 7" report "$build/self_test/truncated.log" "$build/self_test/truncated"
 
-    row=$(python3 "$here/duty.py" index "u_reassembly_queue.rows_q[0..31]") || fail "no probe for the queue rows"
+    row=$(python3 "$here/duty.py" index "u_reassembly_queue.rows_q[0..39]") || fail "no probe for the queue rows"
     run_probe "$build" "$build/self_test/masked.log" +test=workload +duty_mask="$row" || true
     check fail "queue row 0 with its enable held low" report "$build/self_test/masked.log" "$build/self_test/masked"
 

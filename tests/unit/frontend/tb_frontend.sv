@@ -24,6 +24,12 @@ module tb_frontend;
     localparam real    END_PS        = 390.0e6;
     localparam real    RESET_LENGTH  = 100.0e3;
 
+    // Fill of the trailing lane in the read side's view: the window of 6 to
+    // 8 words and one word beyond it either way, which a marker hold or an
+    // extra read under way can add.
+    localparam int     TRAIL_LOW     = 5;
+    localparam int     TRAIL_HIGH    = 10;
+
     // Clock offsets in ppm and lane skew in words; lane 1 trails by 16.
     real offset_ppm [4] = '{100.0, -100.0, 37.0, -60.0};
     int  skew_words [4] = '{0, 16, 5, 9};
@@ -343,11 +349,16 @@ module tb_frontend;
 
     int fill_min [4] = '{127, 127, 127, 127};
     int fill_max [4] = '{0, 0, 0, 0};
+    int trail_min    = 127;
+    int trail_max    = 0;
+    logic [6:0] lane_fill [4];
     int hold_max     = 0;
     int hold_locked  = 0;
     int level_max    = 0;
 
     for (genvar i = 0; i < 4; i++) begin : gen_fill
+        assign lane_fill[i] = gen_lane[i].u_lane_read.fill_q;
+
         always @(posedge core_clk) begin
             if (locked && clean) begin
                 if (int'(gen_lane[i].u_lane_read.fill_q) < fill_min[i]) begin
@@ -356,6 +367,24 @@ module tb_frontend;
                 if (int'(gen_lane[i].u_lane_read.fill_q) > fill_max[i]) begin
                     fill_max[i] = int'(gen_lane[i].u_lane_read.fill_q);
                 end
+            end
+        end
+    end
+
+    always @(posedge core_clk) begin
+        int trail;
+        if (locked && clean) begin
+            trail = 127;
+            for (int i = 0; i < 4; i++) begin
+                if (int'(lane_fill[i]) < trail) begin
+                    trail = int'(lane_fill[i]);
+                end
+            end
+            if (trail < trail_min) begin
+                trail_min = trail;
+            end
+            if (trail > trail_max) begin
+                trail_max = trail;
             end
         end
     end
@@ -425,7 +454,7 @@ module tb_frontend;
         end
         stall = 1'b1;
         #(5.0e6);
-        if (queue_level != 6'd32 || overruns == 0) begin
+        if (queue_level != 6'd40 || overruns == 0) begin
             $display("ERROR %0t: queue level %0d and %0d overruns after the stall", $time, queue_level, overruns);
             errors++;
         end
@@ -449,12 +478,17 @@ module tb_frontend;
             $display("ERROR: %0d lock losses, expected 2", lock_losses);
             errors++;
         end
+        if (trail_min < TRAIL_LOW || trail_max > TRAIL_HIGH) begin
+            $display("ERROR: trailing lane fill %0d..%0d words, outside %0d..%0d", trail_min, trail_max, TRAIL_LOW, TRAIL_HIGH);
+            errors++;
+        end
 
         $display("rows %0d (first %0d, last %0d), rows before the host reset %0d", rows, first_row, last_row, rows_at_reset);
         $display("rows flagged first %0d, gaps %0d (%0d rows skipped), lock losses %0d, overrun events %0d", first_rows, gaps, rows_skipped, lock_losses, overruns);
         for (int i = 0; i < 4; i++) begin
             $display("lane %0d fill while locked %0d..%0d words", i, fill_min[i], fill_max[i]);
         end
+        $display("trailing lane fill while locked %0d..%0d words", trail_min, trail_max);
         $display("longest marker hold %0d cycles (%0d while locked), deepest queue %0d rows", hold_max, hold_locked, level_max);
         if (errors == 0) begin
             $display("RESULT PASS");

@@ -11,7 +11,7 @@ module tb_shaping;
     localparam longint LATENCY = longint'(OUTPUT_LATENCY);
 
     localparam longint MARKER_ROWS = 64;
-    localparam int QUEUE_ROWS   = 32;
+    localparam int QUEUE_ROWS   = 40;
     localparam int TRIPLE_AMPS  = 192;
 
     // ------------------------------------------------------------------
@@ -421,6 +421,14 @@ module tb_shaping;
         return bank ? int'(length_bank1) : int'(length_bank0);
     endfunction
 
+    // Rows needed at the start decision, 8 + ceil(9 (36 - n) / 36)
+    function automatic int start_reserve(input int n);
+        if (n >= 36) begin
+            return 8;
+        end
+        return 8 + (9 * (36 - n) + 35) / 36;
+    endfunction
+
     // ------------------------------------------------------------------
     // Window, phase and start monitor
     // ------------------------------------------------------------------
@@ -486,7 +494,8 @@ module tb_shaping;
         end
         if (rst_n && window_start >= 0 && cycle - window_start == 24) begin
             expect_known       = 1'b1;
-            expect_next_active = run && phased && staged0 && staged1 && (queue_level >= 8);
+            expect_next_active = run && phased && staged0 && staged1
+                                 && (int'(queue_level) >= start_reserve(active_length(active_bank)));
         end
     endtask
 
@@ -1016,6 +1025,28 @@ module tb_shaping;
         wait_until_stopped(3000, "stop at n = 0");
         check_drained("stop at n = 0");
         $display("[%0d] stop at n = 0: %0d triples", cycle, triples_staged);
+
+        // start at n = 1 with slow rows, so that its reserve of 17 rows decides
+        load_shadow(1, 10);
+        swap();
+        wait_cycles(2);
+        check(active_length(active_bank) == 1, "n = 1 active before the start");
+        triples_staged = 0;
+        advances = 0;
+        produce_period = 40;
+        start_run();
+        wait_cycles(30);
+        first_sync(7);
+        while (!(win_start && win_active)) begin
+            @(negedge clk);
+        end
+        $display("[%0d] start at n = 1: first payload window, queue level %0d", cycle, queue_level);
+        wait_cycles(400);
+        run <= 1'b0;
+        wait_until_stopped(30000, "stop at n = 1");
+        check_drained("stop at n = 1");
+        $display("[%0d] stop at n = 1: %0d triples", cycle, triples_staged);
+        produce_period = 6;
 
         // immediate swap after the stop
         load_shadow(36, 9);
