@@ -238,12 +238,13 @@ table.
        a triple. A partial triple cannot load, so the drain does not end
        and stopped_empty stays low, or its bits are mixed with a new cut
        after the restart.
-     - A stop completes the triple being staged, from payload or, after 512
-       cycles without a row, with zero bits. Payload is discarded while
-       stopped, and a restart begins at the first row after a marker.
+     - A stop completes the triple being staged, from payload or, after
+       16,384 cycles without a row, with zero bits, and a flush completes
+       it with zero bits at once. A restart begins at the first marker
+       that reaches the queue after CTRL.run is set again (plan 3.2).
      - test=stop_restart and tests/unit/shaping/Makefile (a stop while
-       staging completes the open triple, zero padding after 512 cycles
-       without rows)
+       staging completes the open triple, zero padding after 16,384
+       cycles without rows)
      - Shaping unit bench passed. test=stop_restart passed.
    * - R2-5
      - high

@@ -132,7 +132,8 @@ The budgets are absolute and hold at both speed grades. At 900 MHz they
 leave 263.6 ps inside the block at the DAC and frame-sync ports, 897 ps at
 AXI and 2.34 ns at the host inputs, after the setup uncertainty.
 
-The reset ports are asynchronous and must stay low for at least 100 ns.
+The reset ports are asynchronous and must stay low for at least 100 ns,
+and high for at least 20 ns between two resets.
 Each is synchronized on the clock of every domain that it clears. The
 synchronized reset falls at the first edge of that clock after the port
 falls and rises at the second edge after the port rises, so every output
