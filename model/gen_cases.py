@@ -59,6 +59,18 @@ PEAK_LOW_POSITION = 30
 PEAK_SYMBOLS = 48
 PEAK_SWAP_SYMBOL = 24
 
+# The cases swap_short and swap_long change the list length at full loading
+# twice, by a SWAP written during the run: at LENGTH_SWAP_SYMBOLS[0] to the
+# second list and at LENGTH_SWAP_SYMBOLS[1] back to the first, and end with
+# LENGTH_SWAP_SYMBOLS[2] symbols.
+LENGTH_SWAP_SYMBOLS = (20, 60, 90)
+
+# The restart case runs at n = 12 for a few symbols between stops, and the
+# slow case delivers a row every 633 core cycles at n = 1 (k0 = 54, k1 = 51).
+RESTART_SYMBOLS = 64
+SLOW = ([0, 0, 0, 0, 0, 0, 20, 44], [0, 0, 0, 0, 0, 0, 18, 46])
+SLOW_SYMBOLS = 768
+
 # The pad case sends 98 rows, four triples and 584 bits of the fifth, which
 # end 110 bits into its block m0b1. The stop reaches the gearbox in cycle 17
 # of the window of symbol 27.
@@ -276,6 +288,53 @@ def swap_case(seed, swap_symbol, symbols=192):
     return case
 
 
+def length_swap_case(name, seed, lengths):
+    rng = np.random.default_rng(seed)
+    counts = (UNIFORM, UNIFORM)
+    ks = tuple(k_rule(c) for c in counts)
+    swap_symbol, back_symbol, symbols = LENGTH_SWAP_SYMBOLS
+    bank_a = Bank(random_bank(rng, random_tones(rng, lengths[0])), 2047)
+    bank_b = Bank(random_bank(rng, random_tones(rng, lengths[1])), 2047)
+    banks = ([bank_a] * swap_symbol + [bank_b] * (back_symbol - swap_symbol)
+             + [bank_a] * (symbols - back_symbol))
+    triples = -(-sum(len(bank.entries) for bank in banks) // TRIPLE_AMPLITUDES)
+    payload = random_rows(rng, -(-triples * bits_per_triple(*ks) // 64))
+
+    config = composition_writes(0, counts[0], ks[0]) + composition_writes(1, counts[1], ks[1])
+    config += bank_writes(bank_a) + [(SWAP, 1)] + bank_writes(bank_b)
+    case = Case(name, counts, payload, banks, config, 0)
+    case.keys["n_b"] = lengths[1]
+    case.keys["swap_symbol"] = swap_symbol
+    case.keys["back_symbol"] = back_symbol
+    case.notes = [
+        "Symbols before swap_symbol and from back_symbol on use the first list (n), the others",
+        "the second (n_b). The testbench writes both SWAPs during the run, timed as in the swap",
+        "case, and writes the first list into the shadow bank again before the second one.",
+    ]
+    return case
+
+
+def slow_case(seed):
+    rng = np.random.default_rng(seed)
+    ks = tuple(k_rule(c) for c in SLOW)
+    bank = Bank(random_bank(rng, random_tones(rng, 1)), 2047)
+    payload = random_rows(rng, payload_rows(ks, SLOW_SYMBOLS, 1))
+    config = composition_writes(0, SLOW[0], ks[0]) + composition_writes(1, SLOW[1], ks[1])
+    config += bank_writes(bank) + [(SWAP, 1)]
+    return Case("slow", SLOW, payload, [bank] * SLOW_SYMBOLS, config, 0)
+
+
+def restart_case(seed):
+    rng = np.random.default_rng(seed)
+    counts = (UNIFORM, UNIFORM)
+    ks = tuple(k_rule(c) for c in counts)
+    bank = Bank(random_bank(rng, random_tones(rng, 12)), 2047)
+    payload = random_rows(rng, payload_rows(ks, RESTART_SYMBOLS, 12))
+    config = composition_writes(0, counts[0], ks[0]) + composition_writes(1, counts[1], ks[1])
+    config += bank_writes(bank) + [(SWAP, 1)]
+    return Case("restart", counts, payload, [bank] * RESTART_SYMBOLS, config, 0)
+
+
 def pad_case(seed):
     rng = np.random.default_rng(seed)
     counts = (UNIFORM, UNIFORM)
@@ -470,6 +529,10 @@ def build_cases(swap_symbol, only=None):
         "clip_swap": lambda: clip_swap_case(1011),
         "clip_peak": lambda: clip_peak_case(1012),
         "clip_none": lambda: clip_none_case(1012),
+        "swap_short": lambda: length_swap_case("swap_short", 1013, (36, 3)),
+        "swap_long": lambda: length_swap_case("swap_long", 1014, (1, 36)),
+        "restart": lambda: restart_case(1015),
+        "slow": lambda: slow_case(1016),
     }
     for name, builder in builders.items():
         if only is None or name in only:

@@ -440,7 +440,7 @@ def test_prefix_and_packing():
 def test_cases_consistent():
     directory = gen_cases.CASES_DIRECTORY
     names = ("full", "partial20", "n1", "n35", "tone32", "tone1_32", "fullscale", "swap", "pad", "clip",
-             "clip_swap", "clip_peak", "clip_none")
+             "clip_swap", "clip_peak", "clip_none", "swap_short", "swap_long", "restart", "slow")
     for name in names:
         folder = os.path.join(directory, name)
         keys = {}
@@ -475,7 +475,7 @@ def test_cases_consistent():
 def test_cases_reproducible():
     with tempfile.TemporaryDirectory() as scratch:
         for case in gen_cases.build_cases(64, ["tone1_32", "fullscale", "pad", "clip", "clip_swap", "clip_peak",
-                                               "clip_none"]):
+                                               "clip_none", "swap_short", "swap_long", "restart"]):
             gen_cases.write_case(case, scratch)
             names = ["config.txt", "payload.hex", "expected.hex", "case.txt"] + ["limited.hex"] * case.limited_file
             for name in names:

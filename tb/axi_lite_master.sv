@@ -31,9 +31,6 @@ module axi_lite_master (
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
-  // Ready may take a few axi edges to fall after a reset port asserts,
-  // because the core reset reaches the axi side through its synchronizer.
-  localparam int RESET_GRACE    = 4;
   localparam int ANSWER_TIMEOUT = 1000;
   localparam int ACCEPT_TIMEOUT = 4000;
 
@@ -106,7 +103,8 @@ module axi_lite_master (
                        output int unsigned aw_cycle,
                        output int unsigned b_cycle,
                        input  int          bready_delay = 0,
-                       input  bit          start_now = 1'b0);
+                       input  bit          start_now = 1'b0,
+                       input  int          w_lag = 0);
     bit aw_done;
     bit w_done;
     bit hs_aw;
@@ -124,7 +122,7 @@ module axi_lite_master (
     awvalid_q = 1'b1;
     wdata_q   = data;
     wstrb_q   = strb;
-    wvalid_q  = 1'b1;
+    wvalid_q  = (w_lag == 0);
     bready_q  = (bready_delay == 0);
     aw_done   = 1'b0;
     w_done    = 1'b0;
@@ -163,6 +161,7 @@ module axi_lite_master (
       end
       if (b_wait >= bready_delay) bready_q = 1'b1;
       waited++;
+      if (!w_done && waited >= w_lag) wvalid_q = 1'b1;
       if (!(aw_done && w_done) && waited > ACCEPT_TIMEOUT) begin
         fail($sformatf("write to 0x%03h not accepted within %0d axi cycles", addr, ACCEPT_TIMEOUT));
         awvalid_q = 1'b0;
@@ -384,13 +383,32 @@ module axi_lite_master (
   endtask
 
   // ----------------------------------------------------------------
+  // Reset edges
+  // ----------------------------------------------------------------
+  // Axi edges seen with each reset port low, and with both high. A port
+  // falls between edges, so its first count is E1, the first axi edge
+  // after the fall, and its second E2. The bench sets reset_checks when
+  // the first reset ends.
+  int core_reset_edges = 0;
+  int axi_reset_edges  = 0;
+  int awake_edges      = 0;
+  bit reset_checks     = 1'b0;
+
+  always @(posedge axi_clk) begin
+    if (core_rst_n !== 1'b1) core_reset_edges++;
+    else core_reset_edges = 0;
+    if (axi_rst_n !== 1'b1) axi_reset_edges++;
+    else axi_reset_edges = 0;
+    if (core_rst_n === 1'b1 && axi_rst_n === 1'b1) awake_edges++;
+    else awake_edges = 0;
+  end
+
+  // ----------------------------------------------------------------
   // Protocol monitor
   // ----------------------------------------------------------------
   int aw_open = 0;
   int w_open  = 0;
   int ar_open = 0;
-  int reset_age = 0;
-  int axi_reset_age = 0;
   int awake_age = 0;
   int write_wait = 0;
   int read_wait = 0;
@@ -408,23 +426,17 @@ module axi_lite_master (
     bit hs_r;
     if (axi_clk === 1'b0) begin
 
-      // reset ages
-      if (axi_rst_n !== 1'b1 || core_rst_n !== 1'b1) begin
-        reset_age++;
-        awake_age = 0;
-      end else begin
-        reset_age = 0;
-        awake_age++;
-      end
-      if (axi_rst_n !== 1'b1) axi_reset_age++;
-      else axi_reset_age = 0;
+      if (axi_rst_n !== 1'b1 || core_rst_n !== 1'b1) awake_age = 0;
+      else awake_age++;
 
-      // ready low in reset
-      if (reset_age > RESET_GRACE && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0))
-        fail($sformatf("ready not low during reset (awready %b wready %b arready %b, core_rst_n %b axi_rst_n %b)",
-                       axi_awready, axi_wready, axi_arready, core_rst_n, axi_rst_n));
-      if (axi_reset_age > RESET_GRACE && (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
-        fail($sformatf("response valid during axi reset (bvalid %b rvalid %b)", axi_bvalid, axi_rvalid));
+      // ready low from E1 of a reset until the third axi edge after both
+      // ports are high again, and responses low from E2 of an axi reset
+      if (reset_checks && (core_reset_edges > 0 || axi_reset_edges > 0 || awake_edges < 3)
+          && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0))
+        fail($sformatf("ready not low in reset or before the third axi edge after it (awready %b wready %b arready %b, core_rst_n %b axi_rst_n %b, %0d axi edges since release)",
+                       axi_awready, axi_wready, axi_arready, core_rst_n, axi_rst_n, awake_edges));
+      if (reset_checks && axi_reset_edges >= 2 && (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
+        fail($sformatf("response valid from E2 of an axi reset (bvalid %b rvalid %b)", axi_bvalid, axi_rvalid));
 
       // known outputs once both sides are out of reset
       if (awake_age > 20 && $isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))

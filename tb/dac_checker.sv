@@ -41,6 +41,8 @@ module dac_checker #(
   int          compared        = 0;
   int          unchecked       = 0;
   bit          partial_seen    = 1'b0;
+  int          drain_whole     = -1;
+  bit          drain_armed     = 1'b0;
   bit          history_zero[0:HISTORY-1];
 
   int          errors  = 0;
@@ -149,13 +151,19 @@ module dac_checker #(
     mode            = ARMED;
     zero_check      = 1'b0;
     partial_seen    = 1'b0;
+    drain_armed     = 1'b0;
     index           = 0;
     segment_symbols = 0;
   endfunction
 
-  function automatic void drain();
+  // A drain whose length is known gives 'whole' symbols that must match,
+  // and may end with a partly mapped one. It may start before the first
+  // symbol reaches the pins.
+  function automatic void drain(input int whole = -1);
+    drain_whole = whole;
     if (mode == CHECKING) mode = DRAIN;
-    else if (mode == ARMED) mode = IDLE;
+    else if (mode == ARMED && whole < 0) mode = IDLE;
+    else if (mode == ARMED) drain_armed = 1'b1;
   endfunction
 
   function automatic void stopped();
@@ -254,6 +262,7 @@ module dac_checker #(
           mode        = CHECKING;
           first_cycle = buffer_cycle[0];
           check_symbol();
+          if (drain_armed) mode = DRAIN;
         end
       end
       CHECKING: begin
@@ -268,6 +277,10 @@ module dac_checker #(
         end else if (index < expected_symbols && symbol_matches(index)) begin
           compared++;
           log_symbol(index);
+          note_symbol(1'b0);
+          advance();
+        end else if (index < expected_symbols && segment_symbols < drain_whole) begin
+          report_mismatch(index, "mismatch in drained");
           note_symbol(1'b0);
           advance();
         end else begin

@@ -257,6 +257,80 @@ module dmttx_lane_tb;
   end
 
   // ================================================================
+  // Output timing in reset
+  // ================================================================
+  // In the runs that place resets at many points of a cycle, every AXI
+  // output and irq may change only at an axi_clk rising edge, and dac_data
+  // only at a core_clk rising edge, from the first reset release on. In
+  // every run irq is low from E2 of either reset, and dac_data from the
+  // fifth core edge in a core reset.
+  localparam int DAC_RESET_EDGES = 5;
+
+  bit          edge_watch     = 1'b0;
+  real         axi_edge_ns    = 0.0;
+  real         core_edge_ns   = 0.0;
+  int          core_edges_low = 0;
+  int unsigned fall_e1_cycle  = 0;
+  int unsigned fall_e2_cycle  = 0;
+
+  always @(posedge axi_clk) axi_edge_ns = $realtime;
+
+  always @(posedge core_clk) begin
+    core_edge_ns = $realtime;
+    if (core_rst_n !== 1'b1) core_edges_low++;
+    else core_edges_low = 0;
+  end
+
+  always @(axi_awready or axi_wready or axi_arready or axi_bvalid or axi_bresp or axi_rvalid or axi_rresp
+           or axi_rdata or irq) begin
+    if (edge_watch && $realtime != axi_edge_ns)
+      fail($sformatf("AXI output changed %0.3f ns after the last axi_clk edge (awready %b wready %b arready %b bvalid %b rvalid %b irq %b, core_rst_n %b axi_rst_n %b)",
+                     $realtime - axi_edge_ns, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, irq,
+                     core_rst_n, axi_rst_n));
+  end
+
+  always @(dac_data) begin
+    if (edge_watch && $realtime != core_edge_ns)
+      fail($sformatf("dac_data changed %0.3f ns after the last core_clk edge", $realtime - core_edge_ns));
+  end
+
+  always @(negedge core_clk) begin
+    if (u_axi.reset_checks && axi_clk === 1'b0 && (u_axi.core_reset_edges >= 2 || u_axi.axi_reset_edges >= 2)
+        && irq !== 1'b0)
+      fail($sformatf("irq %b from E2 of a reset (core_rst_n %b axi_rst_n %b)", irq, core_rst_n, axi_rst_n));
+    if (u_axi.reset_checks && core_edges_low >= DAC_RESET_EDGES && dac_data !== 40'h0)
+      fail($sformatf("dac_data %010h at core edge %0d of a core reset", dac_data, core_edges_low));
+  end
+
+  // Rises of bvalid and rvalid, logged at the drive point after their edge
+  bit          response_log = 1'b0;
+  bit          b_seen       = 1'b0;
+  bit          r_seen       = 1'b0;
+  int unsigned b_rises[$];
+  int unsigned r_rises[$];
+
+  always @(negedge core_clk) begin
+    if (axi_clk === 1'b1) begin
+      if (response_log && axi_bvalid === 1'b1 && !b_seen) b_rises.push_back(cycle);
+      if (response_log && axi_rvalid === 1'b1 && !r_seen) r_rises.push_back(cycle);
+      b_seen = axi_bvalid === 1'b1;
+      r_seen = axi_rvalid === 1'b1;
+    end
+  end
+
+  // Drive points after E1 and E2 of the latest reset port to fall, in the
+  // numbering of the cycles logged at drive points
+  initial forever begin
+    @(negedge core_rst_n or negedge axi_rst_n);
+    @(posedge axi_clk);
+    @(negedge core_clk);
+    fall_e1_cycle = cycle;
+    @(posedge axi_clk);
+    @(negedge core_clk);
+    fall_e2_cycle = cycle;
+  end
+
+  // ================================================================
   // Frame sync
   // ================================================================
   // The pulse is set half a cycle ahead of the rising edge that samples it.
@@ -287,14 +361,16 @@ module dmttx_lane_tb;
   int          pacer_sum    = 0;
   longint      rows_dealt   = 0;
   longint      rows_limit   = -1;
+  bit          stream_start = 1'b0;
 
   function automatic void deal_row();
     logic [63:0] row;
     row = payload[int'(rows_dealt % longint'(payload_rows))];
-    u_host0.push(row[63:48]);
-    u_host1.push(row[47:32]);
-    u_host2.push(row[31:16]);
-    u_host3.push(row[15:0]);
+    u_host0.push(row[63:48], stream_start);
+    u_host1.push(row[47:32], stream_start);
+    u_host2.push(row[31:16], stream_start);
+    u_host3.push(row[15:0], stream_start);
+    stream_start = 1'b0;
     rows_dealt++;
   endfunction
 
@@ -313,15 +389,58 @@ module dmttx_lane_tb;
   endfunction
 
   function automatic void host_restart();
-    pacer_on   = 1'b0;
-    pacer_sum  = 0;
-    rows_dealt = 0;
-    rows_limit = -1;
+    pacer_on     = 1'b0;
+    pacer_sum    = 0;
+    rows_dealt   = 0;
+    rows_limit   = -1;
+    stream_start = 1'b0;
     u_host0.restart();
     u_host1.restart();
     u_host2.restart();
     u_host3.restart();
   endfunction
+
+  // A new stream from row 0, with marker 0 sent after the words of the old
+  // stream that the lanes still hold
+  function automatic void host_new_stream();
+    pacer_sum    = 0;
+    rows_dealt   = 0;
+    rows_limit   = -1;
+    stream_start = 1'b1;
+    pacer_on     = 1'b1;
+  endfunction
+
+  // rows dealt at once, which the pacer's schedule does not count
+  function automatic void host_ahead(input int rows);
+    for (int i = 0; i < rows; i++) deal_row();
+  endfunction
+
+  // After a stop the host sends the rest of its stream without markers.
+  function automatic void host_stop_markers();
+    u_host0.markers_off = 1'b1;
+    u_host1.markers_off = 1'b1;
+    u_host2.markers_off = 1'b1;
+    u_host3.markers_off = 1'b1;
+  endfunction
+
+  function automatic real last_marker_ns();
+    real last;
+    last = u_host0.marker_ns;
+    if (u_host1.marker_ns > last) last = u_host1.marker_ns;
+    if (u_host2.marker_ns > last) last = u_host2.marker_ns;
+    if (u_host3.marker_ns > last) last = u_host3.marker_ns;
+    return last;
+  endfunction
+
+  // Only with the host lanes idle, after a stop
+  task automatic host_skew(input int skew0, input int skew1, input int skew2, input int skew3);
+    wait_host_sent();
+    wait_cycles(200);
+    u_host0.set_skew(skew0);
+    u_host1.set_skew(skew1);
+    u_host2.set_skew(skew2);
+    u_host3.set_skew(skew3);
+  endtask
 
   function automatic void host_setup(input real ppm0, input real ppm1, input real ppm2, input real ppm3,
                                      input int skew0, input int skew1, input int skew2, input int skew3);
@@ -497,7 +616,8 @@ module dmttx_lane_tb;
       "lengths":      limit_us = 150.0;
       "tone32":       limit_us = 120.0;
       "events":       limit_us = 150.0;
-      "pause":        limit_us = 150.0;
+      "pause":        limit_us = 250.0;
+      "stop_restart": limit_us = 300.0;
       "clip":         limit_us = 300.0;
       default:        limit_us = 100.0;
     endcase
@@ -521,6 +641,7 @@ module dmttx_lane_tb;
   int          case_n_b;
   int          case_clip_b;
   int          case_swap_symbol;
+  int          case_back_symbol;
   int          case_idle_cycle;
   logic [11:0] config_addr[$];
   logic [31:0] config_data[$];
@@ -554,6 +675,7 @@ module dmttx_lane_tb;
     case_n_b         = -1;
     case_clip_b      = -1;
     case_swap_symbol = -1;
+    case_back_symbol = -1;
     case_idle_cycle  = -1;
 
     // case.txt
@@ -579,6 +701,7 @@ module dmttx_lane_tb;
         "n_b":         case_n_b         = value;
         "clip_b":      case_clip_b      = value;
         "swap_symbol": case_swap_symbol = value;
+        "back_symbol": case_back_symbol = value;
         "idle_cycle":  case_idle_cycle  = value;
         default: ;
       endcase
@@ -656,6 +779,11 @@ module dmttx_lane_tb;
       end
     end
     return -1;
+  endfunction
+
+  // rows that carry a number of triples at the case's loading
+  function automatic int payload_rows_for(input int triples);
+    return (triples * 3 * (case_k0 + case_k1 + 128) + 63) / 64;
   endfunction
 
   // symbols needed to carry a number of payload rows at the case's loading
@@ -796,13 +924,47 @@ module dmttx_lane_tb;
     for (int i = first; i <= last; i++) write_reg(config_addr[i], config_data[i]);
   endtask
 
-  // Run is written first, then the host starts at row 0 with a marker.
+  // Run is written no sooner than 400 cycles after the last marker of the
+  // stopped stream, and the host then starts at row 0 with a marker.
+  localparam int MARKER_TO_RUN = 400;
+
+  task automatic wait_marker_gap();
+    while ($realtime < last_marker_ns() + real'(MARKER_TO_RUN) * core_period_ns) @(negedge core_clk);
+  endtask
+
+  // for runs that set run again at a chosen time
+  function automatic void check_marker_gap(input string when_text);
+    if ($realtime < last_marker_ns() + real'(MARKER_TO_RUN) * core_period_ns)
+      fail($sformatf("run set again %0.0f cycles after the last marker %s, sooner than %0d", ($realtime - last_marker_ns())
+                     / core_period_ns, when_text, MARKER_TO_RUN));
+  endfunction
+
   task automatic start_traffic();
+    wait_marker_gap();
     write_reg(ADDR_CTRL, 32'h1);
     host_restart();
     pacer_step = line_rate(case_n, case_k0, case_k1);
     u_check.arm(case_period == 1);
-    pacer_on = 1'b1;
+    host_new_stream();
+  endtask
+
+  // A restart drops the words that the host lanes still hold, so every
+  // dealt row is sent first. Otherwise some lanes may have sent a row that
+  // others drop, and the lanes hold mismatched words afterwards.
+  task automatic wait_host_sent();
+    while (u_host0.queue.size() != 0 || u_host1.queue.size() != 0 || u_host2.queue.size() != 0
+           || u_host3.queue.size() != 0)
+      @(negedge core_clk);
+  endtask
+
+  // After a stop the host goes on with its stream, without markers, until
+  // STATUS.transmitting reads 0.
+  task automatic finish_stream(input string when_text);
+    bit ok;
+    host_stop_markers();
+    wait_status(STATUS_TRANSMITTING, 1'b0, 40000, {"transmitting ", when_text}, ok);
+    pacer_on = 1'b0;
+    wait_host_sent();
   endtask
 
   // Waits until the checker has seen a number of payload symbols of the
@@ -833,8 +995,8 @@ module dmttx_lane_tb;
     if (check_drain) u_check.drain();
     else u_check.release_check();
     write_reg(ADDR_CTRL, 32'h0);
+    finish_stream(when_text);
     wait_status(STATUS_STOPPED_EMPTY, 1'b1, 40000, {"stopped_empty ", when_text}, ok);
-    pacer_on = 1'b0;
     host_restart();
     if (!check_drain) begin
       wait_cycles(2 * SYMBOL_CYCLES);
@@ -865,14 +1027,12 @@ module dmttx_lane_tb;
   // Resets
   // ================================================================
   // Reset ports change a quarter cycle after a core rising edge, away from
-  // every clock edge and every bench drive or sample point. The lane drops
-  // its AXI ready outputs as soon as a reset asserts, so a reset must land
-  // before the falling edge at which the master samples ready, not between
-  // that sample and the clock edge it stands for. A pulse lasts a whole
+  // every clock edge and every bench drive or sample point, or at another
+  // fraction of the cycle when 'phase' gives one. A pulse lasts a whole
   // number of core cycles, so it ends at the same phase.
-  task automatic pulse_reset(input bit core, input bit axi, input logic [3:0] hrx);
+  task automatic pulse_reset(input bit core, input bit axi, input logic [3:0] hrx, input real phase = 0.25);
     @(posedge core_clk);
-    #(core_period_ns / 4.0);
+    #(core_period_ns * phase);
     if (core) begin
       core_rst_n = 1'b0;
       u_check.release_check();
@@ -881,7 +1041,7 @@ module dmttx_lane_tb;
     hrx_rst_n = hrx_rst_n & ~hrx;
     reset_assert_cycle = cycle;
     repeat (reset_cycles) @(posedge core_clk);
-    #(core_period_ns / 4.0);
+    #(core_period_ns * phase);
     if (core) core_rst_n = 1'b1;
     if (axi) axi_rst_n = 1'b1;
     hrx_rst_n = hrx_rst_n | hrx;
@@ -1311,6 +1471,8 @@ module dmttx_lane_tb;
     int unsigned accept_cycle;
     int unsigned answer_cycle;
     int unsigned request_cycle;
+    int unsigned rises[$];
+    bit          answered_before;
     string       what;
 
     clip_before  = 32'h100 + offset;
@@ -1319,6 +1481,8 @@ module dmttx_lane_tb;
                      pick(core, "core", ""), pick(axi, pick(core, " and axi", "axi"), ""), offset);
     write_reg(ADDR_SHADOW_CLIP, clip_before);
     op_finished = 1'b0;
+    b_rises.delete();
+    r_rises.delete();
     u_axi.to_drive();
     request_cycle = cycle;
     fork
@@ -1334,23 +1498,37 @@ module dmttx_lane_tb;
       end
     join
 
-    // the answer
+    // The answer. A request taken up to E1 gets SLVERR at E2 of a core
+    // reset, or OKAY by E1 where core answered it before the fall, and one
+    // taken after E1 waits for the release.
+    if (is_write) rises = b_rises;
+    else rises = r_rises;
+    answered_before = rises.size() > 0 && rises[0] <= fall_e1_cycle;
     if (!done) begin
       if (!axi)
         fail($sformatf("%s: request presented in cycle %0d, %s, core_rst_n low from cycle %0d to cycle %0d, no answer",
                        what, request_cycle, pick(accept_cycle != 0, $sformatf("accepted at the edge of cycle %0d", accept_cycle),
                        "never accepted"), reset_assert_cycle, reset_release_cycle));
-    end else if (accept_cycle != 0 && accept_cycle < reset_assert_cycle) begin
+    end else if (accept_cycle != 0 && accept_cycle <= fall_e1_cycle) begin
       if (resp === SLVERR) begin
         sweep_slverr++;
         if (!is_write && data !== 32'h0) fail($sformatf("%s: SLVERR with data 0x%08h", what, data));
+        if (core && !axi && (rises.size() == 0 || rises[0] != fall_e2_cycle))
+          fail($sformatf("%s: SLVERR valid from cycle %0d, expected E2 in cycle %0d (fall in cycle %0d)", what,
+                         rises.size() > 0 ? rises[0] : 0, fall_e2_cycle, reset_assert_cycle));
       end else if (resp === OKAY) begin
         sweep_okay++;
+        if (!answered_before)
+          fail($sformatf("%s: OKAY valid from cycle %0d, after E1 of the fall (cycle %0d)", what,
+                         rises.size() > 0 ? rises[0] : 0, fall_e1_cycle));
         if (!is_write && data !== clip_before)
           fail($sformatf("%s: OKAY with 0x%08h, expected 0x%08h", what, data, clip_before));
       end else begin
         fail($sformatf("%s: answered %s", what, response_name(resp)));
       end
+    end else if (accept_cycle != 0 && accept_cycle < reset_release_cycle) begin
+      fail($sformatf("%s: accepted at the edge of cycle %0d, after E1 (cycle %0d) and before the release", what,
+                     accept_cycle, fall_e1_cycle));
     end else if (accept_cycle >= reset_release_cycle) begin
       if (resp !== OKAY) fail($sformatf("%s: request taken after the reset answered %s", what, response_name(resp)));
       else if (!is_write && core && data !== 32'h7FF)
@@ -1383,6 +1561,7 @@ module dmttx_lane_tb;
 
     load_case(name, ok);
     if (!ok) return;
+    response_log = 1'b1;
     apply_config();
     set_sync(7);
     start_traffic();
@@ -1976,6 +2155,19 @@ module dmttx_lane_tb;
   // ================================================================
   // Test: stop and restart
   // ================================================================
+  // Triples in the symbols of a drain: the whole symbols, and a partly
+  // mapped one that ends a triple inside it, or -1 when they end none
+  function automatic int drained_triples();
+    int total;
+    total = u_check.segment_symbols;
+    for (int triples = 1; triples * 192 <= (total + 1) * case_n; triples++) begin
+      if (!u_check.partial_seen && triples * 192 == total * case_n) return triples;
+      if (u_check.partial_seen && triples * 192 > total * case_n && triples * 192 < (total + 1) * case_n)
+        return triples;
+    end
+    return -1;
+  endfunction
+
   task automatic stop_restart_once(input int run_symbols, input int extra_cycles, input string when_text);
     logic [31:0] status;
     int          at_stop;
@@ -1999,22 +2191,18 @@ module dmttx_lane_tb;
     write_reg(ADDR_COMP1_LO, 32'h1010_1010, SLVERR);
     check_reg(ADDR_COMP0_K, comp0_k, {"COMP0_K after a write refused while draining ", when_text});
 
+    finish_stream(when_text);
     wait_status(STATUS_STOPPED_EMPTY, 1'b1, 20000, {"stopped_empty ", when_text}, ok);
     read_status(status);
     if (status[STATUS_TRANSMITTING] !== 1'b0)
       fail($sformatf("STATUS %s once stopped and empty", status_text(status)));
-    pacer_on = 1'b0;
     wait_cycles(2 * SYMBOL_CYCLES + 4);
     if (u_check.mode != u_check.STOPPED)
       fail($sformatf("output not zero two symbols after stopped_empty %s", when_text));
 
     // the drained symbols end with a whole number of triples
     total = u_check.segment_symbols;
-    found = 1'b0;
-    for (int triples = 1; triples * 192 <= (total + 1) * case_n; triples++) begin
-      if (!u_check.partial_seen && triples * 192 == total * case_n) found = 1'b1;
-      if (u_check.partial_seen && triples * 192 > total * case_n && triples * 192 < (total + 1) * case_n) found = 1'b1;
-    end
+    found = drained_triples() > 0;
     note($sformatf("stop after %0d payload symbols: %0d whole symbols reached the pins%s", at_stop, total,
                    pick(u_check.partial_seen, " and one partly mapped symbol", "")));
     if (!found)
@@ -2101,9 +2289,12 @@ module dmttx_lane_tb;
     recover("after an overrun");
 
     // lane 3 leaves out its second marker
+    // Row 2048 reaches the pins about 32 rows after it is dealt, so the
+    // check ends once it is dealt.
     u_host3.drop_marker = 1;
-    wait (rows_dealt > 2048 + 64);
+    wait (rows_dealt >= 2048);
     u_check.release_check();
+    wait (rows_dealt > 2048 + 64);
     wait_cycles(200);
     read_reg(ADDR_EVENTS, events);
     if (events[3] !== 1'b1)
@@ -2280,11 +2471,13 @@ module dmttx_lane_tb;
       load_case(names[i], ok);
       if (!ok) return;
       apply_config();
+      clear_events();
       if (i == 0 || reset_between) set_sync(3 + 5 * i);
       start_traffic();
       wait_symbols(counts[i] < case_symbols || case_period == 1 ? counts[i] : case_symbols,
                    $sformatf("in case %s", names[i]));
       if (u_check.compared == 0) fail($sformatf("nothing compared in case %s", names[i]));
+      check_events(32'h0, $sformatf("in case %s", names[i]));
       if (i + 1 < names.size()) begin
         if (reset_between) begin
           u_check.release_check();
@@ -2314,21 +2507,6 @@ module dmttx_lane_tb;
   localparam int RANDOM_ACCESS     = 400;
   localparam int OUTPUT_LATENCY    = 120;
   localparam int FULLSCALE_SYMBOLS = 192;
-
-  bit          response_log = 1'b0;
-  bit          b_seen       = 1'b0;
-  bit          r_seen       = 1'b0;
-  int unsigned b_rises[$];
-  int unsigned r_rises[$];
-
-  always @(negedge core_clk) begin
-    if (axi_clk === 1'b1) begin
-      if (response_log && axi_bvalid === 1'b1 && !b_seen) b_rises.push_back(cycle);
-      if (response_log && axi_rvalid === 1'b1 && !r_seen) r_rises.push_back(cycle);
-      b_seen = axi_bvalid === 1'b1;
-      r_seen = axi_rvalid === 1'b1;
-    end
-  end
 
   int unsigned clip_read_edge[$];
   logic [31:0] clip_read_value[$];
@@ -2534,9 +2712,9 @@ module dmttx_lane_tb;
   endtask
 
   // A clear presented 'offset' core cycles before a core reset starts. A
-  // clear taken before core_rst_n falls gets SLVERR unless bvalid had
-  // already risen, even when core carried it out, and the reset leaves the
-  // count at 0 in every case. The lane is started again afterwards.
+  // clear taken up to E1 gets SLVERR at E2 unless bvalid had already risen
+  // before the fall, even when core carried it out, and the reset leaves
+  // the count at 0 in every case. The lane is started again afterwards.
   task automatic clip_reset_point(input int offset);
     logic [1:0]  resp;
     bit          done;
@@ -2564,17 +2742,19 @@ module dmttx_lane_tb;
     event_start.push_back(reset_release_cycle);
     if (!done) begin
       fail($sformatf("%s: no answer", what));
-    end else if (aw_cycle <= reset_assert_cycle) begin
-      if (b_rises.size() > 0 && b_rises[0] <= reset_assert_cycle) begin
+    end else if (aw_cycle <= fall_e1_cycle) begin
+      // OKAY by E1 where core carried the clear out before the fall
+      if (b_rises.size() > 0 && b_rises[0] <= fall_e1_cycle && resp === OKAY) begin
         clip_okay++;
-        if (resp !== OKAY)
-          fail($sformatf("%s: bvalid rose in cycle %0d before the reset in cycle %0d, but the answer is %s", what,
-                         b_rises[0], reset_assert_cycle, response_name(resp)));
+      end else if (b_rises.size() > 0 && b_rises[0] <= reset_assert_cycle) begin
+        fail($sformatf("%s: bvalid rose in cycle %0d before the reset in cycle %0d, but the answer is %s", what,
+                       b_rises[0], reset_assert_cycle, response_name(resp)));
       end else begin
         clip_slverr++;
-        if (resp !== SLVERR)
-          fail($sformatf("%s: taken in cycle %0d, not answered before the reset in cycle %0d, but the answer is %s",
-                         what, aw_cycle, reset_assert_cycle, response_name(resp)));
+        if (resp !== SLVERR || b_rises.size() == 0 || b_rises[0] != fall_e2_cycle)
+          fail($sformatf("%s: taken in cycle %0d, not answered OKAY by E1 of the reset in cycle %0d, but the answer is %s from cycle %0d (E2 %0d)",
+                         what, aw_cycle, reset_assert_cycle, response_name(resp), b_rises.size() > 0 ? b_rises[0] : 0,
+                         fall_e2_cycle));
       end
     end else if (resp !== OKAY || b_rises.size() == 0) begin
       fail($sformatf("%s: taken after the reset and answered %s", what, response_name(resp)));
@@ -3200,6 +3380,583 @@ module dmttx_lane_tb;
   endtask
 
   // ================================================================
+  // Timed control writes
+  // ================================================================
+  // Waits for the drive point in cycle 'target'. ok is 0 when that cycle
+  // is not a drive point or has passed.
+  task automatic drive_at(input int unsigned target, output bit ok);
+    if (!(cycle == target && axi_clk === 1'b1)) begin
+      wait_until_cycle(target - 1);
+      u_axi.to_drive();
+    end
+    ok = cycle == target;
+  endtask
+
+  // Writes CTRL from the current drive point and returns its A2 edge, two
+  // core cycles before bvalid rises.
+  task automatic write_ctrl_now(input logic [31:0] value, input string text, output int unsigned edge_cycle);
+    logic [1:0]  resp;
+    bit          done;
+    int unsigned aw_cycle;
+    int unsigned b_cycle;
+    edge_cycle = 0;
+    b_rises.delete();
+    u_axi.write(ADDR_CTRL, value, 4'hF, resp, done, aw_cycle, b_cycle, 0, 1'b1);
+    if (!done || resp !== OKAY || b_rises.size() != 1) begin
+      fail($sformatf("write of CTRL.run = %0d %s: done %b, %s, %0d bvalid rises", value[0], text, done,
+                     response_name(resp), b_rises.size()));
+      return;
+    end
+    edge_cycle = b_rises[0] - 2;
+  endtask
+
+  // CTRL written so that it is carried out at edge 'edge_cycle' (A2)
+  task automatic write_ctrl_at(input logic [31:0] value, input int unsigned edge_cycle, input string text);
+    bit          ok;
+    int unsigned done_edge;
+    drive_at(edge_cycle - DRIVE_TO_A2, ok);
+    if (!ok) begin
+      fail($sformatf("CTRL.run = %0d %s aimed at edge %0d cannot be driven in cycle %0d", value[0], text, edge_cycle,
+                     edge_cycle - DRIVE_TO_A2));
+      return;
+    end
+    write_ctrl_now(value, text, done_edge);
+    if (done_edge != edge_cycle)
+      fail($sformatf("CTRL.run = %0d %s aimed at edge %0d carried out at edge %0d", value[0], text, edge_cycle,
+                     done_edge));
+  endtask
+
+  // Cycle in which the mapper takes an amplitude of the run. Window s starts
+  // in cycle t0 + 36 s - OUTPUT_CYCLES, where t0 is the first cycle of
+  // payload symbol 0 at the pins, and entry e is used in its cycle
+  // 36 - n + e.
+  function automatic int unsigned amplitude_cycle(input longint amplitude);
+    longint symbol;
+    longint entry;
+    symbol = amplitude / case_n;
+    entry  = amplitude % case_n;
+    return u_check.first_cycle + int'(SYMBOL_CYCLES * symbol) - OUTPUT_CYCLES + SYMBOL_CYCLES - case_n + int'(entry);
+  endfunction
+
+  // ================================================================
+  // Test: list length swaps in sustained traffic
+  // ================================================================
+  // The host deals 4 rows ahead of the line-rate schedule once the first
+  // symbol is at the pins, and keeps to the line rate of the active list,
+  // which it changes in the first window of each new bank. A swap
+  // lands on the window of symbol S when AW and W are valid from cycle
+  // t0 + 36 (S - 1) + 4 - OUTPUT_CYCLES, as in the swap case.
+  localparam int ROWS_AHEAD = 4;
+
+  task automatic length_swap_at(input int symbol, input int length, input string text);
+    int unsigned window;
+    int unsigned target;
+    int unsigned issue_cycle;
+    int unsigned zero_cycle;
+    int unsigned last_one_cycle;
+    window = u_check.first_cycle + SYMBOL_CYCLES * symbol - OUTPUT_CYCLES;
+    target = window - SYMBOL_CYCLES + 4;
+    if (cycle + 2 > target) begin
+      fail($sformatf("SWAP for symbol %0d %s is due in cycle %0d, already passed", symbol, text, target));
+      return;
+    end
+    issue_swap(target, issue_cycle);
+    if (issue_cycle > target + 1)
+      fail($sformatf("SWAP for symbol %0d issued in cycle %0d, after cycle %0d %s", symbol, issue_cycle, target + 1, text));
+    wait_until_cycle(window);
+    pacer_step = line_rate(length, case_k0, case_k1);
+    wait_swap_done(zero_cycle, last_one_cycle);
+    check_reg(ADDR_ACTIVE_LENGTH, length, $sformatf("ACTIVE_LENGTH after the swap to %0d entries %s", length, text));
+  endtask
+
+  task automatic length_swap_pass(input string name);
+    bit    ok;
+    int    compared_before;
+    string text;
+    text = $sformatf("in case %s", name);
+    load_case(name, ok);
+    if (!ok) return;
+    if (case_n_b < 1 || case_swap_symbol < 2 || case_back_symbol < case_swap_symbol + 24
+        || case_back_symbol >= case_symbols) begin
+      fail($sformatf("case %s: no n_b, or swap_symbol and back_symbol too close", name));
+      return;
+    end
+    u_check.release_check();
+    apply_config();
+    clear_events();
+    compared_before = u_check.compared;
+    start_traffic();
+    wait_symbols(1, text);
+    host_ahead(ROWS_AHEAD);
+
+    // to the second list, and the first one written to the shadow bank again
+    length_swap_at(case_swap_symbol, case_n_b, text);
+    for (int i = 0; i < config_addr.size() && config_addr[i] != ADDR_SWAP; i++)
+      if (config_addr[i] >= ADDR_LIST || config_addr[i] == ADDR_SHADOW_LENGTH || config_addr[i] == ADDR_SHADOW_CLIP)
+        write_reg(config_addr[i], config_data[i]);
+    wait_symbols(case_back_symbol - 8, text);
+    check_events(32'h0, $sformatf("%0d symbols after the swap to %0d entries %s", case_back_symbol - 8 - case_swap_symbol,
+                                  case_n_b, text));
+
+    // back to the first list
+    length_swap_at(case_back_symbol, case_n, text);
+    wait_symbols(case_symbols, text);
+    if (u_check.compared - compared_before < case_symbols)
+      fail($sformatf("only %0d of %0d symbols compared %s", u_check.compared - compared_before, case_symbols, text));
+    check_events(32'h0, $sformatf("after the swap back to %0d entries %s", case_n, text));
+    stop_lane(1'b0, text);
+  endtask
+
+  task automatic test_swap_length();
+    set_sync(17);
+    length_swap_pass("swap_short");
+    length_swap_pass("swap_long");
+  endtask
+
+  // ================================================================
+  // Test: run set again while draining
+  // ================================================================
+  // Run is set again 'offset' cycles after the stop. The host goes on with
+  // the old stream until STATUS.transmitting reads 0 and then starts the
+  // new one, 4 rows ahead, whose first symbol must reach the pins within
+  // RESTART_WITHIN cycles. One triple and the start reserve of 13 rows at
+  // n = 12 take 36 rows, about 830 cycles after the 4, and the end of the
+  // drain, the elastic fill, the wait for a decision and the output latency
+  // add about 450.
+  localparam int RESTART_WITHIN = 2000;
+
+  task automatic restart_while_draining(input int offset, input string text);
+    bit          ok;
+    int unsigned stop_edge;
+    int unsigned quiet_cycle;
+    int unsigned start;
+    int          triples;
+
+    u_check.drain();
+    u_axi.to_drive();
+    write_ctrl_now(32'h0, {"stop ", text}, stop_edge);
+    host_stop_markers();
+    check_marker_gap(text);
+    write_ctrl_at(32'h1, stop_edge + offset, {"run ", text});
+
+    // the old stream until transmitting reads 0, then the new one
+    wait_status(STATUS_TRANSMITTING, 1'b0, 20000, {"transmitting ", text}, ok);
+    pacer_on = 1'b0;
+    quiet_cycle = cycle;
+    host_new_stream();
+    host_ahead(ROWS_AHEAD);
+
+    // the drained symbols end a whole triple of the old stream
+    start = cycle;
+    while (u_check.mode != u_check.STOPPED && cycle - start < 20 * SYMBOL_CYCLES) @(negedge core_clk);
+    triples = drained_triples();
+    note($sformatf("stop at edge %0d, run at edge %0d: %0d whole symbols drained%s, transmitting 0 by cycle %0d %s",
+                   stop_edge, stop_edge + offset, u_check.segment_symbols,
+                   pick(u_check.partial_seen, " and a partly mapped one", ""), quiet_cycle, text));
+    if (u_check.mode != u_check.STOPPED)
+      fail($sformatf("drained output not followed by a zero symbol %s", text));
+    else if (triples < 1)
+      fail($sformatf("%0d whole symbols do not end a whole number of triples at n = %0d %s", u_check.segment_symbols,
+                     case_n, text));
+
+    // the new run from its row 0
+    u_check.release_check();
+    u_check.arm(case_period == 1);
+    while (u_check.mode == u_check.ARMED && cycle - quiet_cycle < RESTART_WITHIN) @(negedge core_clk);
+    if (u_check.mode == u_check.ARMED)
+      fail($sformatf("no symbol of the new run at the pins within %0d cycles after transmitting read 0 %s",
+                     RESTART_WITHIN, text));
+    else
+      note($sformatf("new run at the pins from cycle %0d, %0d cycles after transmitting read 0 %s",
+                     u_check.first_cycle, u_check.first_cycle - quiet_cycle, text));
+  endtask
+
+  // A stop while starting flushes the staged triple. STATUS.transmitting
+  // reads 0 all the while, so the host starts the new stream as soon as run
+  // is set again. The frame sync is held back until then, so that the lane
+  // stays in its starting state with one triple staged and rows queued,
+  // and the stop comes 'later' rows after the rows of that triple and the
+  // start reserve.
+  localparam int FLUSH_RESTARTS = 4;
+
+  task automatic restart_while_flushing(input int later, input int offset, input string text);
+    bit          ok;
+    int unsigned stop_edge;
+    int unsigned quiet_cycle;
+    int          phase;
+
+    phase = sync_phase;
+    sync_on = 1'b0;
+    start_traffic();
+    while (rows_dealt < longint'(payload_rows_for(1) + 8 + later)) @(negedge core_clk);
+    u_axi.to_drive();
+    write_ctrl_now(32'h0, {"stop ", text}, stop_edge);
+    host_stop_markers();
+    check_marker_gap(text);
+    write_ctrl_at(32'h1, stop_edge + offset, {"run ", text});
+    wait_status(STATUS_TRANSMITTING, 1'b0, 20000, {"transmitting ", text}, ok);
+    pacer_on = 1'b0;
+    quiet_cycle = cycle;
+    host_new_stream();
+    host_ahead(ROWS_AHEAD);
+    set_sync(phase);
+    u_check.arm(case_period == 1);
+    while (u_check.mode == u_check.ARMED && cycle - quiet_cycle < RESTART_WITHIN) @(negedge core_clk);
+    if (u_check.mode == u_check.ARMED)
+      fail($sformatf("no symbol of the new run at the pins within %0d cycles after transmitting read 0, stop at edge %0d, run at edge %0d %s",
+                     RESTART_WITHIN, stop_edge, stop_edge + offset, text));
+    else
+      note($sformatf("stop at edge %0d, run at edge %0d: new run at the pins from cycle %0d, %0d cycles after transmitting read 0 %s",
+                     stop_edge, stop_edge + offset, u_check.first_cycle, u_check.first_cycle - quiet_cycle, text));
+  endtask
+
+  task automatic test_restart_drain(input string name);
+    bit ok;
+    int offsets[] = '{12, 24, 36, 48, 60};
+    load_case(name, ok);
+    if (!ok) return;
+    response_log = 1'b1;
+    apply_config();
+    clear_events();
+    set_sync(23);
+    start_traffic();
+    foreach (offsets[i]) begin
+      wait_symbols(10 + 2 * i, $sformatf("before restart %0d", i));
+      if (total_errors() >= ERROR_LIMIT) return;
+      restart_while_draining(offsets[i], $sformatf("(restart %0d, run %0d cycles after the stop)", i, offsets[i]));
+      if (u_check.mode == u_check.ARMED) return;
+    end
+    wait_symbols(case_symbols, "after the last restart");
+    check_running("after the last restart");
+    check_events(32'h0, "after the restarts");
+
+    // stops while starting, run set again by the next write
+    for (int i = 0; i < FLUSH_RESTARTS; i++) begin
+      stop_lane(1'b0, "before a stop while starting");
+      u_check.release_check();
+      restart_while_flushing(i, offsets[0], $sformatf("(flush %0d, run %0d cycles after the stop)", i, offsets[0]));
+      if (u_check.mode == u_check.ARMED) return;
+      wait_symbols(16, $sformatf("after flush %0d", i));
+      if (total_errors() >= ERROR_LIMIT) return;
+    end
+    check_running("after the last stop while starting");
+    check_events(32'h0, "after the stops while starting");
+  endtask
+
+  // ================================================================
+  // Test: stops one cycle after a triple load
+  // ================================================================
+  // The mapper takes amplitude 188 of the running triple in cycle T, and
+  // the staged triple loads in cycle T + 1, as amplitude 189 leaves stage
+  // 3. The first triple loads in the cycle after the start decision. Each
+  // stop is carried out (A2) one core cycle after a load, at the edge that
+  // starts the first cycle in which the gearbox can open the next triple,
+  // and the grid phase gives that edge the parity of the drive points. The
+  // drain must then complete that triple from consecutive rows.
+  localparam int LOAD_STOPS       = 24;
+  localparam int FIRST_LOAD_STOPS = 6;
+  localparam int LOAD_TO_STOP     = 2;
+  localparam int DECISION_TO_STOP = 2;
+
+  // phase of the grid that gives an A2 edge of the drive points' parity
+  function automatic int grid_for(input int unsigned edge_offset);
+    int phase;
+    phase = 11;
+    if (int'((phase + edge_offset) % 2) != drive_parity) phase++;
+    return phase;
+  endfunction
+
+  // the drain ends exactly with a given triple and holds no error
+  task automatic check_stop_drain(input int last_triple, input int compared_before, input string text);
+    int whole;
+    bit partial;
+    whole   = (last_triple + 1) * 192 / case_n;
+    partial = (last_triple + 1) * 192 % case_n != 0;
+    if (u_check.mode != u_check.STOPPED || u_check.segment_symbols != whole || u_check.partial_seen != partial)
+      fail($sformatf("drain %s: %0d symbols match the reference%s, expected %0d%s up to the end of triple %0d", text,
+                     u_check.segment_symbols, pick(u_check.partial_seen, ", then one that does not", ""), whole,
+                     pick(partial, " and a partly mapped one", ""), last_triple));
+    if (u_check.compared - compared_before != u_check.segment_symbols)
+      fail($sformatf("drain %s: %0d of %0d symbols matched", text, u_check.compared - compared_before,
+                     u_check.segment_symbols));
+  endtask
+
+  task automatic stop_after_load(input int index);
+    int          load_triple;
+    int unsigned stop_edge;
+    int          compared_before;
+    bit          ok;
+    string       text;
+    text = $sformatf("after load %0d", index);
+    compared_before = u_check.compared;
+    start_traffic();
+    wait_symbols(1, text);
+    host_ahead(ROWS_AHEAD);
+
+    // the load of triple 1, 2 or 3, and the triple that it lets the gearbox open
+    load_triple = 1 + index % 3;
+    stop_edge = amplitude_cycle(192 * load_triple - 4) + LOAD_TO_STOP;
+    u_check.drain((load_triple + 2) * 192 / case_n);
+    write_ctrl_at(32'h0, stop_edge, text);
+    finish_stream(text);
+    wait_status(STATUS_STOPPED_EMPTY, 1'b1, 20000, {"stopped_empty ", text}, ok);
+    wait_cycles(2 * SYMBOL_CYCLES);
+    check_stop_drain(load_triple + 1, compared_before, text);
+    check_events(32'h0, text);
+    host_restart();
+    u_check.release_check();
+  endtask
+
+  // The first triple loads right after the start decision. The host sends
+  // the rows of one triple and FIRST_QUEUED more and pauses until they have
+  // all arrived, and the frame sync pulse is held back. The host goes on at
+  // the line rate RESUME_AHEAD cycles before a decision, which fills the
+  // elastic buffers again, and the pulse is given on the grid 12 cycles
+  // before that decision, so that the lane starts there with 9 to about 26
+  // rows queued.
+  localparam int FIRST_QUEUED = 9;
+  localparam int ROWS_ARRIVE  = 600;
+  localparam int RESUME_AHEAD = 200;
+
+  task automatic stop_after_first_load(input int index);
+    int unsigned decision;
+    int          compared_before;
+    bit          ok;
+    string       text;
+    text = $sformatf("after the first load, stop %0d", index);
+    compared_before = u_check.compared;
+    sync_on = 1'b0;
+    start_traffic();
+    rows_limit = payload_rows_for(1) + FIRST_QUEUED;
+    while (rows_dealt < rows_limit) @(negedge core_clk);
+    wait_cycles(ROWS_ARRIVE);
+
+    // a decision cycle on the grid
+    decision = cycle + RESUME_AHEAD + 2;
+    while (int'((decision + SYMBOL_CYCLES - sync_phase + OUTPUT_CYCLES + SYMBOL_CYCLES - DECIDE_CYCLE) % SYMBOL_CYCLES) != 0)
+      decision++;
+    wait_until_cycle(decision - RESUME_AHEAD);
+    rows_limit = -1;
+    wait_until_cycle(decision - 16);
+    sync_on = 1'b1;
+    u_check.drain(2 * 192 / case_n);
+    write_ctrl_at(32'h0, decision + DECISION_TO_STOP, text);
+    finish_stream(text);
+    wait_status(STATUS_STOPPED_EMPTY, 1'b1, 20000, {"stopped_empty ", text}, ok);
+    wait_cycles(2 * SYMBOL_CYCLES);
+    if (u_check.segment_symbols == 0 || u_check.first_cycle != decision + OUTPUT_CYCLES + SYMBOL_CYCLES - DECIDE_CYCLE)
+      fail($sformatf("run %s started with symbol 0 at the pins in cycle %0d, expected %0d from the decision in cycle %0d",
+                     text, u_check.first_cycle, decision + OUTPUT_CYCLES + SYMBOL_CYCLES - DECIDE_CYCLE, decision));
+    check_stop_drain(1, compared_before, text);
+    check_events(32'h0, text);
+    host_restart();
+    u_check.release_check();
+  endtask
+
+  task automatic test_stop_load(input string name);
+    bit ok;
+    load_case(name, ok);
+    if (!ok) return;
+    response_log = 1'b1;
+    u_axi.to_drive();
+    drive_parity = int'(cycle % 2);
+    apply_config();
+    clear_events();
+
+    // Both kinds of stop fall on edges of the grid phase's parity, so one
+    // grid serves them, and the windows are already on it at each start.
+    set_sync(grid_for(LOAD_TO_STOP));
+    if (grid_for(DECISION_TO_STOP + SYMBOL_CYCLES - DECIDE_CYCLE) != sync_phase) begin
+      fail("the stops after loads and after first loads need grids of different parity");
+      return;
+    end
+    for (int i = 0; i < LOAD_STOPS && total_errors() < ERROR_LIMIT; i++) stop_after_load(i);
+    for (int i = 0; i < FIRST_LOAD_STOPS && total_errors() < ERROR_LIMIT; i++) stop_after_first_load(i);
+  endtask
+
+  // ================================================================
+  // Test: stops at a slow line rate
+  // ================================================================
+  // At n = 1 and k0 + k1 = 105 a row comes every 633 cycles. The lane is
+  // stopped after the load of triple 1, while triple 2 is cut, and the
+  // drain must complete triple 2 from the rows that the host sends at the
+  // line rate. In the second stop the host runs 6 rows behind the line-rate
+  // schedule, so that the gearbox waits for most rows of triple 2.
+  localparam int SLOW_BEHIND = 6;
+
+  task automatic slow_stop(input int after_load, input int behind, input string text);
+    int unsigned stop_edge;
+    int          compared_before;
+    bit          ok;
+    compared_before = u_check.compared;
+    start_traffic();
+    wait_symbols(2, text);
+    if (behind > 0) begin
+      pacer_on = 1'b0;
+      wait_cycles(behind * PACER_FULL / pacer_step);
+      pacer_on = 1'b1;
+    end
+    stop_edge = amplitude_cycle(192 - 4) + 1 + after_load;
+    if (int'(stop_edge % 2) != drive_parity) stop_edge++;
+    u_check.drain(3 * 192 / case_n);
+    write_ctrl_at(32'h0, stop_edge, text);
+    finish_stream(text);
+    wait_status(STATUS_STOPPED_EMPTY, 1'b1, 40000, {"stopped_empty ", text}, ok);
+    wait_cycles(2 * SYMBOL_CYCLES);
+    note($sformatf("stop %s at edge %0d, %0d cycles after the load of triple 1: %0d symbols drained", text, stop_edge,
+                   stop_edge - amplitude_cycle(192 - 4) - 1, u_check.segment_symbols));
+    check_stop_drain(2, compared_before, text);
+    check_events(32'h0, text);
+    host_restart();
+    u_check.release_check();
+  endtask
+
+  task automatic test_slow_drain(input string name);
+    bit ok;
+    load_case(name, ok);
+    if (!ok) return;
+    if (case_n != 1 || case_symbols < 3 * 192) begin
+      fail($sformatf("case %s is not a case of n = 1 with three triples", name));
+      return;
+    end
+    response_log = 1'b1;
+    u_axi.to_drive();
+    drive_parity = int'(cycle % 2);
+    apply_config();
+    clear_events();
+    set_sync(5);
+    slow_stop(40, 0, "at the line rate");
+    slow_stop(560, SLOW_BEHIND, $sformatf("%0d rows behind the line rate", SLOW_BEHIND));
+  endtask
+
+  // ================================================================
+  // Test: core reset answers
+  // ================================================================
+  // AW and AR are presented at drive point d and W one axi cycle later, so
+  // that all three are taken at A0 = d + 4. core_rst_n falls a quarter
+  // cycle after core edge d + k, before A0 for k = 2 and 3, and from A0 to
+  // A3 (d + 10) for k = 4 to 9. The read gets SLVERR and zero data at E2
+  // whatever happens on B, with bready high or held low. The write gets
+  // SLVERR at E2 too, or OKAY by E1 where core carried it out before the
+  // fall.
+  localparam int ANSWER_FIRST = 2;
+  localparam int ANSWER_LAST  = 9;
+  localparam int BREADY_HELD  = 6;
+
+  int write_okay = 0;
+
+  task automatic reset_answer_point(input int k, input int bready_delay);
+    logic [31:0] data;
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    bit          write_done;
+    bit          read_done;
+    int unsigned drive;
+    int unsigned aw_cycle;
+    int unsigned b_cycle;
+    int unsigned ar_cycle;
+    int unsigned r_cycle;
+    string       what;
+
+    what = $sformatf("write and read with core_rst_n falling after edge d + %0d, bready %s", k,
+                     pick(bready_delay == 0, "high", $sformatf("held low %0d axi cycles", bready_delay)));
+    write_reg(ADDR_SHADOW_CLIP, 32'h155);
+    b_rises.delete();
+    r_rises.delete();
+    u_axi.to_drive();
+    drive = cycle;
+    fork
+      u_axi.write(ADDR_SHADOW_CLIP, 32'h2AA, 4'hF, write_resp, write_done, aw_cycle, b_cycle, bready_delay, 1'b1, 1);
+      u_axi.read(ADDR_SHADOW_CLIP, data, read_resp, read_done, ar_cycle, r_cycle, 0, 1'b1);
+      begin
+        repeat (k - 1) @(negedge core_clk);
+        pulse_reset(1'b1, 1'b0, 4'b0000);
+      end
+    join
+
+    if (!write_done || !read_done) begin
+      fail($sformatf("%s: write done %b, read done %b", what, write_done, read_done));
+      return;
+    end
+    if (aw_cycle > fall_e1_cycle || ar_cycle > fall_e1_cycle)
+      fail($sformatf("%s: AW taken in cycle %0d and AR in cycle %0d, after E1 in cycle %0d", what, aw_cycle, ar_cycle,
+                     fall_e1_cycle));
+    // a write that core carried out before the fall is answered OKAY by E1
+    if (write_resp === OKAY && b_rises.size() > 0 && b_rises[0] <= fall_e1_cycle)
+      write_okay++;
+    else if (write_resp !== SLVERR || b_rises.size() == 0 || b_rises[0] != fall_e2_cycle)
+      fail($sformatf("%s: write answered %s with bvalid from cycle %0d, expected SLVERR from E2 in cycle %0d or OKAY by E1",
+                     what, response_name(write_resp), b_rises.size() > 0 ? b_rises[0] : 0, fall_e2_cycle));
+    if (read_resp !== SLVERR || data !== 32'h0 || r_rises.size() == 0 || r_rises[0] != fall_e2_cycle)
+      fail($sformatf("%s: read answered %s with 0x%08h and rvalid from cycle %0d, expected SLVERR and 0 from E2 in cycle %0d",
+                     what, response_name(read_resp), data, r_rises.size() > 0 ? r_rises[0] : 0, fall_e2_cycle));
+    first_access({what, " ends"});
+    check_reg(ADDR_SHADOW_CLIP, 32'h7FF, {"SHADOW_CLIP after a ", what});
+  endtask
+
+  // Falls after A0 come first, then those that leave the requests to E1.
+  task automatic test_reset_answer();
+    response_log = 1'b1;
+    for (int i = 0; i <= ANSWER_LAST - ANSWER_FIRST; i++) begin
+      int k;
+      k = ANSWER_FIRST + (i + 2) % (ANSWER_LAST - ANSWER_FIRST + 1);
+      reset_answer_point(k, 0);
+      reset_answer_point(k, BREADY_HELD);
+    end
+    note($sformatf("core reset answers: %0d writes answered OKAY by E1", write_okay));
+  endtask
+
+  // ================================================================
+  // Test: resets falling at any point of a cycle
+  // ================================================================
+  // The output timing of every reset is watched by the bench in every run.
+  // Here core, axi and both resets fall at a quarter and three quarters of
+  // a core cycle after either edge kind of axi_clk, with an access in
+  // flight and the lane transmitting.
+  task automatic split_reset(input bit core, input bit axi, input int k, input real phase, input bit is_write);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          done;
+    int unsigned first;
+    int unsigned last;
+    string       what;
+    what = $sformatf("%s reset falling %0.2f cycles after core edge %0d of a %s",
+                     pick(core, pick(axi, "core and axi", "core"), "axi"), phase, k, pick(is_write, "write", "read"));
+    u_axi.to_drive();
+    fork
+      begin
+        if (is_write) u_axi.write(ADDR_SHADOW_CLIP, 32'h3C3, 4'hF, resp, done, first, last, 0, 1'b1);
+        else u_axi.read(ADDR_SHADOW_CLIP, data, resp, done, first, last, 0, 1'b1);
+      end
+      begin
+        repeat (k) @(negedge core_clk);
+        pulse_reset(core, axi, 4'b0000, phase);
+      end
+    join
+    if (done && resp !== OKAY && resp !== SLVERR) fail($sformatf("%s: answered %s", what, response_name(resp)));
+    first_access({what, " ends"});
+  endtask
+
+  // Resets falling between edges, with the lane transmitting from the
+  // sweeps of the resets run
+  task automatic reset_split_points();
+    real phases[] = '{0.25, 0.75};
+
+    // axi resets with the lane transmitting
+    for (int k = 0; k < 2; k++)
+      foreach (phases[p]) split_reset(1'b0, 1'b1, k + 1, phases[p], (k + p) % 2 == 1);
+    check_running("after the axi resets");
+
+    // core and both resets, lane started again after each
+    for (int kind = 0; kind < 2; kind++)
+      for (int k = 0; k < 2; k++)
+        foreach (phases[p]) begin
+          split_reset(1'b1, kind == 1, k + 1, phases[p], (k + p + kind) % 2 == 1);
+          resume_traffic(1'b1, "a reset falling between edges");
+        end
+  endtask
+
+  // ================================================================
   // Sequence
   // ================================================================
   initial begin : main_sequence
@@ -3209,8 +3966,13 @@ module dmttx_lane_tb;
 
     core_period_ns = plusarg_period_ns();
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
-    if (!$value$plusargs("case=%s", name))
-      name = pick(test_name == "fullscale", "fullscale", pick(test_name == "clip", "clip", "full"));
+    if (!$value$plusargs("case=%s", name)) begin
+      case (test_name)
+        "fullscale":     name = "fullscale";
+        "clip":          name = "clip";
+        default:         name = "full";
+      endcase
+    end
     if (!$value$plusargs("case_b=%s", name_b)) name_b = "swap";
     if ($value$plusargs("seed=%d", seed)) random_state = seed;
 
@@ -3232,25 +3994,52 @@ module dmttx_lane_tb;
     core_rst_n = 1'b1;
     axi_rst_n  = 1'b1;
     hrx_rst_n  = 4'b1111;
+    u_axi.reset_checks = 1'b1;
+    edge_watch = test_name == "resets";
     open_rate_windows();
     stream_on = 1'b1;
     wait_cycles(40);
 
     case (test_name)
-      "workload":     test_workload(name);
-      "offset_skew":  test_offset_skew(name);
-      "resets":       test_resets(name);
-      "axi":          test_axi();
-      "swap":         test_swap(name, name_b);
-      "sync":         test_sync(name);
-      "stop_restart": test_stop_restart(name);
-      "lengths":      run_cases('{"partial20", "n35", "n1"}, '{384, 192, 192}, 1'b0);
-      "tone32":       run_cases('{"tone32", "tone1_32"}, '{192, 96}, 1'b1);
-      "events":       test_events(name);
-      "pause":        test_pause(name);
-      "fullscale":    run_cases('{name}, '{192}, 1'b0);
-      "clip":         test_clip(name);
-      default:        fail($sformatf("unknown test '%s'", test_name));
+      "workload":      test_workload(name);
+      "offset_skew":   test_offset_skew(name);
+      "resets": begin
+        test_resets(name);
+        reset_split_points();
+        test_reset_answer();
+      end
+      "axi":           test_axi();
+      "swap": begin
+        test_swap(name, name_b);
+        stop_lane(1'b0, "after the swap passes");
+        u_check.release_check();
+        test_swap_length();
+      end
+      "sync":          test_sync(name);
+      "stop_restart": begin
+        test_stop_restart(name);
+        // The restarts while draining use no lane skew, so that a new
+        // marker reaches deskew as early as the elastic fill allows.
+        stop_lane(1'b0, "before the restarts while draining");
+        u_check.release_check();
+        host_skew(0, 0, 0, 0);
+        test_restart_drain("restart");
+        stop_lane(1'b0, "before the slow stops");
+        host_skew(0, 2, 5, 1);
+        u_check.release_check();
+        test_slow_drain("slow");
+      end
+      "lengths":       run_cases('{"partial20", "n35", "n1"}, '{384, 192, 192}, 1'b0);
+      "tone32":        run_cases('{"tone32", "tone1_32"}, '{192, 96}, 1'b1);
+      "events":        test_events(name);
+      "pause": begin
+        test_pause(name);
+        u_check.release_check();
+        test_stop_load(name);
+      end
+      "fullscale":     run_cases('{name}, '{192}, 1'b0);
+      "clip":          test_clip(name);
+      default:         fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_cycles(10);
     finish_run();

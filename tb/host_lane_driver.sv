@@ -27,19 +27,21 @@ module host_lane_driver #(
   real    first_rise_ns;
   real    last_rise_ns;
 
-  // word source
-  logic [15:0] queue[$];
+  // word source, each queued word with a flag that starts a new stream
+  logic [16:0] queue[$];
   logic [16:0] skew_line[$];
   int          skew_words   = 0;
   longint      payload_sent = 0;
   longint      markers_sent = 0;
   bit          marker_done  = 1'b0;
+  bit          markers_off  = 1'b0;
   int          marker_count = 0;
   int          drop_marker  = -1;
   int          queue_peak   = 0;
+  real         marker_ns    = -1.0e9;
 
-  function automatic void push(input logic [15:0] word);
-    queue.push_back(word);
+  function automatic void push(input logic [15:0] word, input bit stream_start = 1'b0);
+    queue.push_back({stream_start, word});
     if (queue.size() > queue_peak) queue_peak = queue.size();
   endfunction
 
@@ -49,7 +51,15 @@ module host_lane_driver #(
     queue.delete();
     payload_sent = 0;
     marker_done  = 1'b0;
+    markers_off  = 1'b0;
     marker_count = 0;
+  endfunction
+
+  // A new skew takes effect at once, so it is set only while the delay
+  // line holds idle words.
+  function automatic void set_skew(input int words);
+    skew_words = words;
+    skew_line.delete();
   endfunction
 
   // ----------------------------------------------------------------
@@ -95,17 +105,25 @@ module host_lane_driver #(
   // ----------------------------------------------------------------
   // Word selection
   // ----------------------------------------------------------------
+  // A word flagged as a stream start is sent after the words queued ahead
+  // of it, as payload word 0 of the new stream with marker 0 before it.
   always @(negedge clk) begin
     logic [16:0] word;
     logic [16:0] sent;
-    if (queue.size() != 0 && !marker_done && (payload_sent % longint'(MARKER_SPACING)) == 0) begin
+    if (queue.size() != 0 && queue[0][16] && !marker_done) begin
+      payload_sent = 0;
+      marker_count = 0;
+      markers_off  = 1'b0;
+    end
+    if (queue.size() != 0 && !markers_off && !marker_done && (payload_sent % longint'(MARKER_SPACING)) == 0) begin
       // a dropped marker leaves an idle word in its slot
       word = marker_count == drop_marker ? 17'h0 : {1'b0, MARKER_CODE, 2'(LANE)};
       marker_done = 1'b1;
       marker_count++;
       markers_sent++;
     end else if (queue.size() != 0) begin
-      word = {1'b1, queue.pop_front()};
+      word     = queue.pop_front();
+      word[16] = 1'b1;
       payload_sent++;
       marker_done = 1'b0;
     end else begin
@@ -118,6 +136,7 @@ module host_lane_driver #(
     else sent = '0;
     valid = sent[16];
     data  = sent[15:0];
+    if (!sent[16] && sent[15:2] == MARKER_CODE) marker_ns = $realtime;
   end
 
 endmodule

@@ -679,6 +679,56 @@ module tb_axi_slave;
         check_read(12'h044, 32'h4444_0044);
     endtask
 
+    // A core reset that falls just before edge E can reach state_q ahead of
+    // E and the response registers after it, which a zero-delay simulation
+    // never shows. That state is set here right after E: a write passed to
+    // core left in RESPOND with no valid response. It must be answered
+    // SLVERR at the next edge, and the port must work after the reset.
+    localparam logic [1:0] STATE_RESPOND = 2'd2;
+
+    task automatic split_edge();
+        longint fall_edge;
+        test_case = "core reset split at an edge";
+        hold_answers = 1'b1;
+        write(12'h048, 32'h4848_0048, 4'b1111, 0, 0);
+        while (requests < issued) @(negedge clk);
+        cycles(2);
+
+        // fall 5 ps before E, state set 1 ps after it
+        #(HALF_PERIOD_PS - 5);
+        core_rst_n = 1'b0;
+        @(posedge clk);
+        #1;
+        fall_edge = edge_count;
+        if (!$cast(u_axi_slave.state_q, STATE_RESPOND)) begin
+            fail("RESPOND is not a state of the slave");
+        end
+        u_axi_slave.axi_bvalid = 1'b0;
+        u_axi_slave.write_q    = 1'b1;
+
+        @(posedge clk);
+        #1;
+        if (axi_bvalid !== 1'b1 || axi_bresp !== SLVERR) begin
+            fail($sformatf("bvalid %b bresp %02b at edge %0d, the edge after the split one, expected SLVERR",
+                           axi_bvalid, axi_bresp, edge_count));
+        end
+        cycles(RESET_CYCLES);
+        core_rst_n   = 1'b1;
+        hold_answers = 1'b0;
+        drain();
+        if (last_resp != SLVERR) begin
+            fail($sformatf("bresp %02b after the split edge, expected SLVERR", last_resp));
+        end
+
+        // the port after the reset
+        write(12'h04C, 32'h4C4C_004C, 4'b1111, 0, 0);
+        drain();
+        read(12'h04C);
+        drain();
+        check_read(12'h04C, 32'h4C4C_004C);
+        $display("split edge: core reset fell at edge %0d, port answered and reused", fall_edge);
+    endtask
+
     task automatic error_answers();
         test_case = "error answers";
         write(ERROR_ADDR, 32'hFFFF_FFFF, 4'b1111, 1, 2);
@@ -750,6 +800,7 @@ module tb_axi_slave;
         all_channels_at_once();
         swap_hold();
         core_reset();
+        split_edge();
         error_answers();
 
         answer_random = 1'b1;
