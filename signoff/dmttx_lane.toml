@@ -34,3 +34,28 @@ vars = { SPEED_GRADE = "800" }
 [[goal]]
 figure = "power_mw"
 max    = 66.0
+
+# The mends of release 2.3, each undone in turn
+[[fault]]
+patch = "tests/faults/swap_moves_rows.patch"
+fails = "bench:run/test=swap"
+
+[[fault]]
+patch = "tests/faults/restart_drops_new_stream.patch"
+fails = "bench:run/test=stop_restart"
+
+[[fault]]
+patch = "tests/faults/stop_drops_row.patch"
+fails = "bench:run/test=pause"
+
+[[fault]]
+patch = "tests/faults/pad_after_512.patch"
+fails = "bench:run/test=pause"
+
+[[fault]]
+patch = "tests/faults/read_waits_for_b.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/reset_falls_between_edges.patch"
+fails = "bench:run/test=resets"
