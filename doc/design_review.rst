@@ -974,3 +974,84 @@ DRC, r62 for the clean sign-off and r64 for the hand-off.
        area of 0. Frozen check passed, 6 of 6 items at both grades, in
        r62. The hand-off's mask list and its planted faults passed in
        r64, the moved cell failing on 14 layers below M1.
+
+10 Faults of release 2.2, mended in release 2.3
+===============================================
+
+Six faults of release 2.2 were found from the requirements and the
+documents after it was signed off, each with an input cycle by cycle, and
+were mended in release 2.3 (runs/r66_mends_2_3.rst). They are listed in the
+following table with the part of the testbench that covers each. Every part
+failed on release 2.2's RTL (r66), and each mend undone is a planted fault
+of the 800 MHz configuration that its run must catch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 24 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - DR27
+     - high
+     - A SWAP from 36 entries to 1 to 3 while transmitting overran the
+       32-row queue, and one from 1 to 3 entries to 36 underran it, with
+       the host on schedule: the elastic fill of 29 to 32 word slots held
+       about 17 rows in flight at full loading and less than one at n = 1.
+     - Fill window 6 to 9 words, queue of 40 rows, start reserve 8 +
+       ceil(9 (36 - n0) / 36) (plan 4.1.1, 4.3).
+     - test=swap (length swaps both ways, host ahead), fault
+       swap_moves_rows
+     - Passed in r69: the run passed, and the fault was caught.
+   * - DR28
+     - high
+     - CTRL.run set again while draining lost the new stream's marker 0
+       and rows 0 to 2047: accept was low after the open triple and in
+       EMPTYING and IDLE, and the gearbox dropped rows.
+     - accept high while run is set again, the gearbox keeps the first
+       row_first row, queued rows are counted out, a flush pads at once;
+       host rule in plan 3.2.
+     - test=stop_restart (restarts 12 to 60 cycles after a stop and after
+       stops while starting), fault restart_drops_new_stream
+     - Passed in r69: the run passed, and the fault was caught.
+   * - DR29
+     - medium
+     - A stop carried out one cycle after a staged triple loads dropped a
+       row of the drained triple: accept came from gear_busy of the next
+       state while gear_take followed the current one.
+     - accept also holds while gear_take is high (plan 7.2).
+     - test=pause (stops one cycle after a load and after the first load),
+       fault stop_drops_row
+     - Passed in r69: the run passed, and the fault was caught.
+   * - DR30
+     - medium
+     - At n (k0 + k1 + 128) below 288 the 512-cycle pad replaced rows that
+       the host delivered at the line rate.
+     - The pad waits 16,384 cycles (plan 5.1).
+     - test=stop_restart (stops at n = 1, k = 54/51) on release 2.2's RTL,
+       test=pause (case pad) and fault pad_after_512
+     - Passed in r69, the fault caught by test=pause. The slow stops
+       reach the pad limit only on release 2.2's RTL (r66).
+   * - DR31
+     - medium
+     - A core reset answered a read held behind a write only after the
+       write's response was taken.
+     - Every accepted request is answered on its own channel at E2
+       (interface 4.3).
+     - test=resets (AW, W and AR at one edge, falls around them, bready
+       high and held low), fault read_waits_for_b
+     - Passed in r69: the run passed, and the fault was caught.
+   * - DR32
+     - high
+     - Synchronized resets fell between edges and were taken as data, so
+       the AXI slave could enter RESPOND without a valid response and hold
+       its port, an axi reset could write list entry 0, and an hrx reset
+       could move the Gray pointer before W fell.
+     - reset_sync ORs its second stage with held_q (plan 2.3); the slave's
+       valids follow its state.
+     - test=resets (outputs change only at edges), the AXI unit bench
+       (forced RESPOND), fault reset_falls_between_edges
+     - Passed in r69: the run passed, and the fault was caught.

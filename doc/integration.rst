@@ -14,29 +14,19 @@ SRAM macros and has one supply pair. It runs on a core clock of 800 MHz or
 clocks at 7/32 of the core rate. The ports and registers are specified in
 doc/interface.rst and the design in doc/plan.rst.
 
-This edition describes release 2.1, and section 1.2 gives what release 2.2,
-a clip interrupt made in metal alone on release 2.1's layout, changes for
-the chip. Release 2.1 has exactly the function of releases 1.3 and 2.0. The
-lane was laid out again at the 900 MHz grade from the same RTL, with 68
-groups of spare cells for later changes in metal alone and with setup
-margins that keep a reserve for such changes. Every signal pin is where
-releases 1.1 to 2.0 have it, and the one layout is signed off at 800 MHz
-(signoff/dmttx_lane.toml, name dmttx_lane) and at 900 MHz
-(signoff/dmttx_lane_900.toml, name dmttx_lane-900). The outline and the
-pins are unchanged, and every figure inside the block is new (section 1.1).
-Figures come from run r53 unless a sentence names another run, and they
-hold at both grades unless a grade is named. r53 is ``make signoff
-SIGNOFF_FLAGS=--record THREADS=8`` from a clean clone of commit 131b44a
-with an empty build folder. Its sign-off command gave SIGNOFF PASS with 28
-checks passed for each configuration, and all 17 of the project's steps
-passed. r54 is the release run of both configurations (``signoff run
-signoff/dmttx_lane.toml --release`` and the same with
-signoff/dmttx_lane_900.toml) at commit 493d153 in the same clone, which
-gave SIGNOFF PASS with 29 checks passed for each, and r55 is ``make handoff
-THREADS=8`` at the same commit in the same clone. The sizes of the views
-and the figures of the hand-off's comparisons come from r55 and are given
-in one table in section 1. Timing corners are SS (0.63 V, 100 C) and FF
-(0.77 V, 0 C), and power and IR drop are taken at TT (0.70 V).
+This edition describes release 2.3, whose changes for the chip section
+1.3 gives. Release 2.3 carries release 2.2's clip interrupt in the RTL,
+mends six faults of release 2.2 at the ports and in the payload path, and
+was laid out again at the 900 MHz grade with the pins, outline and spare
+groups that the flow's scripts place for every release since 2.1. The one
+layout is signed off at 800 MHz (signoff/dmttx_lane.toml, name dmttx_lane)
+and at 900 MHz (signoff/dmttx_lane_900.toml, name dmttx_lane-900). The
+figures of section 1.3 come from runs r68 to r70 of release 2.3. The other
+sections give release 2.1's figures (r53 to r55) unless a sentence names
+a later run: release 2.3's pins, clocks, resets, test and power structure
+are built by the same scripts, and its own figures are in section 1.3 and
+in the README. Timing corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
+and power and IR drop are taken at TT (0.70 V).
 
 1 Views
 =======
@@ -370,10 +360,70 @@ before, setup +88.9 ps at SS at 900 MHz at the frame-sync input and hold
 +15.8 ps at FF (working build, r60). The chip must time the block again with
 the new models and constraints at its grade.
 
-``make handoff`` writes release 2.2's views to build/handoff/, and
-``make handoff-2.1`` writes release 2.1's to build/handoff-2.1/. Release
-2.1 stays signed off with signoff/dmttx_lane.toml and
-signoff/dmttx_lane_900.toml (``make signoff-2.1``).
+At commit ce4c138, ``make handoff`` writes release 2.2's views to
+build/handoff/, and ``make handoff-2.1`` writes release 2.1's to
+build/handoff-2.1/.
+
+1.3 Changes in release 2.3
+--------------------------
+
+Release 2.3 has release 2.2's registers, ID (0x444D5403) and clip
+interrupt, now in the RTL. What changes at the ports is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 2.3 against release 2.2
+   * - reset ports
+     - Each synchronized reset falls at the first edge of its clock after
+       the port falls, no longer at once. AXI ready outputs fall at that
+       edge (E1), irq and, for an axi reset, bvalid and rvalid at the next
+       (E2), and dac_data is zero from the fifth core edge of a core
+       reset. A port must stay high for 20 ns between two resets
+       (doc/interface.rst, sections 1 and 4.3).
+   * - AXI during a core reset
+     - Every request accepted up to E1 and not yet answered is answered
+       with SLVERR and zero data on its own channel at E2, a read held
+       behind a write included. A write that core had carried out before
+       the fall may still get OKAY at E1.
+   * - host after a stop and at a restart
+     - The host goes on with the stopped stream's payload, without
+       markers, until STATUS.transmitting reads 0, sets CTRL.run again no
+       sooner than 400 core cycles after its last marker, and begins the
+       new stream once run is set and transmitting has read 0. The lane
+       keeps the new stream from its first marker (doc/plan.rst, section
+       3.2).
+   * - host at a swap
+     - The host takes the new list length's rate from the first window
+       mapped from the new bank, and may run 8 rows behind and 13 ahead of
+       the schedule across any swap.
+   * - start of a run
+     - The start reserve is 8 + ceil(9 (36 - n0) / 36) rows for a first
+       window of n0 entries, so a run at a short list starts later, by up
+       to 9 rows of its line rate.
+   * - elastic buffers
+     - The read side starts at a fill of 7 words and keeps 6 to 9, which
+       takes about 100 core cycles off the delay from the host to the
+       reassembly queue.
+   * - drain
+     - The open triple is padded with zeros only after 16,384 cycles
+       without a row, and at once in a flush.
+   * - layout
+     - laid out again: pins placed by the same script as in releases 1.1
+       to 2.2 (floorplan check released_pins), with 64,095 placed cells (62,174 in release 2.1), 55.4%
+       utilization and 215 clock gates; setup +88.8 ps at SS at 900 MHz
+       at the frame-sync input and hold +15.2 ps at FF (r69)
+   * - views
+     - all written again (section 1), with each port's slack under the stand-alone
+       constraints equal to the project's at both grades (r70); sizes are
+       in the README. The abstract has release 2.1's size, 40,768 bytes,
+       and was not compared byte for byte
+
+The chip must time the block again with the new models and constraints at
+its grade, and a test program shifts chains of 1,613 or 1,614 flip-flops.
 
 2 Outline, pins and supply
 ==========================
@@ -1100,8 +1150,8 @@ on release 2.2 must leave out the cells that its hand-off report marks
 used.
 
 The groups are drawn over the placement in the following picture, with
-the used cells and their groups marked. ``make spares-picture`` draws it
-from release 2.2's final DEF (flow/spares_picture.py).
+the used cells and their groups marked. ``make spares-picture`` at commit
+ce4c138 draws it from release 2.2's final DEF (flow/spares_picture.py).
 
 .. image:: spares.png
    :width: 600

@@ -669,6 +669,60 @@ produce the figure.
      - -
      - -
      - r62_release_2_2.rst
+   * - r66
+     - bench and unit probes of the six mends of release 2.3, planted faults
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r66_mends_2_3.rst
+   * - r67
+     - layout trials of release 2.3, one failing the crossings check
+     - +87.7
+     - 0
+     - +16.0
+     - 0
+     - -
+     - -
+     - r66_mends_2_3.rst
+   * - r68
+     - layout from a clean clone of f07b01c, GDS
+     - +91.1
+     - 0
+     - +15.6
+     - 0
+     - 0 router
+     - 11,656
+     - r68_release_2_3.rst
+   * - r69
+     - whole sign-off at 870e7c8, SIGNOFF PASS at 800 and 900 MHz, 18 of 18 steps
+     - +88.8 (sign-off)
+     - 0
+     - +15.2
+     - 0
+     - 0 deck
+     - 11,656
+     - r68_release_2_3.rst
+   * - r70
+     - hand-off views of both grades, 8 of 8 comparisons at 0.000 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r68_release_2_3.rst
+   * - r71
+     - CI from a fresh clone of 5c7fd74, 10 passed in 1,575 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r68_release_2_3.rst
 
 Runs r01 and r02 were made at 4 threads, r03 to r16 at 8, and r17 and r18
 at 4 from a clean checkout; the layout of r16 at 4 threads was the same.
@@ -690,3 +744,7 @@ Runs r62 to r64 were made at 8 threads in one clean checkout, and r62
 built the same final DEFs as the working build (release 2.1's of r53 and
 r57, and r60's). The rows of runs/signoff.csv named dmttx_lane-metal and
 dmttx_lane-metal-900 come from r62.
+Runs r66 and r67 were made in working builds, r67's layouts at 8 threads
+but the second at 4. Runs r68 to r70 were made at 8 threads in one clean
+checkout, and r71 in a fresh clone. The rows of runs/signoff.csv named
+dmttx_lane and dmttx_lane-900 come from r69.
