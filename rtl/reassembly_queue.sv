@@ -23,12 +23,12 @@ module reassembly_queue (
     input  wire logic        test_enable
 );
 
-    localparam int         ROWS  = 40;
+    localparam int         ROWS  = 48;
     localparam logic [5:0] DEPTH = 6'(ROWS);
     localparam logic [5:0] LAST  = 6'(ROWS - 1);
 
     // ------------------------------------------------------------------
-    // Storage, 40 rows of the first flag and 64 data bits
+    // Storage, 48 rows of the first flag and 64 data bits
     // ------------------------------------------------------------------
 
     logic [64:0] rows_q [ROWS];
@@ -45,7 +45,7 @@ module reassembly_queue (
     assign pop    = row_valid && row_ready;
     assign in_row = {in_first, in_data};
 
-    // A row that arrives while 40 rows are held is dropped, even in a
+    // A row that arrives while 48 rows are held is dropped, even in a
     // cycle in which a row leaves, to keep row_ready off the push path.
     // Each row is clocked only when it is written, by two gates of 33
     // and 32 registers, which keep the clock edges sharp.

@@ -289,29 +289,13 @@ module symbol_timer #(
     // Start reserve
     // ------------------------------------------------------------------
 
-    // Rows held at the start decision, 8 + ceil(9 (36 - n) / 36) for a
-    // first window of n entries
+    // Rows held at the start decision, 8 + ceil((36 - n) / 2) for a first
+    // window of n entries
     function automatic logic [4:0] start_reserve(input logic [5:0] length);
-        if (length <= 6'd3) begin
-            return 5'd17;
-        end else if (length <= 6'd7) begin
-            return 5'd16;
-        end else if (length <= 6'd11) begin
-            return 5'd15;
-        end else if (length <= 6'd15) begin
-            return 5'd14;
-        end else if (length <= 6'd19) begin
-            return 5'd13;
-        end else if (length <= 6'd23) begin
-            return 5'd12;
-        end else if (length <= 6'd27) begin
-            return 5'd11;
-        end else if (length <= 6'd31) begin
-            return 5'd10;
-        end else if (length <= 6'd35) begin
-            return 5'd9;
+        if (length >= MAX_LENGTH) begin
+            return 5'd8;
         end
-        return 5'd8;
+        return 5'(6'd8 + ((6'd37 - length) >> 1));
     endfunction
 
     // The reserve of each bank is registered one cycle after its length.

@@ -25,7 +25,7 @@ module tb_latency;
   localparam logic [13:0] MARKER_CODE    = 14'h1E5A;
 
   // Rows handed to the host lanes but not yet taken by the gearbox. The
-  // reassembly queue holds 40 rows, so this bound keeps it from overrunning.
+  // reassembly queue holds 48 rows, so this bound keeps it from overrunning.
   localparam int          ROW_BUDGET     = 28;
 
   int    limit    = 88;

@@ -11,7 +11,7 @@ module tb_shaping;
     localparam longint LATENCY = longint'(OUTPUT_LATENCY);
 
     localparam longint MARKER_ROWS = 64;
-    localparam int QUEUE_ROWS   = 40;
+    localparam int QUEUE_ROWS   = 48;
     localparam int TRIPLE_AMPS  = 192;
 
     // ------------------------------------------------------------------
@@ -428,12 +428,12 @@ module tb_shaping;
         return bank ? int'(length_bank1) : int'(length_bank0);
     endfunction
 
-    // Rows needed at the start decision, 8 + ceil(9 (36 - n) / 36)
+    // Rows needed at the start decision, 8 + ceil((36 - n) / 2)
     function automatic int start_reserve(input int n);
         if (n >= 36) begin
             return 8;
         end
-        return 8 + (9 * (36 - n) + 35) / 36;
+        return 8 + (36 - n + 1) / 2;
     endfunction
 
     // ------------------------------------------------------------------
@@ -1049,7 +1049,7 @@ module tb_shaping;
         check_drained("stop at n = 0");
         $display("[%0d] stop at n = 0: %0d triples", cycle, triples_staged);
 
-        // start at n = 1 with slow rows, so that its reserve of 17 rows decides
+        // start at n = 1 with slow rows, so that its reserve of 26 rows decides
         load_shadow(1, 10);
         swap();
         wait_cycles(2);
