@@ -632,13 +632,16 @@ chip must time the block with the views of the grade at which it runs it.
 4 Resets
 ========
 
-The resets are release 2.0's. Each domain has an active-low reset port of
-its own. A reset is asserted asynchronously and released through a
-two-stage synchronizer in its domain, and core_rst_n is also synchronized
-on axi_clk and axi_rst_n on core_clk. The other flip-flops reset
-synchronously or not at all, so a reset acts only while its clock runs.
-What the reset of one domain does alone is summarized in the following
-table, and doc/plan.rst (section 2.3) gives it in full.
+Each domain has an active-low reset port of its own, synchronized on the
+clock of every domain that it clears: core_rst_n is also synchronized on
+axi_clk and axi_rst_n on core_clk. Each synchronized reset falls at the
+first edge of its clock after the port falls and rises at the second edge
+after the port rises. The other flip-flops reset synchronously or not at
+all, so a reset acts only while its clock runs. What the reset of one
+domain does alone is summarized in the following table. doc/interface.rst
+(section 4.3) gives the port timing, with E1 the first axi_clk edge after
+the port falls and E2 the next one, and doc/plan.rst (section 2.3) gives
+the resets in full.
 
 .. list-table::
    :header-rows: 1
@@ -659,14 +662,16 @@ table, and doc/plan.rst (section 2.3) gives it in full.
    * - core_rst_n
      - Core registers take their reset values (run = 0), the read sides,
        deskew, queue, gearbox and matchers are emptied, and dac_data is 0
-       from the fourth core edge in reset. SRAM contents are kept.
+       from the fifth core_clk edge after core_rst_n falls. SRAM contents
+       are kept.
      - The write sides drop their handshake levels and restart once their
-       read sides have seen them low. The AXI ready outputs fall at once,
-       an accepted request is answered with SLVERR and zero data, and irq
-       is low.
+       read sides have seen them low. The AXI ready outputs are low from
+       E1 and irq from E2, and every request accepted up to E1 and not
+       answered by E1 is answered at E2 with SLVERR and zero data.
    * - axi_rst_n
-     - The AXI slave returns to idle, a pending response is dropped and
-       irq is low.
+     - The AXI slave returns to idle, the ready outputs are low from E1,
+       bvalid, rvalid and irq are low from E2, and a pending response is
+       dropped.
      - lane_regs clears its request and answer registers. A write that had
        reached core may or may not take effect. The configuration, events
        and transmitter are not affected.
@@ -674,7 +679,7 @@ table, and doc/plan.rst (section 2.3) gives it in full.
 A reset must be held low for at least 100 ns with its clock running,
 which is 17 hrx, 80 core or 40 axi cycles at 800 MHz and 19 hrx, 90 core
 or 45 axi cycles at 900 MHz. The longest internal need is the hrx
-handshake, at about 20 ns. The chip brings the block up in the
+handshake, at about 26 ns. The chip brings the block up in the
 following order.
 
 1. Hold all reset ports low from the moment the supplies are up.
@@ -687,6 +692,9 @@ following order.
    at the third axi_clk edge after the later of axi_rst_n and core_rst_n,
    and an elastic buffer writes once both of its sides are out of reset.
 5. Configure the lane over AXI, then set CTRL.run.
+
+A reset port that is asserted again after a release must first have
+stayed high for at least 20 ns.
 
 5 Test
 ======

@@ -498,9 +498,9 @@ following table with their outcome.
      - Carried out. Once stopped_empty reads 1 it stays 1 until run is set
        again, so a write that follows that read is carried out.
    * - CTRL.run set while draining
-     - The host goes on sending the stopped stream until
-       STATUS.transmitting reads 0, and then begins the new stream with
-       marker 0. A drain completes the open triple from the stopped
+     - The host goes on sending the stopped stream's payload, without
+       markers, until STATUS.transmitting reads 0, and then begins the new
+       stream with marker 0. A drain completes the open triple from the stopped
        stream, and a flush, in which transmitting reads 0, completes it
        with zero bits. stopped_empty is 1 for one core cycle, which a read
        can miss, and the lane starts again at marker 0 of the new stream.

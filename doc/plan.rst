@@ -469,12 +469,13 @@ After CTRL.run is cleared the host goes on delivering the stopped stream's
 payload at the line rate, with no further marker, until STATUS.transmitting
 reads 0, so that a drain completes the open triple from payload. In a flush
 STATUS.transmitting reads 0, and the open triple is completed with zero bits
-instead (section 5.1). CTRL.run may be set again at any time. A marker of the
-stopped stream that is in the reassembly queue when CTRL.run is set is never
-taken as a start, however long it has waited there. A marker still in the
-elastic buffers or in deskew would be, so CTRL.run is set no sooner than 400
-core cycles after the last marker of the stopped stream was sent, by when
-that marker has left deskew (section 4.2). The host begins the new stream,
+instead (section 5.1). CTRL.run may be set again in any state of the stop,
+no sooner than 400 core cycles after the last marker of the stopped stream
+was sent. A marker of the stopped stream that is in the reassembly queue
+when CTRL.run is set is never taken as a start, however long it has waited
+there, while one still in the elastic buffers or in deskew would be, and
+400 core cycles after it was sent a marker has left deskew (section 4.2).
+The host begins the new stream,
 marker 0 first, once CTRL.run is set and STATUS.transmitting has read 0 after
 the stop. Where a drain ends in a flush because a list of length 0 was
 swapped in, the flush can last longer than the queue holds at full loading,
