@@ -974,6 +974,16 @@ module dmttx_lane_tb;
     int unsigned limit;
     start = cycle;
     limit = 20000 + count * SYMBOL_CYCLES * 2;
+
+    // A start waits for a triple and the start reserve, up to 26 rows, so
+    // the slowest lines need more than the fixed allowance.
+    if (pacer_step > 0) begin
+      int unsigned start_rows;
+      int unsigned start_limit;
+      start_rows  = 26 + (3 * (case_k0 + case_k1 + 128) + 63) / 64 + 2;
+      start_limit = start_rows * (PACER_FULL / pacer_step) + 4000 + count * SYMBOL_CYCLES * 2;
+      if (start_limit > limit) limit = start_limit;
+    end
     while (u_check.segment_symbols < count || u_check.mode == u_check.ARMED) begin
       @(negedge core_clk);
       if (cycle - start > limit) begin
