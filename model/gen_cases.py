@@ -65,6 +65,12 @@ PEAK_SWAP_SYMBOL = 24
 # LENGTH_SWAP_SYMBOLS[2] symbols.
 LENGTH_SWAP_SYMBOLS = (20, 60, 90)
 
+# The cases swap_behind1 and swap_behind8 swap once, from a list of 1 or 8
+# entries to one of 36, late enough that a host pause of 7.9 row intervals
+# fits between symbol 1 and the swap, and end BEHIND_TAIL symbols later.
+BEHIND_SWAP_SYMBOLS = {1: 88, 8: 24}
+BEHIND_TAIL = 16
+
 # The restart case runs at n = 12 for a few symbols between stops, and the
 # slow case delivers a row every 633 core cycles at n = 1 (k0 = 54, k1 = 51).
 RESTART_SYMBOLS = 64
@@ -288,11 +294,16 @@ def swap_case(seed, swap_symbol, symbols=192):
     return case
 
 
-def length_swap_case(name, seed, lengths):
+def length_swap_case(name, seed, lengths, swap_symbols=LENGTH_SWAP_SYMBOLS):
+    """Two lists at full loading, the second from swap_symbol on and the first again
+    from back_symbol on, or to the end when back_symbol is None."""
     rng = np.random.default_rng(seed)
     counts = (UNIFORM, UNIFORM)
     ks = tuple(k_rule(c) for c in counts)
-    swap_symbol, back_symbol, symbols = LENGTH_SWAP_SYMBOLS
+    swap_symbol, back_symbol, symbols = swap_symbols
+    swap_back = back_symbol is not None
+    if not swap_back:
+        back_symbol = symbols
     bank_a = Bank(random_bank(rng, random_tones(rng, lengths[0])), 2047)
     bank_b = Bank(random_bank(rng, random_tones(rng, lengths[1])), 2047)
     banks = ([bank_a] * swap_symbol + [bank_b] * (back_symbol - swap_symbol)
@@ -305,6 +316,12 @@ def length_swap_case(name, seed, lengths):
     case = Case(name, counts, payload, banks, config, 0)
     case.keys["n_b"] = lengths[1]
     case.keys["swap_symbol"] = swap_symbol
+    if not swap_back:
+        case.notes = [
+            "Symbols before swap_symbol use the first list (n) and later ones the second (n_b).",
+            "The testbench writes the SWAP during the run, timed as in the swap case.",
+        ]
+        return case
     case.keys["back_symbol"] = back_symbol
     case.notes = [
         "Symbols before swap_symbol and from back_symbol on use the first list (n), the others",
@@ -312,6 +329,11 @@ def length_swap_case(name, seed, lengths):
         "case, and writes the first list into the shadow bank again before the second one.",
     ]
     return case
+
+
+def behind_swap_case(name, seed, length):
+    swap_symbol = BEHIND_SWAP_SYMBOLS[length]
+    return length_swap_case(name, seed, (length, 36), (swap_symbol, None, swap_symbol + BEHIND_TAIL))
 
 
 def slow_case(seed):
@@ -533,6 +555,8 @@ def build_cases(swap_symbol, only=None):
         "swap_long": lambda: length_swap_case("swap_long", 1014, (1, 36)),
         "restart": lambda: restart_case(1015),
         "slow": lambda: slow_case(1016),
+        "swap_behind1": lambda: behind_swap_case("swap_behind1", 1017, 1),
+        "swap_behind8": lambda: behind_swap_case("swap_behind8", 1018, 8),
     }
     for name, builder in builders.items():
         if only is None or name in only:

@@ -35,7 +35,7 @@ vars = { SPEED_GRADE = "800" }
 figure = "power_mw"
 max    = 66.0
 
-# The mends of release 2.3, each undone in turn
+# The mends of releases 2.3 and 2.4, each undone in turn
 [[fault]]
 patch = "tests/faults/swap_moves_rows.patch"
 fails = "bench:run/test=swap"
@@ -59,3 +59,7 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "tests/faults/reset_falls_between_edges.patch"
 fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/reserve_without_skew.patch"
+fails = "bench:run/test=swap"

@@ -3524,6 +3524,69 @@ module dmttx_lane_tb;
   endtask
 
   // ================================================================
+  // Test: swap to a longer list with the host behind
+  // ================================================================
+  // The host runs at the line rate of the first list with no row ahead and
+  // pauses for 7.9 row intervals, which leaves it 7.9 rows behind the
+  // schedule, just inside the limit of 8. The pause ends PAUSE_LEAD cycles
+  // before the first window of the new bank, so the rows that the longer
+  // list takes from the queue leave while the host is furthest behind.
+  localparam int BEHIND_TENTHS = 79;
+  localparam int PAUSE_LEAD    = 300;
+
+  task automatic behind_swap_pass(input string name);
+    bit          ok;
+    int          compared_before;
+    int          pause_cycles;
+    int unsigned window;
+    string       text;
+    text = $sformatf("in case %s", name);
+    load_case(name, ok);
+    if (!ok) return;
+    if (case_n_b <= case_n || case_swap_symbol < 2 || case_swap_symbol >= case_symbols) begin
+      fail($sformatf("case %s: no longer second list, or no swap_symbol inside the case", name));
+      return;
+    end
+    u_check.release_check();
+    apply_config();
+    clear_events();
+    compared_before = u_check.compared;
+    start_traffic();
+    wait_symbols(1, text);
+
+    // host pause
+    pause_cycles = BEHIND_TENTHS * PACER_FULL / (10 * pacer_step);
+    window = u_check.first_cycle + SYMBOL_CYCLES * case_swap_symbol - OUTPUT_CYCLES;
+    if (cycle + pause_cycles + PAUSE_LEAD > window) begin
+      fail($sformatf("a pause of %0d cycles does not fit before the window of symbol %0d %s", pause_cycles,
+                     case_swap_symbol, text));
+      stop_lane(1'b0, text);
+      return;
+    end
+    wait_until_cycle(window - PAUSE_LEAD - pause_cycles);
+    pacer_on = 1'b0;
+    wait_cycles(pause_cycles);
+    pacer_on = 1'b1;
+
+    // swap and the rest of the case
+    length_swap_at(case_swap_symbol, case_n_b, text);
+    wait_symbols(case_symbols, text);
+    if (u_check.compared - compared_before < case_symbols)
+      fail($sformatf("only %0d of %0d symbols compared %s", u_check.compared - compared_before, case_symbols, text));
+    check_events(32'h0, $sformatf("after the swap to %0d entries with the host %0d.%0d rows behind %s", case_n_b,
+                                  BEHIND_TENTHS / 10, BEHIND_TENTHS % 10, text));
+    stop_lane(1'b0, text);
+  endtask
+
+  // Every lane skewed as in the offset_skew run, so the trailing lane
+  // holds 16 words more in flight.
+  task automatic test_swap_behind();
+    host_skew(0, 16, 5, 11);
+    behind_swap_pass("swap_behind1");
+    behind_swap_pass("swap_behind8");
+  endtask
+
+  // ================================================================
   // Test: run set again while draining
   // ================================================================
   // Run is set again 'offset' cycles after the stop. The host goes on with
@@ -4024,6 +4087,7 @@ module dmttx_lane_tb;
         stop_lane(1'b0, "after the swap passes");
         u_check.release_check();
         test_swap_length();
+        test_swap_behind();
       end
       "sync":          test_sync(name);
       "stop_restart": begin
