@@ -319,7 +319,7 @@ replaces the load enable of its registers, they lose their enable
 multiplexer. A bank with a synchronous reset has the reset in its gate's
 enable, so that a reset reaches every register of the bank with its load
 enable low. Duty and saving are taken as for the SRAM pins, and those of
-the queue rows are scaled from the 32 rows of run r20 to 40.
+the queue rows are scaled from the 32 rows of run r20 to 48.
 
 .. list-table::
    :header-rows: 1
@@ -332,11 +332,11 @@ the queue rows are scaled from the 32 rows of run r20 to 40.
      - Duty
      - Saving
    * - u_reassembly_queue rows, two gates a row (33 and 32 bits)
-     - 2,600
-     - 80
+     - 3,120
+     - 96
      - push to that row
-     - 0.3%
-     - 3.05 mW
+     - 0.2%
+     - 3.66 mW
    * - u_block_input shaped and sign registers of both matchers, four
        gates of 49 to 64 bits a block
      - 1,278
@@ -496,8 +496,9 @@ offset clock.
 The lane absorbs short-term wander of the delivery in the reassembly queue.
 Counted from the first triple that the matchers load, the rows delivered may
 run up to 8 rows behind the line-rate schedule and up to 13 rows ahead of it,
-at every list length and across swaps (section 4.3). Beyond those limits the
-lane reports the events below and goes on.
+at every list length and across swaps (section 4.3). A row counts as
+delivered when the host sends it, at any lane skew up to 16 words. Beyond
+those limits the lane reports the events below and goes on.
 
 * Overrun: a row that finds the reassembly queue full is discarded, and
   event overrun is set. The payload stream then misses that row.
@@ -627,8 +628,9 @@ core cycles, and the word by which the flags may overstate the fill), and
 one more word is kept for the dip of a marker hold. Idle words are
 therefore repeated below 6, reading starts at 7, and extra reads come above
 8. At full loading 53% of the words are payload, so the trailing lane with
-the read, deskew and row register stages holds 4 to 7 rows in flight
-(section 4.3).
+the read, deskew and row register stages holds 4 to 7 rows in flight. A
+lane that trails the first by s words adds the rows that the host sends in
+s word slots, 8.5 rows at 16 words of skew (section 4.3).
 
 4.1.2 Elastic errors
 ~~~~~~~~~~~~~~~~~~~~
@@ -754,14 +756,14 @@ row_valid in cycle t + 2.
 4.3 Reassembly queue
 --------------------
 
-Rows wait for the gearbox in the reassembly queue of 40 rows of 64 bits with
+Rows wait for the gearbox in the reassembly queue of 48 rows of 64 bits with
 their row_first bit, in flip-flops, and an output register holds a copy of
 the oldest row. A row is accepted when accept is high in the cycle in which
 it reaches the queue, and a row that arrives while accept is low is
-discarded without an event. A row that arrives while 40 rows are held is
+discarded without an event. A row that arrives while 48 rows are held is
 discarded, even in a cycle in which a row leaves, and event overrun is set
 one cycle later. The queue hands out one row per cycle to the gearbox
-(row_valid and row_ready), and queue_level counts every row held (0 to 40),
+(row_valid and row_ready), and queue_level counts every row held (0 to 48),
 the one in the output register included.
 
 The gearbox takes rows only while the matchers' staging registers have room.
@@ -771,101 +773,109 @@ one triple the host delivers exactly the rows that the triple consumes, so
 this level repeats at every load and equals the level at the first load.
 
 The rows that the host has delivered and the queue has not yet received are
-the rows in flight. They wait mostly in the trailing lane's elastic buffer,
-whose fill the window holds at 6 to 9 words at every rate (section 4.1.1),
-so their number follows the line rate of the active length. In simulation
-at k0 = k1 = 173 it is 4 to 7 at n = 36 (5.6 on average) and 0 or 1 at
-n = 1. When the host changes its rate at a swap (section 3.3), the rows in
-flight change by up to 7, which enter the queue on a swap to a shorter list
-and leave it on a swap to a longer one. The level at a load of a run
+the rows in flight. They wait in the trailing lane's elastic buffer, whose
+fill the window holds at 6 to 9 words at every rate (section 4.1.1), and
+on the lanes that trail the first, since a row is complete only with its
+last word and the lanes may be up to 16 word slots (73 core cycles) apart.
+Their number therefore follows the line rate of the active length. At
+k0 = k1 = 173 and n = 36 the fill holds 4 to 7 rows and 16 words of skew
+add the 8.5 rows that the host sends in 73 cycles, up to 15.5 rows in all.
+At n = 1 they are 0 or 1. In simulation the rows dealt by the host and not
+yet in the queue were at most 16 at n = 36 with 16 words of skew and 13
+without skew, which includes the word slot that each row waits for at the
+host. When the host changes its rate at a swap (section 3.3), the rows in
+flight change by up to 15.5, which enter the queue on a swap to a shorter
+list and leave it on a swap to a longer one. The level at a load of a run
 started at length n0 and now at n is therefore the level at its first load
 plus the rows in flight at the start decision less those at the load.
 
 The start reserve keeps in advance the rows that a later swap to n = 36
-takes from the queue, in proportion to the rate that the run starts at, and
-2 rows more for the wander of the rows in flight:
-R(n0) = 8 + ceil(9 (36 - n0) / 36), which is 8 rows at n0 = 36 and 17 rows
-at n0 = 3 or less.
+takes from the queue, 15.5 (36 - n0) / 36, and 2.5 (36 - n0) / 36 rows
+more for the wander of the rows in flight, so
+R(n0) = 8 + ceil((36 - n0) / 2), which is 8 rows at n0 = 36 and 26 rows at
+n0 = 1. The gearbox may spend the reserve on the next triple as soon as
+the matchers load, so at a slow rate the reserve sits in the staging
+registers rather than in the queue. That changes no sum below, which counts
+the rows held in the queue, the gearbox and the staging registers together.
 
-The depth of 40 rows is derived in the following table from the highest
+The depth of 48 rows is derived in the following table from the highest
 level at k0 = k1 = 173 (0.1157 rows per cycle at n = 36) with the host 13
-rows ahead. The first column is a run that keeps its length, at the length
-with the highest derived level, and the others are runs that swap to n = 1,
-where the most rows in flight enter the queue. Each part is given at the
-rate at which it arises. The simulated levels are the highest over starts
-with 0 to 8 rows sent ahead, three frame sync phases and three swap times.
+rows ahead and 16 words of lane skew. The first column is a run that keeps
+its length, at the length with the highest derived level, and the others
+are runs that swap to n = 1, where the most rows in flight enter the queue.
+Each part is given at the rate at which it arises. The simulated levels are
+the highest over runs with 0 or 13 rows dealt at once after the first
+symbol, lane skew 0 or 16 words and three swap times.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
    * - Part
-     - n0 = n = 19
+     - n0 = n = 1
      - n0 = 36, n = 1
      - n0 = 30, n = 1
    * - start reserve R(n0)
-     - 13
+     - 26
      - 8
-     - 10
+     - 11
    * - wait for the boundary: up to 35 cycles from the reserve to the
        decision in window cycle 24, then 12 + 36 - n0 cycles to the first
        amplitude, at the rate of n0
-     - 3.9
+     - 0.3
      - 5.4
      - 5.1
    * - rows in flight at the start decision less those at the load
-     - 1.6
-     - 7
-     - 6
+     - 1
+     - 15.3
+     - 12.7
    * - the triple that accumulates while the staging registers are full:
        its rows vary from one load to the next by up to the rows of the
        idle part of one window, at the rate of n
-     - 1.0
      - 0.1
      - 0.1
-   * - the host's word slots (one word, 4.6 core cycles), at the rate of n
-     - 0.3
-     - 0
-     - 0
+     - 0.1
    * - highest level with the host on schedule, derived
-     - 19.8
-     - 20.5
-     - 21.2
+     - 27.4
+     - 28.8
+     - 28.9
    * - highest level with the host on schedule, in simulation
-     - 16
-     - 21
-     - 21
+     - 26
+     - 24
+     - 27
    * - host ahead of the line-rate schedule
      - 13
      - 13
      - 13
    * - highest level with the host ahead, derived
-     - 32.8
-     - 33.5
-     - 34.2
+     - 40.4
+     - 41.8
+     - 41.9
    * - highest level with the host ahead, in simulation
-     - 30
-     - 35
-     - 35
-   * - margin left in the depth of 40, from the higher of the two levels
-     - 7.2
-     - 5
-     - 5
+     - 39
+     - 37
+     - 40
+   * - margin left in the depth of 48, from the higher of the two levels
+     - 7.6
+     - 6.2
+     - 6.1
 
-In simulation with the host 13 rows ahead, runs that keep their length
-reach at most 31 rows at the 20 lengths simulated from 1 to 36, and swaps
-to n = 2 or 3 reach at most 35.
+The host's word slots, 0.3 rows at n = 19, are below 0.1 row at n = 1.
+Over every start length the derived level with the host ahead is highest,
+42.4 rows, for swaps to n = 1 from odd n0 of 21 and more, which leaves 5.6
+rows. In simulation with the host 13 rows ahead, runs that keep their
+length reach at most 39 rows at n = 1, 2, 4, 8, 19 and 30, and swaps from
+36, 30 and 24 to n = 1 to 3 reach at most 40.
 
 Below the level at a load the start reserve holds the 8 rows of a host
 behind the schedule: the next triple is staged 8 rows (69 cycles at full
 loading) before the running one ends. A swap to a longer list takes from
-the queue the rows in flight that it adds, up to 7 less those in flight at
-n0, and the rows of R(n0) above 8 replace them. The following table gives
-the rows left after a swap to n = 36 with the host 8 rows behind, for the
-shortest start and for n0 = 8, where the reserve steps down to 15 while
-hardly any rows are in flight at the start. The decision may come in the
-cycle in which the reserve is reached, so only the cycles from the
-decision to the first amplitude count here.
+the queue the rows in flight that it adds, up to 15.5 less those in flight
+at n0, and the rows of R(n0) above 8 replace them. The following table
+gives the rows left after a swap to n = 36 with the host 8 rows behind and
+16 words of lane skew, for the shortest start and for n0 = 8. The decision
+may come in the cycle in which the reserve is reached, so only the cycles
+from the decision to the first amplitude count here.
 
 .. list-table::
    :header-rows: 1
@@ -875,16 +885,15 @@ decision to the first amplitude count here.
      - n0 = 1
      - n0 = 8
    * - start reserve R(n0)
-     - 17
-     - 15
+     - 26
+     - 22
    * - 12 + 36 - n0 cycles from the decision to the first amplitude, at
        the rate of n0
      - 0.2
      - 1.0
-   * - rows in flight that the swap takes from the queue (none in flight
-       at n0)
-     - -7
-     - -7
+   * - rows in flight that the swap takes from the queue
+     - -15.3
+     - -12.1
    * - the host's word slots, at the rate of n = 36
      - -0.5
      - -0.5
@@ -892,16 +901,18 @@ decision to the first amplitude count here.
      - -8
      - -8
    * - margin left, derived
-     - 1.7
-     - 0.5
+     - 2.4
+     - 2.4
    * - host rows behind that underran in simulation
-     - 9
-     - 9
+     - none up to 11
+     - 12
 
-A host 8 rows behind therefore causes no underrun after a swap to a longer
-list from any start length, which simulation confirms for every n0 from 1
-to 36, but less than one row is left at the shortest starts. Longer
-starting lists hold more rows in flight at n0 and lose fewer at the swap.
+The derived margin is at least 1.1 rows from every n0, and smallest at
+n0 = 34, where hardly any rows move. In simulation at 16 words of skew no
+underrun occurred with the host up to 8 rows behind, over swaps to n = 36
+from n0 = 1, 2, 4, 8 and 12 at six swap times, and the first underruns came
+at 11.5 rows behind from n0 = 2 and at 12 rows behind from n0 = 4, 8 and 12.
+From n0 = 1 no run with more than 11 rows behind fitted before the swap.
 
 The budget assumes that the first dac_frame_sync pulse after run arrives
 before the reserve is reached. Each 8.64 cycles of later arrival raise the
@@ -1516,7 +1527,7 @@ TRANSMIT.
 
 START goes to TRANSMIT at a decision when run is set, the timer is phased,
 both matchers hold a staged triple and the reassembly queue holds at least
-the start reserve, 8 + ceil(9 (36 - n) / 36) rows for the length n decided
+the start reserve, 8 + ceil((36 - n) / 2) rows for the length n decided
 for the first window (section 4.3). The first payload window starts 12
 cycles later, and the first triple loads as soon as go rises, in the cycle
 after the decision. The gearbox takes rows from the first row flagged
