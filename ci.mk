@@ -77,7 +77,8 @@ $(addprefix ci-early-,$(GRADES)): ci-early-%: place
 # item given there; any other copy must pass. A copy with a change list
 # of its own is checked against that list, and the others against the
 # layout's. Arguments: DEF, spare report, output folder, change list or
-# nothing.
+# nothing, and the placement on which utilization is measured when the DEF
+# is a later stage's, or nothing.
 SPARE_FAULTS_DIR := $(BUILD)/spare_faults
 SPARE_ITEMS      := spare_groups spare_usage spare_places spare_ties spare_flops spare_dont_touch spare_reach
 
@@ -85,7 +86,8 @@ define spare_faults
 	@rm -rf $(3)
 	@mkdir -p $(3)
 	@failed=0; \
-	$(CHECK_FLOORPLAN) --def $(1) --spare-report $(2) $(if $(4),--spare-changes $(4)) > $(3)/placed.txt 2>&1; \
+	$(CHECK_FLOORPLAN) --def $(1) --spare-report $(2) $(if $(4),--spare-changes $(4)) $(if $(5),--placed-def $(5)) \
+	    > $(3)/placed.txt 2>&1; \
 	grep -E '^[A-Z]+ (spare_|check_floorplan)' $(3)/placed.txt; \
 	for item in $(SPARE_ITEMS); do \
 	    grep -q "^PASS $$item:" $(3)/placed.txt || { echo "$(1): $$item did not pass"; failed=1; }; \
@@ -95,7 +97,7 @@ define spare_faults
 	    fault=$$(basename $$folder); changes="$(4)"; \
 	    [ -f $$folder/changes.txt ] && changes=$$folder/changes.txt; \
 	    $(CHECK_FLOORPLAN) --def $$folder/placed.def --spare-report $$folder/spares.rpt \
-	        $${changes:+--spare-changes $$changes} > $(3)/$$fault.txt 2>&1; \
+	        $${changes:+--spare-changes $$changes} $(if $(5),--placed-def $(5)) > $(3)/$$fault.txt 2>&1; \
 	    status=$$?; \
 	    if grep -q "^$$fault " tests/spare_faults/expected.txt; then \
 	        [ $$status != 0 ] || { echo "$$fault: the faulty layout passed"; failed=1; }; \
@@ -219,12 +221,14 @@ signoff-slvt:
 	tests/slvt/run.sh $(SIGNOFF_DEF)
 
 # The spare cells are fixed from the floorplan on, so the place stage's
-# spare report still describes them.
+# spare report still describes them. Utilization is measured on the
+# placement, before the clock tree and hold repair, as doc/plan.rst
+# section 9.1 defines it.
 signoff-floorplan:
-	$(CHECK_FLOORPLAN) --def $(SIGNOFF_DEF) --spare-report $(SPARE_REPORT)
+	$(CHECK_FLOORPLAN) --def $(SIGNOFF_DEF) --spare-report $(SPARE_REPORT) --placed-def $(PLACED_DEF)
 
 signoff-spare-faults:
-	$(call spare_faults,$(SIGNOFF_DEF),$(SPARE_REPORT),$(SIGNOFF_TESTS)/spare_faults)
+	$(call spare_faults,$(SIGNOFF_DEF),$(SPARE_REPORT),$(SIGNOFF_TESTS)/spare_faults,,$(PLACED_DEF))
 
 signoff-scan:
 	BUILD_DIR=$(abspath $(SIGNOFF_TESTS)/scan_shift) tests/scan_shift/run.sh $(SIGNOFF_NETLIST)

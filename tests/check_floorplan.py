@@ -1058,6 +1058,8 @@ def main():
                               help="no spare report exists; spare_dont_touch is skipped")
     parser.add_argument("--spare-changes", help="change list of a change in metal, whose spare cells must be "
                         "the ones that the DEF shows used")
+    parser.add_argument("--placed-def", help="placement before the clock tree, on which utilization is measured "
+                        "when --def is a later stage's")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -1085,23 +1087,37 @@ def main():
     if unplaced:
         return 1
 
-    # Utilization: standard cells without taps and fill, plus macros, over the core
-    cell_area = macro_area = 0.0
-    for name, facts in components.items():
-        master = masters.get(facts["master"])
-        if master is None:
-            report.result("library", False, f"{name} uses {facts['master']}, which no LEF defines")
-            return 1
-        area = master["size"][0] * master["size"][1]
-        if master["class"] == "BLOCK":
-            macro_area += area
-        elif not PHYSICAL_ONLY.match(facts["master"]):
-            cell_area += area
-    utilization = 100.0 * (cell_area + macro_area) / (width * height)
+    # Utilization: standard cells without taps and fill, plus macros, over the
+    # core, on the placement after scan insertion and timing repair. A later
+    # stage's DEF also holds the clock tree and hold buffers, so its figure is
+    # given beside the placement's.
+    def areas(placed):
+        cell_area = macro_area = 0.0
+        for name, facts in placed.items():
+            master = masters.get(facts["master"])
+            if master is None:
+                report.result("library", False, f"{name} uses {facts['master']}, which no LEF defines")
+                return None
+            area = master["size"][0] * master["size"][1]
+            if master["class"] == "BLOCK":
+                macro_area += area
+            elif not PHYSICAL_ONLY.match(facts["master"]):
+                cell_area += area
+        return cell_area, macro_area
+
+    checked = areas(components)
+    placement = areas(read_def(args.placed_def)["components"]) if args.placed_def else checked
+    if checked is None or placement is None:
+        return 1
+    core_area = width * height
+    utilization = 100.0 * sum(placement) / core_area
     target, window = number("target_utilization"), number("utilization_window")
-    report.result("utilization", abs(utilization - target) <= window,
-                  f"{utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-                  f"core {width * height:.0f} um2), target {target:.0f}% +- {window:.0f}")
+    text = (f"{utilization:.1f}% (cells {placement[0]:.0f} um2, macros {placement[1]:.0f} um2, "
+            f"core {core_area:.0f} um2), target {target:.0f}% +- {window:.0f}")
+    if args.placed_def:
+        text = (f"{text}, on the placement {args.placed_def}; {100.0 * sum(checked) / core_area:.1f}% "
+                f"(cells {checked[0]:.0f} um2) with the clock tree and repair of {args.def_file}")
+    report.result("utilization", abs(utilization - target) <= window, text)
 
     # Macros: inside the core, apart, in their orientation and place
     macros = sorted(name for name, facts in components.items()
