@@ -1001,8 +1001,9 @@ of the 800 MHz configuration that its run must catch.
        32-row queue, and one from 1 to 3 entries to 36 underran it, with
        the host on schedule: the elastic fill of 29 to 32 word slots held
        about 17 rows in flight at full loading and less than one at n = 1.
-     - Fill window 6 to 9 words, queue of 40 rows, start reserve 8 +
-       ceil(9 (36 - n0) / 36) (plan 4.1.1, 4.3).
+     - Fill window 6 to 9 words, a deeper queue and a start reserve that
+       depends on the first window's length (plan 4.1.1, 4.3; both
+       changed again in release 2.4, DR33).
      - test=swap (length swaps both ways, host ahead), fault
        swap_moves_rows
      - Passed in r69: the run passed, and the fault was caught.
@@ -1055,3 +1056,36 @@ of the 800 MHz configuration that its run must catch.
      - test=resets (outputs change only at edges), the AXI unit bench
        (forced RESPOND), fault reset_falls_between_edges
      - Passed in r69: the run passed, and the fault was caught.
+
+11 Fault of release 2.3, mended in release 2.4
+===============================================
+
+A fault of release 2.3 was found from the pacing rule of doc/plan.rst
+section 3.3 after it was signed off, with an input cycle by cycle, and was
+mended in release 2.4 (runs/r72_reserve_skew.rst). It is listed in the
+following table with the part of the testbench that covers it. The part
+failed on release 2.3's reserve, and that reserve is a planted fault of the
+800 MHz configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 26 24 24 14
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - DR33
+     - high
+     - A SWAP from a short list to one of 36 entries underran with the
+       host behind the schedule within the 8 rows allowed and the lanes
+       16 words apart: the start reserve counted only the trailing lane's
+       elastic fill as rows in flight, and 16 words of skew add 8.5 rows
+       at full loading.
+     - Start reserve 8 + ceil((36 - n0) / 2), queue of 48 rows (plan
+       4.1.1, 4.3).
+     - test=swap (cases swap_behind1 and swap_behind8, host 7.9 rows
+       behind, skew 0, 16, 5 and 11 words), fault reserve_without_skew
+     - Passed in r74: the run passed, and the fault was caught.

@@ -14,18 +14,18 @@ SRAM macros and has one supply pair. It runs on a core clock of 800 MHz or
 clocks at 7/32 of the core rate. The ports and registers are specified in
 doc/interface.rst and the design in doc/plan.rst.
 
-This edition describes release 2.3, whose changes for the chip section
-1.3 gives. Release 2.3 carries release 2.2's clip interrupt in the RTL,
-mends six faults of release 2.2 at the ports and in the payload path, and
-was laid out again at the 900 MHz grade with the pins, outline and spare
-groups that the flow's scripts place for every release since 2.1. The one
-layout is signed off at 800 MHz (signoff/dmttx_lane.toml, name dmttx_lane)
-and at 900 MHz (signoff/dmttx_lane_900.toml, name dmttx_lane-900). The
-figures of section 1.3 come from runs r68 to r70 of release 2.3. The other
-sections give release 2.1's figures (r53 to r55) unless a sentence names
-a later run: release 2.3's pins, clocks, resets, test and power structure
-are built by the same scripts, and its own figures are in section 1.3 and
-in the README. Timing corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
+This edition describes release 2.4, whose changes for the chip section
+1.4 gives. Release 2.4 mends a fault of release 2.3 in the start reserve
+and the reassembly queue, and was laid out again at the 900 MHz grade with
+the pins, outline and spare groups that the flow's scripts place for every
+release since 2.1. The one layout is signed off at 800 MHz
+(signoff/dmttx_lane.toml, name dmttx_lane) and at 900 MHz
+(signoff/dmttx_lane_900.toml, name dmttx_lane-900). The figures of section
+1.4 come from runs r73 to r75 of release 2.4, and those of section 1.3 from
+runs r68 to r70 of release 2.3. The other sections give release 2.1's
+figures (r53 to r55) unless a sentence names a later run: release 2.4's
+pins, clocks, resets, test and power structure are built by the same
+scripts, and its own figures are in section 1.4 and in the README. Timing corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
 and power and IR drop are taken at TT (0.70 V).
 
 1 Views
@@ -401,9 +401,9 @@ following table.
        mapped from the new bank, and may run 8 rows behind and 13 ahead of
        the schedule across any swap.
    * - start of a run
-     - The start reserve is 8 + ceil(9 (36 - n0) / 36) rows for a first
-       window of n0 entries, so a run at a short list starts later, by up
-       to 9 rows of its line rate.
+     - The start reserve depends on the length of the first window, so a
+       run at a short list starts later (section 1.4 gives release 2.4's
+       reserve).
    * - elastic buffers
      - The read side starts at a fill of 7 words and keeps 6 to 9, which
        takes about 100 core cycles off the delay from the host to the
@@ -424,6 +424,44 @@ following table.
 
 The chip must time the block again with the new models and constraints at
 its grade, and a test program shifts chains of 1,613 or 1,614 flip-flops.
+
+1.4 Changes in release 2.4
+--------------------------
+
+Release 2.4 has release 2.3's registers, ID (0x444D5403), ports and host
+rules. What changes for the chip is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 2.4 against release 2.3
+   * - start of a run
+     - The start reserve is 8 + ceil((36 - n0) / 2) rows for a first window
+       of n0 entries, 26 rows at n0 = 1 (17 in release 2.3), so a run at a
+       short list starts later, by up to 9 rows of its line rate (about
+       2,800 core cycles at n0 = 1 and k0 = k1 = 173).
+   * - host pacing
+     - The limits of doc/plan.rst section 3.3, 8 rows behind and 13 ahead
+       across any swap, now hold with the host lanes up to 16 words apart.
+       A row counts as delivered when the host sends it.
+   * - reassembly queue
+     - 48 rows (40 in release 2.3)
+   * - layout
+     - laid out again with the same pins (floorplan check released_pins),
+       66,213 placed cells (64,095 in release 2.3), 53.8% utilization on
+       the placement and 231 clock gates; setup +76.0 ps at SS at 900 MHz
+       at the frame-sync input (+88.8 ps in release 2.3) and hold +15.6 ps
+       at FF (r74)
+   * - views
+     - all written again (section 1), with each port's slack under the
+       stand-alone constraints equal to the project's at both grades
+       (r75); sizes are in the README. The abstract is equal byte for byte
+       to release 2.3's, and the Liberty models have the same pins
+
+The chip must time the block again with the new models and constraints at
+its grade, and a test program shifts chains of 1,678 or 1,679 flip-flops.
 
 2 Outline, pins and supply
 ==========================

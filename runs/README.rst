@@ -723,6 +723,52 @@ produce the figure.
      - -
      - -
      - r68_release_2_3.rst
+   * - r72
+     - bench probes of a swap to 36 entries with the host behind and the
+       lanes skewed, before and after the mend; bench runs of the new part
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r72_reserve_skew.rst
+   * - r73
+     - layout from a clean clone of 2d6b816, GDS
+     - +75.4
+     - 0
+     - +15.6
+     - 0
+     - 0 router
+     - 12,015
+     - r73_release_2_4.rst
+   * - r74
+     - whole sign-off at 64adcc4, SIGNOFF PASS at 800 and 900 MHz, 18 of 18 steps
+     - +76.0 (sign-off)
+     - 0
+     - +15.6
+     - 0
+     - 0 deck
+     - 12,015
+     - r73_release_2_4.rst
+   * - r75
+     - hand-off views of both grades, 8 of 8 comparisons at 0.000 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r73_release_2_4.rst
+   * - r76
+     - CI from a fresh clone of 64adcc4, 10 passed in 1,487 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r73_release_2_4.rst
 
 Runs r01 and r02 were made at 4 threads, r03 to r16 at 8, and r17 and r18
 at 4 from a clean checkout; the layout of r16 at 4 threads was the same.
@@ -748,3 +794,7 @@ Runs r66 and r67 were made in working builds, r67's layouts at 8 threads
 but the second at 4. Runs r68 to r70 were made at 8 threads in one clean
 checkout, and r71 in a fresh clone. The rows of runs/signoff.csv named
 dmttx_lane and dmttx_lane-900 come from r69.
+Run r72 was made in working builds of the testbench. Runs r73 to r75 were
+made at 8 threads in one clean checkout, and r76 in a fresh clone. The
+rows of runs/signoff.csv named dmttx_lane and dmttx_lane-900 come from
+r74.

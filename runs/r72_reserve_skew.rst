@@ -38,12 +38,12 @@ with its last word, though, and the lanes may be 16 word slots apart
 probe counted the rows dealt by the host and not yet in the queue at each
 load after the swap, as given in the following table.
 
-===========================  ==============  ===============
-Lane skew                    at n = 36       at n = 1
-===========================  ==============  ===============
-0, 2, 5, 1 words             8 to 10, max 13  0
-0, 16, 5, 11 words           14 to 16        0
-===========================  ==============  ===============
+===========================  ================  ===============
+Lane skew                    at n = 36         at n = 1
+===========================  ================  ===============
+0, 2, 5, 1 words             8 to 10, max 13   0
+0, 16, 5, 11 words           14 to 16          0
+===========================  ================  ===============
 
 The swap from n0 = 1 therefore takes up to 16 rows, and the start reserve
 R(1) = 17 left 1 row for a host 8 rows behind without skew and none with

@@ -3,36 +3,36 @@ dmttx_lane,bench_clip_reads,892
 dmttx_lane,bench_clip_samples,16230
 dmttx_lane,bench_clip_share,0.0522
 dmttx_lane,bench_symbol_cycles,36
-dmttx_lane,cell_area_um2,10135.9
+dmttx_lane,cell_area_um2,10494.2
 dmttx_lane,core_area_um2,21179.8
 dmttx_lane,die_area_um2,22159.6
 dmttx_lane,excepted_endpoints,314
 dmttx_lane,exceptions,24
-dmttx_lane,hold_slack_ns,0.015194
+dmttx_lane,hold_slack_ns,0.015646
 dmttx_lane,max_delays_ns,2.25
 dmttx_lane,period_ns,1.25
-dmttx_lane,power_mw,58.7176
-dmttx_lane,setup_slack_ns,0.227654
-dmttx_lane,synth_cells,53441
-dmttx_lane,timed_endpoints,53504
-dmttx_lane,wire_length_um,285803
+dmttx_lane,power_mw,58.928
+dmttx_lane,setup_slack_ns,0.214942
+dmttx_lane,synth_cells,55017
+dmttx_lane,timed_endpoints,55616
+dmttx_lane,wire_length_um,295880
 dmttx_lane-900,bench_clip_reads,892
 dmttx_lane-900,bench_clip_samples,16230
 dmttx_lane-900,bench_clip_share,0.0522
 dmttx_lane-900,bench_symbol_cycles,36
-dmttx_lane-900,cell_area_um2,10135.9
+dmttx_lane-900,cell_area_um2,10494.2
 dmttx_lane-900,core_area_um2,21179.8
 dmttx_lane-900,die_area_um2,22159.6
 dmttx_lane-900,excepted_endpoints,314
 dmttx_lane-900,exceptions,24
-dmttx_lane-900,hold_slack_ns,0.015194
+dmttx_lane-900,hold_slack_ns,0.015646
 dmttx_lane-900,max_delays_ns,2.1111
 dmttx_lane-900,period_ns,1.1111
-dmttx_lane-900,power_mw,64.0156
-dmttx_lane-900,setup_slack_ns,0.088754
-dmttx_lane-900,synth_cells,53441
-dmttx_lane-900,timed_endpoints,53504
-dmttx_lane-900,wire_length_um,285803
+dmttx_lane-900,power_mw,64.2518
+dmttx_lane-900,setup_slack_ns,0.076042
+dmttx_lane-900,synth_cells,55017
+dmttx_lane-900,timed_endpoints,55616
+dmttx_lane-900,wire_length_um,295880
 dmttx_lane-eco,bench_symbol_cycles,36
 dmttx_lane-eco,cell_area_um2,9536.3
 dmttx_lane-eco,core_area_um2,21179.8
