@@ -805,7 +805,7 @@ its length, at the length with the highest derived level, and the others
 are runs that swap to n = 1, where the most rows in flight enter the queue.
 Each part is given at the rate at which it arises. The simulated levels are
 the highest over runs with 0 or 13 rows dealt at once after the first
-symbol, lane skew 0 or 16 words and three swap times.
+symbol, lane skew 0 or 16 words and one to three swap times.
 
 .. list-table::
    :header-rows: 1
